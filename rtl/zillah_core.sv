@@ -1,0 +1,194 @@
+// Zillah-HBMC core
+
+module zillah_core
+  import zillah_pkg::*;
+(
+  // system pads
+  input  logic core_clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  // PCI pads
+  input  logic pci_clk,
+  input  logic pci_rst_n,
+  input  logic [31:0] pci_ad_in,
+  output logic [31:0] pci_ad_out,
+  output logic [31:0] pci_ad_oe,
+  input  logic [3:0] pci_cbe_n_in,
+  output logic [3:0] pci_cbe_n_out,
+  output logic pci_cbe_n_oe,
+  input  logic pci_par_in,
+  output logic pci_par_out,
+  output logic pci_par_oe,
+  input  logic pci_frame_n_in,
+  output logic pci_frame_n_out,
+  output logic pci_frame_n_oe,
+  input  logic pci_irdy_n_in,
+  output logic pci_irdy_n_out,
+  output logic pci_irdy_n_oe,
+  input  logic pci_trdy_n_in,
+  output logic pci_trdy_n_out,
+  output logic pci_trdy_n_oe,
+  input  logic pci_devsel_n_in,
+  output logic pci_devsel_n_out,
+  output logic pci_devsel_n_oe,
+  input  logic pci_stop_n_in,
+  output logic pci_stop_n_out,
+  output logic pci_stop_n_oe,
+  input  logic pci_perr_n_in,
+  output logic pci_perr_n_out,
+  output logic pci_perr_n_oe,
+  input  logic [1:0] pci_req_n,
+  output logic [1:0] pci_gnt_n,
+
+  // SDRAM pads
+  output logic sd_clk,
+  output logic sd_ras_n,
+  output logic sd_cas_n,
+  output logic sd_we_n,
+  output logic [1:0] sd_ba,
+  output logic [11:0] sd_a,
+  output logic [1:0] sd_dqm,
+  input  logic [15:0] sd_dq_in,
+  output logic [15:0] sd_dq_out,
+  output logic [15:0] sd_dq_oe
+);
+
+  // resets and crossing status
+  logic core_rst_n;
+  logic pci_logic_rst_n;
+  logic pci_pad_rst_n;
+  logic core_fifo_clear;
+  logic pci_fifo_clear;
+  logic core_down;
+  logic pci_down;
+
+  // scan and memory test through the PCI pads
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic bist_pin_start;
+  logic bist_done;
+  logic bist_fail;
+  logic bist_reg_start;
+  bist_cmd_t bist_cmd;
+  logic [2:0][63:0] ic_bist_dout;
+  logic [2:0][63:0] dc_bist_dout;
+  logic [3:0][31:0] bank_bist_dout;
+
+  // PCI domain side of the crossing
+  logic pci_in_push;
+  in_msg_t pci_in_msg;
+  logic [4:0] pci_in_free;
+  logic pci_rd_valid;
+  rd_msg_t pci_rd_msg;
+  logic pci_rd_pop;
+  logic pci_pm_valid;
+  pm_msg_t pci_pm_msg;
+  logic pci_pm_pop;
+  logic pci_evt_parity;
+  logic pci_evt_discard;
+
+  // core side of the crossing
+  logic in_valid;
+  in_msg_t in_msg;
+  logic in_pop;
+  logic rd_push;
+  rd_msg_t rd_msg;
+  logic rd_ready;
+  logic pm_push;
+  pm_msg_t pm_msg;
+  logic pm_ready;
+  logic evt_parity;
+  logic evt_discard;
+
+  // processor and configuration
+  logic cpu_run;
+  logic cpu_halted;
+  sd_timing_t sd_timing;
+
+  // cache misses to the crossbar
+  logic ic_miss_valid;
+  logic [23:5] ic_miss_line;
+  logic [2:0] ic_miss_word;
+  logic ic_miss_ready;
+  logic dc_miss_valid;
+  logic [23:5] dc_miss_line;
+  logic [2:0] dc_miss_word;
+  logic dc_miss_ready;
+
+  // refill words from the SDRAM capture registers
+  logic refill_valid;
+  logic refill_dcache;
+  logic [2:0] refill_word;
+  logic [31:0] refill_data;
+
+  // uncached processor accesses
+  logic io_valid;
+  logic io_write;
+  logic [31:0] io_addr;
+  logic [31:0] io_wdata;
+  logic [3:0] io_byte_en;
+  logic io_ready;
+  logic io_rvalid;
+  logic [31:0] io_rdata;
+  logic io_error;
+
+  // data cache snoop port
+  logic snoop_valid;
+  logic [23:5] snoop_line;
+  logic snoop_write;
+  logic [LINE_W-1:0] snoop_buf_line;
+  logic snoop_ready;
+  logic snoop_done;
+  logic snoop_dirty;
+  logic snoop_release;
+
+  // data cache copy-back lines
+  logic cb_alloc_valid;
+  logic cb_alloc_ready;
+  logic [LINE_W-1:0] cb_alloc_line;
+  logic cb_queue_valid;
+  logic [23:5] cb_queue_addr;
+  logic [LINE_W-1:0] cb_queue_buf;
+  logic cb_queue_ready;
+
+  // processor port of the buffer banks
+  logic pb_valid;
+  logic [LINE_W-1:0] pb_line;
+  logic [2:0] pb_word;
+  logic [31:0] pb_data;
+  logic [3:0] pb_byte_en;
+  logic pb_merge;
+  logic pb_ready;
+
+  // scheduler queue
+  logic sq_valid;
+  sched_req_t sq_req;
+  logic sq_ready;
+
+  // SDRAM port of the buffer banks
+  logic sb_fetch_valid;
+  logic [LINE_W-1:0] sb_fetch_line;
+  logic sb_fetch_ready;
+  logic sb_word_valid;
+  logic [2:0] sb_word_index;
+  logic [31:0] sb_word_data;
+  logic [3:0] sb_word_byte_en;
+  logic sb_fill_valid;
+  logic [LINE_W-1:0] sb_fill_line;
+  logic [2:0] sb_fill_word;
+  logic [31:0] sb_fill_data;
+  logic sb_fill_ready;
+
+  // Clocks, resets and the PCI crossing
+
+  // Processor and caches
+
+  // Crossbar, configuration and buffer manager
+
+  // SDRAM scheduler and pads
+
+  // PCI units
+
+endmodule
