@@ -95,7 +95,7 @@ that no later message passes an earlier posted write.
      - the delayed read has ended (disconnect or discard) before its last word was taken
    * - ``IN_MASTER_DONE``
      - master
-     - end of a processor read from PCI (``data``), or of any processor access that ended in master or target abort (``error``)
+     - end of every processor access to PCI: ``last`` set for a read, with its ``data``, and clear for a write; ``error`` on master or target abort
 
 For each ``IN_MEM_READ`` or ``IN_REG_READ``, ``bufmgr`` pushes one stream
 of ``rd_msg_t`` words, from the start word to the end of the last fetched
