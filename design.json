@@ -1,0 +1,28 @@
+{
+  "top": "zillah_chip",
+  "files": [
+    "rtl/zillah_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/zillah_chip.sv",
+    "rtl/zillah_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "pci_clk", "period_ns": 30.0, "target_ns": 30.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "pci_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/zillah_chip.func.sdc"]},
+  "goal": {"figure": "die_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
