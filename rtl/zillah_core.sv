@@ -182,6 +182,79 @@ module zillah_core
   logic sb_fill_ready;
 
   // Clocks, resets and the PCI crossing
+  logic pci_stopping;
+  logic pci_pushing;
+  logic core_inbound_empty;
+
+  clock_reset u_clock_reset (
+    .core_clk(core_clk),
+    .pci_clk(pci_clk),
+    .rst_n(rst_n),
+    .pci_rst_n(pci_rst_n),
+    .test_mode(test_mode),
+    .core_inbound_empty(core_inbound_empty),
+    .core_rst_n(core_rst_n),
+    .core_fifo_clear(core_fifo_clear),
+    .pci_down(pci_down),
+    .pci_pushing(pci_pushing),
+    .pci_logic_rst_n(pci_logic_rst_n),
+    .pci_pad_rst_n(pci_pad_rst_n),
+    .pci_fifo_clear(pci_fifo_clear),
+    .pci_stopping(pci_stopping),
+    .core_down(core_down)
+  );
+
+  pci_cdc u_pci_cdc (
+    .core_clk(core_clk),
+    .pci_clk(pci_clk),
+    .core_fifo_clear(core_fifo_clear),
+    .pci_fifo_clear(pci_fifo_clear),
+    .pci_stopping(pci_stopping),
+    .core_down(core_down),
+    .pci_pushing(pci_pushing),
+    .core_inbound_empty(core_inbound_empty),
+    .pci_in_push(pci_in_push),
+    .pci_in_msg(pci_in_msg),
+    .pci_in_free(pci_in_free),
+    .pci_rd_valid(pci_rd_valid),
+    .pci_rd_msg(pci_rd_msg),
+    .pci_rd_pop(pci_rd_pop),
+    .pci_pm_valid(pci_pm_valid),
+    .pci_pm_msg(pci_pm_msg),
+    .pci_pm_pop(pci_pm_pop),
+    .pci_evt_parity(pci_evt_parity),
+    .pci_evt_discard(pci_evt_discard),
+    .in_valid(in_valid),
+    .in_msg(in_msg),
+    .in_pop(in_pop),
+    .rd_push(rd_push),
+    .rd_msg(rd_msg),
+    .rd_ready(rd_ready),
+    .pm_push(pm_push),
+    .pm_msg(pm_msg),
+    .pm_ready(pm_ready),
+    .evt_parity(evt_parity),
+    .evt_discard(evt_discard)
+  );
+
+  mbist u_mbist (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .reg_start(bist_reg_start),
+    .pin_start(bist_pin_start),
+    .bist_cmd(bist_cmd),
+    .ic_dout(ic_bist_dout),
+    .dc_dout(dc_bist_dout),
+    .bank_dout(bank_bist_dout),
+    .done(bist_done),
+    .fail(bist_fail)
+  );
+
+  // Tie the scan outputs until scan insertion connects the chains
+  (* keep *) logic [7:0] scan_out_tie;
+  assign scan_out_tie = '0;
+  assign scan_out = scan_out_tie;
 
   // Processor and caches
 

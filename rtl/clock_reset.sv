@@ -1,0 +1,195 @@
+// Reset sequencing for the core and PCI domains
+
+module clock_reset (
+  input  logic core_clk,
+  input  logic pci_clk,
+  input  logic rst_n,
+  input  logic pci_rst_n,
+  input  logic test_mode,
+
+  // core domain
+  input  logic core_inbound_empty,
+  output logic core_rst_n,
+  output logic core_fifo_clear,
+  output logic pci_down,
+
+  // PCI domain
+  input  logic pci_pushing,
+  output logic pci_logic_rst_n,
+  output logic pci_pad_rst_n,
+  output logic pci_fifo_clear,
+  output logic pci_stopping,
+  output logic core_down
+);
+
+  typedef enum logic [1:0] {
+    RUN = 2'd0,
+    STOP = 2'd1,
+    RESET = 2'd2,
+    RELEASE = 2'd3
+  } phase_t;
+
+  phase_t core_phase;
+  phase_t pci_phase;
+
+  logic core_pin;
+  logic core_sees_pci_pin;
+  logic core_sees_pci_stop;
+  logic core_sees_pci_ack;
+  logic core_ack;
+  logic [3:0] core_quiet;
+  logic core_stop;
+  logic core_reset_q;
+  logic core_clear_q;
+
+  logic pci_pin;
+  logic pci_sees_core_pin;
+  logic pci_sees_core_stop;
+  logic pci_sees_core_ack;
+  logic pci_ack;
+  logic [3:0] pci_quiet;
+  logic pci_stop;
+  logic pci_reset_q;
+  logic pci_clear_q;
+  logic pad_stage;
+  logic pad_rst_q;
+
+  // Sample both pins in both domains. The synchronizers have no reset of
+  // their own because they are what brings the domains out of reset.
+  sync_2ff #(.WIDTH(3)) u_core_sync (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d({rst_n, pci_rst_n, pci_stop}),
+    .q({core_pin, core_sees_pci_pin, core_sees_pci_stop})
+  );
+
+  sync_2ff #(.WIDTH(1)) u_core_ack_sync (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d(pci_ack),
+    .q(core_sees_pci_ack)
+  );
+
+  sync_2ff #(.WIDTH(3)) u_pci_sync (
+    .clk(pci_clk),
+    .rst_n(1'b1),
+    .d({pci_rst_n, rst_n, core_stop}),
+    .q({pci_pin, pci_sees_core_pin, pci_sees_core_stop})
+  );
+
+  sync_2ff #(.WIDTH(1)) u_pci_ack_sync (
+    .clk(pci_clk),
+    .rst_n(1'b1),
+    .d(core_ack),
+    .q(pci_sees_core_ack)
+  );
+
+  // Core phase: stop the PCI side, reset, release
+  always_ff @(posedge core_clk) begin
+    case (core_phase)
+      RUN: begin
+        if (!core_pin && !core_sees_pci_ack) begin
+          core_phase <= STOP;
+        end
+      end
+      STOP: begin
+        if (core_sees_pci_ack || !core_sees_pci_pin) begin
+          core_phase <= RESET;
+        end
+      end
+      RESET: begin
+        if (core_pin) begin
+          core_phase <= RELEASE;
+        end
+      end
+      default: begin
+        core_phase <= RUN;
+      end
+    endcase
+  end
+
+  // Acknowledge a PCI stop once the inbound FIFO has drained for four cycles
+  always_ff @(posedge core_clk) begin
+    if (!core_sees_pci_stop) begin
+      core_quiet <= '0;
+    end else if (core_inbound_empty) begin
+      core_quiet <= {core_quiet[2:0], 1'b1};
+    end else begin
+      core_quiet <= '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_reset_q <= (core_phase == RESET);
+    core_clear_q <= (core_phase == RESET) || core_ack;
+  end
+
+  assign core_ack = core_sees_pci_stop && core_quiet[3];
+  assign core_stop = (core_phase != RUN);
+
+  // PCI phase, the mirror image of the core's
+  always_ff @(posedge pci_clk) begin
+    case (pci_phase)
+      RUN: begin
+        if (!pci_pin && !pci_sees_core_ack) begin
+          pci_phase <= STOP;
+        end
+      end
+      STOP: begin
+        if (pci_sees_core_ack || !pci_sees_core_pin) begin
+          pci_phase <= RESET;
+        end
+      end
+      RESET: begin
+        if (pci_pin) begin
+          pci_phase <= RELEASE;
+        end
+      end
+      default: begin
+        pci_phase <= RUN;
+      end
+    endcase
+  end
+
+  // Acknowledge a core stop once no word has been pushed for four clocks
+  always_ff @(posedge pci_clk) begin
+    if (!pci_sees_core_stop) begin
+      pci_quiet <= '0;
+    end else if (!pci_pushing) begin
+      pci_quiet <= {pci_quiet[2:0], 1'b1};
+    end else begin
+      pci_quiet <= '0;
+    end
+  end
+
+  always_ff @(posedge pci_clk) begin
+    pci_reset_q <= (pci_phase == RESET);
+    pci_clear_q <= (pci_phase == RESET) || pci_ack;
+  end
+
+  assign pci_ack = pci_sees_core_stop && pci_quiet[3];
+  assign pci_stop = (pci_phase != RUN);
+
+  // Turn the PCI output enables off as soon as the pin falls
+  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n) begin
+      pad_stage <= 1'b0;
+      pad_rst_q <= 1'b0;
+    end else begin
+      pad_stage <= 1'b1;
+      pad_rst_q <= pad_stage;
+    end
+  end
+
+  // Take the resets straight from the pins in test modes
+  assign core_rst_n = test_mode ? rst_n : !core_reset_q;
+  assign pci_logic_rst_n = test_mode ? pci_rst_n : !pci_reset_q;
+  assign pci_pad_rst_n = test_mode ? pci_rst_n : pad_rst_q;
+
+  assign core_fifo_clear = core_clear_q;
+  assign pci_fifo_clear = pci_clear_q;
+  assign pci_stopping = pci_stop;
+  assign pci_down = core_sees_pci_stop;
+  assign core_down = pci_sees_core_stop;
+
+endmodule
