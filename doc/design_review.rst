@@ -1,0 +1,196 @@
+Plan review
+===========
+
+The plan was reviewed against the requirements before design work by
+reviewers who had no part in it, each working concrete cases through it.
+A second review of the plan added cases 2.1 to 2.5. Each row gives the
+failing case, its severity, the fix (or the reason for none) and the test
+or run that covers it. Bench runs are named by their ``+test`` argument
+(``tb/zillah_tb.sv``), and models by their file in ``model/``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A store misses line X; a PCI write to another word of X snoops and meets the miss register; the line is left invalid after the refill, so the merged store is lost while SDRAM keeps the old word.
+     - serious
+     - A snoop that meets a refill in flight waits until the refill and its access complete, then acts by the ordinary table.
+     - ``messages.m``, ``dcache_pipeline.m``, bench ``snoop``
+   * - O2
+     - A PCI read of a dirty line copies it into read line B and queues a copy-back; B is freed at disconnect and reused by a posted write before the copy-back issues.
+     - serious
+     - A buffer line is freed only when every user (the PCI transfer, each queue entry that fills or drains it) has released it.
+     - ``messages.m``, bench ``snoop``
+   * - O3
+     - Write lines have no lead time, so each line costs one to three idle SDRAM clocks (111 to 124 MB/s).
+     - serious
+     - A write is eligible only once its first four words and masks are staged in ``sdram_io``; the next write line is staged during the current line's second burst.
+     - bench ``workload``, goal ``bench_write_mbps``
+   * - O4
+     - A store in M2 has seen the line valid while the snoop compares tags; the snoop invalidates or merges without the store, which then drains into an invalid line.
+     - serious
+     - The snoop compares the store in M2 as well as the store buffer, and a matching store drains before the snoop acts.
+     - ``dcache_pipeline.m``, bench ``snoop``
+   * - O5
+     - FENCE.I leaves code written through the write-back data cache dirty, so the instruction cache refills stale code.
+     - serious
+     - FENCE.I copies back every dirty data line (which stays valid and clean) before it invalidates the instruction cache.
+     - bench ``program``
+   * - O6
+     - A miss with a dirty victim waits for the copy-back, adding 13 to 45 cycles.
+     - minor
+     - The refill is requested first and the victim read during the CAS latency; reads rank ahead of writes to other lines.
+     - bench ``refill``
+   * - O7
+     - Pick flags updated only on bank table changes keep an entry blocked after the older same-line entry retires.
+     - minor
+     - Flags are also updated when an entry retires and when a timing counter expires.
+     - bench ``random``
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A reset of one domain clears one FIFO pointer asynchronously, several Gray bits change at once, and the other side reads stale or phantom entries; a 10 ns ``rst_n`` pulse can be missed by the PCI side.
+     - serious
+     - FIFO pointers and storage are outside both resets; a request and acknowledge handshake stretches a short reset, the running side stops and drains, and both sides clear together.
+     - bench ``reset_core``, ``reset_pci``
+   * - L2
+     - A master posts 128 lines, then sets the run bit; the processor's refill of a line still waiting outside the queue reads stale SDRAM.
+     - serious
+     - Requests enter the queue in arrival order, and a PCI register write takes effect only when no earlier posted line waits for a queue entry.
+     - ``messages.m``, bench ``boot_full``
+   * - L3
+     - The master disconnects, unconsumed prefetch lines are reused by a posted write, and the still-queued READ overwrites them.
+     - serious
+     - The ownership rule of O2: a line is freed only when the entry that fills it retires.
+     - ``messages.m``, bench ``snoop``
+   * - L4
+     - A master that never repeats its delayed read holds its lines forever, and 32 such reads exhaust the buffer.
+     - serious
+     - A delayed completion is discarded after 2^15 PCI clocks (PCI Local Bus Specification, delayed transactions), its lines freed, and a status bit set.
+     - bench ``discard``
+   * - L5
+     - A new CAS latency can never be applied.
+     - minor
+     - CAS latency is fixed at 2; the other timing registers take effect for later commands.
+     - bench ``errors`` (register access)
+   * - L6
+     - An address parity error writes the wrong line unreported.
+     - minor
+     - The target leaves DEVSEL# deasserted and sets Detected Parity Error.
+     - bench ``errors``
+   * - L7
+     - With eight refreshes owed a row waits (4096 + 8) x 15.6 us = 64.02 ms.
+     - minor
+     - A free-running refresh timer of 15.5 us and a debt of at most five (see case 2.5).
+     - bench SDRAM model's refresh check
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Every output pad's max_capacitance (0.67 to 2.6 pF at slow) is below the 10 pF board load, and a weak pad misses PCI's 11 ns.
+     - serious
+     - Pad cells are chosen per port, and their outside pins are listed under ``[[timing.macro_pin]]``, which holds the board load to the tables' range.
+     - sign-off ``electrical`` and ``slack``
+   * - B2
+     - 40 um channels cannot carry the escape of 346 Metal2 pins on a 784 um SRAM edge.
+     - serious
+     - Channels of at least 100 um at 784 um edges and 60 um at 417 um edges; macro columns at least 60 um apart.
+     - global route without overflow at the first placement; ``scripts/check_floorplan.tcl``
+   * - B3
+     - Reading SDRAM data two core cycles after the launching edge leaves +0.6 to -0.1 ns at slow; three cycles fails hold at fast by 1.5 ns.
+     - serious
+     - Capture on the falling core edge 2.5 cycles after the launching edge, then register on the rising edge; the falling-edge registers lead a scan chain.
+     - sign-off timing in ``func`` at both corners
+   * - B4
+     - Grid points on SRAMs are dropped, leaving channel cells over 300 um from a group, and 660 spare cells are below 2% of 34,000 instances.
+     - serious
+     - Manhattan distance, a grid of at most 150 um plus groups along every channel and pad band, counted against functional instances after tree and hold repair.
+     - spare-cell script
+   * - B5
+     - No route crosses an SRAM vertically, so the drawn H-tree cannot be built and detours add about 0.25 ns.
+     - serious
+     - Vertical clock runs only in macro-free columns, horizontal runs on Metal5 over macros.
+     - trial tree at the first floorplan; insertion and skew script
+   * - B6
+     - SRAM input hold is understated: 1.0 to 1.4 ns on about 2,300 pins.
+     - minor
+     - Budget 2,000 to 4,500 hold cells, keep the SRAM clock slew near 0.15 ns, use an early SRAM clock within the skew target where it helps.
+     - sign-off hold at the fast corner
+   * - B7
+     - The dirty-victim refill misses 14 cycles.
+     - minor
+     - As O6; the 14 cycles count from the miss request at the cache's memory port.
+     - bench ``refill``
+   * - B8
+     - The pick uses stale flags.
+     - minor
+     - One pick per SDRAM clock, computed in one core cycle, with flags updated in the cycle between picks.
+     - bench ``workload``, ``random``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 2.1
+     - Line L is dirty; PCI posts a word of L, the snoop copies and invalidates, and the full queue keeps the posted line waiting. The processor loads L, misses, and its refill takes the next queue entry with no older same-line entry, so it returns stale SDRAM data.
+     - serious
+     - From the snoop's compare until the posted line (or the copy-back of a dirty read) is queued, every processor access to the line stalls, refills included.
+     - ``messages.m``, bench ``snoop``
+   * - 2.2
+     - A PCI device posts a write to L, then sets a flag; the processor reads the flag over PCI through a separate path and then hits stale L in its cache.
+     - serious
+     - Master completions travel in the inbound FIFO behind posted writes and take effect only after every earlier posted line is snooped and queued (PCI's rule that read completions push posted writes).
+     - ``messages.m``, bench ``discard``
+   * - 2.3
+     - With all 128 buffer lines posted, a load misses with a dirty victim; its refill arrives before a copy-back line can be had.
+     - serious
+     - One buffer line is kept for copy-backs, and a refill with a dirty victim is requested only after its copy-back line is allocated.
+     - ``messages.m``, bench ``boot_full``
+   * - 2.4
+     - ``rst_n`` falls during a posted burst; the core resets at once while the PCI side accepts more words, and a PCI reset can catch a write pointer mid-increment.
+     - serious
+     - Each domain first stops FIFO use on both sides and only then resets its logic synchronously; the PCI output enables alone follow ``pci_rst_n`` at once; with both pins low both reset at once.
+     - bench ``reset_core``, ``reset_pci``
+   * - 2.5
+     - Row hits keep a row open while refresh is postponed to eight owed (124 us), beyond the 100 us maximum tRAS of some parts.
+     - serious
+     - Refresh is forced once five are owed (77.5 us).
+     - bench SDRAM model's tRAS check, bench ``workload``

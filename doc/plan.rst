@@ -1,0 +1,559 @@
+Zillah-HBMC design plan
+=======================
+
+Zillah-HBMC is a host bridge and SDRAM controller for CompactPCI controller
+boards. A 32-bit 33 MHz PCI bus (master, target and arbiter), an RV32I
+processor with 4 KB instruction and data caches, and one x16 SDR SDRAM share
+four SRAM buffer banks, and a scheduler reorders SDRAM accesses for row
+hits. The chip is built flat on IHP SG13G2 inside a 100-pad ring, at a core
+clock of 133.33 MHz (7.5 ns). What you see at the pins and registers is in
+``interface.rst``, and the signals between the units are in ``units.rst``.
+
+Level and names
+---------------
+
+There is one level, ``zillah_chip``, which holds the pad ring and
+``zillah_core``. Nothing is hardened separately: 31,000 cells and ten SRAMs
+place and route flat in minutes, and one level keeps the clock tree, the
+power grid and timing in one database. The sign-off configuration is
+``signoff/zillah_chip.toml``, which includes the specification's limits in
+``signoff/zillah_chip.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - names
+   * - modes
+     - ``func``, ``shift``, ``capture``
+   * - clocks
+     - ``core_clk`` (pin ``core_clk``), ``pci_clk`` (pin ``pci_clk``), ``sd_clk`` (generated on the output ``sd_clk``)
+   * - resets
+     - ``rst_n`` (core domain) and ``pci_rst_n`` (PCI domain), asynchronous, active low
+   * - port prefixes
+     - ``pci_*``, ``sd_*``, and ``core_clk``, ``rst_n``, ``test_mode``
+
+Units
+-----
+
+Each unit is one module in one file under ``rtl/``. The cell figures are
+the planned sizes after synthesis, before scan, clock tree and repair
+buffers, and are compared with the synthesized netlist in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+     - planned cells
+   * - processor
+     - ``cpu_pipeline``
+     - core
+     - RV32I, seven stages, register file in flops
+     - 9,000
+   * - instruction cache
+     - ``icache``
+     - core
+     - 4 KB, two ways, 32-byte lines
+     - 1,500
+   * - data cache
+     - ``dcache``
+     - core
+     - 4 KB, two ways, write-back, write-allocate, snoop port
+     - 3,000
+   * - crossbar
+     - ``xbar``
+     - core
+     - routes requests to memory, PCI master or registers; AHB-Lite master
+     - 1,200
+   * - configuration
+     - ``cfg_regs``
+     - core
+     - AHB-Lite slave with the SDRAM, PCI, BIST and status registers
+     - 800
+   * - buffer manager
+     - ``bufmgr``
+     - core
+     - line ownership, snoop ordering, bank rotation for three ports
+     - 3,000
+   * - scheduler
+     - ``sdram_sched``
+     - core
+     - queue of ``QUEUE_DEPTH`` lines, bank table, timing counters, refresh
+     - 4,000
+   * - SDRAM pad logic
+     - ``sdram_io``
+     - core
+     - command and write staging, read capture, forwarded clock
+     - 700
+   * - PCI target
+     - ``pci_target``
+     - PCI
+     - posted writes, delayed and prefetched reads
+     - 1,400
+   * - PCI master
+     - ``pci_master``
+     - PCI
+     - processor accesses to PCI memory, I/O and configuration space
+     - 900
+   * - PCI arbiter
+     - ``pci_arbiter``
+     - PCI
+     - round robin over the bridge and two external masters
+     - 200
+   * - PCI pad logic
+     - ``pci_io``
+     - PCI
+     - pad registers, parity, output enables, test use of the pads
+     - 1,000
+   * - PCI crossing
+     - ``pci_cdc``, ``async_fifo``
+     - both
+     - inbound, read-data and processor-request FIFOs, event crossing
+     - 1,500
+   * - memory test
+     - ``mbist``
+     - core
+     - March C- on all ten SRAMs through their test ports
+     - 1,500
+   * - clocks and resets
+     - ``clock_reset``
+     - both
+     - reset sequencing of the two domains, test-mode bypass
+     - 300
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_256x64``, ``sram_64x64``, ``sram_256x32``, ``clock_gate`` (around
+``sg13g2_slgcp_1``) and ``sync_2ff``. ``QUEUE_DEPTH`` in ``zillah_pkg`` is
+planned at 8 and may be set from 4 to 12 after trial synthesis, at about
+300 cells an entry, to come nearest 31,000 cells. Layout adds spare cells,
+clock buffers and hold buffers at the SRAM inputs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - ``u_icache/u_way0``, ``u_way1``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - one way each, 64 sets of four 64-bit words
+   * - ``u_icache/u_tags``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - both ways' 21-bit tags of a set
+   * - ``u_dcache/u_way0``, ``u_way1``, ``u_tags``
+     - as the instruction cache
+     - data cache
+   * - ``u_bufmgr/u_bank0`` to ``u_bank3``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 128 lines; word ``w`` of line ``L`` in bank ``w mod 4`` at ``{L, w[2]}``
+
+Valid, dirty and LRU bits are flops, so invalidation and cleaning never
+wait for an SRAM port. Each wrapper gates its macro's clock on an access,
+ties ``A_DLY`` to 1, and registers the macro's output beside it. The
+macro's clock-to-output is 5.15 ns at the slow corner, which leaves about
+1.6 ns of the cycle, so no logic stands between the macro and that
+register, and a read returns its data two cycles after the request. SRAM
+input hold at the slow corner is 1.0 ns for data and mask and up to 1.4 ns
+for the address, so the SRAM clock slew is held near 0.15 ns and hold
+buffers are expected on every SRAM input.
+
+In cycle ``t`` the buffer port ``p`` owns bank ``(p + t) mod 4``, so the
+PCI, SDRAM and processor ports each move one word a cycle without
+conflict. PCI and SDRAM each need only one word every four core cycles.
+
+Processor
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - F1
+     - next PC, instruction cache SRAM address
+   * - F2
+     - SRAM access, output registered
+   * - D
+     - tag compare, way select, decode, register read
+   * - E
+     - ALU, branch resolution, data cache SRAM address
+   * - M1
+     - data cache SRAM access
+   * - M2
+     - tag compare, way select, load alignment, store hit
+   * - W
+     - register write
+
+Branches are predicted not taken and resolve in E. Loads forward from M2,
+so a dependent instruction waits two cycles. The processor is held in reset
+until CONTROL.RUN is set, and then fetches from SDRAM address 0. Store hits
+go to a one-entry store buffer, which writes the data SRAM in a cycle that
+the pipeline does not read it, and loads forward from it. The caches block
+on a miss. A miss with a dirty victim first takes a copy-back buffer line,
+then requests its refill, and reads the victim into the copy-back line
+during the CAS latency, so the copy-back is queued after the refill.
+FENCE.I writes back every dirty data line, which stays valid and clean,
+and then empties the instruction cache.
+
+Refill latency
+--------------
+
+A row-hit refill brings the critical word to the processor port within 14
+core cycles of the miss request at the cache's memory port (cycle 0). The
+SDRAM command slot comes every other core cycle, and the figure in
+brackets applies when the request just misses one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of cycle
+     - event
+   * - 0
+     - the crossbar writes the scheduler queue
+   * - 1 (2)
+     - pick in the command cycle, result in the pad register on the edge where ``sd_clk`` falls
+   * - 2 (3)
+     - the SDRAM samples READ on the rising edge of ``sd_clk``
+   * - 4 (5)
+     - the SDRAM launches the first beat (CAS latency 2)
+   * - 7 (8)
+     - first beat captured on the falling core edge 2.5 cycles after its launching edge, then registered on the rising edge
+   * - 9 (10)
+     - second beat, the critical word complete
+   * - 10 (11)
+     - the word registered at the processor port
+
+That leaves three cycles for retiming registers between the SDRAM pads and
+the processor.
+
+SDRAM scheduler
+---------------
+
+One 128 Mbit x16 device is assumed (4 banks, 4096 rows, 512 columns). CAS
+latency is fixed at 2 and the burst length at 8. A line is two bursts, so a
+row-hit line takes 16 SDRAM clocks (32 core cycles), which matches PCI's
+one data phase per clock: 32 bytes in eight PCI clocks is 133 MB/s, and a
+burst of 64 data phases with one idle clock and the address phase is 127
+to 129 MB/s.
+
+Requests enter the queue in arrival order. Each entry holds bank, row,
+column, direction, buffer line or refill target, age, and registered flags
+(row hit, bank ready, blocked by an older entry to the same line). The
+flags are updated in the cycle between picks when the bank table changes,
+an entry retires or a timing counter expires. One command is picked per
+SDRAM clock, in one core cycle, by a priority encoder over the flags in
+age order:
+
+- A row hit goes before an older row miss, but never before an older
+  access to the same line.
+- Reads go before writes to other lines. An entry passed over eight times
+  goes next.
+- ACTIVATE and PRECHARGE for other banks issue during the current burst.
+- A write is eligible only once its first four words and masks are staged
+  in ``sdram_io``, and the next write line is staged while the current
+  line's second burst issues.
+- A free-running timer adds one refresh owed every 15.5 us. A refresh
+  waits for the current line and may be postponed while row hits are
+  queued, but is forced when five are owed. Refreshes never issue back to
+  back.
+
+The refresh limit of five keeps a row that row hits hold open within the
+100 us maximum tRAS of some makers' parts (5 x 15.5 us = 77.5 us), and the
+refresh period within 64 ms: (4096 + 5) x 15.5 us = 63.6 ms. Timing
+parameters are registers with reset values for a 66 MHz part and take
+effect for later commands. After reset the scheduler waits 100 us,
+precharges all banks, issues two refreshes and loads the mode register.
+
+Coherence and ordering
+----------------------
+
+PCI memory accesses snoop the data cache. The snoop reads the tag SRAM (the
+pipeline stalls that cycle) and compares the tags, the miss register, the
+copy-back register, the store in M2 and the store buffer. A posted line is
+queued only after its snoop completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PCI access
+     - data cache state
+     - action
+   * - write
+     - line clean
+     - invalidate
+   * - write
+     - line dirty
+     - copy the line into the posted line under the inverse of PCI's byte mask, then invalidate
+   * - read
+     - line dirty
+     - copy the line into the read line, queue it as a copy-back, and keep the line clean
+   * - either
+     - store in M2 or store buffer to the line
+     - drain the store, then act
+   * - either
+     - refill of the line in flight
+     - wait until the refill and its access complete, then act
+   * - either
+     - victim of the line not yet queued
+     - wait until the copy-back is queued
+
+From the snoop's compare until the posted line, or the copy-back of a
+dirty read, is in the scheduler queue, every processor access to that line
+stalls, refills included. Without that stall a refill could take a queue
+entry ahead of a posted line that had already taken the dirty data.
+
+Requests enter the scheduler in arrival order, and the scheduler never
+passes an older access to the same line, so a copy-back or posted line
+that arrived earlier reaches SDRAM first. Every PCI message reaches the
+core through one inbound FIFO in bus order. A PCI register write, and the
+completion of a processor read from PCI, take effect only when no earlier
+posted line still waits for its snoop or its queue entry. The read
+completion rule is PCI's own ordering rule: a read completion pushes the
+posted writes ahead of it.
+
+A buffer line is freed only when every user has released it: the PCI
+transfer, and each queue entry that fills or drains it. One buffer line is
+kept for copy-backs, so a buffer full of posted lines never blocks a dirty
+victim. Prefetched read data is a copy of SDRAM as of its snoop, and the
+stream of a delayed read ends before any line to which a later posted write
+has been queued. The order between a PCI read and processor stores that
+it did not snoop is free. The instruction cache is not snooped.
+
+The protocol models in ``model/`` check these rules before the RTL of
+``dcache``, ``bufmgr`` and ``sdram_sched``. What they contain and what they
+found is in ``models.rst``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+     - capture
+   * - ``core_clk``
+     - pad
+     - 7.5 ns
+     - 40 ns
+     - 7.5 ns
+   * - ``pci_clk``
+     - pad
+     - 30 ns
+     - 40 ns
+     - 30 ns
+   * - ``sd_clk``
+     - output pin, from the toggle register
+     - 15 ns
+     -
+     - 15 ns
+
+The SDRAM interface runs on ``core_clk`` with a phase bit. The toggle
+register ``sd_clk_toggle`` drives the ``sd_clk`` pad and stands among the
+SDRAM pad registers, so the forwarded clock and the data share clock
+arrival and pad type. Outputs change only on the core edge where
+``sd_clk`` falls, and the SDRAM samples them 7.5 ns later. Read data is
+captured by falling-edge registers 2.5 core cycles after the ``sd_clk``
+edge that launched it, and registered again on the rising edge. These
+multicycle relations are declared in the constraints with their reasons,
+and RTL assertions prove that the pad registers load only in their phase.
+
+Setup uncertainty is 0.2 ns and hold uncertainty 50 ps, with 5% on-chip
+variation. Timing holds at the slow corner (1.08 V, 125 C), and hold also
+at the fast corner.
+
+SDRAM windows
+~~~~~~~~~~~~~
+
+Write data and commands leave their registers on the same core edge as
+the falling edge of ``sd_clk``, through the same pad type, and the SDRAM
+samples them on the next rising edge 7.5 ns later. The SDRAM needs 1.5 ns
+of setup and 0.8 ns of hold, so about 6.0 ns of setup margin and 6.7 ns of
+hold margin remain before the skew between the toggle register and the
+pad registers, at either corner.
+
+Read data is valid at the chip's pins from 8.0 ns to 4.5 ns after the
+``sd_clk`` edge at its pin, as the input delays state. The estimates below
+take the ``sd_clk`` output pad at 4.2 ns (slow) and about 1.5 ns (fast) and
+the input pad at up to 1.2 ns (slow) and about 0.3 ns (fast), with the
+tree's insertion equal at the toggle and capture registers. They are
+estimates from the kit's pad tables, and the sign-off timing at both
+corners is the figure that counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - data at the capture register, after the launching core edge
+     - capture edge
+     - margin
+   * - slow, setup
+     - 4.2 + 8.0 + 1.2 + 0.6 (clock-to-output) = 14.0 ns
+     - 18.75 ns
+     - about 4.5 ns before 0.2 ns uncertainty and setup
+   * - fast, hold
+     - 1.5 + 4.5 + 0.3 + 0.2 = 6.5 ns
+     - 3.75 ns (the previous beat's edge)
+     - about 2.7 ns
+
+Capturing two whole core cycles after the launching edge would leave under
+1 ns at the slow corner, and three cycles would fail hold at the fast one,
+which is why the capture uses the falling edge.
+
+Resets
+------
+
+A reset of one domain alone leaves the other running. ``clock_reset``
+samples both pins in both domains. When a pin falls, its domain first
+signals the other side, which stops using the crossing FIFOs (the PCI
+target retries everything, the core stops pushing read data and processor
+requests), and only then is the domain's logic reset, synchronously.
+While the PCI domain stops, the core drains the posted writes already in
+the inbound FIFO. Both sides clear their FIFO pointers together, and a
+short pulse is stretched until the handshake completes. With both pins
+low, both domains reset at once. The PCI output enables turn off as soon
+as ``pci_rst_n`` falls. The FIFO pointers and storage are in neither
+domain's reset. In test modes the resets come straight from their pins.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - scan enable
+     - clocks
+   * - func
+     - 0
+     - 0
+     - functional
+   * - shift
+     - 1
+     - 1
+     - both pads at 25 MHz
+   * - capture
+     - 1
+     - 0
+     - functional periods
+
+Under ``test_mode`` the PCI pads carry the scan inputs, scan outputs,
+scan enable and memory test pins listed in ``interface.rst``. Eight chains
+are stitched by placement, six on ``core_clk`` (the falling-edge capture
+registers at the head of one) and two on ``pci_clk``, so that no chain
+crosses clocks, and none ends on a synchronizer's first stage. The
+resets come from their pins in test modes and are held inactive by case
+analysis. Clock gates cover the ten SRAMs and the wide cache and buffer
+register groups, with ``test_mode`` as their test enable.
+
+Floorplan
+---------
+
+The ring needs 25 pads of 80 um on each edge between 180 um corners, with
+70 um bond pads outside the I/O cells and a 70 um seal-ring offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - derivation
+     - value
+   * - pad row between corners
+     - 25 x 80 um
+     - 2,000 um
+   * - die side
+     - 2,000 + 2 x 180 + 2 x (70 + 70)
+     - 2,640 um
+   * - core side inside the pads
+     - 2,000 um, less the core power ring
+     - about 1,900 um
+   * - SRAM area
+     - 4 x 93,180 + 2 x 50,490 + 4 x 49,490 um2
+     - 0.67 mm2
+   * - logic area
+     - 31,000 cells at about 23 um2
+     - 0.71 mm2
+   * - core needed at 53% utilization
+     - 1.38 mm2 / 0.53
+     - 2.6 mm2
+
+The ring therefore sets the die, and the surplus core, about 1 mm2, takes
+decap. The flow's own figures are recorded in ``runs/``.
+
+SRAM signal pins lie on the bottom edge in Metal2, and Metal1 to Metal4
+are blocked over the macros. A 784 um edge carries 346 signal pins, whose
+escape needs about 166 um of horizontal track at the 0.48 um pitch on one
+layer, or about 83 um on Metal3 and Metal5 together, so each such edge
+faces a channel of at least 100 um; a 417 um edge faces at least 60 um.
+Neighbouring macro columns stand at least 60 um apart. No macro stands
+between a pad band and the logic behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place, with x east and y north from the core's south-west corner
+   * - PCI pad registers
+     - bands along the west and south pads and the west end of the north edge
+   * - PCI target, master, arbiter, crossing
+     - south-west
+   * - caches
+     - one column of six macros, instruction cache above data cache, on the west
+   * - processor pipeline
+     - east of the cache column
+   * - scheduler and SDRAM pad logic
+     - north-east, with pad registers in bands along the SDRAM pads
+   * - buffer banks
+     - two columns of two, rows facing a shared 150 um channel, south-east of the middle
+   * - configuration and memory test
+     - south-east, below the banks
+   * - clock trunk
+     - from the pad along the south band and up a macro-free column
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters next to the south-west corner, and its loads include
+the SDRAM pad registers at the north-east, about 3.8 mm away by Manhattan
+distance. Insertion delay must be at most 3.5 ns from the pad and skew at
+most 0.6 ns over every register and SRAM clock pin. A budget at the slow
+corner: 0.6 ns in the input pad, about 1.6 ns in a trunk buffered every
+300 um, and 0.75 ns in five levels of leaf buffers (the kit's fanout limit
+of eight applies to clocks too), about 3.0 ns in all. SRAMs block vertical
+routes (Metal2 and Metal4 over them, and Metal5 runs horizontally), so the
+tree's vertical runs use macro-free columns and its horizontal runs may
+cross macros on Metal5. The trunk is buffered at double width and spacing.
+
+Power grid
+~~~~~~~~~~
+
+TopMetal1 (vertical) and TopMetal2 (horizontal) carry a core ring and
+straps, fed by one VDD and one VSS pad on each edge, and Metal5 straps
+over each SRAM reach its Metal4 supply pins. Static IR drop must be at most
+2% per rail at 1.25 times the power of the workload (PCI write bursts into
+SDRAM while the processor runs a loop inside its data cache). Drop scales
+with current, so the limit at the workload power itself is 1.6%, or
+19.2 mV of the 1.2 V supply. The chip is one level, so the whole budget
+belongs to it.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups of six cells (two NAND2, a NOR2, an inverter, a MUX2 and a
+flop) lie on a grid of 140 um pitch, so that no point is more than 140 um
+(Manhattan) from a group, with extra groups along every channel and pad
+band where the grid point falls on a macro. They must make up at least 2%
+of the functional cell instances after clock tree and hold repair (fill,
+decap, tap and antenna cells aside): about 680 cells for 34,000 instances,
+or 114 groups, against about 190 grid points off the macros. Their inputs
+are tied and they are kept from optimization. Decap fills every gap wide
+enough for ``sg13g2_decap_4``, and fill cells the rest.
