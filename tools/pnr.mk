@@ -1,0 +1,10 @@
+# Place-and-route tool and its options
+
+PNR_TOOL ?= laypnr
+PNR_THREADS ?= 8
+
+# A fixed thread count keeps placement runs repeatable
+PNR = $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -no_splash -exit
+
+# Run one stage script with its own log: $(call pnr_stage,SCRIPT,LOG)
+pnr_stage = $(PNR) -log $(2) $(1)
