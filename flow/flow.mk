@@ -1,0 +1,55 @@
+# Layout stages from the synthesized netlist to a placed chip
+
+include tools/pnr.mk
+
+PNR_BUILD ?= build/pnr
+PNR_NETLIST ?= build/synth/zillah_chip.v
+PNR_SDC ?= constraints/zillah_chip.func.sdc
+export PNR_BUILD PNR_NETLIST PNR_SDC
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/flow.mk tools/pnr.mk
+PICTURE_TOOL ?= openroad
+
+.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-picture pnr-check
+
+pnr-floorplan: $(PNR_BUILD)/4_grid.odb
+pnr-place: $(PNR_BUILD)/8_detail.odb
+pnr-cts-trial: $(PNR_BUILD)/9_cts_trial.odb
+pnr-picture: doc/layout_placed.png
+
+$(PNR_BUILD)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_NETLIST) $(PNR_SDC)
+	mkdir -p $(PNR_BUILD)
+	$(call pnr_stage,flow/floorplan.tcl,$(PNR_BUILD)/1_floorplan.log)
+
+$(PNR_BUILD)/2_macros.odb: flow/macros.tcl $(PNR_BUILD)/1_floorplan.odb
+	$(call pnr_stage,flow/macros.tcl,$(PNR_BUILD)/2_macros.log)
+
+$(PNR_BUILD)/3_scan_swap.odb: flow/scan_swap.tcl $(PNR_BUILD)/2_macros.odb
+	$(call pnr_stage,flow/scan_swap.tcl,$(PNR_BUILD)/3_scan_swap.log)
+
+$(PNR_BUILD)/4_grid.odb: flow/grid.tcl $(PNR_BUILD)/3_scan_swap.odb
+	$(call pnr_stage,flow/grid.tcl,$(PNR_BUILD)/4_grid.log)
+
+$(PNR_BUILD)/5_spares.odb: flow/spares.tcl $(PNR_BUILD)/4_grid.odb
+	$(call pnr_stage,flow/spares.tcl,$(PNR_BUILD)/5_spares.log)
+
+$(PNR_BUILD)/6_global.odb: flow/global_place.tcl $(PNR_BUILD)/5_spares.odb
+	$(call pnr_stage,flow/global_place.tcl,$(PNR_BUILD)/6_global.log)
+
+$(PNR_BUILD)/7_stitch.odb: flow/scan_stitch.tcl $(PNR_BUILD)/6_global.odb
+	$(call pnr_stage,flow/scan_stitch.tcl,$(PNR_BUILD)/7_stitch.log)
+
+$(PNR_BUILD)/8_detail.odb: flow/detail_place.tcl $(PNR_BUILD)/7_stitch.odb
+	$(call pnr_stage,flow/detail_place.tcl,$(PNR_BUILD)/8_detail.log)
+
+$(PNR_BUILD)/9_cts_trial.odb: flow/cts_trial.tcl $(PNR_BUILD)/8_detail.odb
+	$(call pnr_stage,flow/cts_trial.tcl,$(PNR_BUILD)/9_cts_trial.log)
+
+# Draw the placed chip with the open viewer, which reads DEF
+doc/layout_placed.png: flow/picture.tcl $(PNR_BUILD)/8_detail.odb
+	PICTURE_DEF=$(PNR_BUILD)/8_detail.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl
+
+# Hold the placed design to the floorplan and scan targets
+pnr-check: $(PNR_BUILD)/8_detail.odb
+	tclsh scripts/check_floorplan.tcl $(PNR_BUILD)/8_detail.def
