@@ -1,0 +1,130 @@
+# Zillah-HBMC chip synthesis
+
+# Words: the build folder, the SDC, then the RTL files in design.json order.
+set build [lindex $argv 0]
+set sdc [lindex $argv 1]
+set rtl_files [lrange $argv 2 end]
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count 4
+
+# Read the slow corner, standard cells first for the units and the SRAMs last
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Bar pads, clock gates, scan flops, hold and layout cells from inference
+set_dont_use {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1 sg13g2_slgcp_1
+  sg13g2_sdf*
+  sg13g2_dlygate*
+  sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_sighold sg13g2_antennanp
+  sg13g2_fill* sg13g2_decap*
+  sg13g2_dfrbp_2
+}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# Keep every RTL register under its own name, so that sign-off's RTL check pairs them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Group cells by unit in the flat netlist
+set_keep_hierarchy -all -across
+
+read_rtl -top zillah_chip $rtl_files
+link_design zillah_chip
+read_sdc $sdc
+
+# Cut the path from an inout port's input side to its own output side, which
+# synthesis times through the port net and layout never sees
+foreach port [get_ports -filter "direction == bidirect" *] {
+  set_false_path -from $port -to $port
+}
+
+# Keep the scan nets that layout reconnects: the enable, the chain inputs and
+# the tied chain outputs, which must each stay a net of its own tie cell
+set scan_nets [get_nets -quiet -hierarchical {scan_en scan_in* scan_out*}]
+if {[llength $scan_nets]} {
+  set_dont_touch $scan_nets
+}
+
+# Keep clock gates, also those that are always enabled
+set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+
+synthesize -effort medium -stages $build/stages
+
+# Write the flat netlist, with each cell named under its unit
+write_netlist -flat -paths $build/zillah_chip.v
+report_results > $build/results.rpt
+report_cell_usage -flat > $build/cells.rpt
+report_checks -path_count 20 > $build/paths.rpt
+report_estimate > $build/estimate.rpt
+write_register_record -flat $build/registers.tsv
+
+# Count cells by unit, with flops, buffers and inverters
+set registers {}
+foreach cell [all_registers -cells] { dict set registers [get_full_name $cell] 1 }
+set counts {}
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set path [split $name /]
+  if {[llength $path] < 2} {
+    set unit chip
+  } elseif {[llength $path] < 3} {
+    set unit core
+  } else {
+    set unit [lindex $path 1]
+  }
+  set kind other
+  set master [get_property $cell liberty_cell]
+  if {[dict exists $registers $name]} {
+    set kind flops
+  } elseif {[get_property $master is_buffer]} {
+    set kind buffers
+  } elseif {[get_property $master is_inverter]} {
+    set kind inverters
+  } elseif {[string match sg13g2_tie* [get_property $cell ref_name]]} {
+    set kind ties
+  } elseif {[string match sg13g2_IOPad* [get_property $cell ref_name]]} {
+    set kind pads
+  } elseif {[get_property $cell is_macro]} {
+    set kind macros
+  }
+  dict incr counts $unit,total
+  dict incr counts $unit,$kind
+  dict incr counts all,total
+  dict incr counts all,$kind
+}
+set kinds {total flops buffers inverters ties pads macros}
+set units [lsort -unique [lmap key [dict keys $counts] { lindex [split $key ,] 0 }]]
+set report [open $build/units.rpt w]
+puts $report [format "%-14s %8s %8s %8s %8s %8s %8s %8s" unit {*}$kinds]
+foreach unit [concat [lsearch -all -inline -not $units all] all] {
+  set row [lmap kind $kinds { expr {[dict exists $counts $unit,$kind] ? [dict get $counts $unit,$kind] : 0} }]
+  puts $report [format "%-14s %8d %8d %8d %8d %8d %8d %8d" $unit {*}$row]
+}
+close $report
+
+# Check that each scan net kept its name, and that each chain output is a net of its own tie cell
+set report [open $build/scan.rpt w]
+set missing 0
+foreach name [concat u_core/scan_en [lmap i {0 1 2 3 4 5 6 7} { string cat u_core/scan_in\[$i\] }]] {
+  set found [llength [get_nets -quiet $name]]
+  puts $report "[expr {$found ? {kept} : {missing}}] $name"
+  if {!$found} { incr missing }
+}
+set tie_nets {}
+foreach pin [get_pins -quiet -hierarchical */L_LO] {
+  lappend tie_nets [get_full_name [$pin net]]
+}
+puts $report "tie cells driving a net of their own: [llength [lsort -unique $tie_nets]]"
+close $report
+if {$missing} {
+  flow_warning "$missing scan nets are missing from the netlist, see $build/scan.rpt"
+}
