@@ -1,0 +1,127 @@
+# Zillah-HBMC clocks and interfaces
+
+# A mode file sets mode and the periods before it sources this file. Read alone,
+# this is the layout flow's file: functional periods and budgets, with test_mode
+# and the scan enable left free so that shift paths are repaired too.
+if {![info exists mode]} { set mode flow }
+if {![info exists core_period]} { set core_period 7.5 }
+if {![info exists pci_period]} { set pci_period 30.0 }
+set crossing_bound 7.5
+set board_load 10.0
+
+# Core clock, from its pad
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# PCI clock, asynchronous to the core
+create_clock -name pci_clk -period $pci_period [get_ports pci_clk]
+
+# Forwarded SDRAM clock, the toggle register in sdram_io divided by its pad.
+# Scan shift runs the toggle register as data, so it is a clock only in func and capture.
+if {$mode ne "shift"} {
+  create_generated_clock -name sd_clk -source [get_ports core_clk] -divide_by 2 [get_ports sd_clk]
+}
+
+# Margins and corners
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Board at every port
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load $board_load [all_outputs]
+
+# Port groups
+set pci_inputs [get_ports {pci_ad[*] pci_cbe_n[*] pci_par pci_frame_n pci_irdy_n pci_trdy_n pci_devsel_n pci_stop_n pci_perr_n pci_req_n[*]}]
+set pci_outputs [get_ports {pci_ad[*] pci_cbe_n[*] pci_par pci_frame_n pci_irdy_n pci_trdy_n pci_devsel_n pci_stop_n pci_perr_n pci_gnt_n[*]}]
+set sd_inputs [get_ports {sd_dq[*]}]
+set sd_outputs [get_ports {sd_ras_n sd_cas_n sd_we_n sd_ba[*] sd_a[*] sd_dqm[*] sd_dq[*]}]
+
+# Functional pin budgets
+if {$mode in {flow func}} {
+  # PCI at its pins: valid 2 to 11 ns out, 7 ns setup and 0 hold in
+  set_input_delay -clock pci_clk -min 0.0 $pci_inputs
+  set_input_delay -clock pci_clk -max 23.0 $pci_inputs
+  set_output_delay -clock pci_clk -min -2.0 $pci_outputs
+  set_output_delay -clock pci_clk -max 19.0 $pci_outputs
+
+  # SDRAM against the forwarded clock at its pin, 1 ns of board flight each way
+  set_input_delay -clock sd_clk -min 4.5 $sd_inputs
+  set_input_delay -clock sd_clk -max 8.0 $sd_inputs
+  set_output_delay -clock sd_clk -min -0.8 $sd_outputs
+  set_output_delay -clock sd_clk -max 1.5 $sd_outputs
+}
+
+# Tester budgets in scan modes, a quarter of the period each way.
+# Chains 0 to 5 are on core_clk and 6, 7 on pci_clk, with chain i entering
+# at pci_ad[i] and leaving at pci_ad[i+8]. BIST start, done and fail use
+# pci_req_n[1] and pci_gnt_n[1:0] for the core.
+proc tester_budget {clock period inputs outputs} {
+  set share [expr {0.25 * $period}]
+  if {[llength $inputs]} {
+    set_input_delay -clock $clock -min 0.0 $inputs
+    set_input_delay -clock $clock -max $share $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay -clock $clock -min 0.0 $outputs
+    set_output_delay -clock $clock -max $share $outputs
+  }
+}
+
+if {$mode in {shift capture}} {
+  set core_scan_in [get_ports {pci_ad[0] pci_ad[1] pci_ad[2] pci_ad[3] pci_ad[4] pci_ad[5]}]
+  set core_scan_out [get_ports {pci_ad[8] pci_ad[9] pci_ad[10] pci_ad[11] pci_ad[12] pci_ad[13]}]
+  set bist_inputs [get_ports {pci_req_n[1]}]
+  set bist_outputs [get_ports {pci_gnt_n[*]}]
+  set pci_test_outputs [delete_from_list $pci_outputs [concat $core_scan_out $bist_outputs]]
+  tester_budget core_clk $core_period $bist_inputs [concat $core_scan_out $bist_outputs]
+  if {$mode eq "shift"} {
+    # Shift loads the chains, so the scan inputs count against their chain's clock
+    set pci_test_inputs [delete_from_list $pci_inputs [concat $core_scan_in $bist_inputs]]
+    tester_budget core_clk $core_period $core_scan_in {}
+    tester_budget core_clk $core_period $sd_inputs [concat $sd_outputs [get_ports sd_clk]]
+  } else {
+    set pci_test_inputs [delete_from_list $pci_inputs $bist_inputs]
+    tester_budget sd_clk [expr {2 * $core_period}] $sd_inputs $sd_outputs
+  }
+  tester_budget pci_clk $pci_period $pci_test_inputs $pci_test_outputs
+}
+
+if {$mode ne "shift"} {
+  # SDRAM outputs load only on the core edge where sd_clk falls, and the SDRAM
+  # samples them at the next rise, 7.5 ns later, which is the default setup edge.
+  # Hold is checked against the rise before that launch, one core period earlier,
+  # since no pad register loads on the core edge where sd_clk rises (the
+  # phase assertions in sdram_io prove it).
+  set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks sd_clk]
+
+  # Read data launched at an sd_clk rise is captured by falling-edge registers
+  # 2.5 core cycles later, and each beat stays for one sd_clk period. The capture
+  # registers load only in that phase (the read capture assertions in sdram_io).
+  set_multicycle_path -setup 3 -end -rise_from [get_clocks sd_clk] -fall_to [get_clocks core_clk]
+  set_multicycle_path -hold 1 -end -rise_from [get_clocks sd_clk] -fall_to [get_clocks core_clk]
+}
+
+# PCI crossing: Gray pointers, synchronized levels and held FIFO words are
+# bounded to one core period in both directions, with no hold relation.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pci_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pci_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pci_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pci_clk] -to [get_clocks core_clk]
+
+# Asynchronous resets, which reach only their synchronizers, bounded like crossings
+if {$mode in {flow func}} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n pci_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n pci_rst_n}]
+}
+
+# Test pins in the layout flow, timed as the tester drives them
+if {$mode eq "flow"} {
+  tester_budget core_clk $core_period [get_ports test_mode] {}
+  set_input_delay -clock core_clk -add_delay -min 0.0 [get_ports {pci_req_n[0]}]
+  set_input_delay -clock core_clk -add_delay -max [expr {0.25 * $core_period}] [get_ports {pci_req_n[0]}]
+
+  # The PCI request pad is the scan enable only in test modes, where the
+  # tester drives it, so its PCI budget does not reach the core's registers.
+  set_false_path -from [get_clocks pci_clk] -through [get_ports {pci_req_n[0]}] -to [get_clocks core_clk]
+}

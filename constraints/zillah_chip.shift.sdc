@@ -1,0 +1,14 @@
+# Zillah-HBMC scan shift
+
+set mode shift
+set core_period 40.0
+set pci_period 40.0
+source [file join [file dirname [info script]] zillah_chip.common.sdc]
+
+# Hold test mode and scan enable, whose pad is pci_req_n[0] in test mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {pci_req_n[0]}]
+
+# Hold both resets inactive, since the tester drives them from their pads
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports pci_rst_n]
