@@ -1,0 +1,50 @@
+# Zillah-HBMC chip sign-off
+
+include = "signoff/zillah_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/zillah_chip.v"
+def = "build/pnr/zillah_chip.def"
+gds = "build/pnr/zillah_chip.gds"
+
+# Each corner adds the pad views of its own supply and temperature
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zillah_chip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zillah_chip.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/zillah_chip.capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[timing.macro_pin]]
+name = ["*/pad"]
+reason = "The board's 10 pF on each pad's outside pin is above the pads' Liberty max_capacitance, while their delay tables reach it"
