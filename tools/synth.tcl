@@ -54,7 +54,8 @@ if {[llength $scan_nets]} {
   set_dont_touch $scan_nets
 }
 
-# Keep clock gates, also those that are always enabled
+# Keep every pad of the ring, read or not, and every clock gate, also one that is always enabled
+set_dont_touch [get_cells -quiet -filter "ref_name =~ sg13g2_IOPad*" *]
 set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 synthesize -effort medium -stages $build/stages
