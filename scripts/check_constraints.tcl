@@ -1,0 +1,80 @@
+# Constraint check on the placed chip
+
+# Fails on an endpoint that no constraint times and on a constraint that
+# names nothing. CHECK_DEF is the placed chip (or CHECK_NETLIST a netlist),
+# CHECK_SDC the constraints, by default the layout flow's file.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set sdc_file constraints/zillah_chip.common.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
+set failures 0
+
+# Read the slow views
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach master $sram_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Read the cell views and the placed chip, or the netlist before layout
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+foreach master $sram_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+if {[info exists ::env(CHECK_DEF)]} {
+  # The layout places the platform's bond pads over the pad ring
+  set bondpad $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+  if {[file exists $bondpad]} {
+    read_lef $bondpad
+  }
+  puts "check_constraints: reading $::env(CHECK_DEF)"
+  read_def $::env(CHECK_DEF)
+} else {
+  puts "check_constraints: reading $::env(CHECK_NETLIST)"
+  read_verilog $::env(CHECK_NETLIST)
+  link_design zillah_chip
+}
+
+# Read the constraints, keeping every message they raise
+puts "check_constraints: reading $sdc_file"
+utl::redirectStringBegin
+set read_error [catch {read_sdc $sdc_file} read_result]
+set messages [utl::redirectStringEnd]
+puts -nonewline $messages
+if {$read_error} {
+  puts "check_constraints: FAIL the constraints stop with: $read_result"
+  incr failures
+}
+
+# Fail on a query or exception that found nothing
+set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|is empty|no valid).*$} $messages]
+foreach line $unmatched {
+  puts "check_constraints: FAIL names nothing: [string trim $line]"
+  incr failures
+}
+if {![llength $unmatched]} {
+  puts "check_constraints: every name in the constraints matches an object"
+}
+
+# Fail on endpoints that no constraint times
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints
+set report [utl::redirectStringEnd]
+if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $report -> count]} {
+  puts -nonewline $report
+  puts "check_constraints: FAIL $count endpoints are unconstrained"
+  incr failures
+} else {
+  puts "check_constraints: no endpoint is unconstrained"
+}
+
+if {$failures} {
+  puts "check_constraints: $failures failures"
+  exit 1
+}
+puts "check_constraints: passed"
+exit 0
