@@ -1,0 +1,336 @@
+// SDRAM model for the unit benches
+
+module sdram_unit_model
+  import zillah_pkg::*;
+#(
+  // pad, board and device delays of read data, from the launching sd_clk edge
+  parameter real VALID_NS = 13.0,
+  parameter real HOLD_NS = 22.0,
+  parameter bit CHECK_INIT = 1'b1
+) (
+  input  logic sd_clk,
+  input  logic sd_ras_n,
+  input  logic sd_cas_n,
+  input  logic sd_we_n,
+  input  logic [1:0] sd_ba,
+  input  logic [11:0] sd_a,
+  input  logic [1:0] sd_dqm,
+  input  logic [15:0] sd_dq_out,
+  input  logic [15:0] sd_dq_oe,
+  output logic [15:0] sd_dq_in,
+  input  sd_timing_t timing
+);
+
+  localparam real CLOCK_NS = 15.0;
+  localparam longint INIT_CLOCKS = 6667;
+  localparam longint MAX_RAS_CLOCKS = 6667;
+
+  // Device state
+  logic [15:0] memory [int];
+  logic [15:0] launch_data [longint];
+
+  longint now = 0;
+  longint first_command = -1;
+  bit init_done = 1'b0;
+  int init_step = 0;
+  bit bank_open [4];
+  logic [11:0] bank_row [4];
+  longint act_at [4];
+  longint pre_at [4];
+  longint read_at [4];
+  longint write_end [4];
+  longint last_act = -100;
+  longint last_ref = -100;
+  longint last_mrs = -100;
+  longint last_read = -100;
+  longint last_write = -100;
+
+  // Figures for the benches
+  int errors = 0;
+  int activates = 0;
+  int precharges = 0;
+  int refreshes = 0;
+  int reads = 0;
+  int writes = 0;
+  int write_beats = 0;
+  int masked_bytes = 0;
+  longint max_open = 0;
+  longint max_ref_gap = 0;
+  longint max_debt = 0;
+  longint run_start = 0;
+  bit debt_reported = 1'b0;
+
+  initial begin
+    for (int b = 0; b < 4; b++) begin
+      bank_open[b] = 1'b0;
+      bank_row[b] = '0;
+      act_at[b] = -100;
+      pre_at[b] = -100;
+      read_at[b] = -100;
+      write_end[b] = -100;
+    end
+    sd_dq_in = 16'hdead;
+  end
+
+  function automatic int cell_address(input logic [1:0] bank, input logic [11:0] row, input logic [8:0] column);
+    return int'({bank, row, column});
+  endfunction
+
+  // Contents of a cell nobody wrote
+  function automatic logic [15:0] fresh(input int address);
+    return 16'(address) ^ 16'h5a5a ^ 16'(address >> 16);
+  endfunction
+
+  function automatic logic [15:0] peek(input int address);
+    if (memory.exists(address)) begin
+      return memory[address];
+    end
+    return fresh(address);
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    $display("MODEL ERROR at SDRAM clock %0d: %s", now, text);
+  endtask
+
+  task automatic need(input bit condition, input string text);
+    if (!condition) begin
+      fail(text);
+    end
+  endtask
+
+  function automatic longint at_least(input logic [3:0] value);
+    return (value == 4'd0) ? 1 : longint'(value);
+  endfunction
+
+  // Write bursts in progress
+  int write_left = 0;
+  logic [1:0] write_bank;
+  logic [11:0] write_row;
+  logic [8:0] write_column;
+  int write_index = 0;
+
+  // Decode and check each command on the rising edge
+  always @(posedge sd_clk) begin
+    logic [2:0] command;
+    now++;
+    command = {sd_ras_n, sd_cas_n, sd_we_n};
+
+    // write data of a burst in progress
+    if (write_left > 0) begin
+      logic [8:0] column;
+      int address;
+      logic [15:0] old;
+      logic [15:0] data;
+      column = {write_column[8:3], write_column[2:0] + 3'(write_index)};
+      address = cell_address(write_bank, write_row, column);
+      old = peek(address);
+      data = sd_dq_out;
+      need(sd_dq_oe == 16'hffff, "write data not driven on every bit");
+      if (sd_dqm[0]) begin
+        data[7:0] = old[7:0];
+        masked_bytes++;
+      end
+      if (sd_dqm[1]) begin
+        data[15:8] = old[15:8];
+        masked_bytes++;
+      end
+      memory[address] = data;
+      write_index++;
+      write_left--;
+      write_beats++;
+    end else begin
+      need(sd_dq_oe == 16'h0000 || command == 3'b100, "data driven outside a write burst");
+    end
+
+    // rows left open too long
+    for (int b = 0; b < 4; b++) begin
+      if (bank_open[b] && (now - act_at[b]) > max_open) begin
+        max_open = now - act_at[b];
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (bank_open[b] && (now - act_at[b]) == MAX_RAS_CLOCKS) begin
+        fail($sformatf("bank %0d open longer than 100 us", b));
+      end
+    end
+
+    // refresh debt, eight at most
+    if (init_done) begin
+      longint debt;
+      debt = (now - run_start) / longint'(timing.t_refi) - longint'(refreshes - 2);
+      if (debt > max_debt) begin
+        max_debt = debt;
+      end
+      if (debt > 8 && !debt_reported) begin
+        debt_reported = 1'b1;
+        fail("more than eight refreshes owed");
+      end
+    end
+
+    if (command != 3'b111) begin
+      if (first_command < 0) begin
+        first_command = now;
+        if (CHECK_INIT) begin
+          need(now >= INIT_CLOCKS, "command before the 100 us power-up wait");
+        end
+      end
+    end
+
+    case (command)
+      3'b011: begin
+        logic [1:0] b;
+        b = sd_ba;
+        need(init_done, "ACTIVATE before the mode register is loaded");
+        need(!bank_open[b], "ACTIVATE to an open bank");
+        need(now - pre_at[b] >= at_least(timing.t_rp), "tRP");
+        need(now - act_at[b] >= at_least(timing.t_rc), "tRC");
+        need(now - last_act >= at_least(timing.t_rrd), "tRRD");
+        need(now - last_ref >= at_least(timing.t_rfc), "tRFC before ACTIVATE");
+        need(now - last_mrs >= 2, "tMRD");
+        bank_open[b] = 1'b1;
+        bank_row[b] = sd_a;
+        act_at[b] = now;
+        last_act = now;
+        activates++;
+      end
+      3'b101, 3'b100: begin
+        logic [1:0] b;
+        bit is_write;
+        b = sd_ba;
+        is_write = !sd_we_n;
+        need(init_done, "column command before the mode register is loaded");
+        need(bank_open[b], "column command to an idle bank");
+        need(now - act_at[b] >= at_least(timing.t_rcd), "tRCD");
+        need(!sd_a[10], "auto precharge");
+        need(now - last_read >= 8 && now - last_write >= 8, "burst interrupted");
+        if (is_write) begin
+          need(now - last_read >= 10, "write too close to a read burst");
+          write_left = 8;
+          write_index = 0;
+          write_bank = b;
+          write_row = bank_row[b];
+          write_column = sd_a[8:0];
+          write_end[b] = now + 7;
+          last_write = now;
+          writes++;
+          // the first beat goes with the command
+          begin
+            logic [15:0] old;
+            logic [15:0] data;
+            int address;
+            address = cell_address(b, bank_row[b], sd_a[8:0]);
+            old = peek(address);
+            data = sd_dq_out;
+            need(sd_dq_oe == 16'hffff, "write data not driven on every bit");
+            if (sd_dqm[0]) begin
+              data[7:0] = old[7:0];
+              masked_bytes++;
+            end
+            if (sd_dqm[1]) begin
+              data[15:8] = old[15:8];
+              masked_bytes++;
+            end
+            memory[address] = data;
+            write_index = 1;
+            write_left = 7;
+            write_beats++;
+          end
+        end else begin
+          need(sd_dqm == 2'b00, "read with DQM set");
+          for (int k = 0; k < 8; k++) begin
+            logic [8:0] column;
+            column = {sd_a[8:3], sd_a[2:0] + 3'(k)};
+            launch_data[now + 1 + longint'(k)] = peek(cell_address(b, bank_row[b], column));
+          end
+          read_at[b] = now;
+          last_read = now;
+          reads++;
+        end
+      end
+      3'b010: begin
+        for (int b = 0; b < 4; b++) begin
+          if ((sd_a[10] || sd_ba == 2'(b)) && bank_open[b]) begin
+            need(now - act_at[b] >= at_least(timing.t_ras), "tRAS");
+            need(now - write_end[b] >= at_least(timing.t_wr), "tWR");
+            need(now - read_at[b] >= 7, "precharge cuts a read burst");
+            bank_open[b] = 1'b0;
+            pre_at[b] = now;
+          end
+        end
+        if (!init_done && CHECK_INIT) begin
+          need(init_step == 0 && sd_a[10], "init: expected PRECHARGE ALL first");
+          init_step = 1;
+        end
+        precharges++;
+      end
+      3'b001: begin
+        for (int b = 0; b < 4; b++) begin
+          need(!bank_open[b], "REFRESH with a bank open");
+          need(now - pre_at[b] >= at_least(timing.t_rp), "tRP before REFRESH");
+          need(now - act_at[b] >= at_least(timing.t_rc), "tRC before REFRESH");
+        end
+        need(now - last_ref >= at_least(timing.t_rfc), "tRFC between refreshes");
+        if (init_done) begin
+          if (refreshes > 2 && (now - last_ref) > max_ref_gap) begin
+            max_ref_gap = now - last_ref;
+          end
+        end else if (CHECK_INIT) begin
+          need(init_step == 1 || init_step == 2, "init: REFRESH out of order");
+          init_step++;
+        end
+        last_ref = now;
+        refreshes++;
+      end
+      3'b000: begin
+        for (int b = 0; b < 4; b++) begin
+          need(!bank_open[b], "mode register load with a bank open");
+        end
+        need(now - last_ref >= at_least(timing.t_rfc), "tRFC before mode register load");
+        need(sd_ba == 2'b00 && sd_a == 12'h023, $sformatf("mode register value %03h", sd_a));
+        if (CHECK_INIT) begin
+          need(init_step == 3, "init: mode register load out of order");
+        end
+        init_step = 4;
+        init_done = 1'b1;
+        run_start = now;
+        last_mrs = now;
+      end
+      3'b110: begin
+        fail("BURST TERMINATE");
+      end
+      default: begin
+      end
+    endcase
+
+    // drive read data launched at this edge
+    if (launch_data.exists(now)) begin
+      logic [15:0] beat;
+      beat = launch_data[now];
+      launch_data.delete(now);
+      fork
+        begin
+          #(VALID_NS);
+          sd_dq_in = beat;
+          #(HOLD_NS - VALID_NS);
+          sd_dq_in = 16'hdead;
+        end
+      join_none
+    end
+  end
+
+  // Bench access to the array
+  function automatic logic [15:0] read_cell(input int address);
+    return peek(address);
+  endfunction
+
+  // A model without the init check starts in the loaded state.
+  initial begin
+    if (!CHECK_INIT) begin
+      init_done = 1'b1;
+      init_step = 4;
+      refreshes = 2;
+    end
+  end
+
+endmodule
