@@ -89,15 +89,17 @@ if {$mode in {shift capture}} {
 
 if {$mode ne "shift"} {
   # SDRAM outputs load only on the core edge where sd_clk falls, and the SDRAM
-  # samples them at the next rise, 7.5 ns later, which is the default setup edge.
-  # Hold is checked against the rise before that launch, one core period earlier,
-  # since no pad register loads on the core edge where sd_clk rises (the
-  # phase assertions in sdram_io prove it).
+  # samples them at the next rise, 7.5 ns later, which is the default setup
+  # edge. Their hold is checked against the rise one core period before that
+  # launch, because no pad register loads on a core edge where sd_clk rises
+  # (the pad_phase assertions in sdram_io, with phase equal to sd_clk_toggle).
   set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks sd_clk]
 
-  # Read data launched at an sd_clk rise is captured by falling-edge registers
-  # 2.5 core cycles later, and each beat stays for one sd_clk period. The capture
-  # registers load only in that phase (the read capture assertions in sdram_io).
+  # Read data launched at an sd_clk rise is captured by the falling-edge
+  # registers 2.5 core cycles later, and each beat stands for a whole sd_clk
+  # period. fall_beat loads only on the falling edge inside the sd_clk high
+  # phase (its assertion in sdram_io), so setup moves two core periods out
+  # and hold stays on the capture edge before.
   set_multicycle_path -setup 3 -end -rise_from [get_clocks sd_clk] -fall_to [get_clocks core_clk]
   set_multicycle_path -hold 1 -end -rise_from [get_clocks sd_clk] -fall_to [get_clocks core_clk]
 }
