@@ -263,5 +263,202 @@ module zillah_core
   // SDRAM scheduler and pads
 
   // PCI units
+  logic [31:0] pci_bus_ad;
+  logic [3:0] pci_bus_cbe_n;
+  logic pci_bus_frame_n;
+  logic pci_bus_irdy_n;
+  logic pci_bus_trdy_n;
+  logic pci_bus_devsel_n;
+  logic pci_bus_stop_n;
+  logic [1:0] pci_bus_req_n;
+  logic pci_bus_address;
+  logic pci_address_parity_error;
+  logic pci_data_parity_error;
+  logic pci_target_ad_load;
+  logic [31:0] pci_target_ad;
+  logic pci_target_ad_drive;
+  logic pci_target_trdy_n;
+  logic pci_target_devsel_n;
+  logic pci_target_stop_n;
+  logic pci_target_drive;
+  logic pci_target_check;
+  logic pci_target_push;
+  in_msg_t pci_target_msg;
+  logic pci_target_parity;
+  logic pci_master_ad_load;
+  logic [31:0] pci_master_ad;
+  logic pci_master_ad_drive;
+  logic [3:0] pci_master_cbe_n;
+  logic pci_master_cbe_drive;
+  logic pci_master_frame_n;
+  logic pci_master_frame_drive;
+  logic pci_master_irdy_n;
+  logic pci_master_irdy_drive;
+  logic pci_master_check;
+  logic pci_master_push;
+  in_msg_t pci_master_msg;
+  logic pci_master_pending;
+  logic pci_master_own_address;
+  logic pci_bridge_req;
+  logic pci_bridge_gnt;
+  logic [1:0] pci_gnt_n_next;
+  logic [1:0] pci_gnt_n_now;
+  logic pci_data_check;
+
+  // Share the inbound port, the master first
+  assign pci_in_push = pci_master_push || pci_target_push;
+  assign pci_in_msg = pci_master_push ? pci_master_msg : pci_target_msg;
+  assign pci_data_check = pci_target_check || pci_master_check;
+  assign pci_evt_parity = pci_target_parity || pci_data_parity_error;
+
+  pci_io u_pci_io (
+    .clk(pci_clk),
+    .rst_n(pci_logic_rst_n),
+    .pad_rst_n(pci_pad_rst_n),
+    .test_mode(test_mode),
+    .pci_ad_in(pci_ad_in),
+    .pci_ad_out(pci_ad_out),
+    .pci_ad_oe(pci_ad_oe),
+    .pci_cbe_n_in(pci_cbe_n_in),
+    .pci_cbe_n_out(pci_cbe_n_out),
+    .pci_cbe_n_oe(pci_cbe_n_oe),
+    .pci_par_in(pci_par_in),
+    .pci_par_out(pci_par_out),
+    .pci_par_oe(pci_par_oe),
+    .pci_frame_n_in(pci_frame_n_in),
+    .pci_frame_n_out(pci_frame_n_out),
+    .pci_frame_n_oe(pci_frame_n_oe),
+    .pci_irdy_n_in(pci_irdy_n_in),
+    .pci_irdy_n_out(pci_irdy_n_out),
+    .pci_irdy_n_oe(pci_irdy_n_oe),
+    .pci_trdy_n_in(pci_trdy_n_in),
+    .pci_trdy_n_out(pci_trdy_n_out),
+    .pci_trdy_n_oe(pci_trdy_n_oe),
+    .pci_devsel_n_in(pci_devsel_n_in),
+    .pci_devsel_n_out(pci_devsel_n_out),
+    .pci_devsel_n_oe(pci_devsel_n_oe),
+    .pci_stop_n_in(pci_stop_n_in),
+    .pci_stop_n_out(pci_stop_n_out),
+    .pci_stop_n_oe(pci_stop_n_oe),
+    .pci_perr_n_out(pci_perr_n_out),
+    .pci_perr_n_oe(pci_perr_n_oe),
+    .pci_req_n(pci_req_n),
+    .pci_gnt_n(pci_gnt_n),
+    .bus_ad(pci_bus_ad),
+    .bus_cbe_n(pci_bus_cbe_n),
+    .bus_frame_n(pci_bus_frame_n),
+    .bus_irdy_n(pci_bus_irdy_n),
+    .bus_trdy_n(pci_bus_trdy_n),
+    .bus_devsel_n(pci_bus_devsel_n),
+    .bus_stop_n(pci_bus_stop_n),
+    .bus_req_n(pci_bus_req_n),
+    .bus_address(pci_bus_address),
+    .parity_error(pci_address_parity_error),
+    .data_parity_error(pci_data_parity_error),
+    .target_ad_load(pci_target_ad_load),
+    .target_ad(pci_target_ad),
+    .target_ad_drive(pci_target_ad_drive),
+    .target_trdy_n(pci_target_trdy_n),
+    .target_devsel_n(pci_target_devsel_n),
+    .target_stop_n(pci_target_stop_n),
+    .target_drive(pci_target_drive),
+    .master_ad_load(pci_master_ad_load),
+    .master_ad(pci_master_ad),
+    .master_ad_drive(pci_master_ad_drive),
+    .master_cbe_n(pci_master_cbe_n),
+    .master_cbe_drive(pci_master_cbe_drive),
+    .master_frame_n(pci_master_frame_n),
+    .master_frame_drive(pci_master_frame_drive),
+    .master_irdy_n(pci_master_irdy_n),
+    .master_irdy_drive(pci_master_irdy_drive),
+    .data_check(pci_data_check),
+    .gnt_n_next(pci_gnt_n_next),
+    .gnt_n_now(pci_gnt_n_now),
+    .scan_in(scan_in),
+    .scan_en(scan_en),
+    .scan_out(scan_out),
+    .bist_pin_start(bist_pin_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  pci_target u_pci_target (
+    .clk(pci_clk),
+    .rst_n(pci_logic_rst_n),
+    .test_mode(test_mode),
+    .core_down(core_down),
+    .bus_ad(pci_bus_ad),
+    .bus_cbe_n(pci_bus_cbe_n),
+    .bus_frame_n(pci_bus_frame_n),
+    .bus_irdy_n(pci_bus_irdy_n),
+    .bus_trdy_n(pci_bus_trdy_n),
+    .bus_stop_n(pci_bus_stop_n),
+    .bus_address(pci_bus_address),
+    .parity_error(pci_address_parity_error),
+    .own_address(pci_master_own_address),
+    .drive_trdy_n(pci_trdy_n_out),
+    .drive_stop_n(pci_stop_n_out),
+    .in_free(pci_in_free),
+    .master_pending(pci_master_pending),
+    .push(pci_target_push),
+    .msg(pci_target_msg),
+    .rd_valid(pci_rd_valid),
+    .rd_msg(pci_rd_msg),
+    .rd_pop(pci_rd_pop),
+    .ad_load(pci_target_ad_load),
+    .ad(pci_target_ad),
+    .ad_drive(pci_target_ad_drive),
+    .trdy_n(pci_target_trdy_n),
+    .devsel_n(pci_target_devsel_n),
+    .stop_n(pci_target_stop_n),
+    .drive(pci_target_drive),
+    .data_check(pci_target_check),
+    .evt_parity(pci_target_parity),
+    .evt_discard(pci_evt_discard)
+  );
+
+  pci_master u_pci_master (
+    .clk(pci_clk),
+    .rst_n(pci_logic_rst_n),
+    .test_mode(test_mode),
+    .core_down(core_down),
+    .pm_valid(pci_pm_valid),
+    .pm_msg(pci_pm_msg),
+    .pm_pop(pci_pm_pop),
+    .in_free(pci_in_free),
+    .done_push(pci_master_push),
+    .done_msg(pci_master_msg),
+    .done_pending(pci_master_pending),
+    .bus_ad(pci_bus_ad),
+    .bus_frame_n(pci_bus_frame_n),
+    .bus_irdy_n(pci_bus_irdy_n),
+    .bus_trdy_n(pci_bus_trdy_n),
+    .bus_devsel_n(pci_bus_devsel_n),
+    .bus_stop_n(pci_bus_stop_n),
+    .bridge_req(pci_bridge_req),
+    .bridge_gnt(pci_bridge_gnt),
+    .ad_load(pci_master_ad_load),
+    .ad(pci_master_ad),
+    .ad_drive(pci_master_ad_drive),
+    .cbe_n(pci_master_cbe_n),
+    .cbe_drive(pci_master_cbe_drive),
+    .frame_n(pci_master_frame_n),
+    .frame_drive(pci_master_frame_drive),
+    .irdy_n(pci_master_irdy_n),
+    .irdy_drive(pci_master_irdy_drive),
+    .data_check(pci_master_check),
+    .own_address(pci_master_own_address)
+  );
+
+  pci_arbiter u_pci_arbiter (
+    .clk(pci_clk),
+    .rst_n(pci_logic_rst_n),
+    .bus_address(pci_bus_address),
+    .bus_req_n(pci_bus_req_n),
+    .bridge_req(pci_bridge_req),
+    .bridge_gnt(pci_bridge_gnt),
+    .gnt_n_now(pci_gnt_n_now),
+    .gnt_n_next(pci_gnt_n_next)
+  );
 
 endmodule

@@ -1,0 +1,500 @@
+// PCI target for the memory and register windows
+
+module pci_target
+  import zillah_pkg::*;
+#(
+  parameter int DISCARD_BITS = 15
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic core_down,
+
+  // bus as sampled
+  input  logic [31:0] bus_ad,
+  input  logic [3:0] bus_cbe_n,
+  input  logic bus_frame_n,
+  input  logic bus_irdy_n,
+  input  logic bus_trdy_n,
+  input  logic bus_stop_n,
+  input  logic bus_address,
+  input  logic parity_error,
+  input  logic own_address,
+
+  // own TRDY# and STOP# as they will be sampled at the next edge
+  input  logic drive_trdy_n,
+  input  logic drive_stop_n,
+
+  // inbound FIFO, shared with the master
+  input  logic [4:0] in_free,
+  input  logic master_pending,
+  output logic push,
+  output in_msg_t msg,
+
+  // read stream
+  input  logic rd_valid,
+  input  rd_msg_t rd_msg,
+  output logic rd_pop,
+
+  // drive for the next edge
+  output logic ad_load,
+  output logic [31:0] ad,
+  output logic ad_drive,
+  output logic trdy_n,
+  output logic devsel_n,
+  output logic stop_n,
+  output logic drive,
+  output logic data_check,
+
+  // status pulses
+  output logic evt_parity,
+  output logic evt_discard
+);
+
+  localparam logic [23:2] WINDOW_END = '1;
+
+  typedef enum logic [2:0] {
+    T_IDLE,
+    T_DECODE,
+    T_WRITE,
+    T_READ,
+    T_STOP,
+    T_FLOAT
+  } target_state_t;
+
+  target_state_t state_q;
+  target_state_t state_next;
+
+  // transaction
+  logic hit_q;
+  logic reg_q;
+  logic write_q;
+  logic [3:0] command_q;
+  logic [1:0] order_q;
+  logic [23:2] addr_q;
+  logic addr_clk;
+  logic addr_enable;
+  logic [23:2] addr_next;
+
+  // posted data phase waiting for the next one or the end
+  logic held_valid_q;
+  logic [23:2] held_addr_q;
+  logic [3:0] held_byte_en_q;
+  logic [31:0] held_data_q;
+  logic held_clk;
+  logic flush_q;
+
+  // delayed read
+  logic delayed_valid_q;
+  logic delayed_reg_q;
+  logic [23:2] delayed_addr_q;
+  logic [1:0] delayed_order_q;
+  logic [3:0] delayed_command_q;
+  logic delayed_clk;
+  logic draining_q;
+  logic release_q;
+  logic popped_q;
+  logic last_popped_q;
+  logic live_q;
+  logic fresh_q;
+  logic [DISCARD_BITS-1:0] discard_q;
+  logic discard_clk;
+  logic discard_enable;
+
+  // bus terms
+  logic frame;
+  logic irdy;
+  logic trdy;
+  logic stop;
+  logic trdy_next;
+  logic stop_next;
+  logic done;
+  logic in_phase;
+  logic finish;
+  logic write_xfer;
+  logic mem_hit;
+  logic reg_hit;
+  logic command_ok;
+  logic capture;
+
+  // decisions
+  logic [4:0] need;
+  logic room;
+  logic match;
+  logic request_push;
+  logic held_push;
+  logic release_push;
+  logic drain_pop;
+  logic read_pop;
+  logic word_final;
+  logic transferred;
+  logic live_now;
+  logic certain;
+  logic uncertain;
+  logic can_final;
+  logic expire;
+  logic attempt;
+  logic claim;
+  logic out_trdy;
+  logic out_stop;
+  logic read_step;
+
+  assign frame = !bus_frame_n;
+  assign irdy = !bus_irdy_n;
+  assign trdy = !bus_trdy_n;
+  assign stop = !bus_stop_n;
+  assign trdy_next = !drive_trdy_n;
+  assign stop_next = !drive_stop_n;
+  assign done = irdy && (trdy || stop);
+
+  // Decode the windows and commands
+  assign mem_hit = bus_ad[31:24] == PCI_MEM_BASE[31:24];
+  assign reg_hit = bus_ad[31:12] == PCI_REG_BASE[31:12];
+
+  always_comb begin
+    case (bus_cbe_n)
+      4'b0110, 4'b0111, 4'b1100, 4'b1110, 4'b1111: command_ok = 1'b1;
+      default: command_ok = 1'b0;
+    endcase
+  end
+
+  assign capture = state_q == T_IDLE && bus_address && !own_address;
+
+  // The transaction ends at a completed phase without FRAME#. When IRDY#
+  // waits on a phase that TRDY# or STOP# will meet at the next edge, the
+  // end is known one clock early and the target releases the bus in time.
+  assign in_phase = state_q == T_WRITE || state_q == T_READ || state_q == T_STOP;
+  assign finish = in_phase && !frame
+               && ((done) || (irdy && (trdy_next || stop_next)));
+
+  assign write_xfer = write_q && irdy && trdy
+                   && (in_phase || state_q == T_FLOAT);
+
+  // Count every entry still owed to the inbound FIFO before a new phase
+  assign need = 5'(held_valid_q) + 5'(write_xfer) + 5'(trdy_next)
+              + 5'(release_q) + 5'd1;
+  assign room = !core_down && !master_pending && in_free >= need;
+
+  assign match = delayed_valid_q && !draining_q
+              && delayed_reg_q == reg_q
+              && delayed_addr_q == addr_q
+              && delayed_order_q == order_q
+              && delayed_command_q == command_q;
+
+  // Read phases. A word is put on AD only where the completion of the
+  // phase before it is known, because the bus is seen one clock late and
+  // a master may insert wait states.
+  assign transferred = irdy && trdy && !fresh_q;
+  assign live_now = live_q && !transferred;
+  assign certain = trdy_next && irdy && !done;
+  assign uncertain = trdy_next && !certain;
+  assign can_final = !trdy_next && !stop_next && irdy && !done;
+  assign word_final = rd_msg.last || !reg_q && addr_q == WINDOW_END
+                   || order_q != 2'b00;
+
+  always_comb begin
+    state_next = state_q;
+    claim = 1'b0;
+    out_trdy = 1'b0;
+    out_stop = 1'b0;
+    read_pop = 1'b0;
+    request_push = 1'b0;
+    read_step = 1'b0;
+    case (state_q)
+      T_IDLE: begin
+        if (capture) begin
+          state_next = T_DECODE;
+        end
+      end
+      T_DECODE: begin
+        if (!hit_q || parity_error) begin
+          state_next = T_IDLE;
+        end else begin
+          claim = 1'b1;
+          if (core_down) begin
+            out_stop = 1'b1;
+            state_next = T_STOP;
+          end else if (write_q) begin
+            if (room) begin
+              out_trdy = 1'b1;
+              out_stop = reg_q || order_q != 2'b00 || addr_q == WINDOW_END;
+              state_next = out_stop ? T_STOP : T_WRITE;
+            end else begin
+              out_stop = 1'b1;
+              state_next = T_STOP;
+            end
+          end else if (match) begin
+            read_step = 1'b1;
+          end else begin
+            request_push = !delayed_valid_q && !draining_q && !release_q
+                        && !master_pending && in_free != 5'd0;
+            out_stop = 1'b1;
+            state_next = T_STOP;
+          end
+        end
+      end
+      T_WRITE: begin
+        claim = 1'b1;
+        if (finish) begin
+          claim = 1'b0;
+          state_next = T_FLOAT;
+        end else if (!room || addr_next == WINDOW_END && trdy_next) begin
+          out_stop = 1'b1;
+          state_next = T_STOP;
+        end else begin
+          out_trdy = 1'b1;
+          if (addr_next == WINDOW_END) begin
+            out_stop = 1'b1;
+            state_next = T_STOP;
+          end
+        end
+      end
+      T_READ: begin
+        claim = 1'b1;
+        if (finish) begin
+          claim = 1'b0;
+          state_next = T_FLOAT;
+        end else begin
+          read_step = 1'b1;
+        end
+      end
+      T_STOP: begin
+        claim = 1'b1;
+        out_stop = 1'b1;
+        if (finish) begin
+          claim = 1'b0;
+          out_stop = 1'b0;
+          state_next = T_FLOAT;
+        end
+      end
+      default: begin
+        state_next = T_IDLE;
+      end
+    endcase
+
+    // Next read word, shared by the first phase and the burst
+    if (read_step) begin
+      state_next = T_READ;
+      if (uncertain) begin
+        out_trdy = 1'b0;
+      end else if (live_now && !certain) begin
+        out_trdy = 1'b1;
+      end else if (core_down || !rd_valid) begin
+        out_stop = 1'b1;
+        state_next = T_STOP;
+      end else if (!word_final || can_final) begin
+        read_pop = 1'b1;
+        out_trdy = 1'b1;
+        out_stop = word_final;
+        if (word_final) begin
+          state_next = T_STOP;
+        end
+      end
+    end
+  end
+
+  // Outputs, asserted low on the bus
+  assign drive = claim || state_q != T_IDLE && state_q != T_DECODE
+              && state_q != T_FLOAT;
+  assign devsel_n = !claim;
+  assign trdy_n = !out_trdy;
+  assign stop_n = !out_stop;
+  assign ad_drive = claim && !write_q;
+  assign ad_load = read_pop;
+  assign ad = rd_msg.data;
+
+  // Address of the next posted phase or the next read word
+  assign addr_next = addr_q + 22'(write_xfer);
+  assign addr_enable = capture || write_xfer || read_pop;
+
+  clock_gate u_addr_gate (
+    .clk(clk),
+    .enable(addr_enable),
+    .test_enable(test_mode),
+    .gclk(addr_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q <= '0;
+      hit_q <= 1'b0;
+      reg_q <= 1'b0;
+      write_q <= 1'b0;
+      command_q <= 4'h0;
+      order_q <= 2'b00;
+    end else if (capture) begin
+      addr_q <= bus_ad[23:2];
+      hit_q <= (mem_hit || reg_hit) && command_ok;
+      reg_q <= reg_hit;
+      write_q <= bus_cbe_n[0];
+      command_q <= bus_cbe_n;
+      order_q <= bus_ad[1:0];
+    end else begin
+      addr_q <= addr_q + 22'd1;
+    end
+  end
+
+  // Hold each posted phase until the next one or the end gives its last bit
+  assign held_push = held_valid_q && (write_xfer || flush_q);
+
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(write_xfer),
+    .test_enable(test_mode),
+    .gclk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_addr_q <= '0;
+      held_byte_en_q <= 4'h0;
+      held_data_q <= '0;
+    end else begin
+      held_addr_q <= addr_q;
+      held_byte_en_q <= ~bus_cbe_n;
+      held_data_q <= bus_ad;
+    end
+  end
+
+  // Record the delayed read that was pushed
+  clock_gate u_delayed_gate (
+    .clk(clk),
+    .enable(request_push),
+    .test_enable(test_mode),
+    .gclk(delayed_clk)
+  );
+
+  always_ff @(posedge delayed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delayed_reg_q <= 1'b0;
+      delayed_addr_q <= '0;
+      delayed_order_q <= 2'b00;
+      delayed_command_q <= 4'h0;
+    end else begin
+      delayed_reg_q <= reg_q;
+      delayed_addr_q <= addr_q;
+      delayed_order_q <= order_q;
+      delayed_command_q <= command_q;
+    end
+  end
+
+  // Discard a delayed read that its master does not repeat in time
+  assign attempt = state_q == T_DECODE && hit_q && !write_q && match;
+  assign discard_enable = request_push || attempt
+                       || delayed_valid_q && !(&discard_q);
+  assign expire = delayed_valid_q && (&discard_q) && state_q == T_IDLE;
+
+  clock_gate u_discard_gate (
+    .clk(clk),
+    .enable(discard_enable),
+    .test_enable(test_mode),
+    .gclk(discard_clk)
+  );
+
+  always_ff @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_q <= '0;
+    end else if (request_push || attempt) begin
+      discard_q <= '0;
+    end else begin
+      discard_q <= discard_q + 1'b1;
+    end
+  end
+
+  // Drop stream words after a release, up to and including the last
+  assign drain_pop = draining_q && rd_valid && !core_down;
+  assign rd_pop = read_pop || drain_pop;
+
+  assign release_push = release_q && !held_push && !master_pending && !core_down && in_free != 5'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= T_IDLE;
+      held_valid_q <= 1'b0;
+      flush_q <= 1'b0;
+      delayed_valid_q <= 1'b0;
+      draining_q <= 1'b0;
+      release_q <= 1'b0;
+      popped_q <= 1'b0;
+      last_popped_q <= 1'b0;
+      live_q <= 1'b0;
+      fresh_q <= 1'b0;
+    end else begin
+      state_q <= state_next;
+      flush_q <= state_q == T_FLOAT;
+
+      if (write_xfer) begin
+        held_valid_q <= 1'b1;
+      end else if (held_push) begin
+        held_valid_q <= 1'b0;
+      end
+
+      // read words on AD
+      if (capture) begin
+        live_q <= 1'b0;
+        fresh_q <= 1'b0;
+        popped_q <= 1'b0;
+        last_popped_q <= 1'b0;
+      end
+      if (read_step) begin
+        live_q <= read_pop || live_now && !certain;
+        fresh_q <= read_pop;
+      end
+      if (read_pop) begin
+        popped_q <= 1'b1;
+        last_popped_q <= rd_msg.last;
+      end
+
+      // delayed read bookkeeping
+      if (core_down) begin
+        delayed_valid_q <= 1'b0;
+        draining_q <= 1'b0;
+        release_q <= 1'b0;
+      end else begin
+        if (request_push) begin
+          delayed_valid_q <= 1'b1;
+        end
+        if (state_q == T_FLOAT && popped_q || expire) begin
+          delayed_valid_q <= 1'b0;
+          if (!last_popped_q) begin
+            draining_q <= 1'b1;
+            release_q <= 1'b1;
+          end
+        end
+        if (drain_pop && rd_msg.last) begin
+          draining_q <= 1'b0;
+        end
+        if (release_push) begin
+          release_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Check parity on accepted posted phases and on every address phase
+  assign data_check = write_xfer;
+  assign evt_parity = state_q == T_DECODE && parity_error;
+  assign evt_discard = expire && !core_down;
+
+  // Inbound message
+  assign push = held_push || request_push || release_push;
+
+  always_comb begin
+    msg = '0;
+    if (held_push) begin
+      msg.kind = reg_q ? IN_REG_WRITE : IN_MEM_WRITE;
+      msg.last = flush_q;
+      msg.addr = held_addr_q;
+      msg.byte_en = held_byte_en_q;
+      msg.data = held_data_q;
+    end else if (request_push) begin
+      msg.kind = reg_q ? IN_REG_READ : IN_MEM_READ;
+      msg.addr = addr_q;
+      msg.byte_en = ~bus_cbe_n;
+      msg.data = {30'd0, command_q == 4'b1100 ? 2'd3 : 2'd0};
+    end else begin
+      msg.kind = IN_READ_RELEASE;
+    end
+  end
+
+endmodule
