@@ -123,7 +123,11 @@ if {$mode eq "flow"} {
   set_input_delay -clock core_clk -add_delay -min 0.0 [get_ports {pci_req_n[0]}]
   set_input_delay -clock core_clk -add_delay -max [expr {0.25 * $core_period}] [get_ports {pci_req_n[0]}]
 
-  # The PCI request pad is the scan enable only in test modes, where the
-  # tester drives it, so its PCI budget does not reach the core's registers.
-  set_false_path -from [get_clocks pci_clk] -through [get_ports {pci_req_n[0]}] -to [get_clocks core_clk]
+  # The PCI request pads reach the core only as scan enable and BIST start,
+  # through gates that test_mode opens, so their PCI budget stops there.
+  set_false_path -from [get_clocks pci_clk] -through [get_ports {pci_req_n[*]}] -to [get_clocks core_clk]
+
+  # Core registers reach the PCI pads only through the test multiplexers
+  # (scan outputs, BIST done and fail), which the scan mode files time.
+  set_false_path -from [get_clocks core_clk] -to $pci_outputs
 }
