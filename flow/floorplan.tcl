@@ -43,34 +43,6 @@ make_tracks TopMetal2
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site sg13g2_cornerSite -offset $io_offset
 
-# Pad order, south and north from west to east, west and east from south to north
-set pci_ad_south {}
-for {set bit 19} {$bit >= 0} {incr bit -1} {
-  lappend pci_ad_south "pci_ad\[$bit\]"
-}
-set pci_ad_west {}
-for {set bit 20} {$bit <= 31} {incr bit} {
-  lappend pci_ad_west "pci_ad\[$bit\]"
-}
-set sd_dq_east {}
-for {set bit 0} {$bit <= 15} {incr bit} {
-  lappend sd_dq_east "sd_dq\[$bit\]"
-}
-set sd_a_north {}
-for {set bit 11} {$bit >= 2} {incr bit -1} {
-  lappend sd_a_north "sd_a\[$bit\]"
-}
-
-set pad_order(IO_WEST) [concat $pci_ad_west pci_clk \
-  {pci_cbe_n[3]} {pci_cbe_n[2]} {pci_cbe_n[1]} {pci_cbe_n[0]} \
-  pci_par pci_frame_n pci_irdy_n pci_trdy_n VDD VSS IOVDD IOVSS]
-set pad_order(IO_SOUTH) [concat core_clk rst_n test_mode $pci_ad_south VDD VSS]
-set pad_order(IO_NORTH) [concat pci_devsel_n pci_stop_n pci_perr_n pci_rst_n \
-  {pci_req_n[0]} {pci_req_n[1]} {pci_gnt_n[0]} {pci_gnt_n[1]} \
-  sd_ras_n sd_cas_n sd_we_n {sd_ba[1]} {sd_ba[0]} $sd_a_north VDD VSS]
-set pad_order(IO_EAST) [concat {sd_dqm[0]} $sd_dq_east {sd_dqm[1]} sd_clk \
-  {sd_a[1]} {sd_a[0]} VDD VSS IOVDD IOVSS]
-
 # Find the pad on a port, or a supply pad by its kind and edge
 set supply_master(VDD) sg13g2_IOPadVdd
 set supply_master(VSS) sg13g2_IOPadVss

@@ -9,6 +9,34 @@ set io_pitch 82.0
 set io_end_gap 1.0
 set core_offset 345.0
 
+# Pad order, south and north from west to east, west and east from south to north
+set pci_ad_south {}
+for {set bit 19} {$bit >= 0} {incr bit -1} {
+  lappend pci_ad_south "pci_ad\[$bit\]"
+}
+set pci_ad_west {}
+for {set bit 20} {$bit <= 31} {incr bit} {
+  lappend pci_ad_west "pci_ad\[$bit\]"
+}
+set sd_dq_east {}
+for {set bit 0} {$bit <= 15} {incr bit} {
+  lappend sd_dq_east "sd_dq\[$bit\]"
+}
+set sd_a_north {}
+for {set bit 11} {$bit >= 2} {incr bit -1} {
+  lappend sd_a_north "sd_a\[$bit\]"
+}
+
+set pad_order(IO_WEST) [concat $pci_ad_west pci_clk \
+  {pci_cbe_n[3]} {pci_cbe_n[2]} {pci_cbe_n[1]} {pci_cbe_n[0]} \
+  pci_par pci_frame_n pci_irdy_n pci_trdy_n VDD VSS IOVDD IOVSS]
+set pad_order(IO_SOUTH) [concat core_clk rst_n test_mode $pci_ad_south VDD VSS]
+set pad_order(IO_NORTH) [concat pci_devsel_n pci_stop_n pci_perr_n pci_rst_n \
+  {pci_req_n[0]} {pci_req_n[1]} {pci_gnt_n[0]} {pci_gnt_n[1]} \
+  sd_ras_n sd_cas_n sd_we_n {sd_ba[1]} {sd_ba[0]} $sd_a_north VDD VSS]
+set pad_order(IO_EAST) [concat {sd_dqm[0]} $sd_dq_east {sd_dqm[1]} sd_clk \
+  {sd_a[1]} {sd_a[0]} VDD VSS IOVDD IOVSS]
+
 # Macros
 set sram_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -5,8 +5,10 @@ source $flow_dir/settings.tcl
 
 set pdk_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set build_dir $::env(PNR_BUILD)
-file mkdir $build_dir
+set build_dir build/pnr
+if {[info exists ::env(PNR_BUILD)]} {
+  set build_dir $::env(PNR_BUILD)
+}
 
 set lef_files [list \
   $pdk_refs/sg13g2_stdcell/lef/sg13g2_tech.lef \
@@ -59,7 +61,68 @@ proc save_stage {name} {
   puts "saved stage $name"
 }
 
-# Snap a length to the placement grid
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
+# Return the pad instance on a port
+proc port_pad {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no pad on port $port"
+}
+
+# Return the net on a pad's core-side pin
+proc pad_net {port pin} {
+  set net [[[port_pad $port] findITerm $pin] getNet]
+  if {$net == "NULL"} {
+    error "pad of $port has nothing on $pin"
+  }
+  return $net
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to its pad
+proc clock_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net == "NULL"} {
+      return {}
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return [list [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName] $inverted]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      error "clock of [[$iterm getInst] getName] passes $master [$inst getName]"
+    }
+  }
+  error "clock of [[$iterm getInst] getName] is too deep"
+}
+
+# Find a net by a name pattern
+proc find_net {pattern} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match $pattern [$net getName]]} {
+      return $net
+    }
+  }
+  return {}
 }
