@@ -55,3 +55,9 @@ equiv-synth: $(SYNTH_NETLIST) $(EQUIV_REF) tools/equiv/zillah_chip.job.in
 # Scan is inserted in layout, so the placed netlist is compared out of test mode
 equiv-placed: $(EQUIV_REF) tools/equiv/zillah_chip.job.in
 	$(call equiv_job,placed,$(PLACED_NETLIST),{test_mode: 0})
+
+# Hold the netlist to the scan structure that layout stitches
+.PHONY: synth-check
+synth-check: $(SYNTH_NETLIST)
+	@cat $(SYNTH_BUILD)/scan.rpt
+	@grep -qx 'faults 0' $(SYNTH_BUILD)/scan.rpt

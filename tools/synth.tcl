@@ -47,9 +47,17 @@ foreach port [get_ports -filter "direction == bidirect" *] {
   set_false_path -from $port -to $port
 }
 
+# Cut the paths that only test_mode opens. Synthesis cuts paths at a case
+# analysis pin but carries no constant through the logic behind it, so the
+# test multiplexers at the PCI pads would look like crossings here.
+set pci_pads [get_ports {pci_ad[*] pci_cbe_n[*] pci_par pci_frame_n pci_irdy_n pci_trdy_n pci_devsel_n pci_stop_n pci_perr_n pci_gnt_n[*]}]
+set_false_path -from [get_clocks core_clk] -to $pci_pads
+set_false_path -from [get_clocks pci_clk] -through [get_ports {pci_req_n[*]}] -to [get_clocks core_clk]
+
 # Keep the scan nets that layout reconnects: the enable, the chain inputs and
-# the tied chain outputs, which must each stay a net of its own tie cell
-set scan_nets [get_nets -quiet -hierarchical {scan_en scan_in* scan_out*}]
+# the tied chain outputs, which must each stay a net of its own tie cell.
+# Only the core's names are kept, since a second kept name for one net drops both.
+set scan_nets [get_nets -quiet -hierarchical -filter "full_name =~ u_core/scan_*" *]
 if {[llength $scan_nets]} {
   set_dont_touch $scan_nets
 }
@@ -112,20 +120,41 @@ foreach unit [concat [lsearch -all -inline -not $units all] all] {
 }
 close $report
 
-# Check that each scan net kept its name, and that each chain output is a net of its own tie cell
+# Check the scan structure that layout stitches: the enable and the chain
+# inputs under their own names, and behind each scan output pad a tie cell
+# of its own, which layout replaces by the chain's last flop
 set report [open $build/scan.rpt w]
-set missing 0
-foreach name [concat u_core/scan_en [lmap i {0 1 2 3 4 5 6 7} { string cat u_core/scan_in\[$i\] }]] {
-  set found [llength [get_nets -quiet $name]]
-  puts $report "[expr {$found ? {kept} : {missing}}] $name"
-  if {!$found} { incr missing }
+set faults 0
+foreach name [concat scan_en [lmap index {0 1 2 3 4 5 6 7} { string cat scan_in\[$index\] }]] {
+  set nets [concat [get_nets -quiet u_core/$name] [get_nets -quiet u_core/u_pci_io/$name]]
+  if {[llength $nets]} {
+    puts $report "kept $name as [get_full_name [lindex $nets 0]]"
+  } else {
+    puts $report "missing $name"
+    incr faults
+  }
 }
-set tie_nets {}
-foreach pin [get_pins -quiet -hierarchical */L_LO] {
-  lappend tie_nets [get_full_name [$pin net]]
+set ties {}
+foreach index {0 1 2 3 4 5 6 7} {
+  set pad_pin [get_pins -quiet [format {gen_pci_ad\[%d\].u_pad/c2p} [expr {$index + 8}]]]
+  set tie {}
+  if {[llength $pad_pin]} {
+    foreach cell [get_fanin -to $pad_pin -only_cells -levels 4] {
+      if {[get_property $cell ref_name] eq "sg13g2_tielo"} {
+        set tie [get_full_name $cell]
+      }
+    }
+  }
+  if {$tie eq {} || $tie in $ties} {
+    puts $report "missing a tie cell of its own for scan_out\[$index\] at pci_ad\[[expr {$index + 8}]\]"
+    incr faults
+  } else {
+    puts $report "tied scan_out\[$index\] by $tie"
+  }
+  lappend ties $tie
 }
-puts $report "tie cells driving a net of their own: [llength [lsort -unique $tie_nets]]"
+puts $report "faults $faults"
 close $report
-if {$missing} {
-  flow_warning "$missing scan nets are missing from the netlist, see $build/scan.rpt"
+if {$faults} {
+  flow_warning "the scan structure has $faults faults, see $build/scan.rpt"
 }
