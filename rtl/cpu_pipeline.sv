@@ -172,6 +172,9 @@ module cpu_pipeline (
   assign request_q2_next = request_q1 & ~front_flush;
   assign outstanding = {1'b0, queue_count_next} + {2'b00, request_q1_next} + {2'b00, request_q2_next};
 
+  // the fetch queue never overflows
+  assert property (@(posedge clk) disable iff (!pipe_rst_n) ~(queue_push & ~queue_pop & ~front_flush & (queue_count == 2'd3)));
+
   // issue a fetch only when the queue can take every word in flight
   always_ff @(posedge clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
