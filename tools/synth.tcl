@@ -120,6 +120,30 @@ foreach unit [concat [lsearch -all -inline -not $units all] all] {
 }
 close $report
 
+# Summarize setup slack by capturing clock, at registers and at the ports it times
+proc worst_of {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+set report [open $build/timing.rpt w]
+puts $report [format "%-10s %10s %10s" clock registers ports]
+foreach clock {core_clk pci_clk sd_clk} {
+  set register_slack [worst_of [all_registers -clock $clock -data_pins]]
+  set output_ports [expr {$clock eq "sd_clk" ? [get_ports {sd_ras_n sd_cas_n sd_we_n sd_ba* sd_a* sd_dqm* sd_dq*}] : {}}]
+  if {$clock eq "pci_clk"} {
+    set output_ports [get_ports {pci_ad* pci_cbe_n* pci_par pci_frame_n pci_irdy_n pci_trdy_n pci_devsel_n pci_stop_n pci_perr_n pci_gnt_n*}]
+  }
+  set output_slack [worst_of $output_ports]
+  puts $report [format "%-10s %10s %10s" $clock \
+    [expr {$register_slack < 1e29 ? [format %.3f $register_slack] : "untimed"}] \
+    [expr {$output_slack < 1e29 ? [format %.3f $output_slack] : "untimed"}]]
+}
+puts $report "worst [format %.3f [worst_slack -max]] total [format %.3f [total_negative_slack -max]]"
+close $report
+
 # Check the scan structure that layout stitches: the enable and the chain
 # inputs under their own names, and behind each scan output pad a tie cell
 # of its own, which layout replaces by the chain's last flop
