@@ -257,6 +257,143 @@ module zillah_core
   assign scan_out = scan_out_tie;
 
   // Processor and caches
+  logic fetch_valid;
+  logic [31:2] fetch_pc;
+  logic [31:0] fetch_instr;
+  logic fetch_hit;
+  logic fetch_miss;
+  logic [31:2] fetch_miss_pc;
+  logic fetch_invalidate;
+  logic icache_busy;
+  logic mem_valid;
+  logic mem_load;
+  logic mem_store;
+  logic mem_fence;
+  logic [31:0] mem_addr;
+  logic [1:0] mem_size;
+  logic mem_unsigned;
+  logic [31:0] mem_wdata;
+  logic mem_flush;
+  logic mem_hold_load;
+  logic mem_hold_store;
+  logic [31:0] mem_rdata;
+  logic mem_replay;
+  logic dcache_busy;
+
+  cpu_pipeline u_cpu (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .cpu_run(cpu_run),
+    .cpu_halted(cpu_halted),
+    .fetch_valid(fetch_valid),
+    .fetch_pc(fetch_pc),
+    .fetch_instr(fetch_instr),
+    .fetch_hit(fetch_hit),
+    .fetch_miss(fetch_miss),
+    .fetch_miss_pc(fetch_miss_pc),
+    .fetch_invalidate(fetch_invalidate),
+    .icache_busy(icache_busy),
+    .mem_valid(mem_valid),
+    .mem_load(mem_load),
+    .mem_store(mem_store),
+    .mem_fence(mem_fence),
+    .mem_addr(mem_addr),
+    .mem_size(mem_size),
+    .mem_unsigned(mem_unsigned),
+    .mem_wdata(mem_wdata),
+    .mem_flush(mem_flush),
+    .mem_hold_load(mem_hold_load),
+    .mem_hold_store(mem_hold_store),
+    .mem_rdata(mem_rdata),
+    .mem_replay(mem_replay),
+    .dcache_busy(dcache_busy)
+  );
+
+  icache u_icache (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .fetch_valid(fetch_valid),
+    .fetch_pc(fetch_pc),
+    .fetch_instr(fetch_instr),
+    .fetch_hit(fetch_hit),
+    .fetch_miss(fetch_miss),
+    .fetch_miss_pc(fetch_miss_pc),
+    .fetch_invalidate(fetch_invalidate),
+    .busy(icache_busy),
+    .ic_miss_valid(ic_miss_valid),
+    .ic_miss_line(ic_miss_line),
+    .ic_miss_word(ic_miss_word),
+    .ic_miss_ready(ic_miss_ready),
+    .refill_valid(refill_valid),
+    .refill_dcache(refill_dcache),
+    .refill_word(refill_word),
+    .refill_data(refill_data),
+    .bist_cmd(bist_cmd),
+    .bist_dout(ic_bist_dout)
+  );
+
+  dcache u_dcache (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .cpu_run(cpu_run),
+    .mem_valid(mem_valid),
+    .mem_load(mem_load),
+    .mem_store(mem_store),
+    .mem_fence(mem_fence),
+    .mem_addr(mem_addr),
+    .mem_size(mem_size),
+    .mem_unsigned(mem_unsigned),
+    .mem_wdata(mem_wdata),
+    .mem_flush(mem_flush),
+    .mem_hold_load(mem_hold_load),
+    .mem_hold_store(mem_hold_store),
+    .mem_rdata(mem_rdata),
+    .mem_replay(mem_replay),
+    .busy(dcache_busy),
+    .dc_miss_valid(dc_miss_valid),
+    .dc_miss_line(dc_miss_line),
+    .dc_miss_word(dc_miss_word),
+    .dc_miss_ready(dc_miss_ready),
+    .refill_valid(refill_valid),
+    .refill_dcache(refill_dcache),
+    .refill_word(refill_word),
+    .refill_data(refill_data),
+    .io_valid(io_valid),
+    .io_write(io_write),
+    .io_addr(io_addr),
+    .io_wdata(io_wdata),
+    .io_byte_en(io_byte_en),
+    .io_ready(io_ready),
+    .io_rvalid(io_rvalid),
+    .io_rdata(io_rdata),
+    .snoop_valid(snoop_valid),
+    .snoop_line(snoop_line),
+    .snoop_write(snoop_write),
+    .snoop_buf_line(snoop_buf_line),
+    .snoop_ready(snoop_ready),
+    .snoop_done(snoop_done),
+    .snoop_dirty(snoop_dirty),
+    .snoop_release(snoop_release),
+    .cb_alloc_valid(cb_alloc_valid),
+    .cb_alloc_ready(cb_alloc_ready),
+    .cb_alloc_line(cb_alloc_line),
+    .cb_queue_valid(cb_queue_valid),
+    .cb_queue_addr(cb_queue_addr),
+    .cb_queue_buf(cb_queue_buf),
+    .cb_queue_ready(cb_queue_ready),
+    .pb_valid(pb_valid),
+    .pb_line(pb_line),
+    .pb_word(pb_word),
+    .pb_data(pb_data),
+    .pb_byte_en(pb_byte_en),
+    .pb_merge(pb_merge),
+    .pb_ready(pb_ready),
+    .bist_cmd(bist_cmd),
+    .bist_dout(dc_bist_dout)
+  );
 
   // Crossbar, configuration and buffer manager
 
