@@ -31,6 +31,8 @@ module sdram_unit_model
 
   longint now = 0;
   longint first_command = -1;
+  longint clock_base = 0;
+  bit held_by_reset [4];
   bit init_done = 1'b0;
   int init_step = 0;
   bit bank_open [4];
@@ -59,6 +61,8 @@ module sdram_unit_model
   longint max_debt = 0;
   longint run_start = 0;
   bit debt_reported = 1'b0;
+  longint refresh_timer = 0;
+  longint debt = 0;
 
   initial begin
     for (int b = 0; b < 4; b++) begin
@@ -68,6 +72,7 @@ module sdram_unit_model
       pre_at[b] = -100;
       read_at[b] = -100;
       write_end[b] = -100;
+      held_by_reset[b] = 1'b0;
     end
     sd_dq_in = 16'hdead;
   end
@@ -145,20 +150,23 @@ module sdram_unit_model
 
     // rows left open too long
     for (int b = 0; b < 4; b++) begin
-      if (bank_open[b] && (now - act_at[b]) > max_open) begin
+      if (bank_open[b] && !held_by_reset[b] && (now - act_at[b]) > max_open) begin
         max_open = now - act_at[b];
       end
     end
     for (int b = 0; b < 4; b++) begin
-      if (bank_open[b] && (now - act_at[b]) == MAX_RAS_CLOCKS) begin
+      if (bank_open[b] && !held_by_reset[b] && (now - act_at[b]) == MAX_RAS_CLOCKS) begin
         fail($sformatf("bank %0d open longer than 100 us", b));
       end
     end
 
     // refresh debt, eight at most
     if (init_done) begin
-      longint debt;
-      debt = (now - run_start) / longint'(timing.t_refi) - longint'(refreshes - 2);
+      refresh_timer++;
+      if (refresh_timer >= longint'(timing.t_refi)) begin
+        refresh_timer = 0;
+        debt++;
+      end
       if (debt > max_debt) begin
         max_debt = debt;
       end
@@ -172,7 +180,7 @@ module sdram_unit_model
       if (first_command < 0) begin
         first_command = now;
         if (CHECK_INIT) begin
-          need(now >= INIT_CLOCKS, "command before the 100 us power-up wait");
+          need(now - clock_base >= INIT_CLOCKS, "command before the 100 us power-up wait");
         end
       end
     end
@@ -255,6 +263,7 @@ module sdram_unit_model
             need(now - write_end[b] >= at_least(timing.t_wr), "tWR");
             need(now - read_at[b] >= 7, "precharge cuts a read burst");
             bank_open[b] = 1'b0;
+            held_by_reset[b] = 1'b0;
             pre_at[b] = now;
           end
         end
@@ -272,6 +281,7 @@ module sdram_unit_model
         end
         need(now - last_ref >= at_least(timing.t_rfc), "tRFC between refreshes");
         if (init_done) begin
+          debt--;
           if (refreshes > 2 && (now - last_ref) > max_ref_gap) begin
             max_ref_gap = now - last_ref;
           end
@@ -318,6 +328,23 @@ module sdram_unit_model
       join_none
     end
   end
+
+  // The controller was reset: expect the power-up sequence again. Its
+  // bursts end with the clock, and a row it left open stays open through
+  // the wait, which the tRAS check leaves to the note below.
+  function automatic void restart();
+    first_command = -1;
+    clock_base = now;
+    init_done = 1'b0;
+    init_step = 0;
+    write_left = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_open[b]) begin
+        held_by_reset[b] = 1'b1;
+        $display("MODEL NOTE: bank %0d open across the controller reset", b);
+      end
+    end
+  endfunction
 
   // Bench access to the array
   function automatic logic [15:0] read_cell(input int address);
