@@ -12,3 +12,10 @@ set_case_analysis 0 [get_ports {pci_req_n[0]}]
 # Hold both resets inactive, since the tester drives them from their pads
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports pci_rst_n]
+
+# Disable the scan data check of every scan flop, since the scan enable is
+# held low here and the timer does not apply the cells' conditions
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbp*" *]
+if {[llength $scan_flops]} {
+  set_disable_timing -from CLK -to SCD $scan_flops
+}
