@@ -60,13 +60,30 @@ if {![llength $unmatched]} {
   puts "check_constraints: every name in the constraints matches an object"
 }
 
-# Fail on endpoints that no constraint times
+# Fail on endpoints that no constraint times. The timer's list also holds
+# endpoints that only a set_max_delay bounds (the asynchronous resets), so
+# each one is looked up for a constrained path before it counts.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints
 set report [utl::redirectStringEnd]
-if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $report -> count]} {
-  puts -nonewline $report
-  puts "check_constraints: FAIL $count endpoints are unconstrained"
+set unconstrained {}
+foreach line [split $report \n] {
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+    lappend unconstrained $name
+  }
+}
+foreach name [lrange $unconstrained 0 19] {
+  puts "check_constraints: unconstrained endpoint $name"
+}
+if {[llength $unconstrained]} {
+  puts "check_constraints: FAIL [llength $unconstrained] endpoints are unconstrained"
   incr failures
 } else {
   puts "check_constraints: no endpoint is unconstrained"
