@@ -1272,6 +1272,8 @@ module bufmgr
   assert property (@(posedge clk) disable iff (!rst_n)
     (alloc_event & ~cb_take_reserve) |-> free_lines[alloc_line]);
   assert property (@(posedge clk) disable iff (!rst_n)
+    reserve_fill |-> ~alloc_event);
+  assert property (@(posedge clk) disable iff (!rst_n)
     (pb_valid & pb_ready) |-> engine_user[pb_line]);
   assert property (@(posedge clk) disable iff (!rst_n)
     (sb_fetch_valid & sb_fetch_ready) |-> engine_user[sb_fetch_line]);

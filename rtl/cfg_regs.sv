@@ -177,6 +177,9 @@ module cfg_regs
     logic cfg_addr_clk;
     logic scratch_clk;
     logic timing_clk;
+    logic [7:0] cfg_addr_lane;
+    logic [7:0] scratch_lane;
+    logic [TIMING_WIDTH-1:0] timing_lane;
 
     clock_gate u_cfg_addr_gate (
       .clk(clk),
@@ -202,32 +205,37 @@ module cfg_regs
     // The gates are transparent in test mode, so each lane also checks its strobe.
     always_ff @(posedge cfg_addr_clk or negedge rst_n) begin
       if (!rst_n) begin
-        cfg_addr[8*b+:8] <= '0;
+        cfg_addr_lane <= '0;
       end else if (cfg_addr_write[b]) begin
-        cfg_addr[8*b+:8] <= hwdata[8*b+:8];
+        cfg_addr_lane <= hwdata[8*b+:8];
       end
     end
 
     always_ff @(posedge scratch_clk or negedge rst_n) begin
       if (!rst_n) begin
-        scratch[8*b+:8] <= '0;
+        scratch_lane <= '0;
       end else if (scratch_write[b]) begin
-        scratch[8*b+:8] <= hwdata[8*b+:8];
+        scratch_lane <= hwdata[8*b+:8];
       end
     end
 
     always_ff @(posedge timing_clk or negedge rst_n) begin
       if (!rst_n) begin
-        timing[8*b+:TIMING_WIDTH] <= TIMING_RESET[8*b+:TIMING_WIDTH];
+        timing_lane <= TIMING_RESET[8*b+:TIMING_WIDTH];
       end else if (timing_write[b]) begin
-        timing[8*b+:TIMING_WIDTH] <= hwdata[8*b+:TIMING_WIDTH];
+        timing_lane <= hwdata[8*b+:TIMING_WIDTH];
       end
     end
+
+    assign cfg_addr[8*b+:8] = cfg_addr_lane;
+    assign scratch[8*b+:8] = scratch_lane;
+    assign timing[8*b+:TIMING_WIDTH] = timing_lane;
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_refresh_lane
     localparam int REFRESH_WIDTH = (b == 1) ? 4 : 8;
     logic refresh_clk;
+    logic [REFRESH_WIDTH-1:0] refresh_lane;
 
     clock_gate u_refresh_gate (
       .clk(clk),
@@ -238,11 +246,13 @@ module cfg_regs
 
     always_ff @(posedge refresh_clk or negedge rst_n) begin
       if (!rst_n) begin
-        refresh[8*b+:REFRESH_WIDTH] <= REFRESH_RESET[8*b+:REFRESH_WIDTH];
+        refresh_lane <= REFRESH_RESET[8*b+:REFRESH_WIDTH];
       end else if (refresh_write[b]) begin
-        refresh[8*b+:REFRESH_WIDTH] <= hwdata[8*b+:REFRESH_WIDTH];
+        refresh_lane <= hwdata[8*b+:REFRESH_WIDTH];
       end
     end
+
+    assign refresh[8*b+:REFRESH_WIDTH] = refresh_lane;
   end
 
   assign sd_timing.t_rcd = timing[3:0];

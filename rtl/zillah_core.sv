@@ -397,7 +397,266 @@ module zillah_core
 
   // Crossbar, configuration and buffer manager
 
+  // buffer line requests for the crossbar
+  logic bm_line_valid;
+  sched_req_t bm_line_req;
+  logic bm_line_ready;
+
+  // PCI register accesses and master completions
+  logic bm_reg_valid;
+  logic bm_reg_write;
+  logic [11:2] bm_reg_index;
+  logic [31:0] bm_reg_wdata;
+  logic [3:0] bm_reg_byte_en;
+  logic bm_reg_ready;
+  logic bm_reg_rvalid;
+  logic [31:0] bm_reg_rdata;
+  logic bm_done_valid;
+  logic bm_done_last;
+  logic bm_done_error;
+  logic [31:0] bm_done_data;
+
+  // register bus
+  logic [11:2] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [31:0] ahb_hwdata;
+  logic [3:0] ahb_hwstrb;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic cfg_master_abort;
+  logic [31:0] cfg_pci_address;
+
+  xbar u_xbar (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .ic_miss_valid(ic_miss_valid),
+    .ic_miss_line(ic_miss_line),
+    .ic_miss_word(ic_miss_word),
+    .ic_miss_ready(ic_miss_ready),
+    .dc_miss_valid(dc_miss_valid),
+    .dc_miss_line(dc_miss_line),
+    .dc_miss_word(dc_miss_word),
+    .dc_miss_ready(dc_miss_ready),
+    .line_valid(bm_line_valid),
+    .line_req(bm_line_req),
+    .line_ready(bm_line_ready),
+    .sq_valid(sq_valid),
+    .sq_req(sq_req),
+    .sq_ready(sq_ready),
+    .io_valid(io_valid),
+    .io_write(io_write),
+    .io_addr(io_addr),
+    .io_wdata(io_wdata),
+    .io_byte_en(io_byte_en),
+    .io_ready(io_ready),
+    .io_rvalid(io_rvalid),
+    .io_rdata(io_rdata),
+    .io_error(io_error),
+    .pm_push(pm_push),
+    .pm_msg(pm_msg),
+    .pm_ready(pm_ready),
+    .pci_down(pci_down),
+    .done_valid(bm_done_valid),
+    .done_last(bm_done_last),
+    .done_error(bm_done_error),
+    .done_data(bm_done_data),
+    .reg_valid(bm_reg_valid),
+    .reg_write(bm_reg_write),
+    .reg_index(bm_reg_index),
+    .reg_wdata(bm_reg_wdata),
+    .reg_byte_en(bm_reg_byte_en),
+    .reg_ready(bm_reg_ready),
+    .reg_rvalid(bm_reg_rvalid),
+    .reg_rdata(bm_reg_rdata),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hwdata(ahb_hwdata),
+    .hwstrb(ahb_hwstrb),
+    .hready(ahb_hready),
+    .hrdata(ahb_hrdata),
+    .cfg_addr(cfg_pci_address),
+    .master_abort(cfg_master_abort)
+  );
+
+  cfg_regs u_cfg_regs (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .hsel(1'b1),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hwdata(ahb_hwdata),
+    .hwstrb(ahb_hwstrb),
+    .hready(ahb_hready),
+    .hreadyout(ahb_hready),
+    .hrdata(ahb_hrdata),
+    .cpu_run(cpu_run),
+    .cpu_halted(cpu_halted),
+    .bist_reg_start(bist_reg_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .evt_parity(evt_parity),
+    .evt_discard(evt_discard),
+    .master_abort(cfg_master_abort),
+    .sd_timing(sd_timing),
+    .cfg_addr(cfg_pci_address)
+  );
+
+  bufmgr u_bufmgr (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .pci_down(pci_down),
+    .in_valid(in_valid),
+    .in_msg(in_msg),
+    .in_pop(in_pop),
+    .rd_push(rd_push),
+    .rd_msg(rd_msg),
+    .rd_ready(rd_ready),
+    .snoop_valid(snoop_valid),
+    .snoop_line(snoop_line),
+    .snoop_write(snoop_write),
+    .snoop_buf_line(snoop_buf_line),
+    .snoop_ready(snoop_ready),
+    .snoop_done(snoop_done),
+    .snoop_dirty(snoop_dirty),
+    .snoop_release(snoop_release),
+    .cb_alloc_valid(cb_alloc_valid),
+    .cb_alloc_ready(cb_alloc_ready),
+    .cb_alloc_line(cb_alloc_line),
+    .cb_queue_valid(cb_queue_valid),
+    .cb_queue_addr(cb_queue_addr),
+    .cb_queue_buf(cb_queue_buf),
+    .cb_queue_ready(cb_queue_ready),
+    .pb_valid(pb_valid),
+    .pb_line(pb_line),
+    .pb_word(pb_word),
+    .pb_data(pb_data),
+    .pb_byte_en(pb_byte_en),
+    .pb_merge(pb_merge),
+    .pb_ready(pb_ready),
+    .line_valid(bm_line_valid),
+    .line_req(bm_line_req),
+    .line_ready(bm_line_ready),
+    .reg_valid(bm_reg_valid),
+    .reg_write(bm_reg_write),
+    .reg_index(bm_reg_index),
+    .reg_wdata(bm_reg_wdata),
+    .reg_byte_en(bm_reg_byte_en),
+    .reg_ready(bm_reg_ready),
+    .reg_rvalid(bm_reg_rvalid),
+    .reg_rdata(bm_reg_rdata),
+    .done_valid(bm_done_valid),
+    .done_last(bm_done_last),
+    .done_error(bm_done_error),
+    .done_data(bm_done_data),
+    .sb_fetch_valid(sb_fetch_valid),
+    .sb_fetch_line(sb_fetch_line),
+    .sb_fetch_ready(sb_fetch_ready),
+    .sb_word_valid(sb_word_valid),
+    .sb_word_index(sb_word_index),
+    .sb_word_data(sb_word_data),
+    .sb_word_byte_en(sb_word_byte_en),
+    .sb_fill_valid(sb_fill_valid),
+    .sb_fill_line(sb_fill_line),
+    .sb_fill_word(sb_fill_word),
+    .sb_fill_data(sb_fill_data),
+    .sb_fill_ready(sb_fill_ready),
+    .bist_cmd(bist_cmd),
+    .bank_bist_dout(bank_bist_dout)
+  );
+
   // SDRAM scheduler and pads
+  logic sdram_phase;
+  logic sdram_cmd_ras_n;
+  logic sdram_cmd_cas_n;
+  logic sdram_cmd_we_n;
+  logic [1:0] sdram_cmd_ba;
+  logic [11:0] sdram_cmd_a;
+  logic sdram_cmd_to_cache;
+  logic sdram_cmd_dcache;
+  logic [LINE_W-1:0] sdram_cmd_buf_line;
+  logic [2:0] sdram_cmd_word;
+  logic sdram_stage_valid;
+  logic [LINE_W-1:0] sdram_stage_line;
+  logic sdram_stage_ready;
+  logic sdram_wr_low_ready;
+  logic sdram_wr_high_ready;
+
+  sdram_sched u_sdram_sched (
+    .core_clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .sq_valid(sq_valid),
+    .sq_req(sq_req),
+    .sq_ready(sq_ready),
+    .sd_timing(sd_timing),
+    .sdram_phase(sdram_phase),
+    .cmd_ras_n(sdram_cmd_ras_n),
+    .cmd_cas_n(sdram_cmd_cas_n),
+    .cmd_we_n(sdram_cmd_we_n),
+    .cmd_ba(sdram_cmd_ba),
+    .cmd_a(sdram_cmd_a),
+    .cmd_to_cache(sdram_cmd_to_cache),
+    .cmd_dcache(sdram_cmd_dcache),
+    .cmd_buf_line(sdram_cmd_buf_line),
+    .cmd_word(sdram_cmd_word),
+    .stage_valid(sdram_stage_valid),
+    .stage_line(sdram_stage_line),
+    .stage_ready(sdram_stage_ready),
+    .wr_low_ready(sdram_wr_low_ready),
+    .wr_high_ready(sdram_wr_high_ready)
+  );
+
+  sdram_io u_sdram_io (
+    .core_clk(core_clk),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .sdram_phase(sdram_phase),
+    .cmd_ras_n(sdram_cmd_ras_n),
+    .cmd_cas_n(sdram_cmd_cas_n),
+    .cmd_we_n(sdram_cmd_we_n),
+    .cmd_ba(sdram_cmd_ba),
+    .cmd_a(sdram_cmd_a),
+    .cmd_to_cache(sdram_cmd_to_cache),
+    .cmd_dcache(sdram_cmd_dcache),
+    .cmd_buf_line(sdram_cmd_buf_line),
+    .cmd_word(sdram_cmd_word),
+    .stage_valid(sdram_stage_valid),
+    .stage_line(sdram_stage_line),
+    .stage_ready(sdram_stage_ready),
+    .wr_low_ready(sdram_wr_low_ready),
+    .wr_high_ready(sdram_wr_high_ready),
+    .sb_fetch_valid(sb_fetch_valid),
+    .sb_fetch_line(sb_fetch_line),
+    .sb_fetch_ready(sb_fetch_ready),
+    .sb_word_valid(sb_word_valid),
+    .sb_word_index(sb_word_index),
+    .sb_word_data(sb_word_data),
+    .sb_word_byte_en(sb_word_byte_en),
+    .sb_fill_valid(sb_fill_valid),
+    .sb_fill_line(sb_fill_line),
+    .sb_fill_word(sb_fill_word),
+    .sb_fill_data(sb_fill_data),
+    .sb_fill_ready(sb_fill_ready),
+    .refill_valid(refill_valid),
+    .refill_dcache(refill_dcache),
+    .refill_word(refill_word),
+    .refill_data(refill_data),
+    .sd_clk(sd_clk),
+    .sd_ras_n(sd_ras_n),
+    .sd_cas_n(sd_cas_n),
+    .sd_we_n(sd_we_n),
+    .sd_ba(sd_ba),
+    .sd_a(sd_a),
+    .sd_dqm(sd_dqm),
+    .sd_dq_in(sd_dq_in),
+    .sd_dq_out(sd_dq_out),
+    .sd_dq_oe(sd_dq_oe)
+  );
 
   // PCI units
   logic [31:0] pci_bus_ad;
