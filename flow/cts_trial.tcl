@@ -72,14 +72,15 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Build the tree below the tap, gated branches included
+# Copy the inverter of the falling-edge capture registers out to each register.
+# One inverter drives registers spread along the whole SDRAM pad band, and its
+# net is not balanced with the tree, which put those registers 0.7 ns late.
+repair_clock_inverters
+
+# Build the tree below the tap and balance it through the gates and inverters
 lassign [clock_fanout $driver_net] tree_nets sinks
-set tree_names {}
-foreach net $tree_nets {
-  lappend tree_names [$net getName]
-}
-puts "tree nets: [llength $tree_names], sinks: [llength $sinks]"
-clock_tree_synthesis -clk_nets $tree_names -root_buf sg13g2_buf_16 \
+puts "clock nets below the tap: [llength $tree_nets], sinks: [llength $sinks]"
+clock_tree_synthesis -clk_nets [list [$driver_net getName]] -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
 

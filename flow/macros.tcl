@@ -72,9 +72,9 @@ set cache_column_bottom $top
 set bank_master [[dict get $macros bufmgr/u_bank0] getMaster]
 set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
-set bank_west_x 1000.0
+set bank_west_x $bank_column_x
 set bank_east_x [expr {$core_w - $pad_band - $bank_w}]
-set bank_low_y 500.0
+set bank_low_y $bank_row_y
 set bank_high_y [expr {ceil(($bank_low_y + $bank_h + $channel_narrow) / $row_height) * $row_height}]
 put_macro bufmgr/u_bank0 $bank_west_x $bank_low_y MX
 put_macro bufmgr/u_bank1 $bank_east_x $bank_low_y MX

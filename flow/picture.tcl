@@ -7,18 +7,12 @@ foreach lef $lef_files {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros, pads and the top supply layers, without the dense signal wires
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Tracks/*" visible false
-gui::set_display_controls "Rows" visible false
-
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+# Draw cells, macros and pads over the supply straps, without the rails and wires
+set options {}
+foreach {control visible} {
+  Nets/Signal false Nets/Clock false Layers/Metal1 false Tracks/Pref false Tracks/Non\ Pref false
+} {
+  lappend options [list $control $visible]
+}
+save_image -resolution 2.0 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE_PNG)
 puts "wrote $::env(PICTURE_PNG)"

@@ -49,6 +49,8 @@ set channel_narrow 150.0
 set column_gap_min 60.0
 set pin_channel_min {784 100.0 417 60.0}
 set pad_band 100.0
+set bank_column_x 1000.0
+set bank_row_y 440.0
 
 # Power grid
 set ring_width 7.0
