@@ -76,13 +76,15 @@ module pci_target
   logic addr_enable;
   logic [23:2] addr_next;
 
-  // posted data phase waiting for the next one or the end
-  logic held_valid_q;
-  logic [23:2] held_addr_q;
-  logic [3:0] held_byte_en_q;
-  logic [31:0] held_data_q;
-  logic held_clk;
-  logic flush_q;
+  // posted phases, and the closing message owed after an open end
+  logic data_push;
+  logic data_last;
+  logic open_q;
+  logic open_next;
+  logic close_q;
+  logic [23:2] close_addr_q;
+  logic close_clk;
+  logic close_push;
 
   // delayed read
   logic delayed_valid_q;
@@ -122,7 +124,6 @@ module pci_target
   logic room;
   logic match;
   logic request_push;
-  logic held_push;
   logic release_push;
   logic drain_pop;
   logic read_pop;
@@ -171,7 +172,7 @@ module pci_target
                    && (in_phase || state_q == T_FLOAT);
 
   // Count every entry still owed to the inbound FIFO before a new phase
-  assign need = 5'(held_valid_q) + 5'(write_xfer) + 5'(trdy_next)
+  assign need = 5'(write_xfer) + 5'(trdy_next) + 5'(close_q)
               + 5'(release_q) + 5'd1;
   assign room = !core_down && !master_pending && in_free >= need;
 
@@ -227,7 +228,7 @@ module pci_target
             read_step = 1'b1;
           end else begin
             request_push = !delayed_valid_q && !draining_q && !release_q
-                        && !master_pending && in_free != 5'd0;
+                        && !close_q && !master_pending && in_free != 5'd0;
             out_stop = 1'b1;
             state_next = T_STOP;
           end
@@ -334,25 +335,29 @@ module pci_target
     end
   end
 
-  // Hold each posted phase until the next one or the end gives its last bit
-  assign held_push = held_valid_q && (write_xfer || flush_q);
+  // Push each posted phase as it completes. It is the last one when the
+  // master ends with it or it carries STOP#. A transaction that ends on a
+  // phase without data (STOP# alone) is closed by one more message at the
+  // address of its last word, with no byte enabled, unless that word ended
+  // its line anyway.
+  assign data_push = write_xfer;
+  assign data_last = !frame || stop;
+  assign open_next = data_push ? !data_last : open_q;
+  assign close_push = close_q && !data_push && !master_pending && !core_down
+                   && in_free != 5'd0;
 
-  clock_gate u_held_gate (
+  clock_gate u_close_gate (
     .clk(clk),
-    .enable(write_xfer),
+    .enable(data_push),
     .test_enable(test_mode),
-    .gclk(held_clk)
+    .gclk(close_clk)
   );
 
-  always_ff @(posedge held_clk or negedge rst_n) begin
+  always_ff @(posedge close_clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_addr_q <= '0;
-      held_byte_en_q <= 4'h0;
-      held_data_q <= '0;
+      close_addr_q <= '0;
     end else begin
-      held_addr_q <= addr_q;
-      held_byte_en_q <= ~bus_cbe_n;
-      held_data_q <= bus_ad;
+      close_addr_q <= addr_q;
     end
   end
 
@@ -405,13 +410,13 @@ module pci_target
   assign drain_pop = draining_q && rd_valid && !core_down;
   assign rd_pop = read_pop || drain_pop;
 
-  assign release_push = release_q && !held_push && !master_pending && !core_down && in_free != 5'd0;
+  assign release_push = release_q && !data_push && !close_q && !master_pending && !core_down && in_free != 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= T_IDLE;
-      held_valid_q <= 1'b0;
-      flush_q <= 1'b0;
+      open_q <= 1'b0;
+      close_q <= 1'b0;
       delayed_valid_q <= 1'b0;
       draining_q <= 1'b0;
       release_q <= 1'b0;
@@ -421,12 +426,13 @@ module pci_target
       fresh_q <= 1'b0;
     end else begin
       state_q <= state_next;
-      flush_q <= state_q == T_FLOAT;
-
-      if (write_xfer) begin
-        held_valid_q <= 1'b1;
-      end else if (held_push) begin
-        held_valid_q <= 1'b0;
+      open_q <= open_next && state_q != T_FLOAT;
+      if (core_down) begin
+        close_q <= 1'b0;
+      end else if (state_q == T_FLOAT && open_next && !reg_q) begin
+        close_q <= data_push ? addr_q[4:2] != 3'd7 : close_addr_q[4:2] != 3'd7;
+      end else if (close_push) begin
+        close_q <= 1'b0;
       end
 
       // read words on AD
@@ -477,16 +483,20 @@ module pci_target
   assign evt_discard = expire && !core_down;
 
   // Inbound message
-  assign push = held_push || request_push || release_push;
+  assign push = data_push || close_push || request_push || release_push;
 
   always_comb begin
     msg = '0;
-    if (held_push) begin
+    if (data_push) begin
       msg.kind = reg_q ? IN_REG_WRITE : IN_MEM_WRITE;
-      msg.last = flush_q;
-      msg.addr = held_addr_q;
-      msg.byte_en = held_byte_en_q;
-      msg.data = held_data_q;
+      msg.last = data_last;
+      msg.addr = addr_q;
+      msg.byte_en = ~bus_cbe_n;
+      msg.data = bus_ad;
+    end else if (close_push) begin
+      msg.kind = IN_MEM_WRITE;
+      msg.last = 1'b1;
+      msg.addr = close_addr_q;
     end else if (request_push) begin
       msg.kind = reg_q ? IN_REG_READ : IN_MEM_READ;
       msg.addr = addr_q;

@@ -1,0 +1,508 @@
+// PCI target unit bench
+
+module pci_target_tb
+  import zillah_pkg::*;
+;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic core_down = 1'b0;
+  wire [31:0] ad;
+  wire [3:0] cbe_n;
+  wire par;
+  wire frame_n;
+  wire irdy_n;
+  wire trdy_n;
+  wire devsel_n;
+  wire stop_n;
+  wire perr_n;
+  logic [1:0] req_n;
+  logic [1:0] gnt_n;
+  logic in_push;
+  in_msg_t in_msg;
+  logic [4:0] in_free;
+  logic rd_valid;
+  rd_msg_t rd_msg;
+  logic rd_pop;
+  logic pm_valid;
+  pm_msg_t pm_msg;
+  logic pm_pop;
+  logic evt_parity;
+  logic evt_discard;
+  logic [7:0] scan_in;
+  logic scan_en;
+  logic bist_pin_start;
+  logic [31:0] dut_ad_oe;
+  logic dut_cbe_oe;
+  logic dut_par_oe;
+  logic dut_frame_oe;
+  logic dut_irdy_oe;
+  logic dut_target_oe;
+  logic [4:0] master_drives;
+
+  // attempt results of the master model
+  localparam int DONE = 0;
+  localparam int RETRY = 1;
+  localparam int DISCONNECT = 2;
+  localparam int MASTER_ABORT = 3;
+
+  int checks = 0;
+  int failures = 0;
+  int parity_events = 0;
+  int discard_events = 0;
+
+  always #15 clk = !clk;
+
+  pci_unit_bus #(.DISCARD_BITS(7)) u_bus (
+    .clk(clk),
+    .logic_rst_n(rst_n),
+    .pad_rst_n(rst_n),
+    .test_mode(1'b0),
+    .core_down(core_down),
+    .ad(ad),
+    .cbe_n(cbe_n),
+    .par(par),
+    .frame_n(frame_n),
+    .irdy_n(irdy_n),
+    .trdy_n(trdy_n),
+    .devsel_n(devsel_n),
+    .stop_n(stop_n),
+    .perr_n(perr_n),
+    .req_n(req_n),
+    .gnt_n(gnt_n),
+    .in_push(in_push),
+    .in_msg(in_msg),
+    .in_free(in_free),
+    .rd_valid(rd_valid),
+    .rd_msg(rd_msg),
+    .rd_pop(rd_pop),
+    .pm_valid(pm_valid),
+    .pm_msg(pm_msg),
+    .pm_pop(pm_pop),
+    .evt_parity(evt_parity),
+    .evt_discard(evt_discard),
+    .scan_in(scan_in),
+    .scan_en(scan_en),
+    .scan_out(8'h00),
+    .bist_pin_start(bist_pin_start),
+    .bist_done(1'b0),
+    .bist_fail(1'b0),
+    .ad_oe(dut_ad_oe),
+    .cbe_oe(dut_cbe_oe),
+    .par_oe(dut_par_oe),
+    .frame_oe(dut_frame_oe),
+    .irdy_oe(dut_irdy_oe),
+    .target_oe(dut_target_oe)
+  );
+
+  pci_unit_core u_core (
+    .clk(clk),
+    .in_push(in_push),
+    .in_msg(in_msg),
+    .in_free(in_free),
+    .rd_valid(rd_valid),
+    .rd_msg(rd_msg),
+    .rd_pop(rd_pop),
+    .pm_valid(pm_valid),
+    .pm_msg(pm_msg),
+    .pm_pop(pm_pop),
+    .core_down(core_down)
+  );
+
+  pci_unit_master u_master (
+    .clk(clk),
+    .ad(ad),
+    .cbe_n(cbe_n),
+    .par(par),
+    .frame_n(frame_n),
+    .irdy_n(irdy_n),
+    .trdy_n(trdy_n),
+    .devsel_n(devsel_n),
+    .stop_n(stop_n),
+    .perr_n(perr_n),
+    .req_n(req_n[0]),
+    .gnt_n(gnt_n[0]),
+    .drives(master_drives)
+  );
+
+  assign req_n[1] = 1'b1;
+
+  // Count status pulses
+  always @(posedge clk) begin
+    if (evt_parity) begin
+      parity_events++;
+    end
+    if (evt_discard) begin
+      discard_events++;
+    end
+  end
+
+  // Two drivers on one line in the middle of a clock
+  always @(negedge clk) begin
+    if (|({dut_irdy_oe, dut_frame_oe, dut_par_oe, dut_cbe_oe, |dut_ad_oe} & master_drives)) begin
+      failures++;
+      $display("%t ERROR bridge and master drive one line: %b %b", $realtime,
+               {dut_irdy_oe, dut_frame_oe, dut_par_oe, dut_cbe_oe, |dut_ad_oe}, master_drives);
+    end
+  end
+
+  task automatic check(bit condition, string message);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("%t FAIL %s", $realtime, message);
+    end
+  endtask
+
+  function automatic int count_kind(in_kind_t kind, int from);
+    int n = 0;
+    for (int i = from; i < u_core.received.size(); i++) begin
+      if (u_core.received[i].kind == kind) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic int count_data(int from);
+    int n = 0;
+    for (int i = from; i < u_core.received.size(); i++) begin
+      if (u_core.received[i].kind == IN_MEM_WRITE && u_core.received[i].byte_en != 4'h0) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  task automatic settle();
+    u_master.idle(20);
+  endtask
+
+  // Watchdog
+  initial begin
+    #(2ms);
+    $display("FAIL pci_target_tb: watchdog");
+    $finish;
+  end
+
+  initial begin
+    bit [31:0] data[$];
+    bit [31:0] got[$];
+    bit [31:0] expect_words[$];
+    bit [31:0] none[$];
+    int mark;
+    int transferred;
+    int lasts;
+    int parity_before;
+
+    #100 rst_n = 1'b1;
+    u_master.idle(4);
+
+    // Burst into a stalled FIFO: disconnect, then resume
+    $display("pci_target_tb: posted burst with a full FIFO");
+    mark = u_core.received.size();
+    u_core.drain = 0;
+    data.delete();
+    for (int i = 0; i < 24; i++) begin
+      data.push_back(32'h1000_0000 + 32'(i * 3));
+    end
+    fork
+      u_master.write(32'h0000_0100, data, 4'b0111, 4'h0, 200);
+      begin
+        u_master.idle(40);
+        u_core.drain = 1;
+      end
+    join
+    settle();
+    check(u_master.disconnects + u_master.retries > 0, "no disconnect on a full FIFO");
+    check(count_data(mark) == 24, "one message per data phase");
+    for (int i = mark + 1; i < u_core.received.size(); i++) begin
+      if (u_core.received[i].kind == IN_MEM_WRITE && u_core.received[i].byte_en == 4'h0) begin
+        check(u_core.received[i].last && u_core.received[i].addr == u_core.received[i - 1].addr
+              && !u_core.received[i - 1].last, "closing message follows the last word");
+      end
+    end
+    for (int i = 0; i < 24; i++) begin
+      check(u_core.memory[22'(32'h40 + i)] == data[i], $sformatf("posted word %0d", i));
+    end
+    lasts = 0;
+    for (int i = mark; i < u_core.received.size(); i++) begin
+      lasts += int'(u_core.received[i].last);
+    end
+    check(u_core.received[$].last, "last on the final phase");
+    check(lasts >= 1 && lasts <= u_master.disconnects + 1, $sformatf("%0d last flags for %0d disconnects", lasts, u_master.disconnects));
+    for (int i = mark; i + 1 < u_core.received.size(); i++) begin
+      in_msg_t now;
+      in_msg_t next;
+      now = u_core.received[i];
+      next = u_core.received[i + 1];
+      if (!now.last && now.addr[4:2] != 3'd7) begin
+        check(next.addr == now.addr + 22'd1 || next.addr == now.addr && next.byte_en == 4'h0,
+              $sformatf("open end at %h without a closing message", now.addr));
+      end
+    end
+    check(u_master.devsel_clocks == 3, $sformatf("DEVSEL# after %0d clocks, slow is 3", u_master.devsel_clocks));
+
+    // A disconnect in mid-line is closed by a message with no byte enabled
+    $display("pci_target_tb: closing message after a mid-line disconnect");
+    mark = u_core.received.size();
+    u_core.drain = 0;
+    data.delete();
+    for (int i = 0; i < 12; i++) begin
+      data.push_back(32'h6000_0000 + 32'(i));
+    end
+    fork
+      u_master.write(32'h0000_1004, data, 4'b0111, 4'h0, 200);
+      begin
+        u_master.idle(30);
+        u_core.drain = 1;
+      end
+    join
+    settle();
+    check(count_data(mark) == 12, "twelve data messages");
+    check(u_core.received.size() - mark > 12, "a closing message was sent");
+    for (int i = mark; i < u_core.received.size(); i++) begin
+      if (u_core.received[i].byte_en == 4'h0) begin
+        check(u_core.received[i].last && u_core.received[i].addr == u_core.received[i - 1].addr,
+              "closing message at the last word");
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      check(u_core.memory[22'(32'h401 + i)] == data[i], $sformatf("mid-line word %0d", i));
+    end
+
+    // Sustained burst with the FIFO draining
+    $display("pci_target_tb: 64-phase burst");
+    mark = u_core.received.size();
+    data.delete();
+    for (int i = 0; i < 64; i++) begin
+      data.push_back($urandom);
+    end
+    begin
+      int disconnects_before;
+      longint start_edge;
+      disconnects_before = u_master.disconnects;
+      start_edge = u_master.edge_number;
+      u_master.write(32'h0000_2000, data, 4'b1111, 4'h0, 50);
+      $display("pci_target_tb: 64 phases in %0d clocks, %0d disconnects",
+               u_master.edge_number - start_edge, u_master.disconnects - disconnects_before);
+      check(u_master.disconnects == disconnects_before, "64 phases without a disconnect");
+    end
+    settle();
+    check(count_data(mark) == 64, "64 messages");
+    for (int i = 0; i < 64; i++) begin
+      check(u_core.memory[22'(32'h800 + i)] == data[i], $sformatf("burst word %0d", i));
+    end
+
+    // Register write: one phase, then disconnect
+    $display("pci_target_tb: register writes");
+    mark = u_core.received.size();
+    begin
+      int disconnects_before;
+      disconnects_before = u_master.disconnects;
+      data.delete();
+      data.push_back(32'hcafe_0014);
+      data.push_back(32'hcafe_0018);
+      u_master.write(32'h0100_0014, data, 4'b0111, 4'h0, 10);
+      settle();
+      check(u_master.disconnects == disconnects_before + 2, "register write disconnects after each phase");
+    end
+    check(count_kind(IN_REG_WRITE, mark) == 2, "two register messages");
+    check(u_core.registers[10'h005] == 32'hcafe_0014 && u_core.registers[10'h006] == 32'hcafe_0018, "register values");
+    check(u_core.received[mark].addr[11:2] == 10'h005 && u_core.received[mark].byte_en == 4'hf, "register address and byte enables");
+
+    // Delayed read: retry, then burst
+    $display("pci_target_tb: delayed read");
+    mark = u_core.received.size();
+    u_core.read_delay = 30;
+    u_master.read(32'h0000_0108, 4'b0110, 8, got, 100);
+    check(count_kind(IN_MEM_READ, mark) == 1, "one delayed read pushed");
+    check(u_core.received[mark].addr == 22'h42 && u_core.received[mark].data[1:0] == 2'd0, "Memory Read request fields");
+    check(u_master.retries > 0, "first attempt retried");
+    check(got.size() == 6, $sformatf("read to the end of the line: %0d words", got.size()));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(32'h42 + i)), $sformatf("read word %0d", i));
+    end
+    settle();
+    check(count_kind(IN_READ_RELEASE, mark) == 0, "no release after a full read");
+
+    // Register read
+    mark = u_core.received.size();
+    u_master.read(32'h0100_0014, 4'b0110, 1, got, 100);
+    check(count_kind(IN_REG_READ, mark) == 1, "register read pushed");
+    check(got.size() == 1 && got[0] == 32'hcafe_0014, "register read data");
+
+    // Early end: the master takes five of the 29 words of a Memory Read Multiple
+    $display("pci_target_tb: early release");
+    mark = u_core.received.size();
+    u_core.read_delay = 4;
+    u_master.read(32'h0000_000c, 4'b1100, 5, got, 100);
+    settle();
+    check(count_kind(IN_MEM_READ, mark) == 1 && u_core.received[mark].data[1:0] == 2'd3, "Memory Read Multiple asks for four lines");
+    check(got.size() == 5, $sformatf("five words taken, got %0d", got.size()));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(3 + i)), $sformatf("multiple word %0d", i));
+    end
+    check(count_kind(IN_READ_RELEASE, mark) == 1, "release after an early end");
+    u_master.idle(40);
+    check(!u_core.stream_active && u_core.read_fifo.size() == 0, "stream drained to its last word");
+
+    // Master wait states inside a read burst
+    $display("pci_target_tb: read with master wait states");
+    u_master.irdy_wait[1] = 2;
+    u_master.irdy_wait[3] = 1;
+    u_master.irdy_wait[4] = 3;
+    u_master.read(32'h0000_0800, 4'b1110, 8, got, 100);
+    u_master.irdy_wait.delete();
+    check(got.size() == 8, $sformatf("line read with waits: %0d words", got.size()));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(32'h200 + i)), $sformatf("wait-state word %0d", i));
+    end
+    settle();
+
+    // One delayed read at a time
+    $display("pci_target_tb: second read while one is held");
+    mark = u_core.received.size();
+    u_core.read_delay = 60;
+    u_master.attempt(32'h0000_0400, 4'b0110, 1, none, 4'h0, transferred, got);
+    check(u_master.last_result == RETRY, "first read retried");
+    u_master.idle(2);
+    u_master.attempt(32'h0000_0500, 4'b0110, 1, none, 4'h0, transferred, got);
+    check(u_master.last_result == RETRY, "other read retried");
+    check(count_kind(IN_MEM_READ, mark) == 1, "other read not pushed");
+    u_master.read(32'h0000_0400, 4'b0110, 1, got, 100);
+    check(got.size() == 1 && got[0] == u_core.read_word(22'h100), "held read completes");
+    settle();
+    check(count_kind(IN_READ_RELEASE, mark) == 1, "release after taking one of eight words");
+
+    // Discard timer, shortened to 128 clocks here
+    $display("pci_target_tb: discard timer");
+    mark = u_core.received.size();
+    u_core.read_delay = 4;
+    u_master.attempt(32'h0000_0600, 4'b0110, 1, none, 4'h0, transferred, got);
+    u_master.idle(100);
+    check(discard_events == 0, "no discard before the timer");
+    u_master.idle(60);
+    check(discard_events == 1, "discard pulse");
+    check(count_kind(IN_READ_RELEASE, mark) == 1, "release on discard");
+    check(!u_core.stream_active && u_core.read_fifo.size() == 0, "discarded stream drained");
+    u_master.read(32'h0000_0600, 4'b0110, 2, got, 100);
+    check(count_kind(IN_MEM_READ, mark) == 2, "repeat after discard is a new request");
+    check(got.size() == 2 && got[1] == u_core.read_word(22'h181), "read after discard");
+    settle();
+
+    // Address parity error: no DEVSEL#, one event
+    $display("pci_target_tb: address parity error");
+    mark = u_core.received.size();
+    parity_before = parity_events;
+    u_master.bad_address_parity = 1;
+    data.delete();
+    data.push_back(32'h5555_aaaa);
+    u_master.attempt(32'h0000_0700, 4'b0111, 1, data, 4'h0, transferred, got);
+    u_master.bad_address_parity = 0;
+    settle();
+    check(u_master.last_result == MASTER_ABORT, "address parity error is not claimed");
+    check(parity_events == parity_before + 1, "address parity event");
+    check(u_core.received.size() == mark, "nothing pushed");
+
+    // Data parity error on the third of four phases
+    $display("pci_target_tb: data parity error");
+    parity_before = parity_events;
+    u_master.bad_data_phase = 2;
+    data.delete();
+    for (int i = 0; i < 4; i++) begin
+      data.push_back(32'h7000_0000 + 32'(i));
+    end
+    u_master.write(32'h0000_0a00, data, 4'b0111, 4'h0, 10);
+    u_master.bad_data_phase = -1;
+    settle();
+    check(u_master.perr_seen == 1, $sformatf("PERR# seen %0d times", u_master.perr_seen));
+    check(parity_events == parity_before + 1, "data parity event");
+
+    // Non-linear burst order
+    $display("pci_target_tb: non-linear burst order");
+    begin
+      int disconnects_before;
+      disconnects_before = u_master.disconnects;
+      data.delete();
+      data.push_back(32'h1111_0001);
+      data.push_back(32'h1111_0002);
+      u_master.attempt(32'h0000_0b02, 4'b0111, 2, data, 4'h0, transferred, got);
+      check(transferred == 1 && u_master.last_result == DISCONNECT, "disconnect after the first phase");
+      settle();
+    end
+
+    // End of the memory window
+    $display("pci_target_tb: end of the memory window");
+    data.delete();
+    for (int i = 0; i < 3; i++) begin
+      data.push_back(32'h2222_0000 + 32'(i));
+    end
+    u_master.attempt(32'h00ff_fff8, 4'b0111, 3, data, 4'h0, transferred, got);
+    check(transferred == 2 && u_master.last_result == DISCONNECT, $sformatf("window end: %0d phases", transferred));
+    settle();
+    check(u_core.memory[22'h3ffffe] == 32'h2222_0000 && u_core.memory[22'h3fffff] == 32'h2222_0001, "last words of the window");
+
+    // Other commands and addresses are not claimed
+    $display("pci_target_tb: decode");
+    u_master.attempt(32'h0000_0000, 4'b0010, 1, none, 4'h0, transferred, got);
+    check(u_master.last_result == MASTER_ABORT, "I/O read not claimed");
+    u_master.attempt(32'h0100_1000, 4'b0110, 1, none, 4'h0, transferred, got);
+    check(u_master.last_result == MASTER_ABORT, "address above the register window not claimed");
+
+    // Core in reset: every access retried, nothing pushed
+    $display("pci_target_tb: core down");
+    settle();
+    mark = u_core.received.size();
+    core_down = 1'b1;
+    data.delete();
+    data.push_back(32'h3333_0000);
+    u_master.attempt(32'h0000_0c00, 4'b0111, 1, data, 4'h0, transferred, got);
+    check(u_master.last_result == RETRY, "write retried while the core is down");
+    u_master.attempt(32'h0000_0c00, 4'b0110, 1, none, 4'h0, transferred, got);
+    check(u_master.last_result == RETRY, "read retried while the core is down");
+    check(u_core.received.size() == mark, "nothing pushed while the core is down");
+    core_down = 1'b0;
+    u_master.write(32'h0000_0c00, data, 4'b0111, 4'h0, 10);
+    settle();
+    check(u_core.memory[22'h300] == 32'h3333_0000, "write after the core is back");
+
+    // PCI reset in the middle of a burst, then an access in the first clock after it
+    $display("pci_target_tb: PCI reset mid-burst");
+    data.delete();
+    for (int i = 0; i < 16; i++) begin
+      data.push_back(32'h4444_0000 + 32'(i));
+    end
+    fork
+      begin
+        bit [31:0] unused[$];
+        u_master.attempt(32'h0000_0d00, 4'b0111, 16, data, 4'h0, transferred, unused);
+      end
+      begin
+        u_master.idle(8);
+        #1 rst_n = 1'b0;
+        #2 check(dut_ad_oe == 32'h0 && !dut_target_oe && !dut_frame_oe, "reset turns every enable off at once");
+      end
+    join_any
+    disable fork;
+    u_master.release_bus();
+    u_master.idle(3);
+    @(negedge clk) rst_n = 1'b1;
+    data.delete();
+    data.push_back(32'h5555_0001);
+    u_master.write(32'h0000_0e00, data, 4'b0111, 4'h0, 10);
+    settle();
+    check(u_core.memory[22'h380] == 32'h5555_0001, "write right after reset");
+
+    check(u_master.errors == 0, $sformatf("master protocol errors: %0d", u_master.errors));
+    check(u_bus.errors == 0, $sformatf("inbound port errors: %0d", u_bus.errors));
+
+    if (failures == 0) begin
+      $display("PASS pci_target_tb: %0d checks", checks);
+    end else begin
+      $display("FAIL pci_target_tb: %0d of %0d checks failed", failures, checks);
+    end
+    $finish;
+  end
+
+endmodule
