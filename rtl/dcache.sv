@@ -668,7 +668,8 @@ module dcache
           end
         end
         SN_DRAIN: begin
-          if (~sb_valid & ~(m1_valid & m1_store) & ~(m2_valid & m2_store)) begin
+          // later stores to the line are stalled, so only the buffer can still hold one
+          if (~sb_valid) begin
             snoop_state <= SN_ACT;
             snoop_copied <= 1'b0;
           end
@@ -1036,6 +1037,6 @@ module dcache
   // holds for the E stage, all from registers
 
   assign mem_hold_store = snoop_tag_use | (snoop_state == SN_DRAIN);
-  assign mem_hold_load = snoop_tag_use | sb_force | (copy_busy & ~copy_reads_done);
+  assign mem_hold_load = snoop_tag_use | sb_force | (snoop_state == SN_DRAIN) | (copy_busy & ~copy_reads_done);
 
 endmodule
