@@ -129,10 +129,10 @@ module pci_target_tb
 
   // Count status pulses
   always @(posedge clk) begin
-    if (evt_parity) begin
+    if (evt_parity && rst_n) begin
       parity_events++;
     end
-    if (evt_discard) begin
+    if (evt_discard && rst_n) begin
       discard_events++;
     end
   end

@@ -904,6 +904,8 @@ module pci_unit_target #(
   logic s_perr;
   logic previous_frame = 1;
   bit expected_par [longint];
+  bit expected_perr [longint];
+  int perr_seen = 0;
   event sampled;
 
   function automatic void fail(string message);
@@ -935,6 +937,18 @@ module pci_unit_target #(
         fail($sformatf("bridge PAR %b, expected %b", s_par, expected_par[edge_number]));
       end
       expected_par.delete(edge_number);
+    end
+    if (expected_perr.exists(edge_number)) begin
+      if (expected_perr[edge_number] && s_perr !== 1'b0) begin
+        fail("no PERR# from the bridge two clocks after read data with bad parity");
+      end
+      if (!expected_perr[edge_number] && s_perr !== 1'b1) begin
+        fail("PERR# from the bridge after read data with good parity");
+      end
+      if (s_perr === 1'b0) begin
+        perr_seen++;
+      end
+      expected_perr.delete(edge_number);
     end
     -> sampled;
   end
@@ -1005,6 +1019,8 @@ module pci_unit_target #(
         data = s_ad;
         space[key] = data;
         expected_par[edge_number + 1] = ^{s_ad, s_cbe};
+      end else begin
+        expected_perr[edge_number + 2] = bad_read_parity;
       end
       access.data = data;
       log.push_back(access);
