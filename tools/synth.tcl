@@ -47,6 +47,13 @@ foreach port [get_ports -filter "direction == bidirect" *] {
   set_false_path -from $port -to $port
 }
 
+# Cut the loop from a bidirectional pad's drive back to its own receiver,
+# which synthesis times and the sign-off timer does not
+set inout_pads [get_cells -filter "ref_name =~ sg13g2_IOPadInOut*" *]
+set pad_drive [get_pins -of_objects $inout_pads -filter "direction == input"]
+set pad_receive [get_pins -of_objects $inout_pads -filter "direction == output"]
+set_false_path -through $pad_drive -through $pad_receive
+
 # Cut the paths that only test_mode opens. Synthesis cuts paths at a case
 # analysis pin but carries no constant through the logic behind it, so the
 # test multiplexers at the PCI pads would look like crossings here.
@@ -92,7 +99,9 @@ foreach cell [get_cells *] {
   }
   set kind other
   set master [get_property $cell liberty_cell]
-  if {[dict exists $registers $name]} {
+  if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    set kind macros
+  } elseif {[dict exists $registers $name]} {
     set kind flops
   } elseif {[get_property $master is_buffer]} {
     set kind buffers
@@ -102,21 +111,22 @@ foreach cell [get_cells *] {
     set kind ties
   } elseif {[string match sg13g2_IOPad* [get_property $cell ref_name]]} {
     set kind pads
-  } elseif {[get_property $cell is_macro]} {
-    set kind macros
   }
-  dict incr counts $unit,total
-  dict incr counts $unit,$kind
-  dict incr counts all,total
-  dict incr counts all,$kind
+  foreach group [list $unit all] {
+    dict incr counts $group,total
+    dict incr counts $group,$kind
+    if {$kind ni {pads macros}} {
+      dict incr counts $group,cells
+    }
+  }
 }
-set kinds {total flops buffers inverters ties pads macros}
+set kinds {total cells flops buffers inverters ties pads macros}
 set units [lsort -unique [lmap key [dict keys $counts] { lindex [split $key ,] 0 }]]
 set report [open $build/units.rpt w]
-puts $report [format "%-14s %8s %8s %8s %8s %8s %8s %8s" unit {*}$kinds]
+puts $report [format "%-14s %8s %8s %8s %8s %8s %8s %8s %8s" unit {*}$kinds]
 foreach unit [concat [lsearch -all -inline -not $units all] all] {
   set row [lmap kind $kinds { expr {[dict exists $counts $unit,$kind] ? [dict get $counts $unit,$kind] : 0} }]
-  puts $report [format "%-14s %8d %8d %8d %8d %8d %8d %8d" $unit {*}$row]
+  puts $report [format "%-14s %8d %8d %8d %8d %8d %8d %8d %8d" $unit {*}$row]
 }
 close $report
 
