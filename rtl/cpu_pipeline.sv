@@ -487,13 +487,15 @@ module cpu_pipeline (
     end
   end
 
+  // Load the payload whenever E moves, because e_valid alone says whether it
+  // holds an instruction; this keeps the late branch outcome off these enables.
   always_ff @(posedge clk) begin
     if (e_stall) begin
       e_rs1_value <= operand_a;
       e_rs2_value <= operand_b;
       e_forward_a <= 3'b000;
       e_forward_b <= 3'b000;
-    end else if (d_consume) begin
+    end else begin
       e_pc <= d_pc;
       e_rd <= rd;
       e_writes <= d_writes;

@@ -183,17 +183,19 @@ module icache
     end else begin
       case (state)
         IDLE: begin
+          // follow the D stage address, so only the state waits for the late miss decision
+          miss_pc <= fetch_miss_pc;
+
+          // refill an empty way first, else the least recently used
+          if (~valid0[fetch_miss_pc[10:5]]) begin
+            miss_way <= 1'b0;
+          end else if (~valid1[fetch_miss_pc[10:5]]) begin
+            miss_way <= 1'b1;
+          end else begin
+            miss_way <= lru[fetch_miss_pc[10:5]];
+          end
           if (fetch_miss) begin
             state <= TAG;
-            miss_pc <= fetch_miss_pc;
-            // refill an empty way first, else the least recently used
-            if (~valid0[fetch_miss_pc[10:5]]) begin
-              miss_way <= 1'b0;
-            end else if (~valid1[fetch_miss_pc[10:5]]) begin
-              miss_way <= 1'b1;
-            end else begin
-              miss_way <= lru[fetch_miss_pc[10:5]];
-            end
           end
         end
         TAG: begin

@@ -635,6 +635,16 @@ module cpu_pipeline_tb;
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
     cpu_run <= 1'b1;
+
+    // reset the pipeline while a data refill is in flight, then run from the start
+    wait (results.size() >= 22);
+    @(posedge clk iff (dc_miss_valid & dc_miss_ready));
+    $display("pipeline reset with a refill in flight at cycle %0d", cycle);
+    cpu_run <= 1'b0;
+    repeat (3) @(posedge clk);
+    results.delete();
+    retired = 0;
+    cpu_run <= 1'b1;
     start = cycle;
     wait (cpu_halted);
     $display("halted after %0d cycles, %0d instructions retired, %0d refills, %0d copy-backs", cycle - start, retired, refills, copybacks);
