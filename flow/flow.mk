@@ -4,13 +4,13 @@ include tools/pnr.mk
 
 PNR_BUILD ?= build/pnr
 PNR_NETLIST ?= build/synth/zillah_chip.v
-PNR_SDC ?= constraints/zillah_chip.func.sdc
+PNR_SDC ?= constraints/zillah_chip.common.sdc
 export PNR_BUILD PNR_NETLIST PNR_SDC
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/flow.mk tools/pnr.mk
 PICTURE_TOOL ?= openroad
 
-.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-picture pnr-check
+.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-picture pnr-check pnr-slack
 
 pnr-floorplan: $(PNR_BUILD)/4_grid.odb
 pnr-place: $(PNR_BUILD)/8_detail.odb
@@ -50,6 +50,18 @@ doc/layout_placed.png: flow/picture.tcl $(PNR_BUILD)/8_detail.odb
 	PICTURE_DEF=$(PNR_BUILD)/8_detail.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl
 
-# Hold the placed design to the floorplan and scan targets
+# Report slack by clock in every mode at placement
+PNR_MODES := func shift capture
+pnr-slack: $(PNR_BUILD)/8_detail.odb flow/report_modes.tcl
+	for mode in $(PNR_MODES); do \
+	  PNR_MODE=$$mode PNR_REPORT_STAGE=8_detail $(call pnr_stage,flow/report_modes.tcl,$(PNR_BUILD)/8_detail_$$mode.log) || exit 1; \
+	done
+
+# Hold the placed design to the floorplan and scan targets, and show the check
+# failing on the spoiled placement
 pnr-check: $(PNR_BUILD)/8_detail.odb
-	tclsh scripts/check_floorplan.tcl $(PNR_BUILD)/8_detail.def
+	CHECK_DEF=$(PNR_BUILD)/8_detail.def $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl
+	! CHECK_DEF=$(PNR_BUILD)/8_detail.def CHECK_EDIT=tests/cases/floorplan_bad_edit.tcl \
+	  $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl > $(PNR_BUILD)/check_floorplan_bad.log
+	grep -q "floorplan check failed" $(PNR_BUILD)/check_floorplan_bad.log
+	@echo "the check failed on tests/cases/floorplan_bad_edit.tcl, as it must"

@@ -1,0 +1,5 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+pnr_scratch_a,ddbf33d,detail_place,-0.699,-1256.28,-0.948,619,,1374075,40743,throwaway netlist; banks at y 500; func core_clk at ideal clocks
+pnr_scratch_a_cts,bfc3e44,cts_trial,,,,,,,,tree C: insertion 2.795 ns; skew 0.393 ns rising sinks; 0.900 all
+pnr_scratch_b,bfc3e44,detail_place,-0.657,-1165.27,-0.971,181,,1373852,40836,throwaway netlist; banks at y 440; func core_clk at ideal clocks
+pnr_scratch_b_cts,bfc3e44,cts_trial,,,,,,,,insertion 2.702 ns; skew 0.332 ns rising sinks; 0.890 all
