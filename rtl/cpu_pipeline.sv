@@ -79,6 +79,7 @@ module cpu_pipeline (
   logic e_imm_operand;
   logic [31:0] e_imm;
   logic [31:2] e_target;
+  logic [31:2] e_link;
   logic [2:0] e_result_sel;
   logic [2:0] e_counter_sel;
   logic e_branch;
@@ -190,7 +191,11 @@ module cpu_pipeline (
     end
   end
 
-  // next fetch address
+  // next fetch address, and the D address with its successor, which is also the link
+  logic [31:2] d_pc_plus;
+
+  assign d_pc_plus = d_pc + 30'd1;
+
   always_ff @(posedge clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
       fetch_addr <= '0;
@@ -210,7 +215,7 @@ module cpu_pipeline (
       end else if (redirect) begin
         d_pc <= redirect_pc;
       end else if (d_consume) begin
-        d_pc <= d_pc + 30'd1;
+        d_pc <= d_pc_plus;
       end
     end
   end
@@ -450,7 +455,7 @@ module cpu_pipeline (
 
   always_comb begin
     case (e_result_sel)
-      RES_LINK: e_result = {e_pc + 30'd1, 2'b00};
+      RES_LINK: e_result = {e_link, 2'b00};
       RES_IMM: e_result = e_imm;
       RES_TARGET: e_result = {e_target, 2'b00};
       RES_COUNTER: e_result = counter_value;
@@ -504,6 +509,7 @@ module cpu_pipeline (
       e_imm_operand <= (opcode != OP_REG) & (opcode != OP_BRANCH);
       e_imm <= d_imm;
       e_target <= d_pc + d_imm[31:2];
+      e_link <= d_pc_plus;
       e_branch <= (opcode == OP_BRANCH);
       e_jal <= (opcode == OP_JAL);
       e_jalr <= (opcode == OP_JALR);
