@@ -4,25 +4,74 @@
     "rtl/zillah_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
+    "rtl/async_fifo.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_64x64.sv",
     "rtl/sram_256x32.sv",
-    "rtl/zillah_chip.sv",
-    "rtl/zillah_core.sv"
+    "rtl/clock_reset.sv",
+    "rtl/pci_cdc.sv",
+    "rtl/mbist.sv",
+    "rtl/cpu_pipeline.sv",
+    "rtl/icache.sv",
+    "rtl/dcache.sv",
+    "rtl/xbar.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/bufmgr.sv",
+    "rtl/sdram_sched.sv",
+    "rtl/sdram_io.sv",
+    "rtl/pci_io.sv",
+    "rtl/pci_target.sv",
+    "rtl/pci_master.sv",
+    "rtl/pci_arbiter.sv",
+    "rtl/zillah_core.sv",
+    "rtl/zillah_chip.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "pci_clk", "period_ns": 30.0, "target_ns": 30.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "pci_clk",
+      "period_ns": 30.0,
+      "target_ns": 30.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "pci_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "pci_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/plan.rst",
   "model": null,
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/zillah_chip.func.sdc"]},
-  "goal": {"figure": "die_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/zillah_chip.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "die_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
