@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+"""Spare-cell check: count, distance from every cell to a group, tied inputs."""
+
+import argparse
+import sys
+from collections import defaultdict
+
+from defread import read_def, read_lef_sizes
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("--lef", action="append", required=True)
+parser.add_argument("--distance", type=float, default=150.0)
+parser.add_argument("--share", type=float, default=2.0)
+args = parser.parse_args()
+
+print(f"check_spares: reading {args.def_file}")
+sizes, classes, pins = read_lef_sizes(args.lef)
+units, die, components, nets = read_def(args.def_file)
+
+# Sort the cells into spares and functional cells
+not_functional = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp")
+spares = {}
+functional = {}
+for name, (master, x, y, orient, status) in components.items():
+    if classes.get(master, "").split()[0:1] != ["CORE"]:
+        continue
+    if x is None:
+        print(f"FAIL: {name} is not placed")
+        sys.exit(1)
+    if master.startswith(not_functional):
+        continue
+    width, height = sizes[master]
+    centre = (x / units + width / 2, y / units + height / 2)
+    if name.startswith("spare_"):
+        spares[name] = (master, centre)
+    else:
+        functional[name] = centre
+
+# Group the spares by their prefix, spare_NNN
+groups = defaultdict(list)
+for name, (master, centre) in spares.items():
+    groups["_".join(name.split("_")[:2])].append(centre)
+group_centres = []
+for members in groups.values():
+    group_centres.append((sum(c[0] for c in members) / len(members), sum(c[1] for c in members) / len(members)))
+spare_gates = sum(1 for master, _ in spares.values() if "tie" not in master)
+print(f"check_spares: {len(functional)} functional cells, {len(groups)} groups, {spare_gates} spare gates")
+
+failures = 0
+share = 100.0 * spare_gates / max(1, len(functional))
+print(f"check_spares: spare share {share:.2f}% (at least {args.share}%)")
+if share < args.share:
+    print(f"FAIL: spare share {share:.2f}% is below {args.share}%")
+    failures += 1
+
+# Find each cell's nearest group through a coarse grid of buckets
+bucket = args.distance
+buckets = defaultdict(list)
+for gx, gy in group_centres:
+    buckets[(int(gx // bucket), int(gy // bucket))].append((gx, gy))
+worst = 0.0
+worst_cell = None
+far = 0
+for name, (cx, cy) in functional.items():
+    bx, by = int(cx // bucket), int(cy // bucket)
+    best = float("inf")
+    for dx in (-1, 0, 1):
+        for dy in (-1, 0, 1):
+            for gx, gy in buckets.get((bx + dx, by + dy), ()):
+                best = min(best, abs(gx - cx) + abs(gy - cy))
+    if best == float("inf"):
+        best = min((abs(gx - cx) + abs(gy - cy) for gx, gy in group_centres), default=best)
+    if best > worst:
+        worst, worst_cell = best, name
+    if best > args.distance:
+        far += 1
+print(f"check_spares: farthest cell {worst_cell} at {worst:.1f} um (at most {args.distance} um)")
+if far:
+    print(f"FAIL: {far} cells lie more than {args.distance} um from a spare group")
+    failures += 1
+
+# Every spare input must be on a net driven only by a tie cell
+driver_of = {}
+for net, terminals in nets.items():
+    for inst, pin in terminals:
+        driver_of[(inst, pin)] = net
+tie_nets = set()
+for net, terminals in nets.items():
+    for inst, pin in terminals:
+        if inst in components and components[inst][0].startswith("sg13g2_tie"):
+            tie_nets.add(net)
+untied = 0
+for name, (master, _) in spares.items():
+    if "tie" in master:
+        continue
+    for pin, direction in pins.get(master, {}).items():
+        if direction != "INPUT":
+            continue
+        net = driver_of.get((name, pin))
+        if net is None or net not in tie_nets:
+            untied += 1
+            if untied <= 5:
+                print(f"FAIL: {name}/{pin} is not tied ({net})")
+print(f"check_spares: {untied} untied spare inputs")
+if untied:
+    failures += 1
+
+print("check_spares: PASS" if failures == 0 else f"check_spares: FAIL ({failures} checks)")
+sys.exit(1 if failures else 0)
