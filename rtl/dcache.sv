@@ -554,20 +554,34 @@ module dcache
 
   assign victim_tag = miss_way ? victim_tag1 : victim_tag0;
 
-  always_ff @(posedge clk) begin
-    if ((miss_state == MS_IDLE) & m2_live) begin
-      miss_addr <= m2_addr[31:2];
-      victim_tag0 <= tag_dout[12:0];
-      victim_tag1 <= tag_dout[33:21];
-      // refill an empty way first, else the least recently used
-      if (~valid0[m2_set]) begin
-        miss_way <= 1'b0;
-      end else if (~valid1[m2_set]) begin
-        miss_way <= 1'b1;
-      end else begin
-        miss_way <= lru[m2_set];
-      end
+  logic miss_capture;
+  logic miss_clock;
+
+  assign miss_capture = (miss_state == MS_IDLE) & m2_live;
+
+  clock_gate u_miss_gate (
+    .clk(clk),
+    .enable(miss_capture),
+    .test_enable(test_mode),
+    .gclk(miss_clock)
+  );
+
+  always_ff @(posedge miss_clock) begin
+    miss_addr <= m2_addr[31:2];
+    victim_tag0 <= tag_dout[12:0];
+    victim_tag1 <= tag_dout[33:21];
+
+    // refill an empty way first, else the least recently used
+    if (~valid0[m2_set]) begin
+      miss_way <= 1'b0;
+    end else if (~valid1[m2_set]) begin
+      miss_way <= 1'b1;
+    end else begin
+      miss_way <= lru[m2_set];
     end
+  end
+
+  always_ff @(posedge clk) begin
     // keep the tag, because a snoop may read the tag SRAM while the fence waits
     if (miss_state == MS_FENCE_CAPTURE) begin
       fence_tag <= fence_way ? tag_dout[33:21] : tag_dout[12:0];
@@ -601,13 +615,23 @@ module dcache
     end
   end
 
+  logic io_clock;
+
+  clock_gate u_io_gate (
+    .clk(clk),
+    .enable((miss_state == MS_IDLE) & m2_io_start),
+    .test_enable(test_mode),
+    .gclk(io_clock)
+  );
+
+  always_ff @(posedge io_clock) begin
+    io_write <= m2_store;
+    io_addr <= {m2_addr[31:2], 2'b00};
+    io_wdata <= m2_wdata;
+    io_byte_en <= m2_bytes;
+  end
+
   always_ff @(posedge clk) begin
-    if ((miss_state == MS_IDLE) & m2_io_start) begin
-      io_write <= m2_store;
-      io_addr <= {m2_addr[31:2], 2'b00};
-      io_wdata <= m2_wdata;
-      io_byte_en <= m2_bytes;
-    end
     if ((miss_state == MS_IO_WAIT) & io_rvalid) begin
       io_data_q <= io_rdata;
     end
