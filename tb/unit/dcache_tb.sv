@@ -537,6 +537,26 @@ module dcache_tb;
     check(sdram[word_index(32'h8004)] == {16'h0c0c, pci_word[1][15:0]}, $sformatf("store kept beside the PCI bytes, SDRAM holds %h", sdram[word_index(32'h8004)]));
     load_check(32'h0000_8004, "load after the merge");
 
+    $display("snoop of a dirty victim whose copy-back is not yet queued");
+    store_word(32'h0000_9040, 32'h0a0a_0b0b);
+    load_check(32'h0000_9840, "other way");
+    fork
+      load_check(32'h0000_a040, "load that evicts the dirty line");
+      begin
+        wait (cb_alloc_valid);
+        @(negedge clk);
+        posted_pattern(32'h7500_0000);
+        snoop(1'b1, 32'h0000_9040, 7'd45, pci_word, pci_bytes);
+      end
+    join
+    check(snoop_done_cycle > queue_cycle, "snoop acts after the copy-back is queued");
+    check(last_copyback == 19'(32'h9040 >> 5), "copy-back of the snooped line");
+    check(~last_snoop_dirty, "the line left the cache with its copy-back");
+    apply_posted(32'h0000_9040);
+    finish_snoop(1'b1, 32'h0000_9040, 7'd45, pci_bytes);
+    check(sdram[word_index(32'h9040)] == {16'h0a0a, pci_word[0][15:0]}, $sformatf("copy-back then PCI bytes, SDRAM holds %h", sdram[word_index(32'h9040)]));
+    load_check(32'h0000_9040, "load after both");
+
     repeat (10) @(negedge clk);
     if (errors == 0) begin
       $display("PASS dcache_tb: %0d checks", checks);
