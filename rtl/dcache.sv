@@ -1052,10 +1052,10 @@ module dcache
   assign bist_dout[2] = tag_dout;
 
   // a store enters the buffer only as the previous one drains
-  assert property (@(posedge clk) disable iff (!rst_n) store_enter |-> (~sb_valid | sb_drain));
+  assert property (@(posedge clk) disable iff (!rst_n) ~store_enter | ~sb_valid | sb_drain);
 
   // refill words arrive only for a requested line
-  assert property (@(posedge clk) disable iff (!rst_n) (refill_valid & refill_dcache) |-> (miss_state == MS_FILL));
+  assert property (@(posedge clk) disable iff (!rst_n) ~(refill_valid & refill_dcache) | (miss_state == MS_FILL));
 
   // ------------------------------------------------------------------
   // holds for the E stage, all from registers
