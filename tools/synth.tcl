@@ -41,11 +41,11 @@ read_rtl -top zillah_chip $rtl_files
 link_design zillah_chip
 read_sdc $sdc
 
-# Cut the path from an inout port's input side to its own output side, which
-# synthesis times through the port net and layout never sees
-foreach port [get_ports -filter "direction == bidirect" *] {
-  set_false_path -from $port -to $port
-}
+# Cut the path from an inout port's input side to its output side, which
+# synthesis times through the port net and layout never sees. No pad logic
+# joins two bidirectional ports without a register, so one exception serves.
+set inout_ports [get_ports -filter "direction == bidirect" *]
+set_false_path -from $inout_ports -to $inout_ports
 
 # Cut the loop from a bidirectional pad's drive back to its own receiver,
 # which synthesis times and the sign-off timer does not
@@ -79,7 +79,8 @@ synthesize -effort medium -stages $build/stages
 write_netlist -flat -paths $build/zillah_chip.v
 report_results > $build/results.rpt
 report_cell_usage -flat > $build/cells.rpt
-report_checks -path_count 20 > $build/paths.rpt
+report_checks -path_count 10 > $build/paths.rpt
+report_checks -to [all_registers -clock core_clk -data_pins] -path_count 10 > $build/paths_core.rpt
 report_estimate > $build/estimate.rpt
 write_register_record -flat $build/registers.tsv
 
@@ -132,24 +133,27 @@ close $report
 
 # Summarize setup slack by capturing clock, at registers and at the ports it times
 proc worst_of {pins} {
-  set worst 1e30
+  set worst {1e30 none}
   foreach pin $pins {
-    set worst [expr {min($worst, [get_property $pin slack_max])}]
+    set slack [get_property $pin slack_max]
+    if {$slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name $pin]]
+    }
   }
   return $worst
 }
-set report [open $build/timing.rpt w]
-puts $report [format "%-10s %10s %10s" clock registers ports]
-foreach clock {core_clk pci_clk sd_clk} {
-  set register_slack [worst_of [all_registers -clock $clock -data_pins]]
-  set output_ports [expr {$clock eq "sd_clk" ? [get_ports {sd_ras_n sd_cas_n sd_we_n sd_ba* sd_a* sd_dqm* sd_dq*}] : {}}]
-  if {$clock eq "pci_clk"} {
-    set output_ports [get_ports {pci_ad* pci_cbe_n* pci_par pci_frame_n pci_irdy_n pci_trdy_n pci_devsel_n pci_stop_n pci_perr_n pci_gnt_n*}]
+proc slack_text {worst} {
+  if {[lindex $worst 0] > 1e29} {
+    return untimed
   }
-  set output_slack [worst_of $output_ports]
-  puts $report [format "%-10s %10s %10s" $clock \
-    [expr {$register_slack < 1e29 ? [format %.3f $register_slack] : "untimed"}] \
-    [expr {$output_slack < 1e29 ? [format %.3f $output_slack] : "untimed"}]]
+  return [format "%.3f at %s" {*}$worst]
+}
+set pci_ports [get_ports {pci_ad* pci_cbe_n* pci_par pci_frame_n pci_irdy_n pci_trdy_n pci_devsel_n pci_stop_n pci_perr_n pci_gnt_n*}]
+set sd_ports [get_ports {sd_ras_n sd_cas_n sd_we_n sd_ba* sd_a* sd_dqm* sd_dq*}]
+set report [open $build/timing.rpt w]
+foreach {clock ports} [list core_clk {} pci_clk $pci_ports sd_clk $sd_ports] {
+  puts $report "$clock registers [slack_text [worst_of [all_registers -clock $clock -data_pins]]]"
+  puts $report "$clock ports [slack_text [worst_of $ports]]"
 }
 puts $report "worst [format %.3f [worst_slack -max]] total [format %.3f [total_negative_slack -max]]"
 close $report
