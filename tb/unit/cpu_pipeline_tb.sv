@@ -496,8 +496,8 @@ module cpu_pipeline_tb;
   int cycle = 0;
   int refills = 0;
 
-  assign ic_miss_ready = ic_miss_valid & (cycle % 3 == 0);
-  assign dc_miss_ready = dc_miss_valid & (cycle % 2 == 0);
+  assign ic_miss_ready = rst_n & ic_miss_valid & (cycle % 3 == 0);
+  assign dc_miss_ready = rst_n & dc_miss_valid & (cycle % 2 == 0);
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -543,9 +543,9 @@ module cpu_pipeline_tb;
   int errors = 0;
 
   always @(posedge clk) begin
-    cb_alloc_ready <= cb_alloc_valid & ~cb_alloc_ready & (cycle % 4 == 1);
-    cb_queue_ready <= cb_queue_valid & ~cb_queue_ready & (cycle % 3 == 2);
-    pb_ready <= (cycle % 5 != 3);
+    cb_alloc_ready <= rst_n & cb_alloc_valid & ~cb_alloc_ready & (cycle % 4 == 1);
+    cb_queue_ready <= rst_n & cb_queue_valid & ~cb_queue_ready & (cycle % 3 == 2);
+    pb_ready <= rst_n & (cycle % 5 != 3);
     if (cb_alloc_valid & cb_alloc_ready) begin
       buffer_written[cb_alloc_line] <= 8'd0;
       next_line <= next_line + 7'd3;
@@ -578,7 +578,7 @@ module cpu_pipeline_tb;
   logic [31:0] io_pending_addr;
 
   always @(posedge clk) begin
-    io_ready <= ~io_pending & ~io_ready & (cycle % 2 == 0);
+    io_ready <= rst_n & ~io_pending & ~io_ready & (cycle % 2 == 0);
     io_rvalid <= 1'b0;
     if (io_valid & io_ready) begin
       io_pending <= 1'b1;

@@ -169,7 +169,7 @@ module dcache_tb;
   int miss_accept_cycle;
   int refill_end_cycle;
 
-  assign dc_miss_ready = dc_miss_valid & (cycle % 2 == 1);
+  assign dc_miss_ready = rst_n & dc_miss_valid & (cycle % 2 == 1);
 
   always @(posedge clk) begin
     if (dc_miss_valid & dc_miss_ready) begin
@@ -217,9 +217,9 @@ module dcache_tb;
   assign cb_alloc_line = next_line;
 
   always @(posedge clk) begin
-    cb_alloc_ready <= cb_alloc_valid & ~cb_alloc_ready & (cycle % 3 == 0);
-    cb_queue_ready <= cb_queue_valid & ~cb_queue_ready & (cycle % 2 == 0);
-    pb_ready <= (cycle % 4 != 2);
+    cb_alloc_ready <= rst_n & cb_alloc_valid & ~cb_alloc_ready & (cycle % 3 == 0);
+    cb_queue_ready <= rst_n & cb_queue_valid & ~cb_queue_ready & (cycle % 2 == 0);
+    pb_ready <= rst_n & (cycle % 4 != 2);
     if (cb_alloc_valid & cb_alloc_ready) begin
       alloc_cycle <= cycle;
       for (int w = 0; w < 8; w++) begin

@@ -81,7 +81,7 @@ module icache_tb;
   logic [2:0] requested_word;
   logic requested = 1'b0;
 
-  assign ic_miss_ready = ic_miss_valid & (cycle % 2 == 0);
+  assign ic_miss_ready = rst_n & ic_miss_valid & (cycle % 2 == 0);
 
   always @(posedge clk) begin
     if (ic_miss_valid & ic_miss_ready) begin
