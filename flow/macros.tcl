@@ -21,7 +21,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {![regexp {(icache|dcache|bufmgr)[./](u_way0|u_way1|u_tags|u_bank[0-3])[./]} $name -> unit memory]} {
+  if {[regexp {(icache|dcache)[./](u_way0|u_way1|u_tags)[./]} $name -> unit memory]} {
+  } elseif {[regexp {(bufmgr)[./](?:g_bank\\?\[([0-3])\\?\][./]u_bank|u_bank([0-3]))[./]} $name -> unit generated plain]} {
+    set memory u_bank$generated$plain
+  } else {
     error "SRAM $name belongs to no known unit"
   }
   dict set macros $unit/$memory $inst

@@ -88,15 +88,19 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 }
 puts "chain ends moved off synchronizer first stages: $fixed_ends"
 
-# Find the scan ports: named nets first, else the test pads
-set scan_en [find_net {*u_core[./]scan_en}]
-if {$scan_en eq {} || [llength [$scan_en getITerms]] == 0} {
-  set scan_en [pad_net {pci_req_n[0]} p2c]
+# Put a new cell at the core edge in front of a pad
+proc place_near {inst pad} {
+  set core [$::block getCoreArea]
+  set box [$pad getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
-puts "scan enable net: [$scan_en getName]"
 
-# Find the tie cell that stands for a scan output behind its test multiplexer
-proc scan_out_tie {port} {
+# Find the multiplexer pin that a tie cell holds for a scan output, or return
+# nothing where synthesis folded the tie into the pad's output logic
+proc scan_out_tie_pin {port} {
   set net [[[port_pad $port] findITerm c2p] getNet]
   for {set depth 0} {$depth < 4} {incr depth} {
     set driver {}
@@ -113,7 +117,7 @@ proc scan_out_tie {port} {
       if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
         foreach source [[$iterm getNet] getITerms] {
           if {[$source isOutputSignal] && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
-            return [$source getInst]
+            return $iterm
           }
         }
         if {$next eq {}} {
@@ -123,8 +127,53 @@ proc scan_out_tie {port} {
     }
     set net $next
   }
-  error "no tied scan output behind port $port"
+  return {}
 }
+
+# Hand a chain's last flop to its scan output pad
+proc connect_scan_out {port chain_net index} {
+  set pin [scan_out_tie_pin $port]
+  if {$pin ne {}} {
+    set tie_net [$pin getNet]
+    $pin disconnect
+    $pin connect $chain_net
+    if {[llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+    return tie
+  }
+
+  # Rebuild the test multiplexer in front of the pad, as the pad logic has it
+  set pad [port_pad $port]
+  set output [$pad findITerm c2p]
+  set functional [$output getNet]
+  set muxed [odb::dbNet_create $::block scan_out_$index]
+  set mux [odb::dbInst_create $::block [$::db findMaster sg13g2_mux2_1] scan_out_mux_$index]
+  [$mux findITerm A0] connect $functional
+  [$mux findITerm A1] connect $chain_net
+  [$mux findITerm S] connect [pad_net test_mode p2c]
+  [$mux findITerm X] connect $muxed
+  $output disconnect
+  $output connect $muxed
+  place_near $mux $pad
+  return multiplexer
+}
+
+# Find the scan enable by name, else build it from the test pads. Synthesis
+# drops the enable when nothing reads it, and pci_req_n[0] alone would shift
+# the chains in functional mode, so the gate with test_mode is rebuilt here.
+set scan_en [find_net {*u_core[./]scan_en}]
+if {$scan_en eq {} || [llength [$scan_en getITerms]] == 0} {
+  set scan_en [odb::dbNet_create $block scan_enable]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_enable_gate]
+  [$gate findITerm A] connect [pad_net test_mode p2c]
+  [$gate findITerm B] connect [pad_net {pci_req_n[0]} p2c]
+  [$gate findITerm X] connect $scan_en
+  place_near $gate [port_pad {pci_req_n[0]}]
+}
+puts "scan enable net: [$scan_en getName]"
 
 # Tie high the reset of each lockup latch
 set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
@@ -165,25 +214,11 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     set previous_falling $is_falling
   }
 
-  # Hand the chain's last flop to the test multiplexer in place of its tie
-  set tie [scan_out_tie "pci_ad\[[expr {$index + 8}]\]"]
-  set tie_net {}
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tie_net [$iterm getNet]
-    }
-  }
-  foreach iterm [$tie_net getITerms] {
-    if {[$iterm getInst] != $tie} {
-      $iterm disconnect
-      $iterm connect $previous
-    }
-  }
-  odb::dbInst_destroy $tie
-  odb::dbNet_destroy $tie_net
+  # Hand the chain's last flop to the test multiplexer
+  set how [connect_scan_out "pci_ad\[[expr {$index + 8}]\]" $previous $index]
   set clock [expr {$index < $scan_chains_core ? "core_clk" : "pci_clk"}]
-  puts [format "chain %d on %-8s %5d flops, in pci_ad\[%d\], out pci_ad\[%d\], last %s" $index $clock \
-    [llength $chain] $index [expr {$index + 8}] [[lindex $chain end] getName]]
+  puts [format "chain %d on %-8s %5d flops, in pci_ad\[%d\], out pci_ad\[%d\] by %s, last %s" $index $clock \
+    [llength $chain] $index [expr {$index + 8}] $how [[lindex $chain end] getName]]
 }
 puts "lockup latches: $lockups"
 

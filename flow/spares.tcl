@@ -12,7 +12,7 @@ set group_width 0
 foreach master_name $spare_masters {
   incr group_width [[$db findMaster $master_name] getWidth]
 }
-incr group_width [$tie_master getWidth]
+incr group_width [expr {2 * [$tie_master getWidth]}]
 
 # Collect the rows as boxes
 set rows {}
@@ -51,7 +51,9 @@ proc nearest_spot {x y} {
   return $best
 }
 
-# Build one group in a row, inputs on its own tie cell
+# Build one group in a row. Its inputs are held by two tie cells, the gates
+# on one and the multiplexer and flop on the other, because one tie would
+# drive 13 pins against the kit's fanout limit of 8.
 set groups {}
 proc add_group {x y reason} {
   set spot [nearest_spot $x $y]
@@ -62,21 +64,29 @@ proc add_group {x y reason} {
   lappend ::taken $spot
   set index [llength $::groups]
   set prefix [format "spare_%03d" $index]
-  set tie_net [odb::dbNet_create $::block ${prefix}_tie]
-  set tie [odb::dbInst_create $::block $::tie_master ${prefix}_tie]
-  [$tie findITerm L_LO] connect $tie_net
-  $tie setOrient $orient
-  $tie setLocation $sx $sy
-  $tie setPlacementStatus FIRM
-  set cursor [expr {$sx + [$::tie_master getWidth]}]
+  set cursor $sx
+  set tie_nets {}
+  foreach side {a b} {
+    set tie_net [odb::dbNet_create $::block ${prefix}_tie_$side]
+    set tie [odb::dbInst_create $::block $::tie_master ${prefix}_tie_$side]
+    [$tie findITerm L_LO] connect $tie_net
+    $tie setOrient $orient
+    $tie setLocation $cursor $sy
+    $tie setPlacementStatus FIRM
+    set cursor [expr {$cursor + [$::tie_master getWidth]}]
+    lappend tie_nets $tie_net
+  }
   set slot 0
   foreach master_name $::spare_masters {
     set master [$::db findMaster $master_name]
     set cell_name [regsub {^sg13g2_} $master_name {}]
     set inst [odb::dbInst_create $::block $master ${prefix}_${cell_name}_$slot]
+    set tie_net [lindex $tie_nets [expr {[regexp {mux|df} $master_name] ? 1 : 0}]]
+
+    # Tie every input, the flop's clock pin included, which is of type CLOCK
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
         $iterm connect $tie_net
       }
     }
@@ -179,7 +189,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie [$net getName]]} {
+  if {[string match spare_*_tie_? [$net getName]]} {
     set_dont_touch [get_nets [$net getName]]
   }
 }
@@ -188,7 +198,7 @@ set counts [dict create]
 foreach group $groups {
   dict incr counts [lindex $group 2]
 }
-puts "spare groups: [llength $groups] ($counts), [expr {[llength $groups] * [llength $spare_masters]}] spare cells and [llength $groups] tie cells"
+puts "spare groups: [llength $groups] ($counts), [expr {[llength $groups] * [llength $spare_masters]}] spare cells and [expr {2 * [llength $groups]}] tie cells"
 puts "kept from optimization: $kept gates and ties"
 
 # Write the spare map for the hand-off

@@ -24,7 +24,7 @@ $second setLocation {*}$first_location
 
 # Drop one cell into the keep-out of a buffer bank
 foreach inst [$block getInsts] {
-  if {[string match *u_bank0?u_macro [$inst getName]]} {
+  if {[regexp {bank.?.?0.?.?[./]u_(bank[./]u_)?macro$} [$inst getName]]} {
     set box [$inst getBBox]
   }
 }
