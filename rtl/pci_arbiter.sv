@@ -95,6 +95,12 @@ module pci_arbiter (
 
   assign gnt_n_next = ~grant_next[1:0];
 
+  // Check one grant at most, and a free clock between two owners
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (grant_next & (grant_next - 3'd1)) == 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(|grant) || grant_next == grant || grant_next == 3'b000);
+
   // An address phase belongs to the owner once its grant has been seen
   // for two clocks, because GNT# and the bridge's start decision both
   // lead the address phase by two clocks.

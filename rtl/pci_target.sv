@@ -85,6 +85,7 @@ module pci_target
   logic [23:2] close_addr_q;
   logic close_clk;
   logic close_push;
+  logic [3:0] pushes;
 
   // delayed read
   logic delayed_valid_q;
@@ -207,6 +208,9 @@ module pci_target
           state_next = T_DECODE;
         end
       end
+      // Claim with slow DEVSEL#. The decision waits for the address PAR,
+      // sampled one clock after the address, so that a parity error can
+      // leave DEVSEL# deasserted.
       T_DECODE: begin
         if (!hit_q || parity_error) begin
           state_next = T_IDLE;
@@ -484,6 +488,14 @@ module pci_target
 
   // Inbound message
   assign push = data_push || close_push || request_push || release_push;
+
+  // Check one message a clock, and STOP# held to the end once asserted
+  assign pushes = {data_push, close_push, request_push, release_push};
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (pushes & (pushes - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(in_phase && stop_next && !finish) || out_stop);
 
   always_comb begin
     msg = '0;
