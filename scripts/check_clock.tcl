@@ -1,0 +1,101 @@
+# Core clock insertion delay and skew
+
+# Read the routed chip at the slow corner with its parasitics
+set def_file $::env(CHECK_DEF)
+set spef_file $::env(CHECK_SPEF)
+set sdc_file $::env(CHECK_SDC)
+set insertion_limit 3.5
+set skew_limit 0.6
+set refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+
+puts "check_clock: reading $def_file"
+read_lef $refs/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $refs/sg13g2_io/lef/sg13g2_io.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+foreach sram $srams {
+  read_lef $refs/sg13g2_sram/lef/$sram.lef
+}
+read_liberty $refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $refs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach sram $srams {
+  read_liberty $refs/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+read_def $def_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+if {$spef_file ne "-"} {
+  read_spef $spef_file
+}
+set_propagated_clock [all_clocks]
+
+# Collect the clock pins of every register and SRAM on core_clk
+set period [get_property [get_clocks core_clk] period]
+set pins {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
+  lappend pins $pin
+}
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst ref_name] in $srams} {
+    foreach name {A_CLK A_BIST_CLK} {
+      lappend pins [get_pins [get_full_name $inst]/$name]
+    }
+  }
+}
+if {[llength $pins] == 0} {
+  puts "check_clock: FAIL, no core_clk clock pins found"
+  exit 1
+}
+
+# Measure each pin's arrival of the edge that clocks it
+set earliest 1e9
+set latest -1e9
+set first {}
+set last {}
+set missing 0
+foreach pin $pins {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise eq {} || $rise eq "INF" || $rise eq "-INF"} {
+    incr missing
+    continue
+  }
+  # A register on the inverted clock sees its rising edge half a period late
+  set arrival $rise
+  if {$fall ne {} && $rise > $fall} {
+    set arrival [expr {$rise - $period / 2.0}]
+  }
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set first [get_full_name $pin]
+  }
+  if {$arrival > $latest} {
+    set latest $arrival
+    set last [get_full_name $pin]
+  }
+}
+set skew [expr {$latest - $earliest}]
+puts [format "check_clock: %d clock pins, %d without an arrival" [llength $pins] $missing]
+puts [format "check_clock: insertion delay %.3f ns at %s (at most %.1f ns)" $latest $last $insertion_limit]
+puts [format "check_clock: earliest %.3f ns at %s" $earliest $first]
+puts [format "check_clock: skew %.3f ns (at most %.1f ns)" $skew $skew_limit]
+set failures 0
+if {$missing > 0} {
+  puts "check_clock: FAIL, $missing clock pins have no arrival"
+  incr failures
+}
+if {$latest > $insertion_limit} {
+  puts "check_clock: FAIL, insertion delay above $insertion_limit ns"
+  incr failures
+}
+if {$skew > $skew_limit} {
+  puts "check_clock: FAIL, skew above $skew_limit ns"
+  incr failures
+}
+if {$failures == 0} {
+  puts "check_clock: PASS"
+  exit 0
+}
+puts "check_clock: FAIL"
+exit 1
