@@ -60,22 +60,46 @@ if {![llength $unmatched]} {
   puts "check_constraints: every name in the constraints matches an object"
 }
 
-# Fail on endpoints that no constraint times. The timer's list also holds
-# endpoints that only a set_max_delay bounds (the asynchronous resets), so
-# each one is looked up for a constrained path before it counts.
+# Fail on ports without a delay and endpoints that no constraint times. The
+# timer's lists also hold the asynchronous resets, which only a set_max_delay
+# bounds, and the forwarded clock's port, so each one is looked up first.
+# Every output is then traced too, since the timer keeps an output whose
+# delay was unset off its lists.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 utl::redirectStringBegin
-check_setup -verbose -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay
 set report [utl::redirectStringEnd]
 set unconstrained {}
+set side -to
 foreach line [split $report \n] {
-  if {![regexp {^  (\S+)$} $line -> name]} {
+  if {[string match "*input ports missing*" $line]} {
+    set side -from
+  } elseif {[string match "*Warning*" $line]} {
+    set side -to
+  }
+  if {![regexp {^  (\S+)$} $line -> name] || $name in $clock_sources} {
     continue
   }
-  set endpoint [get_pins -quiet $name]
-  if {![llength $endpoint]} {
-    set endpoint [get_ports -quiet $name]
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
   }
-  if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+  if {![llength $object] || ![llength [find_timing_paths $side $object -path_delay max]]} {
+    lappend unconstrained $name
+  }
+}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_sources || $name in $unconstrained} {
+    continue
+  }
+  set constrained [find_timing_paths -to $port -path_delay max]
+  if {![llength $constrained] && [llength [find_timing_paths -to $port -path_delay max -unconstrained]]} {
     lappend unconstrained $name
   }
 }
