@@ -20,9 +20,10 @@ With propagated clocks the input delay counts from ``sd_clk`` at its pin,
 which adds the toggle register and the ``sd_clk`` output pad (4.14 ns into
 10 pF) to the arrival, while the capture register gains only the core tree.
 The read capture then misses by about 5 ns at the slow corner, where the
-design plan (Clocks) expected 3.7 ns of margin from a 1.2 ns input pad. PCI inputs on the same pad
-type arrive 32.0 ns after the PCI clock edge against a 30 ns period
-(23 ns + 4.80 ns + 4.20 ns), and miss by about the PCI clock insertion delay.
+design plan (Clocks) expected 3.7 ns of margin from a 1.2 ns input pad.
+PCI inputs on the same pad type arrive 32.0 ns after the PCI clock edge
+against a 30 ns period (23 ns + 4.80 ns + 4.20 ns), and miss by about the
+PCI clock insertion delay.
 Input-only pads (``pci_req_n``, the resets) carry no board load and are fast.
 
 .. list-table::
