@@ -338,6 +338,11 @@ module sdram_io_tb;
     idle(7);
     slot(READ, 2'd1, column_address(5'd3, 3'd4), 1'b0, 7'd9, 3'd4);
     idle(12);
+    repeat (8) begin
+      if (fills < 8) begin
+        @(negedge clk);
+      end
+    end
     check(fills == 8, $sformatf("eight fill words (%0d)", fills));
     for (int w = 0; w < 8; w++) begin
       check(fill_got[9][w] == merged(2'd1, 12'h123, 5'd3, 5, w),
