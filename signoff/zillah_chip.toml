@@ -8,6 +8,24 @@ synth = "build/synth/zillah_chip.v"
 def = "build/pnr/zillah_chip.def"
 gds = "build/pnr/zillah_chip.gds"
 
+# The pad ring's views join the kit's cells, technology first
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+netlist = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/cdl/sg13g2_io.cdl",
+]
+
 # Each corner adds the pad views of its own supply and temperature
 [[corner]]
 name = "slow_1p08V_125C"
@@ -48,3 +66,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[timing.macro_pin]]
 name = ["*/pad"]
 reason = "The board's 10 pF on each pad's outside pin is above the pads' Liberty max_capacitance, while their delay tables reach it"
+
+[[inserted]]
+hold = { test_mode = 0 }
+stage = "layout"
+reason = "Layout swaps the flops for scan flops after the floorplan and stitches eight chains through the PCI pads after the first placement; out of test mode the scan enable is low and the pads carry PCI"
