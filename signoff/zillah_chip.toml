@@ -71,3 +71,34 @@ reason = "The board's 10 pF on each pad's outside pin is above the pads' Liberty
 hold = { test_mode = 0 }
 stage = "layout"
 reason = "Layout swaps the flops for scan flops after the floorplan and stitches eight chains through the PCI pads after the first placement; out of test mode the scan enable is low and the pads carry PCI"
+
+# PCI crossing FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pci_cdc.event_toggle", "u_core.u_pci_cdc.u_*.read_gray", "u_core.u_pci_cdc.u_*.write_gray"]
+reason = "Gray-coded FIFO pointers and the event toggle, each bit into a sync_2ff of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pci_cdc.u_*.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed and held until the synchronized read pointer frees them"
+
+# Reset handshake between the domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.core_phase", "u_core.u_clock_reset.core_quiet", "u_core.u_clock_reset.u_core_sync.q", "u_core.u_clock_reset.pci_phase", "u_core.u_clock_reset.pci_quiet", "u_core.u_clock_reset.u_pci_sync.q"]
+reason = "The stop and acknowledge levels of the reset handshake, each into a sync_2ff of the other domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "pci_rst_n"]
+reason = "Both reset pins are sampled by sync_2ff in both domains, and pci_rst_n also clears the two-stage pad reset chain"
+
+# BIST start in test modes
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["pci_req_n[1]"]
+to = ["u_core.u_pci_io.bus_req_n"]
+reason = "In test modes the pad is the tester's BIST start, which mbist synchronizes; the PCI request register also samples it, but only the arbiter reads that register and the test multiplexers keep its grants off the pads"
