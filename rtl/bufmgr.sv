@@ -84,9 +84,9 @@ module bufmgr
   output logic [3:0][31:0] bank_bist_dout
 );
 
-  localparam int PENDING_DEPTH = 16;
-  localparam int PENDING_W = 4;
-  localparam int PARTIAL_SLOTS = 8;
+  localparam int PENDING_DEPTH = 8;
+  localparam int PENDING_W = 3;
+  localparam int PARTIAL_SLOTS = 4;
   localparam int FILL_SLOTS = 4;
   localparam int OUT_DEPTH = 4;
 
@@ -207,17 +207,31 @@ module bufmgr
   assign reserve_mask = {BUF_LINES{reserve_valid}} & (BUF_LINES'(1) << reserve_line);
   assign free_lines = ~engine_user & ~stream_user & ~reserve_mask;
 
-  // find the lowest free line
+  // Find the lowest free line in two levels, groups of eight and then the lowest group, to keep the search shallow.
+  logic [15:0] group_free;
+  logic [15:0][2:0] group_index;
+  logic [3:0] group_select;
+
   always_comb begin
-    free_found = 1'b0;
-    free_search = '0;
-    for (int i = BUF_LINES - 1; i >= 0; i--) begin
-      if (free_lines[i]) begin
-        free_found = 1'b1;
-        free_search = LINE_W'(i);
+    for (int g = 0; g < 16; g++) begin
+      group_free[g] = |free_lines[8*g+:8];
+      group_index[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (free_lines[8*g+i]) begin
+          group_index[g] = 3'(i);
+        end
+      end
+    end
+    group_select = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_free[g]) begin
+        group_select = 4'(g);
       end
     end
   end
+
+  assign free_found = |group_free;
+  assign free_search = {group_select, group_index[group_select]};
 
   // The search result is a cycle old, so it is void in the cycle after any allocation.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -321,7 +335,7 @@ module bufmgr
   logic [LINE_W-1:0] partial_line [PARTIAL_SLOTS];
   logic [31:0] partial_mask [PARTIAL_SLOTS];
   logic partial_free_any;
-  logic [2:0] partial_free_slot;
+  logic [1:0] partial_free_slot;
   logic partial_insert;
   logic [PARTIAL_SLOTS-1:0] partial_fetch_hit;
   logic [PARTIAL_SLOTS-1:0] partial_snoop_hit;
@@ -336,7 +350,7 @@ module bufmgr
     for (int i = PARTIAL_SLOTS - 1; i >= 0; i--) begin
       if (!partial_valid[i]) begin
         partial_free_any = 1'b1;
-        partial_free_slot = 3'(i);
+        partial_free_slot = 2'(i);
       end
     end
   end
@@ -361,7 +375,7 @@ module bufmgr
     logic slot_write;
     logic slot_clk;
 
-    assign slot_write = partial_insert & (partial_free_slot == 3'(i));
+    assign slot_write = partial_insert & (partial_free_slot == 2'(i));
 
     clock_gate u_gate (
       .clk(clk),
