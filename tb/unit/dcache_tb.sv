@@ -226,7 +226,8 @@ module dcache_tb;
         buffer_pci[cb_alloc_line][w] <= 4'd0;
       end
       buffer_written[cb_alloc_line] <= 8'd0;
-      next_line <= next_line + 7'd1;
+      // copy-back lines come from 0 to 39, snoops use the lines above
+      next_line <= (next_line == 7'd39) ? 7'd0 : next_line + 7'd1;
     end
     if (pb_valid & pb_ready) begin
       for (int b = 0; b < 4; b++) begin
@@ -312,7 +313,7 @@ module dcache_tb;
 
   task automatic snoop(input logic write, input logic [31:0] addr, input logic [LINE_W-1:0] line, input logic [31:0] pci_word [8], input logic [3:0] pci_bytes [8]);
     for (int w = 0; w < 8; w++) begin
-      buffer[line][w] = write ? pci_word[w] : sdram[{addr[15:5], 3'(w)}];
+      buffer[line][w] = pci_word[w];
       buffer_pci[line][w] = write ? pci_bytes[w] : 4'd0;
     end
     buffer_written[line] = 8'd0;
@@ -332,6 +333,13 @@ module dcache_tb;
     end
     snoop_done_cycle = cycle;
     last_snoop_dirty = snoop_dirty;
+
+    // a read of a line that was not dirty is fetched from SDRAM behind the snoop
+    if (!write && !last_snoop_dirty) begin
+      for (int w = 0; w < 8; w++) begin
+        buffer[line][w] = sdram[{addr[15:5], 3'(w)}];
+      end
+    end
   endtask
 
   // queue the posted or read line and release the snoop
@@ -347,6 +355,171 @@ module dcache_tb;
     snoop_release = 1'b1;
     @(negedge clk);
     snoop_release = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // random traffic: the processor owns bytes 2 and 3 of every word and PCI
+  // bytes 0 and 1, so the final contents are exact whatever the order
+
+  localparam logic [31:0] RANDOM_BASE = 32'h0000_c000;
+
+  logic [15:0] cpu_half [16384];
+  logic [15:0] pci_half [16384];
+  int store_log_cycle [$];
+  int store_log_word [$];
+  logic [15:0] store_log_value [$];
+  logic traffic_on = 1'b0;
+  int random_snoops = 0;
+  int copybacks_seen;
+
+  function automatic logic [31:0] random_line();
+    logic [1:0] tag;
+    logic set;
+    tag = 2'($urandom_range(0, 3));
+    set = 1'($urandom_range(0, 1));
+    return RANDOM_BASE + {19'd0, tag, 11'd0} + (set ? 32'h0000_00e0 : 32'h0000_0060);
+  endfunction
+
+  task automatic fence();
+    @(negedge clk);
+    while (mem_hold_store) begin
+      @(negedge clk);
+    end
+    mem_valid = 1'b1;
+    mem_fence = 1'b1;
+    @(negedge clk);
+    drive_idle();
+    @(negedge clk);
+    @(negedge clk);
+    mem_flush = 1'b1;
+    @(negedge clk);
+    mem_flush = 1'b0;
+    while (busy) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // the processor half of a word as of the end of a cycle
+  function automatic logic [15:0] cpu_half_at(input int index, input int at_cycle);
+    logic [15:0] value;
+    value = sdram_initial(index) >> 16;
+    for (int i = 0; i < store_log_cycle.size(); i++) begin
+      if (store_log_word[i] == index && store_log_cycle[i] <= at_cycle) begin
+        value = store_log_value[i];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] sdram_initial(input int index);
+    return 32'h5a00_0000 + 32'(index);
+  endfunction
+
+  task automatic random_snooper();
+    logic [31:0] addr;
+    logic write;
+    logic [LINE_W-1:0] line;
+    int base;
+    while (traffic_on) begin
+      repeat ($urandom_range(0, 25)) @(negedge clk);
+      addr = random_line();
+      write = ($urandom_range(0, 9) < 7);
+      line = 7'(50 + random_snoops % 40);
+      base = word_index(addr);
+      for (int w = 0; w < 8; w++) begin
+        pci_word[w] = $urandom();
+        pci_bytes[w] = ($urandom_range(0, 1) == 1) ? 4'b0011 : 4'b0000;
+      end
+      snoop(write, addr, line, pci_word, pci_bytes);
+      if (write) begin
+        for (int w = 0; w < 8; w++) begin
+          if (pci_bytes[w] != 4'd0) begin
+            pci_half[base + w] = pci_word[w][15:0];
+          end
+        end
+      end else begin
+        for (int w = 0; w < 8; w++) begin
+          check(buffer[line][w][15:0] == pci_half[base + w], $sformatf("PCI read of %h word %0d: PCI half %h, expected %h", addr, w, buffer[line][w][15:0], pci_half[base + w]));
+          // a store whose refill was in flight at the compare completes before the snoop acts
+          check((buffer[line][w][31:16] == cpu_half_at(base + w, snoop_ready_cycle)) | (buffer[line][w][31:16] == cpu_half_at(base + w, snoop_done_cycle)),
+                $sformatf("PCI read of %h word %0d: processor half %h, expected %h or %h", addr, w, buffer[line][w][31:16], cpu_half_at(base + w, snoop_ready_cycle), cpu_half_at(base + w, snoop_done_cycle)));
+        end
+      end
+      finish_snoop(write, addr, line, pci_bytes);
+      random_snoops++;
+    end
+  endtask
+
+  task automatic random_traffic(input int count);
+    logic [31:0] addr;
+    logic [31:0] value;
+    int index;
+    int choice;
+
+    $display("random loads and stores against random snoops");
+    for (int i = 0; i < 16384; i++) begin
+      cpu_half[i] = sdram[i][31:16];
+      pci_half[i] = sdram[i][15:0];
+    end
+    for (int l = 0; l < 8; l++) begin
+      for (int w = 0; w < 8; w++) begin
+        index = word_index(RANDOM_BASE + 32'(l / 2 * 2048) + ((l % 2 == 1) ? 32'h0e0 : 32'h060)) + w;
+        check(sdram[index] == sdram_initial(index), "random lines start untouched");
+      end
+    end
+    traffic_on = 1'b1;
+    fork
+      random_snooper();
+      begin
+        for (int n = 0; n < count; n++) begin
+          addr = random_line() + 32'(4 * $urandom_range(0, 7));
+          index = word_index(addr);
+          choice = $urandom_range(0, 19);
+          if (choice < 9) begin
+            value = $urandom();
+            access(1'b1, addr + 32'd2, 2'b01, {16'd0, value[15:0]}, scratch);
+            cpu_half[index] = value[15:0];
+            store_log_cycle.push_back(cycle);
+            store_log_word.push_back(index);
+            store_log_value.push_back(value[15:0]);
+          end else if (choice < 16) begin
+            access(1'b0, addr + 32'd2, 2'b01, '0, value);
+            check(value == {16'd0, cpu_half[index]}, $sformatf("halfword load %h returned %h, expected %h", addr + 2, value, cpu_half[index]));
+          end else begin
+            access(1'b0, addr, 2'b10, '0, value);
+            check(value[31:16] == cpu_half[index], $sformatf("word load %h returned %h, processor half expected %h", addr, value, cpu_half[index]));
+          end
+        end
+        traffic_on = 1'b0;
+      end
+    join
+
+    // leave a few lines dirty for the fence
+    for (int n = 0; n < 6; n++) begin
+      addr = random_line() + 32'(4 * $urandom_range(0, 7));
+      index = word_index(addr);
+      value = $urandom();
+      access(1'b1, addr + 32'd2, 2'b01, {16'd0, value[15:0]}, scratch);
+      cpu_half[index] = value[15:0];
+    end
+    copybacks_seen = copybacks;
+    fence();
+    check(copybacks > copybacks_seen, "the fence wrote dirty lines back");
+    for (int l = 0; l < 8; l++) begin
+      for (int w = 0; w < 8; w++) begin
+        index = word_index(RANDOM_BASE + 32'(l / 2 * 2048) + ((l % 2 == 1) ? 32'h0e0 : 32'h060)) + w;
+        check(sdram[index] == {cpu_half[index], pci_half[index]}, $sformatf("after the fence, word %h holds %h, expected %h", index * 4, sdram[index], {cpu_half[index], pci_half[index]}));
+      end
+    end
+    // the fence leaves every line clean, so a PCI read finds nothing dirty
+    for (int l = 0; l < 8; l++) begin
+      logic [31:0] line_addr;
+      line_addr = RANDOM_BASE + 32'(l / 2 * 2048) + ((l % 2 == 1) ? 32'h0e0 : 32'h060);
+      snoop(1'b0, line_addr, 7'd90, pci_word, pci_bytes);
+      check(~last_snoop_dirty, $sformatf("line %h clean after the fence", line_addr));
+      finish_snoop(1'b0, line_addr, 7'd90, pci_bytes);
+    end
+    $display("%0d accesses, %0d snoops", count, random_snoops);
   endtask
 
   // ------------------------------------------------------------------
@@ -556,6 +729,8 @@ module dcache_tb;
     finish_snoop(1'b1, 32'h0000_9040, 7'd45, pci_bytes);
     check(sdram[word_index(32'h9040)] == {16'h0a0a, pci_word[0][15:0]}, $sformatf("copy-back then PCI bytes, SDRAM holds %h", sdram[word_index(32'h9040)]));
     load_check(32'h0000_9040, "load after both");
+
+    random_traffic(600);
 
     repeat (10) @(negedge clk);
     if (errors == 0) begin
