@@ -20,6 +20,7 @@ module cfg_regs_tb;
   logic evt_parity = 1'b0;
   logic evt_discard = 1'b0;
   logic master_abort = 1'b0;
+  logic test_mode = 1'b0;
   sd_timing_t sd_timing;
   logic [31:0] cfg_addr;
 
@@ -33,7 +34,7 @@ module cfg_regs_tb;
   cfg_regs dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .hsel(1'b1),
     .haddr(haddr),
     .htrans(htrans),
@@ -101,6 +102,10 @@ module cfg_regs_tb;
     transfer(1'b0, offset, '0, '0, got);
     check($sformatf("read %03h", offset), got, want);
     check($sformatf("read wait states at %03h", offset), waits, 1);
+  endtask
+
+  task automatic idle_cycles(input int cycles);
+    repeat (cycles) @(negedge clk);
   endtask
 
   initial begin
@@ -224,6 +229,16 @@ module cfg_regs_tb;
     rst_n = 1'b1;
     expect_reg(12'h014, 32'h0);
     expect_reg(12'h020, 32'h0522_5322);
+
+    // The byte-lane clock gates are open in test mode, so the strobes alone must hold the lanes.
+    $display("cfg_regs_tb: test mode");
+    test_mode = 1'b1;
+    write_reg(12'h014, 32'h1234_5678, 4'b1001);
+    expect_reg(12'h014, 32'h1200_0078);
+    idle_cycles(4);
+    expect_reg(12'h014, 32'h1200_0078);
+    expect_reg(12'h020, 32'h0522_5322);
+    test_mode = 1'b0;
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
