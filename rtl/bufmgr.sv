@@ -433,6 +433,7 @@ module bufmgr
   logic close_line;
   logic cur_full;
   logic word_take;
+  logic head_empty;
 
   logic post_valid;
   logic [LINE_W-1:0] post_buf;
@@ -474,7 +475,10 @@ module bufmgr
   assign partial_insert = close_line & ~cur_full;
 
   assign word_take = head_mem_write & cur_open & ~cur_done & head_same_line & (~post_valid | post_fire);
-  assign alloc_posted = head_mem_write & ~cur_open & pool_ok;
+
+  // A phase without bytes opens no line, such as the one that ends a transaction after a STOP# alone.
+  assign head_empty = head_mem_write & (head.byte_en == 4'h0);
+  assign alloc_posted = head_mem_write & ~head_empty & ~cur_open & pool_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1006,7 +1010,7 @@ module bufmgr
   // retire the head message
   always_comb begin
     head_take = 1'b0;
-    if (word_take) begin
+    if (word_take | (head_empty & ~cur_open)) begin
       head_take = 1'b1;
     end
     if ((reg_state == REG_REQUEST) & reg_ready & reg_write) begin

@@ -578,6 +578,16 @@ module bufmgr_tb;
     check("three snoops", snoops - mark, 3);
     check("snoops in order", snoop_order[mark + 2] - snoop_order[mark], 2);
 
+    $display("bufmgr_tb: phases without bytes");
+    mark = snoops;
+    post_word(8 * 19'h00038 + 2, 32'h1234_0001, 4'hF, 1'b0);
+    post_word(8 * 19'h00038 + 3, 32'h1234_0002, 4'hF, 1'b0);
+    post_word(8 * 19'h00038 + 3, 32'h0, 4'h0, 1'b1);
+    post_word(8 * 19'h0003A + 1, 32'h0, 4'h0, 1'b1);
+    settle("phases without bytes");
+    check_memory("phases without bytes", 8 * 19'h00038, 24);
+    check("no line for a phase without bytes", snoops - mark, 1);
+
     $display("bufmgr_tb: dirty merge");
     line = 19'h00040;
     for (int w = 0; w < 8; w++) begin
