@@ -149,11 +149,19 @@ module cpu_pipeline (
   assign d_instr = (queue_count != 2'd0) ? queue_instr[0] : fetch_instr;
   assign d_is_miss = (queue_count != 2'd0) ? queue_miss[0] : ~fetch_hit;
 
-  // start a refill only for a miss that no older instruction has cancelled
-  assign fetch_miss = d_present & d_is_miss & ~redirect & ~flush_q;
+  // Start a refill only for a miss that no older instruction has cancelled.
+  // The address registers below use the terms without redirect and flush,
+  // since those select their own inputs first, so the late branch outcome
+  // passes one multiplexer only.
+  logic d_miss_seen;
+  logic d_advance;
+
+  assign d_miss_seen = d_present & d_is_miss;
+  assign d_advance = d_present & ~d_is_miss & ~d_stall & ~e_stall;
+  assign fetch_miss = d_miss_seen & ~redirect & ~flush_q;
   assign fetch_miss_pc = d_pc;
   assign front_flush = redirect | flush_q | fetch_miss;
-  assign d_consume = d_present & ~d_is_miss & ~d_stall & ~e_stall & ~redirect & ~flush_q;
+  assign d_consume = d_advance & ~redirect & ~flush_q;
 
   assign queue_pop = d_consume & (queue_count != 2'd0);
   assign queue_push = request_q2 & ~(d_consume & (queue_count == 2'd0));
@@ -205,7 +213,7 @@ module cpu_pipeline (
         fetch_addr <= restart_pc;
       end else if (redirect) begin
         fetch_addr <= redirect_pc;
-      end else if (fetch_miss) begin
+      end else if (d_miss_seen) begin
         fetch_addr <= d_pc;
       end else if (fetch_go) begin
         fetch_addr <= fetch_addr + 30'd1;
@@ -214,7 +222,7 @@ module cpu_pipeline (
         d_pc <= restart_pc;
       end else if (redirect) begin
         d_pc <= redirect_pc;
-      end else if (d_consume) begin
+      end else if (d_advance) begin
         d_pc <= d_pc_plus;
       end
     end
@@ -398,18 +406,15 @@ module cpu_pipeline (
 
   assign alu_b = e_imm_operand ? e_imm : operand_b;
 
-  // ALU and branch compare
+  // ALU
   logic [31:0] sum;
   logic [32:0] difference;
-  logic equal;
   logic less_signed;
   logic less_unsigned;
   logic [31:0] alu_result;
-  logic branch_taken;
 
   assign sum = operand_a + alu_b;
   assign difference = {1'b0, operand_a} - {1'b0, alu_b};
-  assign equal = (operand_a == alu_b);
   assign less_unsigned = difference[32];
   assign less_signed = (operand_a[31] ^ alu_b[31]) ? operand_a[31] : difference[31];
 
@@ -426,14 +431,26 @@ module cpu_pipeline (
     endcase
   end
 
+  // branch compare on its own subtractor, clear of the immediate multiplexer
+  logic [1:0] branch_difference;
+  logic branch_equal;
+  logic branch_less_signed;
+  logic branch_less_unsigned;
+  logic branch_taken;
+
+  assign branch_difference = 2'(({1'b0, operand_a} - {1'b0, operand_b}) >> 31);
+  assign branch_equal = (operand_a == operand_b);
+  assign branch_less_unsigned = branch_difference[1];
+  assign branch_less_signed = (operand_a[31] ^ operand_b[31]) ? operand_a[31] : branch_difference[0];
+
   always_comb begin
     case (e_funct3)
-      3'b000: branch_taken = equal;
-      3'b001: branch_taken = ~equal;
-      3'b100: branch_taken = less_signed;
-      3'b101: branch_taken = ~less_signed;
-      3'b110: branch_taken = less_unsigned;
-      3'b111: branch_taken = ~less_unsigned;
+      3'b000: branch_taken = branch_equal;
+      3'b001: branch_taken = ~branch_equal;
+      3'b100: branch_taken = branch_less_signed;
+      3'b101: branch_taken = ~branch_less_signed;
+      3'b110: branch_taken = branch_less_unsigned;
+      3'b111: branch_taken = ~branch_less_unsigned;
       default: branch_taken = 1'b0;
     endcase
   end
