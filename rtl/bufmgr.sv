@@ -183,6 +183,15 @@ module bufmgr
   logic alloc_posted;
   logic alloc_read;
 
+  // posted line being assembled, and the next line of a read
+  logic cur_open;
+  logic cur_done;
+  logic [23:5] cur_line;
+  logic [LINE_W-1:0] cur_buf;
+  logic [31:0] cur_mask;
+  logic close_line;
+  logic [19:0] stream_next;
+
   // gate the line tables, which change only on these events
   clock_gate u_line_gate (
     .clk(clk),
@@ -424,13 +433,7 @@ module bufmgr
   logic head_master_done;
   logic posted_clear;
 
-  logic cur_open;
-  logic cur_done;
-  logic [23:5] cur_line;
-  logic [LINE_W-1:0] cur_buf;
-  logic [31:0] cur_mask;
   logic close_wanted;
-  logic close_line;
   logic cur_full;
   logic word_take;
   logic head_empty;
@@ -681,7 +684,6 @@ module bufmgr
   logic [3:0] stream_line_done;
   logic [1:0] stream_clear_index;
   logic stream_quiet;
-  logic [19:0] stream_next;
   logic alloc_read_stop;
   logic stream_alloc_done;
   logic [18:0] cut_offset;
