@@ -421,6 +421,7 @@ module bufmgr
   // inbound head and posted line assembly
 
   logic head_valid;
+  logic head_clk;
   in_msg_t head;
   logic head_take;
   logic [23:5] head_line;
@@ -444,18 +445,33 @@ module bufmgr
   logic [31:0] post_data;
   logic [3:0] post_byte_en;
   logic post_fire;
+  logic post_clk;
 
   assign in_pop = running & in_valid & ~head_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head <= '0;
     end else if (in_pop) begin
       head_valid <= 1'b1;
-      head <= in_msg;
     end else if (head_take) begin
       head_valid <= 1'b0;
+    end
+  end
+
+  // The data registers of each holding stage run on a clock gated by their load.
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(in_pop),
+    .test_enable(test_mode),
+    .gclk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (in_pop) begin
+      head <= in_msg;
     end
   end
 
@@ -508,18 +524,31 @@ module bufmgr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       post_valid <= 1'b0;
+    end else if (word_take) begin
+      post_valid <= 1'b1;
+    end else if (post_fire) begin
+      post_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_post_gate (
+    .clk(clk),
+    .enable(word_take),
+    .test_enable(test_mode),
+    .gclk(post_clk)
+  );
+
+  always_ff @(posedge post_clk or negedge rst_n) begin
+    if (!rst_n) begin
       post_buf <= '0;
       post_word <= '0;
       post_data <= '0;
       post_byte_en <= '0;
     end else if (word_take) begin
-      post_valid <= 1'b1;
       post_buf <= cur_buf;
       post_word <= head.addr[4:2];
       post_data <= head.data;
       post_byte_en <= head.byte_en;
-    end else if (post_fire) begin
-      post_valid <= 1'b0;
     end
   end
 
@@ -1042,6 +1071,8 @@ module bufmgr
   logic [31:0] cpu_data;
   logic [3:0] cpu_mask;
   logic cpu_fire;
+  logic cpu_take;
+  logic cpu_clk;
   logic [3:0] cpu_pci_bytes;
 
   assign cpu_fire = cpu_valid & (cpu_word[1:0] == owned_cpu);
@@ -1049,21 +1080,36 @@ module bufmgr
   assign cpu_pci_bytes = cpu_lookup[4*pb_word+:4];
 
   // A merge takes only the bytes that PCI did not write.
+  assign cpu_take = pb_valid & pb_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cpu_valid <= 1'b0;
+    end else if (cpu_take) begin
+      cpu_valid <= 1'b1;
+    end else if (cpu_fire) begin
+      cpu_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_cpu_gate (
+    .clk(clk),
+    .enable(cpu_take),
+    .test_enable(test_mode),
+    .gclk(cpu_clk)
+  );
+
+  always_ff @(posedge cpu_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cpu_buf <= '0;
       cpu_word <= '0;
       cpu_data <= '0;
       cpu_mask <= '0;
-    end else if (pb_valid & pb_ready) begin
-      cpu_valid <= 1'b1;
+    end else if (cpu_take) begin
       cpu_buf <= pb_line;
       cpu_word <= pb_word;
       cpu_data <= pb_data;
       cpu_mask <= pb_merge ? (pb_byte_en & ~cpu_pci_bytes) : pb_byte_en;
-    end else if (cpu_fire) begin
-      cpu_valid <= 1'b0;
     end
   end
 
@@ -1152,6 +1198,8 @@ module bufmgr
   logic [2:0] fill_word;
   logic [31:0] fill_data;
   logic fill_fire;
+  logic fill_take;
+  logic fill_clk;
   logic [LINE_W-1:0] fill_slot_line [FILL_SLOTS];
   logic [2:0] fill_slot_count [FILL_SLOTS];
   logic [FILL_SLOTS-1:0] fill_hit;
@@ -1160,19 +1208,34 @@ module bufmgr
   assign fill_fire = fill_hold & (fill_word[1:0] == owned_fill);
   assign sb_fill_ready = running & (~fill_hold | fill_fire);
 
+  assign fill_take = sb_fill_valid & sb_fill_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_hold <= 1'b0;
+    end else if (fill_take) begin
+      fill_hold <= 1'b1;
+    end else if (fill_fire) begin
+      fill_hold <= 1'b0;
+    end
+  end
+
+  clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(fill_take),
+    .test_enable(test_mode),
+    .gclk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fill_buf <= '0;
       fill_word <= '0;
       fill_data <= '0;
-    end else if (sb_fill_valid & sb_fill_ready) begin
-      fill_hold <= 1'b1;
+    end else if (fill_take) begin
       fill_buf <= sb_fill_line;
       fill_word <= sb_fill_word;
       fill_data <= sb_fill_data;
-    end else if (fill_fire) begin
-      fill_hold <= 1'b0;
     end
   end
 

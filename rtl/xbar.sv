@@ -5,6 +5,7 @@ module xbar
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   // cache refills
   input  logic ic_miss_valid,
@@ -190,6 +191,7 @@ module xbar
   logic [3:0] io_byte_en_q;
   logic cpu_done;
   logic pci_drop;
+  logic access_clk;
 
   assign io_ready = running & (io_state == IO_IDLE);
   assign io_accept = io_valid & io_ready;
@@ -219,24 +221,38 @@ module xbar
   // A PCI access that meets pci_down ends at once, since the master can no longer answer.
   assign pci_drop = pci_down & ((io_accept & hit_pci) | (io_state == IO_PUSH) | (io_state == IO_WAIT));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // hold the accepted access on a clock gated by its acceptance
+  clock_gate u_access_gate (
+    .clk(clk),
+    .enable(io_accept),
+    .test_enable(test_mode),
+    .gclk(access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      io_state <= IO_IDLE;
       io_write_q <= 1'b0;
       io_index_q <= '0;
       io_wdata_q <= '0;
       io_byte_en_q <= '0;
-      pm_push <= 1'b0;
       pm_msg <= '0;
+    end else if (io_accept) begin
+      io_write_q <= io_write;
+      io_index_q <= io_addr[11:2];
+      io_wdata_q <= io_wdata;
+      io_byte_en_q <= io_byte_en;
+      pm_msg <= pm_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      io_state <= IO_IDLE;
+      pm_push <= 1'b0;
     end else begin
       case (io_state)
         IO_IDLE: begin
           if (io_accept) begin
-            io_write_q <= io_write;
-            io_index_q <= io_addr[11:2];
-            io_wdata_q <= io_wdata;
-            io_byte_en_q <= io_byte_en;
-            pm_msg <= pm_next;
             if (hit_pci & ~pci_down) begin
               io_state <= IO_PUSH;
               pm_push <= 1'b1;

@@ -430,6 +430,7 @@ module zillah_core
   xbar u_xbar (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .ic_miss_valid(ic_miss_valid),
     .ic_miss_line(ic_miss_line),
     .ic_miss_word(ic_miss_word),

@@ -74,6 +74,7 @@ module xbar_tb;
   xbar dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(1'b0),
     .ic_miss_valid(ic_miss_valid),
     .ic_miss_line(ic_miss_line),
     .ic_miss_word(ic_miss_word),
