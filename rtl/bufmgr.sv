@@ -576,7 +576,8 @@ module bufmgr
   logic fill_alloc;
 
   logic cut_valid;
-  logic [23:5] cut_line;
+  logic [18:0] cut_offset;
+  logic [23:5] stream_first;
 
   assign pending_pop = (snoop_state == SNOOP_IDLE) & (pending_count != '0);
   assign snoop_got_done = snoop_done & (((snoop_state == SNOOP_ASK) & snoop_ready) | (snoop_state == SNOOP_WAIT));
@@ -598,12 +599,12 @@ module bufmgr
       snoop_was_dirty <= 1'b0;
       snoop_release <= 1'b0;
       cut_valid <= 1'b0;
-      cut_line <= '0;
+      cut_offset <= '0;
     end else begin
       snoop_release <= snoop_accepted;
       cut_valid <= snoop_accepted & snoop_posted;
       if (snoop_accepted) begin
-        cut_line <= snoop_addr;
+        cut_offset <= snoop_addr - stream_first;
       end
       case (snoop_state)
         SNOOP_IDLE: begin
@@ -692,7 +693,6 @@ module bufmgr
   // read stream for the PCI target
 
   stream_state_t stream_state;
-  logic [23:5] stream_first;
   logic [2:0] stream_want;
   logic [2:0] stream_count;
   logic [2:0] stream_end;
@@ -715,7 +715,6 @@ module bufmgr
   logic stream_quiet;
   logic alloc_read_stop;
   logic stream_alloc_done;
-  logic [18:0] cut_offset;
   logic [2:0] cut_index;
   logic cut_hit;
   logic dummy_push;
@@ -753,7 +752,6 @@ module bufmgr
   assign alloc_read = (stream_state == STREAM_ALLOC) & ~alloc_read_stop & ~pci_down & pending_space & pool_ok;
 
   // A later posted line ends the stream before it, unless the stream has reached that line already.
-  assign cut_offset = cut_line - stream_first;
   assign cut_index = cut_offset[2:0];
   assign cut_hit = cut_valid & (stream_state != STREAM_IDLE) & (cut_offset[18:2] == '0)
                    & (cut_index < stream_end) & (cut_index[1:0] > stream_line) & stream_own[cut_index[1:0]]
