@@ -1,0 +1,59 @@
+# Simulation rules: top-level testbench in Verilator, four-state check in Poppy
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+SIM_JOBS ?= 3
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+CELL_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := tb/pci_pkg.sv tb/rv32_asm.sv tb/ref_model.sv tb/pci_bus.sv \
+  tb/pci_master_bfm.sv tb/pci_target_bfm.sv tb/sdram_model.sv tb/zillah_tb.sv
+OWN_MODELS := tb/models/sg13g2_IOPadIn.v
+
+BENCH_DIR := build/bench
+BENCH_BIN := $(BENCH_DIR)/obj/zillah_tb
+BENCH_RUNS := workload refill program snoop boot_full discard reset_core reset_pci errors random.1 random.2
+
+# kit files are libraries, so that the own pad model takes precedence
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+  --x-initial unique --x-assign unique -O1 --build-jobs $(SIM_JOBS) -y rtl \
+  $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS))
+
+.PHONY: bench bench-build xcheck $(addprefix bench-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(OWN_MODELS) tools/sim.mk
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module zillah_tb --Mdir $(BENCH_DIR)/obj -o zillah_tb \
+	  $(OWN_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
+
+# one run: build/bench/NAME.log, passing when its last line is BENCH PASS
+bench-%: $(BENCH_BIN)
+	@echo "bench $*"
+	@$(BENCH_BIN) +test=$(firstword $(subst ., ,$*)) $(if $(word 2,$(subst ., ,$*)),+seed=$(word 2,$(subst ., ,$*))) \
+	  +period_ns=7.5 > $(BENCH_DIR)/$*.log 2>&1; \
+	  tail -1 $(BENCH_DIR)/$*.log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error" $(BENCH_DIR)/$*.log \
+	  && echo "  pass ($$(grep FIGURE $(BENCH_DIR)/$*.log | tr '\n' ' '))" \
+	  || (grep -m 3 "ERROR\|%Error" $(BENCH_DIR)/$*.log; echo "  FAIL, see $(BENCH_DIR)/$*.log"; false)
+
+bench: $(BENCH_BIN)
+	@failed=0; for run in $(BENCH_RUNS); do $(MAKE) -s bench-$$run || failed=$$((failed + 1)); done; \
+	  echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed"; test $$failed -eq 0
+
+# four-state check: no control output unknown after reset
+xcheck:
+	@mkdir -p $(BENCH_DIR)/xcheck
+	$(POPPY) sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top xcheck_tb --seed 1 \
+	  $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS)) $(OWN_MODELS) $(RTL_FILES) tb/pci_bus.sv tb/xcheck_tb.sv \
+	  > $(BENCH_DIR)/xcheck/xcheck.log 2>&1; status=$$?; tail -5 $(BENCH_DIR)/xcheck/xcheck.log; \
+	  test $$status -eq 0 && tail -1 $(BENCH_DIR)/xcheck/xcheck.log | grep -qx "XCHECK PASS"
