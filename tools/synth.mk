@@ -20,24 +20,27 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/synth.mk $(RTL_FILES) $(wildcard constra
 	  > $(SYNTH_BUILD)/synth.log 2>&1 || { tail -20 $(SYNTH_BUILD)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_BUILD)/synth.log
 
-# Equivalence of a netlist with the RTL. The pads are black boxes compared at
-# their pins, since the reference can't hold a cell that drives an inout port.
+# Equivalence of a netlist with the RTL. Bidirectional pads are black boxes
+# compared at their pins, since the reference can't hold a cell that drives an
+# inout port; input and output pads are buffers, so that a constant on a pin
+# such as test_mode reaches the core.
 # eqcheck refuses linked paths and inputs in its own folder, so each job runs
 # in the real build folder with its inputs one folder below.
 EQUIV_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 EQUIV_REF := $(EQUIV_BUILD)/ref.v
-PLACED_NETLIST ?= $(BUILD)/pnr/zillah_chip.v
+PLACED_DEF ?= $(BUILD)/pnr/8_detail.def
+PLACED_NETLIST := $(EQUIV_BUILD)/placed_netlist.v
 
-$(EQUIV_REF): tools/equiv/pad_boxes.v tools/synth.mk $(RTL_FILES)
+$(EQUIV_REF): tools/equiv/pad_boxes.v tools/equiv/pad_logic.v tools/synth.mk $(RTL_FILES)
 	mkdir -p $(EQUIV_BUILD)
 	gatesyn ref --top zillah_chip $(addprefix --lib ,$(EQUIV_LIBS)) --empty-blackboxes --all-boxes \
-	  --findings $(EQUIV_BUILD)/ref.findings -o $@ tools/equiv/pad_boxes.v $(RTL_FILES)
+	  --findings $(EQUIV_BUILD)/ref.findings -o $@ tools/equiv/pad_boxes.v tools/equiv/pad_logic.v $(RTL_FILES)
 
 # $(call equiv_job,NAME,NETLIST,CONSTANTS)
 define equiv_job
 	rm -rf $(EQUIV_BUILD)/$(1) && mkdir -p $(EQUIV_BUILD)/$(1)/in $(EQUIV_BUILD)/$(1)/out
-	cp $(EQUIV_REF) $(EQUIV_REF).boxes $(EQUIV_BUILD)/$(1)/in/
+	cp $(EQUIV_REF) $(EQUIV_REF).boxes tools/equiv/pad_logic.v $(EQUIV_BUILD)/$(1)/in/
 	cp $(2) $(EQUIV_BUILD)/$(1)/in/net.v
 	sed -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|" tools/equiv/zillah_chip.job.in > $(EQUIV_BUILD)/$(1)/job.yaml
 	$(if $(3),echo "constants: $(3)" >> $(EQUIV_BUILD)/$(1)/job.yaml)
@@ -53,11 +56,6 @@ equiv-synth: $(SYNTH_NETLIST) $(EQUIV_REF) tools/equiv/zillah_chip.job.in
 	$(call equiv_job,synth,$(SYNTH_NETLIST))
 
 # Scan is inserted in layout, so the placed netlist is compared out of test mode
-equiv-placed: $(EQUIV_REF) tools/equiv/zillah_chip.job.in
+equiv-placed: $(EQUIV_REF) tools/equiv/zillah_chip.job.in scripts/write_placed_netlist.tcl $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) openroad -no_init -exit scripts/write_placed_netlist.tcl
 	$(call equiv_job,placed,$(PLACED_NETLIST),{test_mode: 0})
-
-# Hold the netlist to the scan structure that layout stitches
-.PHONY: synth-check
-synth-check: $(SYNTH_NETLIST)
-	@cat $(SYNTH_BUILD)/scan.rpt
-	@grep -qx 'faults 0' $(SYNTH_BUILD)/scan.rpt

@@ -1,13 +1,4 @@
-// Pad cells as black boxes for the equivalence check
-
-module sg13g2_IOPadIn (input pad, output p2c);
-endmodule
-
-module sg13g2_IOPadOut16mA (output pad, input c2p);
-endmodule
-
-module sg13g2_IOPadOut30mA (output pad, input c2p);
-endmodule
+// Bidirectional and supply pads as black boxes for the equivalence check
 
 module sg13g2_IOPadInOut16mA (input pad, input c2p, input c2p_en, output p2c);
 endmodule
