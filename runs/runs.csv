@@ -6,3 +6,4 @@ pnr_scratch_b_cts,bfc3e44,cts_trial,,,,,,,,insertion 2.702 ns; skew 0.332 ns ris
 synth_trial_qd8,846998a,synth,-3.016,-408.19,,,,1401893,42029,queue depth 8; sdram_sched from the working tree; worst at the pci_par pad input; cells without pads and SRAMs, area with SRAMs
 synth_trial_qd4,846998a,synth,-3.011,-285.71,,,,1373039,39896,queue depth 4 in a copy of the package
 synth_trial_qd12,846998a,synth,-3.015,-219.30,,,,1438948,44333,queue depth 12 in a copy of the package
+synth_early_placed_trial,6944e4c,early,,,,,,,,early sign-off on build/pnr/real_d/8_detail.def (earlier netlist); sdc 33/33 constrained 26/26 exceptions 3/3; SIGNOFF PARTIAL

@@ -41,5 +41,18 @@ register that does not exist in a false path and unsets the output delays of
      - 12
      - 1
 
-Both runs were on the synthesized netlist. The run on a placed DEF waits for
-the first placement of the full chip.
+The same two runs on the placed and stitched DEF of an earlier netlist
+(``build/pnr/real_d/8_detail.def``, 15 s each) give the same result: the
+flow file passes, and the bad input fails with 2 names that match nothing
+and 12 unconstrained outputs. The early sign-off run on that DEF passes
+``sdc``, ``constrained`` and ``exceptions`` in all three modes, and notes the
+scan flops' disabled data checks:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 154 s
+           note: paths through the arcs disabled at constraints/zillah_chip.capture.sdc:20,
+           constraints/zillah_chip.func.sdc:15, constraints/zillah_chip.shift.sdc:20 are not timed
+   PASS  constrained  26 of 26 items passed, 156 s
+   PASS  sdc          33 of 33 items passed, 156 s
+   SIGNOFF PARTIAL zillah_chip (not signed off): 4 passed

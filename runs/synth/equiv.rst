@@ -53,7 +53,48 @@ netlist:
      - 75
 
 Pairing the registers one to one (``registers: paired``) ended with no answer
-(exit 2, a register without a partner) and is not used. The placed netlist
-with scan is compared by ``make equiv-placed`` out of test mode
-(``test_mode`` held at 0); it has not been run yet, since layout writes no
-netlist of the placed chip so far.
+(exit 2, a register without a partner) and is not used.
+
+The placed netlist with scan is compared by ``make equiv-placed`` out of test
+mode (``test_mode`` held at 0). Its first trial, on a placed and stitched DEF
+of an earlier netlist against that netlist, found 9,019 points that differ,
+the first at the ``pci_ad[8]`` pad behind the scan output multiplexer:
+
+.. code-block:: text
+
+   Found difference for PO: gen_pci_ad[8].u_pad.c2p (index 0)
+   diagnosis: suspect: scan_out_mux_0 (sg13g2_mux2_1) net scan_out_0
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The witness held the ``test_mode`` port at 0, but every pad was a black box,
+so the core saw the free output of the ``test_mode`` pad and scan enable and
+multiplexer selects were free too. Input and output pads are now buffers in
+both designs, and only the bidirectional pads stay boxes. The same trial then
+passed:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
+   test_mode=0; ... boxes, compared at their pins alone: 69; instances
+   dropped: 12 in the golden, 120 in the candidate
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - result
+     - time (s)
+   * - placed DEF against its netlist, all pads boxed
+     - not equivalent (test_mode held outside the pad)
+     - 14
+   * - placed DEF against its netlist, input and output pads as buffers
+     - equivalent
+     - 10
+   * - synthesized chip against the RTL, input and output pads as buffers
+     - equivalent
+     - 9
+
+The 120 instances dropped in the placed netlist are spare cells, the lockup
+latch and ties that no output depends on. The placed netlist of the current
+synthesis has not been compared with the RTL yet, because no placement of it
+was at hand.
