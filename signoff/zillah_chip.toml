@@ -102,3 +102,8 @@ modes = ["shift", "capture"]
 from = ["pci_req_n[1]"]
 to = ["u_core.u_pci_io.bus_req_n"]
 reason = "In test modes the pad is the tester's BIST start, which mbist synchronizes; the PCI request register also samples it, but only the arbiter reads that register and the test multiplexers keep its grants off the pads"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from the falling-edge capture registers to rising-edge flops, so that shift holds for half a cycle"
