@@ -7,3 +7,5 @@ synth_trial_qd8,846998a,synth,-3.016,-408.19,,,,1401893,42029,queue depth 8; sdr
 synth_trial_qd4,846998a,synth,-3.011,-285.71,,,,1373039,39896,queue depth 4 in a copy of the package
 synth_trial_qd12,846998a,synth,-3.015,-219.30,,,,1438948,44333,queue depth 12 in a copy of the package
 synth_early_placed_trial,6944e4c,early,,,,,,,,early sign-off on build/pnr/real_d/8_detail.def (earlier netlist); sdc 33/33 constrained 26/26 exceptions 3/3; SIGNOFF PARTIAL
+synth_equiv_placed,228a766,equiv,,,,,,,,placed scan netlist of build/pnr/8_detail.def equal to the RTL with test_mode held at 0
+synth_early_placed,228a766,early,,,,,,,,early sign-off on build/pnr/8_detail.def; sdc 33/33 constrained 26/26 exceptions 3/3; SIGNOFF PARTIAL

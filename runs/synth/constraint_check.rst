@@ -56,3 +56,8 @@ scan flops' disabled data checks:
    PASS  constrained  26 of 26 items passed, 156 s
    PASS  sdc          33 of 33 items passed, 156 s
    SIGNOFF PARTIAL zillah_chip (not signed off): 4 passed
+
+On the placement of the current netlist (``build/pnr/8_detail.def``) the
+results are the same: the flow file passes, the bad input fails with 3
+failures, and the early sign-off run passes its four checks (``lock``,
+``sdc``, ``constrained``, ``exceptions``) in 124 s.

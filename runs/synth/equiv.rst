@@ -95,6 +95,17 @@ passed:
      - 9
 
 The 120 instances dropped in the placed netlist are spare cells, the lockup
-latch and ties that no output depends on. The placed netlist of the current
-synthesis has not been compared with the RTL yet, because no placement of it
-was at hand.
+latch and ties that no output depends on.
+
+The placement of the current netlist (``build/pnr/8_detail.def``, scan
+swapped and stitched) then proved equal to the RTL out of test mode, in one
+minute with the netlist written from the DEF:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants:
+   test_mode=0; ... boxes, compared at their pins alone: 69; instances
+   dropped: 0 in the golden, 120 in the candidate
+
+Scan shift and capture are not compared here; the scan shift simulation
+covers them.

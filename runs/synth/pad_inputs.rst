@@ -50,7 +50,10 @@ Input-only pads (``pci_req_n``, the resets) carry no board load and are fast.
      - 5.41
      - -0.31
 
-The constraints keep the limits' driver and load on every port, so the
-misses stand until the pads, the capture point or the budgets change. They
-were not yet timed with a clock tree and parasitics. Synthesis cannot shorten
+The placement of the full chip reports the same paths as its worst, with
+placement wires and ideal clocks: ``pci_par`` to ``perr_oe_q`` at -5.33 ns
+and ``sd_dq[0]`` to ``fall_beat[0]`` at -0.52 ns. The constraints keep the
+limits' driver and load on every port, so the misses stand until the pads,
+the capture point or the budgets change. They were not yet timed with a
+clock tree and parasitics. Synthesis cannot shorten
 them, since no logic lies between the pads and the first registers.
