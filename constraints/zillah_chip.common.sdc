@@ -15,8 +15,8 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 # PCI clock, asynchronous to the core
 create_clock -name pci_clk -period $pci_period [get_ports pci_clk]
 
-# Forwarded SDRAM clock, the toggle register in sdram_io divided by its pad.
-# Scan shift runs the toggle register as data, so it is a clock only in func and capture.
+# Forwarded SDRAM clock on its pad, from the toggle register in sdram_io.
+# Shift runs the toggle register as data, so it is a clock only in func and capture.
 if {$mode ne "shift"} {
   create_generated_clock -name sd_clk -source [get_ports core_clk] -divide_by 2 [get_ports sd_clk]
 }
