@@ -70,8 +70,11 @@ if {[llength $scan_nets]} {
 }
 
 # Keep every pad of the ring, read or not, and every clock gate, also one that is always enabled
-set_dont_touch [get_cells -quiet -filter "ref_name =~ sg13g2_IOPad*" *]
-set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set pads [get_cells -quiet -filter "ref_name =~ sg13g2_IOPad*" *]
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set_dont_touch $pads
+set_dont_touch $clock_gates
+set linked [dict create pads [llength $pads] clock_gates [llength $clock_gates]]
 
 synthesize -effort medium -stages $build/stages
 
@@ -158,7 +161,7 @@ foreach {clock ports} [list core_clk {} pci_clk $pci_ports sd_clk $sd_ports] {
 puts $report "worst [format %.3f [worst_slack -max]] total [format %.3f [total_negative_slack -max]]"
 close $report
 
-# Check the scan structure that layout stitches: the enable and the chain
+# Check the structure that layout needs: the scan enable and the chain
 # inputs under their own names, and behind each scan output pad a tie cell
 # of its own, which layout replaces by the chain's last flop
 set report [open $build/scan.rpt w]
@@ -191,8 +194,19 @@ foreach index {0 1 2 3 4 5 6 7} {
   }
   lappend ties $tie
 }
+
+# Check that every pad and clock gate of the RTL is in the netlist
+set mapped [dict create \
+  pads [llength [get_cells -quiet -filter "ref_name =~ sg13g2_IOPad*" *]] \
+  clock_gates [llength [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]]]
+foreach kind {pads clock_gates} {
+  puts $report "$kind [dict get $linked $kind] in the RTL, [dict get $mapped $kind] in the netlist"
+  if {[dict get $linked $kind] != [dict get $mapped $kind]} {
+    incr faults
+  }
+}
 puts $report "faults $faults"
 close $report
 if {$faults} {
-  flow_warning "the scan structure has $faults faults, see $build/scan.rpt"
+  flow_warning "the netlist has $faults faults in its scan nets, pads or clock gates, see $build/scan.rpt"
 }
