@@ -28,7 +28,8 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   --x-initial unique --x-assign unique -O1 --build-jobs $(SIM_JOBS) -y rtl \
   $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS))
 
-.PHONY: bench bench-build xcheck $(addprefix bench-,$(BENCH_RUNS))
+# The runs stay out of .PHONY, which would skip the pattern rule below
+.PHONY: bench bench-build xcheck
 
 bench-build: $(BENCH_BIN)
 
