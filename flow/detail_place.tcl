@@ -29,15 +29,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "scan enable: $scan_flops scan flops, at most $widest on one buffer net"
 
+# Repair setup on placement wires, with the clocks still ideal
+repair_timing -setup -setup_margin $setup_margin
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 # Route globally for the congestion map and the overflow count
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_adjustments
 global_route -congestion_report_file $build_dir/8_detail_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -placement

@@ -52,22 +52,17 @@ proc macro_height {key} {
 # Stack the cache column from the north band down, pin edges paired across channels
 set column_x $pad_band
 set top [expr {$core_h - $pad_band}]
-set stack {
-  icache/u_way1 R0 channel
-  icache/u_way0 MX gap
-  icache/u_tags R0 channel
-  dcache/u_tags MX gap
-  dcache/u_way1 R0 channel
-  dcache/u_way0 MX end
-}
+set stack [list \
+  icache/u_way1 R0 $channel_wide \
+  icache/u_way0 MX [expr {2 * $macro_halo}] \
+  icache/u_tags R0 $channel_wide \
+  dcache/u_tags MX [expr {2 * $macro_halo}] \
+  dcache/u_way1 R0 $channel_data_wide \
+  dcache/u_way0 MX 0]
 foreach {key orient below} $stack {
   set y [expr {floor(($top - [macro_height $key]) / $row_height) * $row_height}]
   put_macro $key $column_x $y $orient
-  switch $below {
-    channel { set top [expr {$y - $channel_wide}] }
-    gap { set top [expr {$y - 2 * $macro_halo}] }
-    end { set top $y }
-  }
+  set top [expr {$y - $below}]
 }
 set cache_column_bottom $top
 
@@ -87,22 +82,40 @@ put_macro bufmgr/u_bank3 $bank_east_x $bank_high_y R0
 # Keep cells off a halo round each macro by cutting the rows there
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Thin out the channel mouths that face the clock column
-set mouth_depth 30.0
+# Thin out the channel mouths that face the clock column, inside the channel
+# as well as in front of it. Placed logic at the east end of the cache
+# channels left no room for the SRAM wires leaving them, which overflowed.
 set clock_column_x0 [expr {$column_x + [[[dict get $macros icache/u_way1] getMaster] getWidth] / double($dbu) + $macro_halo}]
 foreach {upper lower} {icache/u_way1 icache/u_way0 icache/u_tags dcache/u_tags dcache/u_way1 dcache/u_way0 bufmgr/u_bank2 bufmgr/u_bank0} {
-  set y_high [[[dict get $macros $upper] getBBox] yMin]
-  set y_low [[[dict get $macros $lower] getBBox] yMax]
+  set y_high [expr {[[[dict get $macros $upper] getBBox] yMin] - round($macro_halo * $dbu)}]
+  set y_low [expr {[[[dict get $macros $lower] getBBox] yMax] + round($macro_halo * $dbu)}]
   if {[string match bufmgr* $upper]} {
-    set x_end [expr {[[[dict get $macros $upper] getBBox] xMin] - round($macro_halo * $dbu)}]
-    set x_start [expr {$x_end - round($mouth_depth * $dbu)}]
+    set edge [expr {[[[dict get $macros $upper] getBBox] xMin] - round($macro_halo * $dbu)}]
+    set x_start [expr {$edge - round($mouth_depth * $dbu)}]
+    set x_end [expr {$edge + round($mouth_inside * $dbu)}]
   } else {
-    set x_start [expr {round(($core_x0 + $clock_column_x0) * $dbu)}]
-    set x_end [expr {$x_start + round($mouth_depth * $dbu)}]
+    set edge [expr {round(($core_x0 + $clock_column_x0) * $dbu)}]
+    set x_start [expr {$edge - round($mouth_inside * $dbu)}]
+    set x_end [expr {$edge + round($mouth_depth * $dbu)}]
   }
   set mouth [odb::dbBlockage_create $block $x_start $y_low $x_end $y_high]
   $mouth setSoft
 }
+
+# Keep logic out of the west band beside the cache column. Wires between the
+# column's channels can only turn north or south there or in the clock
+# column, and cells placed in the band took its vertical tracks.
+set column_box [list 1e12 1e12 0 0]
+foreach key {icache/u_way1 dcache/u_way0} {
+  set box [[dict get $macros $key] getBBox]
+  lset column_box 1 [expr {min([lindex $column_box 1], [$box yMin])}]
+  lset column_box 3 [expr {max([lindex $column_box 3], [$box yMax])}]
+  lset column_box 0 [$box xMin]
+}
+set band_start [expr {[$core xMin] + round($pad_register_band * $dbu)}]
+set band_end [expr {[lindex $column_box 0] - round($macro_halo * $dbu)}]
+set band [odb::dbBlockage_create $block $band_start [lindex $column_box 1] $band_end [lindex $column_box 3]]
+$band setSoft
 
 # Report the channels that verification holds to their minimum
 foreach {upper lower} {icache/u_way1 icache/u_way0 icache/u_tags dcache/u_tags dcache/u_way1 dcache/u_way0 bufmgr/u_bank2 bufmgr/u_bank0 bufmgr/u_bank3 bufmgr/u_bank1} {

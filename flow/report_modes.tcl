@@ -10,7 +10,7 @@ read_sdc [file join [file dirname $::env(PNR_SDC)] zillah_chip.$mode.sdc]
 set_timing_parasitics
 estimate_parasitics -placement
 
-# Report the worst path of each group at the slow corner
+# Report the worst paths of each group at the slow corner, one per endpoint
 set summary [open $build_dir/${stage}_$mode.slack w]
 set groups {}
 foreach clock [all_clocks] {
@@ -18,19 +18,36 @@ foreach clock [all_clocks] {
 }
 lappend groups asynchronous {path delay} {gated clock}
 foreach group $groups {
-  set paths [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 1 -corner slow]
-  if {[llength $paths] == 0} {
+  set paths [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 5 \
+    -endpoint_path_count 1 -corner slow]
+  foreach path $paths {
+    set levels [expr {([llength [get_property $path points]] - 2) / 2}]
+    set line [format "%-8s %-14s setup %8.3f ns  %3d levels  from %s  to %s" $mode $group \
+      [get_property $path slack] $levels [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+    puts $line
+    puts $summary $line
+  }
+}
+
+# Report the worst paths inside the chip apart, since port paths lead the clock groups
+set shown 0
+foreach path [find_timing_paths -from [all_registers -clock_pins] -sort_by_slack -group_path_count 40 \
+  -endpoint_path_count 1 -corner slow] {
+  set endpoint [get_property $path endpoint]
+  if {[llength [get_ports -quiet [get_full_name $endpoint]]] || $shown >= 5} {
     continue
   }
-  set path [lindex $paths 0]
-  set slack [get_property $path slack]
-  set line [format "%-8s %-22s setup %8.3f ns  from %s  to %s" $mode $group $slack \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set levels [expr {([llength [get_property $path points]] - 2) / 2}]
+  set line [format "%-8s %-14s setup %8.3f ns  %3d levels  from %s  to %s" $mode internal \
+    [get_property $path slack] $levels [get_full_name [get_property $path startpoint]] [get_full_name $endpoint]]
   puts $line
   puts $summary $line
+  incr shown
 }
+
 set hold [sta::worst_slack_cmd min]
-puts $summary [format "%-8s %-22s hold   %8.3f ns" $mode all [expr {$hold * 1e9}]]
+puts $summary [format "%-8s %-14s hold  %8.3f ns" $mode all [expr {$hold * 1e9}]]
 puts [format "%-8s worst hold, both corners, ideal clocks: %.3f ns" $mode [expr {$hold * 1e9}]]
 close $summary
 

@@ -45,12 +45,16 @@ set sram_masters {
 }
 set macro_halo 10.0
 set channel_wide 120.0
+set channel_data_wide 160.0
 set channel_narrow 150.0
 set column_gap_min 60.0
 set pin_channel_min {784 100.0 417 60.0}
 set pad_band 100.0
+set mouth_depth 30.0
+set mouth_inside 80.0
+set pad_register_band 20.0
 set bank_column_x 1000.0
-set bank_row_y 440.0
+set bank_row_y 330.0
 
 # Power grid
 set ring_width 7.0
@@ -65,10 +69,35 @@ set sram_strap_pitch 20.0
 set spare_pitch 150.0
 set spare_masters {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_dfrbpq_1}
 
-# Placement
-set place_density 0.53
+# Placement, pad registers held within a band in front of their pads
+set utilization_target 0.53
+set place_density 0.45
+set pad_register_depth 3
+set pad_register_limit 4
+set pad_register_gap 6.0
 set signal_layers Metal1-Metal5
 set route_layers Metal2-Metal5
+
+# Clock trees, trunk points in core coordinates
+set trunk_points {{150 50} {942 50} {942 480} {942 860}}
+set trunk_buffer sg13g2_buf_16
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.3
+
+# Timing repair. Hold into the SRAMs needs 0.1 ns of margin; less left
+# nothing at the sign-off extraction.
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Routing
+set layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_margin 30
+set route_iterations 64
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan
 set scan_chains_core 6

@@ -40,11 +40,18 @@ proc read_timing_views {} {
   }
 }
 
-# Open the database of an earlier stage
-proc open_stage {name} {
+# Open the database of an earlier stage. Once the trees stand, the
+# constraints see clock_tree_built and the clocks propagate.
+proc open_stage {name {clocks ideal}} {
   read_timing_views
   read_db $::build_dir/$name.odb
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(PNR_SDC)
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
   set_timing_parasitics
 }
 
@@ -54,8 +61,10 @@ proc set_timing_parasitics {} {
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
-# Write the database and the DEF of a stage
+# Write the database and the DEF of a stage, with the supply pins of the
+# cells that the stage added joined to their nets
 proc save_stage {name} {
+  global_connect
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
   puts "saved stage $name"
@@ -125,4 +134,103 @@ proc find_net {pattern} {
     }
   }
   return {}
+}
+
+# Walk a clock forward from a net, returning its nets and its sink pins
+proc clock_fanout {root} {
+  set nets [list $root]
+  set sinks {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master] || ([string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# Measure a clock's insertion and skew at the slow corner over every register
+# and SRAM clock pin, each against its own edge, and write the arrivals
+proc measure_clock {port table_file} {
+  lassign [clock_fanout [pad_net $port p2c]] tree_nets sinks
+  set period [get_property [get_clocks $port] period]
+  set table [open $table_file w]
+  set figures {}
+  foreach edge {rise fall} {
+    dict set figures $edge [list 1e9 {} -1e9 {} 0]
+  }
+  foreach iterm $sinks {
+    if {[[$iterm getMTerm] getName] ni {CLK GATE_N A_CLK A_BIST_CLK}} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq {}} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set edge rise
+    if {[lindex [clock_source $iterm] 1]} {
+      set arrival [expr {$arrival - $period / 2.0}]
+      set edge fall
+    }
+    puts $table [format "%8.3f %s %s" $arrival $edge $pin_name]
+    lassign [dict get $figures $edge] earliest first latest last count
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set first $pin_name
+    }
+    if {$arrival > $latest} {
+      set latest $arrival
+      set last $pin_name
+    }
+    dict set figures $edge [list $earliest $first $latest $last [incr count]]
+  }
+  close $table
+  foreach edge {rise fall} {
+    lassign [dict get $figures $edge] earliest first latest last count
+    if {$count == 0} {
+      continue
+    }
+    puts [format "%s %s edge: %d sinks, insertion %.3f ns (at %s), earliest %.3f ns (at %s), skew %.3f ns" \
+      $port $edge $count $latest $last $earliest $first [expr {$latest - $earliest}]]
+  }
+  return $figures
+}
+
+# Return the worst slack in ns at one corner, max for setup or min for hold
+proc worst_slack_at {corner delay} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Print setup and hold by corner
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: worst setup %.3f ns, worst hold %.3f ns" $stage $corner \
+      [worst_slack_at $corner max] [worst_slack_at $corner min]]
+  }
+  report_tns
+}
+
+# Derate the routing layers for global routing
+proc set_routing_adjustments {} {
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }

@@ -58,9 +58,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization <= $place_density}] \
+verdict utilization [expr {$utilization <= $utilization_target}] \
   [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f), target %.0f%%" [expr {100 * $utilization}] \
-    $core_area $cell_area $macro_area [expr {100 * $place_density}]]
+    $core_area $cell_area $macro_area [expr {100 * $utilization_target}]]
 
 # Placement of every cell and macro
 set unplaced 0
@@ -92,6 +92,62 @@ foreach macro $macros {
   }
 }
 verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+
+# Macros legal: placed, inside the core, on the manufacturing grid and clear of each other
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set illegal 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set problems {}
+  if {![$macro isFixed]} {
+    lappend problems "status [$macro getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "outside the core"
+  }
+  lassign [$macro getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    lappend problems "off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other != $macro && [$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]
+        && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+      lappend problems "overlaps [$other getName]"
+    }
+  }
+  if {[llength $problems]} {
+    puts "  [$macro getName]: [join $problems {, }]"
+    incr illegal
+  }
+}
+verdict macros_legal [expr {$illegal == 0}] "$illegal illegal macros"
+
+# Every supply pin of every cell, macro and pad on a supply net
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+      incr loose
+      if {$loose <= 5} {
+        puts "  [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
+set unwired {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getSWires]] == 0} {
+    lappend unwired $name
+  }
+}
+verdict supplies [expr {$loose == 0 && [llength $unwired] == 0}] \
+  "$loose supply pins unconnected, grid missing on: [expr {[llength $unwired] ? $unwired : {none}}]"
 
 # Pin edges face a channel of their minimum width, and no macro sits in a pad band
 set facing_misses 0
@@ -237,7 +293,8 @@ foreach net [$block getNets] {
 verdict routing_layers [expr {$signal_layers eq "Metal1-Metal5" && $high_wires == 0}] \
   "signals on $signal_layers, $high_wires nets above $top_signal"
 
-# Return the loads of a net, looking through buffers
+# Return the loads of a net, looking through buffers and the inverter pairs
+# that timing repair puts in
 proc loads_through_buffers {net} {
   set loads {}
   set nets [list $net]
@@ -247,8 +304,8 @@ proc loads_through_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm X] getNet]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
         if {$out ne "NULL" && $out ne ""} {
           lappend nets $out
         }

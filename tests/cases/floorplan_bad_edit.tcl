@@ -35,19 +35,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Break a scan chain at its third flop
-set net [pad_net {pci_ad[2]} p2c]
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    set flop [$iterm getInst]
+# Break a scan chain between two flops
+set broken 0
+foreach inst [$block getInsts] {
+  set scd [$inst findITerm SCD]
+  if {$broken || $scd eq "NULL" || $scd eq "" || [$scd getNet] eq "NULL"} {
+    continue
   }
-}
-for {set step 0} {$step < 2} {incr step} {
-  set q [[$flop findITerm Q] getNet]
-  foreach iterm [$q getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      set flop [$iterm getInst]
+  foreach iterm [[$scd getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} {
+      $scd disconnect
+      set broken 1
+      break
     }
   }
 }
-[$flop findITerm SCD] disconnect
+
+# Push a D-cache way half off the core edge
+foreach inst [$block getInsts] {
+  if {[string match *dcache?u_way0?u_macro [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[[$block getCoreArea] xMin] - 5000}] $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Take one cell off its ground net
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_nand2_1 [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+        $iterm disconnect
+      }
+    }
+    break
+  }
+}
