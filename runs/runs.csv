@@ -9,3 +9,11 @@ synth_trial_qd12,846998a,synth,-3.015,-219.30,,,,1438948,44333,queue depth 12 in
 synth_early_placed_trial,6944e4c,early,,,,,,,,early sign-off on build/pnr/real_d/8_detail.def (earlier netlist); sdc 33/33 constrained 26/26 exceptions 3/3; SIGNOFF PARTIAL
 synth_equiv_placed,228a766,equiv,,,,,,,,placed scan netlist of build/pnr/8_detail.def equal to the RTL with test_mode held at 0
 synth_early_placed,228a766,early,,,,,,,,early sign-off on build/pnr/8_detail.def; sdc 33/33 constrained 26/26 exceptions 3/3; SIGNOFF PARTIAL
+pnr_real_a,3bbc5d8,detail_place,-1.311,-531.88,-1.075,1683,,964377,55421,synthesis snapshot (44859 cells); flow as handed over; func worst inside the chip at ideal clocks
+pnr_real_b,1999ef0,detail_place,-1.356,-545.96,-0.779,7904,,1000825,58428,pad registers held; setup repair; cache channels 150 um; corner with the banks closed
+pnr_real_c,1999ef0,detail_place,0.264,-311.68,-0.953,4681,,974959,55474,cache channels back to 120 um
+pnr_real_e,1999ef0,detail_place,-0.171,-443.19,-0.951,3050,,972344,55838,mouth blockages 80 um into the channels
+pnr_real_f,1999ef0,detail_place,-0.646,-414.39,-1.047,2570,,1001814,56915,D-cache channel 160 um; banks at y 400; Metal2 0.5 Metal3 0.3
+pnr_real_g,1999ef0,detail_place,-0.167,-318.23,-0.748,1367,,995369,57299,west band blockage; density 0.45
+pnr_real_h,1999ef0,detail_place,0.164,-302.04,,208,,998590,57646,banks at y 330; Metal2 0.45
+pnr_real_i,1999ef0,detail_place,-0.039,-298.83,-1.064,269,,936796,53444,make synth netlist (42358 cells); pad registers not legalized before placement; ports -4.956 (pads)
