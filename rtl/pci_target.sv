@@ -167,7 +167,7 @@ module pci_target
   // end is known one clock early and the target releases the bus in time.
   assign in_phase = state_q == T_WRITE || state_q == T_READ || state_q == T_STOP;
   assign finish = in_phase && !frame
-               && ((done) || (irdy && (trdy_next || stop_next)));
+               && (done || irdy && (trdy_next || stop_next));
 
   assign write_xfer = write_q && irdy && trdy
                    && (in_phase || state_q == T_FLOAT);
