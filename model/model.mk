@@ -1,0 +1,38 @@
+# Protocol models
+
+MODEL_SOURCE := model
+MODEL_BUILD := build/model
+MODEL_CHECK := sh $(MODEL_SOURCE)/check.sh
+
+MESSAGES := $(MODEL_SOURCE)/messages.m
+PIPELINE := $(MODEL_SOURCE)/dcache_pipeline.m
+
+# each failing variant: switch turned off, then the error it must report
+MESSAGE_VARIANTS := \
+  SNOOP_WAITS_FOR_REFILL@load.returned.stale.data \
+  FREE_AFTER_LAST_USER@read.fills.a.buffer.line.that.was.given.away \
+  STALL_UNTIL_RELEASE@load.returned.stale.data \
+  REG_WRITE_WAITS@load.overtook.a.posted.write \
+  DONE_WAITS@load.overtook.a.posted.write \
+  COPYBACK_LINE_FIRST@refill.data.would.overwrite.a.dirty.victim \
+  MISS_WAITS_FOR_COPYBACK@load.returned.stale.data \
+  SAME_LINE_ORDER@load.returned.stale.data
+
+PIPELINE_VARIANTS :=
+
+.PHONY: model model-messages model-pipeline
+
+model: model-messages
+	@echo "model: all runs passed, logs in $(MODEL_BUILD)"
+
+model-messages:
+	@$(MODEL_CHECK) $(MESSAGES) $(MODEL_BUILD)
+	@for variant in $(MESSAGE_VARIANTS); do \
+	  $(MODEL_CHECK) $(MESSAGES) $(MODEL_BUILD) $${variant%%@*} "$$(echo $${variant#*@} | tr . ' ')" || exit 1; \
+	done
+
+model-pipeline:
+	@$(MODEL_CHECK) $(PIPELINE) $(MODEL_BUILD)
+	@for variant in $(PIPELINE_VARIANTS); do \
+	  $(MODEL_CHECK) $(PIPELINE) $(MODEL_BUILD) $${variant%%@*} "$$(echo $${variant#*@} | tr . ' ')" || exit 1; \
+	done
