@@ -53,6 +53,36 @@ module clock_reset (
   logic pci_clear_q;
   logic pad_stage;
   logic pad_rst_q;
+  logic both_pins_n;
+  logic core_both_stage;
+  logic core_both_n;
+  logic pci_both_stage;
+  logic pci_both_n;
+
+  // Reset both domains at once while both pins are low, as at power-up.
+  // Each domain takes the condition through a reset synchronizer, so that
+  // the pins reach no other register directly.
+  assign both_pins_n = rst_n | pci_rst_n;
+
+  always_ff @(posedge core_clk or negedge both_pins_n) begin
+    if (!both_pins_n) begin
+      core_both_stage <= 1'b0;
+      core_both_n <= 1'b0;
+    end else begin
+      core_both_stage <= 1'b1;
+      core_both_n <= core_both_stage;
+    end
+  end
+
+  always_ff @(posedge pci_clk or negedge both_pins_n) begin
+    if (!both_pins_n) begin
+      pci_both_stage <= 1'b0;
+      pci_both_n <= 1'b0;
+    end else begin
+      pci_both_stage <= 1'b1;
+      pci_both_n <= pci_both_stage;
+    end
+  end
 
   // Sample both pins in both domains. The synchronizers have no reset of
   // their own because they are what brings the domains out of reset.
@@ -85,27 +115,31 @@ module clock_reset (
   );
 
   // Core phase: stop the PCI side, reset, release
-  always_ff @(posedge core_clk) begin
-    case (core_phase)
-      RUN: begin
-        if (!core_pin && !core_sees_pci_ack) begin
-          core_phase <= STOP;
+  always_ff @(posedge core_clk or negedge core_both_n) begin
+    if (!core_both_n) begin
+      core_phase <= RESET;
+    end else begin
+      case (core_phase)
+        RUN: begin
+          if (!core_pin && !core_sees_pci_ack) begin
+            core_phase <= STOP;
+          end
         end
-      end
-      STOP: begin
-        if (core_sees_pci_ack || !core_sees_pci_pin) begin
-          core_phase <= RESET;
+        STOP: begin
+          if (core_sees_pci_ack || !core_sees_pci_pin) begin
+            core_phase <= RESET;
+          end
         end
-      end
-      RESET: begin
-        if (core_pin) begin
-          core_phase <= RELEASE;
+        RESET: begin
+          if (core_pin) begin
+            core_phase <= RELEASE;
+          end
         end
-      end
-      default: begin
-        core_phase <= RUN;
-      end
-    endcase
+        default: begin
+          core_phase <= RUN;
+        end
+      endcase
+    end
   end
 
   // Acknowledge a PCI stop once the inbound FIFO has drained for four cycles
@@ -119,36 +153,45 @@ module clock_reset (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    core_reset_q <= (core_phase == RESET);
-    core_clear_q <= (core_phase == RESET) || core_ack;
+  always_ff @(posedge core_clk or negedge core_both_n) begin
+    if (!core_both_n) begin
+      core_reset_q <= 1'b1;
+      core_clear_q <= 1'b1;
+    end else begin
+      core_reset_q <= (core_phase == RESET);
+      core_clear_q <= (core_phase == RESET) || core_ack;
+    end
   end
 
   assign core_ack = core_sees_pci_stop && core_quiet[3];
   assign core_stop = (core_phase != RUN);
 
   // PCI phase, the mirror image of the core's
-  always_ff @(posedge pci_clk) begin
-    case (pci_phase)
-      RUN: begin
-        if (!pci_pin && !pci_sees_core_ack) begin
-          pci_phase <= STOP;
+  always_ff @(posedge pci_clk or negedge pci_both_n) begin
+    if (!pci_both_n) begin
+      pci_phase <= RESET;
+    end else begin
+      case (pci_phase)
+        RUN: begin
+          if (!pci_pin && !pci_sees_core_ack) begin
+            pci_phase <= STOP;
+          end
         end
-      end
-      STOP: begin
-        if (pci_sees_core_ack || !pci_sees_core_pin) begin
-          pci_phase <= RESET;
+        STOP: begin
+          if (pci_sees_core_ack || !pci_sees_core_pin) begin
+            pci_phase <= RESET;
+          end
         end
-      end
-      RESET: begin
-        if (pci_pin) begin
-          pci_phase <= RELEASE;
+        RESET: begin
+          if (pci_pin) begin
+            pci_phase <= RELEASE;
+          end
         end
-      end
-      default: begin
-        pci_phase <= RUN;
-      end
-    endcase
+        default: begin
+          pci_phase <= RUN;
+        end
+      endcase
+    end
   end
 
   // Acknowledge a core stop once no word has been pushed for four clocks
@@ -162,9 +205,14 @@ module clock_reset (
     end
   end
 
-  always_ff @(posedge pci_clk) begin
-    pci_reset_q <= (pci_phase == RESET);
-    pci_clear_q <= (pci_phase == RESET) || pci_ack;
+  always_ff @(posedge pci_clk or negedge pci_both_n) begin
+    if (!pci_both_n) begin
+      pci_reset_q <= 1'b1;
+      pci_clear_q <= 1'b1;
+    end else begin
+      pci_reset_q <= (pci_phase == RESET);
+      pci_clear_q <= (pci_phase == RESET) || pci_ack;
+    end
   end
 
   assign pci_ack = pci_sees_core_stop && pci_quiet[3];
@@ -181,13 +229,15 @@ module clock_reset (
     end
   end
 
-  // Take the resets straight from the pins in test modes
-  assign core_rst_n = test_mode ? rst_n : !core_reset_q;
-  assign pci_logic_rst_n = test_mode ? pci_rst_n : !pci_reset_q;
+  // Take the resets straight from the pins in test modes. The power-up
+  // condition also acts directly, because the phase registers start in any
+  // state and see no edge when their synchronizer already powered up low.
+  assign core_rst_n = test_mode ? rst_n : (!core_reset_q && core_both_n);
+  assign pci_logic_rst_n = test_mode ? pci_rst_n : (!pci_reset_q && pci_both_n);
   assign pci_pad_rst_n = test_mode ? pci_rst_n : pad_rst_q;
 
-  assign core_fifo_clear = core_clear_q;
-  assign pci_fifo_clear = pci_clear_q;
+  assign core_fifo_clear = core_clear_q || !core_both_n;
+  assign pci_fifo_clear = pci_clear_q || !pci_both_n;
   assign pci_stopping = pci_stop;
   assign pci_down = core_sees_pci_stop;
   assign core_down = pci_sees_core_stop;
