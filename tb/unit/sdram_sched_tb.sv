@@ -1,0 +1,747 @@
+// SDRAM scheduler bench
+
+module sdram_sched_tb;
+  import zillah_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #3.75 clk = ~clk;
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Queue port and timing registers
+  logic sq_valid = 1'b0;
+  sched_req_t sq_req = '0;
+  logic sq_ready;
+  sd_timing_t timing = '{t_rcd: 4'd2, t_rp: 4'd2, t_ras: 4'd3, t_rc: 4'd5, t_wr: 4'd2,
+                         t_rrd: 4'd2, t_rfc: 4'd5, t_refi: 12'd1033};
+
+  // Between the two units
+  logic phase;
+  logic cmd_ras_n;
+  logic cmd_cas_n;
+  logic cmd_we_n;
+  logic [1:0] cmd_ba;
+  logic [11:0] cmd_a;
+  logic cmd_to_cache;
+  logic cmd_dcache;
+  logic [LINE_W-1:0] cmd_buf_line;
+  logic [2:0] cmd_word;
+  logic stage_valid;
+  logic [LINE_W-1:0] stage_line;
+  logic stage_ready;
+  logic wr_low_ready;
+  logic wr_high_ready;
+
+  // Buffer and cache ports
+  logic sb_fetch_valid;
+  logic [LINE_W-1:0] sb_fetch_line;
+  logic sb_fetch_ready = 1'b1;
+  logic sb_word_valid = 1'b0;
+  logic [2:0] sb_word_index = '0;
+  logic [31:0] sb_word_data = '0;
+  logic [3:0] sb_word_byte_en = '0;
+  logic sb_fill_valid;
+  logic [LINE_W-1:0] sb_fill_line;
+  logic [2:0] sb_fill_word;
+  logic [31:0] sb_fill_data;
+  logic sb_fill_ready = 1'b0;
+  logic refill_valid;
+  logic refill_dcache;
+  logic [2:0] refill_word;
+  logic [31:0] refill_data;
+
+  // Pads
+  logic sd_clk;
+  logic sd_ras_n;
+  logic sd_cas_n;
+  logic sd_we_n;
+  logic [1:0] sd_ba;
+  logic [11:0] sd_a;
+  logic [1:0] sd_dqm;
+  logic [15:0] sd_dq_in;
+  logic [15:0] sd_dq_out;
+  logic [15:0] sd_dq_oe;
+
+  sdram_sched dut (
+    .core_clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .sq_valid(sq_valid),
+    .sq_req(sq_req),
+    .sq_ready(sq_ready),
+    .sd_timing(timing),
+    .sdram_phase(phase),
+    .cmd_ras_n(cmd_ras_n),
+    .cmd_cas_n(cmd_cas_n),
+    .cmd_we_n(cmd_we_n),
+    .cmd_ba(cmd_ba),
+    .cmd_a(cmd_a),
+    .cmd_to_cache(cmd_to_cache),
+    .cmd_dcache(cmd_dcache),
+    .cmd_buf_line(cmd_buf_line),
+    .cmd_word(cmd_word),
+    .stage_valid(stage_valid),
+    .stage_line(stage_line),
+    .stage_ready(stage_ready),
+    .wr_low_ready(wr_low_ready),
+    .wr_high_ready(wr_high_ready)
+  );
+
+  sdram_io u_io (
+    .core_clk(clk),
+    .rst_n(rst_n),
+    .test_mode(1'b0),
+    .sdram_phase(phase),
+    .cmd_ras_n(cmd_ras_n),
+    .cmd_cas_n(cmd_cas_n),
+    .cmd_we_n(cmd_we_n),
+    .cmd_ba(cmd_ba),
+    .cmd_a(cmd_a),
+    .cmd_to_cache(cmd_to_cache),
+    .cmd_dcache(cmd_dcache),
+    .cmd_buf_line(cmd_buf_line),
+    .cmd_word(cmd_word),
+    .stage_valid(stage_valid),
+    .stage_line(stage_line),
+    .stage_ready(stage_ready),
+    .wr_low_ready(wr_low_ready),
+    .wr_high_ready(wr_high_ready),
+    .sb_fetch_valid(sb_fetch_valid),
+    .sb_fetch_line(sb_fetch_line),
+    .sb_fetch_ready(sb_fetch_ready),
+    .sb_word_valid(sb_word_valid),
+    .sb_word_index(sb_word_index),
+    .sb_word_data(sb_word_data),
+    .sb_word_byte_en(sb_word_byte_en),
+    .sb_fill_valid(sb_fill_valid),
+    .sb_fill_line(sb_fill_line),
+    .sb_fill_word(sb_fill_word),
+    .sb_fill_data(sb_fill_data),
+    .sb_fill_ready(sb_fill_ready),
+    .refill_valid(refill_valid),
+    .refill_dcache(refill_dcache),
+    .refill_word(refill_word),
+    .refill_data(refill_data),
+    .sd_clk(sd_clk),
+    .sd_ras_n(sd_ras_n),
+    .sd_cas_n(sd_cas_n),
+    .sd_we_n(sd_we_n),
+    .sd_ba(sd_ba),
+    .sd_a(sd_a),
+    .sd_dqm(sd_dqm),
+    .sd_dq_in(sd_dq_in),
+    .sd_dq_out(sd_dq_out),
+    .sd_dq_oe(sd_dq_oe)
+  );
+
+  sdram_unit_model u_model (
+    .sd_clk(sd_clk),
+    .sd_ras_n(sd_ras_n),
+    .sd_cas_n(sd_cas_n),
+    .sd_we_n(sd_we_n),
+    .sd_ba(sd_ba),
+    .sd_a(sd_a),
+    .sd_dqm(sd_dqm),
+    .sd_dq_out(sd_dq_out),
+    .sd_dq_oe(sd_dq_oe),
+    .sd_dq_in(sd_dq_in),
+    .timing(timing)
+  );
+
+  int errors = 0;
+  int checks = 0;
+
+  task automatic check(input bit condition, input string text);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("FAIL: %s", text);
+    end
+  endtask
+
+  // Reference contents of SDRAM, in arrival order
+  typedef logic [31:0] line_words_t [8];
+  line_words_t reference [int];
+
+  function automatic logic [31:0] fresh_word(input logic [23:5] line, input int word);
+    logic [31:0] value;
+    value[15:0] = u_model.fresh(u_model.cell_address(line[11:10], line[23:12], {line[9:5], 3'(word), 1'b0}));
+    value[31:16] = u_model.fresh(u_model.cell_address(line[11:10], line[23:12], {line[9:5], 3'(word), 1'b1}));
+    return value;
+  endfunction
+
+  function automatic line_words_t current(input logic [23:5] line);
+    line_words_t words;
+    if (reference.exists(int'(line))) begin
+      return reference[int'(line)];
+    end
+    for (int w = 0; w < 8; w++) begin
+      words[w] = fresh_word(line, w);
+    end
+    return words;
+  endfunction
+
+  // Fake buffer lines
+  logic [31:0] buffer_data [128][8];
+  logic [3:0] buffer_mask [128][8];
+  line_words_t fill_expected [128];
+  int fill_count [128];
+  int fills_done = 0;
+  int next_buffer = 0;
+  int completion [$];
+
+  // Refills, one outstanding per cache
+  line_words_t refill_expected [2];
+  logic [2:0] refill_first [2];
+  int refill_seen [2];
+  bit refill_busy [2];
+  longint refill_start [2];
+  longint refill_latency [2];
+  logic refill_phase [2];
+
+  // Requests wait here until the queue takes them
+  sched_req_t pending [$];
+  int accepted = 0;
+  longint last_accept_cycle = 0;
+
+  function automatic int take_buffer();
+    int line;
+    line = next_buffer;
+    next_buffer = (next_buffer + 1) % 128;
+    return line;
+  endfunction
+
+  function automatic logic [23:5] line_at(input int bank, input int row, input int column);
+    return {12'(row), 2'(bank), 5'(column)};
+  endfunction
+
+  task automatic request_write(input logic [23:5] line, input bit full_mask);
+    sched_req_t request;
+    int buffer;
+    buffer = take_buffer();
+    for (int w = 0; w < 8; w++) begin
+      buffer_data[buffer][w] = $urandom();
+      buffer_mask[buffer][w] = full_mask ? 4'hf : 4'($urandom());
+    end
+    request = '0;
+    request.line = line;
+    request.write = 1'b1;
+    request.buf_line = 7'(buffer);
+    pending.push_back(request);
+  endtask
+
+  task automatic request_read(input logic [23:5] line);
+    sched_req_t request;
+    request = '0;
+    request.line = line;
+    request.buf_line = 7'(take_buffer());
+    pending.push_back(request);
+  endtask
+
+  task automatic request_refill(input logic [23:5] line, input bit dcache, input logic [2:0] word);
+    sched_req_t request;
+    request = '0;
+    request.line = line;
+    request.to_cache = 1'b1;
+    request.dcache = dcache;
+    request.word = word;
+    pending.push_back(request);
+  endtask
+
+  // The bench drives on the falling edge and takes transfers on the rising
+  // edge, before the registers change.
+  bit taken = 1'b0;
+
+  always @(posedge clk) begin
+    if (sq_valid && sq_ready) begin
+      sched_req_t request;
+      line_words_t words;
+      request = sq_req;
+      words = current(request.line);
+      if (request.to_cache) begin
+        int c;
+        c = int'(request.dcache);
+        check(!refill_busy[c], "one refill per cache");
+        refill_busy[c] = 1'b1;
+        refill_expected[c] = words;
+        refill_first[c] = request.word;
+        refill_seen[c] = 0;
+        refill_start[c] = cycle;
+        refill_phase[c] = phase;
+      end else if (request.write) begin
+        for (int w = 0; w < 8; w++) begin
+          for (int b = 0; b < 4; b++) begin
+            if (buffer_mask[request.buf_line][w][b]) begin
+              words[w][8*b+:8] = buffer_data[request.buf_line][w][8*b+:8];
+            end
+          end
+        end
+        reference[int'(request.line)] = words;
+      end else begin
+        fill_expected[request.buf_line] = words;
+        fill_count[request.buf_line] = 0;
+      end
+      accepted++;
+      last_accept_cycle = cycle;
+      taken = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (taken) begin
+      void'(pending.pop_front());
+      taken = 1'b0;
+    end
+    sq_valid = (pending.size() > 0);
+    if (pending.size() > 0) begin
+      sq_req = pending[0];
+    end
+  end
+
+  // Answer each fetch with its eight words in a shuffled order
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (sb_fetch_valid && sb_fetch_ready) begin
+        int order [8];
+        int line;
+        line = int'(sb_fetch_line);
+        for (int i = 0; i < 8; i++) begin
+          order[i] = i;
+        end
+        order.shuffle();
+        @(negedge clk);
+        sb_fetch_ready = 1'b0;
+        repeat ($urandom_range(2, 1)) @(negedge clk);
+        for (int i = 0; i < 8 && rst_n; i++) begin
+          repeat ($urandom_range(1, 0)) @(negedge clk);
+          sb_word_valid = 1'b1;
+          sb_word_index = 3'(order[i]);
+          sb_word_data = buffer_data[line][order[i]];
+          sb_word_byte_en = buffer_mask[line][order[i]];
+          @(negedge clk);
+          sb_word_valid = 1'b0;
+        end
+        sb_fetch_ready = 1'b1;
+      end
+    end
+  end
+
+  // Take fill words within three cycles, as the bank rotation does
+  int fill_wait = 0;
+
+  always @(posedge clk) begin
+    if (sb_fill_valid && sb_fill_ready) begin
+      int line;
+      line = int'(sb_fill_line);
+      check(sb_fill_data == fill_expected[line][sb_fill_word],
+            $sformatf("fill line %0d word %0d: %08h, expected %08h", line, sb_fill_word, sb_fill_data,
+                      fill_expected[line][sb_fill_word]));
+      check(int'(sb_fill_word) == fill_count[line], $sformatf("fill line %0d word order", line));
+      fill_count[line]++;
+      if (fill_count[line] == 8) begin
+        fills_done++;
+        completion.push_back(line);
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (sb_fill_valid && !sb_fill_ready) begin
+      fill_wait++;
+      sb_fill_ready = (fill_wait >= 3) || ($urandom_range(1, 0) == 1);
+    end else begin
+      fill_wait = 0;
+      sb_fill_ready = 1'b0;
+    end
+  end
+
+  // Check refill order and data
+  always @(negedge clk) begin
+    if (refill_valid) begin
+      int c;
+      logic [2:0] expected;
+      int step;
+      c = int'(refill_dcache);
+      step = refill_seen[c];
+      expected = {refill_first[c][2] ^ (step >= 4), refill_first[c][1:0] + 2'(step % 4)};
+      check(refill_busy[c], "refill word without a request");
+      check(refill_word == expected, $sformatf("refill word %0d is %0d, expected %0d", step, refill_word, expected));
+      check(refill_data == refill_expected[c][refill_word],
+            $sformatf("refill data of word %0d: %08h, expected %08h", refill_word, refill_data,
+                      refill_expected[c][refill_word]));
+      if (step == 0) begin
+        refill_latency[c] = cycle - refill_start[c];
+      end
+      refill_seen[c]++;
+      if (refill_seen[c] == 8) begin
+        refill_busy[c] = 1'b0;
+        completion.push_back(200 + c);
+      end
+    end
+  end
+
+  // Watch the command pins
+  longint sd_clock = 0;
+  longint last_column = -100;
+  longint first_column = 0;
+  logic [11:0] last_refi = 12'd1033;
+  longint last_refresh = -100;
+  int column_gaps = 0;
+  int columns = 0;
+  int refresh_owed_max = 0;
+  int refresh_owed_at [$];
+  int refreshes_run = 0;
+  int back_to_back = 0;
+  longint write_bursts = 0;
+  bit measure = 1'b0;
+  bit watch_write = 1'b0;
+  int lines_before_write = 0;
+
+  always @(posedge sd_clk) begin
+    logic [2:0] command;
+    sd_clock++;
+    command = {sd_ras_n, sd_cas_n, sd_we_n};
+    if (command == 3'b101 || command == 3'b100) begin
+      if (measure && last_column >= 0 && sd_clock - last_column != 8) begin
+        column_gaps++;
+      end
+      if (measure && last_column < 0) begin
+        first_column = sd_clock;
+      end
+      last_column = sd_clock;
+      columns++;
+      if (command == 3'b100) begin
+        write_bursts++;
+        watch_write = 1'b0;
+      end else if (watch_write && sd_a[2:0] == 3'd0 && !sd_a[3]) begin
+        lines_before_write++;
+      end
+    end
+    if (command == 3'b001 && u_model.init_done) begin
+      refreshes_run++;
+      if (sd_clock - last_refresh < longint'(timing.t_refi < last_refi ? timing.t_refi : last_refi) / 4) begin
+        back_to_back++;
+      end
+      last_refi = timing.t_refi;
+      last_refresh = sd_clock;
+    end
+  end
+
+  // Debt at each refresh, before it is paid
+  always @(posedge clk) begin
+    if (dut.refresh_issue && dut.running) begin
+      refresh_owed_at.push_back(int'(dut.refresh_owed));
+    end
+  end
+
+  task automatic wait_idle();
+    while (pending.size() > 0 || dut.valid != '0 || dut.inflight || refill_busy[0] || refill_busy[1]
+           || u_io.capture_valid || u_io.pending_valid || sb_fill_valid) begin
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+  endtask
+
+  // The model checks a command against the timing registers of its own
+  // time, so let the last recovery pass before they change.
+  task automatic settle();
+    repeat (64) @(negedge clk);
+  endtask
+
+  // Stream lines and count the gaps between bursts
+  task automatic stream_start();
+    @(negedge clk);
+    column_gaps = 0;
+    columns = 0;
+    last_column = -100;
+    measure = 1'b1;
+  endtask
+
+  task automatic stream_stop();
+    wait_idle();
+    measure = 1'b0;
+  endtask
+
+  initial begin
+    longint start_clock;
+    longint start_bursts;
+    real mbps;
+
+    for (int b = 0; b < 128; b++) begin
+      fill_count[b] = 0;
+    end
+    refill_busy[0] = 1'b0;
+    refill_busy[1] = 1'b0;
+
+    repeat (4) @(negedge clk);
+    check(!sq_ready, "queue closed in reset");
+    rst_n = 1'b1;
+
+    // Power-up: requests wait behind the 100 us and the init commands
+    $display("sched: power-up");
+    request_write(line_at(0, 1, 0), 1'b1);
+    request_read(line_at(0, 1, 0));
+    repeat (200) @(negedge clk);
+    check(u_model.first_command < 0, "no command during the power-up wait");
+    wait_idle();
+    check(u_model.init_done, "mode register loaded");
+    check(u_model.first_command >= 6667, $sformatf("first command at SDRAM clock %0d", u_model.first_command));
+    check(fills_done == 1, "request queued during power-up served");
+    $display("sched: init done, first command at SDRAM clock %0d", u_model.first_command);
+
+    // Row-hit refill latency from each phase
+    $display("sched: refill latency");
+    for (int p = 0; p < 2; p++) begin
+      request_read(line_at(2, 5, 3));
+      wait_idle();
+      repeat (p) @(negedge clk);
+      request_refill(line_at(2, 5, 9), 1'b1, 3'd6);
+      wait_idle();
+      $display("FIGURE refill_cycles %0d (queue written in a cycle with phase %0d)", refill_latency[1], refill_phase[1]);
+      check(refill_latency[1] <= 14, "row-hit refill within 14 cycles");
+    end
+    request_refill(line_at(2, 5, 10), 1'b0, 3'd3);
+    wait_idle();
+    $display("FIGURE icache_refill_cycles %0d", refill_latency[0]);
+
+    // Row-hit reads at full rate
+    $display("sched: row-hit read stream");
+    request_read(line_at(1, 7, 0));
+    wait_idle();
+    stream_start();
+    for (int i = 1; i < 25; i++) begin
+      request_read(line_at(1, 7, i));
+    end
+    stream_stop();
+    check(columns == 48 && column_gaps == 0, $sformatf("read stream: %0d bursts, %0d gaps", columns, column_gaps));
+
+    // Row-hit writes at full rate
+    $display("sched: row-hit write stream");
+    stream_start();
+    start_clock = sd_clock;
+    start_bursts = write_bursts;
+    for (int i = 0; i < 32; i++) begin
+      request_write(line_at(1, 7, i), 1'b0);
+    end
+    stream_stop();
+    check(columns == 64 && column_gaps <= 1, $sformatf("write stream: %0d bursts, %0d gaps", columns, column_gaps));
+    mbps = real'(write_bursts - start_bursts) * 16.0 / (real'(last_column - first_column + 8) * 15.0e-3);
+    $display("FIGURE write_mbps %0.1f over the stream", mbps);
+
+    // Row misses across banks, with activates and precharges hidden
+    $display("sched: row misses across banks");
+    for (int b = 0; b < 4; b++) begin
+      request_read(line_at(b, 20, 0));
+    end
+    wait_idle();
+    stream_start();
+    for (int i = 0; i < 16; i++) begin
+      request_read(line_at(i % 4, 21 + i / 4, i));
+    end
+    stream_stop();
+    check(columns == 32 && column_gaps == 0, $sformatf("bank miss stream: %0d bursts, %0d gaps", columns, column_gaps));
+
+    // A row hit passes an older miss, but never an older access to its line
+    $display("sched: reordering and same-line order");
+    request_read(line_at(3, 30, 0));
+    wait_idle();
+    completion.delete();
+    request_read(line_at(3, 30, 3));
+    request_read(line_at(3, 31, 1));
+    request_read(line_at(3, 30, 2));
+    wait_idle();
+    check(completion.size() == 3 && completion[1] == (next_buffer + 127) % 128,
+          "row hit served before the older row miss");
+    request_read(line_at(3, 31, 4));
+    wait_idle();
+    completion.delete();
+    request_write(line_at(3, 30, 5), 1'b0);
+    request_read(line_at(3, 30, 5));
+    request_write(line_at(3, 30, 5), 1'b0);
+    request_refill(line_at(3, 30, 5), 1'b1, 3'd1);
+    request_read(line_at(3, 31, 6));
+    wait_idle();
+    check(completion.size() == 3, "same-line sequence completed");
+    for (int i = 0; i < 3; i++) begin
+      $display("sched: completion %0d: %0d", i, completion[i]);
+    end
+
+    // An older miss passed over eight times by row hits goes next
+    $display("sched: starvation limit");
+    request_read(line_at(0, 70, 0));
+    wait_idle();
+    request_write(line_at(0, 71, 1), 1'b0);
+    lines_before_write = 0;
+    watch_write = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      request_read(line_at(0, 70, 2 + i));
+      while (pending.size() > 2) begin
+        @(negedge clk);
+      end
+    end
+    wait_idle();
+    watch_write = 1'b0;
+    $display("sched: the row miss waited for %0d row-hit lines", lines_before_write);
+    check(lines_before_write >= 8 && lines_before_write <= 10, "row miss served after eight passes");
+
+    // Mixed traffic with random masks, checked against the reference
+    $display("sched: mixed traffic");
+    for (int i = 0; i < 300; i++) begin
+      logic [23:5] line;
+      int kind;
+      line = line_at($urandom_range(3, 0), $urandom_range(3, 0), $urandom_range(7, 0));
+      kind = $urandom_range(9, 0);
+      if (kind < 4) begin
+        request_write(line, 1'b0);
+      end else if (kind < 8 || refill_busy[1]) begin
+        request_read(line);
+      end else begin
+        request_refill(line, 1'b1, 3'($urandom()));
+        wait_idle();
+      end
+      if (pending.size() > 6) begin
+        while (pending.size() > 2) begin
+          @(negedge clk);
+        end
+      end
+    end
+    wait_idle();
+
+    // Slower timing registers take effect for later commands
+    $display("sched: slower timing registers");
+    settle();
+    timing = '{t_rcd: 4'd3, t_rp: 4'd4, t_ras: 4'd7, t_rc: 4'd11, t_wr: 4'd3,
+               t_rrd: 4'd3, t_rfc: 4'd9, t_refi: 12'd1033};
+    for (int i = 0; i < 120; i++) begin
+      logic [23:5] line;
+      line = line_at($urandom_range(3, 0), $urandom_range(5, 0), $urandom_range(3, 0));
+      if ($urandom_range(1, 0) == 1) begin
+        request_write(line, 1'b0);
+      end else begin
+        request_read(line);
+      end
+      while (pending.size() > 3) begin
+        @(negedge clk);
+      end
+    end
+    wait_idle();
+    settle();
+    timing = '{t_rcd: 4'd2, t_rp: 4'd2, t_ras: 4'd3, t_rc: 4'd5, t_wr: 4'd2,
+               t_rrd: 4'd2, t_rfc: 4'd5, t_refi: 12'd1033};
+
+    // Refresh held back by row hits until five are owed
+    $display("sched: refresh postponed and forced");
+    settle();
+    timing.t_refi = 12'd60;
+    refresh_owed_at.delete();
+    for (int i = 0; i < 200; i++) begin
+      request_read(line_at(0, 40, i % 32));
+      while (pending.size() > 4) begin
+        @(negedge clk);
+      end
+    end
+    wait_idle();
+    begin
+      int forced;
+      int early;
+      forced = 0;
+      early = 0;
+      foreach (refresh_owed_at[i]) begin
+        if (refresh_owed_at[i] >= 5) begin
+          forced++;
+        end else begin
+          early++;
+        end
+      end
+      $display("sched: %0d refreshes forced at five owed, %0d issued earlier", forced, early);
+      check(forced > 0, "refresh forced at five owed");
+    end
+    check(back_to_back == 0, $sformatf("%0d refreshes back to back", back_to_back));
+    refresh_owed_at.delete();
+    repeat (2000) @(negedge clk);
+    check(refresh_owed_at.size() > 0, "refreshes while idle");
+    if (refresh_owed_at.size() > 0) begin
+      $display("sched: idle, %0d refreshes, last one with %0d owed", refresh_owed_at.size(),
+               refresh_owed_at[refresh_owed_at.size() - 1]);
+      check(refresh_owed_at[refresh_owed_at.size() - 1] <= 1, "idle refresh debt paid off");
+    end
+    check(back_to_back == 0, "idle refreshes spread out");
+
+    // Row held open by hits for longer than 100 us
+    $display("sched: long row-hit stream at the reset refresh interval");
+    settle();
+    timing.t_refi = 12'd1033;
+    for (int i = 0; i < 560; i++) begin
+      request_read(line_at(1, 50, i % 32));
+      while (pending.size() > 4) begin
+        @(negedge clk);
+      end
+    end
+    wait_idle();
+    $display("sched: longest open row %0.1f us, most refreshes owed %0d", real'(u_model.max_open) * 0.015,
+             u_model.max_debt);
+
+    // Core reset in mid-traffic, then a refill in the first cycle after it
+    $display("sched: reset in mid-traffic");
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 0) begin
+        request_write(line_at(i % 4, 60, i), 1'b0);
+      end else begin
+        request_read(line_at(i % 4, 61, i));
+      end
+    end
+    repeat (90) @(negedge clk);
+    check(dut.valid != '0, "reset lands in mid-traffic");
+    rst_n = 1'b0;
+    @(negedge clk);
+    pending.delete();
+    taken = 1'b0;
+    refill_busy[0] = 1'b0;
+    refill_busy[1] = 1'b0;
+    repeat (3) @(negedge clk);
+    check(!sq_ready && !stage_valid && !sb_fetch_valid && !sb_fill_valid && !refill_valid, "ports closed in reset");
+    u_model.restart();
+    request_refill(line_at(2, 62, 3), 1'b1, 3'd5);
+    @(negedge clk);
+    check(sq_valid, "refill presented in the first cycle after reset");
+    rst_n = 1'b1;
+    wait_idle();
+    check(u_model.init_done, "power-up sequence after reset");
+    check(u_model.first_command - u_model.clock_base >= 6667, "100 us wait after reset");
+    check(refill_seen[1] == 8, "refill after reset served");
+    request_write(line_at(1, 63, 0), 1'b0);
+    request_read(line_at(1, 63, 0));
+    wait_idle();
+
+    check(u_model.errors == 0, $sformatf("SDRAM model found %0d errors", u_model.errors));
+    $display("sched: %0d requests, %0d checks, %0d failed", accepted, checks, errors);
+    if (errors == 0) begin
+      $display("PASS sdram_sched_tb");
+    end else begin
+      $display("FAIL sdram_sched_tb");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #20ms;
+    $display("FAIL sdram_sched_tb: watchdog");
+    $finish;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && accepted > 0 && cycle - last_accept_cycle > 200000) begin
+      $display("FAIL sdram_sched_tb: no progress");
+      $finish;
+    end
+  end
+
+endmodule
