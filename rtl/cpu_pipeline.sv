@@ -31,6 +31,9 @@ module cpu_pipeline (
   input  logic mem_hold_store,
   input  logic [31:0] mem_rdata,
   input  logic mem_replay,
+  input  logic mem_pending,
+  input  logic mem_late_valid,
+  input  logic [31:0] mem_late_data,
   input  logic dcache_busy
 );
 
@@ -119,6 +122,9 @@ module cpu_pipeline (
 
   // control registers
   logic flush_q;
+  logic load_pending;
+  logic [4:0] pending_rd;
+  logic pending_writes;
   logic [31:2] restart_pc;
   logic fence_wait;
   logic halted;
@@ -192,7 +198,7 @@ module cpu_pipeline (
       request_q2 <= 1'b0;
       queue_count <= 2'd0;
     end else begin
-      fetch_go <= ~halted_next & ~fence_wait_next & ~dcache_busy & ~icache_busy & ~fetch_miss & (outstanding <= 3'd2);
+      fetch_go <= ~halted_next & ~fence_wait_next & ~icache_busy & ~fetch_miss & (outstanding <= 3'd2);
       request_q1 <= request_q1_next;
       request_q2 <= request_q2_next;
       queue_count <= queue_count_next;
@@ -324,7 +330,7 @@ module cpu_pipeline (
 
   assign load_use_rs1 = uses_rs1 & (((e_valid & e_load & (e_rd == rs1)) | (m1_valid & m1_load & (m1_rd == rs1))) & (rs1 != 5'd0));
   assign load_use_rs2 = uses_rs2 & (((e_valid & e_load & (e_rd == rs2)) | (m1_valid & m1_load & (m1_rd == rs2))) & (rs2 != 5'd0));
-  assign d_stall = load_use_rs1 | load_use_rs2;
+  assign d_stall = load_use_rs1 | load_use_rs2 | load_pending;
 
   // register file in flops, read with the W result bypassed
   logic [31:0] registers [32];
@@ -562,7 +568,7 @@ module cpu_pipeline (
     end else begin
       m1_valid <= e_live;
       m2_valid <= m1_valid & ~flush_q;
-      w_valid <= m2_valid & ~flush_q & ~mem_replay;
+      w_valid <= (m2_valid & ~flush_q & ~mem_replay & ~mem_pending) | (load_pending & mem_late_valid);
     end
   end
 
@@ -581,16 +587,20 @@ module cpu_pipeline (
     m2_fence <= m1_fence;
     m2_halt <= m1_halt;
     m2_result <= m1_result;
-    w_rd <= m2_rd;
-    w_writes <= m2_writes;
-    w_data <= m2_load ? mem_rdata : m2_result;
+    w_rd <= load_pending ? pending_rd : m2_rd;
+    w_writes <= load_pending ? pending_writes : m2_writes;
+    if (load_pending) begin
+      w_data <= mem_late_data;
+    end else begin
+      w_data <= m2_load ? mem_rdata : m2_result;
+    end
   end
 
   // replay, FENCE.I and halt from M2
   logic m2_live;
 
   assign m2_live = m2_valid & ~flush_q;
-  assign halted_next = halted | (m2_live & m2_halt & ~mem_replay);
+  assign halted_next = halted | (m2_live & m2_halt);
   assign fence_wait_next = (fence_wait & ~fetch_invalidate) | (m2_live & m2_fence);
 
   // empty the instruction cache once the data cache has written its dirty lines back
@@ -603,10 +613,30 @@ module cpu_pipeline (
       fence_wait <= 1'b0;
       halted <= 1'b0;
     end else begin
-      flush_q <= m2_live & (mem_replay | m2_fence | m2_halt);
+      flush_q <= m2_live & (mem_replay | mem_pending | m2_fence | m2_halt);
       restart_pc <= mem_replay ? m2_pc : m2_pc + 30'd1;
       fence_wait <= fence_wait_next;
       halted <= halted_next;
+    end
+  end
+
+  // A load miss completes with its critical word, which the data cache
+  // returns while the rest of the line fills. Younger instructions are
+  // fetched again at once and wait in D, so W is free for the late result.
+  always_ff @(posedge clk or negedge pipe_rst_n) begin
+    if (!pipe_rst_n) begin
+      load_pending <= 1'b0;
+    end else if (m2_live & mem_pending) begin
+      load_pending <= 1'b1;
+    end else if (mem_late_valid) begin
+      load_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~load_pending) begin
+      pending_rd <= m2_rd;
+      pending_writes <= m2_writes;
     end
   end
 

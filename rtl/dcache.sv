@@ -22,6 +22,9 @@ module dcache
   output logic mem_hold_store,
   output logic [31:0] mem_rdata,
   output logic mem_replay,
+  output logic mem_pending,
+  output logic mem_late_valid,
+  output logic [31:0] mem_late_data,
   output logic busy,
 
   // refill
@@ -195,6 +198,9 @@ module dcache
   logic sb_way;
   logic [31:0] sb_data;
   logic [3:0] sb_bytes;
+  logic [5:0] sb_set;
+
+  assign sb_set = sb_addr[10:5];
 
   // Compare a load in M1 with the store buffer and the store in M2. The
   // store buffer can write the SRAM after this load has read it, so the
@@ -310,7 +316,10 @@ module dcache
   assign m2_io_start = m2_live & (m2_load | m2_store) & m2_uncached & ~io_done;
   assign m2_fence_start = m2_live & m2_fence;
   assign store_enter = m2_complete & m2_store;
-  assign mem_replay = (m2_cached_access & (m2_blocked | ~m2_hit)) | m2_io_start;
+
+  // a load miss completes later with its critical word, every other miss replays
+  assign mem_replay = (m2_cached_access & (m2_blocked | (~m2_hit & m2_store))) | m2_io_start;
+  assign mem_pending = m2_miss & m2_load;
 
   // ------------------------------------------------------------------
   // store buffer, written to the SRAM in a cycle without a load in E
@@ -356,6 +365,10 @@ module dcache
 
   logic [31:2] miss_addr;
   logic miss_way;
+  logic miss_load;
+  logic [1:0] miss_size;
+  logic miss_unsigned;
+  logic [1:0] miss_offset;
   logic [12:0] victim_tag0;
   logic [12:0] victim_tag1;
   logic [2:0] fill_count;
@@ -398,11 +411,27 @@ module dcache
   assign snoop_acting = (snoop_state == SN_DRAIN) | (snoop_state == SN_ACT);
   assign snoop_tag_use = (snoop_state == SN_TAG);
 
-  // the tag write and the victim choice wait for a snoop that is comparing or acting
-  assign miss_commit_line = ~snoop_acting & (snoop_state != SN_TAG) & (snoop_state != SN_TAG_WAIT) & (snoop_state != SN_COMPARE);
-  assign miss_tag_write = (miss_state == MS_TAG) & miss_commit_line & ~copy_busy;
+  // The tag write waits for a snoop that is comparing, and a dirty victim or
+  // a fence line also for one that is acting. A clean victim leaves at once
+  // and its new tag is written during the refill.
+  logic tag_commit;
+  logic tag_pending;
+
+  assign tag_commit = (snoop_state != SN_TAG) & (snoop_state != SN_TAG_WAIT) & (snoop_state != SN_COMPARE);
+  assign miss_commit_line = ~snoop_acting & tag_commit;
+  assign miss_tag_write = ((miss_state == MS_TAG) & miss_commit_line & ~copy_busy) | (tag_pending & tag_commit);
   assign fence_tag_read = (miss_state == MS_FENCE_TAG) & ~snoop_tag_use;
   assign fence_latch = (miss_state == MS_FENCE_LATCH) & miss_commit_line & ~copy_busy;
+
+  // victim of an access in M2, dirty also with a store for it in the buffer
+  logic victim_way_now;
+  logic victim_dirty_now;
+  logic fast_miss;
+
+  assign victim_way_now = ~valid0[m2_set] ? 1'b0 : (~valid1[m2_set] ? 1'b1 : lru[m2_set]);
+  assign victim_dirty_now = (victim_way_now ? (valid1[m2_set] & dirty1[m2_set]) : (valid0[m2_set] & dirty0[m2_set]))
+                          | (sb_valid & (sb_set == m2_set) & (sb_way == victim_way_now));
+  assign fast_miss = (miss_state == MS_IDLE) & m2_miss & ~victim_dirty_now;
 
   logic victim_dirty;
 
@@ -421,7 +450,13 @@ module dcache
       io_done <= 1'b0;
       abandon <= 1'b0;
       fence_index <= 7'd0;
+      tag_pending <= 1'b0;
     end else begin
+      if (fast_miss) begin
+        tag_pending <= 1'b1;
+      end else if (miss_tag_write) begin
+        tag_pending <= 1'b0;
+      end
       if (~cpu_run & (miss_state != MS_IDLE)) begin
         abandon <= 1'b1;
       end
@@ -452,7 +487,7 @@ module dcache
           end else if (m2_cached_access & m2_blocked) begin
             miss_state <= MS_BLOCKED;
           end else if (m2_miss) begin
-            miss_state <= MS_DRAIN;
+            miss_state <= victim_dirty_now ? MS_DRAIN : MS_REQUEST;
           end
         end
         MS_DRAIN: begin
@@ -487,7 +522,7 @@ module dcache
           end
           if ((fill_done | refill_seen) & ~cb_pending) begin
             miss_state <= MS_IDLE;
-            access_pending <= ~abandon & cpu_run;
+            access_pending <= ~abandon & cpu_run & ~miss_load;
           end
         end
         MS_IO_REQUEST: begin
@@ -571,15 +606,19 @@ module dcache
     victim_tag0 <= tag_dout[12:0];
     victim_tag1 <= tag_dout[33:21];
 
-    // refill an empty way first, else the least recently used
-    if (~valid0[m2_set]) begin
-      miss_way <= 1'b0;
-    end else if (~valid1[m2_set]) begin
-      miss_way <= 1'b1;
-    end else begin
-      miss_way <= lru[m2_set];
-    end
+    miss_way <= victim_way_now;
+    miss_load <= m2_load;
+    miss_size <= m2_size;
+    miss_unsigned <= m2_unsigned;
+    miss_offset <= m2_addr[1:0];
   end
+
+  // critical word of a load miss, straight to the pipeline's W register
+  logic [1:0] late_offset;
+
+  assign late_offset = {miss_offset[1], miss_offset[0] & (miss_size == 2'b00)};
+  assign mem_late_valid = refill_take & miss_load & (refill_word == miss_addr[4:2]);
+  assign mem_late_data = align_load(refill_data, late_offset, miss_size, miss_unsigned);
 
   always_ff @(posedge clk) begin
     // keep the tag, because a snoop may read the tag SRAM while the fence waits
@@ -734,7 +773,7 @@ module dcache
       snoop_match[0] <= (tag_dout[20:0] == {8'd0, snoop_line_q[23:11]});
       snoop_match[1] <= (tag_dout[41:21] == {8'd0, snoop_line_q[23:11]});
     end else if (miss_tag_write & (miss_set == snoop_set)) begin
-      snoop_match[miss_way] <= 1'b0;
+      snoop_match[miss_way] <= (miss_addr[23:11] == snoop_line_q[23:11]);
     end
     if (snoop_state == SN_ACT) begin
       snoop_dirty <= snoop_hit & snoop_line_dirty;
@@ -861,10 +900,6 @@ module dcache
     lru_way <= hit1;
   end
 
-  logic [5:0] sb_set;
-
-  assign sb_set = sb_addr[10:5];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid0 <= '0;
@@ -882,6 +917,15 @@ module dcache
       end
       if (lru_update) begin
         lru[lru_set] <= ~lru_way;
+      end
+      if (fast_miss) begin
+        if (victim_way_now) begin
+          valid1[m2_set] <= 1'b0;
+          dirty1[m2_set] <= 1'b0;
+        end else begin
+          valid0[m2_set] <= 1'b0;
+          dirty0[m2_set] <= 1'b0;
+        end
       end
       if (miss_tag_write) begin
         if (miss_way) begin
@@ -1054,13 +1098,21 @@ module dcache
   // a store enters the buffer only as the previous one drains
   assert property (@(posedge clk) disable iff (!rst_n) ~store_enter | ~sb_valid | sb_drain);
 
+  // the new tag is written before the line turns valid
+  assert property (@(posedge clk) disable iff (!rst_n) ~fill_done | ~tag_pending);
+
+  // no access reaches M2 while a miss is handled
+  assert property (@(posedge clk) disable iff (!rst_n) ~(m2_live & (m2_load | m2_store | m2_fence)) | (miss_state == MS_IDLE));
+
   // refill words arrive only for a requested line
   assert property (@(posedge clk) disable iff (!rst_n) ~(refill_valid & refill_dcache) | (miss_state == MS_FILL));
 
   // ------------------------------------------------------------------
   // holds for the E stage, all from registers
 
-  assign mem_hold_store = snoop_tag_use | (snoop_state == SN_DRAIN);
-  assign mem_hold_load = snoop_tag_use | sb_force | (snoop_state == SN_DRAIN) | (copy_busy & ~copy_reads_done);
+  // Accesses wait in E while a miss, an uncached access, a stall or a fence
+  // is in progress, so the pipeline fetches again at once after a replay.
+  assign mem_hold_store = busy | snoop_tag_use | (snoop_state == SN_DRAIN);
+  assign mem_hold_load = busy | snoop_tag_use | sb_force | (snoop_state == SN_DRAIN) | (copy_busy & ~copy_reads_done);
 
 endmodule

@@ -278,6 +278,9 @@ module zillah_core
   logic mem_hold_store;
   logic [31:0] mem_rdata;
   logic mem_replay;
+  logic mem_pending;
+  logic mem_late_valid;
+  logic [31:0] mem_late_data;
   logic dcache_busy;
 
   cpu_pipeline u_cpu (
@@ -307,6 +310,9 @@ module zillah_core
     .mem_hold_store(mem_hold_store),
     .mem_rdata(mem_rdata),
     .mem_replay(mem_replay),
+    .mem_pending(mem_pending),
+    .mem_late_valid(mem_late_valid),
+    .mem_late_data(mem_late_data),
     .dcache_busy(dcache_busy)
   );
 
@@ -352,6 +358,9 @@ module zillah_core
     .mem_hold_store(mem_hold_store),
     .mem_rdata(mem_rdata),
     .mem_replay(mem_replay),
+    .mem_pending(mem_pending),
+    .mem_late_valid(mem_late_valid),
+    .mem_late_data(mem_late_data),
     .busy(dcache_busy),
     .dc_miss_valid(dc_miss_valid),
     .dc_miss_line(dc_miss_line),

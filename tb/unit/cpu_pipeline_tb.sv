@@ -34,6 +34,9 @@ module cpu_pipeline_tb;
   logic mem_hold_store;
   logic [31:0] mem_rdata;
   logic mem_replay;
+  logic mem_pending;
+  logic mem_late_valid;
+  logic [31:0] mem_late_data;
   logic dcache_busy;
 
   logic ic_miss_valid;
@@ -106,6 +109,9 @@ module cpu_pipeline_tb;
     .mem_hold_store(mem_hold_store),
     .mem_rdata(mem_rdata),
     .mem_replay(mem_replay),
+    .mem_pending(mem_pending),
+    .mem_late_valid(mem_late_valid),
+    .mem_late_data(mem_late_data),
     .dcache_busy(dcache_busy)
   );
 
@@ -151,6 +157,9 @@ module cpu_pipeline_tb;
     .mem_hold_store(mem_hold_store),
     .mem_rdata(mem_rdata),
     .mem_replay(mem_replay),
+    .mem_pending(mem_pending),
+    .mem_late_valid(mem_late_valid),
+    .mem_late_data(mem_late_data),
     .busy(dcache_busy),
     .dc_miss_valid(dc_miss_valid),
     .dc_miss_line(dc_miss_line),

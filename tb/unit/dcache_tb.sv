@@ -24,6 +24,9 @@ module dcache_tb;
   logic mem_hold_store;
   logic [31:0] mem_rdata;
   logic mem_replay;
+  logic mem_pending;
+  logic mem_late_valid;
+  logic [31:0] mem_late_data;
   logic busy;
 
   logic dc_miss_valid;
@@ -84,6 +87,9 @@ module dcache_tb;
     .mem_hold_store(mem_hold_store),
     .mem_rdata(mem_rdata),
     .mem_replay(mem_replay),
+    .mem_pending(mem_pending),
+    .mem_late_valid(mem_late_valid),
+    .mem_late_data(mem_late_data),
     .busy(busy),
     .dc_miss_valid(dc_miss_valid),
     .dc_miss_line(dc_miss_line),
@@ -165,7 +171,7 @@ module dcache_tb;
 
   refill_t refill_queue [$];
   int refill_latency = 10;
-  int refills = 0;
+  int refill_requests = 0;
   int miss_accept_cycle;
   int refill_end_cycle;
 
@@ -175,6 +181,7 @@ module dcache_tb;
     if (dc_miss_valid & dc_miss_ready) begin
       refill_queue.push_back('{dc_miss_line, dc_miss_word});
       miss_accept_cycle <= cycle;
+      refill_requests++;
     end
   end
 
@@ -196,7 +203,6 @@ module dcache_tb;
           refill_valid = 1'b0;
           @(negedge clk);
         end
-        refills++;
         refill_end_cycle = cycle;
       end
     end
@@ -277,7 +283,16 @@ module dcache_tb;
       drive_idle();
       @(negedge clk);
       rdata = mem_rdata;
-      if (mem_replay) begin
+      if (mem_pending) begin
+        // a load miss completes with its critical word
+        @(negedge clk);
+        mem_flush = 1'b1;
+        @(negedge clk);
+        mem_flush = 1'b0;
+        @(posedge clk iff mem_late_valid);
+        rdata = mem_late_data;
+        done = 1'b1;
+      end else if (mem_replay) begin
         @(negedge clk);
         mem_flush = 1'b1;
         @(negedge clk);
@@ -562,11 +577,11 @@ module dcache_tb;
     repeat (2) @(posedge clk);
 
     $display("load miss, refill, load hit");
-    refills_before = refills;
+    refills_before = refill_requests;
     load_check(32'h0000_2044, "first load");
-    check(refills == refills_before + 1, "one refill for the first load");
+    check(refill_requests == refills_before + 1, "one refill for the first load");
     load_check(32'h0000_2058, "hit in the same line");
-    check(refills == refills_before + 1, "no refill for a hit");
+    check(refill_requests == refills_before + 1, "no refill for a hit");
 
     $display("store hit, then loads forwarded from the store buffer");
     store_word(32'h0000_2048, 32'h1111_2222);
@@ -620,9 +635,9 @@ module dcache_tb;
     check(~last_snoop_dirty, "clean line reports no dirty data");
     apply_posted(32'h0000_6000);
     finish_snoop(1'b1, 32'h0000_6000, 7'd40, pci_bytes);
-    refills_before = refills;
+    refills_before = refill_requests;
     load_check(32'h0000_6004, "load after PCI write");
-    check(refills == refills_before + 1, "PCI write invalidated the clean line");
+    check(refill_requests == refills_before + 1, "PCI write invalidated the clean line");
 
     $display("snoop, PCI write to a dirty line merges");
     store_word(32'h0000_6008, 32'hdddd_eeee);
@@ -636,9 +651,9 @@ module dcache_tb;
     for (int w = 0; w < 8; w++) begin
       check(sdram[word_index(32'h6000) + w] == expect_mem[word_index(32'h6000) + w], $sformatf("merged word %0d is %h, expected %h", w, sdram[word_index(32'h6000) + w], expect_mem[word_index(32'h6000) + w]));
     end
-    refills_before = refills;
+    refills_before = refill_requests;
     load_check(32'h0000_6008, "load after merge");
-    check(refills == refills_before + 1, "PCI write invalidated the dirty line");
+    check(refill_requests == refills_before + 1, "PCI write invalidated the dirty line");
 
     $display("snoop, PCI read of a dirty line");
     store_word(32'h0000_600c, 32'h0f0f_0f0f);
@@ -648,9 +663,9 @@ module dcache_tb;
       check(buffer[42][w] == expect_mem[word_index(32'h6000) + w], $sformatf("read line word %0d is %h", w, buffer[42][w]));
     end
     finish_snoop(1'b0, 32'h0000_6000, 7'd42, pci_bytes);
-    refills_before = refills;
+    refills_before = refill_requests;
     load_check(32'h0000_600c, "line stays valid");
-    check(refills == refills_before, "no refill after a PCI read");
+    check(refill_requests == refills_before, "no refill after a PCI read");
     copybacks_before = copybacks;
     evict(32'h0000_6000);
     check(copybacks == copybacks_before, "line left clean by the PCI read");
