@@ -83,10 +83,12 @@ module pci_arbiter (
   assign release_grant = (started_q && others)
                       || (!(|(request & grant)) && (others || !grant[2]));
 
+  // A grant vector with two owners cannot follow a reset, but the registers
+  // run unreset for a few clocks after power-up, so it is dropped here.
   always_comb begin
     if (!(|grant)) begin
       grant_next = pick;
-    end else if (release_grant) begin
+    end else if (release_grant || (grant & (grant - 3'd1)) != 3'd0) begin
       grant_next = 3'b000;
     end else begin
       grant_next = grant;

@@ -191,7 +191,6 @@ module pci_io (
       stop_n_q <= 1'b1;
       perr_n_q <= 1'b1;
       par_q <= 1'b0;
-      gnt_n_q <= '1;
     end else begin
       cbe_n_q <= master_cbe_n;
       frame_n_q <= master_frame_n;
@@ -201,6 +200,15 @@ module pci_io (
       stop_n_q <= target_stop_n;
       perr_n_q <= !perr_now;
       par_q <= ^{ad_q, cbe_for_parity};
+    end
+  end
+
+  // GNT# has no enable, so its register takes the pin reset like the
+  // enables and every grant is off as soon as RST# falls.
+  always_ff @(posedge clk or negedge pad_rst_n) begin
+    if (!pad_rst_n) begin
+      gnt_n_q <= '1;
+    end else begin
       gnt_n_q <= gnt_n_next;
     end
   end

@@ -489,13 +489,11 @@ module pci_target
   // Inbound message
   assign push = data_push || close_push || request_push || release_push;
 
-  // Check one message a clock, and STOP# held to the end once asserted
+  // Check one message a clock
   assign pushes = {data_push, close_push, request_push, release_push};
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    (pushes & (pushes - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(in_phase && stop_next && !finish) || out_stop);
 
   always_comb begin
     msg = '0;

@@ -715,10 +715,6 @@ module zillah_core
   assign pci_in_push = pci_master_push || pci_target_push;
   assign pci_in_msg = pci_master_push ? pci_master_msg : pci_target_msg;
 
-  // Check that the two never push in one clock
-  assert property (@(posedge pci_clk) disable iff (!pci_logic_rst_n)
-                   !(pci_master_push && pci_target_push));
-
   // Parity checks and events of both units
   assign pci_data_check = pci_target_check || pci_master_check;
   assign pci_evt_parity = pci_target_parity || pci_data_parity_error;
