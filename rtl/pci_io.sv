@@ -155,8 +155,8 @@ module pci_io (
 
   // PAR arrives one clock after its data and PERR# is due one clock after
   // that, so the PAR pad goes straight into the PERR# register through
-  // one gate. This is the only pad input that meets logic before a
-  // register, and it keeps the same setup budget as the input registers.
+  // one gate. It is the only functional pad input that meets logic before
+  // a register, and it keeps the setup budget of the input registers.
   assign perr_now = data_check && (^{bus_ad, bus_cbe_n} != pci_par_in);
   assign data_parity_error = !perr_n_q;
 
