@@ -526,8 +526,86 @@ module bufmgr_tb;
     cb_queue_valid = 1'b0;
   endtask
 
+  // Toggle the ready signals of the partners at random while stress is set.
+  logic stress = 1'b0;
+
+  always @(negedge clk) begin
+    if (stress) begin
+      line_ready <= ($urandom_range(0, 3) != 0);
+      rd_ready <= ($urandom_range(0, 2) != 0);
+    end
+  end
+
+  // Post random bursts, copy-backs and dirty lines, then read back a random region and compare.
+  task automatic random_traffic(input int rounds);
+    int region;
+    int words;
+    int start;
+    int lines;
+    int mark;
+    logic [LINE_W-1:0] buffer;
+    region = 8 * 19'h02000;
+    for (int a = region; a < region + 8 * 64; a++) begin
+      sdram[a] = 32'h0BAD_0000 + 32'(a);
+      expect_mem[a] = sdram[a];
+    end
+    stress = 1'b1;
+    for (int r = 0; r < rounds; r++) begin
+      // a dirty line in the cache, newer than SDRAM
+      if ($urandom_range(0, 3) == 0) begin
+        int line;
+        line = region / 8 + $urandom_range(0, 63);
+        for (int w = 0; w < 8; w++) begin
+          cache_dirty[line][w] = 32'hDD00_0000 + 32'(r << 8) + 32'(w);
+          expect_mem[8 * line + w] = cache_dirty[line][w];
+        end
+      end
+      for (int b = $urandom_range(1, 3); b > 0; b--) begin
+        start = region + $urandom_range(0, 8 * 64 - 24);
+        words = $urandom_range(1, 20);
+        for (int i = 0; i < words; i++) begin
+          post_word(start + i, $urandom(), 4'($urandom_range(0, 15)), i == words - 1);
+        end
+      end
+      if ($urandom_range(0, 4) == 0) begin
+        copy_back(region / 8 + 64 + $urandom_range(0, 7), 32'hCB00_0000 + 32'(r << 8), buffer);
+      end
+      // wait until the posted lines are queued, so that the read follows them
+      while (inbound.size() != 0 || dut.posted_count != '0 || dut.cur_open) begin
+        @(negedge clk);
+      end
+      start = region + $urandom_range(0, 8 * 60);
+      lines = $urandom_range(0, 3);
+      words = 8 * (lines + 1) - (start % 8);
+      received.delete();
+      if ($urandom_range(0, 5) == 0) begin
+        send(IN_MEM_READ, start, 32'(lines));
+        idle($urandom_range(20, 200));
+        send(IN_READ_RELEASE, 0, 32'h0);
+        wait_stream(words);
+        check($sformatf("random round %0d: released stream ends with last", r), {31'h0, received[$].last}, 32'h1);
+      end else begin
+        send(IN_MEM_READ, start, 32'(lines));
+        wait_stream(words);
+        check_stream($sformatf("random round %0d", r), start, words);
+      end
+    end
+    stress = 1'b0;
+    line_ready = 1'b1;
+    rd_ready = 1'b1;
+    settle("random traffic");
+    // lines still dirty in the cache model hold the newest data, as a later copy-back would write it
+    foreach (cache_dirty[line]) begin
+      for (int w = 0; w < 8; w++) begin
+        sdram[8 * line + w] = cache_dirty[line][w];
+      end
+    end
+    cache_dirty.delete();
+    check_memory("random traffic", region, 8 * 72);
+  endtask
+
   initial begin
-    #2_000_000;
+    #5_000_000;
     $display("FAIL watchdog");
     $finish;
   end
@@ -733,6 +811,9 @@ module bufmgr_tb;
     settle("PCI reset");
     check_memory("PCI reset", 8 * 19'h00400, 16);
     check("no completion while PCI is down", done_count, 1);
+
+    $display("bufmgr_tb: random traffic with back-pressure");
+    random_traffic(60);
 
     $display("bufmgr_tb: memory test port");
     for (int b = 0; b < 4; b++) begin
