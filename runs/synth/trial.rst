@@ -173,3 +173,38 @@ counts moved by up to 2,200 cells between runs an hour apart as the RTL
 changed (``bufmgr`` went from 11,193 to 8,928), so the figures stand for this
 commit only. The scan structure check fails on this RTL (scan structure
 record), and ``QUEUE_DEPTH`` is still 8 in the package.
+
+Committed RTL
+-------------
+
+Once ``sdram_sched`` was committed, the same run on a clean export of commit
+``41f0049`` gave 42,689 cells at a depth of 8 and 40,763 at a depth of 4. The
+netlist proves equivalent to the RTL, the early sign-off run passes its four
+checks on it, and all 100 pads and 117 clock gates of the RTL are in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUEUE_DEPTH``
+     - ``sdram_sched`` cells
+     - chip cells
+     - cells and SRAMs (um2)
+     - worst slack (ns)
+   * - 4
+     - 2,926
+     - 40,763
+     - 1,381,217
+     - -3.06
+   * - 8
+     - 5,003
+     - 42,689
+     - 1,408,338
+     - -3.02
+
+.. code-block:: text
+
+   core_clk registers -0.934 at u_core/u_cpu/m1_result[17]$_DFF_P_/D
+   pci_clk registers -3.015 at u_core/u_pci_io/perr_oe_q$_DFF_PP0_/D
+   sd_clk ports 0.808 at sd_dq[1]
+
+A depth of 4 still comes nearest 31,000, 9,800 cells over it.
