@@ -8,7 +8,8 @@ configuration that pointed ``files.def`` at it. Without entries it listed
 (Gray pointers, the event toggle and the FIFO words) and both reset pins
 reaching unit registers. The entries in ``signoff/zillah_chip.toml`` cover the
 FIFOs, the reset handshake, the resets and the BIST start pin in test modes.
-What still fails is the design's:
+On the synthesized chip of commit ``41f0049`` six of eleven items pass, and
+what still fails is the design's:
 
 .. code-block:: text
 
