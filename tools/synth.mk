@@ -59,3 +59,9 @@ equiv-synth: $(SYNTH_NETLIST) $(EQUIV_REF) tools/equiv/zillah_chip.job.in
 equiv-placed: $(EQUIV_REF) tools/equiv/zillah_chip.job.in scripts/write_placed_netlist.tcl $(PLACED_DEF)
 	PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) openroad -no_init -exit scripts/write_placed_netlist.tcl
 	$(call equiv_job,placed,$(PLACED_NETLIST),{test_mode: 0})
+
+# Hold the netlist to the scan nets, pads and clock gates that layout needs
+.PHONY: synth-check
+synth-check: $(SYNTH_NETLIST)
+	@cat $(SYNTH_BUILD)/scan.rpt
+	@grep -qx 'faults 0' $(SYNTH_BUILD)/scan.rpt
