@@ -38,12 +38,13 @@ $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(OWN_MODELS) tools/sim.mk
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module zillah_tb --Mdir $(BENCH_DIR)/obj -o zillah_tb \
 	  $(OWN_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
-# one run: build/bench/NAME.log, passing when its last line is BENCH PASS
+# one run: build/bench/NAME.log, passing when its last line before the
+# simulator's own report is BENCH PASS
 bench-%: $(BENCH_BIN)
 	@echo "bench $*"
 	@$(BENCH_BIN) +test=$(firstword $(subst ., ,$*)) $(if $(word 2,$(subst ., ,$*)),+seed=$(word 2,$(subst ., ,$*))) \
 	  +period_ns=7.5 > $(BENCH_DIR)/$*.log 2>&1; \
-	  tail -1 $(BENCH_DIR)/$*.log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error" $(BENCH_DIR)/$*.log \
+	  grep -v '^- ' $(BENCH_DIR)/$*.log | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL\|%Error" $(BENCH_DIR)/$*.log \
 	  && echo "  pass ($$(grep FIGURE $(BENCH_DIR)/$*.log | tr '\n' ' '))" \
 	  || (grep -m 3 "ERROR\|%Error" $(BENCH_DIR)/$*.log; echo "  FAIL, see $(BENCH_DIR)/$*.log"; false)
 
@@ -54,7 +55,7 @@ bench: $(BENCH_BIN)
 # four-state check: no control output unknown after reset
 xcheck:
 	@mkdir -p $(BENCH_DIR)/xcheck
-	$(POPPY) sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top xcheck_tb --seed 1 \
+	$(POPPY) sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top xcheck_tb --seed 1 --threads 1 --build-threads $(SIM_JOBS) \
 	  $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS)) $(OWN_MODELS) $(RTL_FILES) tb/pci_bus.sv tb/xcheck_tb.sv \
 	  > $(BENCH_DIR)/xcheck/xcheck.log 2>&1; status=$$?; tail -5 $(BENCH_DIR)/xcheck/xcheck.log; \
 	  test $$status -eq 0 && tail -1 $(BENCH_DIR)/xcheck/xcheck.log | grep -qx "XCHECK PASS"
