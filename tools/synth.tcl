@@ -76,7 +76,7 @@ set_dont_touch $pads
 set_dont_touch $clock_gates
 set linked [dict create pads [llength $pads] clock_gates [llength $clock_gates]]
 
-synthesize -effort medium -stages $build/stages
+synthesize -effort medium
 
 # Write the flat netlist, with each cell named under its unit
 write_netlist -flat -paths $build/zillah_chip.v
