@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/async_fifo.sv",
+    "rtl/test_mux.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_64x64.sv",
     "rtl/sram_256x32.sv",

@@ -39,6 +39,7 @@ module clock_reset (
   logic core_ack;
   logic [3:0] core_quiet;
   logic core_stop;
+  logic core_ack_q;
   logic core_reset_q;
   logic core_clear_q;
 
@@ -49,11 +50,14 @@ module clock_reset (
   logic pci_ack;
   logic [3:0] pci_quiet;
   logic pci_stop;
+  logic pci_ack_q;
   logic pci_reset_q;
   logic pci_clear_q;
   logic pad_stage;
   logic pad_rst_q;
   logic both_pins_n;
+  logic core_logic_n;
+  logic pci_logic_n;
   logic core_both_stage;
   logic core_both_n;
   logic pci_both_stage;
@@ -96,7 +100,7 @@ module clock_reset (
   sync_2ff #(.WIDTH(1)) u_core_ack_sync (
     .clk(core_clk),
     .rst_n(1'b1),
-    .d(pci_ack),
+    .d(pci_ack_q),
     .q(core_sees_pci_ack)
   );
 
@@ -110,7 +114,7 @@ module clock_reset (
   sync_2ff #(.WIDTH(1)) u_pci_ack_sync (
     .clk(pci_clk),
     .rst_n(1'b1),
-    .d(core_ack),
+    .d(core_ack_q),
     .q(pci_sees_core_ack)
   );
 
@@ -153,18 +157,22 @@ module clock_reset (
     end
   end
 
+  // Register every level that crosses, so that no decode can glitch into a synchronizer
   always_ff @(posedge core_clk or negedge core_both_n) begin
     if (!core_both_n) begin
       core_reset_q <= 1'b1;
       core_clear_q <= 1'b1;
+      core_stop <= 1'b1;
+      core_ack_q <= 1'b0;
     end else begin
       core_reset_q <= (core_phase == RESET);
       core_clear_q <= (core_phase == RESET) || core_ack;
+      core_stop <= (core_phase != RUN);
+      core_ack_q <= core_ack;
     end
   end
 
   assign core_ack = core_sees_pci_stop && core_quiet[3];
-  assign core_stop = (core_phase != RUN);
 
   // PCI phase, the mirror image of the core's
   always_ff @(posedge pci_clk or negedge pci_both_n) begin
@@ -209,14 +217,17 @@ module clock_reset (
     if (!pci_both_n) begin
       pci_reset_q <= 1'b1;
       pci_clear_q <= 1'b1;
+      pci_stop <= 1'b1;
+      pci_ack_q <= 1'b0;
     end else begin
       pci_reset_q <= (pci_phase == RESET);
       pci_clear_q <= (pci_phase == RESET) || pci_ack;
+      pci_stop <= (pci_phase != RUN);
+      pci_ack_q <= pci_ack;
     end
   end
 
   assign pci_ack = pci_sees_core_stop && pci_quiet[3];
-  assign pci_stop = (pci_phase != RUN);
 
   // Turn the PCI output enables off as soon as the pin falls
   always_ff @(posedge pci_clk or negedge pci_rst_n) begin
@@ -232,9 +243,29 @@ module clock_reset (
   // Take the resets straight from the pins in test modes. The power-up
   // condition also acts directly, because the phase registers start in any
   // state and see no edge when their synchronizer already powered up low.
-  assign core_rst_n = test_mode ? rst_n : (!core_reset_q && core_both_n);
-  assign pci_logic_rst_n = test_mode ? pci_rst_n : (!pci_reset_q && pci_both_n);
-  assign pci_pad_rst_n = test_mode ? pci_rst_n : pad_rst_q;
+  assign core_logic_n = !core_reset_q && core_both_n;
+  assign pci_logic_n = !pci_reset_q && pci_both_n;
+
+  test_mux u_core_reset_mux (
+    .functional(core_logic_n),
+    .test(rst_n),
+    .test_mode(test_mode),
+    .selected(core_rst_n)
+  );
+
+  test_mux u_pci_reset_mux (
+    .functional(pci_logic_n),
+    .test(pci_rst_n),
+    .test_mode(test_mode),
+    .selected(pci_logic_rst_n)
+  );
+
+  test_mux u_pad_reset_mux (
+    .functional(pad_rst_q),
+    .test(pci_rst_n),
+    .test_mode(test_mode),
+    .selected(pci_pad_rst_n)
+  );
 
   assign core_fifo_clear = core_clear_q || !core_both_n;
   assign pci_fifo_clear = pci_clear_q || !pci_both_n;
