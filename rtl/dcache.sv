@@ -114,6 +114,14 @@ module dcache
   miss_state_t miss_state;
   snoop_state_t snoop_state;
 
+  // miss state that the pipeline stages read
+  logic refill_take;
+  logic [7:0] filled;
+  logic miss_tag_write;
+  logic fill_hit;
+  logic miss_way;
+  logic [31:2] miss_addr;
+
   // arrays in flops
   logic [63:0] valid0;
   logic [63:0] valid1;
@@ -150,6 +158,10 @@ module dcache
   logic [3:0] m2_bytes;
   logic [3:0] forward_bytes;
   logic [31:0] forward_data;
+  logic m1_filled;
+  logic m1_lost;
+  logic m2_filled;
+  logic m2_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,6 +174,8 @@ module dcache
   end
 
   always_ff @(posedge clk) begin
+    m1_filled <= filled[mem_addr[4:2]];
+    m1_lost <= refill_take | miss_tag_write;
     m1_load <= mem_load;
     m1_store <= mem_store;
     m1_fence <= mem_fence;
@@ -214,6 +228,8 @@ module dcache
   assign match_m2 = m2_store_live & (m2_addr[23:2] == m1_addr[23:2]);
 
   always_ff @(posedge clk) begin
+    m2_filled <= m1_filled;
+    m2_lost <= m1_lost;
     m2_load <= m1_load;
     m2_store <= m1_store;
     m2_fence <= m1_fence;
@@ -283,7 +299,7 @@ module dcache
   always_comb begin
     if (m2_uncached) begin
       mem_rdata = aligned_io;
-    end else if (hit1) begin
+    end else if (fill_hit ? miss_way : hit1) begin
       mem_rdata = aligned1;
     end else begin
       mem_rdata = aligned0;
@@ -309,16 +325,26 @@ module dcache
   assign m2_live = m2_valid & ~mem_flush;
   assign m2_cached_access = m2_live & (m2_load | m2_store) & ~m2_uncached;
 
+  // A load may read a word of the line being filled once that word is in the
+  // SRAM. A load whose SRAM read lost to a refill or tag write replays, and
+  // so does a load that misses while the cache is busy.
+  logic m2_clean_hit;
+  logic m2_retry;
+
+  assign fill_hit = (miss_state == MS_FILL) & (m2_addr[23:5] == miss_addr[23:5]) & m2_filled;
+  assign m2_clean_hit = (m2_hit | fill_hit) & ~m2_lost;
+
   // the access replayed after its own refill passes the snoop's stall
   assign m2_blocked = block_valid & (block_line == m2_addr[23:5]) & ~access_pending;
-  assign m2_miss = m2_cached_access & ~m2_blocked & ~m2_hit;
-  assign m2_complete = m2_cached_access & ~m2_blocked & m2_hit;
+  assign m2_retry = m2_blocked | m2_lost | (busy & ~m2_clean_hit);
+  assign m2_miss = m2_cached_access & ~m2_retry & ~m2_clean_hit;
+  assign m2_complete = m2_cached_access & ~m2_retry & m2_clean_hit;
   assign m2_io_start = m2_live & (m2_load | m2_store) & m2_uncached & ~io_done;
   assign m2_fence_start = m2_live & m2_fence;
   assign store_enter = m2_complete & m2_store;
 
   // a load miss completes later with its critical word, every other miss replays
-  assign mem_replay = (m2_cached_access & (m2_blocked | (~m2_hit & m2_store))) | m2_io_start;
+  assign mem_replay = (m2_cached_access & (m2_retry | (m2_miss & m2_store))) | m2_io_start;
   assign mem_pending = m2_miss & m2_load;
 
   // ------------------------------------------------------------------
@@ -326,7 +352,6 @@ module dcache
 
   logic sb_drain;
   logic sb_force;
-  logic refill_take;
   logic load_request;
 
   assign refill_take = refill_valid & refill_dcache & (miss_state == MS_FILL);
@@ -363,8 +388,6 @@ module dcache
   // ------------------------------------------------------------------
   // miss, uncached, fence and stall handling
 
-  logic [31:2] miss_addr;
-  logic miss_way;
   logic miss_load;
   logic [1:0] miss_size;
   logic miss_unsigned;
@@ -382,7 +405,6 @@ module dcache
   logic [6:0] fence_index;
   logic snoop_acting;
   logic snoop_tag_use;
-  logic miss_tag_write;
   logic fence_tag_read;
   logic fence_latch;
   logic miss_commit_line;
@@ -451,6 +473,7 @@ module dcache
       abandon <= 1'b0;
       fence_index <= 7'd0;
       tag_pending <= 1'b0;
+      filled <= 8'd0;
     end else begin
       if (fast_miss) begin
         tag_pending <= 1'b1;
@@ -511,11 +534,13 @@ module dcache
             miss_state <= MS_FILL;
             fill_count <= 3'd0;
             refill_seen <= 1'b0;
+            filled <= 8'd0;
           end
         end
         MS_FILL: begin
           if (refill_take) begin
             fill_count <= fill_count + 3'd1;
+            filled[refill_word] <= 1'b1;
           end
           if (fill_done) begin
             refill_seen <= 1'b1;
@@ -891,7 +916,7 @@ module dcache
     if (!rst_n) begin
       lru_update <= 1'b0;
     end else begin
-      lru_update <= m2_complete;
+      lru_update <= m2_complete & m2_hit;
     end
   end
 
@@ -1101,8 +1126,8 @@ module dcache
   // the new tag is written before the line turns valid
   assert property (@(posedge clk) disable iff (!rst_n) ~fill_done | ~tag_pending);
 
-  // no access reaches M2 while a miss is handled
-  assert property (@(posedge clk) disable iff (!rst_n) ~(m2_live & (m2_load | m2_store | m2_fence)) | (miss_state == MS_IDLE));
+  // no store or fence reaches M2 while a miss is handled
+  assert property (@(posedge clk) disable iff (!rst_n) ~(m2_live & (m2_store | m2_fence)) | (miss_state == MS_IDLE));
 
   // refill words arrive only for a requested line
   assert property (@(posedge clk) disable iff (!rst_n) ~(refill_valid & refill_dcache) | (miss_state == MS_FILL));
@@ -1112,7 +1137,11 @@ module dcache
 
   // Accesses wait in E while a miss, an uncached access, a stall or a fence
   // is in progress, so the pipeline fetches again at once after a replay.
+  // Loads go on once the critical word has arrived.
+  logic fill_open;
+
+  assign fill_open = (miss_state == MS_FILL) & (filled != 8'd0);
   assign mem_hold_store = busy | snoop_tag_use | (snoop_state == SN_DRAIN);
-  assign mem_hold_load = busy | snoop_tag_use | sb_force | (snoop_state == SN_DRAIN) | (copy_busy & ~copy_reads_done);
+  assign mem_hold_load = (busy & ~fill_open) | snoop_tag_use | sb_force | (snoop_state == SN_DRAIN) | (copy_busy & ~copy_reads_done);
 
 endmodule

@@ -534,7 +534,9 @@ module dcache_tb;
       check(~last_snoop_dirty, $sformatf("line %h clean after the fence", line_addr));
       finish_snoop(1'b0, line_addr, 7'd90, pci_bytes);
     end
-    $display("%0d accesses, %0d snoops", count, random_snoops);
+    check(fill_hits > 0, "loads hit words of a line being filled");
+    check(lost_reads > 0, "loads lost their read to a refill word and replayed");
+    $display("%0d accesses, %0d snoops, %0d hits in a filling line, %0d lost reads", count, random_snoops, fill_hits, lost_reads);
   endtask
 
   // ------------------------------------------------------------------
@@ -621,6 +623,11 @@ module dcache_tb;
     store_word(32'h0000_4080, 32'h0bad_cafe);
     load_check(32'h0000_4880, "other way");
     load_check(32'h0000_5080, "dirty victim out");
+
+    // the load returns with its critical word, the copy-back may still be going on
+    while (busy) begin
+      @(negedge clk);
+    end
     check(copybacks == copybacks_before + 1, "one copy-back for the dirty victim");
     check(last_copyback == 19'(32'h4080 >> 5), "copy-back of the victim line");
     check(alloc_cycle < miss_accept_cycle, "refill requested after the copy-back line was given");
@@ -759,6 +766,8 @@ module dcache_tb;
   // count the snoop timings that the store cases reach
   int store_during_compare = 0;
   int store_blocked = 0;
+  int fill_hits = 0;
+  int lost_reads = 0;
 
   always @(posedge clk) begin
     if (pb_valid & pb_ready & pb_merge) begin
@@ -769,6 +778,12 @@ module dcache_tb;
     end
     if (dut.m2_store_live & dut.m2_blocked) begin
       store_blocked++;
+    end
+    if (dut.m2_complete & dut.fill_hit) begin
+      fill_hits++;
+    end
+    if (dut.m2_cached_access & dut.m2_lost) begin
+      lost_reads++;
     end
   end
 
