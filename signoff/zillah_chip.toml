@@ -86,8 +86,8 @@ reason = "FIFO words, read only at entries that the synchronized write pointer h
 # Reset handshake between the domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_clock_reset.core_phase", "u_core.u_clock_reset.core_quiet", "u_core.u_clock_reset.u_core_sync.q", "u_core.u_clock_reset.pci_phase", "u_core.u_clock_reset.pci_quiet", "u_core.u_clock_reset.u_pci_sync.q"]
-reason = "The stop and acknowledge levels of the reset handshake, each into a sync_2ff of the other domain"
+from = ["u_core.u_clock_reset.core_stop", "u_core.u_clock_reset.core_ack_q", "u_core.u_clock_reset.pci_stop", "u_core.u_clock_reset.pci_ack_q"]
+reason = "The registered stop and acknowledge levels of the reset handshake, each into a sync_2ff of the other domain"
 
 [[crossing]]
 scheme = "reset"
