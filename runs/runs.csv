@@ -20,3 +20,4 @@ pnr_real_i,1999ef0,detail_place,-0.039,-298.83,-1.064,269,,936796,53444,make syn
 synth_commit_qd8,41f0049,synth,-3.015,-241.58,,,,1408338,42689,committed RTL with sdram_sched; queue depth 8; equivalent to the RTL; early sign-off passes
 synth_commit_qd4,41f0049,synth,-3.056,-291.63,,,,1381217,40763,queue depth 4 in a copy of the package
 synth_crossings,41f0049,crossings,,,,,,,,unplaced DEF of the committed netlist; 6 of 11 items pass; handshake glitch, raw resets and the grant pad multiplexer remain
+synth_crossings_b589198,b589198,crossings,,,,,,,,8 of 11 items pass after the handshake registers and reset multiplexer cells; the grant pad multiplexer remains

@@ -38,6 +38,29 @@ what still fails is the design's:
      - the grant pads' test multiplexer in ``pci_io`` is merged into shared gates, so case analysis on ``test_mode`` does not cut the unselected input; the func timing times it as a crossing (-16.75 ns against the PCI output budget)
      - a multiplexer cell for the pad's test selection
 
+After commit ``b589198`` registered the handshake levels and put the reset
+bypass on multiplexer cells, the handshake entry names the new registers
+(``core_stop``, ``core_ack_q``, ``pci_stop``, ``pci_ack_q``) and eight of eleven
+items pass. The raw resets now reach only their synchronizers, and the
+func timing has no path from ``rst_n`` to a unit register. What stays is the
+grant pads' test multiplexer, which still times ``mbist.fail`` to
+``pci_gnt_n[1]`` at -16.75 ns in func, and in shift the PCI pad registers'
+data inputs from the core chains' scan-in pads, which the synthesized netlist
+has before scan insertion holds them on their scan inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - items passed
+     - unlisted crossings (func, shift, capture)
+   * - ``41f0049``
+     - 6 of 11
+     - 2, 8, 2, and two structure failures
+   * - ``b589198``
+     - 8 of 11
+     - 2, 8, 2
+
 A search on the placed chip did not run: sign-off's netlist reader stops on
 the lockup latch's tie cell, whose instance and net are both named
 ``scan_lockup_tie`` by the scan stitching.
