@@ -192,10 +192,12 @@ module bufmgr
   logic close_line;
   logic [19:0] stream_next;
 
-  // gate the line tables, which change only on these events
+  // Gate the line tables, which change only on these events. Every gated register
+  // with a reset also gets its clock until the first cycle after reset, so that
+  // a simulation that starts in reset without a falling reset edge still clears it.
   clock_gate u_line_gate (
     .clk(clk),
-    .enable(alloc_event | fetch_done_event | fill_done_event | stream_clear_event),
+    .enable(alloc_event | fetch_done_event | fill_done_event | stream_clear_event | ~running),
     .test_enable(test_mode),
     .gclk(line_state_clk)
   );
@@ -462,7 +464,7 @@ module bufmgr
   // The data registers of each holding stage run on a clock gated by their load.
   clock_gate u_head_gate (
     .clk(clk),
-    .enable(in_pop),
+    .enable(in_pop | ~running),
     .test_enable(test_mode),
     .gclk(head_clk)
   );
@@ -533,7 +535,7 @@ module bufmgr
 
   clock_gate u_post_gate (
     .clk(clk),
-    .enable(word_take),
+    .enable(word_take | ~running),
     .test_enable(test_mode),
     .gclk(post_clk)
   );
@@ -1092,7 +1094,7 @@ module bufmgr
 
   clock_gate u_cpu_gate (
     .clk(clk),
-    .enable(cpu_take),
+    .enable(cpu_take | ~running),
     .test_enable(test_mode),
     .gclk(cpu_clk)
   );
@@ -1220,7 +1222,7 @@ module bufmgr
 
   clock_gate u_fill_gate (
     .clk(clk),
-    .enable(fill_take),
+    .enable(fill_take | ~running),
     .test_enable(test_mode),
     .gclk(fill_clk)
   );

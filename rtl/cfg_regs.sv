@@ -63,8 +63,19 @@ module cfg_regs
   logic [1:0] refresh_write;
   logic status_write;
   logic control_write;
+  logic running;
 
   assign accept = hsel & htrans[1] & hready;
+
+  // Clock the gated lanes until the first cycle after reset, so that a
+  // simulation that starts in reset without a falling reset edge loads their reset values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
 
   // decode the address phase
   always_comb begin
@@ -183,21 +194,21 @@ module cfg_regs
 
     clock_gate u_cfg_addr_gate (
       .clk(clk),
-      .enable(cfg_addr_write[b]),
+      .enable(cfg_addr_write[b] | ~running),
       .test_enable(test_mode),
       .gclk(cfg_addr_clk)
     );
 
     clock_gate u_scratch_gate (
       .clk(clk),
-      .enable(scratch_write[b]),
+      .enable(scratch_write[b] | ~running),
       .test_enable(test_mode),
       .gclk(scratch_clk)
     );
 
     clock_gate u_timing_gate (
       .clk(clk),
-      .enable(timing_write[b]),
+      .enable(timing_write[b] | ~running),
       .test_enable(test_mode),
       .gclk(timing_clk)
     );
@@ -239,7 +250,7 @@ module cfg_regs
 
     clock_gate u_refresh_gate (
       .clk(clk),
-      .enable(refresh_write[b]),
+      .enable(refresh_write[b] | ~running),
       .test_enable(test_mode),
       .gclk(refresh_clk)
     );

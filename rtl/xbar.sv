@@ -224,7 +224,7 @@ module xbar
   // hold the accepted access on a clock gated by its acceptance
   clock_gate u_access_gate (
     .clk(clk),
-    .enable(io_accept),
+    .enable(io_accept | ~running),
     .test_enable(test_mode),
     .gclk(access_clk)
   );

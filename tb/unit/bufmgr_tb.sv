@@ -4,7 +4,7 @@ module bufmgr_tb;
   import zillah_pkg::*;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic pci_down = 1'b0;
 
   logic in_valid = 1'b0;
@@ -189,7 +189,7 @@ module bufmgr_tb;
   end
 
   always @(posedge clk) begin
-    if (in_pop) begin
+    if (rst_n && in_pop) begin
       if (!in_valid) begin
         errors++;
         $display("FAIL pop of an empty inbound FIFO");
@@ -235,7 +235,7 @@ module bufmgr_tb;
   rd_msg_t received [$];
 
   always @(posedge clk) begin
-    if (rd_push & rd_ready) begin
+    if (rst_n && rd_push && rd_ready) begin
       received.push_back(rd_msg);
     end
   end
@@ -273,7 +273,7 @@ module bufmgr_tb;
       logic [LINE_W-1:0] buffer;
       logic write;
       @(posedge clk);
-      if (snoop_valid && !snoop_open) begin
+      if (rst_n && snoop_valid && !snoop_open) begin
         line = int'(snoop_line);
         buffer = snoop_buf_line;
         write = snoop_write;
@@ -314,7 +314,7 @@ module bufmgr_tb;
   int release_pulses = 0;
 
   always @(posedge clk) begin
-    if (snoop_release) begin
+    if (rst_n && snoop_release) begin
       release_pulses++;
     end
   end
@@ -331,11 +331,11 @@ module bufmgr_tb;
   logic [3:0] fetch_byte_en [8];
 
   always @(posedge clk) begin
-    if (line_valid & line_ready) begin
+    if (rst_n && line_valid && line_ready) begin
       queue.push_back(line_req);
       queued_log.push_back(line_req);
     end
-    if (sb_word_valid) begin
+    if (rst_n && sb_word_valid) begin
       if (fetch_seen[sb_word_index]) begin
         errors++;
         $display("FAIL fetch word %0d given twice", sb_word_index);
@@ -408,7 +408,7 @@ module bufmgr_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (reg_valid && !reg_ready) begin
+      if (rst_n && reg_valid && !reg_ready) begin
         repeat (2) @(negedge clk);
         reg_ready = 1'b1;
         @(posedge clk);
@@ -429,7 +429,7 @@ module bufmgr_tb;
   end
 
   always @(posedge clk) begin
-    if (done_valid) begin
+    if (rst_n && done_valid) begin
       done_count++;
       done_seen = done_data;
     end
@@ -619,7 +619,6 @@ module bufmgr_tb;
     logic [LINE_W-1:0] buffer;
     int line;
 
-    #1 rst_n = 1'b0;
     idle(3);
     rst_n = 1'b1;
 

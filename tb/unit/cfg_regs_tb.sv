@@ -4,7 +4,7 @@ module cfg_regs_tb;
   import zillah_pkg::*;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
   logic [11:2] haddr = '0;
   logic [1:0] htrans = 2'b00;
   logic hwrite = 1'b0;
@@ -57,7 +57,7 @@ module cfg_regs_tb;
   );
 
   always @(posedge clk) begin
-    if (bist_reg_start) begin
+    if (rst_n && bist_reg_start) begin
       start_pulses++;
     end
   end
@@ -116,7 +116,6 @@ module cfg_regs_tb;
 
   initial begin
     $display("cfg_regs_tb: reset values");
-    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     expect_reg(12'h000, 32'h5A48_0001);

@@ -4,7 +4,7 @@ module xbar_tb;
   import zillah_pkg::*;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
 
   logic ic_miss_valid = 1'b0;
   logic [23:5] ic_miss_line = '0;
@@ -152,14 +152,14 @@ module xbar_tb;
 
   // record the master requests and the queue
   always @(posedge clk) begin
-    if (pm_push & pm_ready) begin
+    if (rst_n && pm_push && pm_ready) begin
       pushes++;
       last_pm <= pm_msg;
     end
-    if (sq_valid & sq_ready) begin
+    if (rst_n && sq_valid && sq_ready) begin
       queued.push_back(sq_req);
     end
-    if (io_rvalid) begin
+    if (rst_n && io_rvalid) begin
       rvalids++;
     end
   end
@@ -267,7 +267,6 @@ module xbar_tb;
     int mark;
     int start;
 
-    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
