@@ -28,9 +28,17 @@ else
   cp "$model" "$build/$name.m"
 fi
 
+# The message model has an idle rule, so a state without successors is a
+# deadlock there. The pipeline clock always fires, so its deadlocks are states
+# that only step to themselves.
+deadlock=stuck
+if grep -q '^rule "clock"' "$model"; then
+  deadlock=stuttering
+fi
+
 # generate and compile the verifier
 echo "$name: generating"
-if ! rumur --quiet --deadlock-detection stuck --threads 1 --pack-state off \
+if ! rumur --quiet --deadlock-detection "$deadlock" --threads 1 --pack-state off \
     --set-capacity 268435456 --max-errors 1 \
     --output "$build/$name.c" "$build/$name.m"; then
   echo "$name: FAIL, rumur rejected the model"
@@ -47,7 +55,7 @@ start=$(date +%s)
 timeout 300 "$build/$name" > "$build/$name.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-explored=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$build/$name.log" | sed 's/^[[:space:]]*//')
+explored=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$build/$name.log" | sed 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules.*/\1 states, \2 rules/')
 
 if [ "$status" -eq 124 ]; then
   echo "$name: FAIL, timed out after ${seconds} s"

@@ -18,11 +18,18 @@ MESSAGE_VARIANTS := \
   MISS_WAITS_FOR_COPYBACK@load.returned.stale.data \
   SAME_LINE_ORDER@load.returned.stale.data
 
-PIPELINE_VARIANTS :=
+PIPELINE_VARIANTS := \
+  SNOOP_CHECKS_M2@SDRAM.holds.the.latest.data.when.idle \
+  M2_USES_VALID_FLOPS@store.hit.on.a.line.that.is.no.longer.in.the.cache \
+  M1_READS_WHEN_ADVANCING@cached.line.holds.the.latest.data \
+  STALL_UNTIL_RELEASE@refill.returned.stale.data \
+  COPYBACK_LINE_FIRST@refill.word.overwrites.a.dirty.victim \
+  VICTIM_COPY_FIRST@refill.word.overwrites.a.dirty.victim \
+  VICTIM_NOT_SNOOPED@snoop.copies.a.line.that.has.left.the.cache
 
 .PHONY: model model-messages model-pipeline
 
-model: model-messages
+model: model-messages model-pipeline
 	@echo "model: all runs passed, logs in $(MODEL_BUILD)"
 
 model-messages:
