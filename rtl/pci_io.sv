@@ -255,7 +255,8 @@ module pci_io (
   assign pci_stop_n_oe = stop_oe_q && !test_mode;
   assign pci_perr_n_oe = perr_oe_q && !test_mode;
 
-  // Output values
+  // Output values. In test mode ten pads take the scan outputs and the
+  // memory test flags past their registers, which then shift scan data.
   assign pci_ad_out = {ad_q[31:16], test_mode ? scan_out : ad_q[15:8], ad_q[7:0]};
   assign pci_cbe_n_out = cbe_n_q;
   assign pci_par_out = par_q;
