@@ -90,7 +90,7 @@ module bufmgr
   localparam int FILL_SLOTS = 4;
   localparam int OUT_DEPTH = 4;
 
-  // Port p owns bank (p + turn); fills take the fourth port so that they never wait for a fetch.
+  // Port p owns bank (p + turn). Fills take the fourth port, so that they never wait for a fetch.
   localparam logic [1:0] PORT_PCI = 2'd0;
   localparam logic [1:0] PORT_FETCH = 2'd1;
   localparam logic [1:0] PORT_CPU = 2'd2;
@@ -152,8 +152,8 @@ module bufmgr
   // ---------------------------------------------------------------
   // line users and allocation
 
-  // engine_user: from allocation until the queue entry has drained or filled the line
-  // stream_user: the read stream has still to send the line
+  // A line's engine user holds it from allocation until its queue entry has
+  // drained or filled it, and its stream user while the read stream has yet to send it.
   logic [BUF_LINES-1:0] engine_user;
   logic [BUF_LINES-1:0] stream_user;
   logic [BUF_LINES-1:0] reserve_mask;

@@ -150,7 +150,8 @@ module xbar
     icache_req.word = ic_miss_word;
   end
 
-  // register the request for the scheduler
+  // The request is registered here because the queue write continues into the
+  // scheduler's flag logic. This adds one cycle to every refill.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sq_valid <= 1'b0;
