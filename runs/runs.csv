@@ -22,3 +22,4 @@ synth_commit_qd4,41f0049,synth,-3.056,-291.63,,,,1381217,40763,queue depth 4 in 
 synth_crossings,41f0049,crossings,,,,,,,,unplaced DEF of the committed netlist; 6 of 11 items pass; handshake glitch, raw resets and the grant pad multiplexer remain
 synth_crossings_b589198,b589198,crossings,,,,,,,,8 of 11 items pass after the handshake registers and reset multiplexer cells; the grant pad multiplexer remains
 synth_commit_b589198,b589198,synth,-3.014,-156.00,,,,1411453,42824,reset bypass on multiplexer cells; queue depth 8; equivalent to the RTL
+synth_commit_9ee66f9,9ee66f9,synth,-3.015,-335.49,,,,1412958,42910,queue depth 8; 100 pads and 117 clock gates kept; equivalent to the RTL; scan net check still 17 faults
