@@ -332,7 +332,7 @@ module dcache
   logic m2_retry;
 
   assign fill_hit = (miss_state == MS_FILL) & (m2_addr[23:5] == miss_addr[23:5]) & m2_filled;
-  assign m2_clean_hit = (m2_hit | fill_hit) & ~m2_lost;
+  assign m2_clean_hit = m2_hit | fill_hit;
 
   // the access replayed after its own refill passes the snoop's stall
   assign m2_blocked = block_valid & (block_line == m2_addr[23:5]) & ~access_pending;

@@ -293,13 +293,11 @@ module dcache_tb;
         rdata = mem_late_data;
         done = 1'b1;
       end else if (mem_replay) begin
+        // issue again at once, the holds keep the access in E while the cache is busy
         @(negedge clk);
         mem_flush = 1'b1;
         @(negedge clk);
         mem_flush = 1'b0;
-        while (busy) begin
-          @(negedge clk);
-        end
       end else begin
         done = 1'b1;
       end
@@ -563,11 +561,18 @@ module dcache_tb;
   task automatic evict(input logic [31:0] addr);
     load_check(addr ^ 32'h0000_0800, "evicting load");
     load_check(addr ^ 32'h0000_1000, "evicting load");
+
+    // the last load returns with its critical word, before a copy-back is queued
+    while (busy) begin
+      @(negedge clk);
+    end
   endtask
 
   initial begin
     int refills_before;
     int copybacks_before;
+    int lost_before;
+    int fill_before;
     logic [31:0] value;
 
     for (int i = 0; i < 16384; i++) begin
@@ -634,6 +639,18 @@ module dcache_tb;
     check(queue_cycle > miss_accept_cycle, "copy-back queued after the refill");
     check(sdram[word_index(32'h4080)] == 32'h0bad_cafe, "victim data in SDRAM");
     load_check(32'h0000_4080, "victim read again");
+
+    $display("loads while a line fills");
+    load_check(32'h0000_b000, "line that stays");
+    lost_before = lost_reads;
+    fill_before = fill_hits;
+    load_check(32'h0000_b104, "miss that starts the fill");
+    for (int i = 0; i < 12; i++) begin
+      load_check(32'h0000_b000 + 32'(4 * (i % 8)), "load of another line during the fill");
+      load_check(32'h0000_b100 + 32'(4 * ((i + 1) % 8)), "load of the filling line");
+    end
+    check(lost_reads > lost_before, "a load lost its read to a refill word");
+    check(fill_hits > fill_before, "a load hit the filling line");
 
     $display("snoop, PCI write to a clean line");
     load_check(32'h0000_6000, "clean line");
