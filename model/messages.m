@@ -589,9 +589,11 @@ begin
   undefine refill_msg.line;
   undefine refill_msg.data;
 
+  -- A load whose refill was overtaken by a snoop is ordered before that
+  -- snoop, so it is not held to the newer data.
   if miss.store then
     store_word(l, w);
-  else
+  elsif !miss.dropped then
     load_word(l, w);
   end;
 

@@ -9,7 +9,7 @@ PIPELINE := $(MODEL_SOURCE)/dcache_pipeline.m
 
 # each failing variant: switch turned off, then the error it must report
 MESSAGE_VARIANTS := \
-  SNOOP_WAITS_FOR_REFILL@load.returned.stale.data \
+  SNOOP_WAITS_FOR_REFILL@SDRAM.holds.the.latest.data.when.idle \
   FREE_AFTER_LAST_USER@read.fills.a.buffer.line.that.was.given.away \
   STALL_UNTIL_RELEASE@load.returned.stale.data \
   REG_WRITE_WAITS@load.overtook.a.posted.write \
