@@ -181,6 +181,8 @@ module pci_io_tb
     @(posedge clk);
     #1 check(u_bus.bus_req_n == 2'b10, "REQ# seen after the edge");
     check(!scan_en && !bist_pin_start, "no scan enable or memory test start in functional mode");
+    tester_req = 2'b01;
+    #1 check(!scan_en && !bist_pin_start, "REQ# high gives no scan enable or memory test start in functional mode");
     tester_req = 2'b11;
     @(posedge clk);
     tester_req_on = 1'b0;

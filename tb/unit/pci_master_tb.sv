@@ -236,6 +236,17 @@ module pci_master_tb
     u_target.wait_states = 0;
     check(done.data == 32'h0bad_cafe, "read through target wait states");
 
+    // Subtractive decode, DEVSEL# in the last clock before master abort
+    $display("pci_master_tb: subtractive decode");
+    u_target.decode_delay = 2;
+    access(PM_MEM_READ, 32'h8000_0020, 4'b1111, 32'h0, done);
+    check(!done.error && done.data == 32'h0bad_cafe, "read from a subtractive target");
+    u_target.decode_delay = 3;
+    access(PM_MEM_READ, 32'h8000_0020, 4'b1111, 32'h0, done);
+    check(done.error && done.data == 32'hffff_ffff, "DEVSEL# one clock later is a master abort");
+    u_target.decode_delay = 0;
+    repeat (8) @(posedge clk);
+
     // Master abort: nobody claims below 0x8000_0000
     $display("pci_master_tb: master abort");
     access(PM_MEM_READ, 32'h1000_0000, 4'b1111, 32'h0, done);

@@ -310,6 +310,7 @@ module pci_target_tb
     check(count_kind(IN_REG_WRITE, mark) == 2, "two register messages");
     check(u_core.registers[10'h005] == 32'hcafe_0014 && u_core.registers[10'h006] == 32'hcafe_0018, "register values");
     check(u_core.received[mark].addr[11:2] == 10'h005 && u_core.received[mark].byte_en == 4'hf, "register address and byte enables");
+    check(u_core.received[mark].last && u_core.received[mark + 1].last, "each register write is a whole transaction");
 
     // Delayed read: retry, then burst
     $display("pci_target_tb: delayed read");
@@ -427,9 +428,11 @@ module pci_target_tb
       data.delete();
       data.push_back(32'h1111_0001);
       data.push_back(32'h1111_0002);
+      mark = u_core.received.size();
       u_master.attempt(32'h0000_0b02, 4'b0111, 2, data, 4'h0, transferred, got);
       check(transferred == 1 && u_master.last_result == DISCONNECT, "disconnect after the first phase");
       settle();
+      check(u_core.received.size() == mark + 1 && u_core.received[mark].last, "the disconnected phase is the last");
     end
 
     // End of the memory window

@@ -842,7 +842,7 @@ module pci_unit_master #(
 
 endmodule
 
-// External PCI target for the bridge's master, medium decode
+// External PCI target for the bridge's master, medium decode unless told
 module pci_unit_target #(
   parameter real DRIVE_NS = 4.0
 ) (
@@ -877,6 +877,7 @@ module pci_unit_target #(
 
   // behaviour, set by the bench
   int retries_left = 0;
+  int decode_delay = 0;
   int wait_states = 0;
   bit abort_next = 0;
   bit bad_read_parity = 0;
@@ -972,9 +973,12 @@ module pci_unit_target #(
     key = {command[3:1], 1'b0, address[31:2], 2'b00};
     claimed++;
 
-    // medium decode
+    // medium decode, or later by decode_delay clocks
     drive_point();
     next_edge();
+    repeat (decode_delay) begin
+      next_edge();
+    end
     drive_point();
     control_oe = 1;
     devsel_out = 0;
