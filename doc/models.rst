@@ -153,10 +153,9 @@ checks that the queue keeps the order of one line. Its refill margin
 Rules decided
 -------------
 
-The first four rules below come from the review findings and the three
-review cases, and the models confirm them. The others were not stated in
-the plan and were found or had to be chosen while writing the models. Each
-one is a switch.
+Rules whose origin is the plan, a review finding or a review case are
+confirmed by the models. The others were not stated in the plan and were
+found or had to be chosen while writing the models. Each one is a switch.
 
 .. list-table::
    :header-rows: 1

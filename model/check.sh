@@ -1,8 +1,5 @@
 #!/bin/sh
 # Protocol model run
-#
-# check.sh MODEL BUILD_DIR                     adopted rules, must find no error
-# check.sh MODEL BUILD_DIR SWITCH 'MESSAGE'    one rule turned off, must fail with MESSAGE
 
 set -u
 

@@ -4,11 +4,11 @@ MODEL_SOURCE := model
 MODEL_BUILD := build/model
 MODEL_CHECK := sh $(MODEL_SOURCE)/check.sh
 
-MESSAGES := $(MODEL_SOURCE)/messages.m
-PIPELINE := $(MODEL_SOURCE)/dcache_pipeline.m
+MODEL_MESSAGES := $(MODEL_SOURCE)/messages.m
+MODEL_PIPELINE := $(MODEL_SOURCE)/dcache_pipeline.m
 
 # each failing variant: switch turned off, then the error it must report
-MESSAGE_VARIANTS := \
+MODEL_MESSAGE_VARIANTS := \
   SNOOP_WAITS_FOR_REFILL@SDRAM.holds.the.latest.data.when.idle \
   FREE_AFTER_LAST_USER@read.fills.a.buffer.line.that.was.given.away \
   STALL_UNTIL_RELEASE@load.returned.stale.data \
@@ -18,7 +18,7 @@ MESSAGE_VARIANTS := \
   MISS_WAITS_FOR_COPYBACK@load.returned.stale.data \
   SAME_LINE_ORDER@load.returned.stale.data
 
-PIPELINE_VARIANTS := \
+MODEL_PIPELINE_VARIANTS := \
   SNOOP_CHECKS_M2@SDRAM.holds.the.latest.data.when.idle \
   M2_USES_VALID_FLOPS@store.hit.on.a.line.that.is.no.longer.in.the.cache \
   M1_READS_WHEN_ADVANCING@cached.line.holds.the.latest.data \
@@ -29,17 +29,17 @@ PIPELINE_VARIANTS := \
 
 .PHONY: model model-messages model-pipeline
 
+# no recipe here, so that an including Makefile can add its own
 model: model-messages model-pipeline
-	@echo "model: all runs passed, logs in $(MODEL_BUILD)"
 
 model-messages:
-	@$(MODEL_CHECK) $(MESSAGES) $(MODEL_BUILD)
-	@for variant in $(MESSAGE_VARIANTS); do \
-	  $(MODEL_CHECK) $(MESSAGES) $(MODEL_BUILD) $${variant%%@*} "$$(echo $${variant#*@} | tr . ' ')" || exit 1; \
+	@$(MODEL_CHECK) $(MODEL_MESSAGES) $(MODEL_BUILD)
+	@for variant in $(MODEL_MESSAGE_VARIANTS); do \
+	  $(MODEL_CHECK) $(MODEL_MESSAGES) $(MODEL_BUILD) $${variant%%@*} "$$(echo $${variant#*@} | tr . ' ')" || exit 1; \
 	done
 
 model-pipeline:
-	@$(MODEL_CHECK) $(PIPELINE) $(MODEL_BUILD)
-	@for variant in $(PIPELINE_VARIANTS); do \
-	  $(MODEL_CHECK) $(PIPELINE) $(MODEL_BUILD) $${variant%%@*} "$$(echo $${variant#*@} | tr . ' ')" || exit 1; \
+	@$(MODEL_CHECK) $(MODEL_PIPELINE) $(MODEL_BUILD)
+	@for variant in $(MODEL_PIPELINE_VARIANTS); do \
+	  $(MODEL_CHECK) $(MODEL_PIPELINE) $(MODEL_BUILD) $${variant%%@*} "$$(echo $${variant#*@} | tr . ' ')" || exit 1; \
 	done
