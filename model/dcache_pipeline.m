@@ -349,9 +349,6 @@ begin
   end;
 end;
 
--- One rule is one core clock. The arguments are what the rest of the chip
--- and the processor do in that cycle.
-
 function snoop_fits(kind : snoop_kind_t; l : checked_t) : boolean;
 begin
   switch kind
