@@ -537,6 +537,39 @@ module dcache_tb;
     $display("%0d accesses, %0d snoops, %0d hits in a filling line, %0d lost reads", count, random_snoops, fill_hits, lost_reads);
   endtask
 
+  // A miss picks the way of a line that a PCI read is copying. The case runs
+  // in a process of its own, and the PCI read in another beside its loads.
+  logic victim_case_go = 1'b0;
+  logic victim_case_done = 1'b0;
+  logic victim_snoop_go = 1'b0;
+  logic victim_snoop_finished = 1'b0;
+
+  initial begin
+    wait (victim_snoop_go);
+    snoop(1'b0, 32'h0000_e040, 7'd46, pci_word, pci_bytes);
+    victim_snoop_finished = 1'b1;
+  end
+
+  initial begin
+    wait (victim_case_go);
+    $display("miss whose victim is being copied for a PCI read");
+    store_word(32'h0000_e040, 32'h0e0e_0404);
+    load_check(32'h0000_e840, "other way, so the stored line is the victim");
+    victim_snoop_go = 1'b1;
+    wait (snoop_ready);
+    load_check(32'h0000_f040, "miss that picks the snooped line's way");
+    wait (victim_snoop_finished);
+    check(last_snoop_dirty, "the PCI read found the stored line dirty");
+    check(buffer[46][0] == 32'h0e0e_0404, $sformatf("PCI read returned %h", buffer[46][0]));
+    finish_snoop(1'b0, 32'h0000_e040, 7'd46, pci_bytes);
+    while (busy) begin
+      @(negedge clk);
+    end
+    check(sdram[word_index(32'h0000_e040)] == 32'h0e0e_0404, $sformatf("SDRAM holds %h", sdram[word_index(32'h0000_e040)]));
+    load_check(32'h0000_e040, "stored line again");
+    victim_case_done = 1'b1;
+  end
+
   // ------------------------------------------------------------------
   // tests
 
@@ -768,6 +801,9 @@ module dcache_tb;
     finish_snoop(1'b1, 32'h0000_9040, 7'd45, pci_bytes);
     check(sdram[word_index(32'h9040)] == {16'h0a0a, pci_word[0][15:0]}, $sformatf("copy-back then PCI bytes, SDRAM holds %h", sdram[word_index(32'h9040)]));
     load_check(32'h0000_9040, "load after both");
+
+    victim_case_go = 1'b1;
+    wait (victim_case_done);
 
     random_traffic(600);
 
