@@ -168,6 +168,7 @@ module bufmgr
   logic [LINE_W-1:0] fill_done_line;
   logic stream_clear_event;
   logic [LINE_W-1:0] stream_clear_line;
+  logic stream_clear_drop;
 
   logic free_found;
   logic [LINE_W-1:0] free_search;
@@ -209,7 +210,8 @@ module bufmgr
     end else begin
       engine_user <= (engine_user | ({BUF_LINES{alloc_event}} & (BUF_LINES'(1) << alloc_line)))
                      & ~({BUF_LINES{fetch_done_event}} & (BUF_LINES'(1) << fetch_done_line))
-                     & ~({BUF_LINES{fill_done_event}} & (BUF_LINES'(1) << fill_done_line));
+                     & ~({BUF_LINES{fill_done_event}} & (BUF_LINES'(1) << fill_done_line))
+                     & ~({BUF_LINES{stream_clear_event & stream_clear_drop}} & (BUF_LINES'(1) << stream_clear_line));
       stream_user <= (stream_user | ({BUF_LINES{alloc_read}} & (BUF_LINES'(1) << alloc_line)))
                      & ~({BUF_LINES{stream_clear_event}} & (BUF_LINES'(1) << stream_clear_line));
     end
@@ -291,6 +293,8 @@ module bufmgr
   logic pending_push;
   pending_t pending_in;
   logic pending_pop;
+  logic [PENDING_DEPTH-1:0] pending_live;
+  logic [PENDING_DEPTH-1:0] pending_kill;
   logic [PENDING_W:0] posted_count;
 
   assign pending_space = (pending_count < (PENDING_W+1)'(PENDING_DEPTH));
@@ -336,6 +340,16 @@ module bufmgr
         pending_head <= pending_head + 1'b1;
       end
       pending_count <= pending_count + (PENDING_W+1)'(pending_push) - (PENDING_W+1)'(pending_pop);
+    end
+  end
+
+  // A read line dropped before its snoop stays in the FIFO and is skipped when it comes up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_live <= '0;
+    end else begin
+      pending_live <= (pending_live & ~pending_kill)
+                      | ({PENDING_DEPTH{pending_push}} & (PENDING_DEPTH'(1) << pending_tail));
     end
   end
 
@@ -610,7 +624,7 @@ module bufmgr
       end
       case (snoop_state)
         SNOOP_IDLE: begin
-          if (pending_pop) begin
+          if (pending_pop & pending_live[pending_head]) begin
             snoop_state <= SNOOP_ASK;
             snoop_buf <= pending_entry[pending_head].buf_line;
             snoop_addr <= pending_entry[pending_head].line;
@@ -702,6 +716,10 @@ module bufmgr
   logic [3:0] stream_filled;
   logic [3:0] stream_queued;
   logic [3:0] stream_own;
+  logic [3:0][PENDING_W-1:0] stream_slot;
+  logic [3:0] stream_pending;
+  logic [3:0] stream_drop;
+  logic [3:0] drop_now;
   logic [1:0] stream_line;
   logic [2:0] stream_word;
   logic stream_finished;
@@ -783,6 +801,19 @@ module bufmgr
 
   assign stream_clear_event = |stream_line_done;
   assign stream_clear_line = stream_buf[stream_clear_index];
+  assign stream_clear_drop = stream_drop[stream_clear_index];
+
+  // A release, or PCI going down, drops every line still waiting for its snoop and frees it.
+  always_comb begin
+    pending_kill = '0;
+    for (int i = 0; i < 4; i++) begin
+      drop_now[i] = stream_own[i] & stream_pending[i] & ~(pending_pop & (stream_slot[i] == pending_head))
+                    & (((stream_state == STREAM_ACTIVE) & head_release) | ((stream_state != STREAM_IDLE) & pci_down));
+      if (drop_now[i]) begin
+        pending_kill[stream_slot[i]] = 1'b1;
+      end
+    end
+  end
 
   // A released stream ends with a marked word after every word already read.
   assign dummy_push = (stream_state == STREAM_ACTIVE) & stream_released & ~stream_finished & ~stream_dummy_sent
@@ -800,6 +831,9 @@ module bufmgr
       stream_filled <= '0;
       stream_queued <= '0;
       stream_own <= '0;
+      stream_slot <= '0;
+      stream_pending <= '0;
+      stream_drop <= '0;
       stream_line <= '0;
       stream_word <= '0;
       stream_finished <= 1'b0;
@@ -874,7 +908,17 @@ module bufmgr
           stream_own[i] <= 1'b1;
           stream_filled[i] <= 1'b0;
           stream_queued[i] <= 1'b0;
+          stream_slot[i] <= pending_tail;
+          stream_pending[i] <= 1'b1;
+          stream_drop[i] <= 1'b0;
         end else begin
+          if (pending_pop & (stream_slot[i] == pending_head)) begin
+            stream_pending[i] <= 1'b0;
+          end
+          if (drop_now[i]) begin
+            stream_pending[i] <= 1'b0;
+            stream_drop[i] <= 1'b1;
+          end
           if (stream_clear_event & (stream_clear_index == 2'(i))) begin
             stream_own[i] <= 1'b0;
           end

@@ -737,6 +737,23 @@ module bufmgr_tb;
     check("released stream is short", {31'h0, received.size() < 32}, 32'h1);
     settle("release");
 
+    $display("bufmgr_tb: read released before its snoops");
+    received.delete();
+    line_ready = 1'b0;
+    mark = snoops;
+    start = queued_log.size();
+    post_burst(8 * 19'h00110, 8, 32'h1100_0000);
+    send(IN_MEM_READ, 8 * 19'h00100, 32'h3);
+    idle(60);
+    send(IN_READ_RELEASE, 0, 32'h0);
+    wait_stream(0);
+    check("early release ends with one marked word", received.size(), 1);
+    line_ready = 1'b1;
+    settle("early release");
+    check("lines released before their snoop are not snooped", snoops - mark, 1);
+    check("and not queued", queued_log.size() - start, 1);
+    check_memory("early release", 8 * 19'h00110, 8);
+
     $display("bufmgr_tb: read of a dirty line");
     line = 19'h00108;
     for (int w = 0; w < 8; w++) begin
