@@ -49,7 +49,7 @@ bench-%: $(BENCH_BIN)
 	  || (grep -m 3 "ERROR\|%Error" $(BENCH_DIR)/$*.log; echo "  FAIL, see $(BENCH_DIR)/$*.log"; false)
 
 bench: $(BENCH_BIN)
-	@failed=0; for run in $(BENCH_RUNS); do $(MAKE) -s bench-$$run || failed=$$((failed + 1)); done; \
+	@failed=0; for run in $(BENCH_RUNS); do $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) bench-$$run || failed=$$((failed + 1)); done; \
 	  echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed"; test $$failed -eq 0
 
 # four-state check: no control output unknown after reset
