@@ -64,7 +64,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/zillah_chip.func.sdc"
+      "constraints/zillah_chip.common.sdc"
     ]
   },
   "goal": {

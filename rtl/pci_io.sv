@@ -257,7 +257,20 @@ module pci_io (
 
   // Output values. In test mode ten pads take the scan outputs and the
   // memory test flags past their registers, which then shift scan data.
-  assign pci_ad_out = {ad_q[31:16], test_mode ? scan_out : ad_q[15:8], ad_q[7:0]};
+  assign pci_ad_out[31:16] = ad_q[31:16];
+  assign pci_ad_out[7:0] = ad_q[7:0];
+
+  // Select with mux cells, so that case analysis on test_mode cuts the
+  // unselected input in every mode
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_scan_out_mux
+    test_mux u_mux (
+      .functional(ad_q[bit_index + 8]),
+      .test(scan_out[bit_index]),
+      .test_mode(test_mode),
+      .selected(pci_ad_out[bit_index + 8])
+    );
+  end
+
   assign pci_cbe_n_out = cbe_n_q;
   assign pci_par_out = par_q;
   assign pci_frame_n_out = frame_n_q;
@@ -266,7 +279,21 @@ module pci_io (
   assign pci_devsel_n_out = devsel_n_q;
   assign pci_stop_n_out = stop_n_q;
   assign pci_perr_n_out = perr_n_q;
-  assign pci_gnt_n = test_mode ? {bist_fail, bist_done} : gnt_n_q;
+
+  test_mux u_gnt0_mux (
+    .functional(gnt_n_q[0]),
+    .test(bist_done),
+    .test_mode(test_mode),
+    .selected(pci_gnt_n[0])
+  );
+
+  test_mux u_gnt1_mux (
+    .functional(gnt_n_q[1]),
+    .test(bist_fail),
+    .test_mode(test_mode),
+    .selected(pci_gnt_n[1])
+  );
+
   assign gnt_n_now = gnt_n_q;
 
   // Test functions of the pads

@@ -64,8 +64,8 @@ module zillah_core
   logic pci_down;
 
   // scan and memory test through the PCI pads
-  logic scan_en;
-  logic [7:0] scan_in;
+  (* keep *) logic scan_en;
+  (* keep *) logic [7:0] scan_in;
   logic [7:0] scan_out;
   logic bist_pin_start;
   logic bist_done;
@@ -251,10 +251,14 @@ module zillah_core
     .fail(bist_fail)
   );
 
-  // Tie the scan outputs until scan insertion connects the chains
-  (* keep *) logic [7:0] scan_out_tie;
-  assign scan_out_tie = '0;
-  assign scan_out = scan_out_tie;
+  // Tie the scan outputs with cells of their own, which scan insertion
+  // replaces by the chains' last registers. A constant wire would be folded
+  // into the pad multiplexers by synthesis.
+  for (genvar chain = 0; chain < 8; chain++) begin : gen_scan_tie
+    (* keep *) sg13g2_tielo u_tie (
+      .L_LO(scan_out[chain])
+    );
+  end
 
   // Processor and caches
   logic fetch_valid;
