@@ -154,7 +154,7 @@ module xbar_tb;
   always @(posedge clk) begin
     if (rst_n && pm_push && pm_ready) begin
       pushes++;
-      last_pm <= pm_msg;
+      last_pm = pm_msg;
     end
     if (rst_n && sq_valid && sq_ready) begin
       queued.push_back(sq_req);
