@@ -52,7 +52,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "zillah_tb",
+    "files": [
+      "tb/pci_pkg.sv",
+      "tb/rv32_asm.sv",
+      "tb/ref_model.sv",
+      "tb/pci_bus.sv",
+      "tb/pci_master_bfm.sv",
+      "tb/pci_target_bfm.sv",
+      "tb/sdram_model.sv",
+      "tb/zillah_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=refill",
+      "+test=program",
+      "+test=snoop",
+      "+test=boot_full",
+      "+test=discard",
+      "+test=reset_core",
+      "+test=reset_pci",
+      "+test=errors",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
@@ -62,7 +90,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/zillah_chip.common.sdc"
     ]
