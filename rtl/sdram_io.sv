@@ -82,12 +82,27 @@ module sdram_io
   assign sd_clk = sd_clk_toggle;
   assign sdram_phase = phase;
 
-  // Decode the column commands
+  // Decode the commands
+  logic cmd_nop;
   logic cmd_read;
   logic cmd_write;
 
+  assign cmd_nop = cmd_ras_n && cmd_cas_n && cmd_we_n;
   assign cmd_read = cmd_ras_n && !cmd_cas_n && cmd_we_n;
   assign cmd_write = cmd_ras_n && !cmd_cas_n && !cmd_we_n;
+
+  // Hold DQM high from reset to the first command. A reset can cut a write
+  // burst, and the SDRAM finishes it once sd_clk runs again; the mask keeps
+  // those beats from writing the undriven bus.
+  logic mask_all;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_all <= 1'b1;
+    end else if (phase && !cmd_nop) begin
+      mask_all <= 1'b0;
+    end
+  end
 
   // Staging slots
   logic [1:0] slot_busy;
@@ -260,7 +275,7 @@ module sdram_io
       sd_we_n <= 1'b1;
       sd_ba <= 2'b00;
       sd_a <= 12'd0;
-      sd_dqm <= 2'b00;
+      sd_dqm <= 2'b11;
       sd_dq_oe <= 16'd0;
     end else if (phase) begin
       sd_ras_n <= cmd_ras_n;
@@ -268,7 +283,11 @@ module sdram_io
       sd_we_n <= cmd_we_n;
       sd_ba <= cmd_ba;
       sd_a <= cmd_a;
-      sd_dqm <= beat_on ? ~(beat_high ? beat_source[35:34] : beat_source[33:32]) : 2'b00;
+      if (beat_on) begin
+        sd_dqm <= ~(beat_high ? beat_source[35:34] : beat_source[33:32]);
+      end else begin
+        sd_dqm <= {2{mask_all && cmd_nop}};
+      end
       sd_dq_oe <= {16{beat_on}};
     end
   end

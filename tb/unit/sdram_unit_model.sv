@@ -38,11 +38,19 @@ module sdram_unit_model
   bit bank_open [4];
   logic [11:0] bank_row [4];
   longint act_at [4];
-  longint pre_at [4];
   longint read_at [4];
-  longint write_end [4];
   longint last_act = -100;
   longint last_ref = -100;
+
+  // Earliest clock for each command, set with the timing registers in
+  // force when the earlier command issued
+  longint rcd_at [4];
+  longint ras_at [4];
+  longint rc_at [4];
+  longint rp_at [4];
+  longint wr_at [4];
+  longint rrd_at = 0;
+  longint rfc_at = 0;
   longint last_mrs = -100;
   longint last_read = -100;
   longint last_write = -100;
@@ -69,10 +77,13 @@ module sdram_unit_model
       bank_open[b] = 1'b0;
       bank_row[b] = '0;
       act_at[b] = -100;
-      pre_at[b] = -100;
       read_at[b] = -100;
-      write_end[b] = -100;
       held_by_reset[b] = 1'b0;
+      rcd_at[b] = 0;
+      ras_at[b] = 0;
+      rc_at[b] = 0;
+      rp_at[b] = 0;
+      wr_at[b] = 0;
     end
     sd_dq_in = 16'hdead;
   end
@@ -131,7 +142,7 @@ module sdram_unit_model
       address = cell_address(write_bank, write_row, column);
       old = peek(address);
       data = sd_dq_out;
-      need(sd_dq_oe == 16'hffff, "write data not driven on every bit");
+      need(sd_dq_oe == 16'hffff || sd_dqm == 2'b11, "write data not driven on every bit");
       if (sd_dqm[0]) begin
         data[7:0] = old[7:0];
         masked_bytes++;
@@ -191,15 +202,19 @@ module sdram_unit_model
         b = sd_ba;
         need(init_done, "ACTIVATE before the mode register is loaded");
         need(!bank_open[b], "ACTIVATE to an open bank");
-        need(now - pre_at[b] >= at_least(timing.t_rp), "tRP");
-        need(now - act_at[b] >= at_least(timing.t_rc), "tRC");
-        need(now - last_act >= at_least(timing.t_rrd), "tRRD");
-        need(now - last_ref >= at_least(timing.t_rfc), "tRFC before ACTIVATE");
+        need(now >= rp_at[b], "tRP");
+        need(now >= rc_at[b], "tRC");
+        need(now >= rrd_at, "tRRD");
+        need(now >= rfc_at, "tRFC before ACTIVATE");
         need(now - last_mrs >= 2, "tMRD");
         bank_open[b] = 1'b1;
         bank_row[b] = sd_a;
         act_at[b] = now;
         last_act = now;
+        rcd_at[b] = now + at_least(timing.t_rcd);
+        ras_at[b] = now + at_least(timing.t_ras);
+        rc_at[b] = now + at_least(timing.t_rc);
+        rrd_at = now + at_least(timing.t_rrd);
         activates++;
       end
       3'b101, 3'b100: begin
@@ -209,7 +224,7 @@ module sdram_unit_model
         is_write = !sd_we_n;
         need(init_done, "column command before the mode register is loaded");
         need(bank_open[b], "column command to an idle bank");
-        need(now - act_at[b] >= at_least(timing.t_rcd), "tRCD");
+        need(now >= rcd_at[b], "tRCD");
         need(!sd_a[10], "auto precharge");
         need(now - last_read >= 8 && now - last_write >= 8, "burst interrupted");
         if (is_write) begin
@@ -219,7 +234,7 @@ module sdram_unit_model
           write_bank = b;
           write_row = bank_row[b];
           write_column = sd_a[8:0];
-          write_end[b] = now + 7;
+          wr_at[b] = now + 7 + at_least(timing.t_wr);
           last_write = now;
           writes++;
           // the first beat goes with the command
@@ -259,12 +274,12 @@ module sdram_unit_model
       3'b010: begin
         for (int b = 0; b < 4; b++) begin
           if ((sd_a[10] || sd_ba == 2'(b)) && bank_open[b]) begin
-            need(now - act_at[b] >= at_least(timing.t_ras), "tRAS");
-            need(now - write_end[b] >= at_least(timing.t_wr), "tWR");
+            need(now >= ras_at[b], "tRAS");
+            need(now >= wr_at[b], "tWR");
             need(now - read_at[b] >= 7, "precharge cuts a read burst");
             bank_open[b] = 1'b0;
             held_by_reset[b] = 1'b0;
-            pre_at[b] = now;
+            rp_at[b] = now + at_least(timing.t_rp);
           end
         end
         if (!init_done && CHECK_INIT) begin
@@ -276,10 +291,10 @@ module sdram_unit_model
       3'b001: begin
         for (int b = 0; b < 4; b++) begin
           need(!bank_open[b], "REFRESH with a bank open");
-          need(now - pre_at[b] >= at_least(timing.t_rp), "tRP before REFRESH");
-          need(now - act_at[b] >= at_least(timing.t_rc), "tRC before REFRESH");
+          need(now >= rp_at[b], "tRP before REFRESH");
+          need(now >= rc_at[b], "tRC before REFRESH");
         end
-        need(now - last_ref >= at_least(timing.t_rfc), "tRFC between refreshes");
+        need(now >= rfc_at, "tRFC between refreshes");
         if (init_done) begin
           debt--;
           if (refreshes > 2 && (now - last_ref) > max_ref_gap) begin
@@ -290,13 +305,14 @@ module sdram_unit_model
           init_step++;
         end
         last_ref = now;
+        rfc_at = now + at_least(timing.t_rfc);
         refreshes++;
       end
       3'b000: begin
         for (int b = 0; b < 4; b++) begin
           need(!bank_open[b], "mode register load with a bank open");
         end
-        need(now - last_ref >= at_least(timing.t_rfc), "tRFC before mode register load");
+        need(now >= rfc_at, "tRFC before mode register load");
         need(sd_ba == 2'b00 && sd_a == 12'h023, $sformatf("mode register value %03h", sd_a));
         if (CHECK_INIT) begin
           need(init_step == 3, "init: mode register load out of order");
@@ -329,15 +345,17 @@ module sdram_unit_model
     end
   end
 
-  // The controller was reset: expect the power-up sequence again. Its
-  // bursts end with the clock, and a row it left open stays open through
-  // the wait, which the tRAS check leaves to the note below.
+  // The controller was reset: expect the power-up sequence again. A burst
+  // it cut goes on when sd_clk runs again, and a row it left open stays
+  // open through the wait, which the tRAS check leaves to the note below.
   function automatic void restart();
     first_command = -1;
     clock_base = now;
     init_done = 1'b0;
     init_step = 0;
-    write_left = 0;
+    if (write_left > 0) begin
+      $display("MODEL NOTE: write burst cut by the controller reset, %0d beats left", write_left);
+    end
     for (int b = 0; b < 4; b++) begin
       if (bank_open[b]) begin
         held_by_reset[b] = 1'b1;
