@@ -105,6 +105,7 @@ module sdram_sched
   logic [N-1:0] activate_q;
   logic second_due_q;
   logic special_valid_q;
+  logic direct_ok_q;
   special_t special_q;
 
   // Bank table and timing counters, in SDRAM clocks
@@ -154,7 +155,7 @@ module sdram_sched
     end
   end
 
-  assign alloc = (sq_valid && sq_ready) ? free_first : '0;
+  assign alloc = (sq_valid && sq_ready && !take_direct) ? free_first : '0;
 
   for (genvar j = 0; j < N; j++) begin : gen_match
     assign line_match[j] = valid[j] && (entry_line[j] == sq_req.line);
@@ -218,6 +219,7 @@ module sdram_sched
   logic take_special;
   logic take_column;
   logic take_row;
+  logic take_direct;
 
   // Entry i loses to entry j if j is a read and i a write, or j is older
   // in the same direction.
@@ -242,7 +244,7 @@ module sdram_sched
   assign take_second = pick && second_due_q;
   assign take_special = pick && special_valid_q && !second_due_q;
   assign take_column = pick && any_column && !second_due_q && !special_valid_q;
-  assign take_row = pick && any_row && !any_column && !second_due_q && !special_valid_q;
+  assign take_row = pick && any_row && !any_column && !second_due_q && !special_valid_q && !take_direct;
 
   // Fields of the chosen entries
   logic [1:0] column_bank;
@@ -316,6 +318,11 @@ module sdram_sched
       ba_next = column_bank;
       word_next = column_word;
       a_next = {3'b000, column_high, column_word, 1'b0};
+    end else if (take_direct) begin
+      command_next = CMD_READ;
+      ba_next = sq_req.line[11:10];
+      word_next = sq_req.word;
+      a_next = {3'b000, sq_req.line[9:5], sq_req.word, 1'b0};
     end else if (take_row) begin
       command_next = row_activate ? CMD_ACTIVATE : CMD_PRECHARGE;
       ba_next = row_bank;
@@ -349,6 +356,10 @@ module sdram_sched
         cmd_to_cache <= column_to_cache;
         cmd_dcache <= column_dcache;
         cmd_buf_line <= column_buf_line;
+      end else if (take_direct) begin
+        cmd_to_cache <= 1'b1;
+        cmd_dcache <= sq_req.dcache;
+        cmd_buf_line <= sq_req.buf_line;
       end
     end
   end
@@ -375,6 +386,16 @@ module sdram_sched
       inflight_to_cache <= column_to_cache;
       inflight_dcache <= column_dcache;
       inflight_buf_line <= column_buf_line;
+    end else if (take_direct) begin
+      inflight <= 1'b1;
+      burst_count <= 3'd7;
+      inflight_bank <= sq_req.line[11:10];
+      inflight_column <= sq_req.line[9:5];
+      inflight_word <= sq_req.word;
+      inflight_write <= 1'b0;
+      inflight_to_cache <= 1'b1;
+      inflight_dcache <= sq_req.dcache;
+      inflight_buf_line <= sq_req.buf_line;
     end else if (take_second) begin
       inflight <= 1'b0;
     end else if (pick && burst_count != 3'd0) begin
@@ -406,9 +427,9 @@ module sdram_sched
   logic refresh_issue;
   logic mode_issue;
 
-  assign burst_issue = take_second || take_column;
-  assign burst_bank = take_second ? inflight_bank : column_bank;
-  assign burst_write = take_second ? inflight_write : column_write;
+  assign burst_issue = take_second || take_column || take_direct;
+  assign burst_bank = take_second ? inflight_bank : (take_direct ? sq_req.line[11:10] : column_bank);
+  assign burst_write = take_second ? inflight_write : (!take_direct && column_write);
   assign precharge_all = take_special && (special_q == SPECIAL_PRECHARGE_ALL);
   assign refresh_issue = take_special && (special_q == SPECIAL_REFRESH);
   assign mode_issue = take_special && (special_q == SPECIAL_MODE);
@@ -558,6 +579,7 @@ module sdram_sched
   end
 
   logic [N-1:0] column_pick_q;
+  logic direct_q;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -565,12 +587,14 @@ module sdram_sched
       older <= '0;
       blocker <= '0;
       column_pick_q <= '0;
+      direct_q <= 1'b0;
       sq_ready <= 1'b0;
     end else begin
       valid <= valid_next;
       older <= older_next;
       blocker <= blocker_next;
       column_pick_q <= retire;
+      direct_q <= take_direct;
       sq_ready <= |(~valid & ~alloc);
     end
   end
@@ -580,7 +604,7 @@ module sdram_sched
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      passed[i] = 1'b0;
+      passed[i] = direct_q;
       for (int j = 0; j < N; j++) begin
         passed[i] |= column_pick_q[j] && older[j][i];
       end
@@ -749,6 +773,7 @@ module sdram_sched
       activate_q <= '0;
       second_due_q <= 1'b0;
       special_valid_q <= 1'b0;
+      direct_ok_q <= 1'b0;
       special_q <= SPECIAL_PRECHARGE_ALL;
     end else if (!pick) begin
       hit_q <= hit & valid_next;
@@ -758,9 +783,25 @@ module sdram_sched
       activate_q <= activate;
       second_due_q <= second_due;
       special_valid_q <= special_valid;
+      direct_ok_q <= running && !refresh_pending && !inflight && bus_read_ready && !(|urgent)
+                  && !(|column_ok) && !second_due && !special_valid;
       special_q <= special;
     end
   end
+
+  // Direct pick
+  //
+  // A refill that arrives in a pick cycle would wait a whole SDRAM clock for
+  // its flags. When it is a row hit and nothing else is ready for the data
+  // bus, it is read at once without taking a queue entry.
+  logic [1:0] request_bank;
+  logic request_hit;
+
+  assign request_bank = sq_req.line[11:10];
+  assign request_hit = bank_open[request_bank] && (bank_row[request_bank] == sq_req.line[23:12])
+                    && rcd_ready[request_bank];
+  assign take_direct = pick && direct_ok_q && sq_valid && sq_ready && sq_req.to_cache
+                    && request_hit && !(|line_match);
 
   // The command register loads only in the pick cycle
   assert property (@(posedge core_clk) disable iff (!rst_n)
@@ -768,7 +809,7 @@ module sdram_sched
 
   // At most one command source wins a pick
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    $onehot0({take_second, take_special, take_column, take_row}));
+    $onehot0({take_second, take_special, take_column, take_row, take_direct}));
 
   // A line never passes an older one to the same line
   function automatic logic picked_blocked(input logic [N-1:0] chosen);

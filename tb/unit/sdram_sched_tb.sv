@@ -434,6 +434,15 @@ module sdram_sched_tb;
     end
   end
 
+  // Count refills read without a queue entry
+  int direct_picks = 0;
+
+  always @(posedge clk) begin
+    if (dut.take_direct) begin
+      direct_picks++;
+    end
+  end
+
   // Debt at each refresh, before it is paid
   always @(posedge clk) begin
     if (dut.refresh_issue && dut.running) begin
@@ -447,12 +456,6 @@ module sdram_sched_tb;
       @(negedge clk);
     end
     repeat (8) @(negedge clk);
-  endtask
-
-  // The model checks a command against the timing registers of its own
-  // time, so let the last recovery pass before they change.
-  task automatic settle();
-    repeat (64) @(negedge clk);
   endtask
 
   // Stream lines and count the gaps between bursts
@@ -573,6 +576,19 @@ module sdram_sched_tb;
       $display("sched: completion %0d: %0d", i, completion[i]);
     end
 
+    // A refill never takes the direct path past a queued access to its line
+    $display("sched: refill behind a write to its line");
+    for (int p = 0; p < 2; p++) begin
+      request_read(line_at(2, 5, 20 + p));
+      wait_idle();
+      repeat (p) @(negedge clk);
+      request_write(line_at(2, 5, 22 + p), 1'b0);
+      request_refill(line_at(2, 5, 22 + p), 1'b1, 3'd2);
+      wait_idle();
+    end
+    $display("sched: %0d refills took the direct path so far", direct_picks);
+    check(direct_picks > 0, "direct path exercised");
+
     // An older miss passed over eight times by row hits goes next
     $display("sched: starvation limit");
     request_read(line_at(0, 70, 0));
@@ -616,7 +632,6 @@ module sdram_sched_tb;
 
     // Slower timing registers take effect for later commands
     $display("sched: slower timing registers");
-    settle();
     timing = '{t_rcd: 4'd3, t_rp: 4'd4, t_ras: 4'd7, t_rc: 4'd11, t_wr: 4'd3,
                t_rrd: 4'd3, t_rfc: 4'd9, t_refi: 12'd1033};
     for (int i = 0; i < 120; i++) begin
@@ -632,13 +647,11 @@ module sdram_sched_tb;
       end
     end
     wait_idle();
-    settle();
     timing = '{t_rcd: 4'd2, t_rp: 4'd2, t_ras: 4'd3, t_rc: 4'd5, t_wr: 4'd2,
                t_rrd: 4'd2, t_rfc: 4'd5, t_refi: 12'd1033};
 
     // Refresh held back by row hits until five are owed
     $display("sched: refresh postponed and forced");
-    settle();
     timing.t_refi = 12'd60;
     refresh_owed_at.delete();
     for (int i = 0; i < 200; i++) begin
@@ -676,7 +689,6 @@ module sdram_sched_tb;
 
     // Row held open by hits for longer than 100 us
     $display("sched: long row-hit stream at the reset refresh interval");
-    settle();
     timing.t_refi = 12'd1033;
     for (int i = 0; i < 560; i++) begin
       request_read(line_at(1, 50, i % 32));
@@ -697,7 +709,10 @@ module sdram_sched_tb;
         request_read(line_at(i % 4, 61, i));
       end
     end
-    repeat (90) @(negedge clk);
+    repeat (40) @(negedge clk);
+    while (!(u_io.write_active && u_io.write_beat == 3'd3)) begin
+      @(negedge clk);
+    end
     check(dut.valid != '0, "reset lands in mid-traffic");
     rst_n = 1'b0;
     @(negedge clk);
@@ -721,7 +736,7 @@ module sdram_sched_tb;
     wait_idle();
 
     check(u_model.errors == 0, $sformatf("SDRAM model found %0d errors", u_model.errors));
-    $display("sched: %0d requests, %0d checks, %0d failed", accepted, checks, errors);
+    $display("sched: %0d requests, %0d by the direct path, %0d checks, %0d failed", accepted, direct_picks, checks, errors);
     if (errors == 0) begin
       $display("PASS sdram_sched_tb");
     end else begin
