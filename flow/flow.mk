@@ -10,11 +10,14 @@ export PNR_BUILD PNR_NETLIST PNR_SDC
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/flow.mk tools/pnr.mk
 PICTURE_TOOL ?= openroad
 
-.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-picture pnr-check pnr-slack
+.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-cts pnr-groute pnr-route pnr-picture pnr-check pnr-slack
 
 pnr-floorplan: $(PNR_BUILD)/4_grid.odb
 pnr-place: $(PNR_BUILD)/8_detail.odb
 pnr-cts-trial: $(PNR_BUILD)/9_cts_trial.odb
+pnr-cts: $(PNR_BUILD)/9_cts.odb
+pnr-groute: $(PNR_BUILD)/10_groute.odb
+pnr-route: $(PNR_BUILD)/12_droute.odb
 pnr-picture: doc/layout_placed.png
 
 $(PNR_BUILD)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_NETLIST) $(PNR_SDC)
@@ -44,6 +47,18 @@ $(PNR_BUILD)/8_detail.odb: flow/detail_place.tcl $(PNR_BUILD)/7_stitch.odb
 
 $(PNR_BUILD)/9_cts_trial.odb: flow/cts_trial.tcl $(PNR_BUILD)/8_detail.odb
 	$(call pnr_stage,flow/cts_trial.tcl,$(PNR_BUILD)/9_cts_trial.log)
+
+$(PNR_BUILD)/9_cts.odb: flow/cts.tcl $(PNR_BUILD)/8_detail.odb
+	$(call pnr_stage,flow/cts.tcl,$(PNR_BUILD)/9_cts.log)
+
+$(PNR_BUILD)/10_groute.odb: flow/global_route.tcl $(PNR_BUILD)/9_cts.odb
+	$(call pnr_stage,flow/global_route.tcl,$(PNR_BUILD)/10_groute.log)
+
+$(PNR_BUILD)/11_decap.odb: flow/decap.tcl $(PNR_BUILD)/10_groute.odb
+	$(call pnr_stage,flow/decap.tcl,$(PNR_BUILD)/11_decap.log)
+
+$(PNR_BUILD)/12_droute.odb: flow/detail_route.tcl $(PNR_BUILD)/11_decap.odb
+	$(call pnr_stage,flow/detail_route.tcl,$(PNR_BUILD)/12_droute.log)
 
 # Draw the placed chip with the open viewer, which reads DEF
 doc/layout_placed.png: flow/picture.tcl $(PNR_BUILD)/8_detail.odb

@@ -25,7 +25,11 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $stra
   -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
   -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Keep the via stacks from the rails to the vertical straps narrow. Stacks
+# as wide as the strap cut Metal2 and Metal4 at every row and took half the
+# vertical tracks of each gcell under a strap, which overflowed the 66 um gap
+# between the bank columns.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Cross each SRAM's Metal4 supply bars with Metal5 straps and lift them to TopMetal1

@@ -50,7 +50,12 @@ proc macro_height {key} {
 }
 
 # Stack the cache column from the north band down, pin edges paired across channels
-set column_x $pad_band
+# Put the column's east edge just inside a global routing cell boundary
+# (cells of 7.2 um from the die origin). A routing cell that the macro
+# corners only partly cover keeps few tracks, and the wires leaving the
+# D-cache channel round that corner overflowed it.
+set column_w [expr {[[[dict get $macros icache/u_way1] getMaster] getWidth] / double($dbu)}]
+set column_x [expr {ceil(($core_x0 + $pad_band + $column_w) / $routing_cell) * $routing_cell - $core_x0 - $column_w}]
 set top [expr {$core_h - $pad_band}]
 set stack [list \
   icache/u_way1 R0 $channel_wide \
@@ -82,9 +87,10 @@ put_macro bufmgr/u_bank3 $bank_east_x $bank_high_y R0
 # Keep cells off a halo round each macro by cutting the rows there
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Thin out the channel mouths that face the clock column, inside the channel
-# as well as in front of it. Placed logic at the east end of the cache
-# channels left no room for the SRAM wires leaving them, which overflowed.
+# Keep cells out of the channel mouths that face the clock column, inside the
+# channel as well as in front of it. Logic placed at the east end of the
+# cache channels, repair and hold cells too, left no room for the SRAM wires
+# leaving them, which overflowed.
 set clock_column_x0 [expr {$column_x + [[[dict get $macros icache/u_way1] getMaster] getWidth] / double($dbu) + $macro_halo}]
 foreach {upper lower} {icache/u_way1 icache/u_way0 icache/u_tags dcache/u_tags dcache/u_way1 dcache/u_way0 bufmgr/u_bank2 bufmgr/u_bank0} {
   set y_high [expr {[[[dict get $macros $upper] getBBox] yMin] - round($macro_halo * $dbu)}]
@@ -98,13 +104,13 @@ foreach {upper lower} {icache/u_way1 icache/u_way0 icache/u_tags dcache/u_tags d
     set x_start [expr {$edge - round($mouth_inside * $dbu)}]
     set x_end [expr {$edge + round($mouth_depth * $dbu)}]
   }
-  set mouth [odb::dbBlockage_create $block $x_start $y_low $x_end $y_high]
-  $mouth setSoft
+  odb::dbBlockage_create $block $x_start $y_low $x_end $y_high
 }
 
-# Keep logic out of the west band beside the cache column. Wires between the
-# column's channels can only turn north or south there or in the clock
-# column, and cells placed in the band took its vertical tracks.
+# Keep logic out of the west band beside the cache column and a little below
+# it. Wires between the column's channels can only turn north or south there
+# or in the clock column, and cells placed in the band took its vertical
+# tracks.
 set column_box [list 1e12 1e12 0 0]
 foreach key {icache/u_way1 dcache/u_way0} {
   set box [[dict get $macros $key] getBBox]
@@ -114,7 +120,8 @@ foreach key {icache/u_way1 dcache/u_way0} {
 }
 set band_start [expr {[$core xMin] + round($pad_register_band * $dbu)}]
 set band_end [expr {[lindex $column_box 0] - round($macro_halo * $dbu)}]
-set band [odb::dbBlockage_create $block $band_start [lindex $column_box 1] $band_end [lindex $column_box 3]]
+set band_bottom [expr {[lindex $column_box 1] - round($west_band_reach * $dbu)}]
+set band [odb::dbBlockage_create $block $band_start $band_bottom $band_end [lindex $column_box 3]]
 $band setSoft
 
 # Report the channels that verification holds to their minimum

@@ -6,7 +6,14 @@ set mode $::env(PNR_MODE)
 set stage $::env(PNR_REPORT_STAGE)
 read_timing_views
 read_db $build_dir/$stage.odb
+set propagated [expr {[info exists ::env(PNR_REPORT_CLOCKS)] && $::env(PNR_REPORT_CLOCKS) eq "propagated"}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
 read_sdc [file join [file dirname $::env(PNR_SDC)] zillah_chip.$mode.sdc]
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
 set_timing_parasitics
 estimate_parasitics -placement
 
@@ -48,7 +55,7 @@ foreach path [find_timing_paths -from [all_registers -clock_pins] -sort_by_slack
 
 set hold [sta::worst_slack_cmd min]
 puts $summary [format "%-8s %-14s hold  %8.3f ns" $mode all [expr {$hold * 1e9}]]
-puts [format "%-8s worst hold, both corners, ideal clocks: %.3f ns" $mode [expr {$hold * 1e9}]]
+puts [format "%-8s worst hold, both corners: %.3f ns" $mode [expr {$hold * 1e9}]]
 close $summary
 
 report_checks -path_delay max -group_path_count 3 -corner slow -format full_clock_expanded > $build_dir/${stage}_$mode.paths

@@ -53,6 +53,8 @@ set pad_band 100.0
 set mouth_depth 30.0
 set mouth_inside 80.0
 set pad_register_band 20.0
+set west_band_reach 100.0
+set routing_cell 7.2
 set bank_column_x 1000.0
 set bank_row_y 330.0
 
@@ -62,6 +64,7 @@ set ring_spacing 5.0
 set ring_core_offset 2.0
 set strap_width 6.0
 set strap_pitch 100.0
+set rail_via_columns 2
 set sram_strap_width 3.0
 set sram_strap_pitch 20.0
 
@@ -78,14 +81,13 @@ set pad_register_gap 6.0
 set signal_layers Metal1-Metal5
 set route_layers Metal2-Metal5
 
-# Clock trees, trunk points in core coordinates
-set trunk_points {{150 50} {942 50} {942 480} {942 860}}
-set trunk_buffer sg13g2_buf_16
+# Clock trees
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
+set clock_trunk_levels 4
 
 # Timing repair. Hold into the SRAMs needs 0.1 ns of margin; less left
 # nothing at the sign-off extraction.
@@ -93,11 +95,11 @@ set setup_margin 0.0
 set hold_margin 0.1
 
 # Routing
-set layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.1}
 set antenna_margin 30
 set route_iterations 64
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
-set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
 
 # Scan
 set scan_chains_core 6

@@ -14,11 +14,46 @@ foreach master_name $spare_masters {
 }
 incr group_width [expr {2 * [$tie_master getWidth]}]
 
-# Collect the rows as boxes
+# Collect the rows as boxes, less the hard placement blockages
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach blockage $blockages {
+    lassign $blockage bx0 by0 bx1 by1
+    if {$by1 <= [$box yMin] || $by0 >= [$box yMax]} {
+      continue
+    }
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece px0 px1
+      if {$bx1 <= $px0 || $bx0 >= $px1} {
+        lappend cut $piece
+        continue
+      }
+      if {$bx0 > $px0} {
+        lappend cut [list $px0 $bx0]
+      }
+      if {$bx1 < $px1} {
+        lappend cut [list $bx1 $px1]
+      }
+    }
+    set pieces $cut
+  }
+  set site [[$row getSite] getWidth]
+  foreach piece $pieces {
+    lassign $piece px0 px1
+    set px0 [expr {[$box xMin] + (($px0 - [$box xMin] + $site - 1) / $site) * $site}]
+    set px1 [expr {[$box xMin] + (($px1 - [$box xMin]) / $site) * $site}]
+    lappend rows [list $px0 [$box yMin] $px1 [$box yMax] [$row getOrient]]
+  }
 }
 
 # Find the free row spot nearest to a point that holds a whole group

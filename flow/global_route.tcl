@@ -1,0 +1,41 @@
+# Global routing, timing repair and antennas
+
+source [file dirname [info script]]/setup.tcl
+open_stage 9_cts propagated
+
+set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_adjustments
+
+# Count the overflowed gcells that a congestion report lists
+proc overflow_count {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Route, then repair setup and hold on the routes' parasitics
+global_route -congestion_report_file $build_dir/10_groute_first.rpt -allow_congestion
+puts "overflowed gcells after the first route: [overflow_count $build_dir/10_groute_first.rpt]"
+estimate_parasitics -global_routing
+report_corners 10_groute_first
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Route again over the repaired cells, then protect long nets from antennas
+global_route -congestion_report_file $build_dir/10_groute.rpt -allow_congestion
+repair_antennas -ratio_margin $antenna_margin -iterations 5
+check_placement
+global_route -congestion_report_file $build_dir/10_groute.rpt -allow_congestion
+set overflow [overflow_count $build_dir/10_groute.rpt]
+puts "overflowed gcells: $overflow"
+
+estimate_parasitics -global_routing
+report_corners 10_groute
+save_stage 10_groute
+if {$overflow > 0} {
+  error "global route leaves $overflow overflowed gcells, so detailed routing would not converge"
+}
