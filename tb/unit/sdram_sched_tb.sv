@@ -576,6 +576,19 @@ module sdram_sched_tb;
       $display("sched: completion %0d: %0d", i, completion[i]);
     end
 
+    // Same-line order: a write to A behind row hits to another bank, then a
+    // refill of A, which prefers to go first as a read
+    $display("sched: refill of a line behind its write and row hits");
+    request_read(line_at(1, 12, 0));
+    wait_idle();
+    for (int i = 1; i < 6; i++) begin
+      request_read(line_at(1, 12, i));
+    end
+    request_write(line_at(2, 13, 7), 1'b0);
+    request_refill(line_at(2, 13, 7), 1'b1, 3'd4);
+    wait_idle();
+    check(refill_seen[1] == 8, "refill of A served");
+
     // A refill never takes the direct path past a queued access to its line
     $display("sched: refill behind a write to its line");
     for (int p = 0; p < 2; p++) begin
