@@ -78,7 +78,8 @@
       "+test=reset_pci",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=models"
     ]
   },
   "spec": "doc/plan.rst",
