@@ -267,8 +267,10 @@ module sdram_io
   // Pad registers
   //
   // Every SDRAM output changes only on the core edge where sd_clk falls,
-  // so the SDRAM samples it one core period later.
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // so the SDRAM samples it one core period later. The reset is taken
+  // synchronously here: it stops sd_clk at once, and the pads turn to NOP
+  // on the next core edge, so that they never change next to an sd_clk rise.
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sd_ras_n <= 1'b1;
       sd_cas_n <= 1'b1;
@@ -292,7 +294,7 @@ module sdram_io
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sd_dq_out <= 16'd0;
     end else if (beat_on) begin
