@@ -100,7 +100,7 @@ pulse on either pin is stretched until both sides have stopped using them.
    * - reset
      - what you see
    * - ``rst_n`` alone
-     - The PCI target retries every access to its windows (STOP# without TRDY#) until the core is out of reset, and the arbiter keeps granting the bus. Posted writes already accepted but not yet written to SDRAM may be lost. The processor stays held until the run bit is set again, and the registers return to their reset values. The SDRAM is initialised again (100 us wait, precharge, two refreshes, mode register) before the first access.
+     - The PCI target retries every access to its windows (STOP# without TRDY#) until the core is out of reset, and the arbiter keeps granting the bus. Posted writes already accepted but not yet written to SDRAM may be lost, whole bytes at a time: a byte in SDRAM holds either its old or its new value. No SDRAM command starts later than four core clocks (30 ns) after ``rst_n`` falls, except the second burst of a line whose first burst has already been issued, and DQM is high from the reset until the next command. The processor stays held until the run bit is set again, and the registers return to their reset values. The SDRAM is initialised again (100 us wait, precharge, two refreshes, mode register) before the first access.
    * - ``pci_rst_n`` alone
      - Every PCI output enable turns off at once. Posted writes already accepted still reach SDRAM. A delayed read in progress is dropped. Processor accesses to PCI space complete with all ones and set STATUS.MASTER_ABORT. The processor keeps running.
    * - both

@@ -10,6 +10,7 @@ module clock_reset (
   // core domain
   input  logic core_inbound_empty,
   output logic core_rst_n,
+  output logic core_stopping,
   output logic core_fifo_clear,
   output logic pci_down,
 
@@ -270,6 +271,7 @@ module clock_reset (
   assign core_fifo_clear = core_clear_q || !core_both_n;
   assign pci_fifo_clear = pci_clear_q || !pci_both_n;
   assign pci_stopping = pci_stop;
+  assign core_stopping = core_stop;
   assign pci_down = core_sees_pci_stop;
   assign core_down = pci_sees_core_stop;
 

@@ -16,6 +16,7 @@ module sdram_sched
 
   // high in the cycle at whose end the pads load
   input  logic sdram_phase,
+  input  logic stop,
 
   // command register
   output logic cmd_ras_n,
@@ -82,7 +83,13 @@ module sdram_sched
   endfunction
 
   logic pick;
+  logic start;
   assign pick = !sdram_phase;
+
+  // Start no line, row or special command once the core is about to be
+  // reset, so that the reset never cuts a burst that it did not see begin.
+  // The second burst of a line in flight still issues.
+  assign start = pick && !stop;
 
   // Queue entries
   logic [N-1:0] valid;
@@ -242,9 +249,9 @@ module sdram_sched
   assign any_column = |column_ok_q;
   assign any_row = |row_ok_q;
   assign take_second = pick && second_due_q;
-  assign take_special = pick && special_valid_q && !second_due_q;
-  assign take_column = pick && any_column && !second_due_q && !special_valid_q;
-  assign take_row = pick && any_row && !any_column && !second_due_q && !special_valid_q && !take_direct;
+  assign take_special = start && special_valid_q && !second_due_q;
+  assign take_column = start && any_column && !second_due_q && !special_valid_q;
+  assign take_row = start && any_row && !any_column && !second_due_q && !special_valid_q && !take_direct;
 
   // Fields of the chosen entries
   logic [1:0] column_bank;
@@ -800,7 +807,7 @@ module sdram_sched
   assign request_bank = sq_req.line[11:10];
   assign request_hit = bank_open[request_bank] && (bank_row[request_bank] == sq_req.line[23:12])
                     && rcd_ready[request_bank];
-  assign take_direct = pick && direct_ok_q && sq_valid && sq_ready && sq_req.to_cache
+  assign take_direct = start && direct_ok_q && sq_valid && sq_ready && sq_req.to_cache
                     && request_hit && !(|line_match);
 
   // The command register loads only in the pick cycle

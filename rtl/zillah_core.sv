@@ -183,6 +183,7 @@ module zillah_core
 
   // Clocks, resets and the PCI crossing
   logic pci_stopping;
+  logic core_stopping;
   logic pci_pushing;
   logic core_inbound_empty;
 
@@ -194,6 +195,7 @@ module zillah_core
     .test_mode(test_mode),
     .core_inbound_empty(core_inbound_empty),
     .core_rst_n(core_rst_n),
+    .core_stopping(core_stopping),
     .core_fifo_clear(core_fifo_clear),
     .pci_down(pci_down),
     .pci_pushing(pci_pushing),
@@ -609,6 +611,7 @@ module zillah_core
     .sq_ready(sq_ready),
     .sd_timing(sd_timing),
     .sdram_phase(sdram_phase),
+    .stop(core_stopping),
     .cmd_ras_n(sdram_cmd_ras_n),
     .cmd_cas_n(sdram_cmd_cas_n),
     .cmd_we_n(sdram_cmd_we_n),
