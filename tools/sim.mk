@@ -23,7 +23,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/zillah_tb
 BENCH_RUNS := workload refill program snoop boot_full discard reset_core reset_pci errors random.1 random.2 models
 
 # kit files are libraries, so that the own pad model takes precedence
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
   --x-initial unique --x-assign unique -O1 --build-jobs $(SIM_JOBS) -y rtl \
   $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS))
