@@ -419,9 +419,21 @@ module sdram_io
     end
   end
 
+  // The reset loads the pad registers in either phase, but it also holds
+  // sd_clk low, so the check starts one clock after the reset ends
+  logic reset_settled;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_settled <= 1'b0;
+    end else begin
+      reset_settled <= 1'b1;
+    end
+  end
+
   // Pad registers load only where sd_clk falls
   property pad_phase(logic [15:0] value);
-    @(posedge core_clk) disable iff (!rst_n)
+    @(posedge core_clk) disable iff (!reset_settled)
       !$stable(value) |-> $past(sd_clk_toggle);
   endproperty
 
@@ -437,7 +449,7 @@ module sdram_io
   // Capture registers load only in their phase
   assert property (pad_phase(rise_beat));
   assert property (pad_phase(low_beat));
-  assert property (@(negedge core_clk) disable iff (!rst_n)
+  assert property (@(negedge core_clk) disable iff (!reset_settled)
     !$stable(fall_beat) |-> $past(sd_clk_toggle));
 
   assert property (@(posedge core_clk) disable iff (!rst_n)
