@@ -8,7 +8,7 @@ package zillah_pkg;
   localparam int SD_ADDR_W = 24;
 
   // scheduler queue depth, set after trial synthesis
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 4;
 
   // PCI windows, fixed because the pinout has no IDSEL
   localparam logic [31:0] PCI_MEM_BASE = 32'h0000_0000;
