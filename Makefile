@@ -32,20 +32,21 @@ lint:
 	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-# CI: the flow through global placement and scan stitching, held to the constraints
-CI_DEF := $(PNR_BUILD)/7_stitch.def
+# CI: the flow through global placement, scan stitching and legalization,
+# held to the constraints
+CI_DEF := $(PNR_BUILD)/8_detail.def
 
-ci-flow: $(PNR_BUILD)/7_stitch.odb
+ci-flow: $(PNR_BUILD)/8_detail.odb
 	@echo "constraint check on $(CI_DEF)"
 	CHECK_DEF=$(CI_DEF) openroad -no_init -no_splash -exit scripts/check_constraints.tcl
 
-ci-floorplan: $(PNR_BUILD)/7_stitch.odb
+ci-floorplan: $(PNR_BUILD)/8_detail.odb
 	CHECK_DEF=$(CI_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-ci-equiv: $(PNR_BUILD)/7_stitch.odb
+ci-equiv: $(PNR_BUILD)/8_detail.odb
 	$(MAKE) equiv-placed PLACED_DEF=$(CI_DEF)
 
-ci-early: $(PNR_BUILD)/7_stitch.odb
+ci-early: $(PNR_BUILD)/8_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF) --out $(BUILD)/signoff_early
 
 # Each of the project's own checks must fail on its deliberate bad input
