@@ -433,7 +433,7 @@ module sdram_io
 
   // Pad registers load only where sd_clk falls
   property pad_phase(logic [15:0] value);
-    @(posedge core_clk) disable iff (!reset_settled)
+    @(posedge core_clk) disable iff (!rst_n || !reset_settled)
       !$stable(value) |-> $past(sd_clk_toggle);
   endproperty
 
@@ -449,7 +449,7 @@ module sdram_io
   // Capture registers load only in their phase
   assert property (pad_phase(rise_beat));
   assert property (pad_phase(low_beat));
-  assert property (@(negedge core_clk) disable iff (!reset_settled)
+  assert property (@(negedge core_clk) disable iff (!rst_n || !reset_settled)
     !$stable(fall_beat) |-> $past(sd_clk_toggle));
 
   assert property (@(posedge core_clk) disable iff (!rst_n)

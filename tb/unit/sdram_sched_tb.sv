@@ -77,6 +77,7 @@ module sdram_sched_tb;
     .sq_ready(sq_ready),
     .sd_timing(timing),
     .sdram_phase(phase),
+    .stop(1'b0),
     .cmd_ras_n(cmd_ras_n),
     .cmd_cas_n(cmd_cas_n),
     .cmd_we_n(cmd_we_n),
