@@ -219,6 +219,29 @@ module bufmgr_tb;
     end
   endtask
 
+  // Post one word every four core cycles, as PCI delivers a burst, and note when each line's last word arrives.
+  int cycle = 0;
+  int line_ends [$];
+  int inbound_peak = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (inbound.size() > inbound_peak) begin
+      inbound_peak = inbound.size();
+    end
+  end
+
+  task automatic post_paced(input int address, input int words, input logic [31:0] tag);
+    for (int i = 0; i < words; i++) begin
+      @(negedge clk);
+      post_word(address + i, tag + 32'(address + i), 4'hF, i == words - 1);
+      if ((address + i) % 8 == 7 || i == words - 1) begin
+        line_ends.push_back(cycle);
+      end
+      idle(3);
+    end
+  endtask
+
   task automatic send(input in_kind_t kind, input int address, input logic [31:0] data);
     in_msg_t msg;
     msg = '0;
@@ -324,6 +347,7 @@ module bufmgr_tb;
 
   sched_req_t queue [$];
   sched_req_t queued_log [$];
+  int queued_at [$];
   logic sdram_run = 1'b1;
   int fetch_words = 0;
   logic [7:0] fetch_seen;
@@ -334,6 +358,7 @@ module bufmgr_tb;
     if (rst_n && line_valid && line_ready) begin
       queue.push_back(line_req);
       queued_log.push_back(line_req);
+      queued_at.push_back(cycle);
     end
     if (rst_n && sb_word_valid) begin
       if (fetch_seen[sb_word_index]) begin
@@ -616,6 +641,7 @@ module bufmgr_tb;
   initial begin
     int mark;
     int start;
+    int slowest;
     logic [LINE_W-1:0] buffer;
     int line;
 
@@ -654,6 +680,30 @@ module bufmgr_tb;
     check_memory("burst", 8 * 19'h00030, 32);
     check("three snoops", snoops - mark, 3);
     check("snoops in order", snoop_order[mark + 2] - snoop_order[mark], 2);
+
+    // Snoops go one at a time, so a line must be snooped and queued within
+    // the 32 cycles that PCI takes for the next one, or lines pile up.
+    $display("bufmgr_tb: posted stream at the PCI rate");
+    mark = queued_log.size();
+    line_ends.delete();
+    inbound_peak = 0;
+    for (int b = 0; b < 3; b++) begin
+      post_paced(8 * (19'h00700 + 8 * b), 64, 32'hB800_0000);
+      idle(16);
+    end
+    settle("posted stream");
+    check_memory("posted stream", 8 * 19'h00700, 192);
+    check("posted stream lines queued", queued_log.size() - mark, 24);
+    check("inbound FIFO keeps up", {31'h0, inbound_peak <= 2}, 32'h1);
+    slowest = 0;
+    for (int i = 0; i < line_ends.size() && mark + i < queued_at.size(); i++) begin
+      if (queued_at[mark + i] - line_ends[i] > slowest) begin
+        slowest = queued_at[mark + i] - line_ends[i];
+      end
+    end
+    $display("bufmgr_tb: a line queued at most %0d cycles after its last word, inbound FIFO at most %0d words",
+             slowest, inbound_peak);
+    check("line queued within a line time", {31'h0, slowest < 32}, 32'h1);
 
     $display("bufmgr_tb: phases without bytes");
     mark = snoops;
