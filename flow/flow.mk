@@ -10,7 +10,8 @@ export PNR_BUILD PNR_NETLIST PNR_SDC
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/flow.mk tools/pnr.mk
 PICTURE_TOOL ?= openroad
 
-.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-cts pnr-groute pnr-route pnr-picture pnr-check pnr-slack
+.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-cts pnr-groute pnr-route pnr-final pnr-gds pnr-views \
+  pnr-picture pnr-check pnr-slack pnr-slack-routed pnr-density pnr-ci pnr-all
 
 pnr-floorplan: $(PNR_BUILD)/4_grid.odb
 pnr-place: $(PNR_BUILD)/8_detail.odb
@@ -18,7 +19,9 @@ pnr-cts-trial: $(PNR_BUILD)/9_cts_trial.odb
 pnr-cts: $(PNR_BUILD)/9_cts.odb
 pnr-groute: $(PNR_BUILD)/10_groute.odb
 pnr-route: $(PNR_BUILD)/12_droute.odb
-pnr-picture: doc/layout_placed.png
+pnr-final: $(PNR_BUILD)/zillah_chip.def
+pnr-gds: $(PNR_BUILD)/zillah_chip.gds
+pnr-picture: doc/layout_placed.png doc/layout_routed.png
 
 $(PNR_BUILD)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_NETLIST) $(PNR_SDC)
 	mkdir -p $(PNR_BUILD)
@@ -60,9 +63,71 @@ $(PNR_BUILD)/11_decap.odb: flow/decap.tcl $(PNR_BUILD)/10_groute.odb
 $(PNR_BUILD)/12_droute.odb: flow/detail_route.tcl $(PNR_BUILD)/11_decap.odb
 	$(call pnr_stage,flow/detail_route.tcl,$(PNR_BUILD)/12_droute.log)
 
-# Draw the placed chip with the open viewer, which reads DEF
+$(PNR_BUILD)/zillah_chip.def: flow/final.tcl $(PNR_BUILD)/12_droute.odb
+	$(call pnr_stage,flow/final.tcl,$(PNR_BUILD)/13_final.log)
+
+# Stream the routed chip with the kit's cell, pad and SRAM layouts, then add
+# the kit's seal ring and TopMetal fill and our own fill of the other layers.
+# The kit's Activ fill had not ended after 27 minutes on a die this size, and
+# its metal fill left the routed core under the local density.
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_REFS := $(KIT)/libs.ref
+KIT_SCRIPTS := $(KIT)/libs.tech/klayout/tech/scripts
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout klayout -n sg13g2 -zz
+SRAM_VIEWS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+DIE_SIZE := 2690.0
+
+$(PNR_BUILD)/gds/merged.gds: flow/gds.py $(PNR_BUILD)/zillah_chip.def
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) flow/gds.py --def $(PNR_BUILD)/zillah_chip.def \
+	  --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	  --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --lef $(KIT_REFS)/sg13g2_io/lef/sg13g2_io.lef --lef $(PLATFORM)/lef/bondpad_70x70.lef \
+	  $(foreach sram,$(SRAM_VIEWS),--lef $(KIT_REFS)/sg13g2_sram/lef/$(sram).lef --gds $(KIT_REFS)/sg13g2_sram/gds/$(sram).gds) \
+	  --gds $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT_REFS)/sg13g2_io/gds/sg13g2_io.gds \
+	  --gds $(PLATFORM)/gds/bondpad_70x70.gds --out $@
+
+$(PNR_BUILD)/gds/sealed.gds: $(PNR_BUILD)/gds/merged.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  -rd input=$< -rd output=$@
+
+$(PNR_BUILD)/gds/filled_top.gds: $(PNR_BUILD)/gds/sealed.gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $<
+
+$(PNR_BUILD)/zillah_chip.gds: flow/fill.py $(PNR_BUILD)/gds/filled_top.gds
+	$(PYTHON_EXE) flow/fill.py --gds $(PNR_BUILD)/gds/filled_top.gds --out $@
+
+# Check the density rules of the kit on the filled GDS
+pnr-density: $(PNR_BUILD)/zillah_chip.gds
+	rm -rf $(PNR_BUILD)/density && mkdir -p $(PNR_BUILD)/density
+	cd $(PNR_BUILD)/density && $(PYTHON_EXE) $(KIT)/libs.tech/klayout/tech/drc/run_drc.py \
+	  --path=$(abspath $(PNR_BUILD)/zillah_chip.gds) --topcell=zillah_chip --run_dir=. \
+	  --density_only --density_thr=$(PNR_THREADS) > run.log 2>&1
+	$(PYTHON_EXE) flow/density_markers.py $(PNR_BUILD)/density
+
+# Write a timing view for each corner in a session of its own, from the
+# functional constraints without their driving cells, and the abstract
+VIEW_CORNERS := slow typ fast
+$(PNR_BUILD)/views/zillah_chip.func.sdc: constraints/zillah_chip.func.sdc constraints/zillah_chip.common.sdc
+	mkdir -p $(dir $@)
+	for file in func common; do \
+	  sed '/set_driving_cell/d' constraints/zillah_chip.$$file.sdc > $(PNR_BUILD)/views/zillah_chip.$$file.sdc; \
+	done
+
+pnr-views: $(PNR_BUILD)/zillah_chip.def $(PNR_BUILD)/views/zillah_chip.func.sdc flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(PNR_BUILD)/views/zillah_chip.func.sdc \
+	    $(call pnr_stage,flow/views.tcl,$(PNR_BUILD)/views/$$corner.log) || exit 1; \
+	done
+
+# Draw the placed and the routed chip with the open viewer, which reads DEF
 doc/layout_placed.png: flow/picture.tcl $(PNR_BUILD)/8_detail.odb
 	PICTURE_DEF=$(PNR_BUILD)/8_detail.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl
+
+doc/layout_routed.png: flow/picture.tcl $(PNR_BUILD)/zillah_chip.def
+	PICTURE_WIRES=1 PICTURE_DEF=$(PNR_BUILD)/zillah_chip.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -no_init -exit flow/picture.tcl
 
 # Report slack by clock in every mode at placement
@@ -72,11 +137,34 @@ pnr-slack: $(PNR_BUILD)/8_detail.odb flow/report_modes.tcl
 	  PNR_MODE=$$mode PNR_REPORT_STAGE=8_detail $(call pnr_stage,flow/report_modes.tcl,$(PNR_BUILD)/8_detail_$$mode.log) || exit 1; \
 	done
 
-# Hold the placed design to the floorplan and scan targets, and show the check
-# failing on the spoiled placement
-pnr-check: $(PNR_BUILD)/8_detail.odb
-	CHECK_DEF=$(PNR_BUILD)/8_detail.def $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl
-	! CHECK_DEF=$(PNR_BUILD)/8_detail.def CHECK_EDIT=tests/cases/floorplan_bad_edit.tcl \
+# Report slack by clock in every mode on the routed and extracted chip
+pnr-slack-routed: $(PNR_BUILD)/zillah_chip.def flow/report_modes.tcl
+	for mode in $(PNR_MODES); do \
+	  PNR_MODE=$$mode PNR_REPORT_STAGE=zillah_chip PNR_REPORT_CLOCKS=propagated \
+	    PNR_REPORT_SPEF=$(PNR_BUILD)/zillah_chip.spef \
+	    $(call pnr_stage,flow/report_modes.tcl,$(PNR_BUILD)/zillah_chip_$$mode.log) || exit 1; \
+	done
+
+# Hold a placed stage to the floorplan and scan targets and to its constraints,
+# and show the floorplan check failing on the spoiled placement
+CHECK_STAGE ?= 8_detail
+CHECK_GLOBAL ?= 0
+export CHECK_GLOBAL
+pnr-check: $(PNR_BUILD)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(PNR_BUILD)/$(CHECK_STAGE).def $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl
+	! CHECK_DEF=$(PNR_BUILD)/$(CHECK_STAGE).def CHECK_EDIT=tests/cases/floorplan_bad_edit.tcl \
 	  $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl > $(PNR_BUILD)/check_floorplan_bad.log
 	grep -q "floorplan check failed" $(PNR_BUILD)/check_floorplan_bad.log
 	@echo "the check failed on tests/cases/floorplan_bad_edit.tcl, as it must"
+	CHECK_DEF=$(PNR_BUILD)/$(CHECK_STAGE).def $(PICTURE_TOOL) -no_init -exit scripts/check_constraints.tcl
+
+# CI: the flow through global placement and scan stitching, with its checks
+pnr-ci:
+	$(MAKE) pnr-check CHECK_STAGE=7_stitch CHECK_GLOBAL=1
+
+# The whole flow to the merged GDS and the hand-off views, with the checks
+SPARE_LEFS := --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --lef $(KIT_REFS)/sg13g2_io/lef/sg13g2_io.lef \
+  $(foreach sram,$(SRAM_VIEWS),--lef $(KIT_REFS)/sg13g2_sram/lef/$(sram).lef)
+pnr-all: pnr-check pnr-slack pnr-slack-routed pnr-views pnr-picture pnr-density
+	python3 scripts/check_spares.py $(PNR_BUILD)/zillah_chip.def $(SPARE_LEFS)
+	python3 scripts/check_decap.py $(PNR_BUILD)/zillah_chip.def $(SPARE_LEFS)

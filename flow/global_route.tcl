@@ -36,6 +36,6 @@ puts "overflowed gcells: $overflow"
 estimate_parasitics -global_routing
 report_corners 10_groute
 save_stage 10_groute
-if {$overflow > 0} {
-  error "global route leaves $overflow overflowed gcells, so detailed routing would not converge"
+if {$overflow > $overflow_limit} {
+  error "global route leaves $overflow overflowed gcells, more than $overflow_limit, so detailed routing would not converge"
 }

@@ -21,8 +21,11 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
   -widths $ring_width -spacings $ring_spacing -core_offsets $ring_core_offset -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# Set the vertical straps so that their via stacks miss the east edge of
+# the cache column, where the wires leaving the channels turn north; a
+# strap there overflowed that corner by a track
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-  -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
+  -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
   -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
 # Keep the via stacks from the rails to the vertical straps narrow. Stacks

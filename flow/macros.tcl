@@ -84,8 +84,15 @@ put_macro bufmgr/u_bank1 $bank_east_x $bank_low_y MX
 put_macro bufmgr/u_bank2 $bank_west_x $bank_high_y R0
 put_macro bufmgr/u_bank3 $bank_east_x $bank_high_y R0
 
-# Keep cells off a halo round each macro by cutting the rows there
+# Keep cells off a halo round each macro by cutting the rows there, and
+# block the halo for the placers and the spare groups too
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set halo [expr {round($macro_halo * $dbu)}]
+dict for {key inst} $macros {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
 
 # Keep cells out of the channel mouths that face the clock column, inside the
 # channel as well as in front of it. Logic placed at the east end of the

@@ -7,12 +7,13 @@ foreach lef $lef_files {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and pads over the supply straps, without the rails and wires
+# Draw cells, macros and pads over the supply straps, without the rails. The
+# routed picture keeps the signal and clock wires, the placed one leaves them out.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} ? "true" : "false"]
 set options {}
-foreach {control visible} {
-  Nets/Signal false Nets/Clock false Layers/Metal1 false Tracks/Pref false Tracks/Non\ Pref false
-} {
-  lappend options [list $control $visible]
+foreach {control visible} [list \
+  Nets/Signal $wires Nets/Clock $wires Layers/Metal1 false Tracks/Pref false {Tracks/Non Pref} false] {
+  lappend options -display_option [list $control $visible]
 }
-save_image -resolution 2.0 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE_PNG)
+save_image -resolution 2.0 {*}$options $::env(PICTURE_PNG)
 puts "wrote $::env(PICTURE_PNG)"

@@ -15,7 +15,11 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 set_timing_parasitics
-estimate_parasitics -placement
+if {[info exists ::env(PNR_REPORT_SPEF)]} {
+  read_spef $::env(PNR_REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Report the worst paths of each group at the slow corner, one per endpoint
 set summary [open $build_dir/${stage}_$mode.slack w]
@@ -45,6 +49,10 @@ foreach path [find_timing_paths -from [all_registers -clock_pins] -sort_by_slack
   if {[llength [get_ports -quiet [get_full_name $endpoint]]] || $shown >= 5} {
     continue
   }
+  # The lockup latch borrows time and always reads zero slack
+  if {[string match scan_lockup_* [get_full_name $endpoint]]} {
+    continue
+  }
   set levels [expr {([llength [get_property $path points]] - 2) / 2}]
   set line [format "%-8s %-14s setup %8.3f ns  %3d levels  from %s  to %s" $mode internal \
     [get_property $path slack] $levels [get_full_name [get_property $path startpoint]] [get_full_name $endpoint]]
@@ -53,9 +61,11 @@ foreach path [find_timing_paths -from [all_registers -clock_pins] -sort_by_slack
   incr shown
 }
 
-set hold [sta::worst_slack_cmd min]
-puts $summary [format "%-8s %-14s hold  %8.3f ns" $mode all [expr {$hold * 1e9}]]
-puts [format "%-8s worst hold, both corners: %.3f ns" $mode [expr {$hold * 1e9}]]
+foreach corner {slow fast} {
+  set line [format "%-8s %-14s hold  %8.3f ns  at %s" $mode all [worst_slack_at $corner min] $corner]
+  puts $line
+  puts $summary $line
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 3 -corner slow -format full_clock_expanded > $build_dir/${stage}_$mode.paths

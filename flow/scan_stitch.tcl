@@ -220,6 +220,14 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   puts [format "chain %d on %-8s %5d flops, in pci_ad\[%d\], out pci_ad\[%d\] by %s, last %s" $index $clock \
     [llength $chain] $index [expr {$index + 8}] $how [[lindex $chain end] getName]]
 }
+# Put the tie cell beside the last lockup latch, or drop it if none was needed
+if {$lockups} {
+  $tie_high setLocation {*}[$latch getLocation]
+  $tie_high setPlacementStatus PLACED
+} else {
+  odb::dbInst_destroy $tie_high
+  odb::dbNet_destroy $tie_high_net
+}
 puts "lockup latches: $lockups"
 
 # Write the chain order for the shift simulation and the checks

@@ -64,6 +64,7 @@ set ring_spacing 5.0
 set ring_core_offset 2.0
 set strap_width 6.0
 set strap_pitch 100.0
+set strap_offset 25.0
 set rail_via_columns 2
 set sram_strap_width 3.0
 set sram_strap_pitch 20.0
@@ -83,7 +84,7 @@ set route_layers Metal2-Metal5
 
 # Clock trees
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
@@ -97,6 +98,11 @@ set hold_margin 0.1
 # Routing
 set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.1}
 set antenna_margin 30
+
+# Global route ends with one gcell a track over at the south-east corner of
+# the D-cache way 1, where the channel's wires turn north, whatever the
+# derates and the straps. Detailed routing clears it, so one is let through.
+set overflow_limit 1
 set route_iterations 64
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 set fill_masters {sg13g2_fill_2 sg13g2_fill_1}

@@ -25,9 +25,13 @@ set corner_libs(slow) [list \
 set corner_libs(fast) [list \
   $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $pdk_refs/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+set corner_libs(typ) [list \
+  $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $pdk_refs/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach master $sram_masters {
   lappend corner_libs(slow) $pdk_refs/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
   lappend corner_libs(fast) $pdk_refs/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  lappend corner_libs(typ) $pdk_refs/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 
 # Read timing views, slow corner first
@@ -199,13 +203,18 @@ proc measure_clock {port table_file} {
     dict set figures $edge [list $earliest $first $latest $last [incr count]]
   }
   close $table
+  # Count insertion from the pad as well as from the clock source, which
+  # holds the board driver of the constraints in front of the pad
+  set pad_pin [get_pins "[[port_pad $port] getName]/pad"]
+  set pad_arrival(rise) [get_property $pad_pin arrival_max_rise]
+  set pad_arrival(fall) [expr {[get_property $pad_pin arrival_max_fall] - $period / 2.0}]
   foreach edge {rise fall} {
     lassign [dict get $figures $edge] earliest first latest last count
     if {$count == 0} {
       continue
     }
-    puts [format "%s %s edge: %d sinks, insertion %.3f ns (at %s), earliest %.3f ns (at %s), skew %.3f ns" \
-      $port $edge $count $latest $last $earliest $first [expr {$latest - $earliest}]]
+    puts [format "%s %s edge: %d sinks, insertion %.3f ns from the pad, %.3f ns from the source (at %s), earliest %.3f ns (at %s), skew %.3f ns" \
+      $port $edge $count [expr {$latest - $pad_arrival($edge)}] $latest $last $earliest $first [expr {$latest - $earliest}]]
   }
   return $figures
 }

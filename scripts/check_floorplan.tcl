@@ -71,27 +71,33 @@ foreach inst [concat $cells $macros] {
 }
 verdict placed [expr {$unplaced == 0}] "$unplaced of [llength [concat $cells $macros]] cells and macros unplaced"
 
-# Macro count and keep-outs
+# Macro count and keep-outs. Global placement is not legal yet and puts
+# cells, timing buffers among them, on the macros, so the keep-outs are held
+# after detailed placement only (CHECK_GLOBAL=1 marks the earlier stage).
 verdict macros [expr {[llength $macros] == 10}] "[llength $macros] SRAMs"
-set halo [expr {round($macro_halo * $dbu)}]
-set intruders 0
-foreach macro $macros {
-  set box [$macro getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  foreach cell $cells {
-    set cell_box [$cell getBBox]
-    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
-      incr intruders
-      if {$intruders <= 5} {
-        puts "  [$cell getName] lies in the keep-out of [$macro getName]"
+if {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL)} {
+  puts "SKIP keep_outs: judged after detailed placement"
+} else {
+  set halo [expr {round($macro_halo * $dbu)}]
+  set intruders 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+        incr intruders
+        if {$intruders <= 5} {
+          puts "  [$cell getName] lies in the keep-out of [$macro getName]"
+        }
       }
     }
   }
+  verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
 }
-verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
 
 # Macros legal: placed, inside the core, on the manufacturing grid and clear of each other
 set grid [[ord::get_db_tech] getManufacturingGrid]
