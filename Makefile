@@ -20,7 +20,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all lint ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs clean
+.PHONY: all lint ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim clean
 
 all: pnr-place
 
@@ -48,6 +48,26 @@ ci-equiv: $(PNR_BUILD)/8_detail.odb
 
 ci-early: $(PNR_BUILD)/8_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DEF) --out $(BUILD)/signoff_early
+
+# Scan shift through every chain of the laid-out netlist. The kit's cell
+# models time their data through specify blocks that the simulator ignores,
+# so the cells are modelled from their Liberty functions instead.
+SCAN_DEF ?= $(CI_DEF)
+SCAN_BUILD := $(BUILD)/scan
+SCAN_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+scan-sim: $(SCAN_DEF) tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
+	@mkdir -p $(SCAN_BUILD)
+	PLACED_DEF=$(SCAN_DEF) PLACED_NETLIST=$(SCAN_BUILD)/layout.v openroad -no_init -no_splash -exit scripts/write_placed_netlist.tcl
+	python3 scripts/unclash_netlist.py $(SCAN_BUILD)/layout.v $(SCAN_BUILD)/netlist.v
+	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIB); write_verilog -noattr $(SCAN_BUILD)/cells.v"
+	verilator --binary --timing -j 6 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-MULTIDRIVEN -DFUNCTIONAL \
+	  --top-module scan_shift_tb --Mdir $(SCAN_BUILD)/obj -o scan_sim tb/scan_shift_tb.sv $(SCAN_BUILD)/netlist.v \
+	  $(SCAN_BUILD)/cells.v tb/models/sg13g2_slgcp_1.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	  $(addprefix $(KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
+	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_BUILD)/build.log 2>&1
+	$(SCAN_BUILD)/obj/scan_sim | tee $(SCAN_BUILD)/scan.log | grep -v "^-"
+	tail -n 5 $(SCAN_BUILD)/scan.log | grep -qx "SCAN PASS"
 
 # Each of the project's own checks must fail on its deliberate bad input
 check-bad-inputs:
