@@ -58,11 +58,14 @@ for name, (master, x, y, orient, status) in components.items():
     if not master.startswith("sg13g2_fill"):
         cover[y].append((x, x + int(round(width * units))))
 
+# Measure each row segment against its own cells, since a macro splits a
+# row into several segments at one height
 gaps = 0
 widest = 0
 for y, x0, x1 in rows:
     cursor = x0
-    for start, end in sorted(cover.get(y, [])) + [(x1, x1)]:
+    inside = [(max(start, x0), min(end, x1)) for start, end in cover.get(y, []) if end > x0 and start < x1]
+    for start, end in sorted(inside) + [(x1, x1)]:
         if start - cursor >= decap_width:
             gaps += 1
             widest = max(widest, start - cursor)
