@@ -119,14 +119,16 @@ if {$mode in {flow func}} {
 
 # Test pins in the layout flow, timed as the tester drives them
 if {$mode eq "flow"} {
-  set core_test_inputs [get_ports {pci_req_n[0] pci_ad[0] pci_ad[1] pci_ad[2] pci_ad[3] pci_ad[4] pci_ad[5]}]
+  set core_test_inputs [get_ports {pci_req_n[0] pci_req_n[1] pci_ad[0] pci_ad[1] pci_ad[2] pci_ad[3] pci_ad[4] pci_ad[5]}]
   tester_budget core_clk $core_period [get_ports test_mode] {}
   set_input_delay -clock core_clk -add_delay -min 0.0 $core_test_inputs
   set_input_delay -clock core_clk -add_delay -max [expr {0.25 * $core_period}] $core_test_inputs
 
   # PCI pads reach core registers only as scan enable, BIST start and the
   # scan inputs of the core chains, all used in test modes alone, so their
-  # PCI budget stops at the core.
+  # PCI budget stops at the core. The tester budget above stays, so that
+  # hold repair sees the BIST start pin at its synchronizer as the capture
+  # mode times it.
   set_false_path -from [get_clocks pci_clk] -through [concat [get_ports {pci_req_n[*]}] $core_test_inputs] -to [get_clocks core_clk]
 
   # Core registers reach the PCI pads only through the test multiplexers
