@@ -83,24 +83,27 @@ module sdram_io
   assign sdram_phase = phase;
 
   // Decode the commands
-  logic cmd_nop;
   logic cmd_read;
   logic cmd_write;
 
-  assign cmd_nop = cmd_ras_n && cmd_cas_n && cmd_we_n;
   assign cmd_read = cmd_ras_n && !cmd_cas_n && cmd_we_n;
   assign cmd_write = cmd_ras_n && !cmd_cas_n && !cmd_we_n;
 
-  // Hold DQM high from reset to the first command. A reset can cut a write
-  // burst, and the SDRAM finishes it once sd_clk runs again; the mask keeps
-  // those beats from writing the undriven bus.
-  logic mask_all;
+  // Hold DQM high on every clock that neither carries a write beat nor
+  // masks read data. Read data follows DQM by two clocks, so DQM is low for
+  // eight clocks from each READ. The high mask keeps a write burst that a
+  // reset cut from writing the undriven bus once sd_clk runs again, and
+  // covers the clocks between the fall of rst_n and the core reset, in
+  // which no new burst starts.
+  logic [2:0] read_mask_left;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mask_all <= 1'b1;
-    end else if (phase && !cmd_nop) begin
-      mask_all <= 1'b0;
+      read_mask_left <= 3'd0;
+    end else if (phase && cmd_read) begin
+      read_mask_left <= 3'd7;
+    end else if (phase && read_mask_left != 3'd0) begin
+      read_mask_left <= read_mask_left - 3'd1;
     end
   end
 
@@ -288,7 +291,7 @@ module sdram_io
       if (beat_on) begin
         sd_dqm <= ~(beat_high ? beat_source[35:34] : beat_source[33:32]);
       end else begin
-        sd_dqm <= {2{mask_all && cmd_nop}};
+        sd_dqm <= {2{!cmd_read && read_mask_left == 3'd0}};
       end
       sd_dq_oe <= {16{beat_on}};
     end

@@ -196,6 +196,11 @@ module sdram_unit_model
       end
     end
 
+    // read data follows DQM by two clocks, so a read burst needs it low for eight clocks
+    if (now - last_read < 8) begin
+      need(sd_dqm == 2'b00, "read data masked by DQM");
+    end
+
     case (command)
       3'b011: begin
         logic [1:0] b;
