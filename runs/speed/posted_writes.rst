@@ -40,7 +40,7 @@ writes fell behind. The backlog filled the eight pending lines of
 ``bufmgr`` and the four queue entries, the inbound FIFO backed up, and the
 target disconnected.
 
-.. code-block:: none
+.. code-block:: text
 
    cycle    data busy   WRITE   READ   target inbound free < 3 (PCI clocks)
    15000      97%         53       8      0
@@ -88,7 +88,7 @@ Results
      - 125.3
      - 124.6 MB/s
      - 0, 1
-     - 0.51
+     - 0.52
    * - bursts 60 us or more after start
      - 125.7
      - 125.3 MB/s
@@ -112,17 +112,40 @@ kept.
    :header-rows: 1
 
    * - bursts after start
-     - pending depth 8
-     - pending depth 16
+     - pending depth
+     - write_mbps
+     - PCI side
+     - retries, disconnects
    * - 20 us
-     - 110.3 MB/s, 13 retries, 11 disconnects
-     - 111.1 MB/s, 10 retries, 6 disconnects
+     - 8
+     - 110.3
+     - 110.7 MB/s
+     - 13, 11
+   * - 20 us
+     - 16
+     - 111.1
+     - 115.2 MB/s
+     - 10, 6
    * - 35 us
-     - 120.8 MB/s, 6 retries, 13 disconnects
-     - 120.8 MB/s, 0 retries, 0 disconnects
+     - 8
+     - 120.8
+     - 113.4 MB/s
+     - 6, 13
+   * - 35 us
+     - 16
+     - 120.8
+     - 125.3 MB/s
+     - 0, 0
    * - 40 us
-     - 125.3 MB/s, 0 retries, 1 disconnect
-     - 125.3 MB/s, 0 retries, 0 disconnects
+     - 8
+     - 125.3
+     - 124.6 MB/s
+     - 0, 1
+   * - 40 us
+     - 16
+     - 125.3
+     - 125.3 MB/s
+     - 0, 0
 
 Changes
 -------
@@ -145,6 +168,7 @@ What was not checked
 
 The figure of 125 MB/s holds only while the processor keeps out of SDRAM
 during the window. With 125.5 MB/s at most from PCI, the margin is about
-0.5 MB/s. The chip was not synthesized again, since no logic changed. The
-``reset_core`` run fails before and after these changes, because DQM stays
-low between the fall of ``rst_n`` and the core reset.
+0.5 MB/s. No logic of the posted path changed, so the chip was not
+synthesized for this record. The ``reset_core`` run failed at the time on
+DQM after the fall of ``rst_n``, which the record on DQM around a core
+reset covers.

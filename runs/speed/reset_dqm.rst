@@ -12,7 +12,7 @@ after the 30 ns window, apart from the bursts that the window allows.
 low on every clock after it. Between the fall of ``rst_n`` and the core
 reset DQM was therefore low, and the ``reset_core`` run failed three times:
 
-.. code-block:: none
+.. code-block:: text
 
    sdram_model: ERROR DQM 00 42.6 ns after rst_n fell, with no burst in progress
    sdram_model: ERROR DQM 00 135.5 ns after rst_n fell, with no burst in progress
