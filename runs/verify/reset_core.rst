@@ -68,12 +68,38 @@ Result
      - 33.5 ns
      - 236 ns
 
-Before the change the run failed with ``WRITE while the controller is in
-reset`` on the allowed second burst. Now every command lies within the
-clause, every compared byte is old or new (3188 bytes, none differ), and the
-one remaining fault is in the design: DQM keeps its running value (00 on idle
-edges) until ``sd_clk`` stops, and is high only from the first edge after the
-release. It stands in ``tb/pending`` under ``test=reset_core``.
+Before the model change the run failed with ``WRITE while the controller is
+in reset`` on the allowed second burst. With the new model every command lay
+within the clause and every compared byte was old or new (3188 bytes, none
+differ), and the one remaining fault was in the design: DQM kept its running
+value (00 on idle edges) until ``sd_clk`` stopped, and was high only from the
+first edge after the release.
+
+The design now holds DQM high on every clock but the write beats and the eight
+clocks from each READ. The run then passes with the same model:
+
+.. code-block:: text
+
+   240198200 sdram_model: rst_n fell
+   240221250 sdram_model: WRITE 15.5 ns after rst_n fell
+   341291250 sdram_model: init sequence starts, 1 commands in the reset window
+   reset_core: 0 errors (bench 0, master 0, target 0, SDRAM 0), 185 SDRAM lines, 926 PCI attempts
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench and design
+     - result
+     - first error
+   * - old model
+     - fail, 3 errors
+     - ``WRITE while the controller is in reset`` (the allowed second burst)
+   * - new model, DQM kept from reset to the first command
+     - fail, 3 errors
+     - ``DQM 00 42.6 ns after rst_n fell, with no burst in progress``
+   * - new model, DQM high outside bursts
+     - pass
+     -
 
 ``sd_clk`` itself stops low 233 to 320 ns after the fall and runs again at
 the release. The specification gives ``sd_clk`` as the core clock divided by
