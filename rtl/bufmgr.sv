@@ -191,7 +191,7 @@ module bufmgr
   logic [LINE_W-1:0] cur_buf;
   logic [31:0] cur_mask;
   logic close_line;
-  logic [19:0] stream_next;
+  logic [23:5] stream_next;
 
   // Gate the line tables, which change only on these events. Every gated register
   // with a reset also gets its clock until the first cycle after reset, so that
@@ -325,7 +325,7 @@ module bufmgr
 
   // posted lines at their close, read lines at their allocation
   assign pending_push = close_line | alloc_read;
-  assign pending_in = close_line ? {cur_buf, cur_line, 1'b1} : {free_line, stream_next[18:0], 1'b0};
+  assign pending_in = close_line ? {cur_buf, cur_line, 1'b1} : {free_line, stream_next, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -762,12 +762,14 @@ module bufmgr
   assign in_flight = 3'(read_stage1) + 3'(read_stage2);
   assign out_credit = (out_count + in_flight) < 3'(OUT_DEPTH);
 
-  // allocate up to the lines asked for, never past the memory window, and with at least one line
-  assign stream_next = {1'b0, stream_first} + 20'(stream_count);
+  // Allocate up to the lines asked for and at least one. The stream end is set
+  // at the start so that no line lies past the memory window, and the next
+  // line address is counted in a register, which keeps a line adder out of
+  // the allocation decision and the pending entry.
   assign alloc_read_stop = (stream_count == stream_want)
                            | (stream_count >= stream_end)
                            | ((stream_count != 3'd0)
-                              & (stream_next[19] | ~pending_space | (~alloc_cooldown & ~free_valid)));
+                              & (~pending_space | (~alloc_cooldown & ~free_valid)));
   assign stream_alloc_done = (stream_state == STREAM_ALLOC) & (alloc_read_stop | pci_down);
   assign alloc_read = (stream_state == STREAM_ALLOC) & ~alloc_read_stop & ~pci_down & pending_space & pool_ok;
 
@@ -824,6 +826,7 @@ module bufmgr
     if (!rst_n) begin
       stream_state <= STREAM_IDLE;
       stream_first <= '0;
+      stream_next <= '0;
       stream_want <= '0;
       stream_count <= '0;
       stream_end <= '0;
@@ -846,9 +849,10 @@ module bufmgr
           if (head_mem_read & ~cur_open & ~pci_down) begin
             stream_state <= STREAM_ALLOC;
             stream_first <= head_line;
+            stream_next <= head_line;
             stream_want <= 3'(head.data[1:0]) + 3'd1;
             stream_count <= '0;
-            stream_end <= 3'd4;
+            stream_end <= (&head_line[23:7]) ? 3'd4 - 3'(head_line[6:5]) : 3'd4;
             stream_line <= '0;
             stream_word <= head.addr[4:2];
             stream_finished <= 1'b0;
@@ -861,6 +865,7 @@ module bufmgr
           if (alloc_read) begin
             stream_buf[stream_count[1:0]] <= free_line;
             stream_count <= stream_count + 3'd1;
+            stream_next <= stream_next + 19'd1;
           end
           if (stream_alloc_done) begin
             stream_state <= STREAM_ACTIVE;

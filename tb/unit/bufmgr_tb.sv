@@ -767,6 +767,26 @@ module bufmgr_tb;
     check("read snoop kind", snoop_writes[mark], 0);
     settle("prefetch");
 
+    $display("bufmgr_tb: prefetch stops at the end of the memory window");
+    for (int a = 8 * 19'h7FFFE; a < 8 * 19'h80000; a++) begin
+      sdram[a] = 32'hE700_0000 + 32'(a);
+      expect_mem[a] = sdram[a];
+    end
+    received.delete();
+    mark = snoops;
+    send(IN_MEM_READ, 8 * 19'h7FFFE + 5, 32'h3);
+    wait_stream(11);
+    check_stream("window end", 8 * 19'h7FFFE + 5, 11);
+    check("two read snoops at the window end", snoops - mark, 2);
+    settle("window end");
+    received.delete();
+    mark = snoops;
+    send(IN_MEM_READ, 8 * 19'h7FFFF + 7, 32'h3);
+    wait_stream(1);
+    check_stream("last word of the window", 8 * 19'h7FFFF + 7, 1);
+    check("one read snoop for the last line", snoops - mark, 1);
+    settle("last word of the window");
+
     $display("bufmgr_tb: delayed read of one line");
     received.delete();
     send(IN_MEM_READ, 8 * 19'h00102 + 6, 32'h0);
