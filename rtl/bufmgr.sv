@@ -152,11 +152,11 @@ module bufmgr
   // ---------------------------------------------------------------
   // line users and allocation
 
-  // A line's engine user holds it from allocation until its queue entry has
-  // drained or filled it, and its stream user while the read stream has yet to send it.
+  // A line's engine user holds it from allocation, or from its reservation for
+  // copy-backs, until its queue entry has drained or filled it, and its stream
+  // user while the read stream has yet to send it.
   logic [BUF_LINES-1:0] engine_user;
   logic [BUF_LINES-1:0] stream_user;
-  logic [BUF_LINES-1:0] reserve_mask;
   logic [BUF_LINES-1:0] free_lines;
   logic line_state_clk;
 
@@ -198,7 +198,7 @@ module bufmgr
   // a simulation that starts in reset without a falling reset edge still clears it.
   clock_gate u_line_gate (
     .clk(clk),
-    .enable(alloc_event | fetch_done_event | fill_done_event | stream_clear_event | ~running),
+    .enable(alloc_event | reserve_fill | fetch_done_event | fill_done_event | stream_clear_event | ~running),
     .test_enable(test_mode),
     .gclk(line_state_clk)
   );
@@ -208,7 +208,7 @@ module bufmgr
       engine_user <= '0;
       stream_user <= '0;
     end else begin
-      engine_user <= (engine_user | ({BUF_LINES{alloc_event}} & (BUF_LINES'(1) << alloc_line)))
+      engine_user <= (engine_user | ({BUF_LINES{alloc_event | reserve_fill}} & (BUF_LINES'(1) << alloc_line)))
                      & ~({BUF_LINES{fetch_done_event}} & (BUF_LINES'(1) << fetch_done_line))
                      & ~({BUF_LINES{fill_done_event}} & (BUF_LINES'(1) << fill_done_line))
                      & ~({BUF_LINES{stream_clear_event & stream_clear_drop}} & (BUF_LINES'(1) << stream_clear_line));
@@ -217,8 +217,7 @@ module bufmgr
     end
   end
 
-  assign reserve_mask = {BUF_LINES{reserve_valid}} & (BUF_LINES'(1) << reserve_line);
-  assign free_lines = ~engine_user & ~stream_user & ~reserve_mask;
+  assign free_lines = ~engine_user & ~stream_user;
 
   // Find the lowest free line in two levels, groups of eight and then the lowest group, to keep the search shallow.
   logic [15:0] group_free;
@@ -1405,6 +1404,8 @@ module bufmgr
     (alloc_event & ~cb_take_reserve) |-> free_lines[alloc_line]);
   assert property (@(posedge clk) disable iff (!rst_n)
     reserve_fill |-> ~alloc_event);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    reserve_valid |-> engine_user[reserve_line]);
   assert property (@(posedge clk) disable iff (!rst_n)
     (pb_valid & pb_ready) |-> engine_user[pb_line]);
   assert property (@(posedge clk) disable iff (!rst_n)

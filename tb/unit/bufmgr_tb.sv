@@ -467,18 +467,23 @@ module bufmgr_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // The line kept for copy-backs counts as held by the engine while it waits.
+  function automatic logic [BUF_LINES-1:0] held_lines();
+    return dut.engine_user & ~(dut.reserve_valid ? (BUF_LINES'(1) << dut.reserve_line) : '0);
+  endfunction
+
   // Wait until every message is taken, every line drained and every line free again.
   task automatic settle(input string what);
     int guard;
     guard = 0;
     while ((inbound.size() != 0 || queue.size() != 0 || snoop_open || line_valid || sb_fill_valid || sb_fetch_valid
-            || dut.engine_user != '0 || dut.stream_user != '0 || dut.snoop_state != 0 || dut.stream_state != 0)
+            || held_lines() != '0 || dut.stream_user != '0 || dut.snoop_state != 0 || dut.stream_state != 0)
            && guard < 20000) begin
       @(negedge clk);
       guard++;
     end
     idle(10);
-    check({what, ": every buffer line free"}, {31'h0, (dut.engine_user == '0) && (dut.stream_user == '0)}, 32'h1);
+    check({what, ": every buffer line free"}, {31'h0, (held_lines() == '0) && (dut.stream_user == '0)}, 32'h1);
   endtask
 
   task automatic check_memory(input string what, input int first_word, input int words);
@@ -872,7 +877,8 @@ module bufmgr_tb;
     idle(200);
     check("popping stopped while full", popped - start, 0);
     check("inbound messages left", {31'h0, inbound.size() > 0}, 32'h1);
-    check("lines in use", $countones(dut.engine_user), 127);
+    check("lines in use", $countones(held_lines()), 127);
+    check("line kept for copy-backs", {31'h0, dut.reserve_valid}, 32'h1);
     copy_back(19'h00310, 32'hCB10_0000, buffer);
     check("copy-back line granted", {31'h0, dut.engine_user[buffer]}, 32'h1);
     sdram_run = 1'b1;
