@@ -84,7 +84,7 @@ report_worst_slack -min
 
 # Repair setup, then hold at both corners with margin for the SRAM inputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

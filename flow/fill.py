@@ -96,7 +96,7 @@ for name, layer in METAL_FILLS:
     wires = db.Region(top.begin_shapes_rec(layout.layer(layer, 0)), store)
     wires += db.Region(top.begin_shapes_rec(layout.layer(layer, 2)), store)
     blocked = wires.sized(um(METAL_TO_WIRE)).flatten()
-    region = inside - hard - db.Region(blocked)
+    region = inside - hard - blocked
     tile = layout.create_cell(f"FILL_{name}")
     tile.shapes(layout.layer(layer, 22)).insert(db.Box(0, 0, um(METAL_TILE), um(METAL_TILE)))
     top.fill_region(region, tile.cell_index(), db.Box(0, 0, um(METAL_PITCH), um(METAL_PITCH)), None)

@@ -19,7 +19,7 @@ global_route -congestion_report_file $build_dir/10_groute_first.rpt -allow_conge
 puts "overflowed gcells after the first route: [overflow_count $build_dir/10_groute_first.rpt]"
 estimate_parasitics -global_routing
 report_corners 10_groute_first
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

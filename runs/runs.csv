@@ -23,3 +23,6 @@ synth_crossings,41f0049,crossings,,,,,,,,unplaced DEF of the committed netlist; 
 synth_crossings_b589198,b589198,crossings,,,,,,,,8 of 11 items pass after the handshake registers and reset multiplexer cells; the grant pad multiplexer remains
 synth_commit_b589198,b589198,synth,-3.014,-156.00,,,,1411453,42824,reset bypass on multiplexer cells; queue depth 8; equivalent to the RTL
 synth_commit_9ee66f9,9ee66f9,synth,-3.015,-335.49,,,,1412958,42910,queue depth 8; 100 pads and 117 clock gates kept; equivalent to the RTL; scan net check still 17 faults
+pnr_route_a,d65522a,final,-7.369,-1150.35,-0.110,1,0,1033834,58622,make synth netlist of 43055 cells; flow SDC worst at the pads; inside +0.440; core_clk 2.06 ns from the pad and 0.42 ns skew
+pnr_cts_b,d65522a,cts,-7.125,,-0.318,,,,,make synth netlist of 42045 cells; core_clk 2.48 ns from the source on global routes; 1050 hold cells with global route
+pnr_route_b,d65522a,final,-7.438,-687.59,-0.109,3,0,1008456,56782,make synth netlist of 42045 cells; inside +0.246 func; core_clk 1.89 ns from the pad and 0.39 ns skew; pci_clk 1.55 and 0.16
