@@ -151,6 +151,7 @@ module sdram_sched
   logic [N-1:0] free_first;
   logic [N-1:0] alloc;
   logic [N-1:0] line_match;
+  logic take_direct;
 
   always_comb begin
     free_first = '0;
@@ -226,7 +227,6 @@ module sdram_sched
   logic take_special;
   logic take_column;
   logic take_row;
-  logic take_direct;
 
   // Entry i loses to entry j if j is a read and i a write, or j is older
   // in the same direction.
