@@ -20,7 +20,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all lint ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim clean
+.PHONY: all lint ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff clean
 
 all: pnr-place
 
@@ -68,6 +68,32 @@ scan-sim: $(SCAN_DEF) tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
 	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_BUILD)/build.log 2>&1
 	$(SCAN_BUILD)/obj/scan_sim | tee $(SCAN_BUILD)/scan.log | grep -v "^-"
 	tail -n 5 $(SCAN_BUILD)/scan.log | grep -qx "SCAN PASS"
+
+# The project's own checks of the routed chip, for the targets that sign-off
+# does not measure
+FINAL_DEF := $(PNR_BUILD)/zillah_chip.def
+FINAL_SPEF := $(PNR_BUILD)/zillah_chip.spef
+CHECK_SDC := constraints/zillah_chip.func.sdc
+
+checks: $(FINAL_DEF)
+	@failed=0; \
+	echo "== clock insertion and skew"; \
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) \
+	  openroad -no_init -no_splash -exit scripts/check_clock.tcl | grep "^check_clock" || failed=$$((failed + 1)); \
+	echo "== spare cells"; \
+	(cd scripts && python3 check_spares.py ../$(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS))) || failed=$$((failed + 1)); \
+	echo "== decap and utilization"; \
+	(cd scripts && python3 check_decap.py ../$(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS))) || failed=$$((failed + 1)); \
+	echo "== scan shift"; \
+	$(MAKE) -s scan-sim SCAN_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
+	echo "== four-state check after reset"; \
+	$(MAKE) -s xcheck || failed=$$((failed + 1)); \
+	echo "checks: $$failed failed"; test $$failed -eq 0
+
+# Rebuild the chip to GDS and judge it: sign-off, then the own checks
+signoff: pnr-gds pnr-views
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/zillah_chip; status=$$?; \
+	$(MAKE) checks || status=1; exit $$status
 
 # Each of the project's own checks must fail on its deliberate bad input
 check-bad-inputs:
