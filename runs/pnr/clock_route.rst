@@ -156,6 +156,25 @@ pads, and none of it is closed by layout:
 - PCI output enables (``u_pci_io/ad_oe_q`` to ``pci_ad``) miss hold at fast
   by 0.11 ns.
 
+Sign-off's slack and electrical checks on the same DEF (``--only
+slack,electrical``, its own extraction) agree. Of 63 slack items 58 pass:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -5.2545 ns, sd_dq[9] to u_core.u_sdram_io.fall_beat[9]$_DFFE_NP_/D;
+        61 of 10245 endpoints miss
+   fail output_hold/func/fast_1p32V_m40C: -0.47145 ns, u_core.u_pci_io.irdy_oe_q$_DFF_PN0_/Q to pci_irdy_n;
+        43 of 80 endpoints miss
+   fail setup/capture/slow_1p08V_125C: -1.0045 ns, sd_dq[9] to u_core.u_sdram_io.fall_beat[9]$_DFFE_NP_/D
+   fail output_setup/capture/slow_1p08V_125C: -4.0183 ns, u_core.u_mbist.done$_DFFE_PN0P_/Q to pci_gnt_n[0]
+
+The 61 func endpoints are the 16 read capture registers and the PCI input
+registers. In the electrical check only the ports fail, 118 of them with the
+10 pF board load of the constraints against a 2.4 pF limit, which the
+configuration's entry for the pads' outside pins does not cover. Two BIST mask pins of the D-cache column
+were over the slew limit in the run before; repair now keeps a fifth of
+each slew limit in hand, and they pass.
+
 GDS
 ---
 
