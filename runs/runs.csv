@@ -26,3 +26,4 @@ synth_commit_9ee66f9,9ee66f9,synth,-3.015,-335.49,,,,1412958,42910,queue depth 8
 pnr_route_a,d65522a,final,-7.369,-1150.35,-0.110,1,0,1033834,58622,make synth netlist of 43055 cells; flow SDC worst at the pads; inside +0.440; core_clk 2.06 ns from the pad and 0.42 ns skew
 pnr_cts_b,d65522a,cts,-7.125,,-0.318,,,,,make synth netlist of 42045 cells; core_clk 2.48 ns from the source on global routes; 1050 hold cells with global route
 pnr_route_b,d65522a,final,-7.438,-687.59,-0.109,3,0,1008456,56782,make synth netlist of 42045 cells; inside +0.246 func; core_clk 1.89 ns from the pad and 0.39 ns skew; pci_clk 1.55 and 0.16
+pnr_place_b,d65522a,detail_place,0.493,-285.46,-1.070,2,,914889,52766,make synth netlist of 42045 cells; func worst inside the chip at ideal clocks; ports -4.864 func -1.181 shift -2.219 capture (pads)
