@@ -9,31 +9,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set_routing_layers -signal $route_layers -clock $route_layers
 
-# Walk the clock forward from a net, returning its nets and its sink pins
-proc clock_fanout {root} {
-  set nets [list $root]
-  set sinks {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master] || ([string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
-            lappend nets [$out getNet]
-          }
-        }
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return [list $nets $sinks]
-}
-
 # Run a trunk from the pad along the south band and up the macro-free column
 set pad_net [pad_net core_clk p2c]
 set trunk_points {{150 50} {942 50} {942 480} {942 860}}

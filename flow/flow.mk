@@ -1,4 +1,4 @@
-# Layout stages from the synthesized netlist to a placed chip
+# Layout stages from the synthesized netlist to the merged GDS
 
 include tools/pnr.mk
 
