@@ -107,3 +107,8 @@ reason = "In test modes the pad is the tester's BIST start, which mbist synchron
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches where a scan chain passes from the falling-edge capture registers to rising-edge flops, so that shift holds for half a cycle"
+
+# Mutant harness
+[[mutants.keep]]
+module = "bufmgr"
+reason = "tool: the harness writes the variable part-select store into the posted line mask (cur_mask, indexed by the word address) as a part-select with a negative base, which Verilator reads as zeros, so every run fails with no mutant on; kept as written until the harness writes it correctly"
