@@ -48,12 +48,21 @@ if {[llength $pins] == 0} {
   exit 1
 }
 
-# Measure each pin's arrival of the edge that clocks it
-set earliest 1e9
-set latest -1e9
-set first {}
-set last {}
+# Measure from the pad: the clock port's own arrival is the board driver's
+set pad_pin [get_pins u_pad_core_clk/pad]
+set pad_rise [get_property $pad_pin arrival_max_rise]
+set pad_fall [get_property $pad_pin arrival_max_fall]
+puts [format "check_clock: core_clk at the pad, rise %.3f ns, fall %.3f ns" $pad_rise [expr {$pad_fall - $period / 2.0}]]
+
+# Measure each pin's arrival of the edge that clocks it, from the pad
 set missing 0
+foreach edge {rise fall} {
+  set earliest($edge) 1e9
+  set latest($edge) -1e9
+  set first($edge) {}
+  set last($edge) {}
+  set count($edge) 0
+}
 foreach pin $pins {
   set rise [get_property $pin arrival_max_rise]
   set fall [get_property $pin arrival_max_fall]
@@ -61,35 +70,49 @@ foreach pin $pins {
     incr missing
     continue
   }
-  # A register on the inverted clock sees its rising edge half a period late
-  set arrival $rise
+
+  # A register on the inverted clock is clocked by the pad's falling edge
+  set edge rise
+  set arrival [expr {$rise - $pad_rise}]
   if {$fall ne {} && $rise > $fall} {
-    set arrival [expr {$rise - $period / 2.0}]
+    set edge fall
+    set arrival [expr {$rise - $pad_fall}]
   }
-  if {$arrival < $earliest} {
-    set earliest $arrival
-    set first [get_full_name $pin]
+  incr count($edge)
+  if {$arrival < $earliest($edge)} {
+    set earliest($edge) $arrival
+    set first($edge) [get_full_name $pin]
   }
-  if {$arrival > $latest} {
-    set latest $arrival
-    set last [get_full_name $pin]
+  if {$arrival > $latest($edge)} {
+    set latest($edge) $arrival
+    set last($edge) [get_full_name $pin]
   }
 }
-set skew [expr {$latest - $earliest}]
 puts [format "check_clock: %d clock pins, %d without an arrival" [llength $pins] $missing]
-puts [format "check_clock: insertion delay %.3f ns at %s (at most %.1f ns)" $latest $last $insertion_limit]
-puts [format "check_clock: earliest %.3f ns at %s" $earliest $first]
-puts [format "check_clock: skew %.3f ns (at most %.1f ns)" $skew $skew_limit]
+set latest_all -1e9
+set skew_worst 0.0
+foreach edge {rise fall} {
+  if {$count($edge) == 0} {
+    continue
+  }
+  set skew($edge) [expr {$latest($edge) - $earliest($edge)}]
+  puts [format "check_clock: %s-edge sinks %d, insertion %.3f ns at %s, earliest %.3f ns at %s, skew %.3f ns" \
+    $edge $count($edge) $latest($edge) $last($edge) $earliest($edge) $first($edge) $skew($edge)]
+  set latest_all [expr {max($latest_all, $latest($edge))}]
+  set skew_worst [expr {max($skew_worst, $skew($edge))}]
+}
+puts [format "check_clock: insertion delay from the pad %.3f ns (at most %.1f ns)" $latest_all $insertion_limit]
+puts [format "check_clock: skew among sinks of one edge %.3f ns (at most %.1f ns)" $skew_worst $skew_limit]
 set failures 0
 if {$missing > 0} {
   puts "check_clock: FAIL, $missing clock pins have no arrival"
   incr failures
 }
-if {$latest > $insertion_limit} {
+if {$latest_all > $insertion_limit} {
   puts "check_clock: FAIL, insertion delay above $insertion_limit ns"
   incr failures
 }
-if {$skew > $skew_limit} {
+if {$skew_worst > $skew_limit} {
   puts "check_clock: FAIL, skew above $skew_limit ns"
   incr failures
 }
