@@ -27,3 +27,9 @@ pnr_route_a,d65522a,final,-7.369,-1150.35,-0.110,1,0,1033834,58622,make synth ne
 pnr_cts_b,d65522a,cts,-7.125,,-0.318,,,,,make synth netlist of 42045 cells; core_clk 2.48 ns from the source on global routes; 1050 hold cells with global route
 pnr_route_b,d65522a,final,-7.438,-687.59,-0.109,3,0,1008456,56782,make synth netlist of 42045 cells; inside +0.246 func; core_clk 1.89 ns from the pad and 0.39 ns skew; pci_clk 1.55 and 0.16
 pnr_place_b,d65522a,detail_place,0.493,-285.46,-1.070,2,,914889,52766,make synth netlist of 42045 cells; func worst inside the chip at ideal clocks; ports -4.864 func -1.181 shift -2.219 capture (pads)
+verify_reset_core_model,2ea7152,bench,,,,,,,,SDRAM model holds the core reset clause; reset_core 3 errors (DQM 00 after the 30 ns window with no burst); 11 of 12 runs pass
+verify_workload_warm,2ea7152,bench,,,,,,,,bursts start once the copy loop is warm; write_mbps 113.1 to 125.7; 0 READ bursts in the window
+verify_bench,76e7fce,bench,,,,,,,,12 of 12 runs pass on the tree with DQM high outside bursts; write_mbps 125.7; refill_cycles 14; 29.8 s of simulation for all runs
+verify_gatesim,6ac11d2,gatesim,,,,,,,,synthesized netlist (41929 cells): 12 of 12 runs pass from three random starts and all ones; final netlist unreadable (scan_lockup_tie is both a cell and a net)
+verify_coverage,6ac11d2,coverage,,,,,,,,lines 98.2% (2671 of 2720); branches 96.6% (1217 of 1260); no exclusions
+verify_mutants,450847e,mutants,,,,,,,,all 17 of 30 caught (26 needed); control 18 of 20; bufmgr kept as written for a harness fault
