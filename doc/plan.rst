@@ -124,12 +124,17 @@ buffers, and are compared with the synthesized netlist in ``runs/``.
      - reset sequencing of the two domains, test-mode bypass
      - 300
 
-SRAMs, clock gates and synchronizers sit behind the wrappers
-``sram_256x64``, ``sram_64x64``, ``sram_256x32``, ``clock_gate`` (around
-``sg13g2_slgcp_1``) and ``sync_2ff``. ``QUEUE_DEPTH`` in ``zillah_pkg`` is
-planned at 8 and may be set from 4 to 12 after trial synthesis, at about
-300 cells an entry, to come nearest 31,000 cells. Layout adds spare cells,
-clock buffers and hold buffers at the SRAM inputs.
+SRAMs, clock gates, synchronizers and test-mode selections sit behind the
+wrappers ``sram_256x64``, ``sram_64x64``, ``sram_256x32``, ``clock_gate``
+(around ``sg13g2_slgcp_1``), ``sync_2ff`` and ``test_mux`` (around
+``sg13g2_mux2_1``, so that case analysis on ``test_mode`` cuts the unused
+input). ``QUEUE_DEPTH`` in ``zillah_pkg`` was planned at 8, to be set from 4
+to 12 after trial synthesis to come nearest 31,000 cells. Trial synthesis
+gave 42,029 cells at 8 and about 550 cells an entry, so it is set to 4, and
+the chip synthesizes to 41,611 cells, 34% above the estimate; the data
+cache, buffer manager and crossing came out at about twice their planned
+sizes (``runs/synth/trial.rst``). Layout adds spare cells, clock buffers and
+hold buffers at the SRAM inputs.
 
 Memories
 --------
@@ -408,6 +413,18 @@ Capturing two whole core cycles after the launching edge would leave under
 1 ns at the slow corner, and three cycles would fail hold at the fast one,
 which is why the capture uses the falling edge.
 
+The routed chip misses this window by 6.9 ns at the slow corner
+(``runs/pnr/clock_route.rst``). The estimate above leaves out the board
+driver that the constraints put ahead of every input (``sg13g2_buf_8`` into
+the 10 pF board load, 5.0 ns at the slow corner), and the input pad takes
+5.4 ns on the slow edge that driver gives it, against 1.2 ns assumed; the
+``sd_clk`` output path from the toggle register is 7.4 ns. The same driver
+and pad delays make the PCI inputs miss their 7 ns setup by 3.0 to 4.2 ns.
+The window at the pins is fixed by the SDRAM, but these delays grow about
+threefold from the fast to the slow corner, so no fixed capture edge meets
+both corners as the interface is built. A capture clock taken back from the
+``sd_clk`` pad would track them, and is not built.
+
 Resets
 ------
 
@@ -471,8 +488,8 @@ The ring needs 25 pads of 80 um on each edge between 180 um corners, with
      - 25 x 80 um
      - 2,000 um
    * - die side
-     - 2,000 + 2 x 180 + 2 x (70 + 70)
-     - 2,640 um
+     - 2,000 + 2 x 180 + 2 x (70 + 70), plus a 2 um I/O filler between neighbouring pads
+     - 2,690 um
    * - core side inside the pads
      - 2,000 um, less the core power ring
      - about 1,900 um
@@ -549,9 +566,9 @@ Spare cells
 ~~~~~~~~~~~
 
 Spare groups of six cells (two NAND2, a NOR2, an inverter, a MUX2 and a
-flop) lie on a grid of 140 um pitch, so that no point is more than 140 um
-(Manhattan) from a group, with extra groups along every channel and pad
-band where the grid point falls on a macro. They must make up at least 2%
+flop) lie on a grid of 150 um pitch, moved to the nearest free row where a
+grid point falls on a macro, with extra groups along every channel and pad
+band, so that no cell is more than 150 um (Manhattan) from a group. They must make up at least 2%
 of the functional cell instances after clock tree and hold repair (fill,
 decap, tap and antenna cells aside): about 680 cells for 34,000 instances,
 or 114 groups, against about 190 grid points off the macros. Their inputs
