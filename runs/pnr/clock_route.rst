@@ -121,11 +121,11 @@ violation, and its own antenna repair left none:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-``scripts/check_decap.py`` reports 425 row gaps on the routed DEF. All of
-them are false: where a macro splits a row into several segments at one
-height, the script measures each segment against the cells of all the
-segments, so the first cell beyond a segment's end reads as a gap. Clipped
-to their own segments, the gaps number 0. The script is the integrator's.
+``scripts/check_decap.py`` passes on the routed DEF (no row gap that takes
+a decap cell, utilization 42.1%), once it measured each row segment on its
+own; before that it read the cells beyond a segment that a macro splits as
+gaps (425). ``scripts/check_spares.py`` passes too: 331 groups, 3.67% spare
+cells, the farthest cell 141.7 um from a group, no untied input.
 
 Timing of the routed chip
 -------------------------
@@ -179,13 +179,27 @@ GDS
 ---
 
 ``flow/gds.py`` streams the DEF with the platform's layer map and merges
-the kit's cell, pad, bond pad and SRAM layouts (18 s), the kit's
+the kit's cell, pad, bond pad and SRAM layouts (18 s). The kit's
 ``sealring.py`` adds the seal ring at the die edge, its ``filler.py`` fills
-TopMetal1 and TopMetal2, and ``flow/fill.py`` fills Activ, GatPoly and
-Metal1 to Metal5 in tiles. The kit's own metal fill, run first on Metal1 to
-Metal5, took 10.5 minutes and left Metal2 to Metal5 under the 25% local
-density in 10 to 13 windows of 800 um, and Metal2 under the 35% global
-density:
+TopMetal1 and TopMetal2, and ``flow/fill.py`` tiles the rest in 11 minutes:
+
+=========  ===========================  ===============
+Layer      Tiles                        Fill (mm2)
+=========  ===========================  ===============
+Activ      22,078 of 3.4 x 3.4 um       0.255
+GatPoly    2,966 of 5.0 x 1.4 um        0.021
+Metal1     305,120 of 1.0 x 1.0 um      0.305
+Metal2     837,166                      0.837
+Metal3     719,876                      0.720
+Metal4     987,781                      0.988
+Metal5     1,128,157                    1.128
+=========  ===========================  ===============
+
+Activ and GatPoly go outside the cell outlines only, 1.5 um clear of them.
+The metal tiles keep 0.45 um from the wires of their layer and stay off the
+SRAMs and the pad ring. The kit's own metal fill, tried first, took 10.5
+minutes and left Metal2 to Metal5 under the 25% local density in 9 to 13
+windows of 800 um, and Metal2 under the 35% global density:
 
 .. code-block:: text
 
@@ -193,12 +207,33 @@ density:
    density: M2Fil.h 13 markers
    density: M3Fil.h 9 markers
 
-Activ (with 22,278 tiles outside the cells), GatPoly, Metal1 and both top
-metals passed.
+The kit's density deck (``make pnr-density``, 29 minutes) on the final GDS
+still fails 16 markers. Every layer meets its global density but Metal2:
+
+=========  ===========  ==========  ===========================
+Layer      Global       Limits      800 um windows under 25%
+=========  ===========  ==========  ===========================
+Activ      36.7%        35 to 55%   none
+GatPoly    16.2%        at least 15 none
+Metal1     38.2%        35 to 60%   none
+Metal2     28.2%        35 to 60%   10
+Metal3     44.6%        35 to 60%   4
+Metal4     46.2%        35 to 60%   1
+Metal5     45.8%        35 to 60%   none
+TopMetal1  51.5%        25 to 70%   none
+TopMetal2  44.6%        25 to 70%   none
+=========  ===========  ==========  ===========================
+
+Metal2 carries the cells' pin access and most vias, so square tiles of
+1 um with 0.45 um of clearance find little room between them. Narrow fill
+along the free Metal2 tracks, down to the rule's 0.42 um, is the next step;
+it was not tried.
 
 Not done
 --------
 
-The full DRC and LVS decks were not run on the GDS, nor the stricter
-antenna deck. IR drop was not analysed. Sign-off's own slack check is the
+The density rules still fail on Metal2 and, in a few windows, Metal3 and
+Metal4. The full DRC and LVS decks were not run on the GDS, nor the stricter
+antenna deck. IR drop was not analysed. The timing views are from the
+func constraints alone. Sign-off's own slack check is the
 judge of the figures above, which come from the layout tool's extraction.
