@@ -25,7 +25,7 @@ set index 0
 foreach point $trunk_points {
   lassign $point x y
   set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$index]
-  set net [odb::dbNet_create $block clock_trunk_$index]
+  set net [odb::dbNet_create $block clock_trunk_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm X] connect $net

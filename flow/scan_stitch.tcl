@@ -177,7 +177,7 @@ puts "scan enable net: [$scan_en getName]"
 
 # Tie high the reset of each lockup latch
 set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
-set tie_high_net [odb::dbNet_create $block scan_lockup_tie]
+set tie_high_net [odb::dbNet_create $block scan_lockup_tie_net]
 [$tie_high findITerm L_HI] connect $tie_high_net
 
 # Stitch each chain: scan input, flops in order, lockup at an edge change, scan output

@@ -102,7 +102,7 @@ proc add_group {x y reason} {
   set cursor $sx
   set tie_nets {}
   foreach side {a b} {
-    set tie_net [odb::dbNet_create $::block ${prefix}_tie_$side]
+    set tie_net [odb::dbNet_create $::block ${prefix}_tie_${side}_net]
     set tie [odb::dbInst_create $::block $::tie_master ${prefix}_tie_$side]
     [$tie findITerm L_LO] connect $tie_net
     $tie setOrient $orient
