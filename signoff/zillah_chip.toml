@@ -42,6 +42,10 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The kit's extra rules are left out, as a release of over 10,000 cells does
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zillah_chip.func.sdc"]
