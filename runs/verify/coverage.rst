@@ -35,3 +35,7 @@ or listed. The report names the buffer manager first among the uncovered
 points (lines 1059, 1060, 1097 and 1098, and the else arms at lines 318 and
 416 of ``bufmgr.sv`` on that tree), and 45 more lines and 39 more branches
 follow.
+
+Since the refill run was given the read burst rate check, it fails on the
+design (17 target wait states in a 32-word burst), and the coverage check
+stops at that run until the design is mended.
