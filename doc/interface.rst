@@ -144,7 +144,11 @@ and are then disconnected.
 
 Reads are delayed transactions. The first attempt is retried, and the
 bridge fetches the data. A repeat of the same command at the same address
-then bursts from the fetched data at one data phase per clock.
+then bursts from the fetched data at two data phases in every three clocks.
+The target asserts TRDY# for a new word only once it has seen the previous
+one taken, and it sees IRDY# through the input register at its pad, so a
+read burst has one wait state after every second data phase; a master's own
+wait states add to these.
 
 .. list-table::
    :header-rows: 1
