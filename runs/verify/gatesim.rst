@@ -48,13 +48,13 @@ The final netlist cannot be read, so none of its runs start:
 The scan stitching script creates a tie cell and the net that it drives
 under the same name (``scan_lockup_tie``), which Verilog forbids within one
 module. This is a fault of the layout scripts, not of the bench. It stands
-in ``tb/pending`` under ``gatesim:final/build`` until the cell or the net is
+in ``signoff/pending`` under ``gatesim:final/build`` until the cell or the net is
 renamed and the layout rerun.
 
 Read burst rate
 ---------------
 
 The refill run now also fails on the read burst rate (17 target wait states
-in 32 fetched words, see ``tb/pending``), in RTL as well as on the netlist.
+in 32 fetched words), in RTL as well as on the netlist.
 The figures above were taken before that check was added (commit 6ac11d2),
 when all twelve runs passed.

@@ -73,7 +73,7 @@ Figures
 
 The last row comes from a copy of the configuration without the refill run,
 which fails on the read burst rate since that check was added. The committed
-configuration runs no mutant until refill passes (``tb/pending``).
+configuration runs no mutant until refill passes.
 
 Survivors
 ---------
@@ -125,4 +125,4 @@ Survivors
      - open
 
 The control draw passes (18 of 20). The draw over all modules fails with 19
-of 30, seven short of the bar, and stands in ``tb/pending``.
+of 30, seven short of the bar.
