@@ -5,10 +5,10 @@ SHELL := /bin/bash
 
 BUILD := build
 SIGNOFF_CONFIG := signoff/zillah_chip.toml
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LIBS_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-CHECK_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
-  $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
+CHECK_LEFS := $(LIBS_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(LIBS_REF)/sg13g2_io/lef/sg13g2_io.lef \
+  $(foreach master,$(SRAM_MASTERS),$(LIBS_REF)/sg13g2_sram/lef/$(master).lef)
 
 # A stage is redone when an input's content changes, not its date
 HELD_DATES := $(shell python3 scripts/hold_dates.py $(BUILD)/dates.json $(BUILD)/synth/zillah_chip.v)
@@ -28,9 +28,9 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	  --top-module zillah_core +define+FUNCTIONAL \
 	  $(filter-out rtl/zillah_chip.sv,$(RTL_FILES)) \
-	  $(addprefix $(KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
-	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	  $(addprefix $(LIBS_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
+	  $(LIBS_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(LIBS_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LIBS_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # CI: the flow through global placement, scan stitching and legalization,
 # held to the constraints
@@ -54,7 +54,7 @@ ci-early: $(PNR_BUILD)/8_detail.odb
 # so the cells are modelled from their Liberty functions instead.
 SCAN_DEF ?= $(CI_DEF)
 SCAN_BUILD := $(BUILD)/scan
-SCAN_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_LIB := $(LIBS_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 scan-sim: $(SCAN_DEF) tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
 	@mkdir -p $(SCAN_BUILD)
@@ -63,9 +63,9 @@ scan-sim: $(SCAN_DEF) tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIB); write_verilog -noattr $(SCAN_BUILD)/cells.v"
 	verilator --binary --timing -j 6 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-MULTIDRIVEN -DFUNCTIONAL \
 	  --top-module scan_shift_tb --Mdir $(SCAN_BUILD)/obj -o scan_sim tb/scan_shift_tb.sv $(SCAN_BUILD)/netlist.v \
-	  $(SCAN_BUILD)/cells.v tb/models/sg13g2_slgcp_1.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
-	  $(addprefix $(KIT)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
-	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_BUILD)/build.log 2>&1
+	  $(SCAN_BUILD)/cells.v tb/models/sg13g2_slgcp_1.v $(LIBS_REF)/sg13g2_io/verilog/sg13g2_io.v \
+	  $(addprefix $(LIBS_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
+	  $(LIBS_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_BUILD)/build.log 2>&1
 	$(SCAN_BUILD)/obj/scan_sim | tee $(SCAN_BUILD)/scan.log | grep -v "^-"
 	tail -n 5 $(SCAN_BUILD)/scan.log | grep -qx "SCAN PASS"
 
