@@ -35,3 +35,4 @@ verify_coverage,6ac11d2,coverage,,,,,,,,lines 98.2% (2671 of 2720); branches 96.
 verify_mutants,450847e,mutants,,,,,,,,all 17 of 30 caught (26 needed); control 18 of 20; bufmgr kept as written for a harness fault
 verify_mutants_status,57d6d99,mutants,,,,,,,,refill left out (read burst rate fault); all 19 of 30 caught (26 needed); control 18 of 20
 verify_bench_read_rate,57d6d99,bench,,,,,,,,sign-off bench: 11 of 12 runs pass; refill fails on 17 target wait states in a 32-word read burst; write_mbps 125.7; 20.7 s of simulation for all runs
+verify_bench_read_rate_b,2f1f0a4,bench,,,,,,,,11 of 12 runs pass; refill: 2 of 17 target wait states in a 32-word read burst follow fewer than two data phases (the last phase)

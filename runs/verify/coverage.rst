@@ -37,5 +37,5 @@ points (lines 1059, 1060, 1097 and 1098, and the else arms at lines 318 and
 follow.
 
 Since the refill run was given the read burst rate check, it fails on the
-design (17 target wait states in a 32-word burst), and the coverage check
+design (the last data phase of a 32-word burst follows two wait states), and the coverage check
 stops at that run until the design is mended.

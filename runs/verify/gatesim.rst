@@ -54,7 +54,9 @@ renamed and the layout rerun.
 Read burst rate
 ---------------
 
-The refill run now also fails on the read burst rate (17 target wait states
-in 32 fetched words), in RTL as well as on the netlist.
+The refill run now also checks the read burst rate against the interface
+specification (two data phases in every three clocks, one wait state after
+every second data phase). It fails in RTL: the last data phase of a 32-word
+burst follows two wait states after a single phase (2 of 17 wait states).
 The figures above were taken before that check was added (commit 6ac11d2),
 when all twelve runs passed.
