@@ -10,42 +10,50 @@ standard cells and ten SRAMs on a 2.69 mm square die.
 
 ![Routed chip](doc/layout_routed.png)
 
-The chip is **not signed off**. The RTL, its testbench and the protocol
-models pass; the chip is routed with no router violation and streamed to
-GDS with seal ring and fill; the pad-bound timing paths, the density fill
-and the full sign-off run are open (below).
+The chip is **not signed off**. The protocol models pass, eleven of the
+twelve testbench runs pass, and the chip is routed with no router violation
+and streamed to GDS with seal ring and fill. The pad-bound timing paths,
+one read-burst fault, the mutant count, the density fill, two scan chains
+and the DRC and LVS decks are open (below).
 
 ## Targets and results
 
-Figures come from commit `f86ad2c` (RTL, bench, synthesis) and from the
-layout run recorded in `runs/pnr/clock_route.rst` (commit `968b725`, an
-earlier netlist of the same RTL but for the queue depth and the reset
-changes since). The sign-off command's own figures are in
-`runs/signoff.rst`.
+The RTL, bench and synthesis figures come from commit `2ae2088`. The
+layout figures come from the whole-flow run of `make signoff` in a fresh
+clone, whose layout was built at commit `f54788a` and judged at `194d71f`
+(same RTL and layout scripts); `runs/signoff.rst` holds excerpts of that
+sign-off run and of CI.
 
 | target | limit | measured | status |
 | --- | --- | --- | --- |
 | posted-write throughput at the SDRAM pins (`bench_write_mbps`) | at least 125 MB/s | 125.7 MB/s | met |
-| row-hit refill, miss request to word at the processor (`bench_refill_cycles`) | at most 14 cycles | 14 | met |
-| testbench runs on the RTL | 12 of 12 | 12 of 12 pass | met |
+| row-hit refill, miss request to word at the processor (`bench_refill_cycles`) | at most 14 cycles | 14 (printed by the refill run, which fails on another check) | met, not taken by sign-off |
+| testbench runs on the RTL | 12 of 12 | 11 of 12 (refill: read bursts of fetched data have extra wait states at the last phase) | open |
+| gate-level runs, synthesized and final netlist | all, from four starts | all but refill | open |
+| line and branch coverage | at least 90% | 98.2% and 96.6% (commit `6ac11d2`, every run passing then) | not run on the last tree |
+| mutants caught | 26 of 30, 14 of 20 | 19 of 30, 18 of 20 (refill run left out) | open |
 | standard cells after synthesis | about 31,000 (estimate) | 41,611 (queue depth 4) | 34% over the estimate, reported |
 | cells against the locked ceiling | 62,000 | 41,611 | met |
-| core clock insertion from the pad | at most 3.5 ns | 2.99 ns (1.89 ns rising-edge sinks) | met |
-| core clock skew, sinks of one edge | at most 0.6 ns | 0.39 ns | met |
-| spare cells | at least 2%, every cell within 150 um, inputs tied | 3.55%, 139 um, all tied | met |
-| decap in every gap wide enough for one | no gap | 0 gaps | met |
-| core utilization | at most 53% | 42.7% (the ring sets the die) | met |
-| setup slack inside the chip, slow corner | not negative | +0.44 ns (func) | met |
-| setup slack at the pads | not negative | -6.9 ns (SDRAM read), -3.0 to -4.2 ns (PCI inputs) | open |
-| hold slack, fast corner | not negative | -0.11 ns (PCI output enables) | open |
+| core clock insertion from the pad | at most 3.5 ns | 3.15 ns (falling-edge sinks), 2.03 ns (rising) | met |
+| core clock skew, sinks of one edge | at most 0.6 ns | 0.32 ns | met |
+| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.515 ns at the falling-edge capture registers | open |
+| spare cells | at least 2%, every cell within 150 um, inputs tied | 3.57%, 139 um, all tied | met |
+| decap in every gap wide enough for one | no gap | 0 gaps, 166,748 decap cells | met |
+| core utilization | at most 53% | 42.3% (the ring sets the die) | met |
+| setup and hold inside the chip, both corners | not negative | met in every mode | met |
+| setup and hold at the pads | not negative | -5.25 ns SDRAM read, PCI inputs, -0.52 ns PCI output-enable hold (fast), -4.53 ns memory test flags in capture | open |
+| port loads within the pads' limits (sign-off electrical) | 2.4 pF | 10 pF on 118 ports | open |
+| equivalence of the final netlist with the RTL | proved | proved with test_mode at 0 | met |
+| clock-domain crossings | every crossing listed | 8 of 9 items (scan outputs loop back through their pads in capture) | open |
 | router violations, antennas | none | 0, 0 | met |
-| metal density after fill | kit rules | Metal2 to Metal5 below in 10 to 13 windows | open |
-| static IR drop at 1.25 times the workload power | at most 2% per rail | not analysed | open |
+| metal density after fill | kit rules | Metal2 at 28.2% against 35%, 15 windows under 25% | open |
+| static IR drop at 1.25 times the workload power | at most 2% per rail | no own check yet | open |
 | scan shift through every chain | 8 chains | 6 pass, chains 0 and 7 pass no bit | open |
-| DRC and LVS on the final GDS | clean | see `runs/signoff.rst` | open |
+| DRC and LVS on the final GDS | clean | not finished in this session | open |
 
-What is open stands with its figure and reason in `signoff/pending` and
-`tb/pending`.
+The chip is not signed off: only SIGNOFF PASS from the `signoff`
+command, which the project needs installed, counts. Every open item stands
+with its figure and reason in `signoff/pending`.
 
 ## Building
 
