@@ -36,3 +36,5 @@ verify_mutants,450847e,mutants,,,,,,,,all 17 of 30 caught (26 needed); control 1
 verify_mutants_status,57d6d99,mutants,,,,,,,,refill left out (read burst rate fault); all 19 of 30 caught (26 needed); control 18 of 20
 verify_bench_read_rate,57d6d99,bench,,,,,,,,sign-off bench: 11 of 12 runs pass; refill fails on 17 target wait states in a 32-word read burst; write_mbps 125.7; 20.7 s of simulation for all runs
 verify_bench_read_rate_b,2f1f0a4,bench,,,,,,,,11 of 12 runs pass; refill: 2 of 17 target wait states in a 32-word read burst follow fewer than two data phases (the last phase)
+release_layout,f54788a,final,-5.251,,-0.519,0,,1015131,41611,make signoff in a fresh clone; slack from sign-off at 194d71f (pads only; inside met); core_clk 3.154 ns from the pad (falling-edge sinks) and 0.322 ns skew; spares 3.57%; 0 decap gaps; utilization 42.3%
+ci_2ae2088,2ae2088,ci,,,,,,,,.ci/run on a fresh clone in 10 minutes; bench and mutants open on the refill run; placed netlist equivalent; early sign-off 3 of 3; floorplan check 19 of 19
