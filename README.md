@@ -10,6 +10,8 @@ standard cells and ten SRAMs on a 2.69 mm square die.
 
 ![Routed chip](doc/layout_routed.png)
 
+The routed chip of the whole-flow run, layout built at commit `f54788a`.
+
 The chip is **not signed off**. The protocol models pass, eleven of the
 twelve testbench runs pass, and the chip is routed with no router violation
 and streamed to GDS with seal ring and fill. The pad-bound timing paths,
