@@ -22,9 +22,12 @@ Results by check
    * - design, size, structure, placement, antenna, parasitics
      - pass
      - bond pads have no Liberty and no antenna values, so their pins are not judged
-   * - equiv, corners, grid, macros, sdc, constrained, exceptions, power
+   * - equiv, rtl, corners, grid, macros, sdc, constrained, exceptions, power
      - pass
-     - equivalence holds with ``test_mode`` at 0; the multicycle paths rest on the pad-phase assertions in ``rtl/sdram_io.sv``
+     - equivalence with the synthesized netlist and with the RTL holds with ``test_mode`` at 0; the multicycle paths rest on the pad-phase assertions in ``rtl/sdram_io.sv``
+   * - ir
+     - pass
+     - static drop at the workload's power, fed at the four pads of each rail: VDD 6.35 mV (0.53%), VSS 4.98 mV (0.41%), against 1.6%
    * - bench
      - 11 of 12 runs pass
      - refill fails on the target's read burst timing (open)
@@ -117,6 +120,6 @@ CI
 Not run in this session
 -----------------------
 
-The IR, routing, DRC and LVS items of this run, and the goals, faults and
+The routing, DRC and LVS items of this run, and the goals, faults and
 record checks, had not finished when the figures above were taken; the open
 list and the README say which targets stay unjudged.

@@ -45,10 +45,11 @@ sign-off run and of CI.
 | setup and hold inside the chip, both corners | not negative | met in every mode | met |
 | setup and hold at the pads | not negative | -5.25 ns SDRAM read, PCI inputs, -0.52 ns PCI output-enable hold (fast), -4.53 ns memory test flags in capture | open |
 | port loads within the pads' limits (sign-off electrical) | 2.4 pF | 10 pF on 118 ports | open |
-| equivalence of the final netlist with the RTL | proved | proved with test_mode at 0 | met |
+| equivalence of the final netlist with the synthesized netlist and the RTL | proved | proved with test_mode at 0 | met |
 | clock-domain crossings | every crossing listed | 8 of 9 items (scan outputs loop back through their pads in capture) | open |
 | router violations, antennas | none | 0, 0 | met |
 | metal density after fill | kit rules | Metal2 at 28.2% against 35%, 15 windows under 25% | open |
+| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.53%, VSS 0.41% | met |
 | static IR drop at 1.25 times the workload power | at most 2% per rail | no own check yet | open |
 | scan shift through every chain | 8 chains | 6 pass, chains 0 and 7 pass no bit | open |
 | DRC and LVS on the final GDS | clean | not finished in this session | open |
