@@ -58,8 +58,7 @@ SCAN_LIB := $(LIBS_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 scan-sim: $(SCAN_DEF) tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
 	@mkdir -p $(SCAN_BUILD)
-	PLACED_DEF=$(SCAN_DEF) PLACED_NETLIST=$(SCAN_BUILD)/layout.v openroad -no_init -no_splash -exit scripts/write_placed_netlist.tcl
-	python3 scripts/unclash_netlist.py $(SCAN_BUILD)/layout.v $(SCAN_BUILD)/netlist.v
+	PLACED_DEF=$(SCAN_DEF) PLACED_NETLIST=$(SCAN_BUILD)/netlist.v openroad -no_init -no_splash -exit scripts/write_placed_netlist.tcl
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIB); write_verilog -noattr $(SCAN_BUILD)/cells.v"
 	verilator --binary --timing -j 6 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-MULTIDRIVEN -DFUNCTIONAL \
 	  --top-module scan_shift_tb --Mdir $(SCAN_BUILD)/obj -o scan_sim tb/scan_shift_tb.sv $(SCAN_BUILD)/netlist.v \

@@ -88,8 +88,9 @@ The same run's own checks on the routed chip:
    xcheck: 129 checks, 0 with an unknown control output
    XCHECK PASS
 
-Each own check was seen to fail: the clock check on the trial placement
-(0.817 ns of skew with every sink counted together), the spare check on the
+Each own check was seen to fail: an earlier form of the clock check, which
+counted the sinks of both edges together, on the trial placement (0.817 ns
+of skew; the present form has not been run on a bad input), the spare check on the
 first placement (322 untied spare flop clocks) and on
 ``tests/cases/spares_bad.def``, the decap check on the placed chip before
 decap and on ``tests/cases/decap_bad.def``, and the scan shift simulation
