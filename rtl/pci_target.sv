@@ -133,7 +133,6 @@ module pci_target
   logic live_now;
   logic certain;
   logic uncertain;
-  logic can_final;
   logic expire;
   logic attempt;
   logic claim;
@@ -190,7 +189,6 @@ module pci_target
   assign live_now = live_q && !transferred;
   assign certain = trdy_next && irdy && !done;
   assign uncertain = trdy_next && !certain;
-  assign can_final = !trdy_next && !stop_next && irdy && !done;
   assign word_final = rd_msg.last || !reg_q && addr_q == WINDOW_END
                    || order_q != 2'b00;
 
@@ -287,7 +285,7 @@ module pci_target
       end else if (core_down || !rd_valid) begin
         out_stop = 1'b1;
         state_next = T_STOP;
-      end else if (!word_final || can_final) begin
+      end else begin
         read_pop = 1'b1;
         out_trdy = 1'b1;
         out_stop = word_final;
