@@ -63,6 +63,8 @@ module clock_reset (
   logic core_both_n;
   logic pci_both_stage;
   logic pci_both_n;
+  logic core_both_rst_n;
+  logic pci_both_rst_n;
 
   // Reset both domains at once while both pins are low, as at power-up.
   // Each domain takes the condition through a reset synchronizer, so that
@@ -88,6 +90,23 @@ module clock_reset (
       pci_both_n <= pci_both_stage;
     end
   end
+
+  // Take the handshake registers' reset from the pins in test modes. They
+  // share scan chains with the power-up synchronizers, whose shifted zeros
+  // would otherwise clear them during shift.
+  test_mux u_core_both_mux (
+    .functional(core_both_n),
+    .test(rst_n),
+    .test_mode(test_mode),
+    .selected(core_both_rst_n)
+  );
+
+  test_mux u_pci_both_mux (
+    .functional(pci_both_n),
+    .test(pci_rst_n),
+    .test_mode(test_mode),
+    .selected(pci_both_rst_n)
+  );
 
   // Sample both pins in both domains. The synchronizers have no reset of
   // their own because they are what brings the domains out of reset.
@@ -120,8 +139,8 @@ module clock_reset (
   );
 
   // Core phase: stop the PCI side, reset, release
-  always_ff @(posedge core_clk or negedge core_both_n) begin
-    if (!core_both_n) begin
+  always_ff @(posedge core_clk or negedge core_both_rst_n) begin
+    if (!core_both_rst_n) begin
       core_phase <= RESET;
     end else begin
       case (core_phase)
@@ -159,8 +178,8 @@ module clock_reset (
   end
 
   // Register every level that crosses, so that no decode can glitch into a synchronizer
-  always_ff @(posedge core_clk or negedge core_both_n) begin
-    if (!core_both_n) begin
+  always_ff @(posedge core_clk or negedge core_both_rst_n) begin
+    if (!core_both_rst_n) begin
       core_reset_q <= 1'b1;
       core_clear_q <= 1'b1;
       core_stop <= 1'b1;
@@ -176,8 +195,8 @@ module clock_reset (
   assign core_ack = core_sees_pci_stop && core_quiet[3];
 
   // PCI phase, the mirror image of the core's
-  always_ff @(posedge pci_clk or negedge pci_both_n) begin
-    if (!pci_both_n) begin
+  always_ff @(posedge pci_clk or negedge pci_both_rst_n) begin
+    if (!pci_both_rst_n) begin
       pci_phase <= RESET;
     end else begin
       case (pci_phase)
@@ -214,8 +233,8 @@ module clock_reset (
     end
   end
 
-  always_ff @(posedge pci_clk or negedge pci_both_n) begin
-    if (!pci_both_n) begin
+  always_ff @(posedge pci_clk or negedge pci_both_rst_n) begin
+    if (!pci_both_rst_n) begin
       pci_reset_q <= 1'b1;
       pci_clear_q <= 1'b1;
       pci_stop <= 1'b1;
