@@ -19,3 +19,11 @@ set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdfrbp*" *]
 if {[llength $scan_flops]} {
   set_disable_timing -from CLK -to SCD $scan_flops
 }
+
+# Give the memory test flags two core cycles to their pins. Each flag holds
+# for the cycle after it changes (assertions in mbist), and the output pads
+# alone take about 5.5 ns into the board load, more than the tester's budget
+# of three quarters of a cycle.
+set bist_flags [get_cells {u_core.u_mbist.done* u_core.u_mbist.fail*}]
+set_multicycle_path -setup 2 -from $bist_flags -to [get_ports {pci_gnt_n[*]}]
+set_multicycle_path -hold 1 -from $bist_flags -to [get_ports {pci_gnt_n[*]}]

@@ -211,4 +211,9 @@ module mbist
     end
   end
 
+  // Each flag holds for the cycle after it changes, which the two-cycle
+  // path from the flags to their test pins relies on
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(done) |=> $stable(done));
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(fail) |=> $stable(fail));
+
 endmodule
