@@ -107,6 +107,14 @@ from = ["pci_req_n[1]"]
 to = ["u_core.u_pci_io.bus_req_n"]
 reason = "In test modes the pad is the tester's BIST start, which mbist synchronizes; the PCI request register also samples it, but only the arbiter reads that register and the test multiplexers keep its grants off the pads"
 
+# Scan outputs looping back in capture
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_core.*"]
+to = ["u_core.u_pci_io.bus_ad"]
+reason = "In test mode the last registers of the core scan chains drive pci_ad[13:8], and each pad's receiver returns that value into the PCI input register of its bit. Those registers hold no function in test mode, and the tester pulses one clock at a time in capture, so the value they take is stable"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
