@@ -194,3 +194,21 @@ Second review
      - serious
      - Refresh is forced once five are owed (77.5 us).
      - bench SDRAM model's tRAS check, bench ``workload``
+
+Open finding
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 3.1
+     - In a read burst of fetched data, a master deasserts IRDY# right after a completed data phase. The target sees IRDY# one clock late, has already asserted TRDY# for the next word, and deasserts TRDY# for one clock before that phase completes, which PCI does not allow. The word is held on AD and transferred on the next phase with TRDY#, so no data is lost or repeated.
+     - moderate
+     - None in this revision. Holding TRDY# needs the unregistered IRDY# from the pad to select the next word (a path from the pin to 33 registers inside the 7 ns input budget), or a burst rate of one data phase in three clocks.
+     - not covered: the bench's master never inserts wait states in a read burst

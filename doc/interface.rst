@@ -148,7 +148,10 @@ then bursts from the fetched data at two data phases in every three clocks.
 The target asserts TRDY# for a new word only once it has seen the previous
 one taken, and it sees IRDY# through the input register at its pad, so a
 read burst has one wait state after every second data phase; a master's own
-wait states add to these.
+wait states add to these. Note that a master which deasserts IRDY# right
+after a completed phase of such a burst sees TRDY# deasserted for one clock
+before the next phase completes. PCI does not allow this, and the word is
+then transferred on the following phase.
 
 .. list-table::
    :header-rows: 1
