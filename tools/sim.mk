@@ -29,7 +29,7 @@ VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wn
   $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS))
 
 # The runs stay out of .PHONY, which would skip the pattern rule below
-.PHONY: bench bench-build xcheck
+.PHONY: bench bench-build xcheck xcheck-bad
 
 bench-build: $(BENCH_BIN)
 
@@ -53,9 +53,17 @@ bench: $(BENCH_BIN)
 	  echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed"; test $$failed -eq 0
 
 # four-state check: no control output unknown after reset
+XCHECK_DIR ?= $(BENCH_DIR)/xcheck
+XCHECK_ARGS ?=
+
 xcheck:
-	@mkdir -p $(BENCH_DIR)/xcheck
+	@mkdir -p $(XCHECK_DIR)
 	$(POPPY) sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top xcheck_tb --seed 1 --threads 1 --build-threads $(SIM_JOBS) \
-	  $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS)) $(OWN_MODELS) $(RTL_FILES) tb/pci_bus.sv tb/xcheck_tb.sv \
-	  > $(BENCH_DIR)/xcheck/xcheck.log 2>&1; status=$$?; tail -5 $(BENCH_DIR)/xcheck/xcheck.log; \
-	  test $$status -eq 0 && tail -1 $(BENCH_DIR)/xcheck/xcheck.log | grep -qx "XCHECK PASS"
+	  $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS)) $(OWN_MODELS) $(RTL_FILES) tb/pci_bus.sv tb/xcheck_tb.sv $(XCHECK_ARGS) \
+	  > $(XCHECK_DIR)/xcheck.log 2>&1; status=$$?; tail -5 $(XCHECK_DIR)/xcheck.log; \
+	  test $$status -eq 0 && tail -1 $(XCHECK_DIR)/xcheck.log | grep -qx "XCHECK PASS"
+
+# the same check with RAS# held unknown must fail
+xcheck-bad:
+	! $(MAKE) -s xcheck XCHECK_DIR=$(BENCH_DIR)/xcheck_bad XCHECK_ARGS=+bad_input
+	grep -q "unknown control output" $(BENCH_DIR)/xcheck_bad/xcheck.log
