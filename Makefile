@@ -51,22 +51,35 @@ ci-early: $(PNR_BUILD)/8_detail.odb
 
 # Scan shift through every chain of the laid-out netlist. The kit's cell
 # models time their data through specify blocks that the simulator ignores,
-# so the cells are modelled from their Liberty functions instead.
+# so the cells are modelled from their Liberty functions instead. The chain
+# file comes from the stitching, beside the layout.
 SCAN_DEF ?= $(CI_DEF)
 SCAN_BUILD := $(BUILD)/scan
 SCAN_LIB := $(LIBS_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_CHAINS = $(dir $(SCAN_DEF))scan_chains.txt
 
-scan-sim: $(SCAN_DEF) tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v
+scan-sim: $(SCAN_DEF) tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v scripts/write_placed_netlist.tcl
 	@mkdir -p $(SCAN_BUILD)
-	PLACED_DEF=$(SCAN_DEF) PLACED_NETLIST=$(SCAN_BUILD)/netlist.v openroad -no_init -no_splash -exit scripts/write_placed_netlist.tcl
+	PLACED_DEF=$(SCAN_DEF) PLACED_NETLIST=$(SCAN_BUILD)/netlist.v PLACED_EDIT=$(SCAN_EDIT) \
+	  openroad -no_init -no_splash -exit scripts/write_placed_netlist.tcl
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIB); write_verilog -noattr $(SCAN_BUILD)/cells.v"
-	verilator --binary --timing -j 6 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-MULTIDRIVEN -DFUNCTIONAL \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-MULTIDRIVEN -DFUNCTIONAL \
 	  --top-module scan_shift_tb --Mdir $(SCAN_BUILD)/obj -o scan_sim tb/scan_shift_tb.sv $(SCAN_BUILD)/netlist.v \
 	  $(SCAN_BUILD)/cells.v tb/models/sg13g2_slgcp_1.v $(LIBS_REF)/sg13g2_io/verilog/sg13g2_io.v \
 	  $(addprefix $(LIBS_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
-	  $(LIBS_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_BUILD)/build.log 2>&1
-	$(SCAN_BUILD)/obj/scan_sim | tee $(SCAN_BUILD)/scan.log | grep -v "^-"
+	  $(LIBS_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(SCAN_BUILD)/build.log; exit 1; }
+	$(SCAN_BUILD)/obj/scan_sim +chains=$(SCAN_CHAINS) | tee $(SCAN_BUILD)/scan.log | grep -v "^-"
 	tail -n 5 $(SCAN_BUILD)/scan.log | grep -qx "SCAN PASS"
+
+# The same simulation with the scan enable of one register on chain 2 tied
+# low must fail on that chain
+.PHONY: scan-sim-bad
+scan-sim-bad: $(SCAN_DEF) tests/cases/scan_enable_tied_low.tcl
+	rm -f $(BUILD)/scan_bad/scan.log
+	! $(MAKE) -s scan-sim SCAN_BUILD=$(BUILD)/scan_bad SCAN_EDIT=tests/cases/scan_enable_tied_low.tcl
+	grep -q "^scan_shift_tb: chain 2 FAIL" $(BUILD)/scan_bad/scan.log
+	@echo "scan-sim-bad: chain 2 failed on tests/cases/scan_enable_tied_low.tcl, as it must"
 
 # The project's own checks of the routed chip, for the targets that sign-off
 # does not measure

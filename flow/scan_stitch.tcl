@@ -230,11 +230,13 @@ if {$lockups} {
 }
 puts "lockup latches: $lockups"
 
-# Write the chain order for the shift simulation and the checks
+# Write the chain order, with each register's clock edge, for the shift
+# simulation and the checks
 set order [open $build_dir/scan_chains.txt w]
 for {set index 0} {$index < [llength $chains]} {incr index} {
   foreach inst [lindex $chains $index] {
-    puts $order "$index [$inst getName]"
+    set edge [expr {[lsearch -exact $falling $inst] >= 0 ? "fall" : "rise"}]
+    puts $order "$index [$inst getName] $edge"
   }
 }
 close $order

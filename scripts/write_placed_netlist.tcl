@@ -1,6 +1,7 @@
 # Netlist of a placed chip
 
 # PLACED_DEF is the placed chip and PLACED_NETLIST the Verilog to write.
+# PLACED_EDIT, where set, names a script that spoils the netlist on purpose.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Read the cell views
@@ -12,9 +13,17 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist R
 }
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
-# Write the logic of the placed chip, without fill, taps and supplies
+# Read the placed chip
 puts "write_placed_netlist: reading $::env(PLACED_DEF)"
 read_def $::env(PLACED_DEF)
+
+# Apply a deliberate fault for a check's bad-input case
+if {[info exists ::env(PLACED_EDIT)] && $::env(PLACED_EDIT) ne {}} {
+  puts "write_placed_netlist: applying $::env(PLACED_EDIT)"
+  source $::env(PLACED_EDIT)
+}
+
+# Write the logic of the placed chip, without fill, taps and supplies
 set dropped {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
