@@ -14,6 +14,36 @@ proc overflow_count {report} {
   return $count
 }
 
+# Put three delay cells ahead of each PCI output enable. PCI outputs must
+# hold for 2 ns after the clock at the pin, and at the fast corner the
+# enable register, its tree and the pad give about 1.5 ns. Hold repair
+# leaves the nets into the pads alone, so the cells go in here.
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $pci_enable_delay_cell]
+set delayed 0
+foreach pad [$block getInsts] {
+  if {![regexp {pci_} [$pad getName]] || ![regexp {^sg13g2_IOPadInOut} [[$pad getMaster] getName]]} {
+    continue
+  }
+  set enable [$pad findITerm c2p_en]
+  lassign [[[[$enable getNet] getFirstOutput] getInst] getLocation] x y
+  for {set stage 0} {$stage < $pci_enable_delay_stages} {incr stage} {
+    set name "pci_enable_delay_${delayed}_$stage"
+    set cell [odb::dbInst_create $block $delay_master $name]
+    set delayed_net [odb::dbNet_create $block "${name}_out"]
+    set source [$enable getNet]
+    $enable disconnect
+    $enable connect $delayed_net
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $delayed_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr delayed
+}
+detailed_placement
+puts "PCI output enables delayed: $delayed"
+
 # Route, then repair setup and hold on the routes' parasitics
 global_route -congestion_report_file $build_dir/10_groute_first.rpt -allow_congestion
 puts "overflowed gcells after the first route: [overflow_count $build_dir/10_groute_first.rpt]"

@@ -86,6 +86,7 @@ set route_layers Metal2-Metal5
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
+set clock_fanout_limit 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
 set clock_trunk_levels 4
@@ -94,6 +95,10 @@ set clock_trunk_levels 4
 # nothing at the sign-off extraction.
 set setup_margin 0.0
 set hold_margin 0.1
+
+# PCI output enables, about 0.3 ns a cell at the fast corner
+set pci_enable_delay_cell sg13g2_dlygate4sd3_1
+set pci_enable_delay_stages 3
 
 # Keep a fifth of the slew limit and a tenth of the load limit in hand at
 # global route, because the extraction of the routed chip put two SRAM
