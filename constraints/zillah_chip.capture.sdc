@@ -20,10 +20,14 @@ if {[llength $scan_flops]} {
   set_disable_timing -from CLK -to SCD $scan_flops
 }
 
-# Give the memory test flags two core cycles to their pins. Each flag holds
-# for the cycle after it changes (assertions in mbist), and the output pads
-# alone take about 5.5 ns into the board load, more than the tester's budget
-# of three quarters of a cycle.
+# Give the memory test flags and the core scan outputs two core cycles to
+# their pins. The output pads alone take about 5.5 ns into the board load,
+# more than the tester's three quarters of a cycle. Each flag holds for the
+# cycle after it changes (assertions in mbist), and the tester reads the
+# flags, and compares the scan outputs, no sooner than two core cycles after
+# a change or a capture edge.
 set bist_flags [get_cells {u_core.u_mbist.done* u_core.u_mbist.fail*}]
 set_multicycle_path -setup 2 -from $bist_flags -to [get_ports {pci_gnt_n[*]}]
 set_multicycle_path -hold 1 -from $bist_flags -to [get_ports {pci_gnt_n[*]}]
+set_multicycle_path -setup 2 -from [get_clocks core_clk] -to $core_scan_out
+set_multicycle_path -hold 1 -from [get_clocks core_clk] -to $core_scan_out

@@ -383,7 +383,11 @@ PCI output is turned off.
    * - ``pci_gnt_n[0]``, ``pci_gnt_n[1]``
      - memory test done, memory test failed
 
-Scan shift runs at 25 MHz on ``core_clk`` and ``pci_clk``. The resets come
+Scan shift runs at 25 MHz on ``core_clk`` and ``pci_clk``. Capture may
+pulse ``core_clk`` at its functional rate, and you compare the scan outputs
+only while shifting, so no sooner than two core clock periods after the last
+capture edge. The memory test flags change once a test, and you read them
+no sooner than two core clock periods after they change. The resets come
 straight from their pins in test mode. The memory test runs March C- on all
 ten SRAMs.
 
