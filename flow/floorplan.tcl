@@ -120,6 +120,26 @@ place_bondpad -bond bondpad_70x70 -offset [list [expr {($io_width - $bond_size) 
   $signal_and_supply_pads
 remove_io_rows
 
+# Move each signal port's pin from TopMetal2 down to Metal5 of its bond pad.
+# The bond pad is drawn on every layer from Metal2 up, and signals stay at
+# Metal5 and below, with TopMetal1 and TopMetal2 left to the supplies.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $port_layer {*}$corners
+      incr moved
+    }
+  }
+}
+puts "signal port pins on Metal5: $moved"
+
 # Write the pad table for the hand-off
 set table [open $build_dir/pad_positions.csv w]
 puts $table "edge,slot,instance,port,master,pad_x_um,pad_y_um,bond_x_um,bond_y_um"
