@@ -30,11 +30,25 @@ if {$spef_file ne "-"} {
 }
 set_propagated_clock [all_clocks]
 
-# Collect the clock pins of every register and SRAM on core_clk
+# Collect the clock pins of every register and SRAM but those on pci_clk
+# and the spare flops, whose clocks are tied. A register that no clock
+# reaches stays in the list and counts as a pin without an arrival.
 set period [get_property [get_clocks core_clk] period]
+set pci_registers {}
+foreach register [all_registers -clock pci_clk] {
+  dict set pci_registers [get_full_name $register] 1
+}
 set pins {}
-foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock==1"] {
-  lappend pins $pin
+foreach register [all_registers] {
+  set name [get_full_name $register]
+  if {[dict exists $pci_registers $name] || [string match spare_* $name]} {
+    continue
+  }
+  foreach port [get_lib_pins -of_objects [get_lib_cells -of_objects $register]] {
+    if {[get_property $port is_register_clock]} {
+      lappend pins [get_pins $name/[get_property $port name]]
+    }
+  }
 }
 foreach inst [get_cells -hierarchical *] {
   if {[get_property $inst ref_name] in $srams} {
