@@ -87,11 +87,19 @@ FINAL_DEF := $(PNR_BUILD)/zillah_chip.def
 FINAL_SPEF := $(PNR_BUILD)/zillah_chip.spef
 CHECK_SDC := constraints/zillah_chip.func.sdc
 
+# The IR check takes the workload's pin activity from the sign-off run
+IR_ACTIVITY := $(BUILD)/signoff/zillah_chip/activity/activity.tcl
+CHECK_BUILD := $(BUILD)/checks
+
 checks: $(FINAL_DEF)
-	@failed=0; \
+	@set -o pipefail; failed=0; \
 	echo "== clock insertion and skew"; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) \
 	  openroad -no_init -no_splash -exit scripts/check_clock.tcl | grep "^check_clock" || failed=$$((failed + 1)); \
+	echo "== IR drop at 1.25 times the workload power"; \
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_ACTIVITY=$(IR_ACTIVITY) \
+	  CHECK_DIR=$(CHECK_BUILD)/ir openroad -no_init -no_splash -exit scripts/check_ir.tcl | grep "^check_ir" \
+	  || failed=$$((failed + 1)); \
 	echo "== spare cells"; \
 	(cd scripts && python3 check_spares.py ../$(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS))) || failed=$$((failed + 1)); \
 	echo "== decap and utilization"; \
@@ -103,14 +111,48 @@ checks: $(FINAL_DEF)
 	echo "checks: $$failed failed"; test $$failed -eq 0
 
 # Rebuild the chip to GDS and judge it: sign-off, then the own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: pnr-gds pnr-views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/zillah_chip; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zillah_chip; status=$$?; \
 	$(MAKE) checks || status=1; exit $$status
 
-# Each of the project's own checks must fail on its deliberate bad input
+# Each of the project's own checks must fail on its deliberate bad input,
+# and the layout checks for the reason that the input was spoiled for. The
+# clock and IR cases are cut from the routed chip, or from the placed one
+# where no routed chip is built (CI).
+CASE_BUILD := $(BUILD)/cases
+CASE_SOURCE_DEF = $(firstword $(wildcard $(FINAL_DEF)) $(CI_DEF))
+CASE_SOURCE_SPEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_SPEF),-)
+
 check-bad-inputs:
-	@cd scripts && ! python3 check_spares.py ../tests/cases/spares_bad.def $(addprefix --lef ,$(CHECK_LEFS))
-	@cd scripts && ! python3 check_decap.py ../tests/cases/decap_bad.def $(addprefix --lef ,$(CHECK_LEFS))
+	@mkdir -p $(CASE_BUILD)
+	@echo "== spare cell check on untied and missing spares"
+	@cd scripts && python3 check_spares.py ../tests/cases/spares_bad.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  > ../$(CASE_BUILD)/spares_bad.log; status=$$?; tail -n 2 ../$(CASE_BUILD)/spares_bad.log; \
+	  test $$status -eq 1 && grep -q "^check_spares: [0-9]* untied spare inputs" ../$(CASE_BUILD)/spares_bad.log
+	@echo "== decap check on rows with empty gaps"
+	@cd scripts && python3 check_decap.py ../tests/cases/decap_bad.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  > ../$(CASE_BUILD)/decap_bad.log; status=$$?; tail -n 2 ../$(CASE_BUILD)/decap_bad.log; \
+	  test $$status -eq 1 && grep -q "gaps could take a decap cell" ../$(CASE_BUILD)/decap_bad.log
+	@echo "== four-state check with RAS# unknown"
+	@$(MAKE) -s xcheck-bad
+	@echo "== clock check on a tree cut in front of an SRAM"
+	@set -o pipefail; ROUTED_DEF=$(CASE_SOURCE_DEF) CASE_DEF=$(CASE_BUILD)/clock_cut_tree.def \
+	  openroad -no_init -no_splash -exit tests/cases/clock_cut_tree.tcl | grep "^clock_cut_tree"
+	@CHECK_DEF=$(CASE_BUILD)/clock_cut_tree.def CHECK_SPEF=$(CASE_SOURCE_SPEF) CHECK_SDC=$(CHECK_SDC) \
+	  openroad -no_init -no_splash -exit scripts/check_clock.tcl > $(CASE_BUILD)/clock_cut_tree.log; \
+	  status=$$?; grep "^check_clock" $(CASE_BUILD)/clock_cut_tree.log; \
+	  test $$status -eq 1 && grep -q "^check_clock: FAIL, [0-9]* clock pins have no arrival" $(CASE_BUILD)/clock_cut_tree.log
+	@echo "== IR check on a core grid cut from its supply pads"
+	@set -o pipefail; ROUTED_DEF=$(CASE_SOURCE_DEF) CASE_DEF=$(CASE_BUILD)/ir_cut_pads.def \
+	  openroad -no_init -no_splash -exit tests/cases/ir_cut_pads.tcl | grep "^ir_cut_pads"
+	@CHECK_DEF=$(CASE_BUILD)/ir_cut_pads.def CHECK_SPEF=$(CASE_SOURCE_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_ACTIVITY=$(IR_ACTIVITY) \
+	  CHECK_DIR=$(CASE_BUILD)/ir openroad -no_init -no_splash -exit scripts/check_ir.tcl > $(CASE_BUILD)/ir_cut_pads.log; \
+	  status=$$?; grep "^check_ir" $(CASE_BUILD)/ir_cut_pads.log; \
+	  test $$status -eq 1 && grep -q "^check_ir: FAIL, VDD: parts of the grid have no path to the pad sources" $(CASE_BUILD)/ir_cut_pads.log
 	@echo "check-bad-inputs: every check failed on its bad input"
 
 model:
