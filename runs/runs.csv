@@ -38,3 +38,6 @@ verify_bench_read_rate,57d6d99,bench,,,,,,,,sign-off bench: 11 of 12 runs pass; 
 verify_bench_read_rate_b,2f1f0a4,bench,,,,,,,,11 of 12 runs pass; refill: 2 of 17 target wait states in a 32-word read burst follow fewer than two data phases (the last phase)
 release_layout,f54788a,final,-5.251,,-0.519,0,,1015131,41611,make signoff in a fresh clone; slack from sign-off at 194d71f (pads only; inside met); core_clk 3.154 ns from the pad (falling-edge sinks) and 0.322 ns skew; spares 3.57%; 0 decap gaps; utilization 42.3%
 ci_2ae2088,2ae2088,ci,,,,,,,,.ci/run on a fresh clone in 10 minutes; bench and mutants open on the refill run; placed netlist equivalent; early sign-off 3 of 3; floorplan check 19 of 19
+signoff_whole_ce0ffba,ce0ffba,signoff,-5.251,,-0.519,,530,1015131,41589,whole sign-off in a fresh clone; LVS 23 of 23; DRC fill spacing (AFil.c1 518; GFil.d 1) and density (M2.j; M2Fil.h 10; M3Fil.h 4; M4Fil.h 1); routing rule check timed out; 88 port pins on TopMetal2; IR VDD 0.53% VSS 0.41%
+pad_timing_a,3d2c527,final,-5.517,,-0.029,2,,,,two delay cells at each PCI output enable; 18 of 80 outputs miss hold at fast; port skew and capture output setup met
+pad_timing_b,0486e59,final,-5.523,,,2,,,,three delay cells; PCI output hold met; only the read window misses (pending)
