@@ -55,6 +55,23 @@ kept as written under ``[[mutants.keep]]``
 with that reason, and its mutants are not drawn until the harness writes the
 store correctly. With the keep every run passes in the harness.
 
+The fault was tried again with signoff 1.6d on commit 7c97496, from a copy of
+the configuration without the keep block. Sign-off reads a configuration
+outside ``signoff/`` with its paths taken from the project's root, so the
+committed file was left alone for the trial. The harness still writes the
+store the same way, and the workload run fails with no mutant on:
+
+.. code-block:: text
+
+   assign _00925_ = _16677_[$signed(_00924_) +: 32];
+   assign _00924_ = - { _03490_[2:0], 2'h0 };
+
+   ERROR run: with no mutant on, run test=workload of zillah_tb does not pass
+   on the RTL as Yosys reads it: BENCH FAIL, after: 302531200 ERROR processor
+   did not reach step 1 within 200 us (SCRATCH 00000000)
+
+The keep stays, and its reason now notes the second trial.
+
 Figures
 -------
 
@@ -70,10 +87,17 @@ Figures
    * - with the STATUS and second memory test checks, refill left out
      - 19 caught, 11 survived, 1 proved equivalent
      - 18 caught, 2 survived
+   * - commit 7c97496, refill passing on the design
+     - 20 caught, 10 survived, 1 proved equivalent
+     - 18 caught, 2 survived, 2 proved equivalent
+   * - commit 0486e59 with the bench changes below, run 4 of this round
+     - 22 caught, 8 survived, 1 proved equivalent
+     - 18 caught, 2 survived, 2 proved equivalent
 
-The last row comes from a copy of the configuration without the refill run,
-which fails on the read burst rate since that check was added. The committed
-configuration runs no mutant until refill passes.
+Both later rows are whole runs of ``--only bench,coverage,mutants`` with
+the committed configuration, in which every bench run passes. Once the
+refill run passed on the design, the read burst rate check caught mutant 1.
+The draw did not move between the two commits.
 
 Survivors
 ---------
@@ -84,45 +108,92 @@ Survivors
    * - mutant
      - change
      - what was done
-   * - 6 (all)
-     - ``cfg_regs.sv:181``, any register write with bit 3 set clears DISCARD
-     - caught: the discard run writes ones to SCRATCH and CFG_ADDR, and zero to STATUS, while DISCARD is set
-   * - 7 (all)
-     - ``mbist.sv:108``, a new start leaves BIST_DONE set
-     - caught: the errors run starts a second memory test and expects BIST_DONE low until it ends
-   * - 1 (all)
-     - ``pci_target.sv:191``, no read word counted as certain
-     - the refill run's read burst rate check is aimed at it, and cannot be judged while that run fails on the design
-   * - 100 (control)
-     - ``pci_target.sv:302``, target drives its lines in the float state
-     - open: needs a check that the target releases DEVSEL#, TRDY# and STOP# one clock after driving them high
+   * - 15 (all)
+     - ``icache.sv:169``, way 0 never hits
+     - caught: the refill run calls a line 2 KB away from its own code line 16 times, and a two-way cache must fetch each of the two lines once (the mutant takes 68 and 32 READ bursts)
+   * - 24 (all)
+     - ``sdram_sched.sv:794``, no direct column issue for a refill
+     - caught: the refill run enters the miss on both phases of the SDRAM command slot, and each phase must stay within the 14 cycles of the specification (the mutant takes 15 on one phase, the design 14 and 13)
    * - 3 (all)
      - ``dcache.sv:540``, refill arrival flag stuck at 0
-     - open
+     - open: it acts only when the last refill word arrives before the victim's copy-back is queued. The copy-back line is filled before the refill is requested and takes the next free queue entry, at the latest the one that the refill's own READ frees, so in every one of over 1,300 refills in the runs the copy-back is queued first
+   * - 25 (all)
+     - ``sdram_sched.sv:710``, queue entry 2 never urgent
+     - open: entry 2 becomes urgent in the discard and snoop runs, each time a refill passed over by younger requests. Without the urgency it waits until they stop, which changes only timing, and the specification gives no bound at the pins for it
+   * - 27 (all)
+     - ``xbar.sv:109``, age order between the two caches inverted
+     - open: both caches wait together only in boot_full, and the specification leaves the order of two refills at the pins free
+   * - 11 (all)
+     - ``clock_reset.sv:172``, the core acknowledges a PCI stop after two quiet cycles instead of four
+     - open: not visible in RTL simulation. The stop level and the FIFO's write pointer cross in synchronizers of the same depth, so the last word is seen in the cycle the stop is, and the margin covers only synchronizer skew
    * - 4, 18 (all)
      - SRAM read enable stuck at 1, tag clock gate always on
      - open: power only, not seen at the pins
-   * - 11 (all)
-     - ``clock_reset.sv:153``, one bit of the reset handshake's quiet count set at reset
-     - open
-   * - 15 (all)
-     - ``icache.sv:169``, way 0 never hits
-     - open: the refetch lands in the other way, so only timing changes
    * - 17 (all)
      - scan output multiplexer of chain 5 stuck in test mode
-     - open: no run sets ``test_mode``
+     - open: in the RTL the chain ends in a tie cell until layout stitches it, so no RTL run can check the scan output
    * - 20 (all)
      - ``pci_arbiter.sv:91``, the guard against two grants removed
-     - open: two grants cannot follow a reset
-   * - 24, 25 (all)
-     - ``sdram_sched.sv:794`` direct column issue, ``sdram_sched.sv:710`` refresh urgency
-     - open: needs a run that keeps row hits queued past five owed refreshes
-   * - 27 (all)
-     - ``xbar.sv:109``, age order between the two caches inverted
-     - open
+     - open: either reset leaves no grant, so the guard acts only on an unreset power-up state
+   * - 100 (control)
+     - ``pci_target.sv:300``, target drives its lines in the float state
+     - open: needs a check that the target releases DEVSEL#, TRDY# and STOP# one clock after driving them high
    * - 102 (control)
      - ``dcache.sv:668``, copy-back line requested with none pending
      - open
 
-The control draw passes (18 of 20). The draw over all modules fails with 19
-of 30, seven short of the bar.
+The control draw passes with 18 of 20. The draw over all modules fails with
+22 of 30, four short of the bar. Of the eight survivors, 4, 11, 17, 18 and 20
+cannot be seen in an RTL run at the pins, so the bar of 26 cannot be reached
+with this draw while ``bufmgr`` is kept.
+
+Bench changes
+-------------
+
+The refill run now makes six passes, and the even passes run one more
+instruction before the miss, so that the request meets both phases of the
+SDRAM command slot. Each phase is judged by its fastest pass, because a
+refresh can delay any one of them, and ``refill_cycles`` is the slower of the
+two (14 on the design). After the passes the run calls between two code
+lines of one instruction cache set, and then evicts 32 dirty data lines
+while PCI posts 64 row misses into the refills' bank with the longest SDRAM
+timings. The copy-backs then wait up to 32 cycles for a queue entry, but
+none outlasts its refill.
+
+The program builder now rejects a load or store offset that does not fit
+in 12 bits. It failed at once on boot_full, whose eviction loop used offsets
+of 0x800 and 0x1000 and so loaded the dirty line itself and the line 2 KB
+below it:
+
+.. code-block:: text
+
+   %Error: rv32_asm.sv:143: Assertion failed in rv32_asm.rv32_program.offset12:
+   rv32_asm: offset 2048 at 000000b8 does not fit in 12 bits
+
+That loop now stands with the offsets that it acted with (-0x800 and 0).
+It keeps the run's timing through the flood, in which control mutant 94
+trips the buffer manager's assertion, and a second loop with base registers
+loads two more lines of each set, the second of which evicts the dirty line.
+The run now halts at 888 us instead of 673 us. A first version that replaced
+the loop outright let mutant 94 survive.
+
+Scheduler finding
+-----------------
+
+A trial for mutant 25 posted two lines of row 0x010 of bank 0, one line of
+row 0x011 and 30 more lines of row 0x010 before the SDRAM was ready. The
+row miss was staged for writing ahead of the younger row hits, whose staging
+then waited for it, while its own precharge waited for those hits. The bank
+stood still until the refresh forced at five owed:
+
+.. code-block:: text
+
+   100976250 sdram_model: write beat 01003e data 102c DQM 00
+   177941250 sdram_model: PRECHARGE bank 0 address 400 DQM 11
+   177971250 sdram_model: REFRESH bank 0 address 000 DQM 11
+   178046250 sdram_model: ACTIVE bank 0 address 011 DQM 11
+
+The data reached SDRAM correctly, so no bench check fails, but the 77 us
+stall goes against the plan's rule that a row hit goes before an older row
+miss. The trial is not part of the bench, and the stall is left to the
+scheduler's owner.
