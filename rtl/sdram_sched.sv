@@ -714,11 +714,21 @@ module sdram_sched
   assign refresh_pending = running && (refresh_owed != 4'd0) && (refresh_space == 10'd0)
                         && ((refresh_owed >= REFRESH_FORCE) || !any_hit);
 
+  // Hold a bank's precharge only for row hits that can issue. A write
+  // waits for every older write, so a younger write hit behind a row-miss
+  // write would hold that miss's precharge and stall the bank until a
+  // forced refresh.
+  logic [N-1:0] hit_can_issue;
+
   always_comb begin
+    for (int i = 0; i < N; i++) begin
+      hit_can_issue[i] = valid[i] && hit_q[i] && allowed_q[i]
+                      && !(entry_write[i] && (|(valid & entry_write & older[i])));
+    end
     for (int b = 0; b < 4; b++) begin
       hit_pending[b] = 1'b0;
       for (int i = 0; i < N; i++) begin
-        hit_pending[b] |= valid[i] && hit_q[i] && allowed_q[i] && (entry_line[i][11:10] == 2'(b));
+        hit_pending[b] |= hit_can_issue[i] && (entry_line[i][11:10] == 2'(b));
       end
     end
   end
