@@ -50,7 +50,7 @@ set channel_narrow 150.0
 set column_gap_min 60.0
 set pin_channel_min {784 100.0 417 60.0}
 set pad_band 100.0
-set mouth_depth 30.0
+set mouth_depth 100.0
 set mouth_inside 80.0
 set pad_register_band 20.0
 set west_band_reach 100.0
@@ -107,7 +107,7 @@ set slew_margin 20
 set cap_margin 10
 
 # Routing
-set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.1}
+set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.0}
 set antenna_margin 30
 
 # Global route ends with one to three gcells a single track over, at the
