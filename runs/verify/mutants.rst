@@ -195,5 +195,54 @@ stood still until the refresh forced at five owed:
 
 The data reached SDRAM correctly, so no bench check fails, but the 77 us
 stall goes against the plan's rule that a row hit goes before an older row
-miss. The trial is not part of the bench, and the stall is left to the
-scheduler's owner.
+miss. The scheduler was then changed (commit d2f7823) so that a bank's
+precharge waits only for row hits that can issue, and the discard run now
+checks the same pattern.
+
+Bench check
+~~~~~~~~~~~
+
+The scheduler now holds a bank's precharge only for row hits that can issue
+(commit d2f7823), and the discard run checks for the stall. Before its
+delayed read it posts the same 33 lines, one PCI write each, while the SDRAM
+waits after reset, and each line must be written (its second WRITE burst)
+within a bound counted from its posting or from the mode register load,
+whichever is later. The target takes only part of the pattern before the
+SDRAM is ready and the rest as the first lines drain, so each line is timed
+on its own.
+
+The bound follows from the reset timing. A line of one bank takes 16 SDRAM
+clocks, or 22 when tWR, tRP and tRCD must first close and open its row. The
+k-th posted line has at most its k older lines and eight younger lines that
+pass it ahead of it, and five owed refreshes (12 clocks each) and the mode
+register delay add 62 clocks. That gives (k + 9) x 22 + 62 clocks, which is
+4.56 us for the row miss (k = 2) and 14.5 us for the last line, far below the
+77.5 us of a stall that ends in the refresh forced at five owed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - discard run
+   * - parent of d2f7823
+     - fail: 15 of 33 lines late, the row miss written 77.75 us after the SDRAM's ready
+   * - d2f7823
+     - pass: the row miss after 0.73 us, the slowest line after 3.93 us of its 8.85 us
+
+On the RTL before the change (the stall also holds the posting back, so the
+check reports once the last line has been accepted):
+
+.. code-block:: text
+
+   187014200 ERROR 15 of 33 posted lines not written within their bound, the first 011000 (line 2, 4.56 us)
+   187014200 discard: line 011000 written 77.75 us after the SDRAM's ready, the last line 0103e0 after 85.71 us
+
+On d2f7823:
+
+.. code-block:: text
+
+   109974200 discard: 33 posted lines written, the row miss after 0.73 us (bound 4.56), the slowest line 0101c0 after 3.93 us (bound 8.85)
+
+Every bench run passes on d2f7823 with the check, in 23 s of simulation for
+the twelve runs. The bound is checked at the reset timing only, and the
+mutant draw has not been run again with the check.
