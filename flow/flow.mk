@@ -96,7 +96,7 @@ $(PNR_BUILD)/gds/filled_top.gds: $(PNR_BUILD)/gds/sealed.gds
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $<
 
 $(PNR_BUILD)/zillah_chip.gds: flow/fill.py $(PNR_BUILD)/gds/filled_top.gds
-	$(PYTHON_EXE) flow/fill.py --gds $(PNR_BUILD)/gds/filled_top.gds --out $@
+	$(PYTHON_EXE) flow/fill.py --gds $(PNR_BUILD)/gds/filled_top.gds --out $@ --threads $(PNR_THREADS)
 
 # Check the density rules of the kit on the filled GDS
 pnr-density: $(PNR_BUILD)/zillah_chip.gds
