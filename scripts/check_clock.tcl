@@ -6,17 +6,10 @@ set spef_file $::env(CHECK_SPEF)
 set sdc_file $::env(CHECK_SDC)
 set insertion_limit 3.5
 set skew_limit 0.6
-set refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+source [file join [file dirname [info script]] chip_views.tcl]
 
 puts "check_clock: reading $def_file"
-read_lef $refs/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $refs/sg13g2_io/lef/sg13g2_io.lef
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-foreach sram $srams {
-  read_lef $refs/sg13g2_sram/lef/$sram.lef
-}
+read_chip_lefs
 read_liberty $refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $refs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach sram $srams {

@@ -3,25 +3,13 @@
 set def_file $::env(CHECK_DEF)
 set work_dir $::env(CHECK_DIR)
 set power_table $work_dir/power.tsv
-set refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+source [file join [file dirname [info script]] chip_views.tcl]
 set failures 0
 file mkdir $work_dir
 
 proc fail {reason} {
   puts "check_ir: FAIL, $reason"
   incr ::failures
-}
-
-proc read_lefs {} {
-  global refs srams
-  read_lef $refs/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $refs/sg13g2_io/lef/sg13g2_io.lef
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-  foreach sram $srams {
-    read_lef $refs/sg13g2_sram/lef/$sram.lef
-  }
 }
 
 proc finish {verdict_name} {
@@ -45,7 +33,7 @@ if {![info exists ::env(CHECK_IR_GRID)]} {
 
   # Read the routed chip at the typical corner, where sign-off takes its power
   puts "check_ir: reading $def_file"
-  read_lefs
+  read_chip_lefs
   read_liberty $refs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   read_liberty $refs/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
   foreach sram $srams {
@@ -148,7 +136,7 @@ set pads_per_rail 4
 set rails {VDD {sg13g2_IOPadVdd 1.2} VSS {sg13g2_IOPadVss 0.0}}
 
 puts "check_ir: solving the grid of $def_file"
-read_lefs
+read_chip_lefs
 read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,18 +1,11 @@
 # Cut clock tree for the clock check
 # This is a deliberate bad input: the check must fail on it.
 
-set refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+source [file join [file dirname [info script]] ../../scripts/chip_views.tcl]
 
 # Read the routed chip
 puts "clock_cut_tree: reading $::env(ROUTED_DEF)"
-read_lef $refs/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $refs/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $refs/sg13g2_io/lef/sg13g2_io.lef
-read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
-foreach sram $srams {
-  read_lef $refs/sg13g2_sram/lef/$sram.lef
-}
+read_chip_lefs
 read_def $::env(ROUTED_DEF)
 set block [ord::get_db_block]
 
