@@ -131,7 +131,7 @@ wrappers ``sram_256x64``, ``sram_64x64``, ``sram_256x32``, ``clock_gate``
 input). ``QUEUE_DEPTH`` in ``zillah_pkg`` was planned at 8, to be set from 4
 to 12 after trial synthesis to come nearest 31,000 cells. Trial synthesis
 gave 42,029 cells at 8 and about 550 cells an entry, so it is set to 4, and
-the chip synthesizes to 41,611 cells, 34% above the estimate; the data
+the chip synthesizes to 41,964 cells, 35% above the estimate; the data
 cache, buffer manager and crossing came out at about twice their planned
 sizes (``runs/synth/trial.rst``). Layout adds spare cells, clock buffers and
 hold buffers at the SRAM inputs.
@@ -375,6 +375,12 @@ Setup uncertainty is 0.2 ns and hold uncertainty 50 ps, with 5% on-chip
 variation. Timing holds at the slow corner (1.08 V, 125 C), and hold also
 at the fast corner.
 
+PCI outputs must not change sooner than 2 ns after the clock at the pin. At
+the fast corner the output-enable registers reach their pads in about
+1.5 ns (pad, a short tree and the register), so each PCI output enable
+passes three delay cells of about 0.3 ns each at that corner, which cost
+about 2 ns of the 3.5 ns of output setup margin at the slow corner.
+
 SDRAM windows
 ~~~~~~~~~~~~~
 
@@ -413,8 +419,8 @@ Capturing two whole core cycles after the launching edge would leave under
 1 ns at the slow corner, and three cycles would fail hold at the fast one,
 which is why the capture uses the falling edge.
 
-The routed chip misses this window by 6.9 ns at the slow corner
-(``runs/pnr/clock_route.rst``). The estimate above leaves out the board
+The routed chip misses this window by 5.4 to 6.9 ns at the slow corner
+(``runs/pnr/clock_route.rst``, ``runs/signoff.rst``). The estimate above leaves out the board
 driver that the constraints put ahead of every input (``sg13g2_buf_8`` into
 the 10 pF board load, 5.0 ns at the slow corner), and the input pad takes
 5.4 ns on the slow edge that driver gives it, against 1.2 ns assumed; the
