@@ -41,3 +41,5 @@ ci_2ae2088,2ae2088,ci,,,,,,,,.ci/run on a fresh clone in 10 minutes; bench and m
 signoff_whole_ce0ffba,ce0ffba,signoff,-5.251,,-0.519,,530,1015131,41589,whole sign-off in a fresh clone; LVS 23 of 23; DRC fill spacing (AFil.c1 518; GFil.d 1) and density (M2.j; M2Fil.h 10; M3Fil.h 4; M4Fil.h 1); routing rule check timed out; 88 port pins on TopMetal2; IR VDD 0.53% VSS 0.41%
 pad_timing_a,3d2c527,final,-5.517,,-0.029,2,,,,two delay cells at each PCI output enable; 18 of 80 outputs miss hold at fast; port skew and capture output setup met
 pad_timing_b,0486e59,final,-5.523,,,2,,,,three delay cells; PCI output hold met; only the read window misses (pending)
+release_4dbe2bf,4dbe2bf,signoff,-5.412,,0.026,3,0,1038913,41964,make signoff --record in a fresh clone; SIGNOFF OPEN (25 passed; open mutants 22 of 30, slack at the read window, electrical at the bidirectional pads); DRC 0 and LVS 23 of 23; own checks pass (clock 3.045 ns and 0.425 ns; IR at 1.25x VDD 0.65% VSS 0.53%; spares 3.47%; 8 of 8 scan chains)
+ci_f0c96e3,f0c96e3,ci,,,,,,,,.ci/run on a fresh clone in 15 minutes; 6 passed; coverage in CI from the freeze

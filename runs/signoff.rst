@@ -1,126 +1,180 @@
 Sign-off runs
 =============
 
-The first whole sign-off run of the chip came from ``make signoff`` in a
-fresh clone. The layout was built from commit ``f54788a`` (synthesis,
-placement, clock trees, routing, decap and fill, GDS with seal ring and
-fill, hand-off views), and the sign-off command and the project's own
-checks then ran at commit ``194d71f``, whose RTL and layout scripts are the
-same. The run's items stood against the open list of that commit, which
-keyed the refill run wrongly and still listed the final netlist's build, so
-a few items below show as failures rather than open items.
+Two whole runs of ``make signoff`` decided the state of the chip. Each
+began in a fresh clone, rebuilt the chip from synthesis to the merged GDS
+and views, ran the sign-off command on every check, mode and corner, and
+then the project's own checks. The first ran at commit ``ce0ffba``; its
+failures led to the fixes listed below, and the release run followed at
+commit ``4dbe2bf`` (RTL of ``d2f7823``), with ``--record``, which wrote
+``runs/signoff.csv``.
 
-Results by check
-----------------
+First whole run, commit ce0ffba
+-------------------------------
+
+The layout met every path inside the chip and routed with no router
+violation. LVS passed (23 of 23 items) and IR drop was 0.53% on VDD and
+0.41% on VSS. These items failed:
+
+.. code-block:: text
+
+   fail run/test=refill: BENCH FAIL, after: 123561200 ERROR 2 of 17 target wait
+        states in a read burst of fetched data follow fewer than two data phases
+   fail unlisted/capture: 6 crossings with no [[crossing]] entry:
+        u_core.u_bufmgr.cur_mask[7] (core_clk) to u_core.u_pci_io.bus_ad[8] (pci_clk), ...
+   fail output_hold/func/fast_1p32V_m40C: -0.51944 ns (at least 0),
+        u_core.u_pci_io.ad_oe_q[20]$_DFF_PN0_/Q to pci_ad[20]; 43 of 80 endpoints miss
+   fail output_setup/capture/slow_1p08V_125C: -4.5335 ns (at least 0),
+        u_core.u_mbist.fail$_DFFE_PN0P_/Q to pci_gnt_n[1]; 8 of 45 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.51534 ns (at most 0.5)
+   error rules: openroad had not finished after 30 minutes
+   fail top_layer: 88 nets above Metal5: core_clk on TopMetal2 at 361.000 105.000 um, ...
+   fail rule/AFil.c1: 518 of '5.6. AFil.c1 Min. Activ:filler space to Activ is 0.42 um'
+   fail rule/GFil.d: 1 of '5.9. GFil.d : Min. GatPoly:filler space to ...'
+   fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+   fail rule/M2Fil.h: 10 of '5.18. M2Fil.h: ... for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+   fail rule/M3Fil.h: 4 ..., fail rule/M4Fil.h: 1 ...
+   error bench_refill_cycles: this run measured no figure bench_refill_cycles
+   error run: runs/signoff.csv has no row for zillah_chip: run once with --record, and commit it
+
+The project's scan shift simulation lost every 1 shifted through chains 1
+and 7. What followed:
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - result
-     - what it says
-   * - design, size, structure, placement, antenna, parasitics
-     - pass
-     - bond pads have no Liberty and no antenna values, so their pins are not judged
-   * - equiv, rtl, corners, grid, macros, sdc, constrained, exceptions, power
-     - pass
-     - equivalence with the synthesized netlist and with the RTL holds with ``test_mode`` at 0; the multicycle paths rest on the pad-phase assertions in ``rtl/sdram_io.sv``
-   * - ir
-     - pass
-     - static drop at the workload's power, fed at the four pads of each rail: VDD 6.35 mV (0.53%), VSS 4.98 mV (0.41%), against 1.6%
-   * - bench
-     - 11 of 12 runs pass
-     - refill fails on the target's read burst timing (open)
-   * - gatesim
-     - 22 of 25 items pass
-     - every run but refill passes on the synthesized and the final netlist from three random starts and from all ones
-   * - coverage, mutants
-     - not run
-     - both need every bench run to pass
-   * - electrical
-     - open
-     - 118 ports carry the 10 pF board load against the pads' 2.4 pF max_capacitance
-   * - slack
-     - 58 of 63 items pass
-     - the SDRAM read window, the PCI inputs, the PCI output-enable hold at the fast corner and the memory test flags in capture mode miss
-   * - clocks
-     - 22 of 24 items pass
-     - port register spread 0.515 ns against 0.5 ns at the falling-edge capture registers
-   * - crossings
-     - 8 of 9 items pass
-     - six scan-output loopbacks through the ``pci_ad[15:8]`` pads in capture mode have no entry
+   * - failure
+     - cause
+     - fix, and where it is recorded
+   * - refill run
+     - the PCI target sent the last word of a read burst only after two wait states
+     - the last word follows the rule of every other word (commit ``7c97496``)
+   * - scan chains 1 and 7
+     - the power-up reset synchronizers cleared the handshake registers on their own chains during shift
+     - their reset passes a test multiplexer (``750ef64``, ``runs/verify/scan_shift.rst``)
+   * - capture-mode crossings
+     - scan outputs return through their pads into the PCI input registers
+     - a crossing entry bound to capture mode (``d4848ea``)
+   * - PCI output-enable hold, port skew, capture outputs, port pins on TopMetal2
+     - pad paths and the bond pad placement
+     - ``runs/pnr/pad_timing.rst``
+   * - routing rule time-out
+     - the rule check of the whole chip took 84 minutes
+     - ``patience = 3`` in ``signoff/zillah_chip.toml``
+   * - fill spacing and metal density
+     - Activ and GatPoly fill against the seal ring, and a fill grid that missed the routed gaps
+     - ``runs/pnr/density.rst``
+   * - goals and record
+     - the refill run failed, and no run had recorded its figures
+     - both follow from the fixes above and ``--record``
 
-The slack and clock failures, as the command printed them:
+A scheduler stall found while the bench was extended (a row-miss write and
+younger row-hit writes waiting on each other for 77 us) was fixed in
+``d2f7823`` and is checked by the discard run (``runs/verify/mutants.rst``).
+The netlist of that commit overflowed global routing at the cache channels'
+east mouth, which ``2a368f1`` cured (its commit message gives the figures).
 
-.. code-block:: text
+Release run, commit 4dbe2bf
+---------------------------
 
-   fail setup/func/slow_1p08V_125C: -5.2508 ns (at least 0), sd_dq[7] to
-        u_core.u_sdram_io.fall_beat[7]$_DFFE_NP_/D; 60 of 10263 endpoints miss
-   fail output_hold/func/fast_1p32V_m40C: -0.51944 ns (at least 0),
-        u_core.u_pci_io.ad_oe_q[20]$_DFF_PN0_/Q to pci_ad[20]; 43 of 80 endpoints miss
-   fail setup/capture/slow_1p08V_125C: -1.0008 ns (at least 0), sd_dq[7] to
-        u_core.u_sdram_io.fall_beat[7]$_DFFE_NP_/D; 16 of 10254 endpoints miss
-   fail output_setup/capture/slow_1p08V_125C: -4.5335 ns (at least 0),
-        u_core.u_mbist.fail$_DFFE_PN0P_/Q to pci_gnt_n[1]; 8 of 45 endpoints miss
-   fail port_skew/func/slow_1p08V_125C/core_clk: 0.51534 ns (at most 0.5),
-        u_core.u_sdram_io.fall_beat[5]$_DFFE_NP_/CLK at 2.555, mean 2.04
-
-Every register-to-register and SRAM path meets setup and hold. Each
-failure is at a pad, and its cause is in ``doc/plan.rst`` (SDRAM windows)
-and ``runs/pnr/clock_route.rst``.
-
-Own checks
-----------
-
-The same run's own checks on the routed chip:
+The release run rebuilt the chip in a fresh clone of ``4dbe2bf`` and took
+102 minutes on the machine's 15 cores, about 82 of them in the sign-off
+command, whose routing check finished last. It ended open, with every
+failure on the open list:
 
 .. code-block:: text
 
-   check_clock: rise-edge sinks 7621, insertion 2.026 ns, skew 0.322 ns
-   check_clock: fall-edge sinks 16, insertion 3.154 ns, skew 0.025 ns
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   19 of 28 items passed
+   OPEN  slack        49 of 51 items passed
+         fail setup/func/slow_1p08V_125C: -5.4125 ns (at least 0), sd_dq[1] to
+              u_core.u_sdram_io.fall_beat[1]$_DFFE_NP_/D; 61 of 10265 endpoints miss
+         fail setup/capture/slow_1p08V_125C: -1.1625 ns (at least 0), sd_dq[1] to
+              u_core.u_sdram_io.fall_beat[1]$_DFFE_NP_/D; 17 of 10254 endpoints miss
+   PASS  corners      15 of 15 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  sdc          33 of 33 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      2 of 3 items passed
+         fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          23 of 23 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_write_mbps=125.7 bench_refill_cycles=14 synth_cells=41942
+            power_mw=96.891 period_ns=7.5 setup_slack_ns=-5.4125 hold_slack_ns=0.025967
+   SIGNOFF OPEN zillah_chip (not signed off): 25 passed; open: mutants, slack, electrical
+
+The nine electrical failures are the capacitance items of each mode and
+corner: 118 pins, the 59 bidirectional pads' outside pins at 10.29 pF
+against their tables' 10 pF and their ports. Sign-off found IR drop of
+0.51% on VDD and 0.41% on VSS at the workload power. ``runs/signoff.csv``
+was written by this run's ``--record`` and is committed as it wrote it.
+Synthesis reports 41,964 cells, and sign-off, which counts the netlist's
+cells its own way, 41,942.
+
+The project's own checks on the same routed chip:
+
+.. code-block:: text
+
+   check_clock: 7627 clock pins, 0 without an arrival
+   check_clock: rise-edge sinks 7611, insertion 2.093 ns, skew 0.425 ns
+   check_clock: fall-edge sinks 16, insertion 3.045 ns, skew 0.047 ns
    check_clock: PASS
-   check_spares: spare share 3.57% (at least 2.0%)
-   check_spares: farthest cell u_core.u_pci_master._117_ at 139.1 um (at most 150.0 um)
+   check_ir: 255230 instances draw 61.67 mW at 1.25 times the workload power
+   check_ir: VDD worst drop 7.83 mV, 0.653% of 1.2 V (at most 2.0%), PASS
+   check_ir: VSS worst drop 6.36 mV, 0.530% of 1.2 V (at most 2.0%), PASS
+   check_spares: spare share 3.47% (at least 2.0%)
+   check_spares: farthest cell u_core.u_pci_cdc.u_read_data.u_write_sync.q[2]$_DFF_P_ at 138.4 um (at most 150.0 um)
    check_spares: 0 untied spare inputs
-   check_spares: PASS
-   check_decap: utilization 42.3%, 166748 decap cells, 0 row gaps
-   check_decap: PASS
+   check_decap: utilization 42.9% (logic 1038913 um2, macros 671654 um2; at most 53.0%)
+   check_decap: 0 row gaps wide enough for sg13g2_decap_4 hold none (widest 0.00 um)
+   scan: 8 passed, 0 failed
+   SCAN PASS
    xcheck: 129 checks, 0 with an unknown control output
    XCHECK PASS
+   checks: 0 failed
 
-Each own check was seen to fail: an earlier form of the clock check, which
-counted the sinks of both edges together, on the trial placement (0.817 ns
-of skew; the present form has not been run on a bad input), the spare check on the
-first placement (322 untied spare flop clocks) and on
-``tests/cases/spares_bad.def``, the decap check on the placed chip before
-decap and on ``tests/cases/decap_bad.def``, and the scan shift simulation
-on chains 0 and 7 (below).
-
-The scan shift simulation on the CI placement (``make scan-sim``) shifted a
-600-bit pattern through six chains of 1,263 and 428 registers; chains 0 and
-7 passed no bit, and the cause was not found in this session. The IR drop at
-1.25 times the workload power has no own check yet.
+Every own check was seen to fail on its bad input in ``make
+check-bad-inputs``, which CI runs, and the scan shift simulation in ``make
+scan-sim-bad`` (``runs/verify/own_checks.rst``, ``runs/verify/scan_shift.rst``).
 
 CI
 --
 
-``.ci/run`` on a fresh clone of commit ``2ae2088`` took 10 minutes:
+``.ci/run`` on a fresh clone of ``f0c96e3`` (the release commit with the
+shared abstract reading of the own checks) took 15 minutes and passed:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 3 s
-   OPEN  bench        15 of 16 items passed, 62 s
-   OPEN  mutants      1 of 2 items passed, 79 s
-   SIGNOFF PARTIAL zillah_chip (not signed off)
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: test_mode=0
-   PASS  constrained  26 of 26 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  sdc          33 of 33 items passed
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 74 s
+   OPEN  mutants      2 of 3 items passed, 280 s
+   check-bad-inputs: every check failed on its bad input
    CI: 6 passed, 0 failed
 
-Not run in this session
------------------------
+Not run
+-------
 
-The routing, DRC and LVS items of this run, and the goals, faults and
-record checks, had not finished when the figures above were taken; the open
-list and the README say which targets stay unjudged.
+The kit's extra DRC rules are left out (``[decks] extra_rules = false``),
+as for any design of over 10,000 cells. The scan shift simulation has no
+delays and does not simulate capture. The routing rule check is the only
+check that needed a longer time-out than the default.

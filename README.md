@@ -10,53 +10,65 @@ standard cells and ten SRAMs on a 2.69 mm square die.
 
 ![Routed chip](doc/layout_routed.png)
 
-The routed chip of the whole-flow run, layout built at commit `f54788a`.
+The routed chip of the release run, layout built at commit `4dbe2bf`.
 
-The chip is **not signed off**. The protocol models pass, eleven of the
-twelve testbench runs pass, and the chip is routed with no router violation
-and streamed to GDS with seal ring and fill. The pad-bound timing paths,
-one read-burst fault, the mutant count, the density fill, two scan chains
-and the DRC and LVS decks are open (below).
+The chip is **not signed off**. Every testbench run passes on the RTL and on
+both netlists, coverage passes, and the chip is routed with no router
+violation, streamed to GDS with seal ring and fill, and passes LVS. The open
+items are the pad-bound timing of the SDRAM read window and the PCI inputs
+and the port loads of the bidirectional pads, which the board driver and
+load of the specification decide, and the mutant count, which this draw
+cannot reach (below).
+
+The RTL is frozen at commit `d2f7823`. From there on, an RTL change names
+in its commit message the report, review or failing test that calls for it.
+The chip is one level, so sign-off's timing of the routed chip is its flat
+timing.
 
 ## Targets and results
 
-The RTL, bench and synthesis figures come from commit `2ae2088`. The
-layout figures come from the whole-flow run of `make signoff` in a fresh
-clone, whose layout was built at commit `f54788a` and judged at `194d71f`
-(same RTL and layout scripts); `runs/signoff.rst` holds excerpts of that
-sign-off run and of CI.
+The figures come from the release run: `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone of commit `4dbe2bf` (RTL of `d2f7823`), the sign-off
+command and the project's own checks. `runs/signoff.rst` holds excerpts of
+its report and of CI.
 
 | target | limit | measured | status |
 | --- | --- | --- | --- |
 | posted-write throughput at the SDRAM pins (`bench_write_mbps`) | at least 125 MB/s | 125.7 MB/s | met |
-| row-hit refill, miss request to word at the processor (`bench_refill_cycles`) | at most 14 cycles | 14 (printed by the refill run, which fails on another check) | met, not taken by sign-off |
-| testbench runs on the RTL | 12 of 12 | 11 of 12 (refill: read bursts of fetched data have extra wait states at the last phase) | open |
-| gate-level runs, synthesized and final netlist | all, from four starts | all but refill | open |
-| line and branch coverage | at least 90% | 98.2% and 96.6% (commit `6ac11d2`, every run passing then) | not run on the last tree |
-| mutants caught | 26 of 30, 14 of 20 | 19 of 30, 18 of 20 (refill run left out) | open |
-| standard cells after synthesis | about 31,000 (estimate) | 41,611 (queue depth 4) | 34% over the estimate, reported |
-| cells against the locked ceiling | 62,000 | 41,611 | met |
-| core clock insertion from the pad | at most 3.5 ns | 3.15 ns (falling-edge sinks), 2.03 ns (rising) | met |
-| core clock skew, sinks of one edge | at most 0.6 ns | 0.32 ns | met |
-| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.515 ns at the falling-edge capture registers | open |
-| spare cells | at least 2%, every cell within 150 um, inputs tied | 3.57%, 139 um, all tied | met |
-| decap in every gap wide enough for one | no gap | 0 gaps, 166,748 decap cells | met |
-| core utilization | at most 53% | 42.3% (the ring sets the die) | met |
-| setup and hold inside the chip, both corners | not negative | met in every mode | met |
-| setup and hold at the pads | not negative | -5.25 ns SDRAM read, PCI inputs, -0.52 ns PCI output-enable hold (fast), -4.53 ns memory test flags in capture | open |
-| port loads within the pads' limits (sign-off electrical) | 2.4 pF | 10 pF on 118 ports | open |
+| row-hit refill, miss request to word at the processor (`bench_refill_cycles`) | at most 14 cycles | 14 | met |
+| testbench runs on the RTL | 12 of 12 | 12 of 12 | met |
+| gate-level runs, synthesized and final netlist | all, from four starts | 24 of 24 items | met |
+| line and branch coverage | at least 90% | 98.2% and 96.5% | met |
+| mutants caught | 26 of 30, 14 of 20 | 22 of 30, 18 of 20 | open |
+| standard cells after synthesis | about 31,000 (estimate) | 41,964 (queue depth 4) | 35% over the estimate, reported |
+| cells against the locked ceiling | 62,000 | 41,964 | met |
+| core clock insertion from the pad | at most 3.5 ns | 3.05 ns (falling-edge capture registers), 2.09 ns (rising-edge sinks) | met |
+| core clock skew, sinks of one edge | at most 0.6 ns | 0.43 ns (rising), 0.05 ns (falling) | met |
+| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | met at every corner | met |
+| spare cells | at least 2%, every cell within 150 um, inputs tied | 3.47% in 331 groups, farthest cell 138.4 um, all tied | met |
+| decap in every gap wide enough for one | no gap | 0 gaps, 164,784 decap cells | met |
+| core utilization | at most 53% | 42.9% (the ring sets the die) | met |
+| setup and hold inside the chip, every mode, both corners | not negative | met | met |
+| PCI output hold at the pins (fast corner) | not negative | met, with three delay cells at each output enable | met |
+| setup at the pads | not negative | -5.41 ns at the SDRAM read capture and up to 4 ns at PCI inputs (func), -1.16 ns read capture (capture mode) | open |
+| port loads within the pads' limits (sign-off electrical) | the pads' delay tables | 10.29 pF on the 59 bidirectional pads, whose tables end at 10 pF | open |
 | equivalence of the final netlist with the synthesized netlist and the RTL | proved | proved with test_mode at 0 | met |
-| clock-domain crossings | every crossing listed | 8 of 9 items (scan outputs loop back through their pads in capture) | open |
-| router violations, antennas | none | 0, 0 | met |
-| metal density after fill | kit rules | Metal2 at 28.2% against 35%, 15 windows under 25% | open |
-| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.53%, VSS 0.41% | met |
-| static IR drop at 1.25 times the workload power | at most 2% per rail | no own check yet | open |
-| scan shift through every chain | 8 chains | 6 pass, chains 0 and 7 pass no bit | open |
-| DRC and LVS on the final GDS | clean | not finished in this session | open |
+| clock-domain crossings | every crossing listed | 10 of 10 items | met |
+| router violations, antennas, routing layers | none, signals on Metal5 and below | 0, 0, met | met |
+| DRC on the final GDS with seal ring and fill | clean | 0 violations, density rules included (3 of 3 items) | met |
+| LVS on the final GDS | clean | 23 of 23 items | met |
+| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.51%, VSS 0.41% | met |
+| static IR drop at 1.25 times the workload power (own check) | at most 2% per rail | VDD 0.65%, VSS 0.53% | met |
+| scan shift through every chain (own check) | 8 chains | 8 of 8 chains shift 600 bits on the routed netlist | met |
+| no control output unknown after reset (own four-state check) | none | 129 checks, none unknown | met |
 
 The chip is not signed off: only SIGNOFF PASS from the `signoff`
-command, which the project needs installed, counts. Every open item stands
-with its figure and reason in `signoff/pending`.
+command, which the project needs installed, counts. The release run ended
+with SIGNOFF OPEN: 25 checks passed, and mutants, slack and electrical
+are open. Every open item stands with its figure and reason in
+`signoff/pending`, and the testbench's known limits with their cases in
+`doc/design_review.rst` (open finding 3.1: the PCI target releases TRDY#
+for one clock when a master inserts a wait state in a read burst).
 
 ## Building
 
@@ -68,13 +80,23 @@ rebuilt from the committed files.
 | command | what it does |
 | --- | --- |
 | `make bench` | the twelve testbench runs on the RTL |
+| `make xcheck` | the four-state check after reset |
 | `make synth` | synthesis at the slow corner, with cell counts by unit |
 | `make pnr-place` | floorplan, pads, macros, power grid, scan, spares and placement |
 | `make pnr-gds` | clock trees, routing, decap and fill, and the merged GDS |
 | `make signoff` | the whole flow, the sign-off run and the project's own checks |
-| `make checks` | the own checks alone: clock, spare cells, decap, scan shift, four states |
+| `make checks` | the own checks of the routed chip: clock, IR at 1.25 times the workload power, spare cells, decap, scan shift, four states |
+| `make check-bad-inputs` | each own check on its deliberate bad input, which it must fail |
 | `make model` | the protocol models (outside CI) |
-| `.ci/run` | what CI runs: lock, design and bench checks, the flow through placement and its checks |
+| `.ci/run` | what CI runs: lock, design, bench, coverage and mutant checks, the flow through placement and its checks |
+
+The hand-off comes from the same make run: the merged GDS
+(`build/pnr/zillah_chip.gds`), the pad coordinates
+(`build/pnr/pad_positions.csv`), the spare-cell map
+(`build/pnr/spare_cells.csv`), the views (`build/pnr/views/` holds the LEF,
+the Liberty of each corner and the SDC, and `build/pnr/` the netlist
+`zillah_chip.v` and the SPEF), and sign-off's timing and IR
+reports (`build/signoff/zillah_chip/timing/` and `ir/`).
 
 ## Documents
 
