@@ -5,7 +5,7 @@ boards, with its own RV32I processor. A 32-bit 33 MHz PCI bus (master,
 target and arbiter), the processor with 4 KB instruction and write-back
 data caches, and one x16 SDR SDRAM share four SRAM buffer banks, and a
 scheduler reorders SDRAM accesses for row hits. The chip is laid out flat
-on IHP SG13G2 inside a 100-pad ring at a 133 MHz core clock: about 41,600
+on IHP SG13G2 inside a 100-pad ring at a 133 MHz core clock: about 42,000
 standard cells and ten SRAMs on a 2.69 mm square die.
 
 ![Routed chip](doc/layout_routed.png)
@@ -66,9 +66,9 @@ The chip is not signed off: only SIGNOFF PASS from the `signoff`
 command, which the project needs installed, counts. The release run ended
 with SIGNOFF OPEN: 25 checks passed, and mutants, slack and electrical
 are open. Every open item stands with its figure and reason in
-`signoff/pending`, and the testbench's known limits with their cases in
-`doc/design_review.rst` (open finding 3.1: the PCI target releases TRDY#
-for one clock when a master inserts a wait state in a read burst).
+`signoff/pending`. One finding of the design stays open in
+`doc/design_review.rst` (3.1: the PCI target releases TRDY# for one clock
+when a master inserts a wait state in a read burst).
 
 ## Building
 
