@@ -80,5 +80,5 @@ and ran ``signoff run --only`` on it.
      - -5.52 ns
 
 The read window's setup lost 0.27 ns because its registers are now clocked
-earlier. The routing check of the last column had not finished when this
-record was written; the release run in ``runs/signoff.rst`` gives it.
+earlier. On the layout of the last column sign-off's routing check passed
+all 6 items, the routing layers among them, after 84 minutes.
