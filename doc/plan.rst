@@ -378,8 +378,9 @@ at the fast corner.
 PCI outputs must not change sooner than 2 ns after the clock at the pin. At
 the fast corner the output-enable registers reach their pads in about
 1.5 ns (pad, a short tree and the register), so each PCI output enable
-passes three delay cells of about 0.3 ns each at that corner, which cost
-about 2 ns of the 3.5 ns of output setup margin at the slow corner.
+passes three delay cells of about 0.3 ns each at that corner. At the slow
+corner they take about 2.4 ns of the 3.5 ns of output setup margin, and the
+enables keep 1.1 ns (``runs/signoff.rst``).
 
 SDRAM windows
 ~~~~~~~~~~~~~

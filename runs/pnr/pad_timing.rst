@@ -25,9 +25,10 @@ of about 0.45 ns behind the pad and the output pad give 1.53 ns, against the
 into the pads, also when it was allowed to take setup slack. All 43 misses
 were output enables (the data paths have more logic). Global routing now
 puts a chain of ``sg13g2_dlygate4sd3_1`` cells ahead of each PCI pad's output
-enable. Two cells left 0.03 ns on 18 enables, so the chain has three, and the
-worst functional output setup at the slow corner is then elsewhere (1.31 ns at
-``pci_gnt_n[1]``).
+enable. Two cells left 0.03 ns on 18 enables, so the chain has three. With
+two cells the worst functional output setup at the slow corner was 1.31 ns at
+``pci_gnt_n[1]``; with three it is an enable, 1.12 ns from ``ad_oe_q[25]`` to
+``pci_ad[25]`` in the release run.
 
 Test outputs in capture mode. The memory test flags and the core scan
 outputs pass about 5.5 ns of output pad into the board load, against three

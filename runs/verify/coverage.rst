@@ -27,6 +27,9 @@ bars are 90% of lines and 90% of branches.
    * - commit 0486e59 with the new refill and boot_full steps
      - 2674 of 2723, 98.2%
      - 1217 of 1261, 96.5%
+   * - release run, commit 4dbe2bf (RTL of d2f7823)
+     - 2677 of 2726, 98.2%
+     - 1217 of 1261, 96.5%
 
 No run uses a coverage pragma, and no ``[[coverage.exclude]]`` entry is needed
 or listed. The first run of the check, before DQM was held high outside
