@@ -10,11 +10,7 @@ source [file join [file dirname [info script]] chip_views.tcl]
 
 puts "check_clock: reading $def_file"
 read_chip_lefs
-read_liberty $refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $refs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach sram $srams {
-  read_liberty $refs/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-}
+read_chip_libs slow
 read_def $def_file
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -34,11 +34,7 @@ if {![info exists ::env(CHECK_IR_GRID)]} {
   # Read the routed chip at the typical corner, where sign-off takes its power
   puts "check_ir: reading $def_file"
   read_chip_lefs
-  read_liberty $refs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-  read_liberty $refs/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-  foreach sram $srams {
-    read_liberty $refs/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
-  }
+  read_chip_libs typ
   read_def $def_file
   read_sdc $sdc_file
   if {$spef_file ne "-"} {
