@@ -43,3 +43,4 @@ pad_timing_a,3d2c527,final,-5.517,,-0.029,2,,,,two delay cells at each PCI outpu
 pad_timing_b,0486e59,final,-5.523,,,2,,,,three delay cells; PCI output hold met; only the read window misses (pending)
 release_4dbe2bf,4dbe2bf,signoff,-5.412,,0.026,3,0,1038913,41964,make signoff --record in a fresh clone; SIGNOFF OPEN (25 passed; open mutants 22 of 30, slack at the read window, electrical at the bidirectional pads); DRC 0 and LVS 23 of 23; own checks pass (clock 3.045 ns and 0.425 ns; IR at 1.25x VDD 0.65% VSS 0.53%; spares 3.47%; 8 of 8 scan chains)
 ci_f0c96e3,f0c96e3,ci,,,,,,,,.ci/run on a fresh clone in 15 minutes; 6 passed; coverage in CI from the freeze
+ci_dd3460e,dd3460e,ci,,,,,,,,.ci/run on a fresh clone in 13 minutes after the own checks' shared Liberty reading; 6 passed; every bad input failed
