@@ -131,7 +131,11 @@ configuration space.
 The target claims Memory Read, Memory Read Line, Memory Read Multiple,
 Memory Write and Memory Write and Invalidate (taken as Memory Write) in
 these windows, and nothing else. Its inputs are registered at the pads, so
-it asserts DEVSEL# with slow decode timing. Only linear burst order bursts.
+it asserts DEVSEL# with slow decode timing. FRAME# and IRDY# also reach it
+straight from their pads, so that it deasserts DEVSEL#, TRDY# and STOP# in
+the clock after the last data phase and keeps TRDY# or STOP# asserted
+through a master's wait states until the phase completes. Only linear burst
+order bursts.
 A memory command with ``pci_ad[1:0]`` not zero is disconnected after its
 first data phase.
 
@@ -144,14 +148,9 @@ and are then disconnected.
 
 Reads are delayed transactions. The first attempt is retried, and the
 bridge fetches the data. A repeat of the same command at the same address
-then bursts from the fetched data at two data phases in every three clocks.
-The target asserts TRDY# for a new word only once it has seen the previous
-one taken, and it sees IRDY# through the input register at its pad, so a
-read burst has one wait state after every second data phase; a master's own
-wait states add to these. Note that a master which deasserts IRDY# right
-after a completed phase of such a burst sees TRDY# deasserted for one clock
-before the next phase completes. PCI does not allow this, and the word is
-then transferred on the following phase.
+then bursts from the fetched data at one data phase per clock while fetched
+words are ready, and the target puts the next word on AD in the clock after
+IRDY# and TRDY# meet.
 
 .. list-table::
    :header-rows: 1

@@ -21,6 +21,10 @@ module pci_target
   input  logic parity_error,
   input  logic own_address,
 
+  // FRAME# and IRDY# at the pads, as they will be sampled at the next edge
+  input  logic now_frame_n,
+  input  logic now_irdy_n,
+
   // own TRDY# and STOP# as they will be sampled at the next edge
   input  logic drive_trdy_n,
   input  logic drive_stop_n,
@@ -111,7 +115,8 @@ module pci_target
   logic stop;
   logic trdy_next;
   logic stop_next;
-  logic done;
+  logic frame_now;
+  logic irdy_now;
   logic in_phase;
   logic finish;
   logic write_xfer;
@@ -132,7 +137,7 @@ module pci_target
   logic transferred;
   logic live_now;
   logic certain;
-  logic uncertain;
+  logic hold_phase;
   logic expire;
   logic attempt;
   logic claim;
@@ -146,7 +151,8 @@ module pci_target
   assign stop = !bus_stop_n;
   assign trdy_next = !drive_trdy_n;
   assign stop_next = !drive_stop_n;
-  assign done = irdy && (trdy || stop);
+  assign frame_now = !now_frame_n;
+  assign irdy_now = !now_irdy_n;
 
   // Decode the windows and commands
   assign mem_hit = bus_ad[31:24] == PCI_MEM_BASE[31:24];
@@ -161,12 +167,15 @@ module pci_target
 
   assign capture = state_q == T_IDLE && bus_address && !own_address;
 
-  // The transaction ends at a completed phase without FRAME#. When IRDY#
-  // waits on a phase that TRDY# or STOP# will meet at the next edge, the
-  // end is known one clock early and the target releases the bus in time.
+  // The transaction ends at a completed phase without FRAME#. FRAME# and
+  // IRDY# are taken from the pads for this, so that DEVSEL#, TRDY# and
+  // STOP# are deasserted in the clock after the last phase, as PCI asks.
   assign in_phase = state_q == T_WRITE || state_q == T_READ || state_q == T_STOP;
-  assign finish = in_phase && !frame
-               && (done || irdy && (trdy_next || stop_next));
+  assign finish = in_phase && !frame_now && irdy_now && (trdy_next || stop_next);
+
+  // A phase with TRDY# asserted that IRDY# does not meet at the next edge
+  // keeps TRDY#, because PCI lets the target change nothing until it completes.
+  assign hold_phase = trdy_next && !irdy_now;
 
   assign write_xfer = write_q && irdy && trdy
                    && (in_phase || state_q == T_FLOAT);
@@ -182,13 +191,11 @@ module pci_target
               && delayed_order_q == order_q
               && delayed_command_q == command_q;
 
-  // Read phases. A word is put on AD only where the completion of the
-  // phase before it is known, because the bus is seen one clock late and
-  // a master may insert wait states.
+  // Read phases. The word on AD is taken at the next edge when IRDY# at
+  // the pad meets TRDY#, and the next word is put on AD then.
   assign transferred = irdy && trdy && !fresh_q;
   assign live_now = live_q && !transferred;
-  assign certain = trdy_next && irdy && !done;
-  assign uncertain = trdy_next && !certain;
+  assign certain = trdy_next && irdy_now;
   assign word_final = rd_msg.last || !reg_q && addr_q == WINDOW_END
                    || order_q != 2'b00;
 
@@ -241,6 +248,8 @@ module pci_target
         if (finish) begin
           claim = 1'b0;
           state_next = T_FLOAT;
+        end else if (hold_phase) begin
+          out_trdy = 1'b1;
         end else if (!room || addr_next == WINDOW_END && trdy_next) begin
           out_stop = 1'b1;
           state_next = T_STOP;
@@ -264,9 +273,11 @@ module pci_target
       T_STOP: begin
         claim = 1'b1;
         out_stop = 1'b1;
+        out_trdy = hold_phase;
         if (finish) begin
           claim = 1'b0;
           out_stop = 1'b0;
+          out_trdy = 1'b0;
           state_next = T_FLOAT;
         end
       end
@@ -278,9 +289,7 @@ module pci_target
     // Next read word, shared by the first phase and the burst
     if (read_step) begin
       state_next = T_READ;
-      if (uncertain) begin
-        out_trdy = 1'b0;
-      end else if (live_now && !certain) begin
+      if (live_now && !certain) begin
         out_trdy = 1'b1;
       end else if (core_down || !rd_valid) begin
         out_stop = 1'b1;

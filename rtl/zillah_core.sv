@@ -811,6 +811,8 @@ module zillah_core
     .bus_address(pci_bus_address),
     .parity_error(pci_address_parity_error),
     .own_address(pci_master_own_address),
+    .now_frame_n(pci_frame_n_in),
+    .now_irdy_n(pci_irdy_n_in),
     .drive_trdy_n(pci_trdy_n_out),
     .drive_stop_n(pci_stop_n_out),
     .in_free(pci_in_free),
