@@ -27,6 +27,10 @@ module pci_master
   input  logic bus_devsel_n,
   input  logic bus_stop_n,
 
+  // TRDY# and STOP# at the pads, as they will be sampled at the next edge
+  input  logic now_trdy_n,
+  input  logic now_stop_n,
+
   // arbitration
   output logic bridge_req,
   input  logic bridge_gnt,
@@ -182,7 +186,10 @@ module pci_master
     end
   end
 
-  // Drive the bus two edges after the decision
+  // Drive the bus two edges after the decision. The single data phase
+  // ends at the edge where the pads show TRDY# or STOP#, so IRDY# is
+  // deasserted from them in the clock after it, as PCI asks; the sampled
+  // bus would leave it asserted one clock longer.
   always_comb begin
     ad_load = 1'b0;
     ad = address;
@@ -223,7 +230,7 @@ module pci_master
           ad_drive = write;
           cbe_n = ~pm_msg.byte_en;
           cbe_drive = 1'b1;
-          irdy_n = 1'b0;
+          irdy_n = !now_trdy_n || !now_stop_n;
         end
       end
       default: begin

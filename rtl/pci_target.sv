@@ -102,8 +102,6 @@ module pci_target
   logic release_q;
   logic popped_q;
   logic last_popped_q;
-  logic live_q;
-  logic fresh_q;
   logic [DISCARD_BITS-1:0] discard_q;
   logic discard_clk;
   logic discard_enable;
@@ -117,8 +115,11 @@ module pci_target
   logic stop_next;
   logic frame_now;
   logic irdy_now;
+  logic committed;
   logic in_phase;
-  logic finish;
+  logic finish_now;
+  logic finish_read;
+  logic hold_phase;
   logic write_xfer;
   logic mem_hit;
   logic reg_hit;
@@ -134,10 +135,6 @@ module pci_target
   logic drain_pop;
   logic read_pop;
   logic word_final;
-  logic transferred;
-  logic live_now;
-  logic certain;
-  logic hold_phase;
   logic expire;
   logic attempt;
   logic claim;
@@ -167,15 +164,24 @@ module pci_target
 
   assign capture = state_q == T_IDLE && bus_address && !own_address;
 
-  // The transaction ends at a completed phase without FRAME#. FRAME# and
-  // IRDY# are taken from the pads for this, so that DEVSEL#, TRDY# and
-  // STOP# are deasserted in the clock after the last phase, as PCI asks.
+  // A transaction ends at a completed phase without FRAME#. In writes and
+  // at STOP# the end is taken from FRAME# and IRDY# at the pads, so that
+  // DEVSEL#, TRDY# and STOP# are deasserted in the clock after the last
+  // phase, as PCI asks. A phase with TRDY# asserted that IRDY# does not
+  // meet keeps TRDY#, because PCI lets the target change nothing until it
+  // completes. The pads reach only these few decisions, so that their
+  // paths stay short.
   assign in_phase = state_q == T_WRITE || state_q == T_READ || state_q == T_STOP;
-  assign finish = in_phase && !frame_now && irdy_now && (trdy_next || stop_next);
-
-  // A phase with TRDY# asserted that IRDY# does not meet at the next edge
-  // keeps TRDY#, because PCI lets the target change nothing until it completes.
+  assign finish_now = !frame_now && irdy_now && (trdy_next || stop_next);
   assign hold_phase = trdy_next && !irdy_now;
+
+  // A master that has asserted IRDY# may change neither IRDY# nor FRAME#
+  // until the phase completes. Read phases get TRDY# only once IRDY# is
+  // seen asserted on a phase that has not completed, so each completes for
+  // certain at the next edge and FRAME# as sampled tells whether it ends
+  // the transaction.
+  assign committed = irdy && !trdy && !stop;
+  assign finish_read = trdy_next && !frame;
 
   assign write_xfer = write_q && irdy && trdy
                    && (in_phase || state_q == T_FLOAT);
@@ -191,11 +197,6 @@ module pci_target
               && delayed_order_q == order_q
               && delayed_command_q == command_q;
 
-  // Read phases. The word on AD is taken at the next edge when IRDY# at
-  // the pad meets TRDY#, and the next word is put on AD then.
-  assign transferred = irdy && trdy && !fresh_q;
-  assign live_now = live_q && !transferred;
-  assign certain = trdy_next && irdy_now;
   assign word_final = rd_msg.last || !reg_q && addr_q == WINDOW_END
                    || order_q != 2'b00;
 
@@ -245,10 +246,7 @@ module pci_target
       end
       T_WRITE: begin
         claim = 1'b1;
-        if (finish) begin
-          claim = 1'b0;
-          state_next = T_FLOAT;
-        end else if (hold_phase) begin
+        if (hold_phase) begin
           out_trdy = 1'b1;
         end else if (!room || addr_next == WINDOW_END && trdy_next) begin
           out_stop = 1'b1;
@@ -263,7 +261,7 @@ module pci_target
       end
       T_READ: begin
         claim = 1'b1;
-        if (finish) begin
+        if (finish_read) begin
           claim = 1'b0;
           state_next = T_FLOAT;
         end else begin
@@ -274,23 +272,19 @@ module pci_target
         claim = 1'b1;
         out_stop = 1'b1;
         out_trdy = hold_phase;
-        if (finish) begin
-          claim = 1'b0;
-          out_stop = 1'b0;
-          out_trdy = 1'b0;
-          state_next = T_FLOAT;
-        end
       end
       default: begin
         state_next = T_IDLE;
       end
     endcase
 
-    // Next read word, shared by the first phase and the burst
+    // Next read word, shared by the first phase and the burst. A phase
+    // with TRDY# completes at the next edge, so the following one waits
+    // until IRDY# is seen again.
     if (read_step) begin
       state_next = T_READ;
-      if (live_now && !certain) begin
-        out_trdy = 1'b1;
+      if (trdy_next || !committed) begin
+        out_trdy = 1'b0;
       end else if (core_down || !rd_valid) begin
         out_stop = 1'b1;
         state_next = T_STOP;
@@ -302,6 +296,14 @@ module pci_target
           state_next = T_STOP;
         end
       end
+    end
+
+    // End writes and STOP# phases at the pads' last phase
+    if ((state_q == T_WRITE || state_q == T_STOP) && finish_now) begin
+      claim = 1'b0;
+      out_trdy = 1'b0;
+      out_stop = 1'b0;
+      state_next = T_FLOAT;
     end
   end
 
@@ -433,8 +435,6 @@ module pci_target
       release_q <= 1'b0;
       popped_q <= 1'b0;
       last_popped_q <= 1'b0;
-      live_q <= 1'b0;
-      fresh_q <= 1'b0;
     end else begin
       state_q <= state_next;
       open_q <= open_next && state_q != T_FLOAT;
@@ -448,14 +448,8 @@ module pci_target
 
       // read words on AD
       if (capture) begin
-        live_q <= 1'b0;
-        fresh_q <= 1'b0;
         popped_q <= 1'b0;
         last_popped_q <= 1'b0;
-      end
-      if (read_step) begin
-        live_q <= read_pop || live_now && !certain;
-        fresh_q <= read_pop;
       end
       if (read_pop) begin
         popped_q <= 1'b1;

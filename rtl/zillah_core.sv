@@ -852,6 +852,8 @@ module zillah_core
     .bus_trdy_n(pci_bus_trdy_n),
     .bus_devsel_n(pci_bus_devsel_n),
     .bus_stop_n(pci_bus_stop_n),
+    .now_trdy_n(pci_trdy_n_in),
+    .now_stop_n(pci_stop_n_in),
     .bridge_req(pci_bridge_req),
     .bridge_gnt(pci_bridge_gnt),
     .ad_load(pci_master_ad_load),
