@@ -106,8 +106,10 @@ set pci_enable_delay_stages 3
 set slew_margin 20
 set cap_margin 10
 
-# Routing
-set layer_adjustments {Metal2 0.25 Metal3 0.25 Metal4 0.05 Metal5 0.0}
+# Routing. Metal3 keeps four fifths of its tracks, because the wires that
+# leave the cache channels eastward run on it through mouths kept free of
+# cells, where a quarter held back left them a track short.
+set layer_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.0}
 set antenna_margin 30
 
 # Global route ends with a few gcells a single track over, at the macro
