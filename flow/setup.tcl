@@ -57,6 +57,14 @@ proc open_stage {name {clocks ideal}} {
     set_propagated_clock [all_clocks]
   }
   set_timing_parasitics
+  source_router_options
+}
+
+# Source the router's own options that the make include names
+proc source_router_options {} {
+  if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+  }
 }
 
 # Set wire values and the cells kept out of optimization
@@ -228,11 +236,16 @@ proc worst_slack_at {corner delay} {
   return $worst
 }
 
-# Print setup and hold by corner
+# Print setup and hold by corner, and setup between registers alone,
+# which the pad paths of the board's driver would otherwise hide
 proc report_corners {stage} {
   foreach corner {slow fast} {
     puts [format "%s %s: worst setup %.3f ns, worst hold %.3f ns" $stage $corner \
       [worst_slack_at $corner max] [worst_slack_at $corner min]]
+  }
+  set paths [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -corner slow -sort_by_slack]
+  if {[llength $paths]} {
+    puts [format "%s slow: worst setup between registers %.3f ns" $stage [get_property [lindex $paths 0] slack]]
   }
   report_tns
 }
