@@ -3,8 +3,10 @@ Plan review
 
 The plan was reviewed against the requirements before design work by
 reviewers who had no part in it, each working concrete cases through it.
-A second review of the plan added cases 2.1 to 2.5. Each row gives the
-failing case, its severity, the fix (or the reason for none) and the test
+A second review of the plan added cases 2.1 to 2.5. Cases 3.1 to 3.3
+concern the PCI interface and were found after the plan reviews, 3.2 with a
+monitor of the PCI bus in the bench and 3.3 with its protocol checker.
+Each row gives the failing case, its severity, the fix (or the reason for none) and the test
 or run that covers it. Bench runs are named by their ``+test`` argument
 (``tb/zillah_tb.sv``), and models by their file in ``model/``.
 
@@ -195,8 +197,8 @@ Second review
      - Refresh is forced once five are owed (77.5 us).
      - bench SDRAM model's tRAS check, bench ``workload``
 
-Open finding
-------------
+PCI interface findings
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +210,17 @@ Open finding
      - fix
      - covered by
    * - 3.1
-     - In a read burst of fetched data, a master deasserts IRDY# right after a completed data phase. The target sees IRDY# one clock late, has already asserted TRDY# for the next word, and deasserts TRDY# for one clock before that phase completes, which PCI does not allow. The word is held on AD and transferred on the next phase with TRDY#, so no data is lost or repeated.
+     - In a read burst of fetched data, a master deasserts IRDY# right after a completed data phase. The target sees IRDY# one clock late, has already asserted TRDY# for the next word, and deasserts TRDY# for one clock before that phase completes, which PCI does not allow. In a write burst the target likewise trades TRDY# for STOP# during a master's wait once the buffer runs short.
      - moderate
-     - None in this revision. Holding TRDY# needs the unregistered IRDY# from the pad to select the next word (a path from the pin to 33 registers inside the 7 ns input budget), or a burst rate of one data phase in three clocks.
-     - not covered: the bench's master never inserts wait states in a read burst
+     - The target asserts TRDY# for a read word only once it has seen IRDY# asserted on a phase that has not completed, which a master may no longer withdraw, so a read burst takes one data phase in three clocks. In writes and at STOP#, IRDY# at the pad holds an asserted TRDY# or STOP# until the phase completes. Putting the next read word on AD from the pad's IRDY# would keep two phases in three, but those paths (into the AD register's clock gate and the read stream's pointer) missed setup at the typical corner by up to 0.86 ns under the board driver of the specification.
+     - bench bus protocol checker, master wait states in every run but ``workload`` and ``refill``, read burst rate in ``refill``
+   * - 3.2
+     - A master ends a transaction without a wait state: FRAME# is deasserted in the clock where IRDY# meets TRDY#. The target sees FRAME# one clock late and keeps DEVSEL# and TRDY# asserted for one clock after the last data phase, in every such write and read, where PCI asks for them to be deasserted.
+     - moderate
+     - Writes and STOP# phases end from FRAME# and IRDY# at the pads, which reach only the state and the DEVSEL#, TRDY# and STOP# registers. A read phase gets TRDY# only after IRDY# is seen, when FRAME# can no longer change, so the sampled FRAME# ends reads in time. DEVSEL#, TRDY# and STOP# are then driven high in the clock after the last data phase and released one clock later.
+     - bench bus protocol checker, every run with PCI traffic
+   * - 3.3
+     - The bridge's own PCI master ends its single data phase when the target asserts TRDY# or STOP#. It sees them one clock late and keeps IRDY# asserted in the clock after the phase, which PCI does not allow, and which also delays the idle bus by one clock.
+     - moderate
+     - TRDY# and STOP# at the pads deassert IRDY# in the clock after the phase.
+     - bench bus protocol checker in ``program``, ``discard``, ``reset_pci`` and ``models``

@@ -131,11 +131,10 @@ configuration space.
 The target claims Memory Read, Memory Read Line, Memory Read Multiple,
 Memory Write and Memory Write and Invalidate (taken as Memory Write) in
 these windows, and nothing else. Its inputs are registered at the pads, so
-it asserts DEVSEL# with slow decode timing. FRAME# and IRDY# also reach it
-straight from their pads, so that it deasserts DEVSEL#, TRDY# and STOP# in
-the clock after the last data phase and keeps TRDY# or STOP# asserted
-through a master's wait states until the phase completes. Only linear burst
-order bursts.
+it asserts DEVSEL# with slow decode timing. It deasserts DEVSEL#, TRDY# and
+STOP# in the clock after the last data phase, and once it has asserted
+TRDY# or STOP# it keeps them asserted through a master's wait states until
+the phase completes. Only linear burst order bursts.
 A memory command with ``pci_ad[1:0]`` not zero is disconnected after its
 first data phase.
 
@@ -148,9 +147,10 @@ and are then disconnected.
 
 Reads are delayed transactions. The first attempt is retried, and the
 bridge fetches the data. A repeat of the same command at the same address
-then bursts from the fetched data at one data phase per clock while fetched
-words are ready, and the target puts the next word on AD in the clock after
-IRDY# and TRDY# meet.
+then bursts from the fetched data. The target asserts TRDY# for a word only
+once it has seen IRDY# asserted on a phase that has not completed, so each
+data phase is followed by two clocks without TRDY# and a burst with IRDY#
+held asserted takes one data phase in every three clocks.
 
 .. list-table::
    :header-rows: 1
