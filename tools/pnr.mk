@@ -1,7 +1,7 @@
 # Place-and-route tool and its options
 
 PNR_TOOL ?= laypnr
-PNR_THREADS ?= 8
+PNR_THREADS ?= 7
 
 # Options of the router that the stages source once a design is open
 PNR_OPTIONS := tools/pnr_options.tcl
