@@ -44,3 +44,11 @@ pad_timing_b,0486e59,final,-5.523,,,2,,,,three delay cells; PCI output hold met;
 release_4dbe2bf,4dbe2bf,signoff,-5.412,,0.026,3,0,1038913,41964,make signoff --record in a fresh clone; SIGNOFF OPEN (25 passed; open mutants 22 of 30, slack at the read window, electrical at the bidirectional pads); DRC 0 and LVS 23 of 23; own checks pass (clock 3.045 ns and 0.425 ns; IR at 1.25x VDD 0.65% VSS 0.53%; spares 3.47%; 8 of 8 scan chains)
 ci_f0c96e3,f0c96e3,ci,,,,,,,,.ci/run on a fresh clone in 15 minutes; 6 passed; coverage in CI from the freeze
 ci_dd3460e,dd3460e,ci,,,,,,,,.ci/run on a fresh clone in 13 minutes after the own checks' shared Liberty reading; 6 passed; every bad input failed
+pad_windows_0ae0890,0ae0890,final,-5.412,-199.3,0.026,3,0,,,release layout rebuilt and judged again (slack and electrical); read window setup -5.41 slow against hold from the pad +4.83 fast; PCI pad registers -2.66 to -2.52 against +1.52 to +1.59
+proto_618de1f,618de1f,final,-5.901,-606.1,0.068,6,0,,,pads into every PCI target decision; typical corner -0.857 ns at pci_irdy_n to the AD register's clock gate (45 endpoints)
+proto_1307918,1307918,groute,,,,13,,,,pads only into the target's end and hold decisions; stopped at 13 overflowed gcells against a limit of 8
+proto_f9f6d18,f9f6d18,final,-5.525,-487.4,0.090,1,0,,,Metal3 derate 0.2; 125 endpoints between registers miss by up to 2.09 ns (icache fetch to processor queue)
+proto_f001cd1,f001cd1,final,-5.516,-366.3,0.043,5,0,,,setup repair closes reachable ends; 16 endpoints between registers miss by up to 0.29 ns
+proto_margin,f001cd1,final,-5.357,-370.1,0.066,1,0,1055135,,setup margin 0.4 ns (not kept); 37 endpoints between registers miss by up to 0.66 ns
+proto_area_price,f001cd1,final,-5.363,-370.4,0.064,2,0,1045913,,7 threads; router area price 10 (not kept); between registers +0.098 ns; pad paths +0.015 ns at typical
+proto_placement,4dbe123,final,-5.346,-352.5,0.053,1,0,1031494,,7 threads; a third of the endpoints weight placement nets; between registers +0.078 ns; pad paths +0.19 ns at typical
