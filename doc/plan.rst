@@ -420,17 +420,20 @@ Capturing two whole core cycles after the launching edge would leave under
 1 ns at the slow corner, and three cycles would fail hold at the fast one,
 which is why the capture uses the falling edge.
 
-The routed chip misses this window by 5.4 to 6.9 ns at the slow corner
-(``runs/pnr/clock_route.rst``, ``runs/signoff.rst``). The estimate above leaves out the board
-driver that the constraints put ahead of every input (``sg13g2_buf_8`` into
-the 10 pF board load, 5.0 ns at the slow corner), and the input pad takes
-5.4 ns on the slow edge that driver gives it, against 1.2 ns assumed; the
-``sd_clk`` output path from the toggle register is 7.4 ns. The same driver
-and pad delays make the PCI inputs miss their 7 ns setup by 3.0 to 4.2 ns.
-The window at the pins is fixed by the SDRAM, but these delays grow about
-threefold from the fast to the slow corner, so no fixed capture edge meets
-both corners as the interface is built. A capture clock taken back from the
-``sd_clk`` pad would track them, and is not built.
+The routed chip misses this window by about 5.4 ns at the slow corner
+(``runs/pnr/pad_windows.rst``). The estimate above leaves out the board
+driver that the constraints put ahead of every input (``sg13g2_buf_8``
+into the 10 pF board load, 5.0 ns at the slow corner), and the input pad
+takes 5.4 ns on the slow edge that driver gives it, against 1.2 ns
+assumed; the ``sd_clk`` output path from the toggle register is 7.4 ns.
+At the fast corner the pad's rising delay is 0.04 ns. The setup slack at
+the slow corner and the hold slack from the pad at the fast corner add up
+to about -0.6 ns for the read window and about -1 ns for the PCI inputs,
+so no capture edge, and no capture clock delayed within the core clock's
+insertion and skew limits, meets both corners. A capture clock taken back
+from the ``sd_clk`` pad would track the output pad, but would deliver the
+data one core cycle later than the 14-cycle refill allows, and is not
+built.
 
 Resets
 ------
