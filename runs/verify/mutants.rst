@@ -93,6 +93,9 @@ Figures
    * - commit 0486e59 with the bench changes below, run 4 of this round
      - 22 caught, 8 survived, 1 proved equivalent
      - 18 caught, 2 survived, 2 proved equivalent
+   * - commit e82b6b9 (PCI protocol fixes, bus checker, master wait states, refill aging check), CI run
+     - 23 caught, 7 survived, 1 proved equivalent
+     - 18 caught, 2 survived
 
 Both later rows are whole runs of ``--only bench,coverage,mutants`` with
 the committed configuration, in which every bench run passes. Once the
@@ -101,6 +104,9 @@ The draw did not move between the two commits.
 
 Survivors
 ---------
+
+The draw moved a little with the PCI interface fixes (``1307918``); the
+numbers below are those of the run of ``e82b6b9``.
 
 .. list-table::
    :header-rows: 1
@@ -114,19 +120,22 @@ Survivors
    * - 24 (all)
      - ``sdram_sched.sv:794``, no direct column issue for a refill
      - caught: the refill run enters the miss on both phases of the SDRAM command slot, and each phase must stay within the 14 cycles of the specification (the mutant takes 15 on one phase, the design 14 and 13)
-   * - 3 (all)
-     - ``dcache.sv:540``, refill arrival flag stuck at 0
-     - open: it acts only when the last refill word arrives before the victim's copy-back is queued. The copy-back line is filled before the refill is requested and takes the next free queue entry, at the latest the one that the refill's own READ frees, so in every one of over 1,300 refills in the runs the copy-back is queued first
    * - 25 (all)
      - ``sdram_sched.sv:710``, queue entry 2 never urgent
-     - open: entry 2 becomes urgent in the discard and snoop runs, each time a refill passed over by younger requests. Without the urgency it waits until they stop, which changes only timing, and the specification gives no bound at the pins for it
+     - caught: the refill run times eight load misses to one row of a bank while PCI posts 192 row hits to another row of it, and each miss must end within 782 cycles, the bound that an entry passed over eight times going next gives (the design's slowest takes 510, the mutant's 5151)
+   * - 11 (all)
+     - ``clock_reset.sv:172``, the core acknowledges a PCI stop after two quiet cycles instead of four
+     - caught by ``reset_pci`` since the PCI interface fixes and the master wait states; which of the two brought it out was not separated
+   * - 2 (all)
+     - ``dcache.sv:540``, refill arrival flag stuck at 0
+     - open: it acts only when the last refill word arrives before the victim's copy-back is queued. The copy-back line is filled before the refill is requested and takes the next free queue entry, at the latest the one that the refill's own READ frees, so in every one of over 1,300 refills in the runs the copy-back is queued first
    * - 27 (all)
      - ``xbar.sv:109``, age order between the two caches inverted
      - open: both caches wait together only in boot_full, and the specification leaves the order of two refills at the pins free
-   * - 11 (all)
-     - ``clock_reset.sv:172``, the core acknowledges a PCI stop after two quiet cycles instead of four
-     - open: not visible in RTL simulation. The stop level and the FIFO's write pointer cross in synchronizers of the same depth, so the last word is seen in the cycle the stop is, and the margin covers only synchronizer skew
-   * - 4, 18 (all)
+   * - 6 (all)
+     - ``pci_target.sv:174``, read state left out of the phase term
+     - open, and equivalent by reasoning: that term now feeds only the posted write count, which also needs a write command, and a read never has one
+   * - 3, 18 (all)
      - SRAM read enable stuck at 1, tag clock gate always on
      - open: power only, not seen at the pins
    * - 17 (all)
@@ -136,16 +145,30 @@ Survivors
      - ``pci_arbiter.sv:91``, the guard against two grants removed
      - open: either reset leaves no grant, so the guard acts only on an unreset power-up state
    * - 100 (control)
-     - ``pci_target.sv:300``, target drives its lines in the float state
-     - open: needs a check that the target releases DEVSEL#, TRDY# and STOP# one clock after driving them high
+     - ``pci_target.sv``, target drives its lines in the float state
+     - open: the two-state simulation cannot tell a line driven high from one left to its pull-up, so the bus checker does not see the release
    * - 102 (control)
      - ``dcache.sv:668``, copy-back line requested with none pending
      - open
 
 The control draw passes with 18 of 20. The draw over all modules fails with
-22 of 30, four short of the bar. Of the eight survivors, 4, 11, 17, 18 and 20
-cannot be seen in an RTL run at the pins, so the bar of 26 cannot be reached
-with this draw while ``bufmgr`` is kept.
+23 of 30, three short of the bar. Of the seven survivors, 3, 6, 17, 18 and
+20 cannot be seen in an RTL run at the pins, so the bar of 26 cannot be
+reached with this draw while ``bufmgr`` is kept.
+
+The harness fault was tried a third time on ``e82b6b9``, with signoff
+1.6d, from a copy of the configuration without the keep block. The
+harness writes the store the same way, and the workload run fails with no
+mutant on:
+
+.. code-block:: text
+
+   assign _00929_ = - { _03487_[2:0], 2'h0 };
+   assign _00931_ = _16657_[$signed(_00929_) +: 32];
+
+   error run: with no mutant on, run test=workload of zillah_tb does not pass on
+   the RTL as Yosys reads it: BENCH FAIL, after: 302531200 ERROR processor did
+   not reach step 1 within 200 us (SCRATCH 00000000)
 
 Bench changes
 -------------
