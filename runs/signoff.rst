@@ -1,7 +1,8 @@
 Sign-off runs
 =============
 
-Two whole runs of ``make signoff`` decided the state of the chip. Each
+Three whole runs of ``make signoff`` decided the state of the chip. The
+third, after the PCI protocol fixes, is the release run now (below). Each
 began in a fresh clone, rebuilt the chip from synthesis to the merged GDS
 and views, ran the sign-off command on every check, mode and corner, and
 then the project's own checks. The first ran at commit ``ce0ffba``; its
@@ -74,8 +75,8 @@ younger row-hit writes waiting on each other for 77 us) was fixed in
 The netlist of that commit overflowed global routing at the cache channels'
 east mouth, which ``2a368f1`` cured (its commit message gives the figures).
 
-Release run, commit 4dbe2bf
----------------------------
+Second whole run, commit 4dbe2bf
+--------------------------------
 
 The release run rebuilt the chip in a fresh clone of ``4dbe2bf`` and took
 102 minutes on the machine's 15 cores, about 82 of them in the sign-off
@@ -156,18 +157,76 @@ Every own check was seen to fail on its bad input in ``make
 check-bad-inputs``, which CI runs, and the scan shift simulation in ``make
 scan-sim-bad`` (``runs/verify/own_checks.rst``, ``runs/verify/scan_shift.rst``).
 
-CI
---
+Release run after the PCI protocol fixes, commit 0c29524
+----------------------------------------------------------
 
-``.ci/run`` on a fresh clone of ``f0c96e3`` (the release commit with the
-shared abstract reading of the own checks) took 15 minutes and passed:
+The RTL of ``1307918`` (``runs/verify/pci_protocol.rst``) with the layout
+changes of ``runs/pnr/protocol_layout.rst``, built and judged by ``make
+signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``0c29524`` in 115
+minutes on seven router threads:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 5 s
-   PASS  bench        16 of 16 items passed, 73 s
+   PASS  bench        16 of 16 items passed, 118 s
+   OPEN  electrical   19 of 28 items passed, 305 s
+   OPEN  slack        49 of 51 items passed, 321 s
+         fail setup/func/slow_1p08V_125C: -5.3461 ns (at least 0), sd_dq[2] to
+              u_core.u_sdram_io.fall_beat[2]$_DFFE_NP_/D; 99 of 10263 endpoints miss, by 352.5 ns in all
+         fail setup/capture/slow_1p08V_125C: -1.0961 ns (at least 0), sd_dq[2] to
+              u_core.u_sdram_io.fall_beat[2]$_DFFE_NP_/D; 16 of 10252 endpoints miss, by 17.19 ns in all
+   PASS  coverage     3 of 3 items passed, 414 s
+   PASS  gatesim      24 of 24 items passed, 1168 s
+   PASS  ir           2 of 2 items passed, 3594 s
+   OPEN  mutants      2 of 3 items passed, 3686 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   PASS  lvs          23 of 23 items passed, 4328 s
+   PASS  routing      6 of 6 items passed, 5386 s
+   figures: bench_write_mbps=125.7 bench_row_hit_pct=93.6 bench_passed_refill_cycles=510
+            bench_refill_cycles=14 synth_cells=41880 power_mw=96.032 setup_slack_ns=-5.3461
+            hold_slack_ns=0.05322
+   SIGNOFF OPEN zillah_chip (not signed off): 25 passed; open: mutants, slack, electrical
+
+The other 22 checks passed as in the run before (design, size,
+structure, crossings, placement, equiv, parasitics, corners, antenna,
+grid, exceptions, constrained, clocks, sdc, power, macros, rtl, drc and
+goals among them). Of the 99 endpoints that miss setup, 16 are the read
+capture registers, 42 the PCI input registers, two the PERR# registers
+and 39 the registers that FRAME#, IRDY#, TRDY# and STOP# reach from the
+pads; none is between registers, where the worst setup slack is +0.078 ns.
+Every path meets setup at the typical corner. Coverage is 98.3% of lines
+and 96.6% of branches, and IR drop 0.57% on VDD and 0.44% on VSS.
+``runs/signoff.csv`` was written by this run's ``--record``.
+
+The project's own checks on the same routed chip:
+
+.. code-block:: text
+
+   check_clock: 7627 clock pins, 0 without an arrival
+   check_clock: rise-edge sinks 7611, insertion 2.287 ns, skew 0.436 ns
+   check_clock: fall-edge sinks 16, insertion 3.140 ns, skew 0.024 ns
+   check_ir: VDD worst drop 8.70 mV, 0.725% of 1.2 V (at most 2.0%), PASS
+   check_ir: VSS worst drop 6.73 mV, 0.561% of 1.2 V (at most 2.0%), PASS
+   check_spares: spare share 3.43% (at least 2.0%)
+   check_spares: farthest cell u_core.u_cpu.retired_count[55]$_DFFE_PP0P_ at 139.3 um (at most 150.0 um)
+   check_decap: utilization 42.7% (logic 1031494 um2, macros 671654 um2; at most 53.0%)
+   check_decap: 0 row gaps wide enough for sg13g2_decap_4 hold none (widest 0.00 um)
+   scan: 8 passed, 0 failed
+   xcheck: 129 checks, 0 with an unknown control output
+   checks: 0 failed
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ``e82b6b9`` (the release tree before its
+records) took 14 minutes and passed:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 64 s
    PASS  coverage     3 of 3 items passed, 74 s
-   OPEN  mutants      2 of 3 items passed, 280 s
+   OPEN  mutants      2 of 3 items passed, 260 s
+   pci_bus_bad: 23 of 23 cases as expected
    check-bad-inputs: every check failed on its bad input
    CI: 6 passed, 0 failed
 

@@ -10,25 +10,31 @@ standard cells and ten SRAMs on a 2.69 mm square die.
 
 ![Routed chip](doc/layout_routed.png)
 
-The routed chip of the release run, layout built at commit `4dbe2bf`.
+The routed chip of the release run, layout built at commit `0c29524`.
 
 The chip is **not signed off**. Every testbench run passes on the RTL and on
-both netlists, coverage passes, and the chip is routed with no router
-violation, streamed to GDS with seal ring and fill, and passes LVS. The open
-items are the pad-bound timing of the SDRAM read window and the PCI inputs
-and the port loads of the bidirectional pads, which the board driver and
-load of the specification decide, and the mutant count, which this draw
-cannot reach (below).
+both netlists, with a PCI protocol checker on the bus, coverage passes,
+every path between registers meets setup and hold, and the chip is routed
+with no router violation, streamed to GDS with seal ring and fill, and
+passes DRC and LVS. The open items are the pad-bound timing of the SDRAM
+read window and the PCI inputs and the port loads of the bidirectional
+pads, which the board driver and load of the specification decide, and
+the mutant count, which this draw cannot reach (below).
 
-The RTL is frozen at commit `d2f7823`. From there on, an RTL change names
+The RTL was frozen at commit `d2f7823`. From there on, an RTL change names
 in its commit message the report, review or failing test that calls for it.
+Two have followed, `618de1f` and `1307918`: the PCI target now holds its
+TRDY# and STOP# through a master's wait states and releases the bus in the
+clock after the last data phase, and the bridge's master releases IRDY# in
+time (findings 3.1 to 3.3 of `doc/design_review.rst`). A read burst of
+fetched data now takes one data phase in three clocks instead of two.
 The chip is one level, so sign-off's timing of the routed chip is its flat
 timing.
 
 ## Targets and results
 
 The figures come from the release run: `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone of commit `4dbe2bf` (RTL of `d2f7823`), the sign-off
+in a fresh clone of commit `0c29524` (RTL of `1307918`), the sign-off
 command and the project's own checks. `runs/signoff.rst` holds excerpts of
 its report and of CI.
 
@@ -36,29 +42,30 @@ its report and of CI.
 | --- | --- | --- | --- |
 | posted-write throughput at the SDRAM pins (`bench_write_mbps`) | at least 125 MB/s | 125.7 MB/s | met |
 | row-hit refill, miss request to word at the processor (`bench_refill_cycles`) | at most 14 cycles | 14 | met |
-| testbench runs on the RTL | 12 of 12 | 12 of 12 | met |
+| testbench runs on the RTL, with the PCI protocol checker | 12 of 12 | 12 of 12 | met |
+| refill passed over by posted row hits (`bench_passed_refill_cycles`) | at most 782 cycles (derived in the bench) | 510 | met |
 | gate-level runs, synthesized and final netlist | all, from four starts | 24 of 24 items | met |
-| line and branch coverage | at least 90% | 98.2% and 96.5% | met |
-| mutants caught | 26 of 30, 14 of 20 | 22 of 30, 18 of 20 | open |
-| standard cells after synthesis | about 31,000 (estimate) | 41,964 (queue depth 4) | 35% over the estimate, reported |
-| cells against the locked ceiling | 62,000 | 41,964 | met |
-| core clock insertion from the pad | at most 3.5 ns | 3.05 ns (falling-edge capture registers), 2.09 ns (rising-edge sinks) | met |
-| core clock skew, sinks of one edge | at most 0.6 ns | 0.43 ns (rising), 0.05 ns (falling) | met |
+| line and branch coverage | at least 90% | 98.3% and 96.6% | met |
+| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | open |
+| standard cells after synthesis | about 31,000 (estimate) | 41,880 (queue depth 4) | 35% over the estimate, reported |
+| cells against the locked ceiling | 62,000 | 41,880 | met |
+| core clock insertion from the pad | at most 3.5 ns | 3.14 ns (falling-edge capture registers), 2.29 ns (rising-edge sinks) | met |
+| core clock skew, sinks of one edge | at most 0.6 ns | 0.44 ns (rising), 0.02 ns (falling) | met |
 | clock arrival at port registers (sign-off) | within 0.5 ns of the mean | met at every corner | met |
-| spare cells | at least 2%, every cell within 150 um, inputs tied | 3.47% in 331 groups, farthest cell 138.4 um, all tied | met |
-| decap in every gap wide enough for one | no gap | 0 gaps, 164,784 decap cells | met |
-| core utilization | at most 53% | 42.9% (the ring sets the die) | met |
-| setup and hold inside the chip, every mode, both corners | not negative | met | met |
+| spare cells | at least 2%, every cell within 150 um, inputs tied | 3.43% in 331 groups, farthest cell 139.3 um, all tied | met |
+| decap in every gap wide enough for one | no gap | 0 gaps, 165,213 decap cells | met |
+| core utilization | at most 53% | 42.7% (the ring sets the die) | met |
+| setup and hold between registers, every mode, every corner | not negative | setup +0.078 ns (slow), hold +0.053 ns (fast) | met |
 | PCI output hold at the pins (fast corner) | not negative | met, with three delay cells at each output enable | met |
-| setup at the pads | not negative | -5.41 ns at the SDRAM read capture and up to 4 ns at PCI inputs (func), -1.16 ns read capture (capture mode) | open |
+| setup at the pads, slow corner | not negative | -5.35 ns at the SDRAM read capture, -2.84 ns at the PCI input registers, -4.07 ns from the PCI control pads into the target and master (func, 99 endpoints), -1.10 ns read capture (capture mode); met at the typical corner | open |
 | port loads within the pads' limits (sign-off electrical) | the pads' delay tables | 10.29 pF on the 59 bidirectional pads, whose tables end at 10 pF | open |
 | equivalence of the final netlist with the synthesized netlist and the RTL | proved | proved with test_mode at 0 | met |
 | clock-domain crossings | every crossing listed | 10 of 10 items | met |
 | router violations, antennas, routing layers | none, signals on Metal5 and below | 0, 0, met | met |
 | DRC on the final GDS with seal ring and fill | clean | 0 violations, density rules included (3 of 3 items) | met |
 | LVS on the final GDS | clean | 23 of 23 items | met |
-| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.51%, VSS 0.41% | met |
-| static IR drop at 1.25 times the workload power (own check) | at most 2% per rail | VDD 0.65%, VSS 0.53% | met |
+| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.57%, VSS 0.44% | met |
+| static IR drop at 1.25 times the workload power (own check) | at most 2% per rail | VDD 0.73%, VSS 0.56% | met |
 | scan shift through every chain (own check) | 8 chains | 8 of 8 chains shift 600 bits on the routed netlist | met |
 | no control output unknown after reset (own four-state check) | none | 129 checks, none unknown | met |
 
@@ -66,9 +73,8 @@ The chip is not signed off: only SIGNOFF PASS from the `signoff`
 command, which the project needs installed, counts. The release run ended
 with SIGNOFF OPEN: 25 checks passed, and mutants, slack and electrical
 are open. Every open item stands with its figure and reason in
-`signoff/pending`. One finding of the design stays open in
-`doc/design_review.rst` (3.1: the PCI target releases TRDY# for one clock
-when a master inserts a wait state in a read burst).
+`signoff/pending`, and `runs/pnr/pad_windows.rst` shows why the pad
+windows cannot be met under the specification's board driver.
 
 ## Building
 
