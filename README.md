@@ -27,7 +27,7 @@ Two have followed, `618de1f` and `1307918`: the PCI target now holds its
 TRDY# and STOP# through a master's wait states and releases the bus in the
 clock after the last data phase, and the bridge's master releases IRDY# in
 time (findings 3.1 to 3.3 of `doc/design_review.rst`). A read burst of
-fetched data now takes one data phase in three clocks instead of two.
+fetched data now takes one data phase in three clocks instead of two in three.
 The chip is one level, so sign-off's timing of the routed chip is its flat
 timing.
 
@@ -74,7 +74,13 @@ command, which the project needs installed, counts. The release run ended
 with SIGNOFF OPEN: 25 checks passed, and mutants, slack and electrical
 are open. Every open item stands with its figure and reason in
 `signoff/pending`, and `runs/pnr/pad_windows.rst` shows why the pad
-windows cannot be met under the specification's board driver.
+windows cannot be met under the specification's board driver. A fault of
+the sign-off command keeps the buffer manager out of the mutant draw: its
+harness writes one store of that module as a part-select with a negative
+base, which its simulator reads as zeros, so every run fails with no
+mutant on (seen three times with signoff 1.6d, `runs/verify/mutants.rst`).
+The module is listed under `[[mutants.keep]]` with a reason that starts
+with "tool:", and no own mutant check stands in for it.
 
 ## Building
 
