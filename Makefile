@@ -143,8 +143,9 @@ check-bad-inputs:
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pci_bus_bad \
 	  --Mdir $(CASE_BUILD)/pci_bus_bad tb/pci_bus.sv tests/cases/pci_bus_bad.sv > $(CASE_BUILD)/pci_bus_bad.build.log 2>&1 \
 	  || { tail -20 $(CASE_BUILD)/pci_bus_bad.build.log; exit 1; }
-	@$(CASE_BUILD)/pci_bus_bad/Vpci_bus_bad > $(CASE_BUILD)/pci_bus_bad.log 2>&1; grep "cases as expected\|MISMATCH" $(CASE_BUILD)/pci_bus_bad.log; \
-	  grep -q "23 of 23 cases as expected" $(CASE_BUILD)/pci_bus_bad.log
+	@$(CASE_BUILD)/pci_bus_bad/Vpci_bus_bad > $(CASE_BUILD)/pci_bus_bad.log 2>&1; status=$$?; \
+	  grep "cases as expected\|MISMATCH" $(CASE_BUILD)/pci_bus_bad.log; \
+	  test $$status -eq 0 && grep -q "^pci_bus_bad: \([0-9][0-9]*\) of \1 cases as expected" $(CASE_BUILD)/pci_bus_bad.log
 	@echo "== clock check on a tree cut in front of an SRAM"
 	@set -o pipefail; ROUTED_DEF=$(CASE_SOURCE_DEF) CASE_DEF=$(CASE_BUILD)/clock_cut_tree.def \
 	  openroad -no_init -no_splash -exit tests/cases/clock_cut_tree.tcl | grep "^clock_cut_tree"
