@@ -53,5 +53,5 @@ proto_margin,f001cd1,final,-5.357,-370.1,0.066,1,0,1055135,,setup margin 0.4 ns 
 proto_area_price,f001cd1,final,-5.363,-370.4,0.064,2,0,1045913,,7 threads; router area price 10 (not kept); between registers +0.098 ns; pad paths +0.015 ns at typical
 proto_placement,4dbe123,final,-5.346,-352.5,0.053,1,0,1031494,,7 threads; a third of the endpoints weight placement nets; between registers +0.078 ns; pad paths +0.19 ns at typical
 ci_e82b6b9,e82b6b9,ci,,,,,,,,.ci/run on a fresh clone in 14 minutes; 6 passed; mutants 23 of 30; the PCI bus checker's bad sequences 23 of 23 as expected
-release_0c29524,0c29524,signoff,-5.346,-352.5,0.053,1,0,1031494,41880,make signoff --record in a fresh clone in 115 minutes on seven router threads; SIGNOFF OPEN (25 passed; open mutants 23 of 30, slack at the pad inputs only, electrical at the bidirectional pads); between registers +0.078 ns; own checks pass (clock 3.140 ns and 0.436 ns; IR at 1.25x VDD 0.73% VSS 0.56%; spares 3.43%; 8 of 8 chains)
+release_0c29524,0c29524,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,make signoff --record in a fresh clone in 115 minutes on seven router threads; SIGNOFF OPEN (25 passed; open mutants 23 of 30, slack at the pad inputs only, electrical at the bidirectional pads); between registers +0.078 ns; own checks pass (clock 3.140 ns and 0.436 ns; IR at 1.25x VDD 0.73% VSS 0.56%; spares 3.43%; 8 of 8 chains)
 ci_81e1342,81e1342,ci,,,,,,,,.ci/run on a fresh clone of the release records in 12 minutes; 6 passed

@@ -186,10 +186,10 @@ minutes on seven router threads:
             hold_slack_ns=0.05322
    SIGNOFF OPEN zillah_chip (not signed off): 25 passed; open: mutants, slack, electrical
 
-The other 22 checks passed as in the run before (design, size,
-structure, crossings, placement, equiv, parasitics, corners, antenna,
-grid, exceptions, constrained, clocks, sdc, power, macros, rtl, drc and
-goals among them). Of the 99 endpoints that miss setup, 16 are the read
+The other 19 passing checks are design, size, structure, crossings,
+placement, equiv, parasitics, corners, antenna, grid, exceptions,
+constrained, clocks, sdc, power, macros, rtl, drc and goals. Synthesis
+reports 41,902 cells, and sign-off counts 41,880. Of the 99 endpoints that miss setup, 16 are the read
 capture registers, 42 the PCI input registers, two the PERR# registers
 and 39 the registers that FRAME#, IRDY#, TRDY# and STOP# reach from the
 pads; none is between registers, where the worst setup slack is +0.078 ns.

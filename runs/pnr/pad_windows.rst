@@ -1,19 +1,22 @@
 Input windows at the pads
 =========================
 
-Sign-off's setup check at the slow corner misses at the SDRAM read capture
-registers and at the PCI input registers, and nowhere else in the release
-layout. This record shows why no choice of capture edge or clock placement
+In the layout of commit ``0ae0890``, sign-off's setup check at the slow
+corner missed at the SDRAM read capture registers and at the PCI input
+registers, and nowhere else. The layout of the PCI protocol fixes adds
+the paths from the FRAME#, IRDY#, TRDY# and STOP# pads
+(``runs/pnr/protocol_layout.rst``). This record shows why no choice of capture edge or clock placement
 meets those windows under the board driver of the specification, and what
 was left as it is.
 
 Figures
 -------
 
-The layout of commit ``0ae0890`` (the release layout, rebuilt) was judged
-by ``signoff run --only slack,electrical``. Its setup slacks at the slow
+The layout of commit ``0ae0890`` (the release layout of that time, rebuilt)
+was judged by ``signoff run --only slack,electrical``. Its setup slacks at the slow
 corner are sign-off's. The hold slacks of the same pad paths at the fast
-corner come from an own timing run on sign-off's fast-corner parasitics,
+corner come from a timing run of OpenROAD on sign-off's fast-corner
+parasitics, with a script written for this record and not committed,
 because sign-off's hold report names the worst path into each register,
 which for these registers is their own enable loop and not the pad.
 

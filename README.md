@@ -47,8 +47,8 @@ its report and of CI.
 | gate-level runs, synthesized and final netlist | all, from four starts | 24 of 24 items | met |
 | line and branch coverage | at least 90% | 98.3% and 96.6% | met |
 | mutants caught | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | open |
-| standard cells after synthesis | about 31,000 (estimate) | 41,880 (queue depth 4) | 35% over the estimate, reported |
-| cells against the locked ceiling | 62,000 | 41,880 | met |
+| standard cells after synthesis | about 31,000 (estimate) | 41,902 (queue depth 4; sign-off counts 41,880) | 35% over the estimate, reported |
+| cells against the locked ceiling | 62,000 | 41,880 (sign-off's count) | met |
 | core clock insertion from the pad | at most 3.5 ns | 3.14 ns (falling-edge capture registers), 2.29 ns (rising-edge sinks) | met |
 | core clock skew, sinks of one edge | at most 0.6 ns | 0.44 ns (rising), 0.02 ns (falling) | met |
 | clock arrival at port registers (sign-off) | within 0.5 ns of the mean | met at every corner | met |
