@@ -126,4 +126,4 @@ reason = "Lockup latches where a scan chain passes from the falling-edge capture
 # Mutant harness
 [[mutants.keep]]
 module = "bufmgr"
-reason = "tool: the harness writes the variable part-select store into the posted line mask (cur_mask, indexed by the word address) as a part-select with a negative base, which Verilator reads as zeros, so every run fails with no mutant on (seen again with signoff 1.6d); kept as written until the harness writes it correctly"
+reason = "tool: the harness writes the variable part-select store into the posted line mask (cur_mask, indexed by the word address) as a part-select with a negative base, which Verilator reads as zeros, so every run fails with no mutant on (seen in four trials, the last three with signoff 1.6d); kept as written until the harness writes it correctly"

@@ -170,6 +170,10 @@ mutant on:
    the RTL as Yosys reads it: BENCH FAIL, after: 302531200 ERROR processor did
    not reach step 1 within 200 us (SCRATCH 00000000)
 
+A fourth trial on ``d4e7edd``, again with signoff 1.6d and only the
+mutant check, stopped the same way after 75 s, with the same two lines at
+line 7822 of the harness's ``mutated.v``. The keep stays.
+
 Bench changes
 -------------
 

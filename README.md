@@ -78,7 +78,8 @@ windows cannot be met under the specification's board driver. A fault of
 the sign-off command keeps the buffer manager out of the mutant draw: its
 harness writes one store of that module as a part-select with a negative
 base, which its simulator reads as zeros, so every run fails with no
-mutant on (seen three times with signoff 1.6d, `runs/verify/mutants.rst`).
+mutant on (seen four times, the last three with signoff 1.6d,
+`runs/verify/mutants.rst`).
 The module is listed under `[[mutants.keep]]` with a reason that starts
 with "tool:", and no own mutant check stands in for it.
 
