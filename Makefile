@@ -108,15 +108,39 @@ checks: $(FINAL_DEF)
 	$(MAKE) -s scan-sim SCAN_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
 	echo "== four-state check after reset"; \
 	$(MAKE) -s xcheck || failed=$$((failed + 1)); \
+	echo "== antennas on the final GDS"; \
+	{ $(MAKE) -s $(ANTENNA_BUILD)/antenna.lyrdb && \
+	  python3 scripts/check_antenna.py $(ANTENNA_BUILD)/antenna.lyrdb $(ANTENNA_BUILD)/run.log; } || failed=$$((failed + 1)); \
 	echo "checks: $$failed failed"; test $$failed -eq 0
+
+# Antennas on the final GDS. Sign-off judges antennas on the SRAM abstracts,
+# which carry no antenna areas, so the nets at the SRAM pins are judged here
+# by the kit's antenna deck with each diode counted from the layer that
+# joins it. The deck runs on one core for about an hour.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_BUILD := $(CHECK_BUILD)/antenna
+
+$(ANTENNA_BUILD)/layered.drc: scripts/layered_antenna_deck.py
+	@mkdir -p $(dir $@)
+	python3 scripts/layered_antenna_deck.py $(ANTENNA_DECK) $@
+
+$(ANTENNA_BUILD)/antenna.lyrdb: $(PNR_BUILD)/zillah_chip.gds $(ANTENNA_BUILD)/layered.drc
+	rm -f $@
+	klayout -b -r $(ANTENNA_BUILD)/layered.drc -rd input=$(abspath $<) -rd topcell=zillah_chip \
+	  -rd report=$(abspath $@) -rd threads=1 > $(ANTENNA_BUILD)/run.log 2>&1 \
+	  || { tail -20 $(ANTENNA_BUILD)/run.log; exit 1; }
 
 # Rebuild the chip to GDS and judge it: sign-off, then the own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
+# The antenna deck runs beside the sign-off command, on a core of its own.
 signoff: pnr-gds pnr-views
+	@mkdir -p $(ANTENNA_BUILD)
+	$(MAKE) -s $(ANTENNA_BUILD)/antenna.lyrdb > $(ANTENNA_BUILD)/make.log 2>&1 & deck=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zillah_chip; status=$$?; \
+	wait $$deck; \
 	$(MAKE) checks || status=1; exit $$status
 
 # Each of the project's own checks must fail on its deliberate bad input,
@@ -160,6 +184,15 @@ check-bad-inputs:
 	  CHECK_DIR=$(CASE_BUILD)/ir openroad -no_init -no_splash -exit scripts/check_ir.tcl > $(CASE_BUILD)/ir_cut_pads.log; \
 	  status=$$?; grep "^check_ir" $(CASE_BUILD)/ir_cut_pads.log; \
 	  test $$status -eq 1 && grep -q "^check_ir: FAIL, VDD: parts of the grid have no path to the pad sources" $(CASE_BUILD)/ir_cut_pads.log
+	@echo "== antenna check on a gate without a diode"
+	@$(MAKE) -s $(ANTENNA_BUILD)/layered.drc
+	@python3 tests/cases/antenna_bad.py --out $(CASE_BUILD)/antenna_bad.gds
+	@klayout -b -r $(ANTENNA_BUILD)/layered.drc -rd input=$(abspath $(CASE_BUILD))/antenna_bad.gds -rd topcell=antenna_bad \
+	  -rd report=$(abspath $(CASE_BUILD))/antenna_bad.lyrdb -rd threads=1 > $(CASE_BUILD)/antenna_bad.run.log 2>&1
+	@python3 scripts/check_antenna.py $(CASE_BUILD)/antenna_bad.lyrdb $(CASE_BUILD)/antenna_bad.run.log \
+	  > $(CASE_BUILD)/antenna_bad.log; status=$$?; tail -n 2 $(CASE_BUILD)/antenna_bad.log; \
+	  test $$status -eq 1 && grep -q "^check_antenna: FAIL, 1 gates over" $(CASE_BUILD)/antenna_bad.log \
+	  && grep -q "^check_antenna: gate polygon: (0.9,0;0.9,1;1.1,1;1.1,0) ratio 500" $(CASE_BUILD)/antenna_bad.log
 	@echo "check-bad-inputs: every check failed on its bad input"
 
 model:
