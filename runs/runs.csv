@@ -55,3 +55,7 @@ proto_placement,4dbe123,final,-5.346,-352.5,0.053,1,0,1031494,,7 threads; a thir
 ci_e82b6b9,e82b6b9,ci,,,,,,,,.ci/run on a fresh clone in 14 minutes; 6 passed; mutants 23 of 30; the PCI bus checker's bad sequences 23 of 23 as expected
 release_0c29524,0c29524,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,make signoff --record in a fresh clone in 115 minutes on seven router threads; SIGNOFF OPEN (25 passed; open mutants 23 of 30, slack at the pad inputs only, electrical at the bidirectional pads); between registers +0.078 ns; own checks pass (clock 3.140 ns and 0.436 ns; IR at 1.25x VDD 0.73% VSS 0.56%; spares 3.43%; 8 of 8 chains)
 ci_81e1342,81e1342,ci,,,,,,,,.ci/run on a fresh clone of the release records in 12 minutes; 6 passed
+trial_sram_diodes,d4e7edd,final,-5.343,-352.4,0.033,1,0,1046697,,uncommitted trial from the release clock tree; 2792 diodes at the SRAM pins with other cells locked; between registers -0.025 ns at sign-off (2 endpoints); not kept (runs/pnr/antenna_sram_pins.rst)
+trial_routed_repair_1,d4e7edd,eco,-5.343,-352.4,0.038,,0,,,uncommitted trial on the diode layout; routed repair aiming at +0.05 ns; between registers +0.001 ns at sign-off; decap check 64 gaps; not kept (runs/pnr/routed_repair.rst)
+trial_routed_repair_2,d4e7edd,eco,-5.343,-352.6,0.033,,0,1051454,,uncommitted trial; routed repair aiming at +0.15 ns; decap put back and routed again; between registers -0.095 ns at sign-off; decap check 93 gaps; not kept
+antenna_layered_0c29524,0c29524,gds,,,,,,,,layered antenna deck on the release GDS in 63 minutes on one core; no gate over its ratio

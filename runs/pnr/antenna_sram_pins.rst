@@ -1,0 +1,75 @@
+Antennas at the SRAM pins
+=========================
+
+Sign-off's antenna check and the router's ``check_antennas`` both read the
+SRAM abstracts, and those carry no antenna areas. A net that ends on an
+SRAM input, or that an SRAM output drives into a gate, is therefore not
+judged by either of them, and the kit's antenna deck in its stock form
+passes a gate whose diode is joined only on a higher metal. This record
+covers the check that now judges those nets on the GDS, and a layout with
+a diode at every SRAM pin that was tried and not kept.
+
+Layered antenna check
+---------------------
+
+``make checks`` runs the kit's antenna deck on the merged GDS with two
+edits made at run time by ``scripts/layered_antenna_deck.py``: a layer's
+ratio is set to zero only when a diode of more than 0.16 um2 is joined by
+that layer or a lower one, and the net-wide diode flag, which raises the
+limit from 200 to 20,000 for every layer, is dropped.
+``scripts/check_antenna.py`` fails on any gate in the report and on a log
+that does not reach the deck's last rule.
+
+On its bad input (``tests/cases/antenna_bad.py``: two 0.2 um2 gates on
+100 um2 Metal1 wires, the second with a 1 um2 n+ diode) the check flags
+the first gate on every metal layer and leaves the second alone:
+
+.. code-block:: text
+
+   check_antenna: gate polygon: (0.9,0;0.9,1;1.1,1;1.1,0) ratio 500
+   check_antenna: FAIL, 1 gates over their antenna ratio
+
+On the release GDS of commit ``0c29524`` the deck ran for 63 minutes on one
+core (5.7 GB) and reported no gate over its ratio in any of its 31 rules.
+The flow's antenna repair after global routing (a ratio margin of 30%) and
+the router's own antenna pass leave the SRAM nets clean, so no diode is
+needed at the SRAM pins.
+
+Diode at every SRAM pin
+-----------------------
+
+Before the deck's result was known, a diode (``sg13g2_antennanp``) was put
+beside each SRAM input pin and beside each gate that an SRAM output drives,
+after the first timing repair of the global route stage: 2,792 cells. The
+layout was rebuilt from the clock tree of the ``0c29524`` release layout
+with seven router threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - global route, between registers (ns)
+     - hold, fast corner, global route (ns)
+     - sign-off setup between registers (ns)
+     - sign-off hold (ns)
+   * - release, no diodes
+     - -0.064
+     - +0.042
+     - +0.078
+     - +0.053
+   * - diodes, neighbours free to move when the diodes were placed
+     - -0.053
+     - -0.055
+     - not run
+     - not run
+   * - diodes, every other cell locked while they were placed
+     - -0.045
+     - +0.041
+     - -0.025 (``u_cpu.e_target[25]``, 2 endpoints)
+     - +0.033
+
+With the neighbours free, legalization moved clock buffers and the tag
+SRAMs' BIST inputs lost up to 0.1 ns of hold. Locked, hold stayed where it
+was, but the new routes cost the branch target path from the instruction
+cache's PC register 0.1 ns at sign-off. Because the layered deck finds no
+violation without the diodes, they were left out.
