@@ -67,3 +67,27 @@ xcheck:
 xcheck-bad:
 	! $(MAKE) -s xcheck XCHECK_DIR=$(BENCH_DIR)/xcheck_bad XCHECK_ARGS=+bad_input
 	grep -q "unknown control output" $(BENCH_DIR)/xcheck_bad/xcheck.log
+
+# Unit benches, one top module each in tb/unit, built like the chip bench
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+UNIT_SUPPORT := tb/unit/pci_unit_bus.sv tb/unit/sdram_unit_model.sv
+UNIT_DIR := build/unit
+
+.PHONY: unit
+
+# one unit bench: build/unit/NAME/run.log, passing when the simulator exits
+# cleanly, its last line begins with PASS and no line reports a failure
+unit-%: $(RTL_FILES) $(UNIT_SUPPORT) $(OWN_MODELS) tools/sim.mk
+	@mkdir -p $(UNIT_DIR)/$*
+	@$(VERILATOR) $(VERILATOR_FLAGS) --top-module $* --Mdir $(UNIT_DIR)/$*/obj -o $* \
+	  $(OWN_MODELS) $(RTL_FILES) $(UNIT_SUPPORT) tb/unit/$*.sv > $(UNIT_DIR)/$*/build.log 2>&1 \
+	  || { tail -20 $(UNIT_DIR)/$*/build.log; echo "unit $*: build FAIL"; false; }
+	@$(UNIT_DIR)/$*/obj/$* > $(UNIT_DIR)/$*/run.log 2>&1; status=$$?; \
+	  last=$$(grep -v '^- ' $(UNIT_DIR)/$*/run.log | tail -1); \
+	  if test $$status -eq 0 && echo "$$last" | grep -q "^PASS" && ! grep -q "FAIL\|%Error" $(UNIT_DIR)/$*/run.log; \
+	  then echo "unit $*: $$last"; \
+	  else grep -m 3 "FAIL\|%Error" $(UNIT_DIR)/$*/run.log; echo "unit $*: FAIL, see $(UNIT_DIR)/$*/run.log"; false; fi
+
+unit:
+	@failed=0; for bench in $(UNIT_BENCHES); do $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) unit-$$bench || failed=$$((failed + 1)); done; \
+	  echo "unit: $$failed of $(words $(UNIT_BENCHES)) benches failed"; test $$failed -eq 0
