@@ -93,6 +93,7 @@ rebuilt from the committed files.
 | command | what it does |
 | --- | --- |
 | `make bench` | the twelve testbench runs on the RTL |
+| `make unit` | the thirteen unit benches in `tb/unit` |
 | `make xcheck` | the four-state check after reset |
 | `make synth` | synthesis at the slow corner, with cell counts by unit |
 | `make pnr-place` | floorplan, pads, macros, power grid, scan, spares and placement |
@@ -101,7 +102,7 @@ rebuilt from the committed files.
 | `make checks` | the own checks of the routed chip: clock, IR at 1.25 times the workload power, spare cells, decap, scan shift, four states |
 | `make check-bad-inputs` | each own check on its deliberate bad input, which it must fail |
 | `make model` | the protocol models (outside CI) |
-| `.ci/run` | what CI runs: lock, design, bench, coverage and mutant checks, the flow through placement and its checks |
+| `.ci/run` | what CI runs: lock, design, bench, coverage and mutant checks, the unit benches, the flow through placement and its checks |
 
 The hand-off comes from the same make run: the merged GDS
 (`build/pnr/zillah_chip.gds`), the pad coordinates
