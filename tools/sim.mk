@@ -88,6 +88,13 @@ unit-%: $(RTL_FILES) $(UNIT_SUPPORT) $(OWN_MODELS) tools/sim.mk
 	  then echo "unit $*: $$last"; \
 	  else grep -m 3 "FAIL\|%Error" $(UNIT_DIR)/$*/run.log; echo "unit $*: FAIL, see $(UNIT_DIR)/$*/run.log"; false; fi
 
+# Build and run four benches at a time, each on one core; a bench passes
+# only with its own PASS line, so one that crashes counts as failed
+UNIT_JOBS ?= 4
+
 unit:
-	@failed=0; for bench in $(UNIT_BENCHES); do $(MAKE) -s -f $(firstword $(MAKEFILE_LIST)) unit-$$bench || failed=$$((failed + 1)); done; \
-	  echo "unit: $$failed of $(words $(UNIT_BENCHES)) benches failed"; test $$failed -eq 0
+	@mkdir -p $(UNIT_DIR)
+	@$(MAKE) -s -k -j $(UNIT_JOBS) -f $(firstword $(MAKEFILE_LIST)) SIM_JOBS=1 $(addprefix unit-,$(UNIT_BENCHES)) \
+	  2>&1 | tee $(UNIT_DIR)/summary.log; \
+	  passed=$$(grep -c "^unit [a-z_]*: PASS" $(UNIT_DIR)/summary.log); \
+	  echo "unit: $$passed of $(words $(UNIT_BENCHES)) benches passed"; test $$passed -eq $(words $(UNIT_BENCHES))
