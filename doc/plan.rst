@@ -584,3 +584,13 @@ decap, tap and antenna cells aside): about 680 cells for 34,000 instances,
 or 114 groups, against about 190 grid points off the macros. Their inputs
 are tied and they are kept from optimization. Decap fills every gap wide
 enough for ``sg13g2_decap_4``, and fill cells the rest.
+
+Antennas
+~~~~~~~~
+
+Antenna diodes go in after global routing, on nets over the kit's ratio
+with a 30% margin, and the router cures the rest. The SRAM abstracts carry
+no antenna areas, so neither the router nor the sign-off command judges
+the nets at the SRAM pins. ``make checks`` therefore runs the kit's antenna
+deck on the merged GDS with each diode counted only from the layer that
+joins it, and every gate must stay within its ratio there.
