@@ -59,3 +59,5 @@ trial_sram_diodes,d4e7edd,final,-5.343,-352.4,0.033,1,0,1046697,,uncommitted tri
 trial_routed_repair_1,d4e7edd,eco,-5.343,-352.4,0.038,,0,,,uncommitted trial on the diode layout; routed repair aiming at +0.05 ns; between registers +0.001 ns at sign-off; decap check 64 gaps; not kept (runs/pnr/routed_repair.rst)
 trial_routed_repair_2,d4e7edd,eco,-5.343,-352.6,0.033,,0,1051454,,uncommitted trial; routed repair aiming at +0.15 ns; decap put back and routed again; between registers -0.095 ns at sign-off; decap check 93 gaps; not kept
 antenna_layered_0c29524,0c29524,gds,,,,,,,,layered antenna deck on the release GDS in 63 minutes on one core; no gate over its ratio
+ci_0182ea6,0182ea6,ci,,,,,,,,.ci/run on a fresh clone in 17 minutes beside the release run; 6 passed
+release_0182ea6,0182ea6,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,make signoff --record in a fresh clone in 114 minutes on seven router threads; the layout of 0c29524 to the byte (same DEF and netlist SHA-256); SIGNOFF OPEN as before (25 passed); own checks pass with the layered antenna check (no gate over its ratio; 55 minutes on one core)

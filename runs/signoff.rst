@@ -1,8 +1,9 @@
 Sign-off runs
 =============
 
-Three whole runs of ``make signoff`` decided the state of the chip. The
-third, after the PCI protocol fixes, is the release run now (below). Each
+Four whole runs of ``make signoff`` decided the state of the chip. The
+fourth, which added the layered antenna check to the own checks, is the
+release run now (below). Each
 began in a fresh clone, rebuilt the chip from synthesis to the merged GDS
 and views, ran the sign-off command on every check, mode and corner, and
 then the project's own checks. The first ran at commit ``ce0ffba``; its
@@ -214,8 +215,44 @@ The project's own checks on the same routed chip:
    xcheck: 129 checks, 0 with an unknown control output
    checks: 0 failed
 
+Release run with the antenna check, commit 0182ea6
+---------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``0182ea6``
+took 114 minutes on seven router threads, with the layered antenna deck
+(``runs/pnr/antenna_sram_pins.rst``) running beside the sign-off command
+for 55 minutes on one core. The flow, constraints and RTL are those of
+``0c29524``, and the rebuilt layout is the same to the byte: the routed DEF
+and the synthesized netlist have the same SHA-256 as in the run above. The
+sign-off report and ``runs/signoff.csv`` came out as in that run:
+
+.. code-block:: text
+
+   OPEN  slack        49 of 51 items passed, 456 s
+         fail setup/func/slow_1p08V_125C: -5.3461 ns (at least 0), sd_dq[2] to
+              u_core.u_sdram_io.fall_beat[2]$_DFFE_NP_/D; 99 of 10263 endpoints miss, by 352.5 ns in all
+         fail setup/capture/slow_1p08V_125C: -1.0961 ns (at least 0), sd_dq[2] to
+              u_core.u_sdram_io.fall_beat[2]$_DFFE_NP_/D; 16 of 10252 endpoints miss, by 17.19 ns in all
+   OPEN  mutants      2 of 3 items passed, 4006 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 4092 s
+   PASS  routing      6 of 6 items passed, 5221 s
+   SIGNOFF OPEN zillah_chip (not signed off): 25 passed; open: mutants, slack, electrical
+
+The own checks gave the figures of the run above, and the antenna check:
+
+.. code-block:: text
+
+   check_antenna: 31 rules in build/checks/antenna/antenna.lyrdb
+   check_antenna: PASS, no gate over its antenna ratio
+   checks: 0 failed
+
 CI
 --
+
+``.ci/run`` on a fresh clone of ``0182ea6`` took 17 minutes, beside the
+release run, and passed (6 of 6 steps). The unit benches joined CI after it.
+
 
 ``.ci/run`` on a fresh clone of ``e82b6b9`` (the release tree before its
 records) took 14 minutes and passed:

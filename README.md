@@ -10,16 +10,19 @@ standard cells and ten SRAMs on a 2.69 mm square die.
 
 ![Routed chip](doc/layout_routed.png)
 
-The routed chip of the release run, layout built at commit `0c29524`.
+The routed chip of the release run at commit `0182ea6`, whose layout is
+that of `0c29524` to the byte.
 
 The chip is **not signed off**. Every testbench run passes on the RTL and on
 both netlists, with a PCI protocol checker on the bus, coverage passes,
 every path between registers meets setup and hold, and the chip is routed
 with no router violation, streamed to GDS with seal ring and fill, and
-passes DRC and LVS. The open items are the pad-bound timing of the SDRAM
-read window and the PCI inputs and the port loads of the bidirectional
-pads, which the board driver and load of the specification decide, and
-the mutant count, which this draw cannot reach (below).
+passes DRC, LVS and the layered antenna check. The open items are the
+pad-bound timing of the SDRAM read window and the PCI inputs and the port
+loads of the bidirectional pads, which the board driver and load of the
+specification decide, the mutant count, which this draw cannot reach, and
+the antennas at the SRAM pins, which the sign-off command cannot judge
+and the project's own check judges in its place (below).
 
 The RTL was frozen at commit `d2f7823`. From there on, an RTL change names
 in its commit message the report, review or failing test that calls for it.
@@ -34,15 +37,17 @@ timing.
 ## Targets and results
 
 The figures come from the release run: `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone of commit `0c29524` (RTL of `1307918`), the sign-off
-command and the project's own checks. `runs/signoff.rst` holds excerpts of
-its report and of CI.
+in a fresh clone of commit `0182ea6` (RTL of `1307918`, layout scripts of
+`0c29524`), the sign-off command and the project's own checks. The unit
+bench row comes from CI. `runs/signoff.rst` holds excerpts of the report
+and of CI.
 
 | target | limit | measured | status |
 | --- | --- | --- | --- |
 | posted-write throughput at the SDRAM pins (`bench_write_mbps`) | at least 125 MB/s | 125.7 MB/s | met |
 | row-hit refill, miss request to word at the processor (`bench_refill_cycles`) | at most 14 cycles | 14 | met |
 | testbench runs on the RTL, with the PCI protocol checker | 12 of 12 | 12 of 12 | met |
+| unit benches (CI) | 13 of 13 | 13 of 13 | met |
 | refill passed over by posted row hits (`bench_passed_refill_cycles`) | at most 782 cycles (derived in the bench) | 510 | met |
 | gate-level runs, synthesized and final netlist | all, from four starts | 24 of 24 items | met |
 | line and branch coverage | at least 90% | 98.3% and 96.6% | met |
@@ -62,6 +67,7 @@ its report and of CI.
 | equivalence of the final netlist with the synthesized netlist and the RTL | proved | proved with test_mode at 0 | met |
 | clock-domain crossings | every crossing listed | 10 of 10 items | met |
 | router violations, antennas, routing layers | none, signals on Metal5 and below | 0, 0, met | met |
+| antennas on the final GDS, diodes counted per layer (own check, also at the SRAM pins) | no gate over its ratio | none in 31 rules | met |
 | DRC on the final GDS with seal ring and fill | clean | 0 violations, density rules included (3 of 3 items) | met |
 | LVS on the final GDS | clean | 23 of 23 items | met |
 | static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.57%, VSS 0.44% | met |
@@ -81,7 +87,12 @@ base, which its simulator reads as zeros, so every run fails with no
 mutant on (seen four times, the last three with signoff 1.6d,
 `runs/verify/mutants.rst`).
 The module is listed under `[[mutants.keep]]` with a reason that starts
-with "tool:", and no own mutant check stands in for it.
+with "tool:", and no own mutant check stands in for it. Sign-off's antenna
+check reads the SRAM abstracts, which carry no antenna areas, so it cannot
+judge the nets at the SRAM pins. That item stands in `signoff/pending`
+with a reason that starts with "tool:", and the layered antenna check of
+`make checks` (the kit's antenna deck, with each diode counted only from
+the layer that joins it) stands in for it (`runs/pnr/antenna_sram_pins.rst`).
 
 ## Building
 
@@ -99,7 +110,7 @@ rebuilt from the committed files.
 | `make pnr-place` | floorplan, pads, macros, power grid, scan, spares and placement |
 | `make pnr-gds` | clock trees, routing, decap and fill, and the merged GDS |
 | `make signoff` | the whole flow, the sign-off run and the project's own checks |
-| `make checks` | the own checks of the routed chip: clock, IR at 1.25 times the workload power, spare cells, decap, scan shift, four states |
+| `make checks` | the own checks of the routed chip: clock, IR at 1.25 times the workload power, spare cells, decap, scan shift, four states, antennas on the GDS |
 | `make check-bad-inputs` | each own check on its deliberate bad input, which it must fail |
 | `make model` | the protocol models (outside CI) |
 | `.ci/run` | what CI runs: lock, design, bench, coverage and mutant checks, the unit benches, the flow through placement and its checks |
