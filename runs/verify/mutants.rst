@@ -128,10 +128,10 @@ numbers below are those of the run of ``e82b6b9``.
      - caught by ``reset_pci`` since the PCI interface fixes and the master wait states; which of the two brought it out was not separated
    * - 2 (all)
      - ``dcache.sv:540``, refill arrival flag stuck at 0
-     - open: it acts only when the last refill word arrives before the victim's copy-back is queued. The copy-back line is filled before the refill is requested and takes the next free queue entry, at the latest the one that the refill's own READ frees, so in every one of over 1,300 refills in the runs the copy-back is queued first
+     - open in the chip bench: it acts only when the last refill word arrives before the victim's copy-back is queued. The copy-back line is filled before the refill is requested and takes the next free queue entry, at the latest the one that the refill's own READ frees, so in every one of over 1,300 refills in the runs the copy-back is queued first. The unit bench ``dcache_tb`` now holds the copy-back queue full until the refill has ended, which the interface allows, and the mutant then never ends the miss (watchdog)
    * - 27 (all)
      - ``xbar.sv:109``, age order between the two caches inverted
-     - open: both caches wait together only in boot_full, and the specification leaves the order of two refills at the pins free
+     - open in the chip bench: both caches wait together only in boot_full, and the specification leaves the order of two refills at the pins free. The unit bench ``xbar_tb`` catches it. ``doc/units.rst`` has the crossbar queue requests in arrival order, and in a new case the data cache's refill arrives a clock before the instruction cache's while both wait; with the mutant the later refill goes first. The older case of two refills arriving in one clock, whose order only the design's tie rule sets, failed too
    * - 6 (all)
      - ``pci_target.sv:174``, read state left out of the phase term
      - open, and equivalent by reasoning: that term now feeds only the posted write count, which also needs a write command, and a read never has one
@@ -146,10 +146,15 @@ numbers below are those of the run of ``e82b6b9``.
      - open: either reset leaves no grant, so the guard acts only on an unreset power-up state
    * - 100 (control)
      - ``pci_target.sv``, target drives its lines in the float state
-     - open: the two-state simulation cannot tell a line driven high from one left to its pull-up, so the bus checker does not see the release
+     - open in the chip bench: the two-state simulation cannot tell a line driven high from one left to its pull-up, so the bus checker does not see the release. The unit bench ``pci_target_tb`` sees the target's output enable and now fails when DEVSEL#, TRDY# and STOP# are driven high for a second clock
    * - 102 (control)
      - ``dcache.sv:668``, copy-back line requested with none pending
-     - open
+     - open in the chip bench; the unit bench ``dcache_tb`` catches it, and now also checks that every copy-back line taken is queued
+
+Sign-off's harness runs only the chip bench, so the unit benches do not
+count in its figures. Each unit bench result above was seen by applying
+the mutant to a scratch copy of the RTL and running ``make unit-NAME``:
+the bench failed with the mutant and passed without it.
 
 The control draw passes with 18 of 20. The draw over all modules fails with
 23 of 30, three short of the bar. Of the seven survivors, 3, 6, 17, 18 and

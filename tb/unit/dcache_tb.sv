@@ -216,18 +216,21 @@ module dcache_tb;
   logic [7:0] buffer_written [128];
   logic [LINE_W-1:0] next_line = 7'd9;
   int copybacks = 0;
+  int allocations = 0;
   int alloc_cycle;
   int queue_cycle;
   logic [23:5] last_copyback;
+  logic cb_queue_hold = 1'b0;
 
   assign cb_alloc_line = next_line;
 
   always @(posedge clk) begin
     cb_alloc_ready <= rst_n & cb_alloc_valid & ~cb_alloc_ready & (cycle % 3 == 0);
-    cb_queue_ready <= rst_n & cb_queue_valid & ~cb_queue_ready & (cycle % 2 == 0);
+    cb_queue_ready <= rst_n & cb_queue_valid & ~cb_queue_ready & (cycle % 2 == 0) & ~cb_queue_hold;
     pb_ready <= rst_n & (cycle % 4 != 2);
     if (cb_alloc_valid & cb_alloc_ready) begin
       alloc_cycle <= cycle;
+      allocations++;
       for (int w = 0; w < 8; w++) begin
         buffer_pci[cb_alloc_line][w] <= 4'd0;
       end
@@ -673,6 +676,26 @@ module dcache_tb;
     check(sdram[word_index(32'h4080)] == 32'h0bad_cafe, "victim data in SDRAM");
     load_check(32'h0000_4080, "victim read again");
 
+    $display("copy-back queue full until the refill has ended");
+    // The queue may hold the copy-back off for any time, so the last refill
+    // word can arrive while the dirty victim still waits to be queued.
+    copybacks_before = copybacks;
+    store_word(32'h0000_4180, 32'h0bad_f00d);
+    load_check(32'h0000_4980, "other way");
+    cb_queue_hold = 1'b1;
+    load_check(32'h0000_5180, "dirty victim out behind a full queue");
+    wait (refill_end_cycle > miss_accept_cycle);
+    repeat (4) @(negedge clk);
+    cb_queue_hold = 1'b0;
+    while (busy) begin
+      @(negedge clk);
+    end
+    check(copybacks == copybacks_before + 1, "one copy-back behind the full queue");
+    check(queue_cycle > refill_end_cycle, "copy-back queued after the last refill word");
+    check(sdram[word_index(32'h4180)] == 32'h0bad_f00d, "victim data in SDRAM after the full queue");
+    load_check(32'h0000_5184, "refilled line after the full queue");
+    load_check(32'h0000_4180, "victim read again after the full queue");
+
     $display("loads while a line fills");
     load_check(32'h0000_b000, "line that stays");
     lost_before = lost_reads;
@@ -806,6 +829,14 @@ module dcache_tb;
     wait (victim_case_done);
 
     random_traffic(600);
+
+    // bufmgr keeps one line for cb_alloc alone, so every line taken must
+    // come back as a queued copy-back
+    while (busy) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    check(allocations == copybacks, $sformatf("%0d copy-back lines taken, %0d queued", allocations, copybacks));
 
     repeat (10) @(negedge clk);
     if (errors == 0) begin

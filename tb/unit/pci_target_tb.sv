@@ -137,6 +137,22 @@ module pci_target_tb
     end
   end
 
+  // DEVSEL#, TRDY# and STOP# are sustained tri-state lines, driven high for
+  // one clock after the target's last phase and then released
+  logic target_high_q = 1'b0;
+  int target_releases = 0;
+
+  always @(posedge clk) begin
+    target_high_q <= rst_n && dut_target_oe && devsel_n && trdy_n && stop_n;
+    if (target_high_q && !dut_target_oe) begin
+      target_releases++;
+    end
+    if (rst_n && target_high_q && dut_target_oe && devsel_n && trdy_n && stop_n) begin
+      failures++;
+      $display("%t ERROR target drives DEVSEL#, TRDY# and STOP# high for a second clock", $realtime);
+    end
+  end
+
   // Two drivers on one line in the middle of a clock
   always @(negedge clk) begin
     if (|({dut_irdy_oe, dut_frame_oe, dut_par_oe, dut_cbe_oe, |dut_ad_oe} & master_drives)) begin
@@ -497,6 +513,7 @@ module pci_target_tb
     settle();
     check(u_core.memory[22'h380] == 32'h5555_0001, "write right after reset");
 
+    check(target_releases > 0, $sformatf("target released DEVSEL#, TRDY# and STOP# after one high clock %0d times", target_releases));
     check(u_master.errors == 0, $sformatf("master protocol errors: %0d", u_master.errors));
     check(u_bus.errors == 0, $sformatf("inbound port errors: %0d", u_bus.errors));
 

@@ -248,6 +248,14 @@ module xbar_tb;
     reg_valid = 1'b0;
   endtask
 
+  // let the waiting requests into the queue and count them
+  task automatic release_queue(input int want);
+    repeat (3) @(negedge clk);
+    sq_ready = 1'b1;
+    repeat (8) @(negedge clk);
+    check($sformatf("%0d requests queued", want), queued.size(), 32'(want));
+  endtask
+
   task automatic pci_read(input logic [11:0] offset, output logic [31:0] rdata);
     pci_issue(1'b0, offset, '0);
     do begin
@@ -409,10 +417,7 @@ module xbar_tb;
     ic_miss_valid = 1'b1;
     ic_miss_line = 19'h00300;
     ic_miss_word = 3'd1;
-    repeat (3) @(negedge clk);
-    sq_ready = 1'b1;
-    repeat (8) @(negedge clk);
-    check("four requests queued", queued.size(), 4);
+    release_queue(4);
     if (queued.size() == 4) begin
       check("first request", {13'h0, queued[0].line}, 32'h00050);
       check("then the line", {13'h0, queued[1].line}, 32'h00100);
@@ -423,6 +428,35 @@ module xbar_tb;
       check("critical word", {29'h0, queued[2].word}, 32'd6);
       check("then the instruction cache", {13'h0, queued[3].line}, 32'h00300);
       check("instruction cache flags", {29'h0, queued[3].to_cache, queued[3].dcache, 1'b0}, 32'b100);
+    end
+
+    $display("xbar_tb: refills of both caches queued in arrival order");
+    for (int dcache_first = 0; dcache_first < 2; dcache_first++) begin
+      queued.delete();
+      // Fill the output register with a line, so that both refills wait.
+      sq_ready = 1'b0;
+      @(negedge clk);
+      line_valid = 1'b1;
+      line_req = '0;
+      line_req.line = 19'h00600;
+      for (int turn = 0; turn < 2; turn++) begin
+        @(negedge clk);
+        if (turn == 1 - dcache_first) begin
+          dc_miss_valid = 1'b1;
+          dc_miss_line = 19'h00400;
+          dc_miss_word = 3'd0;
+        end else begin
+          ic_miss_valid = 1'b1;
+          ic_miss_line = 19'h00500;
+          ic_miss_word = 3'd0;
+        end
+      end
+      release_queue(3);
+      if (queued.size() == 3) begin
+        check("line first", {13'h0, queued[0].line}, 32'h00600);
+        check("earlier refill next", {13'h0, queued[1].line}, dcache_first == 1 ? 32'h00400 : 32'h00500);
+        check("later refill last", {13'h0, queued[2].line}, dcache_first == 1 ? 32'h00500 : 32'h00400);
+      end
     end
 
     $display("xbar_tb: reset in mid-access");

@@ -85,7 +85,9 @@ the sign-off command keeps the buffer manager out of the mutant draw: its
 harness writes one store of that module as a part-select with a negative
 base, which its simulator reads as zeros, so every run fails with no
 mutant on (seen four times, the last three with signoff 1.6d,
-`runs/verify/mutants.rst`).
+`runs/verify/mutants.rst`). Survivors 2 and 27 and control survivors 100
+and 102 are caught by the unit benches, which the sign-off harness does
+not run, so they do not count in its figures.
 The module is listed under `[[mutants.keep]]` with a reason that starts
 with "tool:", and no own mutant check stands in for it. Sign-off's antenna
 check reads the SRAM abstracts, which carry no antenna areas, so it cannot
