@@ -39,7 +39,7 @@ timing.
 The figures come from the release run: `make signoff SIGNOFF_FLAGS=--record`
 in a fresh clone of commit `0182ea6` (RTL of `1307918`, layout scripts of
 `0c29524`), the sign-off command and the project's own checks. The unit
-bench row comes from CI. `runs/signoff.rst` holds excerpts of the report
+bench row comes from CI on `1bcfc45`. `runs/signoff.rst` holds excerpts of the report
 and of CI.
 
 | target | limit | measured | status |
