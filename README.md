@@ -39,8 +39,8 @@ timing.
 The figures come from the release run: `make signoff SIGNOFF_FLAGS=--record`
 in a fresh clone of commit `0182ea6` (RTL of `1307918`, layout scripts of
 `0c29524`), the sign-off command and the project's own checks. The unit
-bench row comes from CI on `1bcfc45`. `runs/signoff.rst` holds excerpts of the report
-and of CI.
+bench row comes from CI on `1bcfc45`. `runs/signoff.rst` holds excerpts
+of the report and of CI.
 
 | target | limit | measured | status |
 | --- | --- | --- | --- |
@@ -85,16 +85,18 @@ the sign-off command keeps the buffer manager out of the mutant draw: its
 harness writes one store of that module as a part-select with a negative
 base, which its simulator reads as zeros, so every run fails with no
 mutant on (seen four times, the last three with signoff 1.6d,
-`runs/verify/mutants.rst`). Survivors 2 and 27 and control survivors 100
-and 102 are caught by the unit benches, which the sign-off harness does
-not run, so they do not count in its figures.
-The module is listed under `[[mutants.keep]]` with a reason that starts
-with "tool:", and no own mutant check stands in for it. Sign-off's antenna
-check reads the SRAM abstracts, which carry no antenna areas, so it cannot
-judge the nets at the SRAM pins. That item stands in `signoff/pending`
-with a reason that starts with "tool:", and the layered antenna check of
-`make checks` (the kit's antenna deck, with each diode counted only from
-the layer that joins it) stands in for it (`runs/pnr/antenna_sram_pins.rst`).
+`runs/verify/mutants.rst`). The module is listed under `[[mutants.keep]]`
+with a reason that starts with "tool:", and no own mutant check stands in
+for it. Survivors 2 and 27 and control survivors 100 and 102 are caught by
+the unit benches, which the sign-off harness does not run, so they do not
+count in its figures.
+
+Sign-off's antenna check reads the SRAM abstracts, which carry no antenna
+areas, so it cannot judge the nets at the SRAM pins. That item stands in
+`signoff/pending` with a reason that starts with "tool:", and the layered
+antenna check of `make checks` (the kit's antenna deck, with each diode
+counted only from the layer that joins it) stands in for it
+(`runs/pnr/antenna_sram_pins.rst`).
 
 ## Building
 
