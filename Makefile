@@ -124,11 +124,13 @@ $(ANTENNA_BUILD)/layered.drc: scripts/layered_antenna_deck.py
 	@mkdir -p $(dir $@)
 	python3 scripts/layered_antenna_deck.py $(ANTENNA_DECK) $@
 
+# Run the layered deck on one core: $(call antenna_deck,GDS,TOP,REPORT,LOG)
+antenna_deck = klayout -b -r $(ANTENNA_BUILD)/layered.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(3)) -rd threads=1 > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
 $(ANTENNA_BUILD)/antenna.lyrdb: $(PNR_BUILD)/zillah_chip.gds $(ANTENNA_BUILD)/layered.drc
 	rm -f $@
-	klayout -b -r $(ANTENNA_BUILD)/layered.drc -rd input=$(abspath $<) -rd topcell=zillah_chip \
-	  -rd report=$(abspath $@) -rd threads=1 > $(ANTENNA_BUILD)/run.log 2>&1 \
-	  || { tail -20 $(ANTENNA_BUILD)/run.log; exit 1; }
+	$(call antenna_deck,$<,zillah_chip,$@,$(ANTENNA_BUILD)/run.log)
 
 # Rebuild the chip to GDS and judge it: sign-off, then the own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
@@ -154,11 +156,13 @@ CASE_SOURCE_SPEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_SPEF),-)
 check-bad-inputs:
 	@mkdir -p $(CASE_BUILD)
 	@echo "== spare cell check on untied and missing spares"
-	@cd scripts && python3 check_spares.py ../tests/cases/spares_bad.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	@python3 tests/cases/bad_defs.py spares_bad --out $(CASE_BUILD)/spares_bad.def
+	@cd scripts && python3 check_spares.py ../$(CASE_BUILD)/spares_bad.def $(addprefix --lef ,$(CHECK_LEFS)) \
 	  > ../$(CASE_BUILD)/spares_bad.log; status=$$?; tail -n 2 ../$(CASE_BUILD)/spares_bad.log; \
 	  test $$status -eq 1 && grep -q "^check_spares: [0-9]* untied spare inputs" ../$(CASE_BUILD)/spares_bad.log
 	@echo "== decap check on rows with empty gaps"
-	@cd scripts && python3 check_decap.py ../tests/cases/decap_bad.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	@python3 tests/cases/bad_defs.py decap_bad --out $(CASE_BUILD)/decap_bad.def
+	@cd scripts && python3 check_decap.py ../$(CASE_BUILD)/decap_bad.def $(addprefix --lef ,$(CHECK_LEFS)) \
 	  > ../$(CASE_BUILD)/decap_bad.log; status=$$?; tail -n 2 ../$(CASE_BUILD)/decap_bad.log; \
 	  test $$status -eq 1 && grep -q "gaps could take a decap cell" ../$(CASE_BUILD)/decap_bad.log
 	@echo "== four-state check with RAS# unknown"
@@ -187,8 +191,7 @@ check-bad-inputs:
 	@echo "== antenna check on a gate without a diode"
 	@$(MAKE) -s $(ANTENNA_BUILD)/layered.drc
 	@python3 tests/cases/antenna_bad.py --out $(CASE_BUILD)/antenna_bad.gds
-	@klayout -b -r $(ANTENNA_BUILD)/layered.drc -rd input=$(abspath $(CASE_BUILD))/antenna_bad.gds -rd topcell=antenna_bad \
-	  -rd report=$(abspath $(CASE_BUILD))/antenna_bad.lyrdb -rd threads=1 > $(CASE_BUILD)/antenna_bad.run.log 2>&1
+	@$(call antenna_deck,$(CASE_BUILD)/antenna_bad.gds,antenna_bad,$(CASE_BUILD)/antenna_bad.lyrdb,$(CASE_BUILD)/antenna_bad.run.log)
 	@python3 scripts/check_antenna.py $(CASE_BUILD)/antenna_bad.lyrdb $(CASE_BUILD)/antenna_bad.run.log \
 	  > $(CASE_BUILD)/antenna_bad.log; status=$$?; tail -n 2 $(CASE_BUILD)/antenna_bad.log; \
 	  test $$status -eq 1 && grep -q "^check_antenna: FAIL, 1 gates over" $(CASE_BUILD)/antenna_bad.log \

@@ -1,0 +1,52 @@
+"""Bad one-row DEFs for the spare-cell and decap checks"""
+
+import argparse
+
+# Each case: die size, row sites, components (name, master, x), nets
+CASES = {
+    # One spare group near the west end of a row, a cell 400 um from it,
+    # and the group's inverter input left open
+    "spares_bad": ((600000, 600000), 1250, [
+        ("spare_000_tie", "sg13g2_tielo", 10000),
+        ("spare_000_nand2_1_0", "sg13g2_nand2_1", 12000),
+        ("spare_000_inv_1_1", "sg13g2_inv_1", 16000),
+        ("near_cell", "sg13g2_inv_1", 60000),
+        ("far_cell", "sg13g2_inv_1", 410000),
+    ], [
+        ("spare_000_tie", "( spare_000_tie L_LO ) ( spare_000_nand2_1_0 A ) ( spare_000_nand2_1_0 B )"),
+        ("far_net", "( near_cell Y ) ( far_cell A )"),
+    ]),
+    # Plain fill left in a row gap where a decap cell would fit
+    "decap_bad": ((100000, 20000), 100, [
+        ("cell_a", "sg13g2_inv_1", 0),
+        ("fill_a", "sg13g2_fill_8", 1440),
+        ("fill_b", "sg13g2_fill_8", 5280),
+        ("cell_b", "sg13g2_decap_8", 9120),
+    ], []),
+}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("case", choices=sorted(CASES))
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+die, sites, components, nets = CASES[args.case]
+lines = [
+    "VERSION 5.8 ;",
+    f"DESIGN {args.case} ;",
+    "UNITS DISTANCE MICRONS 1000 ;",
+    f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;",
+    f"ROW row_0 CoreSite 0 0 N DO {sites} BY 1 STEP 480 0 ;",
+    f"COMPONENTS {len(components)} ;",
+]
+lines += [f"- {name} {master} + PLACED ( {x} 0 ) N ;" for name, master, x in components]
+lines.append("END COMPONENTS")
+if nets:
+    lines.append(f"NETS {len(nets)} ;")
+    lines += [f"- {name} {pins} ;" for name, pins in nets]
+    lines.append("END NETS")
+lines.append("END DESIGN")
+
+with open(args.out, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print(f"bad_defs: wrote {args.out}")
