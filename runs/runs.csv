@@ -60,6 +60,6 @@ trial_routed_repair_1,d4e7edd,eco,-5.343,-352.4,0.038,,0,,,uncommitted trial on 
 trial_routed_repair_2,d4e7edd,eco,-5.343,-352.6,0.033,,0,1051454,,uncommitted trial; routed repair aiming at +0.15 ns; decap put back and routed again; between registers -0.095 ns at sign-off; decap check 93 gaps; not kept
 antenna_layered_0c29524,0c29524,gds,,,,,,,,layered antenna deck on the release GDS in 63 minutes on one core; no gate over its ratio
 ci_0182ea6,0182ea6,ci,,,,,,,,.ci/run on a fresh clone in 17 minutes beside the release run; 6 passed
-release_0182ea6,0182ea6,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,make signoff --record in a fresh clone in 114 minutes on seven router threads; the layout of 0c29524 to the byte (same DEF and netlist SHA-256); SIGNOFF OPEN as before (25 passed); own checks pass with the layered antenna check (no gate over its ratio; 55 minutes on one core)
+release_0182ea6,0182ea6,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,make signoff --record in a fresh clone in 114 minutes on seven router threads; the layout of 0c29524 to the byte (same DEF and netlist SHA-256); SIGNOFF OPEN as before (25 passed); own checks pass with the layered antenna check (no gate over its ratio; 67 minutes on one core)
 ci_09edd97,09edd97,ci,,,,,,,,.ci/run on a fresh clone in 17 minutes; 7 passed; unit benches 13 of 13; the antenna check failed on its bad input as it must
 ci_1bcfc45,1bcfc45,ci,,,,,,,,.ci/run on a fresh clone in 20 minutes (the first six beside another CI run); 7 passed; unit benches 13 of 13 with the new survivor cases

@@ -221,7 +221,7 @@ Release run with the antenna check, commit 0182ea6
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``0182ea6``
 took 114 minutes on seven router threads, with the layered antenna deck
 (``runs/pnr/antenna_sram_pins.rst``) running beside the sign-off command
-for 55 minutes on one core. The flow, constraints and RTL are those of
+for 67 minutes on one core. The flow, constraints and RTL are those of
 ``0c29524``, and the rebuilt layout is the same to the byte: the routed DEF
 and the synthesized netlist have the same SHA-256 as in the run above. The
 sign-off report and ``runs/signoff.csv`` came out as in that run:

@@ -30,9 +30,9 @@ the first gate on every metal layer and leaves the second alone:
    check_antenna: FAIL, 1 gates over their antenna ratio
 
 On the release GDS of commit ``0c29524`` the deck ran for 63 minutes on one
-core (5.7 GB) and reported no gate over its ratio in any of its 31 rules.
-The flow's antenna repair after global routing (a ratio margin of 30%) and
-the router's own antenna pass leave the SRAM nets clean, so no diode is
+core (5.7 GB) and reported no gate over its ratio in any of its 31 rules,
+with the flow's antenna repair after global routing (a ratio margin of
+30%) and the router's own antenna pass as the only protection. No diode is
 needed at the SRAM pins.
 
 Diode at every SRAM pin
@@ -68,8 +68,8 @@ with seven router threads.
      - -0.025 (``u_cpu.e_target[25]``, 2 endpoints)
      - +0.033
 
-With the neighbours free, legalization moved clock buffers and the tag
-SRAMs' BIST inputs lost up to 0.1 ns of hold. Locked, hold stayed where it
-was, but the new routes cost the branch target path from the instruction
-cache's PC register 0.1 ns at sign-off. Because the layered deck finds no
-violation without the diodes, they were left out.
+With the neighbours free to move while the diodes were legalized, the tag
+SRAMs' BIST inputs lost up to 0.1 ns of hold at global route. Locked, hold
+stayed where it was, but the new routes cost the branch target path from
+the instruction cache's PC register 0.1 ns at sign-off. Because the layered
+deck finds no violation without the diodes, they were left out.

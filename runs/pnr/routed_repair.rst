@@ -60,8 +60,9 @@ Sign-off endpoints, second trial:
    u_core.u_cpu.e_target[24]$_DFFE_PP_/D   -0.0825
    u_core.u_cpu.e_target[28]$_DFFE_PP_/D   -0.0456
 
-The repair's own extraction read the branch target path about 0.1 ns
-better than sign-off after the second routing, and a stage that loses
-decap and needs a second detailed route for a gain that does not hold
-at sign-off was not added. The release layout has no diodes and meets
+In the second trial the repair read its worst end within reach at
+-0.008 ns before the decap cells went back and the chip was routed again,
+and sign-off then read the branch target path at -0.095 ns. A stage that
+loses decap and needs a second detailed route for a gain that does not
+hold at sign-off was not added. The release layout has no diodes and meets
 setup between registers by +0.078 ns, so nothing is left for such a stage.
