@@ -113,10 +113,11 @@ checks: $(FINAL_DEF)
 	  python3 scripts/check_antenna.py $(ANTENNA_BUILD)/antenna.lyrdb $(ANTENNA_BUILD)/run.log; } || failed=$$((failed + 1)); \
 	echo "checks: $$failed failed"; test $$failed -eq 0
 
-# Antennas on the final GDS. Sign-off judges antennas on the SRAM abstracts,
-# which carry no antenna areas, so the nets at the SRAM pins are judged here
-# by the kit's antenna deck with each diode counted from the layer that
-# joins it. The deck runs on one core for about an hour.
+# Antennas on the final GDS. Sign-off judges antennas from the LEF antenna
+# areas, which the kit's pad views leave out, so the nets into the pads'
+# inputs are judged here, with every other gate, by the kit's antenna deck
+# with each diode counted from the layer that joins it. The deck runs on
+# one core for about an hour.
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_BUILD := $(CHECK_BUILD)/antenna
 

@@ -589,8 +589,10 @@ Antennas
 ~~~~~~~~
 
 Antenna diodes go in after global routing, on nets over the kit's ratio
-with a 30% margin, and the router cures the rest. The SRAM abstracts carry
-no antenna areas, so neither the router nor the sign-off command judges
-the nets at the SRAM pins. ``make checks`` therefore runs the kit's antenna
-deck on the merged GDS with each diode counted only from the layer that
-joins it, and every gate must stay within its ratio there.
+with a 30% margin, and the router cures the rest. The router and the
+sign-off command judge each net from the LEF antenna areas, which the
+kit's SRAM views give for every pin and its pad views leave out, so the
+nets into the pads' inputs are judged by neither. ``make checks``
+therefore runs the kit's antenna deck on the merged GDS, where every gate
+is drawn, with each diode counted only from the layer that joins it, and
+every gate must stay within its ratio there.

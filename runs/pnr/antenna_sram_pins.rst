@@ -1,12 +1,22 @@
 Antennas at the SRAM pins
 =========================
 
-Sign-off's antenna check and the router's ``check_antennas`` both read the
-SRAM abstracts, and those carry no antenna areas. A net that ends on an
-SRAM input, or that an SRAM output drives into a gate, is therefore not
-judged by either of them, and the kit's antenna deck in its stock form
-passes a gate whose diode is joined only on a higher metal. This record
-covers the check that now judges those nets on the GDS, and a layout with
+Sign-off's antenna check and the router's ``check_antennas`` judge each
+net from the LEF antenna areas. The kit's SRAM LEFs give
+``ANTENNAGATEAREA`` and ``ANTENNAMAXAREACAR`` for every pin, so the nets
+at the SRAM pins are judged by both: ``check_antennas -net net21669
+-verbose`` on the release layout of ``0182ea6`` lists the ratios of every
+layer at ``A_DIN[32]`` of both data cache ways, and sign-off's check passes
+with no net over its ratio. An earlier form of this record, and a row in
+``signoff/pending`` with a reason that started with "tool:", said that the
+SRAM views carry no antenna areas; that was wrong, and the row is gone.
+
+What neither judges are the nets into the pads' inputs: the kit's pad
+LEFs (``sg13g2_IOPadInOut16mA``, ``sg13g2_IOPadOut16mA``,
+``bondpad_70x70``) have no antenna gate areas, which sign-off states in a
+note. The kit's antenna deck in its stock form also passes a gate whose
+diode is joined only on a higher metal. This record covers the check that
+judges every gate on the GDS, pads' and SRAMs' included, and a layout with
 a diode at every SRAM pin that was tried and not kept.
 
 Layered antenna check

@@ -20,9 +20,8 @@ with no router violation, streamed to GDS with seal ring and fill, and
 passes DRC, LVS and the layered antenna check. The open items are the
 pad-bound timing of the SDRAM read window and the PCI inputs and the port
 loads of the bidirectional pads, which the board driver and load of the
-specification decide, the mutant count, which this draw cannot reach, and
-the antennas at the SRAM pins, which the sign-off command cannot judge
-and the project's own check judges in its place (below).
+specification decide, and the mutant count, which this draw cannot
+reach.
 
 The RTL was frozen at commit `d2f7823`. From there on, an RTL change names
 in its commit message the report, review or failing test that calls for it.
@@ -67,7 +66,7 @@ of the report and of CI.
 | equivalence of the final netlist with the synthesized netlist and the RTL | proved | proved with test_mode at 0 | met |
 | clock-domain crossings | every crossing listed | 10 of 10 items | met |
 | router violations, antennas, routing layers | none, signals on Metal5 and below | 0, 0, met | met |
-| antennas on the final GDS, diodes counted per layer (own check, also at the SRAM pins) | no gate over its ratio | none in 31 rules | met |
+| antennas on the final GDS, diodes counted per layer (own check, the only one on the nets into the pads' inputs) | no gate over its ratio | none in 31 rules | met |
 | DRC on the final GDS with seal ring and fill | clean | 0 violations, density rules included (3 of 3 items) | met |
 | LVS on the final GDS | clean | 23 of 23 items | met |
 | static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.57%, VSS 0.44% | met |
@@ -91,12 +90,14 @@ for it. Survivors 2 and 27 and control survivors 100 and 102 are caught by
 the unit benches, which the sign-off harness does not run, so they do not
 count in its figures.
 
-Sign-off's antenna check reads the SRAM abstracts, which carry no antenna
-areas, so it cannot judge the nets at the SRAM pins. That item stands in
-`signoff/pending` with a reason that starts with "tool:", and the layered
-antenna check of `make checks` (the kit's antenna deck, with each diode
-counted only from the layer that joins it) stands in for it
-(`runs/pnr/antenna_sram_pins.rst`).
+Sign-off's antenna check judges each net from the LEF antenna areas. The
+kit's SRAM views give them for every pin, so the nets at the SRAM pins are
+judged there; an earlier pending row that said otherwise was wrong and is
+gone. The kit's pad views give none, so sign-off leaves the nets into the
+pads' inputs out, as its note says. The layered antenna check of `make
+checks` (the kit's antenna deck on the merged GDS, with each diode counted
+only from the layer that joins it) judges every gate, those in the pads
+included (`runs/pnr/antenna_sram_pins.rst`).
 
 ## Building
 
