@@ -482,6 +482,15 @@ resets come from their pins in test modes and are held inactive by case
 analysis. Clock gates cover the ten SRAMs and the wide cache and buffer
 register groups, with ``test_mode`` as their test enable.
 
+The chip bench's ``reset_pci`` run ends in test mode. After a reset from
+the pins it checks that every PCI output but the scan outputs and the
+memory test flags stays off, runs the memory test from its start pin and
+reads both flags, and shifts zeros through every chain at 25 MHz for 2,000
+cycles, after which every scan output must read 0. In the RTL each chain
+ends on a tie cell, so only the laid-out netlist, which sign-off's
+gate-level runs simulate with this bench, has chains behind the flush; the
+own scan shift check times a single one and a pattern through each chain.
+
 Floorplan
 ---------
 
