@@ -96,6 +96,9 @@ Figures
    * - commit e82b6b9 (PCI protocol fixes, bus checker, master wait states, refill aging check), CI run
      - 23 caught, 7 survived, 1 proved equivalent
      - 18 caught, 2 survived
+   * - commit 3fcf70e (test-mode pins at the end of ``reset_pci``), release run
+     - 24 caught, 6 survived, 1 proved equivalent
+     - 18 caught, 2 survived
 
 Both later rows are whole runs of ``--only bench,coverage,mutants`` with
 the committed configuration, in which every bench run passes. Once the
@@ -139,8 +142,8 @@ numbers below are those of the run of ``e82b6b9``.
      - SRAM read enable stuck at 1, tag clock gate always on
      - open: power only, not seen at the pins
    * - 17 (all)
-     - scan output multiplexer of chain 5 stuck in test mode
-     - open: in the RTL the chain ends in a tie cell until layout stitches it, so no RTL run can check the scan output
+     - scan output multiplexer of chain 5, its scan input stuck at 1
+     - caught since ``3fcf70e``: the ``reset_pci`` run now ends in test mode and shifts zeros through every chain, after which every scan output must read 0. In the RTL the chain ends in a tie cell, so a flush of zeros is the one shift whose result the RTL and the laid-out netlist share; the mutant puts 00100000 on AD[15:8]. An earlier note here said that no RTL run could check the scan output, which was wrong
    * - 20 (all)
      - ``pci_arbiter.sv:91``, the guard against two grants removed
      - open: either reset leaves no grant, so the guard acts only on an unreset power-up state
@@ -157,9 +160,10 @@ the mutant to a scratch copy of the RTL and running ``make unit-NAME``:
 the bench failed with the mutant and passed without it.
 
 The control draw passes with 18 of 20. The draw over all modules fails with
-23 of 30, three short of the bar. Of the seven survivors, 3, 6, 17, 18 and
-20 cannot be seen in an RTL run at the pins, so the bar of 26 cannot be
-reached with this draw while ``bufmgr`` is kept.
+24 of 30 in the release run of ``3fcf70e``, two short of the bar. Of the
+six survivors, 3, 6, 18 and 20 cannot be seen in an RTL run at the pins,
+so the bar of 26 cannot be reached with this draw while ``bufmgr`` is
+kept.
 
 The harness fault was tried a third time on ``e82b6b9``, with signoff
 1.6d, from a copy of the configuration without the keep block. The
