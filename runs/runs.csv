@@ -63,3 +63,5 @@ ci_0182ea6,0182ea6,ci,,,,,,,,.ci/run on a fresh clone in 17 minutes beside the r
 release_0182ea6,0182ea6,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,make signoff --record in a fresh clone in 114 minutes on seven router threads; the layout of 0c29524 to the byte (same DEF and netlist SHA-256); SIGNOFF OPEN as before (25 passed); own checks pass with the layered antenna check (no gate over its ratio; 67 minutes on one core)
 ci_09edd97,09edd97,ci,,,,,,,,.ci/run on a fresh clone in 17 minutes; 7 passed; unit benches 13 of 13; the antenna check failed on its bad input as it must
 ci_1bcfc45,1bcfc45,ci,,,,,,,,.ci/run on a fresh clone in 20 minutes (the first six beside another CI run); 7 passed; unit benches 13 of 13 with the new survivor cases
+gatesim_testmode_0182ea6,3fcf70e,gatesim,,,,,,,,"signoff run --only gatesim on the layout of 0182ea6 with the first test-mode segment: 23 of 24 items, final/test=reset_pci failed (memory test fail flag; the master model released REQ#, the scan enable, in PCI reset); with REQ# held low after the reset, 24 of 24"
+release_3fcf70e,3fcf70e,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,"make signoff --record in a fresh clone in 112 minutes on seven router threads; the layout of 0c29524 to the byte again; SIGNOFF OPEN (25 passed; open mutants, slack, electrical); mutants 24 of 30 with the test-mode pins in reset_pci; own checks pass"

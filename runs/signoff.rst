@@ -1,9 +1,9 @@
 Sign-off runs
 =============
 
-Four whole runs of ``make signoff`` decided the state of the chip. The
-fourth, which added the layered antenna check to the own checks, is the
-release run now (below). Each
+Five whole runs of ``make signoff`` decided the state of the chip. The
+fourth added the layered antenna check to the own checks; the fifth, with
+the test-mode pins in the chip bench, is the release run now (below). Each
 began in a fresh clone, rebuilt the chip from synthesis to the merged GDS
 and views, ran the sign-off command on every check, mode and corner, and
 then the project's own checks. The first ran at commit ``ce0ffba``; its
@@ -246,6 +246,66 @@ The own checks gave the figures of the run above, and the antenna check:
    check_antenna: 31 rules in build/checks/antenna/antenna.lyrdb
    check_antenna: PASS, no gate over its antenna ratio
    checks: 0 failed
+
+Release run with the test-mode bench, commit 3fcf70e
+----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``3fcf70e``
+took 112 minutes on seven router threads. Only the chip bench had changed
+since ``0182ea6``: its ``reset_pci`` run now ends in test mode. The routed
+DEF and the synthesized netlist have the same SHA-256 as in the run above,
+and ``runs/signoff.csv`` came out unchanged. The gate-level runs passed
+with the new segment on both netlists, and the mutant check caught one
+mutant more, survivor 17 of the earlier runs (``runs/verify/mutants.rst``):
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 128 s
+   OPEN  slack        49 of 51 items passed, 378 s
+         fail setup/func/slow_1p08V_125C: -5.3461 ns (at least 0), sd_dq[2] to
+              u_core.u_sdram_io.fall_beat[2]$_DFFE_NP_/D; 99 of 10263 endpoints miss, by 352.5 ns in all
+         fail setup/capture/slow_1p08V_125C: -1.0961 ns (at least 0), sd_dq[2] to
+              u_core.u_sdram_io.fall_beat[2]$_DFFE_NP_/D; 16 of 10252 endpoints miss, by 17.19 ns in all
+   PASS  gatesim      24 of 24 items passed, 3358 s
+   OPEN  mutants      2 of 3 items passed, 3813 s
+         fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 4867 s
+   PASS  routing      6 of 6 items passed, 5138 s
+   SIGNOFF OPEN zillah_chip (not signed off): 25 passed; open: mutants, slack, electrical
+
+The antenna check passed with no net over its ratio, and its note names
+the pads' inputs as the only pins without antenna areas. The own checks
+gave the same figures as before:
+
+.. code-block:: text
+
+   check_clock: insertion delay from the pad 3.140 ns (at most 3.5 ns)
+   check_clock: skew among sinks of one edge 0.436 ns (at most 0.6 ns)
+   check_ir: VDD worst drop 8.70 mV, 0.725% of 1.2 V (at most 2.0%) ... PASS
+   check_ir: VSS worst drop 6.73 mV, 0.561% of 1.2 V (at most 2.0%) ... PASS
+   scan: 8 passed, 0 failed
+   xcheck: 129 checks, 0 with an unknown control output
+   check_antenna: PASS, no gate over its antenna ratio
+   checks: 0 failed
+
+A first form of the test-mode segment failed one gate-level item on the
+laid-out netlist, in a run of ``--only gatesim`` on the layout of
+``0182ea6``:
+
+.. code-block:: text
+
+   fail final/test=reset_pci: fails from seed1, seed2, seed3, ones: BENCH FAIL,
+        after: 153318750 ERROR memory test flags (GNT#[1:0]) 10 after the test,
+        01 (done, passed) expected
+
+The memory test ended with its fail flag 2.6 us after its start pin, where
+the RTL took 163.6 us. The scan enable in that netlist is ``test_mode &
+pci_req_n[0]``, and the bench's PCI master model releases REQ#, which is
+that pin, whenever PCI reset falls; the segment resets the chip after
+entering test mode, so the memory test ran with every chain shifting. The
+RTL, in which the scan enable only opens clock gates, could not show it.
+The bench now holds the pin low after the reset, and the rerun passed 24 of
+24 items.
 
 CI
 --

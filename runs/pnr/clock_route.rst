@@ -178,6 +178,9 @@ each slew limit in hand, and they pass.
 GDS
 ---
 
+This section describes the fill of this run. The fill that replaced it,
+and the density deck's passing result, are in ``runs/pnr/density.rst``.
+
 ``flow/gds.py`` streams the DEF with the platform's layer map and merges
 the kit's cell, pad, bond pad and SRAM layouts (18 s). The kit's
 ``sealring.py`` adds the seal ring at the die edge, its ``filler.py`` fills

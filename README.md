@@ -10,11 +10,14 @@ standard cells and ten SRAMs on a 2.69 mm square die.
 
 ![Routed chip](doc/layout_routed.png)
 
-The routed chip of the release run at commit `0182ea6`, whose layout is
-that of `0c29524` to the byte.
+The routed chip of the release run at commit `0182ea6`. The layout is that
+of `0c29524` to the byte, and the release run at `3fcf70e` rebuilt it to
+the byte again.
 
 The chip is **not signed off**. Every testbench run passes on the RTL and on
-both netlists, with a PCI protocol checker on the bus, coverage passes,
+both netlists, with a PCI protocol checker on the bus and the test-mode
+pins checked (memory test from its pin, a flush of zeros through every
+scan chain), coverage passes,
 every path between registers meets setup and hold, and the chip is routed
 with no router violation, streamed to GDS with seal ring and fill, and
 passes DRC, LVS and the layered antenna check. The open items are the
@@ -36,8 +39,9 @@ timing.
 ## Targets and results
 
 The figures come from the release run: `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone of commit `0182ea6` (RTL of `1307918`, layout scripts of
-`0c29524`), the sign-off command and the project's own checks. The unit
+in a fresh clone of commit `3fcf70e` (RTL of `1307918`, layout scripts of
+`0c29524`, and the chip bench with its test-mode pin check), the sign-off
+command and the project's own checks. The unit
 bench row comes from CI on `1bcfc45`. `runs/signoff.rst` holds excerpts
 of the report and of CI.
 
@@ -50,7 +54,7 @@ of the report and of CI.
 | refill passed over by posted row hits (`bench_passed_refill_cycles`) | at most 782 cycles (derived in the bench) | 510 | met |
 | gate-level runs, synthesized and final netlist | all, from four starts | 24 of 24 items | met |
 | line and branch coverage | at least 90% | 98.3% and 96.6% | met |
-| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | open |
+| mutants caught | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 | open |
 | standard cells after synthesis | about 31,000 (estimate) | 41,902 (queue depth 4; sign-off counts 41,880) | 35% over the estimate, reported |
 | cells against the locked ceiling | 62,000 | 41,880 (sign-off's count) | met |
 | core clock insertion from the pad | at most 3.5 ns | 3.14 ns (falling-edge capture registers), 2.29 ns (rising-edge sinks) | met |
