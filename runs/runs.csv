@@ -65,3 +65,4 @@ ci_09edd97,09edd97,ci,,,,,,,,.ci/run on a fresh clone in 17 minutes; 7 passed; u
 ci_1bcfc45,1bcfc45,ci,,,,,,,,.ci/run on a fresh clone in 20 minutes (the first six beside another CI run); 7 passed; unit benches 13 of 13 with the new survivor cases
 gatesim_testmode_0182ea6,3fcf70e,gatesim,,,,,,,,"signoff run --only gatesim on the layout of 0182ea6 with the first test-mode segment: 23 of 24 items, final/test=reset_pci failed (memory test fail flag; the master model released REQ#, the scan enable, in PCI reset); with REQ# held low after the reset, 24 of 24"
 release_3fcf70e,3fcf70e,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,"make signoff --record in a fresh clone in 112 minutes on seven router threads; the layout of 0c29524 to the byte again; SIGNOFF OPEN (25 passed; open mutants, slack, electrical); mutants 24 of 30 with the test-mode pins in reset_pci; own checks pass"
+ci_665ec68,665ec68,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME in 16 minutes; 7 passed; bench 16 of 16 with the test-mode segment; unit benches 13 of 13

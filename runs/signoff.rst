@@ -310,6 +310,18 @@ The bench now holds the pin low after the reset, and the rerun passed 24 of
 CI
 --
 
+``.ci/run`` on a fresh clone of ``665ec68`` (the release records of
+``3fcf70e``), with an empty HOME, took 16 minutes and passed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 50 s
+   PASS  coverage     3 of 3 items passed, 56 s
+   OPEN  mutants      2 of 3 items passed, 203 s
+   unit: 13 of 13 benches passed
+   check-bad-inputs: every check failed on its bad input
+   CI: 7 passed, 0 failed
+
 ``.ci/run`` on a fresh clone of ``0182ea6`` took 17 minutes, beside the
 release run, and passed (6 of 6 steps). The unit benches joined CI after
 it. On a fresh clone of ``1bcfc45`` CI took 20 minutes, its first six
