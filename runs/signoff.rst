@@ -304,8 +304,10 @@ pci_req_n[0]``, and the bench's PCI master model releases REQ#, which is
 that pin, whenever PCI reset falls; the segment resets the chip after
 entering test mode, so the memory test ran with every chain shifting. The
 RTL, in which the scan enable only opens clock gates, could not show it.
-The bench now holds the pin low after the reset, and the rerun passed 24 of
-24 items.
+The bench then held the pin low after the reset, and the rerun passed 24 of
+24 items. Since then the bench drives that pin itself in test mode, in
+place of the master model, and a third ``--only gatesim`` run on the same
+layout passed 24 of 24 items as well (``runs/runs.csv``).
 
 CI
 --

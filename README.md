@@ -16,14 +16,14 @@ the byte again.
 
 The chip is **not signed off**. Every testbench run passes on the RTL and
 on both netlists, with a PCI protocol checker on the bus and the test-mode
-pins checked (memory test from its pin, a flush of zeros through every scan
-chain), coverage passes, every path between registers meets setup and hold,
-and the chip is routed with no router violation, streamed to GDS with seal
-ring and fill, and passes DRC, LVS and the layered antenna check. The open
-items are the pad-bound timing of the SDRAM read window and the PCI inputs
-and the port loads of the bidirectional pads, which the board driver and
-load of the specification decide, and the mutant count, which this draw
-cannot reach.
+pins checked (memory test from its pin, zeros shifted to every scan output,
+through the stitched chains on the laid-out netlist), coverage passes,
+every path between registers meets setup and hold, and the chip is routed
+with no router violation, streamed to GDS with seal ring and fill, and
+passes DRC, LVS and the layered antenna check. The open items are the
+pad-bound timing of the SDRAM read window and the PCI inputs and the port
+loads of the bidirectional pads, which the board driver and load of the
+specification decide, and the mutant count, which this draw cannot reach.
 
 The RTL was frozen at commit `d2f7823`. From there on, an RTL change names
 in its commit message the report, review or failing test that calls for it.
