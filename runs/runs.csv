@@ -68,3 +68,4 @@ release_3fcf70e,3fcf70e,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,"make sign
 ci_665ec68,665ec68,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME in 16 minutes; 7 passed; bench 16 of 16 with the test-mode segment; unit benches 13 of 13
 antenna_probe_0182ea6,b3ff176,antenna,,,,,,,,"signoff run --only antenna on the layout of 0182ea6: pass, 0 nets, note names only the pads (bondpad_70x70, sg13g2_IOPadInOut16mA, sg13g2_IOPadOut16mA) as without ANTENNAGATEAREA; check_antennas -net net21669 -verbose on the same database lists the SRAM pins u_core.u_dcache.u_way0/u_way1.u_macro/A_DIN[32] with their ratios"
 gatesim_scanpin_0182ea6,176ae5a,gatesim,,,,,,,,signoff run --only gatesim on the layout of 0182ea6 with the bench driving the scan-enable pin itself in test mode: 24 of 24; make bench 12 of 12; reset_pci fails on mutant 17 (scan outputs 00100000) and on AD[16] driven in test mode (AD fffe00ff)
+ci_7e0de40,7e0de40,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME in 17 minutes; 7 passed; bench 16 of 16; mutants 24 of 30; unit benches 13 of 13

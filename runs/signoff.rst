@@ -312,6 +312,10 @@ layout passed 24 of 24 items as well (``runs/runs.csv``).
 CI
 --
 
+``.ci/run`` on a fresh clone of ``7e0de40``, with the bench driving the
+scan-enable pin, took 17 minutes and passed (7 of 7 steps; mutants 24 of
+30, unit benches 13 of 13).
+
 ``.ci/run`` on a fresh clone of ``665ec68`` (the release records of
 ``3fcf70e``), with an empty HOME, took 16 minutes and passed:
 
