@@ -7,7 +7,7 @@ if {![info exists mode]} { set mode flow }
 if {![info exists core_period]} { set core_period 7.5 }
 if {![info exists pci_period]} { set pci_period 30.0 }
 set crossing_bound 7.5
-set board_load 10.0
+set board_load 9.5
 
 # Core clock, from its pad
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -27,8 +27,22 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Board at every port
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+# Board at every port. Every budget is at the pin, so the board's edge
+# arrives there as a transition: the slow edge for setup, the fast one for
+# hold, on both rise and fall (derived in doc/plan.rst, Board model).
+set pci_edge_slow 2.64
+set pci_edge_fast 0.66
+set sd_edge_slow 2.64
+set sd_edge_fast 0.66
+set core_clock_edge_slow 1.0
+set core_clock_edge_fast 0.3
+set board_inputs [delete_from_list [all_inputs] [get_ports {sd_dq[*] core_clk}]]
+set_input_transition -max $pci_edge_slow $board_inputs
+set_input_transition -min $pci_edge_fast $board_inputs
+set_input_transition -max $sd_edge_slow [get_ports {sd_dq[*]}]
+set_input_transition -min $sd_edge_fast [get_ports {sd_dq[*]}]
+set_input_transition -max $core_clock_edge_slow [get_ports core_clk]
+set_input_transition -min $core_clock_edge_fast [get_ports core_clk]
 set_load $board_load [all_outputs]
 
 # Port groups

@@ -72,7 +72,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[timing.macro_pin]]
 name = ["*/pad"]
-reason = "The board's 10 pF on each pad's outside pin is above the pads' Liberty max_capacitance, while their delay tables reach it"
+reason = "The board's 9.5 pF on each pad's outside pin is above the pads' Liberty max_capacitance, while their delay tables reach 10 pF"
 
 [[inserted]]
 hold = { test_mode = 0 }
