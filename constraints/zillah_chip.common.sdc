@@ -29,18 +29,16 @@ set_timing_derate -late 1.05
 
 # Board at every port. Every budget is at the pin, so the board's edge
 # arrives there as a transition: the slow edge for setup, the fast one for
-# hold, on both rise and fall (derived in doc/plan.rst, Board model).
-set pci_edge_slow 2.64
-set pci_edge_fast 0.66
-set sd_edge_slow 2.64
-set sd_edge_fast 0.66
-set core_clock_edge_slow 1.0
-set core_clock_edge_fast 0.3
-set board_inputs [delete_from_list [all_inputs] [get_ports {sd_dq[*] core_clk}]]
-set_input_transition -max $pci_edge_slow $board_inputs
-set_input_transition -min $pci_edge_fast $board_inputs
-set_input_transition -max $sd_edge_slow [get_ports {sd_dq[*]}]
-set_input_transition -min $sd_edge_fast [get_ports {sd_dq[*]}]
+# hold, on rise and fall alike. The values are 20 to 80% times, the
+# measure of the first library read, which the timer converts to the pads'
+# 10 to 90% (derived in doc/plan.rst, Board model).
+set board_edge_slow 1.98
+set board_edge_fast 0.50
+set core_clock_edge_slow 0.30
+set core_clock_edge_fast 0.15
+set board_inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+set_input_transition -max $board_edge_slow $board_inputs
+set_input_transition -min $board_edge_fast $board_inputs
 set_input_transition -max $core_clock_edge_slow [get_ports core_clk]
 set_input_transition -min $core_clock_edge_fast [get_ports core_clk]
 set_load $board_load [all_outputs]
@@ -96,7 +94,13 @@ if {$mode in {shift capture}} {
     tester_budget core_clk $core_period $sd_inputs [concat $sd_outputs [get_ports sd_clk]]
   } else {
     set pci_test_inputs [delete_from_list $pci_inputs $bist_inputs]
-    tester_budget sd_clk [expr {2 * $core_period}] $sd_inputs $sd_outputs
+
+    # The tester drives the SDRAM data pins against core_clk, the clock it
+    # supplies. Against the forwarded sd_clk, a change at that clock's edge
+    # would reach the falling-edge capture registers ahead of their hold
+    # edge, which the read window's own input delay (4.5 ns) rules out.
+    tester_budget core_clk $core_period $sd_inputs {}
+    tester_budget sd_clk [expr {2 * $core_period}] {} $sd_outputs
   }
   tester_budget pci_clk $pci_period $pci_test_inputs $pci_test_outputs
 }
@@ -108,7 +112,9 @@ if {$mode ne "shift"} {
   # launch, because no pad register loads on a core edge where sd_clk rises
   # (the pad_phase assertions in sdram_io, with phase equal to sd_clk_toggle).
   set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks sd_clk]
+}
 
+if {$mode in {flow func}} {
   # Read data launched at an sd_clk rise is captured by the falling-edge
   # registers 2.5 core cycles later, and each beat stands for a whole sd_clk
   # period. fall_beat loads only on the falling edge inside the sd_clk high
@@ -137,6 +143,17 @@ if {$mode eq "flow"} {
   tester_budget core_clk $core_period [get_ports test_mode] {}
   set_input_delay -clock core_clk -add_delay -min 0.0 $core_test_inputs
   set_input_delay -clock core_clk -add_delay -max [expr {0.25 * $core_period}] $core_test_inputs
+
+  # Give the test pins five core periods of setup into core registers, as
+  # near the 40 ns of shift as the core period allows. test_mode is static
+  # and the scan enable changes only between shift cycles. The shift and
+  # capture mode files time these pins at their own periods or hold them
+  # constant, so this relation serves only the layout's repair, which
+  # otherwise spent itself on 5,700 scan enable pins behind test_mode's
+  # slow board edge. Hold stays at the launch edge.
+  set test_pins [concat [get_ports test_mode] $core_test_inputs]
+  set_multicycle_path -setup 5 -from [get_clocks core_clk] -through $test_pins -to [get_clocks core_clk]
+  set_multicycle_path -hold 4 -from [get_clocks core_clk] -through $test_pins -to [get_clocks core_clk]
 
   # PCI pads reach core registers only as scan enable, BIST start and the
   # scan inputs of the core chains, all used in test modes alone, so their

@@ -375,6 +375,47 @@ Setup uncertainty is 0.2 ns and hold uncertainty 50 ps, with 5% on-chip
 variation. Timing holds at the slow corner (1.08 V, 125 C), and hold also
 at the fast corner.
 
+Board model
+~~~~~~~~~~~
+
+Every interface budget is stated at the chip's pins, so the board appears
+in the constraints only as the load on each output and the edge at each
+input, with no driving cell ahead of the pin. Every output and
+bidirectional port drives 9.5 pF. With the pad's own 0.27 to 0.29 pF this
+stays inside the 10 pF at which the pads' delay tables end.
+
+Input edges come from the interfaces. PCI's 3.3 V signalling allows output
+slew rates of 1 to 4 V/ns, and the PCI clock has the same range. The SDRAM
+data outputs are taken to lie in the same range. Over 20 to 80% of 3.3 V
+(1.98 V) that is 1.98 ns for the slowest edge and 0.50 ns for the fastest.
+The core clock must come from a clock driver with edges of 0.15 to 0.30 ns
+(20 to 80%), because the input pad's falling delay grows with the edge
+(0.68 ns at the slow corner for the fastest edge in its table, 2.4 ns for
+the slowest) while its rising delay stays at 0.13 ns, and the falling-edge
+capture registers take that difference as skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup (``-max``)
+     - hold (``-min``)
+     - at the pad (10 to 90%)
+   * - PCI, ``pci_clk``, resets, ``test_mode``, ``sd_dq``
+     - 1.98 ns
+     - 0.50 ns
+     - 2.64 to 0.66 ns
+   * - ``core_clk``
+     - 0.30 ns
+     - 0.15 ns
+     - 0.40 to 0.20 ns
+
+The constraints give these as 20 to 80% times, because the timer reads
+``set_input_transition`` in the measure of the first library loaded (the
+standard cells), and converts it to the pads' 10 to 90%. Every value lies
+inside the 0.12 to 3.5 ns range of the pads' tables, so no delay is taken
+from an extrapolation.
+
 PCI outputs must not change sooner than 2 ns after the clock at the pin. At
 the fast corner the output-enable registers reach their pads in about
 1.5 ns (pad, a short tree and the register), so each PCI output enable
@@ -420,20 +461,11 @@ Capturing two whole core cycles after the launching edge would leave under
 1 ns at the slow corner, and three cycles would fail hold at the fast one,
 which is why the capture uses the falling edge.
 
-The routed chip misses this window by about 5.4 ns at the slow corner
-(``runs/pnr/pad_windows.rst``). The estimate above leaves out the board
-driver that the constraints put ahead of every input (``sg13g2_buf_8``
-into the 10 pF board load, 5.0 ns at the slow corner), and the input pad
-takes 5.4 ns on the slow edge that driver gives it, against 1.2 ns
-assumed; the ``sd_clk`` output path from the toggle register is 7.4 ns.
-At the fast corner the pad's rising delay is 0.04 ns. The setup slack at
-the slow corner and the hold slack from the pad at the fast corner add up
-to about -0.6 ns for the read window and about -1 ns for the PCI inputs,
-so no capture edge, and no capture clock delayed within the core clock's
-insertion and skew limits, meets both corners. A capture clock taken back
-from the ``sd_clk`` pad would track the output pad, but would deliver the
-data one core cycle later than the 14-cycle refill allows, and is not
-built.
+On the routed chip the window meets setup at the slow corner with 2.4 ns
+and hold at the fast corner with 2.6 ns (``runs/pnr/pad_windows.rst``).
+Until the board model was corrected it missed setup by 5.4 ns, because a
+board driver was counted ahead of a budget that is already stated at the
+pin.
 
 Resets
 ------

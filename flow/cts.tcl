@@ -33,7 +33,16 @@ foreach {name net} [list core_clk $core_net pci_clk $pci_net] {
   lassign [clock_fanout $net] tree_nets sinks
   puts "$name: [llength $tree_nets] clock nets, [llength $sinks] sinks below [$net getName]"
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Ask for the falling-edge capture registers' clock 0.4 ns early. Their
+# edge passes the core_clk pad about 0.6 ns later than the rising one,
+# and skew is judged over both edges, each against its own ideal time.
+# The tree builder of the make include builds pin latencies as skew when
+# its options ask for it.
+if {![info exists ::pnr_cts_options]} {
+  set ::pnr_cts_options {}
+}
+set_clock_latency -0.40 [get_pins -hierarchical {u_core.u_sdram_io.fall_beat*/CLK}]
+clock_tree_synthesis {*}$::pnr_cts_options -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew -apply_ndr root_only
 
@@ -63,60 +72,6 @@ for {set level 0} {$level < $clock_trunk_levels} {incr level} {
   set level_nets $next
 }
 puts "core_clk trunk: $trunk_nets nets in $clock_trunk_levels levels at double width and spacing"
-
-# Hang the inverters of the falling-edge capture registers one level up the
-# tree, in place of the leaf buffers that drive nothing else. Their edge
-# passes the core_clk pad about 0.5 ns later than the rising one, and the
-# port registers of one clock must stay within 0.5 ns of their mean.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {u_sdram_io[./]fall_beat} [$inst getName]]} {
-    continue
-  }
-  set inverter [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-  set leaf [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
-  if {[regexp {^sg13g2_buf_} [[$leaf getMaster] getName]]} {
-    dict set leaves [$leaf getName] 1
-  }
-}
-set bypassed 0
-foreach name [dict keys $leaves] {
-  set leaf [$block findInst $name]
-  set leaf_output [[$leaf findITerm X] getNet]
-  set loads {}
-  foreach iterm [$leaf_output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set only_inverters 1
-  foreach iterm $loads {
-    if {![regexp {^sg13g2_inv_} [[[$iterm getInst] getMaster] getName]]} {
-      set only_inverters 0
-    }
-  }
-  if {!$only_inverters} {
-    continue
-  }
-  set parent [[$leaf findITerm A] getNet]
-  set parent_loads 0
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr parent_loads
-    }
-  }
-  if {$parent_loads - 1 + [llength $loads] > $clock_fanout_limit} {
-    continue
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $parent
-  }
-  odb::dbInst_destroy $leaf
-  odb::dbNet_destroy $leaf_output
-  incr bypassed
-}
-puts "falling-edge capture inverters: $bypassed leaf buffers taken out"
 
 # Time the tree from here on, with the constraints read as after a tree
 set ::clock_tree_built 1

@@ -1,94 +1,137 @@
 Input windows at the pads
 =========================
 
-In the layout of commit ``0ae0890``, sign-off's setup check at the slow
-corner missed at the SDRAM read capture registers and at the PCI input
-registers, and nowhere else. The layout of the PCI protocol fixes adds
-the paths from the FRAME#, IRDY#, TRDY# and STOP# pads
-(``runs/pnr/protocol_layout.rst``). This record shows why no choice of capture edge or clock placement
-meets those windows under the board driver of the specification, and what
-was left as it is.
-
-Figures
--------
-
-The layout of commit ``0ae0890`` (the release layout of that time, rebuilt)
-was judged by ``signoff run --only slack,electrical``. Its setup slacks at the slow
-corner are sign-off's. The hold slacks of the same pad paths at the fast
-corner come from a timing run of OpenROAD on sign-off's fast-corner
-parasitics, with a script written for this record and not committed,
-because sign-off's hold report names the worst path into each register,
-which for these registers is their own enable loop and not the pad.
-
-.. list-table::
-   :header-rows: 1
-
-   * - endpoints
-     - setup, slow (ns)
-     - hold from the pad, fast (ns)
-     - sum (ns)
-   * - ``sd_dq`` to ``fall_beat``, 16 registers
-     - -5.41 to -5.02
-     - +4.83
-     - about -0.6
-   * - PCI inputs to their pad registers
-     - -2.66 to -2.52
-     - +1.52 to +1.59
-     - about -1.0
-   * - ``pci_par`` to the PERR# registers
-     - -3.18 and -3.06
-     - +1.65 and +1.71
-     - about -1.4
-
-Moving a capture edge, or delaying a capture clock by the same amount at
-both corners, takes from one column what it gives to the other, so the sum
-is the room that any such choice has. Every sum is negative.
+Until the corrected board model, sign-off's setup check at the slow corner
+missed every input window at the pads: the SDRAM read capture, the PCI
+input registers, PERR# behind PAR, and the registers that PCI's rules
+drive from FRAME#, IRDY#, TRDY# and STOP# at the pads. This record gives
+the cause, the change of model, and every window before and after.
 
 Cause
 -----
 
-The constraints put the specification's board driver, ``sg13g2_buf_8``,
-ahead of every input into the 10 pF board load. At the slow corner it
-takes 5.0 ns and gives the pad a transition of several nanoseconds, beyond
-the pad's tables (3.5 ns), and the pad's falling delay grows with that
-transition, to 5.4 ns. The pad's rising delay does not, and is 0.04 ns at
-the fast corner. Setup is set by a falling input at the slow corner and
-hold by a rising one at the fast corner:
+The earlier limits named a board driver, ``sg13g2_buf_8``, and the
+constraints put it ahead of every input, driving the 10 pF board load
+(``set_load`` also loads the bidirectional ports). Every interface budget
+is already stated at the pin, so the driver's 5.0 ns at the slow corner
+was counted twice. It also gave each input pad an edge of several
+nanoseconds, beyond the pads' 3.5 ns tables, and the pad's falling delay
+grows with the edge, to 5.4 ns. The pad's rising delay does not, and is
+0.04 ns at the fast corner, so setup (a falling input at the slow corner)
+and hold (a rising one at the fast corner) added up to less than zero for
+every input window:
 
 .. code-block:: text
 
    slow, setup: 8.000 input delay, 5.841 sd_dq[1] (inout), 6.251 gen_sd_dq[1].u_pad/p2c
    fast, hold:  4.500 input delay, 2.159 sd_dq[11] (inout), 0.041 gen_sd_dq[11].u_pad/p2c
 
-(The slow line is from the layout flow's own extraction, whose pad nets
-carry 1.6 pF more than sign-off's; sign-off's pad delay is 5.4 ns.)
+The same driver's 2.4 pF output limit is what the electrical check held
+every bidirectional port to, and the 10 pF load plus the pad's own
+0.29 pF lay past the end of the pads' tables.
 
-What was considered
+Change
+------
+
+The limits of the specification now name no driver and put 9.5 pF on
+every output and bidirectional port. The constraints give each input its
+board edge with ``set_input_transition`` (slow edge for ``-max``, fast edge
+for ``-min``), derived in ``doc/plan.rst`` (Board model). Three further
+changes came out of the first layouts on the new model:
+
+- The transitions are 20 to 80% times. The timer reads them in the measure
+  of the first library loaded, the standard cells, and converts them to
+  the pads' 10 to 90%. The first trial gave 10 to 90% values, which
+  reached the pads a third slower than intended.
+- ``test_mode`` now arrives with a 2.6 ns edge, and the pad takes about
+  2.5 ns on it. In the layout flow's own constraints the test pins were
+  timed against the 7.5 ns core period, and placement left 5,749
+  scan-enable endpoints missing by up to 3.1 ns, which only the layout
+  flow times that way. The flow now gives the test pins five core periods
+  of setup into core registers, as near shift's 40 ns as the period
+  allows. Sign-off's shift and capture modes time them as before.
+- In capture mode the SDRAM data pins were timed against the forwarded
+  ``sd_clk``. With an edge at the pin and no driver delay, a change at
+  that clock's edge reached the falling-edge capture registers 2.1 ns
+  ahead of their hold edge at the fast corner. The tester drives every
+  pin against ``core_clk``, the clock it supplies, and the capture mode
+  now times ``sd_dq`` that way, within the same quarter period.
+
+Figures
+-------
+
+Before: the release layout of ``3fcf70e`` (layout of ``0c29524``) and
+the record of ``0ae0890``, by ``signoff run --only slack,electrical``.
+After: the chip of ``f5b8bf2`` rebuilt with the corrected model, the
+transitions in 20 to 80% and the tree below, judged by ``signoff run
+--only slack,electrical`` (run ``board_model_b`` in ``runs/runs.csv``).
+Slacks per window come from ``scripts/report_pad_windows.tcl`` on
+sign-off's parasitics, one corner a session, because sign-off's own
+reports name only the worst path into each register, which for the pad
+registers is often their enable loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - setup, slow, before (ns)
+     - setup, slow, after (ns)
+     - hold, fast, before (ns)
+     - hold, fast, after (ns)
+   * - ``sd_dq`` to ``fall_beat``, 16 registers
+     - -5.35
+     - +2.40
+     - +4.83
+     - +2.58
+   * - PCI inputs to their pad registers, 44
+     - -2.84
+     - +2.75
+     - +1.52
+     - +0.29
+   * - ``pci_par`` to the PERR# registers, 2
+     - -3.53
+     - +2.88
+     - +1.65
+     - +0.34
+   * - FRAME#, IRDY#, TRDY#, STOP# into target and master, 39
+     - -4.07
+     - +1.20
+     - not recorded
+     - +0.19
+   * - registers to PCI outputs (output enables among them), 45
+     - met
+     - +1.27
+     - met
+     - +0.19
+   * - memory test flags to ``pci_gnt_n``, capture mode, 2
+     - met
+     - +2.61
+     - met
+     - +3.44
+   * - ``sd_dq`` to ``fall_beat``, capture mode
+     - -1.10
+     - +1.14
+     - not timed against ``core_clk``
+     - +2.60
+
+As expected from the double count, setup at the slow corner gained about
+8 ns on the SDRAM read window and 5 to 6 ns on the PCI inputs, and hold
+at the fast corner lost about 2 ns on the read window and 1.2 ns on the
+PCI inputs, which hold repair covers with delay cells at those
+registers.
+
+With the pads met, sign-off's setup check is left with one path between
+registers in the data cache (-0.009 ns at ``snoop_match[1]``), and the
+electrical check with one SRAM pin on a constant net over its slew limit
+(0.628 ns against 0.595 ns). Both are listed in ``signoff/pending`` for
+the closure stages. The 118 capacitance failures at the bidirectional
+pads are gone: their outside pins carry 9.77 pF, inside their tables.
+
+What went unchecked
 -------------------
 
-- Another capture edge. The falling edge at 18.75 ns misses setup by
-  5.4 ns, and every later edge that meets setup misses hold, since the
-  sum is negative.
-- A capture clock delayed by cells. Cells slow down by about 2.2 times
-  from the fast to the slow corner, so a delay of D at the slow corner
-  adds about 0.55 D to the sum. For the SDRAM read window, capturing on
-  the rising edge at 22.5 ns would need 1.66 to 2.37 ns of delay at the
-  slow corner. That puts those registers 3.8 ns or more from the pad and
-  2 ns or more away from the other sinks, against the specification's
-  3.5 ns of insertion delay and 0.6 ns of skew.
-- A capture clock taken back from the ``sd_clk`` pad. It would follow the
-  output pad, but by estimate the data lands in that clock's domain
-  between about 20 and 28 ns after the launching core edge over the
-  corners, and the core could take it at 30 ns at the earliest, one cycle
-  later than today. The
-  refill of the specification already takes its full 14 cycles.
-- For the PCI inputs, clocks delayed by 2.7 to 3.3 ns at the slow corner
-  on the input registers alone would meet both corners, since the PCI
-  clock has no insertion limit, but the decisions that PCI
-  requires from FRAME#, IRDY#, TRDY# and STOP# at the pads (design review
-  3.1 to 3.3) go through logic into output registers, which the same
-  delay would take from the outputs' 11 ns. Those paths miss setup at the
-  slow corner by up to about 4 ns and meet it at the typical corner.
-
-The items stay in ``signoff/pending`` under the slow corner's setup
-check, with this cause. At the typical corner every pad path meets setup.
+The before column mixes two layouts of the same RTL (``0ae0890`` for the
+read window's hold, the release of ``3fcf70e`` for the rest), and the
+hold from FRAME#, IRDY#, TRDY# and STOP# was not recorded before. The
+after column is one layout of the RTL at ``f5b8bf2``; the read-burst
+change of the target moves the FRAME# and IRDY# paths again.
