@@ -114,12 +114,11 @@ foreach reach [list 1 $pad_register_depth] {
 puts "pad registers held in the pad bands: [llength $held]"
 
 # Spread the logic to the target density and leave the rest of the ring-sized core for decap.
-# The board-limited pad inputs are the worst endpoints by far, and with the
-# placer's default tenth of the endpoints they took every timing weight, so
-# that paths from the instruction cache into the processor, which cross the
-# cache channels, missed setup by up to 0.3 ns once routed; a third of the
-# endpoints reaches them.
-global_placement -density $place_density -timing_driven -routability_driven -timing_driven_nets_percentage 30
+# Timing weights go to the placer's default tenth of the endpoints. A third
+# of them served while the board driver held the pad inputs far behind, but
+# with the pads met it packed the data cache's dirty and LRU logic until
+# global routing overflowed 92 gcells there.
+global_placement -density $place_density -timing_driven -routability_driven
 
 # Free the pad registers for sizing and legalization
 foreach inst $held {

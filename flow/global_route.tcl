@@ -65,7 +65,11 @@ puts "overflowed gcells: $overflow"
 
 estimate_parasitics -global_routing
 report_corners 10_groute
-save_stage 10_groute
+
+# Stop before the stage is saved, so that make cannot go on from it; keep
+# the database under another name to look at the congestion
 if {$overflow > $overflow_limit} {
+  write_db $build_dir/10_groute_failed.odb
   error "global route leaves $overflow overflowed gcells, more than $overflow_limit, so detailed routing would not converge"
 }
+save_stage 10_groute
