@@ -1,7 +1,8 @@
-# Simulation rules: top-level testbench in Verilator, four-state check in Poppy
+# Simulation rules
 
-VERILATOR ?= verilator
+# Verilator's options and harnesses, built by Poppy
 POPPY ?= poppy
+VERILATE ?= $(POPPY) verilate
 SIM_JOBS ?= 3
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -35,7 +36,7 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(OWN_MODELS) tools/sim.mk
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module zillah_tb --Mdir $(BENCH_DIR)/obj -o zillah_tb \
+	$(VERILATE) $(VERILATOR_FLAGS) --top-module zillah_tb --Mdir $(BENCH_DIR)/obj -o zillah_tb \
 	  $(OWN_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
 # one run: build/bench/NAME.log, passing when its last line before the
@@ -79,7 +80,7 @@ UNIT_DIR := build/unit
 # cleanly, its last line begins with PASS and no line reports a failure
 unit-%: $(RTL_FILES) $(UNIT_SUPPORT) $(OWN_MODELS) tools/sim.mk
 	@mkdir -p $(UNIT_DIR)/$*
-	@$(VERILATOR) $(VERILATOR_FLAGS) --top-module $* --Mdir $(UNIT_DIR)/$*/obj -o $* \
+	@$(VERILATE) $(VERILATOR_FLAGS) --top-module $* --Mdir $(UNIT_DIR)/$*/obj -o $* \
 	  $(OWN_MODELS) $(RTL_FILES) $(UNIT_SUPPORT) tb/unit/$*.sv > $(UNIT_DIR)/$*/build.log 2>&1 \
 	  || { tail -20 $(UNIT_DIR)/$*/build.log; echo "unit $*: build FAIL"; false; }
 	@$(UNIT_DIR)/$*/obj/$* > $(UNIT_DIR)/$*/run.log 2>&1; status=$$?; \
@@ -98,3 +99,26 @@ unit:
 	  2>&1 | tee $(UNIT_DIR)/summary.log; \
 	  passed=$$(grep -c "^unit [a-z_]*: PASS" $(UNIT_DIR)/summary.log); \
 	  echo "unit: $$passed of $(words $(UNIT_BENCHES)) benches passed"; test $$passed -eq $(words $(UNIT_BENCHES))
+
+# Lint of the core without its pad ring
+.PHONY: lint
+
+lint:
+	$(VERILATE) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	  --top-module zillah_core +define+FUNCTIONAL \
+	  $(filter-out rtl/zillah_chip.sv,$(RTL_FILES)) \
+	  $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Scan shift simulation of a laid-out netlist: $(call scan_sim_build,FOLDER),
+# followed by the sources, builds FOLDER/scan_sim
+SCAN_JOBS ?= 4
+
+scan_sim_build = $(VERILATE) --binary --timing -j $(SCAN_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+  -Wno-MULTIDRIVEN -DFUNCTIONAL --top-module scan_shift_tb --Mdir $(1) -o scan_sim
+
+# PCI bus checker on its legal and bad sequences: $(call bus_check_build,FOLDER),
+# followed by the sources, builds FOLDER/pci_bus_bad
+bus_check_build = $(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pci_bus_bad --Mdir $(1) -o pci_bus_bad
