@@ -20,17 +20,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all lint ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff clean
+.PHONY: all ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff clean
 
 all: pnr-place
-
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  --top-module zillah_core +define+FUNCTIONAL \
-	  $(filter-out rtl/zillah_chip.sv,$(RTL_FILES)) \
-	  $(addprefix $(LIBS_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
-	  $(LIBS_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  $(LIBS_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(LIBS_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # CI: the flow through global placement, scan stitching and legalization,
 # held to the constraints
@@ -63,8 +55,7 @@ scan-sim: $(SCAN_DEF) tb/scan_shift_tb.sv tb/models/sg13g2_slgcp_1.v scripts/wri
 	PLACED_DEF=$(SCAN_DEF) PLACED_NETLIST=$(SCAN_BUILD)/netlist.v PLACED_EDIT=$(SCAN_EDIT) \
 	  openroad -no_init -no_splash -exit scripts/write_placed_netlist.tcl
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIB); write_verilog -noattr $(SCAN_BUILD)/cells.v"
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-MULTIDRIVEN -DFUNCTIONAL \
-	  --top-module scan_shift_tb --Mdir $(SCAN_BUILD)/obj -o scan_sim tb/scan_shift_tb.sv $(SCAN_BUILD)/netlist.v \
+	$(call scan_sim_build,$(SCAN_BUILD)/obj) tb/scan_shift_tb.sv $(SCAN_BUILD)/netlist.v \
 	  $(SCAN_BUILD)/cells.v tb/models/sg13g2_slgcp_1.v $(LIBS_REF)/sg13g2_io/verilog/sg13g2_io.v \
 	  $(addprefix $(LIBS_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
 	  $(LIBS_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(SCAN_BUILD)/build.log 2>&1 \
@@ -169,10 +160,9 @@ check-bad-inputs:
 	@echo "== four-state check with RAS# unknown"
 	@$(MAKE) -s xcheck-bad
 	@echo "== PCI bus checker on legal and bad bus sequences"
-	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module pci_bus_bad \
-	  --Mdir $(CASE_BUILD)/pci_bus_bad tb/pci_bus.sv tests/cases/pci_bus_bad.sv > $(CASE_BUILD)/pci_bus_bad.build.log 2>&1 \
-	  || { tail -20 $(CASE_BUILD)/pci_bus_bad.build.log; exit 1; }
-	@$(CASE_BUILD)/pci_bus_bad/Vpci_bus_bad > $(CASE_BUILD)/pci_bus_bad.log 2>&1; status=$$?; \
+	@$(call bus_check_build,$(CASE_BUILD)/pci_bus_bad) tb/pci_bus.sv tests/cases/pci_bus_bad.sv \
+	  > $(CASE_BUILD)/pci_bus_bad.build.log 2>&1 || { tail -20 $(CASE_BUILD)/pci_bus_bad.build.log; exit 1; }
+	@$(CASE_BUILD)/pci_bus_bad/pci_bus_bad > $(CASE_BUILD)/pci_bus_bad.log 2>&1; status=$$?; \
 	  grep "cases as expected\|MISMATCH" $(CASE_BUILD)/pci_bus_bad.log; \
 	  test $$status -eq 0 && grep -q "^pci_bus_bad: \([0-9][0-9]*\) of \1 cases as expected" $(CASE_BUILD)/pci_bus_bad.log
 	@echo "== clock check on a tree cut in front of an SRAM"
