@@ -127,3 +127,24 @@ reason = "Lockup latches where a scan chain passes from the falling-edge capture
 [[mutants.keep]]
 module = "bufmgr"
 reason = "tool: the harness writes the variable part-select store into the posted line mask (cur_mask, indexed by the word address) as a part-select with a negative base, which Verilator reads as zeros, so every run fails with no mutant on (seen in four trials, the last three with signoff 1.6d); kept as written until the harness writes it correctly"
+
+# Faults in the buffer manager, which the mutant draw leaves out
+# posted line byte mask
+[[fault]]
+patch = "tests/cases/bufmgr_mask_byte_lost.patch"
+fails = "bench"
+
+# line release
+[[fault]]
+patch = "tests/cases/bufmgr_read_line_freed_early.patch"
+fails = "bench"
+
+# bank rotation
+[[fault]]
+patch = "tests/cases/bufmgr_cpu_wrong_bank.patch"
+fails = "bench"
+
+# copy-back reservation
+[[fault]]
+patch = "tests/cases/bufmgr_reserve_to_posted.patch"
+fails = "bench"
