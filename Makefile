@@ -172,6 +172,14 @@ check-bad-inputs:
 	  openroad -no_init -no_splash -exit scripts/check_clock.tcl > $(CASE_BUILD)/clock_cut_tree.log; \
 	  status=$$?; grep "^check_clock" $(CASE_BUILD)/clock_cut_tree.log; \
 	  test $$status -eq 1 && grep -q "^check_clock: FAIL, [0-9]* clock pins have no arrival" $(CASE_BUILD)/clock_cut_tree.log
+	@echo "== clock check on one SRAM clocked late through delay cells"
+	@set -o pipefail; ROUTED_DEF=$(CASE_SOURCE_DEF) CASE_DEF=$(CASE_BUILD)/clock_late_sram.def \
+	  openroad -no_init -no_splash -exit tests/cases/clock_late_sram.tcl | grep "^clock_late_sram"
+	@CHECK_DEF=$(CASE_BUILD)/clock_late_sram.def CHECK_SPEF=$(CASE_SOURCE_SPEF) CHECK_SDC=$(CHECK_SDC) \
+	  openroad -no_init -no_splash -exit scripts/check_clock.tcl > $(CASE_BUILD)/clock_late_sram.log; \
+	  status=$$?; grep "^check_clock" $(CASE_BUILD)/clock_late_sram.log; \
+	  test $$status -eq 1 && grep -q "^check_clock: FAIL, skew above" $(CASE_BUILD)/clock_late_sram.log \
+	  && grep -q "^check_clock: latest sink [0-9.]* ns at [^ ]*u_macro/A_CLK (rise)$$" $(CASE_BUILD)/clock_late_sram.log
 	@echo "== IR check on a core grid cut from its supply pads"
 	@set -o pipefail; ROUTED_DEF=$(CASE_SOURCE_DEF) CASE_DEF=$(CASE_BUILD)/ir_cut_pads.def \
 	  openroad -no_init -no_splash -exit tests/cases/ir_cut_pads.tcl | grep "^ir_cut_pads"

@@ -593,13 +593,19 @@ Clock tree
 ``core_clk`` enters next to the south-west corner, and its loads include
 the SDRAM pad registers at the north-east, about 3.8 mm away by Manhattan
 distance. Insertion delay must be at most 3.5 ns from the pad and skew at
-most 0.6 ns over every register and SRAM clock pin. A budget at the slow
-corner: 0.6 ns in the input pad, about 1.6 ns in a trunk buffered every
-300 um, and 0.75 ns in five levels of leaf buffers (the kit's fanout limit
-of eight applies to clocks too), about 3.0 ns in all. SRAMs block vertical
-routes (Metal2 and Metal4 over them, and Metal5 runs horizontally), so the
-tree's vertical runs use macro-free columns and its horizontal runs may
-cross macros on Metal5. The trunk is buffered at double width and spacing.
+most 0.6 ns over every register and SRAM clock pin. Both are measured at
+the slow corner on both edges together: each sink counts from the edge at
+the clock port that clocks it, so a falling-edge sink (the ``fall_beat``
+capture registers and the scan lockup latch) counts its arrival less half
+the period, and the one skew figure spans these, the rising-edge registers
+and the SRAM ``A_CLK`` pins with the other sinks behind the clock gates
+(``scripts/check_clock.tcl``). A budget at the slow corner: 0.6 ns in the
+input pad, about 1.6 ns in a trunk buffered every 300 um, and 0.75 ns in
+five levels of leaf buffers (the kit's fanout limit of eight applies to
+clocks too), about 3.0 ns in all. SRAMs block vertical routes (Metal2 and
+Metal4 over them, and Metal5 runs horizontally), so the tree's vertical
+runs use macro-free columns and its horizontal runs may cross macros on
+Metal5. The trunk is buffered at double width and spacing.
 
 Power grid
 ~~~~~~~~~~
