@@ -6,3 +6,10 @@ set_opt_config -close_reachable 1
 
 # Build the clock latency set on register pins as skew in the tree
 set ::pnr_cts_options {-latency_as_skew}
+
+# Keep every cell but the new and resized ones where it stands while the
+# ECO repairs the routed chip, never place the die again there, and pad
+# only the ends that miss hold, since the repair otherwise pads every end
+# that meets it narrowly (1,131 buffers for 8 ends on the routed chip)
+set ::eco_repair_options {-skip_cell_moves -skip_placing_again}
+set ::eco_hold_options {-hold_missed_only}
