@@ -1,7 +1,7 @@
 # Routed chip, parasitics and timing
 
 source [file dirname [info script]]/setup.tcl
-open_stage 12_droute propagated
+open_stage 13_eco propagated
 
 # Write the chip for sign-off and hand-off before extraction, which drops
 # the router's patches from the database
@@ -14,9 +14,9 @@ write_sdc $build_dir/zillah_chip.sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/zillah_chip.spef
 read_spef $build_dir/zillah_chip.spef
-report_corners 13_final
-measure_clock core_clk $build_dir/13_final_core_clk.txt
-measure_clock pci_clk $build_dir/13_final_pci_clk.txt
+report_corners 14_final
+measure_clock core_clk $build_dir/14_final_core_clk.txt
+measure_clock pci_clk $build_dir/14_final_pci_clk.txt
 
 # Count the cells by kind
 set counts [dict create]
@@ -32,6 +32,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-puts [format "13_final: %d cells of %.0f um2, %d decap and fill cells" [dict get $counts cells] $area \
+puts [format "14_final: %d cells of %.0f um2, %d decap and fill cells" [dict get $counts cells] $area \
   [dict get $counts decap_and_fill]]
 puts "wrote the routed chip to $build_dir/zillah_chip.def"

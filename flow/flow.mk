@@ -10,7 +10,7 @@ export PNR_BUILD PNR_NETLIST PNR_SDC
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/flow.mk tools/pnr.mk $(PNR_OPTIONS)
 PICTURE_TOOL ?= openroad
 
-.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-cts pnr-groute pnr-route pnr-final pnr-gds pnr-views \
+.PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-cts pnr-groute pnr-route pnr-eco pnr-final pnr-gds pnr-views \
   pnr-picture pnr-check pnr-slack pnr-slack-routed pnr-density pnr-ci pnr-all
 
 pnr-floorplan: $(PNR_BUILD)/4_grid.odb
@@ -19,6 +19,7 @@ pnr-cts-trial: $(PNR_BUILD)/9_cts_trial.odb
 pnr-cts: $(PNR_BUILD)/9_cts.odb
 pnr-groute: $(PNR_BUILD)/10_groute.odb
 pnr-route: $(PNR_BUILD)/12_droute.odb
+pnr-eco: $(PNR_BUILD)/13_eco.odb
 pnr-final: $(PNR_BUILD)/zillah_chip.def
 pnr-gds: $(PNR_BUILD)/zillah_chip.gds
 pnr-picture: doc/layout_placed.png doc/layout_routed.png
@@ -63,8 +64,24 @@ $(PNR_BUILD)/11_decap.odb: flow/decap.tcl $(PNR_BUILD)/10_groute.odb
 $(PNR_BUILD)/12_droute.odb: flow/detail_route.tcl $(PNR_BUILD)/11_decap.odb
 	$(call pnr_stage,flow/detail_route.tcl,$(PNR_BUILD)/12_droute.log)
 
-$(PNR_BUILD)/zillah_chip.def: flow/final.tcl $(PNR_BUILD)/12_droute.odb
-	$(call pnr_stage,flow/final.tcl,$(PNR_BUILD)/13_final.log)
+# Repair the last misses between registers on the routed chip, then time
+# the routed and the repaired chip one corner a session
+$(PNR_BUILD)/13_eco.odb: flow/eco.tcl $(PNR_BUILD)/12_droute.odb
+	$(call pnr_stage,flow/eco.tcl,$(PNR_BUILD)/13_eco.log)
+
+ECO_REPORTS := $(foreach stage,12_droute 13_eco,$(foreach corner,slow fast,$(PNR_BUILD)/$(stage)_$(corner).log))
+$(PNR_BUILD)/13_eco_corners.txt: flow/corner_slack.tcl $(PNR_BUILD)/13_eco.odb
+	for stage in 12_droute 13_eco; do \
+	  spef=$(PNR_BUILD)/13_eco.spef; test $$stage = 13_eco || spef=$(PNR_BUILD)/13_eco_before.spef; \
+	  for corner in slow fast; do \
+	    PNR_CORNER=$$corner PNR_REPORT_STAGE=$$stage PNR_REPORT_SPEF=$$spef \
+	      $(call pnr_stage,flow/corner_slack.tcl,$(PNR_BUILD)/$${stage}_$$corner.log) || exit 1; \
+	  done; \
+	done
+	grep -h "^1[23]_[a-z]* flow [a-z]*:" $(ECO_REPORTS) > $@
+
+$(PNR_BUILD)/zillah_chip.def: flow/final.tcl $(PNR_BUILD)/13_eco.odb $(PNR_BUILD)/13_eco_corners.txt
+	$(call pnr_stage,flow/final.tcl,$(PNR_BUILD)/14_final.log)
 
 # Stream the routed chip with the kit's cell, pad and SRAM layouts, then add
 # the kit's seal ring and TopMetal fill and our own fill of the other layers.

@@ -96,6 +96,13 @@ set clock_trunk_levels 4
 set setup_margin 0.0
 set hold_margin 0.1
 
+# Timing repair on the routed chip. Setup between registers aims 0.5 ns
+# above zero, because sign-off's extraction read up to 0.45 ns less slack
+# than the flow's on the cache's snoop paths (runs/pnr/eco.rst).
+set eco_setup_margin 0.5
+set eco_repair_options {}
+set eco_hold_options {}
+
 # PCI output enables, about 0.3 ns a cell at the fast corner
 set pci_enable_delay_cell sg13g2_dlygate4sd3_1
 set pci_enable_delay_stages 3

@@ -250,6 +250,46 @@ proc report_corners {stage} {
   report_tns
 }
 
+# Return the worst slack between registers at one corner and the number of
+# ends under a margin. The scan lockup latch borrows time and always reads
+# zero slack, so it is left out.
+proc register_slack {corner delay margin} {
+  set ends {}
+  foreach pin [all_registers -data_pins] {
+    if {![string match scan_lockup_* [get_full_name $pin]]} {
+      lappend ends $pin
+    }
+  }
+  set worst 1e9
+  set failing 0
+  foreach path [find_timing_paths -from [all_registers -clock_pins] -to $ends -path_delay $delay -corner $corner \
+    -sort_by_slack -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < $margin} {
+      incr failing
+    }
+  }
+  return [list $worst $failing]
+}
+
+# Return the pad inputs and outputs that carry data, without the clocks
+proc pad_ports {} {
+  return [list [delete_from_list [all_inputs] [get_ports {core_clk pci_clk}]] \
+    [delete_from_list [all_outputs] [get_ports sd_clk]]]
+}
+
+# Return the number of ends at one corner with negative slack on paths
+# from the pad inputs or to the pad outputs
+proc pad_failures {corner delay} {
+  set count 0
+  foreach direction {-from -to} ports [pad_ports] {
+    incr count [llength [find_timing_paths $direction $ports -path_delay $delay -corner $corner \
+      -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
+  }
+  return $count
+}
+
 # Derate the routing layers for global routing
 proc set_routing_adjustments {} {
   foreach {layer adjustment} $::layer_adjustments {
