@@ -69,3 +69,6 @@ ci_665ec68,665ec68,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME in 16 m
 antenna_probe_0182ea6,b3ff176,antenna,,,,,,,,"signoff run --only antenna on the layout of 0182ea6: pass, 0 nets, note names only the pads (bondpad_70x70, sg13g2_IOPadInOut16mA, sg13g2_IOPadOut16mA) as without ANTENNAGATEAREA; check_antennas -net net21669 -verbose on the same database lists the SRAM pins u_core.u_dcache.u_way0/u_way1.u_macro/A_DIN[32] with their ratios"
 gatesim_scanpin_0182ea6,176ae5a,gatesim,,,,,,,,signoff run --only gatesim on the layout of 0182ea6 with the bench driving the scan-enable pin itself in test mode: 24 of 24; make bench 12 of 12; reset_pci fails on mutant 17 (scan outputs 00100000) and on AD[16] driven in test mode (AD fffe00ff)
 ci_7e0de40,7e0de40,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME in 17 minutes; 7 passed; bench 16 of 16; mutants 24 of 30; unit benches 13 of 13
+clock_edges_e63ca51,e63ca51,clock_check,,,,,,,,"check_clock over both edges at the slow corner; release layout: skew 1.225 ns, insertion 3.077 ns; new board model layout: 1.282 ns with this commit's constraints, 0.787 ns with those it was built with; fails the 0.6 ns limit on all three; the falling-edge sinks trail by the core clock pad's slow falling edge"
+eco_newboard_a21be48,a21be48,eco,0.000,0.00,0.078,,0,1008772,57555,"flow/eco.tcl on a copy of the routed chip of the new board model with the constraints it was built with, 3 threads, 47 s; 8 cells sized, 7 hold buffers; flow between registers: slow setup +0.296 to +0.511 ns, fast hold +0.066 to +0.101 ns; signoff --only slack on the final DEF: every slack item passed (func setup -0.031 ns at snoop_match[1] before, +0.295 ns worst between registers after, zero at the lockup latch)"
+eco_release_a21be48,a21be48,eco,,,,,0,1031873,60517,"flow/eco.tcl on a copy of the release routed chip with this commit's constraints, 3 threads, 51 s; 35 cells sized, 30 hold buffers; flow between registers: slow setup -0.056 to +0.114 ns, fast hold +0.047 to +0.100 ns; pad paths left: 6515 ends under setup at slow, 90 under hold; sign-off not run"
