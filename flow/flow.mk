@@ -65,20 +65,25 @@ $(PNR_BUILD)/12_droute.odb: flow/detail_route.tcl $(PNR_BUILD)/11_decap.odb
 	$(call pnr_stage,flow/detail_route.tcl,$(PNR_BUILD)/12_droute.log)
 
 # Repair the last misses between registers on the routed chip, then time
-# the routed and the repaired chip one corner a session
+# the routed and the repaired chip in every mode, one corner a session
 $(PNR_BUILD)/13_eco.odb: flow/eco.tcl $(PNR_BUILD)/12_droute.odb
 	$(call pnr_stage,flow/eco.tcl,$(PNR_BUILD)/13_eco.log)
 
-ECO_REPORTS := $(foreach stage,12_droute 13_eco,$(foreach corner,slow fast,$(PNR_BUILD)/$(stage)_$(corner).log))
+ECO_MODES = flow $(PNR_MODES)
 $(PNR_BUILD)/13_eco_corners.txt: flow/corner_slack.tcl $(PNR_BUILD)/13_eco.odb
+	rm -f $@.new
 	for stage in 12_droute 13_eco; do \
 	  spef=$(PNR_BUILD)/13_eco.spef; test $$stage = 13_eco || spef=$(PNR_BUILD)/13_eco_before.spef; \
-	  for corner in slow fast; do \
-	    PNR_CORNER=$$corner PNR_REPORT_STAGE=$$stage PNR_REPORT_SPEF=$$spef \
-	      $(call pnr_stage,flow/corner_slack.tcl,$(PNR_BUILD)/$${stage}_$$corner.log) || exit 1; \
+	  for mode in $(ECO_MODES); do \
+	    for corner in slow fast; do \
+	      log=$(PNR_BUILD)/corners/$${stage}_$${mode}_$$corner.log; mkdir -p $(PNR_BUILD)/corners; \
+	      PNR_MODE=$$mode PNR_CORNER=$$corner PNR_REPORT_STAGE=$$stage PNR_REPORT_SPEF=$$spef \
+	        $(call pnr_stage,flow/corner_slack.tcl,$$log) || exit 1; \
+	      grep "^$$stage $$mode $$corner:" $$log >> $@.new || exit 1; \
+	    done; \
 	  done; \
 	done
-	grep -h "^1[23]_[a-z]* flow [a-z]*:" $(ECO_REPORTS) > $@
+	mv $@.new $@
 
 $(PNR_BUILD)/zillah_chip.def: flow/final.tcl $(PNR_BUILD)/13_eco.odb $(PNR_BUILD)/13_eco_corners.txt
 	$(call pnr_stage,flow/final.tcl,$(PNR_BUILD)/14_final.log)

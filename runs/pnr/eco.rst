@@ -9,8 +9,9 @@ fill come out of the rows first, the new and resized cells are legalized
 with every other cell locked, the wires of their nets are taken off,
 decap and fill go back, and the router routes the changes incrementally.
 With nothing to fix, the stage copies the routed chip unchanged. After it,
-``flow/corner_slack.tcl`` times the routed and the repaired chip one corner
-a session.
+``flow/corner_slack.tcl`` times the routed and the repaired chip in the
+flow's own constraints and in each mode, one corner a session, and
+``13_eco_corners.txt`` collects the figures.
 
 Cause
 -----
@@ -54,9 +55,10 @@ Fix and trials
 --------------
 
 The stage was run on a copy of the routed database of the new board model,
-timed with the constraints that the layout was built with. These differ
-from this commit's in the board edges (1.98 and 0.50 ns, and 0.30 ns at
-the core clock) and in a five-cycle setup relation on the test pins.
+timed with a copy of the constraints of the working tree that built it,
+taken after the build. These differ from this commit's in the board edges
+(1.98 and 0.50 ns, and 0.30 ns at the core clock) and in a five-cycle
+setup relation on the test pins.
 
 1. The first run padded hold with 1,131 buffers for 8 ends under the
    margin (area +0.5%), because the router's hold repair also pads ends
@@ -69,7 +71,9 @@ the core clock) and in a five-cycle setup relation on the test pins.
    enough for ``sg13g2_decap_4`` before routing, and the check passed.
 3. The repair takes the wires off every net it tries, not only those it
    keeps (251 nets here, 27 kept). The stage stops if any signal net is
-   left without wires after routing, and none was.
+   left without wires after routing, and none was. The same test stopped
+   a scratch session on the repaired chip once the wire of one clock net
+   (``clknet_leaf_19__180_``) had been taken off.
 
 The third run sized 8 cells (4 for setup, 4 for hold) and added 7 hold
 buffers. The router found 72 violations at its first pass and none after.
@@ -129,7 +133,14 @@ capture mode included, and asked for its two pending setup rows to be
 removed. Its capture-mode hold at the fast corner also moved, from -2.08 to
 +0.078 ns, but that came from a change of the capture mode's SDRAM budget
 between the two runs, not from the stage. The func and shift constraints
-were the same in both.
+were the same in both. With the earlier budget, the flow's capture-mode
+timing reads -1.965 ns at the 16 ``sd_dq`` ends at the fast corner both
+before and after the stage.
+
+In every mode, between registers, the flow's one-corner figures after the
+stage are those of the flow's own constraints above, but for hold at the
+fast corner in func and capture (+0.106 ns) and the shift mode's setup,
+which has its own period (+18.3 ns at slow).
 
 A second copy, whose routed chip was the repaired one, found nothing to
 fix and saved the database and DEF byte for byte, and make then saw the
@@ -158,5 +169,4 @@ on the GDS and the electrical checks were not run on it. Of the project's
 own checks, the decap, spare-cell and clock checks ran on the final DEF:
 decap and spares passed, and the clock check read the same skew over both
 edges as before the stage (0.787 ns, over its limit, see
-``runs/verify/clock_edges.rst``). The flow's own timing of the modes
-``func``, ``shift`` and ``capture`` on the repaired chip was not run.
+``runs/verify/clock_edges.rst``).
