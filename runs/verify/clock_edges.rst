@@ -87,4 +87,7 @@ the clean layout already fails. On the release layout:
    check_clock: FAIL, skew above 0.6 ns
 
 The cut tree of ``tests/cases/clock_cut_tree.tcl`` still fails on 94 clock
-pins without an arrival. Neither case was run on the new layout.
+pins without an arrival. On the new layout, with this commit's
+constraints, the two cases failed in the same way: the late SRAM was the
+latest sink at 3.597 ns (skew 1.990 ns), and the cut tree left 18 clock
+pins without an arrival.
