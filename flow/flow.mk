@@ -129,18 +129,20 @@ pnr-density: $(PNR_BUILD)/zillah_chip.gds
 	$(PYTHON_EXE) flow/density_markers.py $(PNR_BUILD)/density
 
 # Write a timing view for each corner in a session of its own, from the
-# functional constraints without their driving cells, and the abstract
-VIEW_CORNERS := slow typ fast
-$(PNR_BUILD)/views/zillah_chip.func.sdc: constraints/zillah_chip.func.sdc constraints/zillah_chip.common.sdc
-	mkdir -p $(dir $@)
-	for file in func common; do \
-	  sed '/set_driving_cell/d' constraints/zillah_chip.$$file.sdc > $(PNR_BUILD)/views/zillah_chip.$$file.sdc; \
-	done
+# functional constraints, and the abstract. The views take the router's own
+# extraction unless VIEW_PARASITICS names a folder with a SPEF for each
+# corner, as sign-off writes them.
+VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_DIR ?= $(PNR_BUILD)/views
+VIEW_PARASITICS ?=
 
-pnr-views: $(PNR_BUILD)/zillah_chip.def $(PNR_BUILD)/views/zillah_chip.func.sdc flow/views.tcl
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(PNR_BUILD)/views/zillah_chip.func.sdc \
-	    $(call pnr_stage,flow/views.tcl,$(PNR_BUILD)/views/$$corner.log) || exit 1; \
+pnr-views: $(PNR_BUILD)/zillah_chip.def flow/views.tcl
+	mkdir -p $(VIEW_DIR)
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  VIEW_CORNER=$$corner VIEW_SDC=constraints/zillah_chip.func.sdc VIEW_DIR=$(VIEW_DIR) \
+	    VIEW_SPEF=$(if $(VIEW_PARASITICS),$(VIEW_PARASITICS)/$${pair#*:}.spef,$(PNR_BUILD)/zillah_chip.spef) \
+	    $(call pnr_stage,flow/views.tcl,$(VIEW_DIR)/$$corner.log) || exit 1; \
 	done
 
 # Draw the placed and the routed chip with the open viewer, which reads DEF
