@@ -20,7 +20,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: all ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff clean
+.PHONY: all ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff handoff \
+  handoff-bad-inputs clean
 
 all: pnr-place
 
@@ -88,9 +89,10 @@ checks: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) \
 	  openroad -no_init -no_splash -exit scripts/check_clock.tcl | grep "^check_clock" || failed=$$((failed + 1)); \
 	echo "== IR drop at 1.25 times the workload power"; \
+	mkdir -p $(CHECK_BUILD)/ir; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_ACTIVITY=$(IR_ACTIVITY) \
-	  CHECK_DIR=$(CHECK_BUILD)/ir openroad -no_init -no_splash -exit scripts/check_ir.tcl | grep "^check_ir" \
-	  || failed=$$((failed + 1)); \
+	  CHECK_DIR=$(CHECK_BUILD)/ir openroad -no_init -no_splash -exit scripts/check_ir.tcl \
+	  | grep "^check_ir" | tee $(CHECK_BUILD)/ir/check_ir.log || failed=$$((failed + 1)); \
 	echo "== spare cells"; \
 	(cd scripts && python3 check_spares.py ../$(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS))) || failed=$$((failed + 1)); \
 	echo "== decap and utilization"; \
@@ -130,12 +132,73 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 # The antenna deck runs beside the sign-off command, on a core of its own.
-signoff: pnr-gds pnr-views
+# The hand-off follows from the same run, whatever its verdict.
+signoff: pnr-gds
 	@mkdir -p $(ANTENNA_BUILD)
 	$(MAKE) -s $(ANTENNA_BUILD)/antenna.lyrdb > $(ANTENNA_BUILD)/make.log 2>&1 & deck=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zillah_chip; status=$$?; \
 	wait $$deck; \
-	$(MAKE) checks || status=1; exit $$status
+	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; exit $$status
+
+# Hand-off to chip integration: the GDS, netlist and parasitics that sign-off
+# judged, its timing and IR reports, the own IR check, the pad table, the
+# spare map, the views and the constraints, each read back by another tool
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+SIGNOFF_RUN := $(BUILD)/signoff/zillah_chip
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_MODES := func shift capture
+PAD_LEFS := --lef $(LIBS_REF)/sg13g2_io/lef/sg13g2_io.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/ir/signoff $(HANDOFF)/ir/checks $(HANDOFF_CHECKS)
+	@echo "== views from sign-off's parasitics"
+	$(MAKE) pnr-views VIEW_DIR=$(HANDOFF)/views VIEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
+	@echo "== items from the sign-off run and the own checks"
+	cp $(PNR_BUILD)/zillah_chip.gds $(SIGNOFF_RUN)/report.json $(HANDOFF)/
+	cp $(SIGNOFF_RUN)/layout/final.v $(HANDOFF)/zillah_chip.v
+	for pair in $(HANDOFF_CORNERS); do \
+	  cp $(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef $(HANDOFF)/spef/zillah_chip.$${pair%%:*}.spef || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    mkdir -p $(HANDOFF)/timing/$$mode/$${pair%%:*}; \
+	    test -s $(SIGNOFF_RUN)/timing/$$mode/$${pair#*:}/setup.rpt && test -s $(SIGNOFF_RUN)/timing/$$mode/$${pair#*:}/hold.rpt \
+	      && cp $(SIGNOFF_RUN)/timing/$$mode/$${pair#*:}/*.rpt $(HANDOFF)/timing/$$mode/$${pair%%:*}/ || exit 1; \
+	  done; \
+	done
+	cp $(SIGNOFF_RUN)/ir/VDD.voltage.csv $(SIGNOFF_RUN)/ir/VSS.voltage.csv $(SIGNOFF_RUN)/ir/VDD.log $(SIGNOFF_RUN)/ir/VSS.log \
+	  $(HANDOFF)/ir/signoff/
+	cp $(addprefix $(CHECK_BUILD)/ir/,check_ir.log power.tsv VDD.sources.csv VDD.voltage.csv VSS.sources.csv VSS.voltage.csv) \
+	  $(HANDOFF)/ir/checks/
+	cp constraints/zillah_chip.common.sdc $(addprefix constraints/zillah_chip.,$(addsuffix .sdc,$(HANDOFF_MODES))) $(HANDOFF)/sdc/
+	@set -o pipefail; failed=0; \
+	echo "== pad table from the final DEF"; \
+	python3 scripts/pad_table.py $(FINAL_DEF) $(PAD_LEFS) --out $(HANDOFF)/zillah_chip.pads.csv || failed=$$((failed + 1)); \
+	echo "== spare-cell map"; \
+	$(PYTHON_EXE) scripts/spare_map.py $(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --kinds $(PNR_BUILD)/spare_cells.csv \
+	  --out $(HANDOFF)/zillah_chip.spares.csv --picture $(HANDOFF)/zillah_chip.spares.png || failed=$$((failed + 1)); \
+	echo "== GDS against sign-off's record"; \
+	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/zillah_chip.gds --run $(SIGNOFF_RUN) --judged $(PNR_BUILD)/zillah_chip.gds \
+	  --die $(DIE_SIZE) || failed=$$((failed + 1)); \
+	echo "== netlist against the one that equivalence proved"; \
+	python3 scripts/check_netlist.py $(HANDOFF)/zillah_chip.v --run $(SIGNOFF_RUN) --def $(FINAL_DEF) || failed=$$((failed + 1)); \
+	echo "== abstract against the pad table"; \
+	CHECK_LEF=$(HANDOFF)/views/zillah_chip.lef CHECK_PADS=$(HANDOFF)/zillah_chip.pads.csv \
+	  openroad -no_init -no_splash -exit scripts/check_lef_pins.tcl | grep "^check_lef_pins" || failed=$$((failed + 1)); \
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  echo "== $$corner parasitics on every net"; \
+	  CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/zillah_chip.v CHECK_SPEF=$(HANDOFF)/spef/zillah_chip.$$corner.spef \
+	    sta -no_init -no_splash -exit scripts/check_spef.tcl | grep "^check_spef" || failed=$$((failed + 1)); \
+	  echo "== $$corner timing view against the flat chip"; \
+	  python3 scripts/check_liberty.py --corner $$corner --lib $(HANDOFF)/views/zillah_chip_$$corner.lib \
+	    --netlist $(HANDOFF)/zillah_chip.v --spef $(HANDOFF)/spef/zillah_chip.$$corner.spef \
+	    --sdc constraints/zillah_chip.func.sdc --work $(HANDOFF_CHECKS)/liberty_$$corner || failed=$$((failed + 1)); \
+	done; \
+	echo "== manifest"; \
+	python3 scripts/handoff_manifest.py $(HANDOFF) || failed=$$((failed + 1)); \
+	echo "handoff: $$failed failed"; test $$failed -eq 0
 
 # Each of the project's own checks must fail on its deliberate bad input,
 # and the layout checks for the reason that the input was spoiled for. The
@@ -196,6 +259,54 @@ check-bad-inputs:
 	  test $$status -eq 1 && grep -q "^check_antenna: FAIL, 1 gates over" $(CASE_BUILD)/antenna_bad.log \
 	  && grep -q "^check_antenna: gate polygon: (0.9,0;0.9,1;1.1,1;1.1,0) ratio 500" $(CASE_BUILD)/antenna_bad.log
 	@echo "check-bad-inputs: every check failed on its bad input"
+
+# Each hand-off read-back must fail on a spoiled copy of its item. These run
+# on a built hand-off folder, after make signoff or make handoff.
+HANDOFF_CASES := $(BUILD)/cases/handoff
+
+# Run a read-back that must fail with a line matching PATTERN: $(call must_fail,NAME,PATTERN,COMMAND)
+must_fail = $(3) > $(HANDOFF_CASES)/$(1).log 2>&1; status=$$?; grep "^[a-z_]*: FAIL" $(HANDOFF_CASES)/$(1).log; \
+  test $$status -ne 0 && grep -q $(2) $(HANDOFF_CASES)/$(1).log
+
+handoff-bad-inputs:
+	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
+	@echo "== pad table with the row of pci_ad[5] dropped"
+	@python3 tests/cases/handoff_bad.py pads_dropped $(HANDOFF)/zillah_chip.pads.csv --out $(HANDOFF_CASES)/pads_dropped.csv
+	@$(call must_fail,pads_dropped,"gen_pci_ad\[5\].u_pad appears 0 times",\
+	  python3 scripts/pad_table.py $(FINAL_DEF) $(PAD_LEFS) --check $(HANDOFF_CASES)/pads_dropped.csv)
+	@echo "== abstract against a pad table with pci_ad[5] moved one pitch"
+	@python3 tests/cases/handoff_bad.py pads_moved $(HANDOFF)/zillah_chip.pads.csv --out $(HANDOFF_CASES)/pads_moved.csv
+	@$(call must_fail,pads_moved,"pin pci_ad\[5\] shape .* lies on no bond pad",\
+	  CHECK_LEF=$(HANDOFF)/views/zillah_chip.lef CHECK_PADS=$(HANDOFF_CASES)/pads_moved.csv \
+	  openroad -no_init -no_splash -exit scripts/check_lef_pins.tcl)
+	@echo "== spare map of untied and missing spares"
+	@python3 tests/cases/bad_defs.py spares_bad --out $(HANDOFF_CASES)/spares_bad.def
+	@$(call must_fail,spares_bad,"spare_000_inv_1_1/A is not tied",\
+	  $(PYTHON_EXE) scripts/spare_map.py $(HANDOFF_CASES)/spares_bad.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --out $(HANDOFF_CASES)/spares_bad.csv)
+	@echo "== slow parasitics with one loaded net removed"
+	@python3 tests/cases/handoff_bad.py spef_missing_net $(HANDOFF)/spef/zillah_chip.slow.spef \
+	  --out $(HANDOFF_CASES)/spef_missing_net.spef
+	@$(call must_fail,spef_missing_net,"1 others",\
+	  CHECK_CORNER=slow CHECK_NETLIST=$(HANDOFF)/zillah_chip.v CHECK_SPEF=$(HANDOFF_CASES)/spef_missing_net.spef \
+	  sta -no_init -no_splash -exit scripts/check_spef.tcl)
+	@echo "== slow timing view checked at the fast corner"
+	@$(call must_fail,liberty_wrong_corner,"pci_clk_to_pci_ad0 max: .* MISMATCH",\
+	  python3 scripts/check_liberty.py --corner fast --lib $(HANDOFF)/views/zillah_chip_slow.lib \
+	  --netlist $(HANDOFF)/zillah_chip.v --spef $(HANDOFF)/spef/zillah_chip.fast.spef \
+	  --sdc constraints/zillah_chip.func.sdc --work $(HANDOFF_CASES)/liberty_wrong_corner)
+	@echo "== netlist with the inputs of one NAND swapped"
+	@python3 tests/cases/handoff_bad.py netlist_edited $(HANDOFF)/zillah_chip.v --out $(HANDOFF_CASES)/netlist_edited.v
+	@$(call must_fail,netlist_edited,"differs from",\
+	  python3 scripts/check_netlist.py $(HANDOFF_CASES)/netlist_edited.v --run $(SIGNOFF_RUN) --def $(FINAL_DEF))
+	@echo "== GDS before seal ring and fill"
+	@$(call must_fail,gds_unsealed,"no seal ring",\
+	  $(PYTHON_EXE) scripts/check_gds.py $(PNR_BUILD)/gds/merged.gds --run $(SIGNOFF_RUN) \
+	  --judged $(PNR_BUILD)/zillah_chip.gds --die $(DIE_SIZE))
+	@echo "== manifest of an empty folder"
+	@mkdir -p $(HANDOFF_CASES)/empty
+	@$(call must_fail,manifest_empty,"items missing",python3 scripts/handoff_manifest.py $(HANDOFF_CASES)/empty)
+	@echo "handoff-bad-inputs: every read-back failed on its spoiled item"
 
 model:
 	@echo "model: all models and variants behaved as expected"

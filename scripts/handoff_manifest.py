@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off folder"""
+
+import argparse
+import csv
+import fnmatch
+import hashlib
+import os
+import sys
+
+# Each item: pattern under the hand-off folder, what it is, the command that made it
+ITEMS = [
+    ("zillah_chip.gds", "merged GDS with seal ring and fill",
+     "make pnr-gds (flow/gds.py, the kit's sealring.py and filler.py, flow/fill.py)"),
+    ("zillah_chip.pads.csv", "pad table", "python3 scripts/pad_table.py build/pnr/zillah_chip.def"),
+    ("zillah_chip.spares.csv", "spare-cell map", "python3 scripts/spare_map.py build/pnr/zillah_chip.def"),
+    ("zillah_chip.spares.png", "spare-cell picture", "python3 scripts/spare_map.py --picture"),
+    ("zillah_chip.v", "routed netlist as equivalence proved it",
+     "signoff run signoff/zillah_chip.toml (layout export of build/pnr/zillah_chip.def)"),
+    ("views/zillah_chip.lef", "abstract", "make pnr-views (flow/views.tcl, slow corner session)"),
+    ("views/zillah_chip_*.lib", "timing view", "make pnr-views (flow/views.tcl, one corner a session)"),
+    ("views/*.log", "timing view log", "make pnr-views"),
+    ("spef/zillah_chip.*.spef", "parasitics", "signoff run signoff/zillah_chip.toml (parasitics)"),
+    ("sdc/zillah_chip.*.sdc", "constraints", "constraints/ in the repository"),
+    ("timing/*/*/*.rpt", "timing report", "signoff run signoff/zillah_chip.toml (timing)"),
+    ("ir/signoff/*", "IR report at the workload power", "signoff run signoff/zillah_chip.toml (ir)"),
+    ("ir/checks/*", "IR report at 1.25 times the workload power", "make checks (scripts/check_ir.tcl)"),
+    ("report.json", "sign-off report with its verdict and input checksums", "signoff run signoff/zillah_chip.toml"),
+]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("folder")
+args = parser.parse_args()
+
+# Match every file to exactly one item, and every item to a file
+rows = []
+unmatched = []
+used = set()
+for root, _, files in os.walk(args.folder):
+    for name in sorted(files):
+        path = os.path.relpath(os.path.join(root, name), args.folder)
+        if path == "MANIFEST.csv":
+            continue
+        matches = [item for item in ITEMS if fnmatch.fnmatch(path, item[0])]
+        if len(matches) != 1:
+            unmatched.append(path)
+            continue
+        used.add(matches[0][0])
+        with open(os.path.join(root, name), "rb") as handle:
+            digest = hashlib.sha256(handle.read()).hexdigest()
+        rows.append({"item": matches[0][1], "path": path, "sha256": digest, "made_by": matches[0][2]})
+        print(f"handoff_manifest: {digest[:16]} {path}")
+
+missing = [item[0] for item in ITEMS if item[0] not in used]
+rows.sort(key=lambda row: row["path"])
+with open(os.path.join(args.folder, "MANIFEST.csv"), "w", newline="") as handle:
+    writer = csv.DictWriter(handle, ["item", "path", "sha256", "made_by"])
+    writer.writeheader()
+    writer.writerows(rows)
+for path in unmatched:
+    print(f"handoff_manifest: {path} matches no item")
+for pattern in missing:
+    print(f"handoff_manifest: no file for {pattern}")
+if unmatched or missing:
+    print(f"handoff_manifest: FAIL, {len(missing)} items missing, {len(unmatched)} files unlisted")
+    sys.exit(1)
+print(f"handoff_manifest: PASS, {len(rows)} files of {len(ITEMS)} items in {args.folder}/MANIFEST.csv")
