@@ -1,0 +1,385 @@
+Zillah-HBMC integration notes
+=============================
+
+Zillah-HBMC is a host bridge and SDRAM controller for CompactPCI controller
+boards: a 32-bit 33 MHz PCI bus, one x16 SDR SDRAM and an RV32I processor
+with its own caches, on a 2.69 mm square IHP SG13G2 die inside a ring of
+100 pads. These notes are for you if you design the board or the system
+around the chip. What the chip does at its pins and registers is in
+``interface.rst``.
+
+Each figure below names the run that made it. Unless stated otherwise the
+figures come from the release run of commit ``3fcf70e`` (``make signoff``
+on a fresh clone), whose sign-off verdict was SIGNOFF OPEN. That run still
+used the earlier board model, a driving cell ahead of every input into
+10 pF. The constraints now describe the board of the next section, so the
+timing figures will move at the next release run.
+
+Hand-off files
+--------------
+
+``make signoff`` ends with ``make handoff``, which collects the following
+from that one run into ``build/handoff/``. It fails if an item is missing
+or fails its read-back (see Checking the hand-off below).
+``build/handoff/MANIFEST.csv`` lists each file with its SHA-256 and the
+command that made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - path under ``build/handoff/``
+   * - merged GDS with seal ring and fill, as sign-off judged it
+     - ``zillah_chip.gds``
+   * - pad table: every signal and supply pad with its pin or net, pad cell, edge, slot and bond pad centre
+     - ``zillah_chip.pads.csv``
+   * - spare-cell map and its picture
+     - ``zillah_chip.spares.csv``, ``zillah_chip.spares.png``
+   * - routed netlist, the one that equivalence proved
+     - ``zillah_chip.v``
+   * - abstract (LEF) and a timing view (Liberty) for each corner
+     - ``views/zillah_chip.lef``, ``views/zillah_chip_{slow,typ,fast}.lib``
+   * - parasitics of each extraction corner
+     - ``spef/zillah_chip.{slow,typ,fast}.spef``
+   * - constraints of each mode, with the common file they source
+     - ``sdc/zillah_chip.{func,shift,capture,common}.sdc``
+   * - sign-off timing reports of each mode and corner
+     - ``timing/{func,shift,capture}/{slow,typ,fast}/*.rpt``
+   * - IR reports at the workload power (sign-off) and at 1.25 times it (own check)
+     - ``ir/signoff/``, ``ir/checks/``
+   * - sign-off report, with the verdict and the checksum of every input
+     - ``report.json``
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C) for the core, with the pad ring at 3.0 V, 3.3 V and 3.6 V.
+
+Pins and pads
+-------------
+
+The previous part's pinout is kept. PCI occupies the west and south edges
+and the west end of the north edge, and the SDRAM the rest of the north
+edge and all of the east edge. ``core_clk`` enters at the south slot next
+to the south-west corner. Each edge holds 25 pads at an 82 um pitch, with
+a 70 um bond pad outside each pad, its centre 105 um from the die edge.
+Corner cells and pad fillers have no bond pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - slots 0 upwards (west to east on south and north, south to north on west and east)
+     - supplies
+   * - south
+     - ``core_clk``, ``rst_n``, ``test_mode``, ``pci_ad[19:0]``
+     - VDD, VSS in slots 23, 24
+   * - west
+     - ``pci_ad[31:20]``, ``pci_clk``, ``pci_cbe_n[3:0]``, ``pci_par``, ``pci_frame_n``, ``pci_irdy_n``, ``pci_trdy_n``
+     - VDD, VSS, IOVDD, IOVSS in slots 21 to 24
+   * - north
+     - ``pci_devsel_n``, ``pci_stop_n``, ``pci_perr_n``, ``pci_rst_n``, ``pci_req_n[1:0]``, ``pci_gnt_n[1:0]``, ``sd_ras_n``, ``sd_cas_n``, ``sd_we_n``, ``sd_ba[1:0]``, ``sd_a[11:2]``
+     - VDD, VSS in slots 23, 24
+   * - east
+     - ``sd_dqm[0]``, ``sd_dq[15:0]``, ``sd_dqm[1]``, ``sd_clk``, ``sd_a[1:0]``
+     - VDD, VSS, IOVDD, IOVSS in slots 21 to 24
+
+Every slot with its bond pad centre is listed in ``pinout.rst``, which
+``scripts/pinout_table.py`` generates from the pad table. The pad table
+itself is written by ``scripts/pad_table.py`` from the final DEF. After a
+release run, regenerate the page with the run's name:
+
+.. code-block:: text
+
+   python3 scripts/pinout_table.py build/handoff/zillah_chip.pads.csv \
+     --run "the release run of commit COMMIT" --out doc/pinout.rst
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad cell
+     - pads
+     - use
+   * - ``sg13g2_IOPadIn``
+     - 7
+     - ``core_clk``, ``pci_clk``, ``rst_n``, ``pci_rst_n``, ``test_mode``, ``pci_req_n[1:0]``
+   * - ``sg13g2_IOPadOut16mA``
+     - 22
+     - SDRAM clock, command, address and masks, ``pci_gnt_n[1:0]``
+   * - ``sg13g2_IOPadInOut16mA``
+     - 59
+     - PCI address, data and control, ``sd_dq[15:0]``
+   * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - 4 each
+     - core supply (1.2 V), one of each on every edge
+   * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - 2 each
+     - pad ring supply (3.3 V), one of each on the west and east edges
+
+In the abstract, every signal pin is drawn on Metal5 of its bond pad and
+every supply pin on TopMetal2 of its bond pads. The bond pad itself is
+drawn on every metal from Metal2 up.
+
+Board
+-----
+
+The chip's timing assumes the following board. Every output may see at
+most 9.5 pF. The inputs arrive with these transition times (10% to 90%),
+slowest for setup and fastest for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - slowest
+     - fastest
+   * - PCI pins, ``pci_clk`` and the other inputs (``rst_n``, ``pci_rst_n``, ``test_mode``, ``pci_req_n``)
+     - 2.64 ns (1 V/ns)
+     - 0.66 ns (4 V/ns)
+   * - SDRAM data ``sd_dq``
+     - 2.64 ns
+     - 0.66 ns
+   * - ``core_clk``
+     - 1.0 ns
+     - 0.3 ns
+
+The SDRAM is one 128 Mbit x16 device with four banks, run at CAS latency 2
+and burst length 8. Tie its CS# low and CKE high. The chip times its SDRAM
+pins against ``sd_clk`` at its own pin, with 1 ns of board flight each
+way. For commands, address, DQM and write data, route ``sd_clk`` and those
+traces to the same length, so that they keep at the SDRAM the relation
+they have at the chip (1.5 ns setup and 0.8 ns hold at the SDRAM). For
+read data, the chip expects ``sd_dq`` at its pins from 4.5 ns to 8.0 ns
+after the ``sd_clk`` edge at its pin, that is 1 ns out on ``sd_clk``, the
+device's 2.5 ns hold or 6 ns access time, and 1 ns back on ``sd_dq``. A
+longer round trip takes setup margin and a shorter one takes hold margin,
+so keep ``sd_clk`` and every ``sd_dq`` trace at 1 ns of flight.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+   * - ``core_clk``
+     - 133.33 MHz (7.5 ns)
+     - a board oscillator, south slot 0
+   * - ``pci_clk``
+     - 33.33 MHz (30 ns)
+     - the PCI bus clock, west slot 12, asynchronous to ``core_clk``
+   * - ``sd_clk``
+     - 66.67 MHz
+     - generated in the chip as ``core_clk`` divided by two and driven to the SDRAM from east slot 18
+
+Each domain can be reset alone, and a reset of one leaves the other
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The processor, caches, buffers, scheduler and registers reset. The PCI target retries every access to its windows until the core is out of reset. Posted writes not yet in SDRAM may be lost, whole bytes at a time. The SDRAM is initialised again before its next access.
+   * - ``pci_rst_n`` alone
+     - The PCI target, master and arbiter reset and every PCI output turns off at once. Posted writes already accepted still reach SDRAM, and the processor keeps running.
+   * - both
+     - Everything resets at once.
+
+``interface.rst`` gives the full behaviour. A short pulse on either reset
+pin is stretched inside the chip until both domains have stopped using the
+crossing between them, so both clocks must run while a reset is asserted.
+
+Power the chip up in this order:
+
+1. Bring up VDD (1.2 V) and IOVDD (3.3 V) with ``rst_n`` and
+   ``pci_rst_n`` low and ``test_mode`` low. No order between the two
+   supplies has been analysed for this chip, so follow the pad cells'
+   own rules.
+2. Start ``core_clk`` and ``pci_clk``.
+3. Release ``pci_rst_n`` and ``rst_n``, in either order.
+4. The bridge waits 100 us, precharges the SDRAM, refreshes it twice and
+   loads its mode register.
+5. A PCI master writes the program into SDRAM through the memory window
+   and sets CONTROL.RUN, and the processor starts at SDRAM address 0.
+
+Test
+----
+
+With ``test_mode`` at 1 the PCI pads carry the test functions and every
+other PCI output is off. The resets then come straight from their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - clock
+     - length (release run of ``3fcf70e``)
+   * - 0
+     - ``pci_ad[0]``
+     - ``pci_ad[8]``
+     - ``core_clk``
+     - 1,266 (the 16 falling-edge read capture registers first)
+   * - 1 to 5
+     - ``pci_ad[1]`` to ``pci_ad[5]``
+     - ``pci_ad[9]`` to ``pci_ad[13]``
+     - ``core_clk``
+     - 1,266 each
+   * - 6, 7
+     - ``pci_ad[6]``, ``pci_ad[7]``
+     - ``pci_ad[14]``, ``pci_ad[15]``
+     - ``pci_clk``
+     - 427 each
+
+``pci_req_n[0]`` is the scan enable (active high). Shift runs at 25 MHz on
+both clocks, so a full load of the longest chains takes 1,266 clocks
+(50.6 us). Capture may pulse ``core_clk`` at its functional rate. Compare
+the scan outputs only while shifting, at least two core clock periods
+after the last capture edge. The chain order is in ``build/pnr/scan_chains.txt``.
+
+The memory test runs March C- on all ten SRAMs. Raise ``pci_req_n[1]`` to
+start it. ``pci_gnt_n[0]`` then reads done and ``pci_gnt_n[1]`` fail, each
+active high, and you read them at least two core clock periods after they
+change. The test took 163.6 us at 133.33 MHz in the chip bench's RTL run
+(``runs/signoff.rst``).
+In functional mode the same test starts from CONTROL.BIST_START and reports
+in STATUS.BIST_DONE and STATUS.BIST_FAIL.
+
+Power
+-----
+
+Sign-off's power comes from the workload run of the chip bench (PCI write
+bursts into SDRAM while the processor runs a loop inside its data cache),
+254 us of it, in the functional mode at the typical corner. Glitch power
+is left out, since the activity comes from a run without cell delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (release run of ``3fcf70e``)
+   * - total
+     - 96.03 mW
+   * - pads
+     - 48.21 mW
+   * - registers
+     - 24.93 mW
+   * - clock tree
+     - 15.16 mW
+   * - SRAMs
+     - 4.57 mW
+   * - logic
+     - 3.16 mW
+   * - leakage, included above
+     - 0.14 mW
+
+Static IR drop stays well inside the limits. Sign-off leaves out the pads'
+own current and does not analyse IOVDD and IOVSS, which feed no core cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis (release run of ``3fcf70e``)
+     - VDD
+     - VSS
+     - limit
+   * - sign-off, at the workload power
+     - 0.57% (6.81 mV)
+     - 0.44% (5.27 mV)
+     - 1.6%
+   * - own check, at 1.25 times the workload power
+     - 0.73% (8.70 mV)
+     - 0.56% (6.73 mV)
+     - 2%
+
+The core is larger than the logic needs because the pad ring sets the
+die. Every row gap that takes one holds a decap cell: 151,650
+``sg13g2_decap_8`` and 13,563 ``sg13g2_decap_4``, about 2.0 mm2 of the
+4.0 mm2 core.
+
+ECOs
+----
+
+Spare groups lie on a 150 um grid over the core, moved to the nearest free
+row where a grid point falls on an SRAM, with more groups along the SRAM
+channels and the pad bands, so that no cell is more than 150 um
+(Manhattan) from a group. The release run of ``3fcf70e`` has 331 groups,
+3.43% of the functional cells, and its farthest cell lies 139.3 um from a
+group. ``zillah_chip.spares.csv`` gives each group's place, cells, tie
+cells and tied inputs, and ``zillah_chip.spares.png`` shows them over the
+die with the SRAMs.
+
+Each group holds two ``sg13g2_nand2_1``, one ``sg13g2_nor2_1``, one
+``sg13g2_inv_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_dfrbpq_1``, and
+two ``sg13g2_tielo`` cells. One tie cell holds the gates' inputs low and
+the other the multiplexer's and the flop's, the flop's clock and reset
+included.
+
+A metal-only change takes the nearest group's cells: it disconnects their
+inputs from the tie net, connects them to the new logic, and reroutes only
+the nets that it touched, so that every base layer stays as it is. A spare
+flop that is put to use needs a clock, which must come from a nearby leaf
+of the clock tree and be timed again.
+
+Open items
+----------
+
+The chip is not signed off. These items were open in the release run of
+``3fcf70e`` and stand in ``signoff/pending`` with their figures. Refresh
+this table from that file after each release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (release run of ``3fcf70e``)
+     - cause
+   * - setup, functional mode, slow corner
+     - -5.35 ns, 99 endpoints
+     - The SDRAM read capture, the PCI input registers and the registers that PCI's control pins reach miss under the board driver of the earlier model.
+   * - setup, capture mode, slow corner
+     - -1.10 ns, 16 endpoints
+     - the same SDRAM read window at the capture mode's budget
+   * - pad loads
+     - 10.29 pF on the 59 bidirectional pads
+     - The earlier 10 pF board load plus the pad and wire lies beyond the pads' delay tables, which end at 10 pF.
+   * - mutants
+     - 24 of 30 caught, 26 needed
+     - survivors that no pin of an RTL run shows (``runs/verify/mutants.rst``)
+
+Checking the hand-off
+---------------------
+
+``make handoff`` reads every view back with a tool other than the one that
+wrote it, and ``make handoff-bad-inputs`` shows each read-back failing on
+a spoiled copy of its item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - read-back
+   * - pad table
+     - ``scripts/pad_table.py`` checks it against the final DEF: every pad instance once, every signal port on exactly one pad, every bond pad inside the die.
+   * - abstract
+     - ``scripts/check_lef_pins.tcl`` reads the LEF in OpenROAD and finds every pin shape on a bond pad of its net in the pad table, and a pin on every bond pad.
+   * - timing views
+     - ``scripts/check_liberty.py`` times PCI port paths in OpenSTA through each view and on the flat routed netlist with that corner's parasitics. The slack must agree within 50 ps, which is under 1% of the PCI budgets and covers the view's interpolation between its load and slew points.
+   * - parasitics
+     - ``scripts/check_spef.tcl`` annotates the netlist in OpenSTA. The only drivers left without parasitics are those on port nets, which join a pad to its bond pad by special wiring, and outputs with no load (the spare cells and the unused PERR# receiver).
+   * - netlist
+     - ``scripts/check_netlist.py`` compares its SHA-256 with the netlist that sign-off's equivalence check read, and the DEF with the one that the run judged.
+   * - GDS
+     - ``scripts/check_gds.py`` compares its SHA-256 with sign-off's record, and reads it in KLayout: one top cell on the die, with seal ring and fill.
+
+The timing views were written in the functional mode, one corner a
+session. Paths between the SDRAM pins and ``sd_clk``, which the chip
+generates on its own output pin, come out of the views 0.06 ns to 0.17 ns
+more pessimistic than flat timing at the three corners, so they are
+reported and not held to the 50 ps. Time the SDRAM interface on the flat
+netlist with the SPEF when you need it exact. Each view declares IOVDD at
+the core voltage of its corner, and you should take the pad ring's
+supply from the corner names above instead.
