@@ -183,6 +183,9 @@ handoff:
 	  --die $(DIE_SIZE) || failed=$$((failed + 1)); \
 	echo "== netlist against the one that equivalence proved"; \
 	python3 scripts/check_netlist.py $(HANDOFF)/zillah_chip.v --run $(SIGNOFF_RUN) --def $(FINAL_DEF) || failed=$$((failed + 1)); \
+	echo "== constraints on the routed netlist"; \
+	python3 scripts/check_sdc.py --sdc-dir $(HANDOFF)/sdc --modes $(HANDOFF_MODES) --netlist $(HANDOFF)/zillah_chip.v \
+	  --run $(SIGNOFF_RUN) --work $(HANDOFF_CHECKS)/sdc || failed=$$((failed + 1)); \
 	echo "== abstract against the pad table"; \
 	CHECK_LEF=$(HANDOFF)/views/zillah_chip.lef CHECK_PADS=$(HANDOFF)/zillah_chip.pads.csv \
 	  openroad -no_init -no_splash -exit scripts/check_lef_pins.tcl | grep "^check_lef_pins" || failed=$$((failed + 1)); \
@@ -299,6 +302,11 @@ handoff-bad-inputs:
 	@python3 tests/cases/handoff_bad.py netlist_edited $(HANDOFF)/zillah_chip.v --out $(HANDOFF_CASES)/netlist_edited.v
 	@$(call must_fail,netlist_edited,"differs from",\
 	  python3 scripts/check_netlist.py $(HANDOFF_CASES)/netlist_edited.v --run $(SIGNOFF_RUN) --def $(FINAL_DEF))
+	@echo "== constraints with a budget on a port that the chip lacks"
+	@python3 tests/cases/handoff_bad.py sdc_unknown_port $(HANDOFF)/sdc --out $(HANDOFF_CASES)/sdc_unknown_port
+	@$(call must_fail,sdc_unknown_port,"func: Warning .* port 'pci_lock_n' not found",\
+	  python3 scripts/check_sdc.py --sdc-dir $(HANDOFF_CASES)/sdc_unknown_port --modes $(HANDOFF_MODES) \
+	  --netlist $(HANDOFF)/zillah_chip.v --run $(SIGNOFF_RUN) --work $(HANDOFF_CASES)/sdc_unknown_port_work)
 	@echo "== GDS before seal ring and fill"
 	@$(call must_fail,gds_unsealed,"no seal ring",\
 	  $(PYTHON_EXE) scripts/check_gds.py $(PNR_BUILD)/gds/merged.gds --run $(SIGNOFF_RUN) \

@@ -372,6 +372,8 @@ a spoiled copy of its item.
      - ``scripts/check_spef.tcl`` annotates the netlist in OpenSTA. The only drivers left without parasitics are those on port nets, which join a pad to its bond pad by special wiring, and outputs with no load (the spare cells and the unused PERR# receiver).
    * - netlist
      - ``scripts/check_netlist.py`` compares its SHA-256 with the netlist that sign-off's equivalence check read, and the DEF with the one that the run judged.
+   * - constraints
+     - ``scripts/check_sdc.py`` reads each mode's file on the netlist in OpenSTA, which must take every line without a warning, and compares the mode files with those that the run judged. Sign-off records the mode files alone, so the common file is read but not compared.
    * - GDS
      - ``scripts/check_gds.py`` compares its SHA-256 with sign-off's record, and reads it in KLayout: one top cell on the die, with seal ring and fill.
 

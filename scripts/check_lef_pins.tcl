@@ -79,7 +79,7 @@ foreach fault [lrange $faults 0 19] {
   puts "check_lef_pins: $fault"
 }
 if {[llength $faults]} {
-  puts "check_lef_pins: FAIL, [llength $faults] faults"
+  puts "check_lef_pins: FAIL, [llength $faults] faults over $shapes pin shapes"
   exit 1
 }
 puts "check_lef_pins: PASS, [llength [$chip getMTerms]] pins in $shapes shapes, each on a bond pad of its net, and every pad pinned"

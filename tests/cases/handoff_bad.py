@@ -2,10 +2,12 @@
 
 import argparse
 import csv
+import os
 import re
+import shutil
 
 parser = argparse.ArgumentParser()
-parser.add_argument("case", choices=["pads_dropped", "pads_moved", "spef_missing_net", "netlist_edited"])
+parser.add_argument("case", choices=["pads_dropped", "pads_moved", "spef_missing_net", "netlist_edited", "sdc_unknown_port"])
 parser.add_argument("source")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -42,6 +44,15 @@ elif args.case == "spef_missing_net":
             break
     else:
         raise SystemExit(f"handoff_bad: no net with two loads in {args.source}")
+
+# Copy the constraints and give the functional mode a budget on a port that the chip lacks
+elif args.case == "sdc_unknown_port":
+    os.makedirs(args.out, exist_ok=True)
+    for name in os.listdir(args.source):
+        shutil.copy(os.path.join(args.source, name), args.out)
+    with open(os.path.join(args.out, "zillah_chip.func.sdc"), "a") as handle:
+        handle.write("set_input_delay 1.0 -clock pci_clk [get_ports pci_lock_n]\n")
+    print(f"handoff_bad: wrote {args.out}, with a budget on pci_lock_n in the functional mode")
 
 # Swap the inputs of the first NAND whose inputs differ
 else:
