@@ -6,6 +6,9 @@ reviewers who had no part in it, each working concrete cases through it.
 A second review of the plan added cases 2.1 to 2.5. Cases 3.1 to 3.3
 concern the PCI interface and were found after the plan reviews, 3.2 with a
 monitor of the PCI bus in the bench and 3.3 with its protocol checker.
+Cases 4.1 to 4.5 were found in the closure of the routed chip, after the
+RTL freeze, and 4.2 changed the RTL of the PCI target and the buffer
+manager.
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test
 or run that covers it. Bench runs are named by their ``+test`` argument
 (``tb/zillah_tb.sv``), and models by their file in ``model/``.
@@ -224,3 +227,41 @@ PCI interface findings
      - moderate
      - TRDY# and STOP# at the pads deassert IRDY# in the clock after the phase.
      - bench bus protocol checker in ``program``, ``discard``, ``reset_pci`` and ``models``
+
+Closure findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 4.1
+     - The limits put a board driver (``sg13g2_buf_8`` into 10 pF) ahead of every input, although every interface budget is stated at the pin. Its 5.0 ns was counted twice and its slow edge gave the input pads 5.4 ns, so every input window missed setup at the slow corner by 2.8 to 5.4 ns. The same driver's 2.4 pF limit held each bidirectional port, and 10 pF plus the pad's 0.29 pF lay past the pads' tables.
+     - serious
+     - The limits name no driver and put 9.5 pF on each output. The constraints give each input its board edge as a transition, slow for setup and fast for hold, derived in the plan (Board model) from PCI's 1 to 4 V/ns.
+     - sign-off slack and electrical, ``runs/pnr/pad_windows.rst``
+   * - 4.2
+     - A long PCI read streams at under 45 MB/s. The target bursts fetched data at one data phase in three clocks (3.1's fix), and Memory Read Multiple stops after the fourth line, although a row-hit line in 16 SDRAM clocks was sized to match one data phase per clock.
+     - serious
+     - The target asserts TRDY# on consecutive clocks while the next word is present, with the pad's IRDY# choosing only between holding and advancing the AD register. Memory Read Multiple keeps fetching sequential lines while its burst continues, with a bounded number of buffer lines, and releases the rest at the disconnect.
+     - bench ``read_stream`` and goal ``bench_read_mbps``, bus protocol checker, unit benches ``pci_target_tb`` and ``bufmgr_tb``
+   * - 4.3
+     - An SRAM read enable stuck high, or a tag clock gate left on, changes no pin of an RTL run, so two mutants survive, yet the caches' clock gates exist to save that power.
+     - moderate
+     - The plan states when each SRAM's clock and enables may run, and the chip bench checks it at every macro's pins in every run, on the RTL and on the netlists.
+     - SRAM pin checker in every bench run, with an idle window
+   * - 4.4
+     - The clock check measured skew for each edge apart. The falling-edge capture registers, each against its own ideal time, lay 0.79 ns after the earliest rising sink on the new board model, against the 0.6 ns target, because the core clock pad falls later than it rises.
+     - moderate
+     - The clock check measures every sink against its own edge together, and the tree asks for the falling-edge capture registers' clock 0.4 ns early.
+     - own clock check and its bad input ``tests/cases/clock_late_sram.tcl``, ``runs/verify/clock_edges.rst``
+   * - 4.5
+     - The flow had no repair on the routed chip, so the last few setup and hold misses between registers stayed to sign-off. The router's own routed repair had panicked.
+     - moderate
+     - A scripted ECO stage on the routed database sizes and buffers with the plain repair commands and routes the changes incrementally, and says so when there is nothing to fix.
+     - ``flow/eco.tcl``, ``runs/pnr/eco.rst``

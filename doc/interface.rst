@@ -83,7 +83,9 @@ Pin timing
      - ``sd_dq`` valid from 8.0 ns to 4.5 ns after the launching edge, as seen at the chip (6 ns access time, 2.5 ns hold, 1 ns of board flight each way)
      - 1.5 ns setup and 0.8 ns hold around the rising edge of ``sd_clk``
 
-Every output is specified into 10 pF.
+Every output is specified into 9.5 pF. The input budgets hold for board
+edges of 1 to 4 V/ns at every 3.3 V input, and of 0.15 to 0.30 ns (20 to
+80%) at ``core_clk`` (``doc/plan.rst``, Board model).
 
 Clocks and resets
 -----------------
