@@ -79,7 +79,8 @@
       "+test=errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=models"
+      "+test=models",
+      "+test=read_stream"
     ]
   },
   "spec": "doc/plan.rst",
