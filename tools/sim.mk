@@ -21,7 +21,7 @@ OWN_MODELS := tb/models/sg13g2_IOPadIn.v
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/zillah_tb
-BENCH_RUNS := workload refill program snoop boot_full discard reset_core reset_pci errors random.1 random.2 models
+BENCH_RUNS := workload refill program snoop boot_full discard reset_core reset_pci errors random.1 random.2 models read_stream
 
 # kit files are libraries, so that the own pad model takes precedence
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
