@@ -3,7 +3,7 @@ Prefetched read stream
 
 The ``read_stream`` run of the chip bench measures how fast a PCI master
 reads SDRAM through the bridge's delayed, prefetched reads. The master
-issues Memory Read Multiple bursts of 64 data phases from sequential lines
+sends Memory Read Multiple bursts of 64 data phases from sequential lines
 at 0x0010_0000, which nothing has written, so each word holds the SDRAM
 model's own address-derived value. The bench copies those values into its
 reference model before the stream and checks every word read. The run
@@ -113,7 +113,7 @@ model:
    * - 4 bursts while the processor misses on three lines in each of eight cache sets, with a posted line after each burst and, for every other burst, one more between the first attempt and its repeat
      - every word, the posted lines read back, the processor's sums in SDRAM, and at least one processor READ burst in that time
    * - a line 2 lines ahead and one 12 lines ahead of a burst, posted after its first attempt, at once and 3 us later
-     - the near line reads old or new word by word, with the new words leading, the far line reads new, and a later read of the near line reads new
+     - the near line reads old or new word by word, with the new words first, the far line reads new, and a later read of the near line reads new
 
 The write-ahead case follows the interface specification's ordering table
 (a PCI write then a PCI read of the same bytes returns the written data)
