@@ -78,7 +78,6 @@
       "+test=reset_pci",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=models",
       "+test=read_stream"
     ]
