@@ -72,3 +72,8 @@ ci_7e0de40,7e0de40,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME in 17 m
 clock_edges_e63ca51,e63ca51,clock_check,,,,,,,,"check_clock over both edges at the slow corner; release layout: skew 1.225 ns, insertion 3.077 ns; new board model layout: 1.282 ns with this commit's constraints, 0.787 ns with those it was built with; fails the 0.6 ns limit on all three; the falling-edge sinks trail by the core clock pad's slow falling edge"
 eco_newboard_a21be48,a21be48,eco,0.000,0.00,0.078,,0,1008772,57555,"flow/eco.tcl on a copy of the routed chip of the new board model with the constraints it was built with, 3 threads, 47 s; 8 cells sized, 7 hold buffers; flow between registers: slow setup +0.296 to +0.511 ns, fast hold +0.066 to +0.101 ns; signoff --only slack on the final DEF: every slack item passed (func setup -0.031 ns at snoop_match[1] before, +0.295 ns worst between registers after, zero at the lockup latch)"
 eco_release_a21be48,a21be48,eco,,,,,0,1031873,60517,"flow/eco.tcl on a copy of the release routed chip with this commit's constraints, 3 threads, 51 s; 35 cells sized, 30 hold buffers; flow between registers: slow setup -0.056 to +0.114 ns, fast hold +0.047 to +0.100 ns; pad paths left: 6515 ends under setup at slow, 90 under hold; sign-off not run"
+board_model_a,f5b8bf2,final,-0.031,-0.03,-2.075,275,0,1008712,57548,"first layout on the corrected board model, input edges in 10 to 90% and test pins at the core period, then at five periods; sign-off slack: pad windows met, one path between registers -0.031 ns, capture hold -2.08 ns at sd_dq (tester budget against sd_clk); electrical one SRAM BIST pin 0.618 ns slew; global route had 275 overflowed gcells but detailed routing ended with 0 violations"
+board_model_b,29a0fc2,final,-0.009,-0.01,0.056,92,0,1025385,58743,"input edges in 20 to 80%, capture sd_dq against core_clk, falling-edge registers asked 0.4 ns early; sign-off slack: every pad window met (runs/pnr/pad_windows.rst), one path between registers -0.009 ns; electrical one BIST pin slew 0.628 ns; global route 92 overflowed gcells in the west band beside the data cache"
+placement_tenth,bb5fa98,final,-0.179,-0.33,0.066,7,0,1015957,58291,"placer's default tenth of timing-driven nets: global route 18 then 7 overflowed gcells; sign-off electrical passed; slack -0.179 ns over 5 endpoints between registers in the data cache, before the ECO stage existed"
+pad_band_120,71849a2,groute,,,0.099,1,,,,"pad band 120 um with the falling-edge sinks and the lockup latch asked 0.45 ns early: global route 2 then 1 overflowed gcells, against 23 with the band at 100 um"
+integrated_a3,e684687,final,0.215,0.00,0.037,1,0,1027135,59127,"main with the ECO stage, the 120 um band and the falling-edge sinks early, fresh clone, 7 threads; sign-off slack and electrical pass (between registers +0.215 ns at slow, hold +0.037 ns, zero only at the lockup latch); own clock check passes, insertion 2.496 ns, skew over both edges 0.446 ns"
