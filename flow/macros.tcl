@@ -55,7 +55,7 @@ proc macro_height {key} {
 # corners only partly cover keeps few tracks, and the wires leaving the
 # D-cache channel round that corner overflowed it.
 set column_w [expr {[[[dict get $macros icache/u_way1] getMaster] getWidth] / double($dbu)}]
-set column_x [expr {ceil(($core_x0 + $pad_band + $column_w) / $routing_cell) * $routing_cell - $core_x0 - $column_w}]
+set column_x [expr {ceil(($core_x0 + $cache_band + $column_w) / $routing_cell) * $routing_cell - $core_x0 - $column_w}]
 set top [expr {$core_h - $pad_band}]
 set stack [list \
   icache/u_way1 R0 $channel_wide \

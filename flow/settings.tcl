@@ -49,11 +49,13 @@ set channel_data_wide 160.0
 set channel_narrow 150.0
 set column_gap_min 60.0
 set pin_channel_min {784 100.0 417 60.0}
-# The band between the pads and the macros is 120 um. At 100 um the wires
-# that turn north and south beside the data cache column overflowed up to
-# 92 gcells of global routing there once the pads stopped holding the
+set pad_band 100.0
+
+# The cache column stands 120 um from the west pads. At 100 um the wires
+# that turn north and south beside the data cache overflowed up to 92
+# gcells of global routing there once the pads stopped holding the
 # placement's timing weight.
-set pad_band 120.0
+set cache_band 120.0
 set mouth_depth 100.0
 set mouth_inside 80.0
 set pad_register_band 20.0
