@@ -90,6 +90,10 @@ module bufmgr
   localparam int FILL_SLOTS = 4;
   localparam int OUT_DEPTH = 4;
 
+  // Lines that a Memory Read Multiple stream owns at once: the line being
+  // sent and those fetched ahead of it
+  localparam int STREAM_LINES = 3;
+
   // Port p owns bank (p + turn). Fills take the fourth port, so that they never wait for a fetch.
   localparam logic [1:0] PORT_PCI = 2'd0;
   localparam logic [1:0] PORT_FETCH = 2'd1;
@@ -174,7 +178,6 @@ module bufmgr
   logic [LINE_W-1:0] free_search;
   logic free_valid;
   logic [LINE_W-1:0] free_line;
-  logic alloc_cooldown;
   logic reserve_valid;
   logic [LINE_W-1:0] reserve_line;
   logic cb_take_reserve;
@@ -250,11 +253,9 @@ module bufmgr
     if (!rst_n) begin
       free_valid <= 1'b0;
       free_line <= '0;
-      alloc_cooldown <= 1'b0;
     end else begin
       free_valid <= free_found & ~alloc_event & ~reserve_fill;
       free_line <= free_search;
-      alloc_cooldown <= alloc_event | reserve_fill;
     end
   end
 
@@ -590,9 +591,7 @@ module bufmgr
   logic [1:0] fill_free_slot;
   logic fill_alloc;
 
-  logic cut_valid;
-  logic [18:0] cut_offset;
-  logic [23:5] stream_first;
+  logic [3:0] cut_found;
 
   assign pending_pop = (snoop_state == SNOOP_IDLE) & (pending_count != '0);
   assign snoop_got_done = snoop_done & (((snoop_state == SNOOP_ASK) & snoop_ready) | (snoop_state == SNOOP_WAIT));
@@ -613,14 +612,8 @@ module bufmgr
       snoop_posted <= 1'b0;
       snoop_was_dirty <= 1'b0;
       snoop_release <= 1'b0;
-      cut_valid <= 1'b0;
-      cut_offset <= '0;
     end else begin
       snoop_release <= snoop_accepted;
-      cut_valid <= snoop_accepted & snoop_posted;
-      if (snoop_accepted) begin
-        cut_offset <= snoop_addr - stream_first;
-      end
       case (snoop_state)
         SNOOP_IDLE: begin
           if (pending_pop & pending_live[pending_head]) begin
@@ -707,20 +700,26 @@ module bufmgr
   // ---------------------------------------------------------------
   // read stream for the PCI target
 
+  // The stream's lines sit in four slots in line order. Slot stream_line
+  // holds the line being sent, and slot stream_alloc takes the next line.
   stream_state_t stream_state;
-  logic [2:0] stream_want;
-  logic [2:0] stream_count;
-  logic [2:0] stream_end;
+  logic stream_more;
+  logic [1:0] stream_alloc;
   logic [3:0][LINE_W-1:0] stream_buf;
+  logic [3:0][23:5] stream_addr;
   logic [3:0] stream_filled;
   logic [3:0] stream_queued;
   logic [3:0] stream_own;
+  logic [3:0] stream_done;
   logic [3:0][PENDING_W-1:0] stream_slot;
   logic [3:0] stream_pending;
   logic [3:0] stream_drop;
   logic [3:0] drop_now;
   logic [1:0] stream_line;
   logic [2:0] stream_word;
+  logic [2:0] stream_owned;
+  logic [3:0] stream_live;
+  logic [3:0] stream_current;
   logic stream_finished;
   logic stream_released;
   logic stream_dropped;
@@ -732,10 +731,13 @@ module bufmgr
   logic [3:0] stream_line_done;
   logic [1:0] stream_clear_index;
   logic stream_quiet;
-  logic alloc_read_stop;
   logic stream_alloc_done;
-  logic [2:0] cut_index;
-  logic cut_hit;
+  logic alloc_ahead;
+  logic cut_valid;
+  logic [1:0] cut_line;
+  logic [1:0] cut_distance;
+  logic cut_apply;
+  logic [3:0] cut_cancel;
   logic dummy_push;
 
   logic read_stage1;
@@ -761,36 +763,66 @@ module bufmgr
   assign in_flight = 3'(read_stage1) + 3'(read_stage2);
   assign out_credit = (out_count + in_flight) < 3'(OUT_DEPTH);
 
-  // Allocate up to the lines asked for and at least one. The stream end is set
-  // at the start so that no line lies past the memory window, and the next
-  // line address is counted in a register, which keeps a line adder out of
-  // the allocation decision and the pending entry.
-  assign alloc_read_stop = (stream_count == stream_want)
-                           | (stream_count >= stream_end)
-                           | ((stream_count != 3'd0)
-                              & (~pending_space | (~alloc_cooldown & ~free_valid)));
-  assign stream_alloc_done = (stream_state == STREAM_ALLOC) & (alloc_read_stop | pci_down);
-  assign alloc_read = (stream_state == STREAM_ALLOC) & ~alloc_read_stop & ~pci_down & pending_space & pool_ok;
+  assign stream_owned = 3'(stream_own[0]) + 3'(stream_own[1]) + 3'(stream_own[2]) + 3'(stream_own[3]);
+  assign stream_live = stream_own & ~stream_done;
+  assign stream_current = 4'b0001 << stream_line;
 
-  // A later posted line ends the stream before it, unless the stream has reached that line already.
-  assign cut_index = cut_offset[2:0];
-  assign cut_hit = cut_valid & (stream_state != STREAM_IDLE) & (cut_offset[18:2] == '0)
-                   & (cut_index < stream_end) & (cut_index[1:0] > stream_line) & stream_own[cut_index[1:0]]
-                   & stream_queued[cut_index[1:0]];
+  // Allocate the first line while the read message waits at the head, so
+  // that no later message passes it. Further lines of a Memory Read
+  // Multiple follow one at a time as lines are sent, and give way to posted
+  // lines. The next line address is counted in a register, which keeps a
+  // line adder out of the allocation decision and the pending entry.
+  assign stream_alloc_done = (stream_state == STREAM_ALLOC) & (alloc_read | pci_down);
+  assign alloc_ahead = (stream_state == STREAM_ACTIVE) & stream_more & ~stream_stop & ~cut_valid
+                       & (stream_owned < 3'(STREAM_LINES)) & ~stream_own[stream_alloc]
+                       & ~alloc_posted & ~close_line;
+  assign alloc_read = ((stream_state == STREAM_ALLOC) | alloc_ahead) & ~pci_down & pending_space & pool_ok;
+
+  // A posted line queued after a line of the stream ends the stream before
+  // that line, unless the stream has reached it. The match is registered
+  // and the stream waits for its outcome.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_found <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        cut_found[i] <= snoop_accepted & snoop_posted & stream_own[i] & ~stream_done[i] & stream_queued[i]
+                        & (stream_addr[i] == snoop_addr);
+      end
+    end
+  end
+
+  always_comb begin
+    cut_line = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (cut_found[i]) begin
+        cut_line = 2'(i);
+      end
+    end
+  end
+
+  assign cut_valid = |cut_found;
+  assign cut_distance = cut_line - stream_line;
+  assign cut_apply = cut_valid & (stream_state == STREAM_ACTIVE) & ~stream_stop & (cut_line != stream_line)
+                     & stream_live[cut_line];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      cut_cancel[i] = cut_apply & stream_live[i] & ((2'(i) - stream_line) >= cut_distance);
+    end
+  end
 
   assign stream_stop = stream_released | stream_dropped | stream_finished;
   assign stream_issue = (stream_state == STREAM_ACTIVE) & ~stream_stop & ~cut_valid & ~pci_down
-                        & stream_filled[stream_line] & out_credit & (stream_word[1:0] == owned_pci) & ~post_fire;
+                        & stream_live[stream_line] & stream_filled[stream_line] & out_credit
+                        & (stream_word[1:0] == owned_pci) & ~post_fire;
   assign stream_step_line = (stream_word == 3'd7);
-  assign stream_last = stream_step_line & ((3'(stream_line) + 3'd1) == stream_end);
+  assign stream_last = stream_step_line & ~stream_more & ((stream_live & ~stream_current) == '0);
 
   // release the stream's own use of each line once it is sent or no longer wanted
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      stream_line_done[i] = stream_own[i]
-                            & (((stream_state == STREAM_ACTIVE) & stream_stop)
-                               | (2'(i) < stream_line)
-                               | (3'(i) >= stream_end));
+      stream_line_done[i] = stream_own[i] & (stream_done[i] | ((stream_state == STREAM_ACTIVE) & stream_stop));
     end
     stream_clear_index = 2'd0;
     for (int i = 3; i >= 0; i--) begin
@@ -804,12 +836,13 @@ module bufmgr
   assign stream_clear_line = stream_buf[stream_clear_index];
   assign stream_clear_drop = stream_drop[stream_clear_index];
 
-  // A release, or PCI going down, drops every line still waiting for its snoop and frees it.
+  // A release, a cut, or PCI going down drops every line still waiting for its snoop and frees it.
   always_comb begin
     pending_kill = '0;
     for (int i = 0; i < 4; i++) begin
       drop_now[i] = stream_own[i] & stream_pending[i] & ~(pending_pop & (stream_slot[i] == pending_head))
-                    & (((stream_state == STREAM_ACTIVE) & head_release) | ((stream_state != STREAM_IDLE) & pci_down));
+                    & (((stream_state == STREAM_ACTIVE) & head_release) | ((stream_state != STREAM_IDLE) & pci_down)
+                       | cut_cancel[i]);
       if (drop_now[i]) begin
         pending_kill[stream_slot[i]] = 1'b1;
       end
@@ -824,18 +857,9 @@ module bufmgr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_state <= STREAM_IDLE;
-      stream_first <= '0;
       stream_next <= '0;
-      stream_want <= '0;
-      stream_count <= '0;
-      stream_end <= '0;
-      stream_buf <= '0;
-      stream_filled <= '0;
-      stream_queued <= '0;
-      stream_own <= '0;
-      stream_slot <= '0;
-      stream_pending <= '0;
-      stream_drop <= '0;
+      stream_more <= 1'b0;
+      stream_alloc <= '0;
       stream_line <= '0;
       stream_word <= '0;
       stream_finished <= 1'b0;
@@ -847,12 +871,9 @@ module bufmgr
         STREAM_IDLE: begin
           if (head_mem_read & ~cur_open & ~pci_down) begin
             stream_state <= STREAM_ALLOC;
-            stream_first <= head_line;
             stream_next <= head_line;
-            stream_want <= 3'(head.data[1:0]) + 3'd1;
-            stream_count <= '0;
-            stream_end <= (&head_line[23:7]) ? 3'd4 - 3'(head_line[6:5]) : 3'd4;
-            stream_line <= '0;
+            stream_more <= head.data[0];
+            stream_line <= stream_alloc;
             stream_word <= head.addr[4:2];
             stream_finished <= 1'b0;
             stream_released <= 1'b0;
@@ -861,17 +882,9 @@ module bufmgr
           end
         end
         STREAM_ALLOC: begin
-          if (alloc_read) begin
-            stream_buf[stream_count[1:0]] <= free_line;
-            stream_count <= stream_count + 3'd1;
-            stream_next <= stream_next + 19'd1;
-          end
           if (stream_alloc_done) begin
             stream_state <= STREAM_ACTIVE;
             stream_dropped <= pci_down;
-            if (stream_count < stream_end) begin
-              stream_end <= stream_count;
-            end
           end
         end
         STREAM_ACTIVE: begin
@@ -902,14 +915,39 @@ module bufmgr
         end
       endcase
 
-      if (cut_hit) begin
-        stream_end <= cut_index;
+      // Stop at the last line of the memory window
+      if (alloc_read) begin
+        stream_alloc <= stream_alloc + 2'd1;
+        stream_next <= stream_next + 19'd1;
+        if (&stream_next) begin
+          stream_more <= 1'b0;
+        end
       end
+      if (cut_apply) begin
+        stream_more <= 1'b0;
+      end
+    end
+  end
 
-      // track each line from allocation until the stream lets it go
+  // track each line from allocation until the stream lets it go
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_buf <= '0;
+      stream_addr <= '0;
+      stream_filled <= '0;
+      stream_queued <= '0;
+      stream_own <= '0;
+      stream_done <= '0;
+      stream_slot <= '0;
+      stream_pending <= '0;
+      stream_drop <= '0;
+    end else begin
       for (int i = 0; i < 4; i++) begin
-        if (alloc_read & (stream_count[1:0] == 2'(i))) begin
+        if (alloc_read & (stream_alloc == 2'(i))) begin
+          stream_buf[i] <= free_line;
+          stream_addr[i] <= stream_next;
           stream_own[i] <= 1'b1;
+          stream_done[i] <= 1'b0;
           stream_filled[i] <= 1'b0;
           stream_queued[i] <= 1'b0;
           stream_slot[i] <= pending_tail;
@@ -922,6 +960,9 @@ module bufmgr
           if (drop_now[i]) begin
             stream_pending[i] <= 1'b0;
             stream_drop[i] <= 1'b1;
+          end
+          if ((stream_issue & stream_step_line & (stream_line == 2'(i))) | cut_cancel[i]) begin
+            stream_done[i] <= 1'b1;
           end
           if (stream_clear_event & (stream_clear_index == 2'(i))) begin
             stream_own[i] <= 1'b0;

@@ -106,7 +106,8 @@ module pci_io (
   logic perr_n_q;
   logic perr_oe_q;
   logic [1:0] gnt_n_q;
-  logic [3:0] cbe_for_parity;
+  logic ad_parity;
+  logic cbe_parity;
   logic bus_parity_q;
   logic bus_idle_q;
   logic bus_par;
@@ -199,7 +200,7 @@ module pci_io (
       devsel_n_q <= target_devsel_n;
       stop_n_q <= target_stop_n;
       perr_n_q <= !perr_now;
-      par_q <= ^{ad_q, cbe_for_parity};
+      par_q <= ad_parity ^ cbe_parity;
     end
   end
 
@@ -213,9 +214,11 @@ module pci_io (
     end
   end
 
-  // A target read takes C/BE# from the bus, one clock old, because the
-  // master's byte enables for the phase arrive too late for PAR.
-  assign cbe_for_parity = cbe_oe_q ? cbe_n_q : bus_cbe_n;
+  // A target read takes C/BE# from the pads, since read phases may
+  // complete on consecutive clocks with new byte enables each. Their parity
+  // is joined last, so that the pads meet only three gates before PAR.
+  assign ad_parity = ^ad_q;
+  assign cbe_parity = cbe_oe_q ? ^cbe_n_q : ^pci_cbe_n_in;
 
   // Output enables, cleared by the reset pin alone
   always_ff @(posedge clk or negedge pad_rst_n) begin

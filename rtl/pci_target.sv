@@ -57,6 +57,10 @@ module pci_target
 
   localparam logic [23:2] WINDOW_END = '1;
 
+  // A subsequent data phase must complete within eight clocks of the last
+  // one, so STOP# is driven after this many clocks without a word.
+  localparam logic [2:0] WAIT_LIMIT = 3'd6;
+
   typedef enum logic [2:0] {
     T_IDLE,
     T_DECODE,
@@ -102,6 +106,16 @@ module pci_target
   logic release_q;
   logic popped_q;
   logic last_popped_q;
+  logic read_end;
+
+  // next read word, held beside the AD register
+  logic hold_valid_q;
+  logic hold_last_q;
+  logic [31:0] hold_data_q;
+  logic hold_clk;
+  logic hold_fill;
+  logic fill_enable;
+  logic [2:0] wait_q;
   logic [DISCARD_BITS-1:0] discard_q;
   logic discard_clk;
   logic discard_enable;
@@ -115,10 +129,8 @@ module pci_target
   logic stop_next;
   logic frame_now;
   logic irdy_now;
-  logic committed;
   logic in_phase;
   logic finish_now;
-  logic finish_read;
   logic hold_phase;
   logic write_xfer;
   logic mem_hit;
@@ -133,14 +145,14 @@ module pci_target
   logic request_push;
   logic release_push;
   logic drain_pop;
-  logic read_pop;
+  logic read_load;
+  logic word_ready;
   logic word_final;
   logic expire;
   logic attempt;
   logic claim;
   logic out_trdy;
   logic out_stop;
-  logic read_step;
 
   assign frame = !bus_frame_n;
   assign irdy = !bus_irdy_n;
@@ -164,24 +176,17 @@ module pci_target
 
   assign capture = state_q == T_IDLE && bus_address && !own_address;
 
-  // A transaction ends at a completed phase without FRAME#. In writes and
-  // at STOP# the end is taken from FRAME# and IRDY# at the pads, so that
-  // DEVSEL#, TRDY# and STOP# are deasserted in the clock after the last
-  // phase, as PCI asks. A phase with TRDY# asserted that IRDY# does not
-  // meet keeps TRDY#, because PCI lets the target change nothing until it
-  // completes. The pads reach only these few decisions, so that their
-  // paths stay short.
+  // A transaction ends at a completed phase without FRAME#. The end, and
+  // the completion of each phase, are taken from FRAME# and IRDY# at the
+  // pads, so that DEVSEL#, TRDY# and STOP# are deasserted in the clock
+  // after the last phase and a read burst moves one word a clock. A phase
+  // with TRDY# asserted that IRDY# does not meet keeps AD, TRDY# and
+  // STOP#, because PCI lets the target change nothing until it completes.
+  // The pads only select between prepared values: the AD load, the pop of
+  // the read FIFO, and TRDY#, STOP# and DEVSEL# for the next edge.
   assign in_phase = state_q == T_WRITE || state_q == T_READ || state_q == T_STOP;
   assign finish_now = !frame_now && irdy_now && (trdy_next || stop_next);
   assign hold_phase = trdy_next && !irdy_now;
-
-  // A master that has asserted IRDY# may change neither IRDY# nor FRAME#
-  // until the phase completes. Read phases get TRDY# only once IRDY# is
-  // seen asserted on a phase that has not completed, so each completes for
-  // certain at the next edge and FRAME# as sampled tells whether it ends
-  // the transaction.
-  assign committed = irdy && !trdy && !stop;
-  assign finish_read = trdy_next && !frame;
 
   assign write_xfer = write_q && irdy && trdy
                    && (in_phase || state_q == T_FLOAT);
@@ -197,7 +202,10 @@ module pci_target
               && delayed_order_q == order_q
               && delayed_command_q == command_q;
 
-  assign word_final = rd_msg.last || !reg_q && addr_q == WINDOW_END
+  // The held word goes on AD next. It is the last of the transaction when
+  // it ends the stream, the window or a burst in another order.
+  assign word_ready = hold_valid_q && !core_down;
+  assign word_final = hold_last_q || !reg_q && addr_q == WINDOW_END
                    || order_q != 2'b00;
 
   always_comb begin
@@ -205,9 +213,8 @@ module pci_target
     claim = 1'b0;
     out_trdy = 1'b0;
     out_stop = 1'b0;
-    read_pop = 1'b0;
+    read_load = 1'b0;
     request_push = 1'b0;
-    read_step = 1'b0;
     case (state_q)
       T_IDLE: begin
         if (capture) begin
@@ -235,7 +242,16 @@ module pci_target
               state_next = T_STOP;
             end
           end else if (match) begin
-            read_step = 1'b1;
+            // Retry the repeat until the first word has arrived
+            if (word_ready) begin
+              read_load = 1'b1;
+              out_trdy = 1'b1;
+              out_stop = word_final;
+              state_next = word_final ? T_STOP : T_READ;
+            end else begin
+              out_stop = 1'b1;
+              state_next = T_STOP;
+            end
           end else begin
             request_push = !delayed_valid_q && !draining_q && !release_q
                         && !close_q && !master_pending && in_free != 5'd0;
@@ -259,13 +275,23 @@ module pci_target
           end
         end
       end
+      // Drive the next word with TRDY# at the edge where a phase completes,
+      // or as soon as it arrives after a wait. Disconnect once the wait
+      // would pass the subsequent-phase latency.
       T_READ: begin
         claim = 1'b1;
-        if (finish_read) begin
-          claim = 1'b0;
-          state_next = T_FLOAT;
-        end else begin
-          read_step = 1'b1;
+        if (hold_phase) begin
+          out_trdy = 1'b1;
+        end else if (word_ready) begin
+          read_load = 1'b1;
+          out_trdy = 1'b1;
+          out_stop = word_final;
+          if (word_final) begin
+            state_next = T_STOP;
+          end
+        end else if (core_down || !trdy_next && wait_q == WAIT_LIMIT) begin
+          out_stop = 1'b1;
+          state_next = T_STOP;
         end
       end
       T_STOP: begin
@@ -278,31 +304,12 @@ module pci_target
       end
     endcase
 
-    // Next read word, shared by the first phase and the burst. A phase
-    // with TRDY# completes at the next edge, so the following one waits
-    // until IRDY# is seen again.
-    if (read_step) begin
-      state_next = T_READ;
-      if (trdy_next || !committed) begin
-        out_trdy = 1'b0;
-      end else if (core_down || !rd_valid) begin
-        out_stop = 1'b1;
-        state_next = T_STOP;
-      end else begin
-        read_pop = 1'b1;
-        out_trdy = 1'b1;
-        out_stop = word_final;
-        if (word_final) begin
-          state_next = T_STOP;
-        end
-      end
-    end
-
-    // End writes and STOP# phases at the pads' last phase
-    if ((state_q == T_WRITE || state_q == T_STOP) && finish_now) begin
+    // End every transaction at the pads' last phase
+    if (in_phase && finish_now) begin
       claim = 1'b0;
       out_trdy = 1'b0;
       out_stop = 1'b0;
+      read_load = 1'b0;
       state_next = T_FLOAT;
     end
   end
@@ -314,12 +321,12 @@ module pci_target
   assign trdy_n = !out_trdy;
   assign stop_n = !out_stop;
   assign ad_drive = claim && !write_q;
-  assign ad_load = read_pop;
-  assign ad = rd_msg.data;
+  assign ad_load = read_load;
+  assign ad = hold_data_q;
 
   // Address of the next posted phase or the next read word
   assign addr_next = addr_q + 22'(write_xfer);
-  assign addr_enable = capture || write_xfer || read_pop;
+  assign addr_enable = capture || write_xfer || read_load;
 
   clock_gate u_addr_gate (
     .clk(clk),
@@ -419,9 +426,55 @@ module pci_target
     end
   end
 
+  // Keep the next stream word beside the AD register, refilled from the
+  // read FIFO as the held word goes out
+  assign read_end = state_q == T_FLOAT && popped_q || expire;
+  assign fill_enable = delayed_valid_q && !draining_q && !read_end && !core_down;
+  assign hold_fill = fill_enable && rd_valid && (!hold_valid_q || read_load);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid_q <= 1'b0;
+    end else if (core_down || read_end) begin
+      hold_valid_q <= 1'b0;
+    end else if (hold_fill) begin
+      hold_valid_q <= 1'b1;
+    end else if (read_load) begin
+      hold_valid_q <= 1'b0;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_fill),
+    .test_enable(test_mode),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_last_q <= 1'b0;
+      hold_data_q <= '0;
+    end else begin
+      hold_last_q <= rd_msg.last;
+      hold_data_q <= rd_msg.data;
+    end
+  end
+
+  // Count the clocks of a read burst without TRDY#
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_q <= '0;
+    end else if (state_q != T_READ || trdy_next) begin
+      wait_q <= '0;
+    end else if (wait_q != WAIT_LIMIT) begin
+      wait_q <= wait_q + 3'd1;
+    end
+  end
+
   // Drop stream words after a release, up to and including the last
   assign drain_pop = draining_q && rd_valid && !core_down;
-  assign rd_pop = read_pop || drain_pop;
+  assign rd_pop = hold_fill || drain_pop;
 
   assign release_push = release_q && !data_push && !close_q && !master_pending && !core_down && in_free != 5'd0;
 
@@ -446,14 +499,18 @@ module pci_target
         close_q <= 1'b0;
       end
 
-      // read words on AD
+      // words driven with TRDY# in this transaction, and the stream's end
       if (capture) begin
         popped_q <= 1'b0;
+      end
+      if (read_load) begin
+        popped_q <= 1'b1;
+      end
+      if (request_push) begin
         last_popped_q <= 1'b0;
       end
-      if (read_pop) begin
-        popped_q <= 1'b1;
-        last_popped_q <= rd_msg.last;
+      if (hold_fill && rd_msg.last) begin
+        last_popped_q <= 1'b1;
       end
 
       // delayed read bookkeeping
@@ -465,7 +522,7 @@ module pci_target
         if (request_push) begin
           delayed_valid_q <= 1'b1;
         end
-        if (state_q == T_FLOAT && popped_q || expire) begin
+        if (read_end) begin
           delayed_valid_q <= 1'b0;
           if (!last_popped_q) begin
             draining_q <= 1'b1;
@@ -512,7 +569,7 @@ module pci_target
       msg.kind = reg_q ? IN_REG_READ : IN_MEM_READ;
       msg.addr = addr_q;
       msg.byte_en = ~bus_cbe_n;
-      msg.data = {30'd0, command_q == 4'b1100 ? 2'd3 : 2'd0};
+      msg.data = {31'd0, command_q == 4'b1100};
     end else begin
       msg.kind = IN_READ_RELEASE;
     end

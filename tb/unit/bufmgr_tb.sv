@@ -253,6 +253,22 @@ module bufmgr_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // lines held by the read stream, three at most
+
+  localparam int STREAM_LINES = 3;
+  int stream_peak = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && $countones(dut.stream_user) > stream_peak) begin
+      stream_peak = $countones(dut.stream_user);
+    end
+    if (rst_n && $countones(dut.stream_user) > STREAM_LINES) begin
+      errors++;
+      $display("FAIL the read stream holds %0d lines (at %0t)", $countones(dut.stream_user), $time);
+    end
+  end
+
+  // ---------------------------------------------------------------
   // read data sink
 
   rd_msg_t received [$];
@@ -532,6 +548,43 @@ module bufmgr_tb;
     end
   endtask
 
+  // Take words of a Memory Read Multiple stream until the count is reached,
+  // then release it, and check the words before the marked end.
+  task automatic take_and_release(input string what, input int first_word, input int words);
+    int guard;
+    int bad;
+    guard = 0;
+    while (received.size() < words && guard < 20000) begin
+      @(negedge clk);
+      guard++;
+    end
+    send(IN_READ_RELEASE, 0, 32'h0);
+    check({what, ": words before the release"}, {31'h0, received.size() >= words}, 32'h1);
+    finish_released(what, first_word);
+  endtask
+
+  task automatic finish_released(input string what, input int first_word);
+    int bad;
+    wait_stream(1);
+    check({what, ": released stream ends with last"}, {31'h0, received[$].last}, 32'h1);
+    bad = 0;
+    for (int i = 0; i + 1 < received.size(); i++) begin
+      if (received[i].data !== expect_word(first_word + i) || received[i].last) begin
+        if (bad < 4) begin
+          $display("  stream word %0d: %08h last %0d, expected %08h", i, received[i].data, received[i].last,
+                   expect_word(first_word + i));
+        end
+        bad++;
+      end
+    end
+    check({what, ": stream data"}, bad, 0);
+  endtask
+
+  // The line that the stream sends now
+  function automatic int stream_position();
+    return int'(dut.stream_addr[dut.stream_line]);
+  endfunction
+
   task automatic copy_back(input int line, input logic [31:0] tag, output logic [LINE_W-1:0] buffer);
     @(negedge clk);
     cb_alloc_valid = 1'b1;
@@ -604,20 +657,24 @@ module bufmgr_tb;
       while (inbound.size() != 0 || dut.posted_count != '0 || dut.cur_open) begin
         @(negedge clk);
       end
-      start = region + $urandom_range(0, 8 * 60);
+      start = region + $urandom_range(0, 8 * 56);
       lines = $urandom_range(0, 3);
-      words = 8 * (lines + 1) - (start % 8);
       received.delete();
       if ($urandom_range(0, 5) == 0) begin
-        send(IN_MEM_READ, start, 32'(lines));
+        send(IN_MEM_READ, start, 32'(lines & 1));
         idle($urandom_range(20, 200));
         send(IN_READ_RELEASE, 0, 32'h0);
-        wait_stream(words);
+        wait_stream(1);
         check($sformatf("random round %0d: released stream ends with last", r), {31'h0, received[$].last}, 32'h1);
-      end else begin
-        send(IN_MEM_READ, start, 32'(lines));
+      end else if (lines == 0) begin
+        words = 8 - (start % 8);
+        send(IN_MEM_READ, start, 32'h0);
         wait_stream(words);
         check_stream($sformatf("random round %0d", r), start, words);
+      end else begin
+        words = 8 * lines + $urandom_range(1, 8) - (start % 8);
+        send(IN_MEM_READ, start, 32'h1);
+        take_and_release($sformatf("random round %0d", r), start, words);
       end
     end
     stress = 1'b0;
@@ -758,19 +815,43 @@ module bufmgr_tb;
     check("register read last", {31'h0, received[0].last}, 32'h1);
     settle("register read");
 
-    $display("bufmgr_tb: delayed read with prefetch");
-    for (int a = 8 * 19'h00100; a < 8 * 19'h00104; a++) begin
+    $display("bufmgr_tb: Memory Read Multiple streams line after line");
+    for (int a = 8 * 19'h00100; a < 8 * 19'h00110; a++) begin
       sdram[a] = 32'hE000_0000 + 32'(a);
       expect_mem[a] = sdram[a];
     end
     received.delete();
     mark = snoops;
-    send(IN_MEM_READ, 8 * 19'h00100 + 3, 32'h3);
-    wait_stream(29);
-    check_stream("prefetch", 8 * 19'h00100 + 3, 29);
-    check("four read snoops", snoops - mark, 4);
+    stream_peak = 0;
+    send(IN_MEM_READ, 8 * 19'h00100 + 3, 32'h1);
+    take_and_release("prefetch", 8 * 19'h00100 + 3, 77);
     check("read snoop kind", snoop_writes[mark], 0);
+    check("read snoops of the lines sent and those ahead", {31'h0, snoops - mark >= 10 && snoops - mark <= 10 + STREAM_LINES},
+          32'h1);
+    check("stream filled its lines ahead", stream_peak, STREAM_LINES);
     settle("prefetch");
+
+    // Lines fetched ahead of a release in mid-line are freed without being sent
+    $display("bufmgr_tb: release in mid-line with lines fetched ahead");
+    received.delete();
+    mark = snoops;
+    start = queued_log.size();
+    send(IN_MEM_READ, 8 * 19'h00100, 32'h1);
+    while (received.size() < 12) begin
+      @(negedge clk);
+    end
+    rd_ready = 1'b0;
+    idle(300);
+    check("lines ahead of the stream", {31'h0, $countones(dut.stream_user)}, STREAM_LINES);
+    line = stream_position();
+    send(IN_READ_RELEASE, 0, 32'h0);
+    idle(20);
+    rd_ready = 1'b1;
+    finish_released("mid-line release", 8 * 19'h00100);
+    check("released stream is short", {31'h0, received.size() < 8 * (line - 19'h00100 + 1)}, 32'h1);
+    settle("mid-line release");
+    check("lines ahead were fetched, and no more", snoops - mark, line - 19'h00100 + STREAM_LINES);
+    check("lines ahead were queued", queued_log.size() - start, line - 19'h00100 + STREAM_LINES);
 
     $display("bufmgr_tb: prefetch stops at the end of the memory window");
     for (int a = 8 * 19'h7FFFE; a < 8 * 19'h80000; a++) begin
@@ -779,14 +860,14 @@ module bufmgr_tb;
     end
     received.delete();
     mark = snoops;
-    send(IN_MEM_READ, 8 * 19'h7FFFE + 5, 32'h3);
+    send(IN_MEM_READ, 8 * 19'h7FFFE + 5, 32'h1);
     wait_stream(11);
     check_stream("window end", 8 * 19'h7FFFE + 5, 11);
     check("two read snoops at the window end", snoops - mark, 2);
     settle("window end");
     received.delete();
     mark = snoops;
-    send(IN_MEM_READ, 8 * 19'h7FFFF + 7, 32'h3);
+    send(IN_MEM_READ, 8 * 19'h7FFFF + 7, 32'h1);
     wait_stream(1);
     check_stream("last word of the window", 8 * 19'h7FFFF + 7, 1);
     check("one read snoop for the last line", snoops - mark, 1);
@@ -802,7 +883,7 @@ module bufmgr_tb;
     $display("bufmgr_tb: read released early");
     received.delete();
     rd_ready = 1'b0;
-    send(IN_MEM_READ, 8 * 19'h00100, 32'h3);
+    send(IN_MEM_READ, 8 * 19'h00100, 32'h1);
     idle(150);
     rd_ready = 1'b1;
     idle(8);
@@ -818,7 +899,7 @@ module bufmgr_tb;
     mark = snoops;
     start = queued_log.size();
     post_burst(8 * 19'h00110, 8, 32'h1100_0000);
-    send(IN_MEM_READ, 8 * 19'h00100, 32'h3);
+    send(IN_MEM_READ, 8 * 19'h00100, 32'h1);
     idle(60);
     send(IN_READ_RELEASE, 0, 32'h0);
     wait_stream(0);
@@ -851,7 +932,7 @@ module bufmgr_tb;
     end
     received.delete();
     rd_ready = 1'b0;
-    send(IN_MEM_READ, 8 * 19'h00200, 32'h3);
+    send(IN_MEM_READ, 8 * 19'h00200, 32'h1);
     idle(200);
     post_burst(8 * 19'h00202, 8, 32'h7700_0000);
     idle(60);
@@ -860,6 +941,44 @@ module bufmgr_tb;
     check_stream("cut stream", 8 * 19'h00200, 16);
     settle("cut stream");
     check_memory("cut stream", 8 * 19'h00200, 32);
+
+    // The same rule past the fourth line, and a posted line beyond the
+    // stream's reach, which the stream then reads fresh
+    $display("bufmgr_tb: later posted write ends a long stream");
+    for (int a = 8 * 19'h00210; a < 8 * 19'h00230; a++) begin
+      sdram[a] = 32'h7100_0000 + 32'(a);
+      expect_mem[a] = sdram[a];
+    end
+    received.delete();
+    send(IN_MEM_READ, 8 * 19'h00210 + 2, 32'h1);
+    while (received.size() < 40) begin
+      @(negedge clk);
+    end
+    rd_ready = 1'b0;
+    idle(300);
+    line = stream_position();
+    check("stream past its fourth line", {31'h0, line >= 19'h00215}, 32'h1);
+    post_burst(8 * (line + STREAM_LINES - 1), 8, 32'h7A00_0000);
+    idle(100);
+    rd_ready = 1'b1;
+    wait_stream(8 * (line + STREAM_LINES - 1) - (8 * 19'h00210 + 2));
+    check_stream("long cut stream", 8 * 19'h00210 + 2, 8 * (line + STREAM_LINES - 1) - (8 * 19'h00210 + 2));
+    settle("long cut stream");
+
+    received.delete();
+    send(IN_MEM_READ, 8 * 19'h00220, 32'h1);
+    while (received.size() < 12) begin
+      @(negedge clk);
+    end
+    rd_ready = 1'b0;
+    idle(300);
+    line = stream_position();
+    post_burst(8 * (line + STREAM_LINES + 1), 8, 32'h7B00_0000);
+    idle(100);
+    rd_ready = 1'b1;
+    take_and_release("posted line beyond the stream", 8 * 19'h00220, 8 * (line + STREAM_LINES + 2 - 19'h00220));
+    settle("posted line beyond the stream");
+    check_memory("posted line beyond the stream", 8 * 19'h00220, 64);
 
     $display("bufmgr_tb: copy-back line");
     copy_back(19'h00300, 32'hCB00_0000, buffer);
@@ -889,7 +1008,7 @@ module bufmgr_tb;
     $display("bufmgr_tb: PCI reset drops reads and keeps writes");
     received.delete();
     rd_ready = 1'b0;
-    send(IN_MEM_READ, 8 * 19'h00100, 32'h3);
+    send(IN_MEM_READ, 8 * 19'h00100, 32'h1);
     post_burst(8 * 19'h00400, 16, 32'h4400_0000);
     idle(60);
     pci_down = 1'b1;

@@ -334,7 +334,7 @@ module pci_target_tb
     u_core.read_delay = 30;
     u_master.read(32'h0000_0108, 4'b0110, 8, got, 100);
     check(count_kind(IN_MEM_READ, mark) == 1, "one delayed read pushed");
-    check(u_core.received[mark].addr == 22'h42 && u_core.received[mark].data[1:0] == 2'd0, "Memory Read request fields");
+    check(u_core.received[mark].addr == 22'h42 && u_core.received[mark].data[0] == 1'b0, "Memory Read request fields");
     check(u_master.retries > 0, "first attempt retried");
     check(got.size() == 6, $sformatf("read to the end of the line: %0d words", got.size()));
     for (int i = 0; i < got.size(); i++) begin
@@ -355,7 +355,7 @@ module pci_target_tb
     u_core.read_delay = 4;
     u_master.read(32'h0000_000c, 4'b1100, 5, got, 100);
     settle();
-    check(count_kind(IN_MEM_READ, mark) == 1 && u_core.received[mark].data[1:0] == 2'd3, "Memory Read Multiple asks for four lines");
+    check(count_kind(IN_MEM_READ, mark) == 1 && u_core.received[mark].data[0] == 1'b1, "Memory Read Multiple asks for a stream");
     check(got.size() == 5, $sformatf("five words taken, got %0d", got.size()));
     for (int i = 0; i < got.size(); i++) begin
       check(got[i] == u_core.read_word(22'(3 + i)), $sformatf("multiple word %0d", i));
@@ -376,6 +376,87 @@ module pci_target_tb
       check(got[i] == u_core.read_word(22'(32'h200 + i)), $sformatf("wait-state word %0d", i));
     end
     settle();
+
+    // Fetched words go out on consecutive clocks, and a master that ends in
+    // mid-line releases the rest
+    $display("pci_target_tb: consecutive read data phases");
+    mark = u_core.received.size();
+    u_core.read_delay = 4;
+    u_master.vary_enables = 1;
+    u_master.read(32'h0000_3000, 4'b1100, 43, got, 100);
+    u_master.vary_enables = 0;
+    check(got.size() == 43 && u_master.last_result == DONE, $sformatf("43 words in one burst: %0d", got.size()));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(32'hc00 + i)), $sformatf("burst word %0d", i));
+    end
+    begin
+      int apart;
+      apart = 0;
+      for (int i = 1; i < u_master.done_edges.size(); i++) begin
+        apart += int'(u_master.done_edges[i] - u_master.done_edges[i - 1] != 1);
+      end
+      check(apart == 0 && u_master.target_waits == 0, $sformatf("%0d phases not on consecutive clocks, %0d wait states",
+                                                              apart, u_master.target_waits));
+    end
+    settle();
+    check(count_kind(IN_READ_RELEASE, mark) == 1, "release after a mid-line end");
+    check(!u_core.stream_active && u_core.read_fifo.size() == 0, "stream drained after a mid-line end");
+
+    // The master's wait states keep AD, TRDY# and STOP#, which the master
+    // model checks at every clock
+    $display("pci_target_tb: master wait states in mid-burst");
+    u_master.irdy_wait[5] = 2;
+    u_master.irdy_wait[6] = 1;
+    u_master.irdy_wait[13] = 4;
+    u_master.read(32'h0000_3400, 4'b1100, 20, got, 100);
+    u_master.irdy_wait.delete();
+    check(got.size() == 20, $sformatf("burst with master waits: %0d words", got.size()));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(32'hd00 + i)), $sformatf("master-wait word %0d", i));
+    end
+    check(u_master.done_edges.size() == 20 && u_master.done_edges[19] - u_master.done_edges[0] == 19 + 7,
+          "one phase a clock but for the master's seven wait clocks");
+    settle();
+
+    // A prefetch that falls behind gives wait states, and after eight
+    // clocks without a word a disconnect
+    $display("pci_target_tb: prefetch behind the burst");
+    u_core.pause_at = 16;
+    u_core.pause_clocks = 12;
+    u_master.read(32'h0000_3800, 4'b1100, 32, got, 100);
+    check(got.size() == 32 && u_master.last_result == DONE, $sformatf("burst with a late word: %0d words", got.size()));
+    check(u_master.target_waits > 0, $sformatf("%0d target wait states while the stream paused", u_master.target_waits));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(32'he00 + i)), $sformatf("late-word burst word %0d", i));
+    end
+    settle();
+    mark = u_core.received.size();
+    u_core.pause_at = 16;
+    u_core.pause_clocks = 60;
+    u_master.read(32'h0000_3c00, 4'b1100, 32, got, 100);
+    u_core.pause_at = -1;
+    check(u_master.last_result == DISCONNECT && got.size() >= 8 && got.size() <= 16,
+          $sformatf("disconnect while the stream paused, after %0d words", got.size()));
+    check(u_master.stop_edge - u_master.done_edges[$] == 8,
+          $sformatf("STOP# completed %0d clocks after the last data phase", u_master.stop_edge - u_master.done_edges[$]));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(32'hf00 + i)), $sformatf("word %0d before the disconnect", i));
+    end
+    settle();
+    u_master.idle(80);
+    check(count_kind(IN_READ_RELEASE, mark) == 1, "release after the disconnect");
+    check(!u_core.stream_active && u_core.read_fifo.size() == 0, "stream drained after the disconnect");
+
+    // The stream ends at the window, and the target with it
+    $display("pci_target_tb: read at the end of the memory window");
+    mark = u_core.received.size();
+    u_master.read(32'h00ff_ffe8, 4'b1100, 8, got, 100);
+    check(got.size() == 6 && u_master.last_result == DISCONNECT, $sformatf("window end: %0d words", got.size()));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(32'h3f_fffa + i)), $sformatf("window end word %0d", i));
+    end
+    settle();
+    check(count_kind(IN_READ_RELEASE, mark) == 0, "no release once the last word was taken");
 
     // One delayed read at a time
     $display("pci_target_tb: second read while one is held");

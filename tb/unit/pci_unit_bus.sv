@@ -347,6 +347,9 @@ module pci_unit_core
   int free_lag = 4;
   int returning[$];
   int read_delay = 6;
+  int pause_at = -1;
+  int pause_clocks = 0;
+  int pushed = 0;
   bit stream_active = 0;
   bit stream_release = 0;
   bit [23:2] stream_addr;
@@ -422,8 +425,9 @@ module pci_unit_core
           stream_release = 0;
           stream_reg = head.kind == IN_REG_READ;
           stream_addr = head.addr;
-          stream_left = stream_reg ? 1 : 8 - int'(head.addr[4:2]) + 8 * int'(head.data[1:0]);
+          stream_left = stream_reg ? 1 : head.data[0] ? 32'h40_0000 - int'(head.addr) : 8 - int'(head.addr[4:2]);
           stream_wait = read_delay;
+          pushed = 0;
           streams++;
         end
         IN_READ_RELEASE: stream_release = 1;
@@ -431,15 +435,19 @@ module pci_unit_core
       endcase
     end
 
-    // stream one word a clock once the data is there
+    // stream one word a clock once the data is there, with one pause if
+    // the bench asks for it
     if (stream_active && stream_wait > 0) begin
       stream_wait--;
+    end else if (stream_active && pushed == pause_at && pause_clocks > 0 && !stream_release) begin
+      pause_clocks--;
     end else if (stream_active && read_fifo.size() < RD_DEPTH) begin
       word.last = stream_left == 1 || stream_release;
       word.error = 1'b0;
       word.data = stream_reg ? (registers.exists(stream_addr[11:2]) ? registers[stream_addr[11:2]] : 32'h0)
                              : read_word(stream_addr);
       read_fifo.push_back(word);
+      pushed++;
       stream_addr++;
       stream_left--;
       if (word.last) begin
@@ -517,6 +525,7 @@ module pci_unit_master #(
   int bad_data_phase = -1;
   int irdy_wait[int];
   int first_irdy_delay = 0;
+  bit vary_enables = 0;
 
   // results
   int errors = 0;
@@ -525,6 +534,9 @@ module pci_unit_master #(
   int disconnects = 0;
   int perr_seen = 0;
   int last_result;
+  longint done_edges[$];
+  longint stop_edge;
+  int target_waits = 0;
 
   // samples at each edge
   longint edge_number = 0;
@@ -626,10 +638,17 @@ module pci_unit_master #(
     int waits;
     bit bad;
     bit [31:0] driven;
+    bit ready_held;
+    logic [31:0] held_ad;
+    bit held_stop;
+    int target_idle;
 
     write = command[0];
     transferred = 0;
     read_data.delete();
+    done_edges.delete();
+    stop_edge = 0;
+    target_waits = 0;
     last_result = DONE;
 
     // arbitration: grant sampled with the bus idle
@@ -677,6 +696,8 @@ module pci_unit_master #(
     devsel_seen = 0;
     stop_seen = 0;
     clocks = 0;
+    ready_held = 0;
+    target_idle = 0;
 
     forever begin
       bit done_here;
@@ -698,6 +719,26 @@ module pci_unit_master #(
       end
       if (stop_seen && s_stop !== 1'b0) begin
         fail("STOP# deasserted before the end of the transaction");
+      end
+
+      // a target that was ready while IRDY# was not holds TRDY#, STOP# and read data
+      if (ready_held && (s_trdy !== 1'b0 || s_stop !== held_stop || !write && s_ad !== held_ad)) begin
+        fail($sformatf("TRDY# %b STOP# %b AD %08h changed during a master wait state, held %b %08h",
+                       s_trdy, s_stop, s_ad, held_stop, held_ad));
+      end
+      ready_held = s_trdy === 1'b0 && s_irdy === 1'b1;
+      held_ad = s_ad;
+      held_stop = s_stop;
+
+      // subsequent data phases within eight clocks, counted for the bench
+      if (transferred > 0 && s_trdy !== 1'b0 && s_stop !== 1'b0) begin
+        target_idle++;
+        if (s_irdy === 1'b0) begin
+          target_waits++;
+        end
+        if (target_idle == 8) begin
+          fail("no TRDY# or STOP# within eight clocks of the last data phase");
+        end
       end
 
       // master abort
@@ -733,7 +774,11 @@ module pci_unit_master #(
       end
 
       done_here = s_irdy === 1'b0 && s_trdy === 1'b0;
+      if (s_irdy === 1'b0 && (s_trdy === 1'b0 || s_stop === 1'b0)) begin
+        target_idle = 0;
+      end
       if (done_here) begin
+        done_edges.push_back(edge_number);
         if (write) begin
           expected_perr[edge_number + 2] = bad;
         end else begin
@@ -741,6 +786,9 @@ module pci_unit_master #(
           expected_par[edge_number + 1] = parity(s_ad, s_cbe);
         end
         transferred++;
+      end
+      if (s_stop === 1'b0 && s_irdy === 1'b0 && s_trdy !== 1'b0 && stop_edge == 0) begin
+        stop_edge = edge_number;
       end
       if (s_stop === 1'b0) begin
         stop_seen = 1;
@@ -767,6 +815,8 @@ module pci_unit_master #(
         if (write) begin
           driven = write_data[phase];
           ad_out = driven;
+        end else if (vary_enables) begin
+          cbe_out = 4'(phase);
         end
         waits = irdy_wait.exists(phase) ? irdy_wait[phase] : 0;
       end else if (s_irdy === 1'b1 && waits > 0) begin
