@@ -7,6 +7,8 @@ module pci_bus_bad;
   logic [4:0] asserted = 0;
   logic [3:0] cbe_out = 0;
   logic cbe_oe = 0;
+  logic [31:0] ad_out = 0;
+  logic ad_oe = 0;
   int mismatches = 0;
   int cases = 0;
 
@@ -26,6 +28,7 @@ module pci_bus_bad;
   assign trdy_n = asserted[1] ? 1'b0 : 1'bz;
   assign stop_n = asserted[0] ? 1'b0 : 1'bz;
   assign cbe_n = cbe_oe ? cbe_out : 4'bz;
+  assign ad = ad_oe ? ad_out : 32'bz;
 
   pci_bus bus (
     .ad(ad), .cbe_n(cbe_n), .par(par), .frame_n(frame_n), .irdy_n(irdy_n),
@@ -33,13 +36,13 @@ module pci_bus_bad;
   );
 
   pci_protocol_checker monitor (
-    .clk(clk), .rst_n(rst_n), .cbe_n(cbe_n), .frame_n(frame_n), .irdy_n(irdy_n),
+    .clk(clk), .rst_n(rst_n), .ad(ad), .cbe_n(cbe_n), .frame_n(frame_n), .irdy_n(irdy_n),
     .trdy_n(trdy_n), .devsel_n(devsel_n), .stop_n(stop_n)
   );
 
   // held in reset, so that it sees no data phase
   pci_protocol_checker unused_monitor (
-    .clk(clk), .rst_n(1'b0), .cbe_n(cbe_n), .frame_n(frame_n), .irdy_n(irdy_n),
+    .clk(clk), .rst_n(1'b0), .ad(ad), .cbe_n(cbe_n), .frame_n(frame_n), .irdy_n(irdy_n),
     .trdy_n(trdy_n), .devsel_n(devsel_n), .stop_n(stop_n)
   );
 
@@ -47,8 +50,10 @@ module pci_bus_bad;
 
   // Play one sequence, a token per clock: A (address phase with the
   // command) or F, then I, D, T, S for IRDY#, DEVSEL#, TRDY#, STOP#, and
-  // '-' for a deasserted line. An empty rule means a legal sequence.
-  task automatic play(string name, string rule, bit [3:0] command, string clocks);
+  // '-' for a deasserted line. An empty rule means a legal sequence. The
+  // optional data string gives AD for each clock as one hex digit repeated,
+  // or '-' where nothing drives it.
+  task automatic play(string name, string rule, bit [3:0] command, string clocks, string data = "");
     string fired = "";
     bit as_expected;
     @(posedge clk);
@@ -65,11 +70,14 @@ module pci_bus_bad;
       asserted = {token[0] != "-", token[1] != "-", token[2] != "-", token[3] != "-", token[4] != "-"};
       cbe_oe = 1;
       cbe_out = token[0] == "A" ? command : 4'h0;
+      ad_oe = k / 6 < data.len() && data[k / 6] != "-";
+      ad_out = ad_oe ? {8{4'(data.substr(k / 6, k / 6).atohex())}} : 32'h0;
       @(posedge clk);
       #3;
     end
     asserted = 0;
     cbe_oe = 0;
+    ad_oe = 0;
     repeat (3) @(posedge clk);
     foreach (monitor.violations[r])
       fired = {fired, " ", r};
@@ -97,6 +105,10 @@ module pci_bus_bad;
     play("master abort", "", READ, "A---- -I--- -I--- -I--- -I--- -I--- -----");
     play("fast back-to-back", "", WRITE, "A---- -I--- -ID-- -IDT- A---- -I--- -ID-- -IDT- -----");
     play("STOP# during a master wait", "", WRITE, "A---- FI--- FID-- FIDT- F-D-S -ID-S -----");
+    play("read phases on consecutive clocks", "", READ, "A---- FI--- FIDT- FIDT- FIDT- -IDT- -----", "0-1234-");
+    play("read data held in a master wait", "", READ, "A---- FI--- FIDT- F-DT- F-DT- FIDT- -IDT- -----", "0-12223-");
+    play("STOP# on the eighth clock", "", READ,
+         "A---- FI--- FIDT- FID-- FID-- FID-- FID-- FID-- FID-- FID-- FID-S -ID-S -----", "0-1222222222-");
 
     // one broken rule each
     play("TRDY# dropped during a master wait", "hold", READ, "A---- FI--- FID-- FIDT- F-DT- FID-- FIDT- -IDT- -----");
@@ -113,6 +125,10 @@ module pci_bus_bad;
     play("IRDY# kept after the last phase", "master release", WRITE, "A---- -I--- -ID-- -IDT- -I--- -----");
     play("FRAME# kept with IRDY# after STOP#", "master stop", WRITE, "A---- FI--- FID-S FID-S -ID-S -----");
     play("master abort before decode ends", "master abort", WRITE, "A---- -I--- -----");
+    play("read data changed in a master wait", "read data hold", READ,
+         "A---- FI--- FIDT- F-DT- F-DT- FIDT- -IDT- -----", "0-12233-");
+    play("STOP# after the eighth clock", "target latency", READ,
+         "A---- FI--- FIDT- FID-- FID-- FID-- FID-- FID-- FID-- FID-- FID-- FID-S -ID-S -----", "0-12222222222-");
     play("IRDY# later than eight clocks", "latency", WRITE,
          "A---- F-D-- F-D-- F-D-- F-D-- F-D-- F-D-- F-D-- F-D-- F-D-- FIDT- -IDT- -----");
 
