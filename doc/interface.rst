@@ -149,10 +149,11 @@ and are then disconnected.
 
 Reads are delayed transactions. The first attempt is retried, and the
 bridge fetches the data. A repeat of the same command at the same address
-then bursts from the fetched data. The target asserts TRDY# for a word only
-once it has seen IRDY# asserted on a phase that has not completed, so each
-data phase is followed by two clocks without TRDY# and a burst with IRDY#
-held asserted takes one data phase in every three clocks.
+then bursts from the fetched data at one data phase per clock. The target
+asserts TRDY# with DEVSEL# once the first word has arrived, and at every
+edge where a read data phase completes it drives the next word on AD and
+keeps TRDY# asserted. While the master holds IRDY# deasserted, AD, TRDY#
+and STOP# do not change.
 
 .. list-table::
    :header-rows: 1
@@ -162,16 +163,39 @@ held asserted takes one data phase in every three clocks.
    * - Memory Read, Memory Read Line
      - from the start word to the end of its 32-byte line
    * - Memory Read Multiple
-     - from the start word to the end of the fourth line
+     - from the start word on, line after line, until the transaction ends or the memory window ends
    * - register read
      - one word
 
-The target disconnects after the last fetched word, and retries the repeat
-while the data has not arrived. The bridge holds one delayed read at a
-time, and retries every other read until that one completes, is released
-by a disconnect, or is discarded. A delayed read whose master does not
-repeat it within 2^15 PCI clocks is discarded and sets STATUS.DISCARD.
-Fetched data is a copy of memory as of the time of the fetch.
+Memory Read Multiple fetches ahead of the burst. The bridge holds at most
+three of its lines at a time: the line being transferred and two fetched
+ahead. It frees each line once its last word has gone to the target, and
+then fetches the next line. Lines already queued for SDRAM when the
+transaction ends still complete, each in one line time (240 ns), before the
+first line of the master's next read, so a larger bound would cost latency
+at the start of every burst. A smaller one would give wait states at every
+refresh or row change. The plan derives the bound.
+
+SDRAM delivers a row-hit line in exactly the time that PCI takes to
+transfer it, so the target inserts wait states (TRDY# deasserted with
+IRDY# asserted) only where the fetch falls behind, for example after a
+refresh. If the next word has not arrived by the seventh clock after the
+last completed data phase, the target asserts STOP#, so that the phase
+completes as a disconnect without data on the eighth clock.
+
+The target asserts STOP# with TRDY# on the last fetched word, and retries
+the repeat while the first word has not arrived. The bridge holds one
+delayed read at a time, and retries every other read until that one
+completes, is released by a disconnect or by the master's end, or is
+discarded. Fetched words that were not transferred are then dropped, and
+a line that was queued but not yet transferred is freed once SDRAM has
+filled it. A delayed read whose master does not repeat it within 2^15 PCI
+clocks is discarded and sets STATUS.DISCARD.
+
+Each fetched line is a copy of memory as of its fetch. A posted write that
+reaches a line after that line was fetched ends the fetched data before
+the line (the target disconnects after the previous word), unless the
+burst has already reached it. Lines fetched after the write include it.
 
 An address phase with a parity error is not claimed (DEVSEL# stays
 deasserted) and sets STATUS.PARITY_ERROR. A data phase of a write that the

@@ -275,6 +275,55 @@ parameters are registers with reset values for a 66 MHz part and take
 effect for later commands. After reset the scheduler waits 100 us,
 precharges all banks, issues two refreshes and loads the mode register.
 
+Read prefetch
+-------------
+
+A repeat of a delayed read bursts at one data phase per clock. The PCI
+target keeps the next word in a holding register beside the AD register,
+and FRAME# and IRDY# at the pads only select between holding and
+advancing: the AD load, the pop of the crossing FIFO, and TRDY#, STOP#
+and DEVSEL# for the next edge. Every other decision uses registered bus
+values. A phase that completes without a next word leaves TRDY#
+deasserted, and a word that arrives later is driven at once. After seven
+clocks without one the target asserts STOP#, so that the phase completes
+on the eighth clock as PCI's subsequent latency rule asks.
+
+Memory Read Multiple streams line after line. ``bufmgr`` holds at most
+``STREAM_LINES`` buffer lines of the stream, set to 3 (the line being
+sent and two ahead). A line takes 240 ns both on the bus and from SDRAM
+at a row hit, so the stream never gains on the bus once it has started,
+and each loss of SDRAM time lowers its lead for the rest of the burst.
+The lead at the start of a burst is the words queued between the bank
+and the pads, 4 in ``bufmgr``, 8 in the crossing FIFO and 1 in the
+holding register (13 words, 390 ns), plus the lines ahead, less the time
+from freeing a line to the end of the next line's fill beyond its 240 ns
+(about 15 core cycles for allocation, snoop and queue entry and 8 for the
+first command and CAS latency, so about 170 ns, an estimate). The losses
+in a burst of 64 data phases (1.9 us) are at most one refresh (tRP, tRFC
+and tRCD at their reset values, 9 SDRAM clocks or 135 ns), a row change
+that is not hidden (60 ns) and a line of processor traffic in the queue
+(240 ns), 435 ns in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STREAM_LINES``
+     - lead at the start of a burst
+     - SDRAM time spent on lines not taken at the end of a burst
+   * - 2
+     - 390 + 240 - 170 = 460 ns
+     - up to 240 ns
+   * - 3
+     - 390 + 480 - 170 = 700 ns
+     - up to 480 ns
+   * - 4
+     - 390 + 720 - 170 = 940 ns
+     - up to 720 ns
+
+Two lines leave 25 ns over the losses above, three leave a line time to
+spare, and four only lengthen the time after a disconnect in which the
+lines already queued must complete before the next read's first line.
+
 Coherence and ordering
 ----------------------
 

@@ -86,7 +86,7 @@ that no later message passes an earlier posted write.
      - one data phase to the register window: ``addr[11:2]``, ``byte_en``, ``data``
    * - ``IN_MEM_READ``
      - target
-     - a delayed read: start word ``addr``, ``byte_en``, and ``data[1:0]`` lines to fetch minus one (0 for Memory Read and Memory Read Line, 3 for Memory Read Multiple)
+     - a delayed read: start word ``addr``, ``byte_en``, and ``data[0]`` set for Memory Read Multiple, whose stream continues past its first line
    * - ``IN_REG_READ``
      - target
      - a delayed read of one register, ``addr[11:2]``
@@ -98,12 +98,25 @@ that no later message passes an earlier posted write.
      - end of every processor access to PCI: ``last`` set for a read, with its ``data``, and clear for a write; ``error`` on master or target abort
 
 For each ``IN_MEM_READ`` or ``IN_REG_READ``, ``bufmgr`` pushes one stream
-of ``rd_msg_t`` words, from the start word to the end of the last fetched
-line, that ends with ``last``. When an ``IN_READ_RELEASE`` arrives before
-that, ``bufmgr`` ends the stream as soon as it can with a word marked
-``last`` (its data is not used). The target sends ``IN_READ_RELEASE`` only
-when it has not yet popped ``last``, and after it, pops and drops words up
-to and including ``last``.
+of ``rd_msg_t`` words that ends with ``last``. A register read streams one
+word, and a memory read without ``data[0]`` runs from the start word to the
+end of its line. With ``data[0]`` the stream runs on, line after line, until
+the last line of the memory window or a cut. ``bufmgr`` holds at most
+``STREAM_LINES`` (3) buffer lines for it, allocates, snoops and queues the
+next line once a line's last word is read from its bank, and allocates in
+turn with the posted lines, so that a line allocated after a posted line is
+queued after it. A posted line that is queued after a line of the stream
+that the stream has not reached cuts the stream: its last word is then the
+last word of the line before, and the lines from the cut on are dropped,
+or freed after their fill when already queued.
+
+When an ``IN_READ_RELEASE`` arrives before the last word, ``bufmgr`` ends
+the stream as soon as it can with a word marked ``last`` (its data is not
+used) and drops its lines in the same way. The target sends
+``IN_READ_RELEASE`` only when it has not yet popped ``last``, and after it,
+pops and drops words up to and including ``last``. The target pops one word
+ahead into a holding register beside the AD register, and a word in that
+register counts as popped.
 
 Processor and caches
 --------------------

@@ -27,11 +27,13 @@ specification decide, and the mutant count, which this draw cannot reach.
 
 The RTL was frozen at commit `d2f7823`. From there on, an RTL change names
 in its commit message the report, review or failing test that calls for it.
-Two have followed, `618de1f` and `1307918`: the PCI target now holds its
-TRDY# and STOP# through a master's wait states and releases the bus in the
-clock after the last data phase, and the bridge's master releases IRDY# in
-time (findings 3.1 to 3.3 of `doc/design_review.rst`). A read burst of
-fetched data now takes one data phase in three clocks instead of two in three.
+Two followed, `618de1f` and `1307918`: the PCI target holds its TRDY#
+and STOP# through a master's wait states and releases the bus in the clock
+after the last data phase, and the bridge's master releases IRDY# in time
+(findings 3.1 to 3.3 of `doc/design_review.rst`). A third came after the
+board model was corrected: a read burst of fetched data takes one data
+phase per clock, and Memory Read Multiple fetches line after line while
+its burst continues.
 The chip is one level, so sign-off's timing of the routed chip is its flat
 timing.
 
