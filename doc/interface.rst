@@ -168,13 +168,13 @@ and STOP# do not change.
      - one word
 
 Memory Read Multiple fetches ahead of the burst. The bridge holds at most
-three of its lines at a time: the line being transferred and two fetched
+two of its lines at a time: the line being transferred and one fetched
 ahead. It frees each line once its last word has gone to the target, and
-then fetches the next line. Lines already queued for SDRAM when the
-transaction ends still complete, each in one line time (240 ns), before the
+then fetches the next line. A line already queued for SDRAM when the
+transaction ends still completes, in one line time (240 ns), before the
 first line of the master's next read, so a larger bound would cost latency
-at the start of every burst. A smaller one would give wait states at every
-refresh or row change. The plan derives the bound.
+at the start of every burst. A bound of one line would give wait states at
+every refresh or row change. The plan derives the bound.
 
 SDRAM delivers a row-hit line in exactly the time that PCI takes to
 transfer it, so the target inserts wait states (TRDY# deasserted with

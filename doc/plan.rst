@@ -289,19 +289,20 @@ clocks without one the target asserts STOP#, so that the phase completes
 on the eighth clock as PCI's subsequent latency rule asks.
 
 Memory Read Multiple streams line after line. ``bufmgr`` holds at most
-``STREAM_LINES`` buffer lines of the stream, set to 3 (the line being
-sent and two ahead). A line takes 240 ns both on the bus and from SDRAM
+``STREAM_LINES`` buffer lines of the stream, set to 2 (the line being
+sent and one ahead). A line takes 240 ns both on the bus and from SDRAM
 at a row hit, so the stream never gains on the bus once it has started,
 and each loss of SDRAM time lowers its lead for the rest of the burst.
-The lead at the start of a burst is the words queued between the bank
-and the pads, 4 in ``bufmgr``, 8 in the crossing FIFO and 1 in the
-holding register (13 words, 390 ns), plus the lines ahead, less the time
-from freeing a line to the end of the next line's fill beyond its 240 ns
-(about 15 core cycles for allocation, snoop and queue entry and 8 for the
-first command and CAS latency, so about 170 ns, an estimate). The losses
-in a burst of 64 data phases (1.9 us) are at most one refresh (tRP, tRFC
-and tRCD at their reset values, 9 SDRAM clocks or 135 ns), a row change
-that is not hidden (60 ns) and a line of processor traffic in the queue
+Each word is sent as soon as its fill has written it. The lead at the
+start of a burst is then the words queued between the bank and the pads
+(4 in ``bufmgr``, 8 in the crossing FIFO and 1 in the holding register, so
+13 words or 390 ns) plus the lines ahead, less the time from freeing a
+line to the first word of the next line in its bank. That time is about
+15 core cycles for allocation, snoop and queue entry and 8 for the first
+command and CAS latency, so about 170 ns (an estimate). The losses in a
+burst of 64 data phases (1.9 us) are at most one refresh (tRP, tRFC and
+tRCD at their reset values, 9 SDRAM clocks or 135 ns), a row change that
+is not hidden (60 ns) and a line of processor traffic in the queue
 (240 ns), 435 ns in all.
 
 .. list-table::
@@ -320,9 +321,12 @@ that is not hidden (60 ns) and a line of processor traffic in the queue
      - 390 + 720 - 170 = 940 ns
      - up to 720 ns
 
-Two lines leave 25 ns over the losses above, three leave a line time to
-spare, and four only lengthen the time after a disconnect in which the
-lines already queued must complete before the next read's first line.
+Two lines cover the losses above with 25 ns to spare. A third line would
+add a line time of lead, but a master that reads a long region in bursts
+ends every burst with its lines ahead still queued, and the next read's
+first line then waits behind them, up to 480 ns instead of 240 ns. Between
+bursts the bridge has no means to keep those lines, because a delayed read
+ends with its transaction.
 
 Coherence and ordering
 ----------------------

@@ -102,10 +102,11 @@ of ``rd_msg_t`` words that ends with ``last``. A register read streams one
 word, and a memory read without ``data[0]`` runs from the start word to the
 end of its line. With ``data[0]`` the stream runs on, line after line, until
 the last line of the memory window or a cut. ``bufmgr`` holds at most
-``STREAM_LINES`` (3) buffer lines for it, allocates, snoops and queues the
+``STREAM_LINES`` (2) buffer lines for it, allocates, snoops and queues the
 next line once a line's last word is read from its bank, and allocates in
 turn with the posted lines, so that a line allocated after a posted line is
-queued after it. A posted line that is queued after a line of the stream
+queued after it. Each word is read from its bank as soon as its fill has
+written it. A posted line that is queued after a line of the stream
 that the stream has not reached cuts the stream: its last word is then the
 last word of the line before, and the lines from the cut on are dropped,
 or freed after their fill when already queued.
@@ -114,9 +115,11 @@ When an ``IN_READ_RELEASE`` arrives before the last word, ``bufmgr`` ends
 the stream as soon as it can with a word marked ``last`` (its data is not
 used) and drops its lines in the same way. The target sends
 ``IN_READ_RELEASE`` only when it has not yet popped ``last``, and after it,
-pops and drops words up to and including ``last``. The target pops one word
-ahead into a holding register beside the AD register, and a word in that
-register counts as popped.
+pops and drops words up to and including ``last``. The next
+``IN_MEM_READ`` may follow the release while those words are still being
+dropped, because its stream starts only after the old one's ``last``. The
+target pops one word ahead into a holding register beside the AD register,
+and a word in that register counts as popped.
 
 Processor and caches
 --------------------

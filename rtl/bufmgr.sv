@@ -92,7 +92,7 @@ module bufmgr
 
   // Lines that a Memory Read Multiple stream owns at once: the line being
   // sent and those fetched ahead of it
-  localparam int STREAM_LINES = 3;
+  localparam int STREAM_LINES = 2;
 
   // Port p owns bank (p + turn). Fills take the fourth port, so that they never wait for a fetch.
   localparam logic [1:0] PORT_PCI = 2'd0;
@@ -587,6 +587,9 @@ module bufmgr
   logic cpu_valid;
   logic [LINE_W-1:0] cpu_buf;
   logic [FILL_SLOTS-1:0] fill_valid;
+  logic [LINE_W-1:0] fill_buf;
+  logic [2:0] fill_word;
+  logic fill_fire;
   logic fill_free_any;
   logic [1:0] fill_free_slot;
   logic fill_alloc;
@@ -707,7 +710,7 @@ module bufmgr
   logic [1:0] stream_alloc;
   logic [3:0][LINE_W-1:0] stream_buf;
   logic [3:0][23:5] stream_addr;
-  logic [3:0] stream_filled;
+  logic [3:0][7:0] stream_filled;
   logic [3:0] stream_queued;
   logic [3:0] stream_own;
   logic [3:0] stream_done;
@@ -814,7 +817,7 @@ module bufmgr
 
   assign stream_stop = stream_released | stream_dropped | stream_finished;
   assign stream_issue = (stream_state == STREAM_ACTIVE) & ~stream_stop & ~cut_valid & ~pci_down
-                        & stream_live[stream_line] & stream_filled[stream_line] & out_credit
+                        & stream_live[stream_line] & stream_filled[stream_line][stream_word] & out_credit
                         & (stream_word[1:0] == owned_pci) & ~post_fire;
   assign stream_step_line = (stream_word == 3'd7);
   assign stream_last = stream_step_line & ~stream_more & ((stream_live & ~stream_current) == '0);
@@ -929,7 +932,8 @@ module bufmgr
     end
   end
 
-  // track each line from allocation until the stream lets it go
+  // Track each line from allocation until the stream lets it go. A word
+  // can be sent once its fill has written it to the bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_buf <= '0;
@@ -948,7 +952,7 @@ module bufmgr
           stream_addr[i] <= stream_next;
           stream_own[i] <= 1'b1;
           stream_done[i] <= 1'b0;
-          stream_filled[i] <= 1'b0;
+          stream_filled[i] <= '0;
           stream_queued[i] <= 1'b0;
           stream_slot[i] <= pending_tail;
           stream_pending[i] <= 1'b1;
@@ -967,13 +971,13 @@ module bufmgr
           if (stream_clear_event & (stream_clear_index == 2'(i))) begin
             stream_own[i] <= 1'b0;
           end
-          if (fill_done_event & (fill_done_line == stream_buf[i])) begin
-            stream_filled[i] <= 1'b1;
+          if (fill_fire & (fill_buf == stream_buf[i])) begin
+            stream_filled[i][fill_word] <= 1'b1;
           end
           if (snoop_accepted & ~snoop_posted & (snoop_buf == stream_buf[i])) begin
             stream_queued[i] <= 1'b1;
             if (snoop_was_dirty) begin
-              stream_filled[i] <= 1'b1;
+              stream_filled[i] <= '1;
             end
           end
         end
@@ -1283,10 +1287,7 @@ module bufmgr
   end
 
   logic fill_hold;
-  logic [LINE_W-1:0] fill_buf;
-  logic [2:0] fill_word;
   logic [31:0] fill_data;
-  logic fill_fire;
   logic fill_take;
   logic fill_clk;
   logic [LINE_W-1:0] fill_slot_line [FILL_SLOTS];

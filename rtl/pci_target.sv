@@ -253,7 +253,9 @@ module pci_target
               state_next = T_STOP;
             end
           end else begin
-            request_push = !delayed_valid_q && !draining_q && !release_q
+            // A new read may follow a release while the old stream still
+            // drains, since its words come after the old one's last.
+            request_push = !delayed_valid_q && !release_q
                         && !close_q && !master_pending && in_free != 5'd0;
             out_stop = 1'b1;
             state_next = T_STOP;

@@ -253,9 +253,9 @@ module bufmgr_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // lines held by the read stream, three at most
+  // lines held by the read stream, two at most
 
-  localparam int STREAM_LINES = 3;
+  localparam int STREAM_LINES = 2;
   int stream_peak = 0;
 
   always @(posedge clk) begin
@@ -934,11 +934,11 @@ module bufmgr_tb;
     rd_ready = 1'b0;
     send(IN_MEM_READ, 8 * 19'h00200, 32'h1);
     idle(200);
-    post_burst(8 * 19'h00202, 8, 32'h7700_0000);
+    post_burst(8 * 19'h00201, 8, 32'h7700_0000);
     idle(60);
     rd_ready = 1'b1;
-    wait_stream(16);
-    check_stream("cut stream", 8 * 19'h00200, 16);
+    wait_stream(8);
+    check_stream("cut stream", 8 * 19'h00200, 8);
     settle("cut stream");
     check_memory("cut stream", 8 * 19'h00200, 32);
 

@@ -127,6 +127,15 @@ module pci_target_tb
 
   assign req_n[1] = 1'b1;
 
+  // Count delayed reads pushed while the last stream still drains
+  int requests_draining = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && in_push && in_msg.kind == IN_MEM_READ && u_bus.u_pci_target.draining_q) begin
+      requests_draining++;
+    end
+  end
+
   // Count status pulses
   always @(posedge clk) begin
     if (evt_parity && rst_n) begin
@@ -363,6 +372,21 @@ module pci_target_tb
     check(count_kind(IN_READ_RELEASE, mark) == 1, "release after an early end");
     u_master.idle(40);
     check(!u_core.stream_active && u_core.read_fifo.size() == 0, "stream drained to its last word");
+
+    // The next read is requested while the released stream still drains
+    $display("pci_target_tb: read requested behind a draining stream");
+    mark = u_core.received.size();
+    u_master.read(32'h0000_0040, 4'b1100, 3, got, 100);
+    u_master.attempt(32'h0000_0080, 4'b1100, 4, none, 4'h0, transferred, got);
+    check(u_master.last_result == RETRY && count_kind(IN_MEM_READ, mark) == 2 && requests_draining == 1,
+          $sformatf("second read pushed during the drain: %0d requests, %0d while draining",
+                    count_kind(IN_MEM_READ, mark), requests_draining));
+    u_master.read(32'h0000_0080, 4'b1100, 4, got, 100);
+    check(got.size() == 4, $sformatf("read after the drain: %0d words", got.size()));
+    for (int i = 0; i < got.size(); i++) begin
+      check(got[i] == u_core.read_word(22'(32'h20 + i)), $sformatf("word %0d after the drain", i));
+    end
+    settle();
 
     // Master wait states inside a read burst
     $display("pci_target_tb: read with master wait states");

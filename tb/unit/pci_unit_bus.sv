@@ -413,7 +413,8 @@ module pci_unit_core
     while (returning.size() != 0 && returning[0] <= 0) begin
       void'(returning.pop_front());
     end
-    if (drain && inbound.size() != 0) begin
+    // a read waits at the head until the stream before it has ended
+    if (drain && inbound.size() != 0 && !(stream_active && inbound[0].kind inside {IN_MEM_READ, IN_REG_READ})) begin
       head = inbound.pop_front();
       returning.push_back(free_lag);
       received.push_back(head);
