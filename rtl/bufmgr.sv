@@ -736,6 +736,7 @@ module bufmgr
   logic stream_quiet;
   logic stream_alloc_done;
   logic alloc_ahead;
+  logic ahead_room;
   logic cut_valid;
   logic [1:0] cut_line;
   logic [1:0] cut_distance;
@@ -772,13 +773,25 @@ module bufmgr
 
   // Allocate the first line while the read message waits at the head, so
   // that no later message passes it. Further lines of a Memory Read
-  // Multiple follow one at a time as lines are sent, and give way to posted
-  // lines. The next line address is counted in a register, which keeps a
-  // line adder out of the allocation decision and the pending entry.
+  // Multiple follow one at a time as lines are sent. They give way to a
+  // posted line while one is open or a write waits at the head, which keeps
+  // the slow line compare of the posted side out of this decision, and
+  // their room in the stream is registered. A room one cycle old is safe,
+  // because no line is allocated in the cycle after an allocation. The
+  // next line address is counted in a register, which keeps a line adder
+  // out of the allocation decision and the pending entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_room <= 1'b0;
+    end else begin
+      ahead_room <= (stream_state == STREAM_ACTIVE) & stream_more & ~cut_apply
+                    & (stream_owned < 3'(STREAM_LINES)) & ~stream_own[stream_alloc];
+    end
+  end
+
   assign stream_alloc_done = (stream_state == STREAM_ALLOC) & (alloc_read | pci_down);
-  assign alloc_ahead = (stream_state == STREAM_ACTIVE) & stream_more & ~stream_stop & ~cut_valid
-                       & (stream_owned < 3'(STREAM_LINES)) & ~stream_own[stream_alloc]
-                       & ~alloc_posted & ~close_line;
+  assign alloc_ahead = ahead_room & (stream_state == STREAM_ACTIVE) & ~stream_stop & ~cut_valid
+                       & ~cur_open & ~head_mem_write;
   assign alloc_read = ((stream_state == STREAM_ALLOC) | alloc_ahead) & ~pci_down & pending_space & pool_ok;
 
   // A posted line queued after a line of the stream ends the stream before

@@ -108,11 +108,12 @@ module pci_target
   logic last_popped_q;
   logic read_end;
 
-  // next read word, held beside the AD register
-  logic hold_valid_q;
-  logic hold_last_q;
-  logic [31:0] hold_data_q;
-  logic hold_clk;
+  // next read words, held beside the AD register
+  logic [1:0] hold_count_q;
+  logic hold_head_q;
+  logic hold_tail;
+  logic [1:0] hold_last_q;
+  logic [1:0][31:0] hold_data_q;
   logic hold_fill;
   logic fill_enable;
   logic [2:0] wait_q;
@@ -204,8 +205,8 @@ module pci_target
 
   // The held word goes on AD next. It is the last of the transaction when
   // it ends the stream, the window or a burst in another order.
-  assign word_ready = hold_valid_q && !core_down;
-  assign word_final = hold_last_q || !reg_q && addr_q == WINDOW_END
+  assign word_ready = hold_count_q != 2'd0 && !core_down;
+  assign word_final = hold_last_q[hold_head_q] || !reg_q && addr_q == WINDOW_END
                    || order_q != 2'b00;
 
   always_comb begin
@@ -324,7 +325,7 @@ module pci_target
   assign stop_n = !out_stop;
   assign ad_drive = claim && !write_q;
   assign ad_load = read_load;
-  assign ad = hold_data_q;
+  assign ad = hold_data_q[hold_head_q];
 
   // Address of the next posted phase or the next read word
   assign addr_next = addr_q + 22'(write_xfer);
@@ -428,39 +429,56 @@ module pci_target
     end
   end
 
-  // Keep the next stream word beside the AD register, refilled from the
-  // read FIFO as the held word goes out
+  // Keep the next two stream words beside the AD register. The read FIFO
+  // is popped whenever a place is free, so that its pointers see registers
+  // only and the pads reach no further than the choice of the head word.
   assign read_end = state_q == T_FLOAT && popped_q || expire;
   assign fill_enable = delayed_valid_q && !draining_q && !read_end && !core_down;
-  assign hold_fill = fill_enable && rd_valid && (!hold_valid_q || read_load);
+  assign hold_fill = fill_enable && rd_valid && hold_count_q != 2'd2;
+  assign hold_tail = hold_head_q ^ hold_count_q[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid_q <= 1'b0;
+      hold_count_q <= 2'd0;
+      hold_head_q <= 1'b0;
     end else if (core_down || read_end) begin
-      hold_valid_q <= 1'b0;
-    end else if (hold_fill) begin
-      hold_valid_q <= 1'b1;
-    end else if (read_load) begin
-      hold_valid_q <= 1'b0;
+      hold_count_q <= 2'd0;
+    end else begin
+      hold_count_q <= hold_count_q + 2'(hold_fill) - 2'(read_load);
+      if (read_load) begin
+        hold_head_q <= !hold_head_q;
+      end
     end
   end
 
-  clock_gate u_hold_gate (
-    .clk(clk),
-    .enable(hold_fill),
-    .test_enable(test_mode),
-    .gclk(hold_clk)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_hold
+    logic slot_load;
+    logic slot_clk;
 
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_last_q <= 1'b0;
-      hold_data_q <= '0;
-    end else begin
-      hold_last_q <= rd_msg.last;
-      hold_data_q <= rd_msg.data;
+    assign slot_load = hold_fill && hold_tail == 1'(slot);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_load),
+      .test_enable(test_mode),
+      .gclk(slot_clk)
+    );
+
+    logic slot_last;
+    logic [31:0] slot_data;
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_last <= 1'b0;
+        slot_data <= '0;
+      end else begin
+        slot_last <= rd_msg.last;
+        slot_data <= rd_msg.data;
+      end
     end
+
+    assign hold_last_q[slot] = slot_last;
+    assign hold_data_q[slot] = slot_data;
   end
 
   // Count the clocks of a read burst without TRDY#
