@@ -215,7 +215,7 @@ PCI interface findings
    * - 3.1
      - In a read burst of fetched data, a master deasserts IRDY# right after a completed data phase. The target sees IRDY# one clock late, has already asserted TRDY# for the next word, and deasserts TRDY# for one clock before that phase completes, which PCI does not allow. In a write burst the target likewise trades TRDY# for STOP# during a master's wait once the buffer runs short.
      - moderate
-     - IRDY# at the pad holds an asserted TRDY# or STOP#, and for reads the word on AD, until the phase completes. The next read word waits in a holding register beside the AD register, so that the pad only selects between holding and advancing. An earlier fix gave TRDY# only once IRDY# was seen, one data phase in three clocks, because the pad paths into the AD register's clock gate and the read stream's pointer missed setup under the earlier board model, which has since been corrected.
+     - IRDY# at the pad holds an asserted TRDY# or STOP#, and for reads the word on AD, until the phase completes. The next read words wait in two holding registers beside the AD register, so that the pad only selects between holding and advancing, and the read FIFO's pointer sees registers only. An earlier fix gave TRDY# only once IRDY# was seen, one data phase in three clocks, because the pad paths into the AD register's clock gate and the read stream's pointer missed setup under the earlier board model, which has since been corrected.
      - bench bus protocol checker (its read data hold and target latency rules), ``pci_target_tb``, master wait states in every run but ``workload`` and ``refill``
    * - 3.2
      - A master ends a transaction without a wait state: FRAME# is deasserted in the clock where IRDY# meets TRDY#. The target sees FRAME# one clock late and keeps DEVSEL# and TRDY# asserted for one clock after the last data phase, in every such write and read, where PCI asks for them to be deasserted.

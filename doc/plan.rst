@@ -279,10 +279,11 @@ Read prefetch
 -------------
 
 A repeat of a delayed read bursts at one data phase per clock. The PCI
-target keeps the next word in a holding register beside the AD register,
-and FRAME# and IRDY# at the pads only select between holding and
-advancing: the AD load, the pop of the crossing FIFO, and TRDY#, STOP#
-and DEVSEL# for the next edge. Every other decision uses registered bus
+target keeps the next two words in holding registers beside the AD
+register and pops the crossing FIFO whenever one is free. FRAME# and IRDY#
+at the pads only select between holding and advancing: the AD load, the
+head of the holding registers, and TRDY#, STOP# and DEVSEL# for the next
+edge. Every other decision, and the FIFO's pointers, use registered
 values. A phase that completes without a next word leaves TRDY#
 deasserted, and a word that arrives later is driven at once. After seven
 clocks without one the target asserts STOP#, so that the phase completes
@@ -295,8 +296,8 @@ at a row hit, so the stream never gains on the bus once it has started,
 and each loss of SDRAM time lowers its lead for the rest of the burst.
 Each word is sent as soon as its fill has written it. The lead at the
 start of a burst is then the words queued between the bank and the pads
-(4 in ``bufmgr``, 8 in the crossing FIFO and 1 in the holding register, so
-13 words or 390 ns) plus the lines ahead, less the time from freeing a
+(4 in ``bufmgr``, 8 in the crossing FIFO and 2 in the holding registers,
+so 14 words or 420 ns) plus the lines ahead, less the time from freeing a
 line to the first word of the next line in its bank. That time is about
 15 core cycles for allocation, snoop and queue entry and 8 for the first
 command and CAS latency, so about 170 ns (an estimate). The losses in a
@@ -312,16 +313,16 @@ is not hidden (60 ns) and a line of processor traffic in the queue
      - lead at the start of a burst
      - SDRAM time spent on lines not taken at the end of a burst
    * - 2
-     - 390 + 240 - 170 = 460 ns
+     - 420 + 240 - 170 = 490 ns
      - up to 240 ns
    * - 3
-     - 390 + 480 - 170 = 700 ns
+     - 420 + 480 - 170 = 730 ns
      - up to 480 ns
    * - 4
-     - 390 + 720 - 170 = 940 ns
+     - 420 + 720 - 170 = 970 ns
      - up to 720 ns
 
-Two lines cover the losses above with 25 ns to spare. A third line would
+Two lines cover the losses above with 55 ns to spare. A third line would
 add a line time of lead, but a master that reads a long region in bursts
 ends every burst with its lines ahead still queued, and the next read's
 first line then waits behind them, up to 480 ns instead of 240 ns. Between

@@ -118,8 +118,8 @@ used) and drops its lines in the same way. The target sends
 pops and drops words up to and including ``last``. The next
 ``IN_MEM_READ`` may follow the release while those words are still being
 dropped, because its stream starts only after the old one's ``last``. The
-target pops one word ahead into a holding register beside the AD register,
-and a word in that register counts as popped.
+target pops up to two words ahead into holding registers beside the AD
+register, and a word held there counts as popped.
 
 Processor and caches
 --------------------
