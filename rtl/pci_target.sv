@@ -183,8 +183,8 @@ module pci_target
   // after the last phase and a read burst moves one word a clock. A phase
   // with TRDY# asserted that IRDY# does not meet keeps AD, TRDY# and
   // STOP#, because PCI lets the target change nothing until it completes.
-  // The pads only select between prepared values: the AD load, the pop of
-  // the read FIFO, and TRDY#, STOP# and DEVSEL# for the next edge.
+  // The pads only select between prepared values: the AD load, the head of
+  // the held words, and TRDY#, STOP# and DEVSEL# for the next edge.
   assign in_phase = state_q == T_WRITE || state_q == T_READ || state_q == T_STOP;
   assign finish_now = !frame_now && irdy_now && (trdy_next || stop_next);
   assign hold_phase = trdy_next && !irdy_now;
