@@ -184,7 +184,11 @@ foreach edge {rise fall} {
 }
 set failures 0
 if {$measured == 0} {
-  puts "check_clock: FAIL, no clock pin has an arrival"
+  if {$missing > 0} {
+    puts "check_clock: FAIL, $missing clock pins have no arrival"
+  } else {
+    puts "check_clock: FAIL, no clock pin has an arrival"
+  }
   exit 1
 }
 set skew [expr {$latest - $earliest}]
