@@ -6,8 +6,13 @@ open_stage 9_cts propagated
 set_routing_layers -signal $route_layers -clock $route_layers
 set_routing_adjustments
 
-# Count the overflowed gcells that a congestion report lists
+# Count the overflowed gcells that a congestion report lists. The router
+# writes the report only when some gcell overflows, so a route that has
+# just finished without one leaves no file.
 proc overflow_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
   set handle [open $report]
   set count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
@@ -45,6 +50,7 @@ detailed_placement
 puts "PCI output enables delayed: $delayed"
 
 # Route, then repair setup and hold on the routes' parasitics
+file delete -force $build_dir/10_groute_first.rpt
 global_route -congestion_report_file $build_dir/10_groute_first.rpt -allow_congestion
 puts "overflowed gcells after the first route: [overflow_count $build_dir/10_groute_first.rpt]"
 estimate_parasitics -global_routing
@@ -56,9 +62,11 @@ detailed_placement
 check_placement
 
 # Route again over the repaired cells, then protect long nets from antennas
+file delete -force $build_dir/10_groute.rpt
 global_route -congestion_report_file $build_dir/10_groute.rpt -allow_congestion
 repair_antennas -ratio_margin $antenna_margin -iterations 5
 check_placement
+file delete -force $build_dir/10_groute.rpt
 global_route -congestion_report_file $build_dir/10_groute.rpt -allow_congestion
 set overflow [overflow_count $build_dir/10_groute.rpt]
 puts "overflowed gcells: $overflow"
