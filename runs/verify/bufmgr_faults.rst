@@ -100,8 +100,27 @@ the processor evicts dirty lines, so that one of them lands in a read line
 that has been filled but not yet sent. The entry stays with ``fails =
 "bench"``, so the faults check fails until the bench has such a case.
 
+On the read-burst RTL
+---------------------
+
+With the target bursting at one data phase per clock and Memory Read
+Multiple streaming line after line, all four patches still apply. The
+line release fault was run again with ``make bench`` on the RTL of
+``6570bed`` and the bench of ``83d1c55``, and three runs now fail:
+``random.1`` and ``random.2`` on data read over PCI, and ``read_stream``
+on a read with master wait states, whose stream lines are held while the
+burst waits and are now handed to the next allocation:
+
+.. code-block:: text
+
+   515184200 ERROR PCI region: PCI read at 000a410c returned e5880a43, expected e5a80a43
+   178641200 ERROR stream with master wait states: read at 00101adc returned b8bcb8bd, expected b8acb8ad
+
+``random.1`` and ``read_stream`` are among sign-off's runs, so the faults
+check is expected to catch all four on the next sign-off run.
+
 Not checked
 -----------
 
-The patches were applied to the current ``rtl/bufmgr.sv`` only. That they
-still apply after the read stream is changed was not checked.
+The three faults caught before were not run again on the read-burst RTL
+by hand; the sign-off run's faults check covers them.
