@@ -172,6 +172,92 @@ In cycle ``t`` the buffer port ``p`` owns bank ``(p + t) mod 4``, so the
 PCI, SDRAM and processor ports each move one word a cycle without
 conflict. PCI and SDRAM each need only one word every four core cycles.
 
+A macro's clock runs only in the cycles that access it. The wrapper's
+clock gate opens for a functional access (``men``) and for a memory test
+access to the macro that the test has selected (``bist_en`` and
+``bist_men``), and drives both ``A_CLK`` and ``A_BIST_CLK``. The kit's
+model takes its enables from the ``A_BIST_*`` pins while ``A_BIST_EN`` is
+high and from the functional pins otherwise, and does nothing at an edge
+where the selected memory enable is low. ``A_WEN`` and ``A_REN`` are
+therefore free while ``A_MEN`` is low, and the design leaves one of them
+high (the caches and buffer banks drive ``A_REN`` as the inverse of
+``A_WEN``). The test enables ``A_BIST_MEN``, ``A_BIST_WEN`` and
+``A_BIST_REN`` go to all ten macros at once and are free while
+``A_BIST_EN`` is low.
+
+At every rising core clock edge with ``test_mode`` low, from the first
+release of ``rst_n`` on, each of the ten macros is in one of these states,
+where a dash means that the pin is free. Both clock pins rise at that edge
+exactly when the state is an access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``A_BIST_EN``
+     - ``A_MEN``
+     - ``A_WEN``, ``A_REN``
+     - ``A_BIST_MEN``
+     - ``A_BIST_WEN``, ``A_BIST_REN``
+     - clock pins
+   * - idle
+     - 0
+     - 0
+     - --
+     - --
+     - --
+     - no rise
+   * - read
+     - 0
+     - 1
+     - 0, 1
+     - --
+     - --
+     - rise
+   * - write
+     - 0
+     - 1
+     - 1, 0
+     - --
+     - --
+     - rise
+   * - selected for test, idle
+     - 1
+     - 0
+     - --
+     - 0
+     - --
+     - no rise
+   * - test read
+     - 1
+     - 0
+     - --
+     - 1
+     - 0, 1
+     - rise
+   * - test write
+     - 1
+     - 0
+     - --
+     - 1
+     - 1, 0
+     - rise
+
+The model would take ``A_WEN`` and ``A_REN`` both high as a write-through
+and both low as a clocked access that does nothing, and neither is used.
+Start the memory test only while the processor is held or halted and no
+PCI memory access is in progress, because a functional access to a macro
+under test would be lost. In test mode every clock gate is open and each
+macro clocks every cycle.
+
+The chip bench checks these states at the macros' pins in every run, on
+the RTL and on the netlists, through a checker that ``tb/sram_pins.sv``
+binds into each of the kit's three models. It samples the pins at the
+rising edge of the bench's core clock and counts the clock pin rises of
+that edge. The ``workload`` run also requires that no macro clocks or has
+an access in a window of 2 us once the processor has halted and PCI is
+idle. Every run prints each macro's clock and access counts.
+
 Processor
 ---------
 
