@@ -16,7 +16,7 @@ CELL_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := tb/pci_pkg.sv tb/rv32_asm.sv tb/ref_model.sv tb/pci_bus.sv \
-  tb/pci_master_bfm.sv tb/pci_target_bfm.sv tb/sdram_model.sv tb/zillah_tb.sv
+  tb/pci_master_bfm.sv tb/pci_target_bfm.sv tb/sdram_model.sv tb/sram_pins.sv tb/zillah_tb.sv
 OWN_MODELS := tb/models/sg13g2_IOPadIn.v
 
 BENCH_DIR := build/bench
