@@ -385,6 +385,8 @@ Requests meet on one address or resource in these cases.
      - Each takes effect whole, in the order they reach the register bus. When they arrive together the PCI access goes first.
    * - refill and copy-back of the same line
      - SDRAM always holds the newest data, and a refill never returns data older than a copy-back queued before it.
+   * - data cache refill and instruction cache refill, both lines in one SDRAM row
+     - The refill requested first reaches SDRAM first, and the data cache's when both are requested in the same cycle, also while both wait for a full scheduler queue. A load that misses two to four instructions before the end of its code line, where the next code line misses too, therefore reads the data line first, and one that misses one instruction before the end reads the code line first. For lines in different rows the scheduler's row-hit rule decides, and the order is free.
 
 Test mode
 ---------
