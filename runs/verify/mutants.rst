@@ -131,16 +131,16 @@ numbers below are those of the run of ``e82b6b9``.
      - caught by ``reset_pci`` since the PCI interface fixes and the master wait states; which of the two brought it out was not separated
    * - 2 (all)
      - ``dcache.sv:540``, refill arrival flag stuck at 0
-     - open in the chip bench: it acts only when the last refill word arrives before the victim's copy-back is queued. The copy-back line is filled before the refill is requested and takes the next free queue entry, at the latest the one that the refill's own READ frees, so in every one of over 1,300 refills in the runs the copy-back is queued first. The unit bench ``dcache_tb`` now holds the copy-back queue full until the refill has ended, which the interface allows, and the mutant then never ends the miss (watchdog)
+     - open in the chip bench: it acts only when the last refill word arrives before the victim's copy-back is queued. The copy-back line is filled before the refill is requested and takes the next free queue entry, at the latest the one that the refill's own READ frees, so in every one of over 1,300 refills in the runs the copy-back is queued first. The unit bench ``dcache_tb`` now holds the copy-back queue full until the refill has ended, which the interface allows, and the mutant then never ends the miss (watchdog). A chip-level trial evicted four dirty lines of bank 3 while PCI posted row misses into bank 1 with the longest timings, so that the refills were fast and the posted lines were ahead of the copy-backs; the refill run still passed with the mutant. The buffer manager loads the copy-back into its one request register as soon as the posted line there leaves for the crossbar, and the next posted line needs several cycles of snoop first, so the copy-back is queued within a few cycles of its refill's entry into the queue
    * - 27 (all)
      - ``xbar.sv:109``, age order between the two caches inverted
-     - open in the chip bench: both caches wait together only in boot_full, and the specification leaves the order of two refills at the pins free. The unit bench ``xbar_tb`` catches it. ``doc/units.rst`` has the crossbar queue requests in arrival order, and in a new case the data cache's refill arrives a clock before the instruction cache's while both wait; with the mutant the later refill goes first. The older case of two refills arriving in one clock, whose order only the design's tie rule sets, failed too
+     - caught in the chip bench, applied by hand to a scratch copy: the refill run now loads from a data line one to four instructions before the end of a code line while PCI keeps the scheduler queue full, and both lines lie in one SDRAM row. With two or three instructions the data cache asks first and the instruction cache a few cycles later while both wait, and the data line's READ must come first (``interface.rst``, Ordering). The mutant reads the code line first in those four of the eight passes. The unit bench ``xbar_tb`` also catches it
    * - 6 (all)
      - ``pci_target.sv:174``, read state left out of the phase term
      - open, and equivalent by reasoning: that term now feeds only the posted write count, which also needs a write command, and a read never has one
    * - 3, 18 (all)
      - SRAM read enable stuck at 1, tag clock gate always on
-     - open: power only, not seen at the pins
+     - caught in the chip bench, applied by hand to a scratch copy: every run now checks each SRAM macro's clock and enable pins against the plan (``sram_pins.rst``). Mutant 3 fails 10 of the 12 runs on a store that drives both ``A_WEN`` and ``A_REN`` high, and mutant 18 fails all 12 on a tag clock edge without an access
    * - 17 (all)
      - scan output multiplexer of chain 5, its scan input stuck at 1
      - caught since ``3fcf70e``: the ``reset_pci`` run now ends in test mode and shifts zeros through every chain, after which every scan output must read 0. In the RTL the chain ends in a tie cell, so a flush of zeros is the one shift whose result the RTL and the laid-out netlist share; the mutant puts 00100000 on AD[15:8]. An earlier note here said that no RTL run could check the scan output, which was wrong
@@ -161,9 +161,10 @@ the bench failed with the mutant and passed without it.
 
 The control draw passes with 18 of 20. The draw over all modules fails with
 24 of 30 in the release run of ``3fcf70e``, two short of the bar. Of the
-six survivors, 3, 6, 18 and 20 cannot be seen in an RTL run at the pins,
-so the bar of 26 cannot be reached with this draw while ``bufmgr`` is
-kept.
+six survivors, 6 and 20 cannot be seen in an RTL run at the pins. The
+SRAM pin check catches 3 and 18 and the refill order case catches 27 when
+they are applied by hand, which would make 27 of 30, but sign-off's mutant
+check has not been run with these checks.
 
 The harness fault was tried a third time on ``e82b6b9``, with signoff
 1.6d, from a copy of the configuration without the keep block. The
