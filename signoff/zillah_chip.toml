@@ -63,12 +63,15 @@ sdc = ["constraints/zillah_chip.capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/models/sram_macros.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = "tb/models/sram_macros.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/models/sram_macros.v"
 
 [[timing.macro_pin]]
 name = ["*/pad"]
