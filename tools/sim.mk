@@ -16,8 +16,11 @@ CELL_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := tb/pci_pkg.sv tb/rv32_asm.sv tb/ref_model.sv tb/pci_bus.sv \
-  tb/pci_master_bfm.sv tb/pci_target_bfm.sv tb/sdram_model.sv tb/sram_pins.sv tb/zillah_tb.sv
+  tb/pci_master_bfm.sv tb/pci_target_bfm.sv tb/sdram_model.sv tb/zillah_tb.sv
 OWN_MODELS := tb/models/sg13g2_IOPadIn.v
+
+# the chip bench's SRAM models, with the pin checks that its runs report
+BENCH_MODELS := tb/models/sram_macros.v
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/zillah_tb
@@ -34,10 +37,10 @@ VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wn
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(OWN_MODELS) tools/sim.mk
+$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(OWN_MODELS) $(BENCH_MODELS) tools/sim.mk
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATE) $(VERILATOR_FLAGS) --top-module zillah_tb --Mdir $(BENCH_DIR)/obj -o zillah_tb \
-	  $(OWN_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
+	  $(OWN_MODELS) $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; false)
 
 # one run: build/bench/NAME.log, passing when its last line before the
 # simulator's own report is BENCH PASS
