@@ -251,10 +251,11 @@ under test would be lost. In test mode every clock gate is open and each
 macro clocks every cycle.
 
 The chip bench checks these states at the macros' pins in every run, on
-the RTL and on the netlists, through a checker that ``tb/sram_pins.sv``
-binds into each of the kit's three models. It samples the pins at the
-rising edge of the bench's core clock and counts the clock pin rises of
-that edge. The ``workload`` run also requires that no macro clocks or has
+the RTL and on the netlists. The macro models in ``tb/models/sram_macros.v``
+wrap the kit's behavioral core with a pin checker, and sign-off takes them
+as the three macros' models. The checker samples the pins at the rising
+edge of the bench's core clock and counts the clock pin rises of that
+edge. The ``workload`` run also requires that no macro clocks or has
 an access in a window of 2 us once the processor has halted and PCI is
 idle. Every run prints each macro's clock and access counts.
 
