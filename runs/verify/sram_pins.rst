@@ -2,10 +2,11 @@ SRAM clock and enable pins
 ==========================
 
 Every chip bench run checks the clock and enable pins of the ten SRAM
-macros against the states that the plan lists under Memories.
-``tb/sram_pins.sv`` binds a checker into each of the kit's three SRAM
-models, so the check sees the macros' own pins on the RTL and on the
-netlists alike. It samples the enables at each rising edge of the bench's
+macros against the states that the plan lists under Memories. The macro
+models in ``tb/models/sram_macros.v`` instantiate the kit's behavioral
+core and a pin checker, and sign-off's configuration names that file as
+the model of the three macros, so the check sees the macros' own pins on
+the RTL and on the netlists alike. The checker samples the enables at each rising edge of the bench's
 core clock, counts the rises of ``A_CLK`` and ``A_BIST_CLK`` at that edge,
 and judges every edge from the first release of ``rst_n`` on while
 ``test_mode`` is low. At the end of each run the bench fails unless exactly
@@ -102,7 +103,7 @@ Gate-level runs
 Sign-off's gatesim check was run alone (``--only gatesim``) on the
 synthesized and final netlists of the release build, from a scratch copy
 of the tree whose ``design.json`` lists ``tb/sram_pins.sv`` among the bench
-files. In the flattened final netlist the macros are named
+files (the first form). In the flattened final netlist the macros are named
 ``u_u_core.u_dcache.u_way1.u_macro`` and so on, and the checkers still
 find their macro by the end of the path. Every run passed on both netlists
 from all four starts, with the refill order case of commit 44b0ded in the
@@ -116,7 +117,7 @@ The ``workload`` run gives the same clock and access count for every
 macro on the RTL, the synthesized netlist and the final netlist, and no
 clock or access in the idle window on any of them.
 
-With the bind into the 256x32 model left out of a scratch copy, the
+With the checker left out of the 256x32 model in a scratch copy, the
 ``workload`` run fails on the check that each macro has its checker:
 
 .. code-block:: text
@@ -124,7 +125,40 @@ With the bind into the 256x32 model left out of a scratch copy, the
    256431200 ERROR 0 SRAM checkers at g_bank[0].u_bank, one expected
    256431200 ERROR 0 SRAM checkers at g_bank[3].u_bank, one expected
 
-Sign-off's bench, design and mutant checks were not run with the checker,
-so whether they accept the ``bind`` and the checker's references to the
-bench's clock, reset and test-mode signals is unchecked, and the mutant
-figures above come from the whole bench on hand-edited copies of the RTL.
+Checker in the bench or in the model
+------------------------------------
+
+The first form of the check bound the checker into the kit's models from
+a bench file, and took the core clock, reset and test mode from the bench
+top by name. The mutant results and the gate-level runs above were taken
+with that form. Sign-off's design check rejects it:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 3 s
+           fail bench/inside: 3 places where the bench reaches inside the design:
+           tb/sram_pins.sv:189 bind RM_IHPSG13_1P_256x64_c2_bm_bist, ...
+
+The checker therefore moved into the macro models, which sign-off reads
+with the RTL and the netlists, and the bench now sets the three signals in
+the checkers' package, the clock in the same step as its own. A model may
+not name the bench's modules, and the RTL must elaborate without the
+bench, so the package and the checker stand in the model file. With the
+model form, ``--only design,bench`` passes:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 70 s
+
+The per-macro counts of every run are the same in both forms. The
+gate-level runs pass with the model form too, which sign-off then also
+takes for the netlists:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1469 s
+
+The hand-applied mutants were not repeated with the model form, and
+sign-off's mutant check has not been run with either form, so the mutant
+figures come from the whole bench on hand-edited copies of the RTL.
