@@ -61,6 +61,13 @@ sdc = ["constraints/zillah_chip.shift.sdc"]
 name = "capture"
 sdc = ["constraints/zillah_chip.capture.sdc"]
 
+# Power of the posted write bursts while the copy loop runs, the workload
+# that the IR limit names, without the run's set-up and idle tail
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = "tb/models/sram_macros.v"
