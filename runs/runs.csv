@@ -3,7 +3,7 @@ pnr_scratch_a,ddbf33d,detail_place,-0.699,-1256.28,-0.948,619,,1374075,40743,thr
 pnr_scratch_a_cts,bfc3e44,cts_trial,,,,,,,,tree C: insertion 2.795 ns; skew 0.393 ns rising sinks; 0.900 all
 pnr_scratch_b,bfc3e44,detail_place,-0.657,-1165.27,-0.971,181,,1373852,40836,throwaway netlist; banks at y 440; func core_clk at ideal clocks
 pnr_scratch_b_cts,bfc3e44,cts_trial,,,,,,,,insertion 2.702 ns; skew 0.332 ns rising sinks; 0.890 all
-synth_trial_qd8,846998a,synth,-3.016,-408.19,,,,1401893,42029,queue depth 8; sdram_sched from the working tree; worst at the pci_par pad input; cells without pads and SRAMs, area with SRAMs
+synth_trial_qd8,846998a,synth,-3.016,-408.19,,,,1401893,42029,"queue depth 8; sdram_sched from the working tree; worst at the pci_par pad input; cells without pads and SRAMs, area with SRAMs"
 synth_trial_qd4,846998a,synth,-3.011,-285.71,,,,1373039,39896,queue depth 4 in a copy of the package
 synth_trial_qd12,846998a,synth,-3.015,-219.30,,,,1438948,44333,queue depth 12 in a copy of the package
 synth_early_placed_trial,6944e4c,early,,,,,,,,early sign-off on build/pnr/real_d/8_detail.def (earlier netlist); sdc 33/33 constrained 26/26 exceptions 3/3; SIGNOFF PARTIAL
@@ -19,7 +19,7 @@ pnr_real_h,1999ef0,detail_place,0.164,-302.04,,208,,998590,57646,banks at y 330;
 pnr_real_i,1999ef0,detail_place,-0.039,-298.83,-1.064,269,,936796,53444,make synth netlist (42358 cells); pad registers not legalized before placement; ports -4.956 (pads)
 synth_commit_qd8,41f0049,synth,-3.015,-241.58,,,,1408338,42689,committed RTL with sdram_sched; queue depth 8; equivalent to the RTL; early sign-off passes
 synth_commit_qd4,41f0049,synth,-3.056,-291.63,,,,1381217,40763,queue depth 4 in a copy of the package
-synth_crossings,41f0049,crossings,,,,,,,,unplaced DEF of the committed netlist; 6 of 11 items pass; handshake glitch, raw resets and the grant pad multiplexer remain
+synth_crossings,41f0049,crossings,,,,,,,,"unplaced DEF of the committed netlist; 6 of 11 items pass; handshake glitch, raw resets and the grant pad multiplexer remain"
 synth_crossings_b589198,b589198,crossings,,,,,,,,8 of 11 items pass after the handshake registers and reset multiplexer cells; the grant pad multiplexer remains
 synth_commit_b589198,b589198,synth,-3.014,-156.00,,,,1411453,42824,reset bypass on multiplexer cells; queue depth 8; equivalent to the RTL
 synth_commit_9ee66f9,9ee66f9,synth,-3.015,-335.49,,,,1412958,42910,queue depth 8; 100 pads and 117 clock gates kept; equivalent to the RTL; scan net check still 17 faults
@@ -41,7 +41,7 @@ ci_2ae2088,2ae2088,ci,,,,,,,,.ci/run on a fresh clone in 10 minutes; bench and m
 signoff_whole_ce0ffba,ce0ffba,signoff,-5.251,,-0.519,,530,1015131,41589,whole sign-off in a fresh clone; LVS 23 of 23; DRC fill spacing (AFil.c1 518; GFil.d 1) and density (M2.j; M2Fil.h 10; M3Fil.h 4; M4Fil.h 1); routing rule check timed out; 88 port pins on TopMetal2; IR VDD 0.53% VSS 0.41%
 pad_timing_a,3d2c527,final,-5.517,,-0.029,2,,,,two delay cells at each PCI output enable; 18 of 80 outputs miss hold at fast; port skew and capture output setup met
 pad_timing_b,0486e59,final,-5.523,,,2,,,,three delay cells; PCI output hold met; only the read window misses (pending)
-release_4dbe2bf,4dbe2bf,signoff,-5.412,,0.026,3,0,1038913,41964,make signoff --record in a fresh clone; SIGNOFF OPEN (25 passed; open mutants 22 of 30, slack at the read window, electrical at the bidirectional pads); DRC 0 and LVS 23 of 23; own checks pass (clock 3.045 ns and 0.425 ns; IR at 1.25x VDD 0.65% VSS 0.53%; spares 3.47%; 8 of 8 scan chains)
+release_4dbe2bf,4dbe2bf,signoff,-5.412,,0.026,3,0,1038913,41964,"make signoff --record in a fresh clone; SIGNOFF OPEN (25 passed; open mutants 22 of 30, slack at the read window, electrical at the bidirectional pads); DRC 0 and LVS 23 of 23; own checks pass (clock 3.045 ns and 0.425 ns; IR at 1.25x VDD 0.65% VSS 0.53%; spares 3.47%; 8 of 8 scan chains)"
 ci_f0c96e3,f0c96e3,ci,,,,,,,,.ci/run on a fresh clone in 15 minutes; 6 passed; coverage in CI from the freeze
 ci_dd3460e,dd3460e,ci,,,,,,,,.ci/run on a fresh clone in 13 minutes after the own checks' shared Liberty reading; 6 passed; every bad input failed
 pad_windows_0ae0890,0ae0890,final,-5.412,-199.3,0.026,3,0,,,release layout rebuilt and judged again (slack and electrical); read window setup -5.41 slow against hold from the pad +4.83 fast; PCI pad registers -2.66 to -2.52 against +1.52 to +1.59
@@ -53,7 +53,7 @@ proto_margin,f001cd1,final,-5.357,-370.1,0.066,1,0,1055135,,setup margin 0.4 ns 
 proto_area_price,f001cd1,final,-5.363,-370.4,0.064,2,0,1045913,,7 threads; router area price 10 (not kept); between registers +0.098 ns; pad paths +0.015 ns at typical
 proto_placement,4dbe123,final,-5.346,-352.5,0.053,1,0,1031494,,7 threads; a third of the endpoints weight placement nets; between registers +0.078 ns; pad paths +0.19 ns at typical
 ci_e82b6b9,e82b6b9,ci,,,,,,,,.ci/run on a fresh clone in 14 minutes; 6 passed; mutants 23 of 30; the PCI bus checker's bad sequences 23 of 23 as expected
-release_0c29524,0c29524,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,make signoff --record in a fresh clone in 115 minutes on seven router threads; SIGNOFF OPEN (25 passed; open mutants 23 of 30, slack at the pad inputs only, electrical at the bidirectional pads); between registers +0.078 ns; own checks pass (clock 3.140 ns and 0.436 ns; IR at 1.25x VDD 0.73% VSS 0.56%; spares 3.43%; 8 of 8 chains)
+release_0c29524,0c29524,signoff,-5.346,-352.5,0.053,1,0,1031494,41902,"make signoff --record in a fresh clone in 115 minutes on seven router threads; SIGNOFF OPEN (25 passed; open mutants 23 of 30, slack at the pad inputs only, electrical at the bidirectional pads); between registers +0.078 ns; own checks pass (clock 3.140 ns and 0.436 ns; IR at 1.25x VDD 0.73% VSS 0.56%; spares 3.43%; 8 of 8 chains)"
 ci_81e1342,81e1342,ci,,,,,,,,.ci/run on a fresh clone of the release records in 12 minutes; 6 passed
 trial_sram_diodes,d4e7edd,final,-5.343,-352.4,0.033,1,0,1046697,,uncommitted trial from the release clock tree; 2792 diodes at the SRAM pins with other cells locked; between registers -0.025 ns at sign-off (2 endpoints); not kept (runs/pnr/antenna_sram_pins.rst)
 trial_routed_repair_1,d4e7edd,eco,-5.343,-352.4,0.038,,0,,,uncommitted trial on the diode layout; routed repair aiming at +0.05 ns; between registers +0.001 ns at sign-off; decap check 64 gaps; not kept (runs/pnr/routed_repair.rst)

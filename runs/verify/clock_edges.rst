@@ -86,6 +86,14 @@ the clean layout already fails. On the release layout:
    check_clock: FAIL, insertion delay above 3.5 ns
    check_clock: FAIL, skew above 0.6 ns
 
+CI runs the bad inputs on the placed chip, whose clock nets have no tree
+yet and spread the sinks from 15.0 to 21.4 ns, so three cells left the
+SRAM short of the latest sink there, and CI failed on the case. The case
+now puts 24 cells in front of the SRAM. On the placed chip of ``2e9d885``
+the SRAM is the latest sink at 31.8 ns, and on the routed chip of the
+read-burst RTL at 15.8 ns, and the check fails on skew and insertion in
+both.
+
 The cut tree of ``tests/cases/clock_cut_tree.tcl`` still fails on 94 clock
 pins without an arrival. On the new layout, with this commit's
 constraints, the two cases failed in the same way: the late SRAM was the

@@ -29,8 +29,10 @@ if {$net eq "NULL"} {
 }
 
 # Put a chain of delay cells between the gated clock and A_CLK alone, so
-# that this one SRAM is clocked about 1.8 ns later at the slow corner
-set stages 3
+# that this one SRAM is clocked about 14 ns later at the slow corner. CI
+# runs the case on the placed chip, whose clock nets have no tree yet and
+# spread the sinks over 6 ns, and the SRAM must still be the latest sink.
+set stages 24
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 lassign [$macro getLocation] x y
 $clock_pin disconnect
