@@ -122,24 +122,30 @@ Board
 -----
 
 The chip's timing assumes the following board. Every output may see at
-most 9.5 pF. The inputs arrive with these transition times (10% to 90%),
-slowest for setup and fastest for hold:
+most 9.5 pF. The inputs arrive with these transition times, slowest for
+setup and fastest for hold, given as 20 to 80% times (as the constraints
+state them) and as 10 to 90% times:
 
 .. list-table::
    :header-rows: 1
 
    * - inputs
-     - slowest
-     - fastest
+     - slowest, 20 to 80% (10 to 90%)
+     - fastest, 20 to 80% (10 to 90%)
    * - PCI pins, ``pci_clk`` and the other inputs (``rst_n``, ``pci_rst_n``, ``test_mode``, ``pci_req_n``)
-     - 2.64 ns (1 V/ns)
-     - 0.66 ns (4 V/ns)
+     - 1.98 ns (2.64 ns), 1 V/ns
+     - 0.50 ns (0.66 ns), 4 V/ns
    * - SDRAM data ``sd_dq``
-     - 2.64 ns
-     - 0.66 ns
+     - 1.98 ns (2.64 ns)
+     - 0.50 ns (0.66 ns)
    * - ``core_clk``
-     - 1.0 ns
-     - 0.3 ns
+     - 0.30 ns (0.40 ns)
+     - 0.15 ns (0.20 ns)
+
+The core clock's edge matters most. The input pad's falling delay grows
+with the edge while its rising delay does not, and the falling-edge
+capture registers of the SDRAM read data take the difference as skew, so
+drive ``core_clk`` from a clock buffer close to the chip.
 
 The SDRAM is one 128 Mbit x16 device with four banks, run at CAS latency 2
 and burst length 8. Tie its CS# low and CKE high. The chip times its SDRAM

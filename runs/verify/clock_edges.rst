@@ -65,8 +65,51 @@ the tree below the pad gives the falling-edge registers 1.69 ns, close to
 the rising sinks' 1.71 to 2.15 ns. With the 0.30 ns input edge the
 difference is smaller but still above the limit. The tree builder balances
 the sinks of one edge, so the falling-edge registers need their clock taken
-from an earlier point of the tree, by about the pad's difference. That is
-not done here.
+from an earlier point of the tree, by about the pad's difference.
+
+The tree
+--------
+
+The tree stage used to hang the capture registers' inverters one level up
+the tree, which had been enough while skew was judged for each edge apart.
+It now asks for the clock of every falling-edge sink early by a pin
+latency, which the tree builder of the make include builds as skew
+(``flow/cts.tcl``). The first ask, 0.40 ns on the 16 capture registers,
+left the lockup latch, which the timer also counts on the falling edge,
+as the latest sink at 2.49 ns (0.70 ns of skew). The latch now joins them,
+and the ask is 0.45 ns. Each layout below is a fresh build with its own
+extraction, timed at the slow corner by ``scripts/check_clock.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - rising-edge sinks (ns)
+     - falling-edge sinks (ns)
+     - insertion (ns)
+     - skew over both edges (ns)
+   * - new board model, inverters one level up (``board_model_a``)
+     - 1.596 to 1.962
+     - 2.225 to 2.384
+     - 2.384
+     - 0.787 (fail)
+   * - capture registers 0.40 ns early (layout of ``391f748``)
+     - 1.790 to 2.147
+     - 2.169 to 2.492
+     - 2.492
+     - 0.702 (fail)
+   * - capture registers and latch 0.45 ns early (``integrated_a3``)
+     - 2.050 to 2.496
+     - 2.330 to 2.363
+     - 2.496
+     - 0.446
+   * - the same on the read-burst RTL of ``6570bed``
+     - 1.654 to 2.078
+     - 2.030 to 2.122
+     - 2.122
+     - 0.468
+
+The release run's figures are in ``runs/signoff.rst``.
 
 Bad input
 ---------
