@@ -136,7 +136,7 @@ reason = "Lockup latches where a scan chain passes from the falling-edge capture
 # Mutant harness
 [[mutants.keep]]
 module = "bufmgr"
-reason = "tool: the harness writes the variable part-select store into the posted line mask (cur_mask, indexed by the word address) as a part-select with a negative base, which Verilator reads as zeros, so every run fails with no mutant on (seen in four trials, the last three with signoff 1.6d); kept as written until the harness writes it correctly"
+reason = "tool: the harness writes the variable part-select store into the posted line mask (cur_mask, indexed by the word address) as a part-select with a negative base, which Verilator reads as zeros, so every run fails with no mutant on (seen in five trials, the last four with signoff 1.6d; in the latest, with this entry taken out, the run with no mutant on failed the workload bench: the processor did not reach step 1); kept as written until the harness writes it correctly"
 
 # Faults in the buffer manager, which the mutant draw leaves out
 # posted line byte mask
