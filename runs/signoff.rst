@@ -1,9 +1,10 @@
 Sign-off runs
 =============
 
-Five whole runs of ``make signoff`` decided the state of the chip. The
-fourth added the layered antenna check to the own checks; the fifth, with
-the test-mode pins in the chip bench, is the release run now (below). Each
+Six whole runs of ``make signoff`` decided the state of the chip. The
+fourth added the layered antenna check to the own checks; the fifth added
+the test-mode pins to the chip bench; the sixth, on the corrected board
+model, is the run of release 1.0 (below) and the first with SIGNOFF PASS. Each
 began in a fresh clone, rebuilt the chip from synthesis to the merged GDS
 and views, ran the sign-off command on every check, mode and corner, and
 then the project's own checks. The first ran at commit ``ce0ffba``; its
@@ -308,6 +309,84 @@ The bench then held the pin low after the reset, and the rerun passed 24 of
 24 items. Since then the bench drives that pin itself in test mode, in
 place of the master model, and a third ``--only gatesim`` run on the same
 layout passed 24 of 24 items as well (``runs/runs.csv``).
+
+Release 1.0 run, commit f972975
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``f972975``
+took 99 minutes on seven router threads and ended with SIGNOFF PASS. It
+is the first whole run on the corrected board model, the read bursts at
+one data phase per clock, the SRAM pin checker, the tree that asks the
+falling-edge sinks early and the ECO stage, and its lock check compared
+the project's copies with the locked files. The routed DEF gave the same
+layout pictures, byte for byte, as the build of ``2e9d885``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 124 s
+   PASS  crossings    10 of 10 items passed, 210 s
+   PASS  equiv        6 of 6 items passed, 241 s
+   PASS  coverage     3 of 3 items passed, 331 s
+   PASS  antenna      1 of 1 items passed, 369 s
+   PASS  electrical   28 of 28 items passed, 398 s
+   PASS  slack        51 of 51 items passed, 403 s
+   PASS  clocks       24 of 24 items passed, 693 s
+   PASS  power        4 of 4 items passed, 985 s
+   PASS  lvs          23 of 23 items passed, 2286 s
+   PASS  ir           2 of 2 items passed, 2632 s
+   PASS  gatesim      24 of 24 items passed, 2896 s
+   PASS  mutants      3 of 3 items passed, 3252 s
+         all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+         control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 3613 s
+   PASS  routing      6 of 6 items passed, 4478 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 113 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS zillah_chip: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The worst setup item of every mode and corner is 0 ns at the lockup latch
+``scan_lockup_0``, a negative-level latch that the timer lets borrow up
+to its closing edge. Between registers the worst setup path at the slow
+corner is +0.040 ns (``u_core.u_dcache.snoop_state[3]`` to
+``cb_line[13]``), and the worst hold +0.078 ns at the fast corner (a
+memory test register to an SRAM's BIST input). The goals:
+
+.. code-block:: text
+
+   bench_write_mbps     125.7 (at least 125)
+   bench_read_mbps      97 (at least 90)
+   bench_refill_cycles  14 (at most 14)
+   die_area_um2         7.2361e+06 (at most 7.2361e+06)
+
+The own checks and the hand-off passed:
+
+.. code-block:: text
+
+   check_clock: insertion delay from the port 2.122 ns (at most 3.5 ns)
+   check_clock: skew over both edges 0.468 ns (at most 0.6 ns)
+   check_ir: VDD worst drop 10.62 mV, 0.885% of 1.2 V (at most 2.0%) ... PASS
+   check_ir: VSS worst drop 8.10 mV, 0.675% of 1.2 V (at most 2.0%) ... PASS
+   check_spares: spare share 3.60% (at least 2.0%)
+   check_spares: farthest cell u_core.u_pci_io._0377_ at 140.4 um (at most 150.0 um)
+   check_decap: 0 row gaps wide enough for sg13g2_decap_4 hold none (widest 0.00 um)
+   scan: 8 passed, 0 failed
+   xcheck: 129 checks, 0 with an unknown control output
+   check_antenna: PASS, no gate over its antenna ratio
+   checks: 0 failed
+   check_liberty: PASS, slow: 8 paths within 0.05 ns (worst 0.023 ns)
+   check_liberty: PASS, typ: 8 paths within 0.05 ns (worst 0.012 ns)
+   check_liberty: PASS, fast: 8 paths within 0.05 ns (worst 0.009 ns)
+   handoff_manifest: PASS, 102 files of 14 items in build/handoff/MANIFEST.csv
+   handoff: 0 failed
+
+Sign-off's workload power rose from 96.03 mW to 128.22 mW against the run
+of ``3fcf70e``, because ``[power]`` now counts only the window in which
+the workload's bursts run (158.4 us to 221.5 us of the run), as the bench
+prints it, where it counted the whole run with its quiet start before.
+The read bursts and the SRAM models add to it as well; the two causes
+were not separated.
 
 CI
 --

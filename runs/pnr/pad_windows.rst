@@ -127,6 +127,46 @@ electrical check with one SRAM pin on a constant net over its slew limit
 the closure stages. The 118 capacitance failures at the bidirectional
 pads are gone: their outside pins carry 9.77 pF, inside their tables.
 
+Release run
+-----------
+
+The same script on the layout of the release run of ``f972975``, which
+also carries the read bursts at one data phase per clock and the ECO
+stage, with sign-off's parasitics of that run and the hand-off constraints
+(setup at the slow corner, hold at the fast one, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - setup, slow
+     - hold, fast
+   * - ``sd_dq`` to ``fall_beat``, 16 registers
+     - +2.59
+     - +2.53
+   * - PCI inputs to their pad registers, 44
+     - +2.96
+     - +0.07 (``pci_devsel_n``)
+   * - ``pci_par`` to the PERR# registers, 2
+     - +2.40
+     - +0.36
+   * - FRAME#, IRDY#, TRDY#, STOP# into target and master, 48
+     - +0.93 (``pci_frame_n`` to ``trdy_n_q``)
+     - +0.37
+   * - registers to PCI outputs, 45
+     - +1.24
+     - +0.21
+   * - memory test flags to ``pci_gnt_n``, capture mode, 2
+     - +3.24
+     - +2.89
+   * - ``sd_dq`` to ``fall_beat``, capture mode
+     - +0.66
+     - +2.79
+
+The read-burst change took FRAME# and IRDY# into more of the target's
+registers (48 ends against 39) and their setup from +1.20 to +0.93 ns.
+Sign-off's slack check passed every item of this run.
+
 What went unchecked
 -------------------
 

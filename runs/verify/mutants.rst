@@ -99,6 +99,9 @@ Figures
    * - commit 3fcf70e (test-mode pins at the end of ``reset_pci``), release run
      - 24 caught, 6 survived, 1 proved equivalent
      - 18 caught, 2 survived
+   * - commit f972975 (read bursts at one data phase per clock, SRAM pin checker, refill order case), release run
+     - 28 caught (one of them by a hang), 2 survived, 1 proved equivalent
+     - 18 caught, 2 survived, 2 proved equivalent
 
 Both later rows are whole runs of ``--only bench,coverage,mutants`` with
 the committed configuration, in which every bench run passes. Once the
@@ -159,12 +162,18 @@ count in its figures. Each unit bench result above was seen by applying
 the mutant to a scratch copy of the RTL and running ``make unit-NAME``:
 the bench failed with the mutant and passed without it.
 
-The control draw passes with 18 of 20. The draw over all modules fails with
-24 of 30 in the release run of ``3fcf70e``, two short of the bar. Of the
-six survivors, 6 and 20 cannot be seen in an RTL run at the pins. The
-SRAM pin check catches 3 and 18 and the refill order case catches 27 when
-they are applied by hand, which would make 27 of 30, but sign-off's mutant
-check has not been run with these checks.
+The draw over all modules failed with 24 of 30 in the release run of
+``3fcf70e``, two short of the bar. In the release run of ``f972975``
+(release 1.0) sign-off's mutant check passes: 28 of 30 over all modules
+(26 needed) and 18 of 20 in control logic (14 needed). The SRAM pin
+check catches 3 and 18 there (both in the ``program`` run) and the refill
+order case catches 27 (``refill``), as they did by hand. The read-burst
+change of the PCI target moved mutant 6 to another term of the same
+module (``pci_target.sv:188``, the read state in the phase term stuck
+at 0), which the ``program`` run catches; the term that was equivalent
+by reasoning is no longer in the draw. Survivors 2 and 20 stand as
+described above, and control survivors 100 and 102 are caught only by
+the unit benches.
 
 The harness fault was tried a third time on ``e82b6b9``, with signoff
 1.6d, from a copy of the configuration without the keep block. The
@@ -182,7 +191,9 @@ mutant on:
 
 A fourth trial on ``d4e7edd``, again with signoff 1.6d and only the
 mutant check, stopped the same way after 75 s, with the same two lines at
-line 7822 of the harness's ``mutated.v``. The keep stays.
+line 7822 of the harness's ``mutated.v``. A fifth trial on ``ad70b98``,
+once more with signoff 1.6d and only the mutant check, stopped after 74 s
+with the same message from the workload run. The keep stays.
 
 Bench changes
 -------------
