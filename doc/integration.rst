@@ -9,11 +9,10 @@ around the chip. What the chip does at its pins and registers is in
 ``interface.rst``.
 
 Each figure below names the run that made it. Unless stated otherwise the
-figures come from the release run of commit ``3fcf70e`` (``make signoff``
-on a fresh clone), whose sign-off verdict was SIGNOFF OPEN. That run still
-used the earlier board model, a driving cell ahead of every input into
-10 pF. The constraints now describe the board of the next section, so the
-timing figures will move at the next release run.
+figures come from the release run of commit ``f972975`` (``make signoff``
+on a fresh clone), whose sign-off verdict was SIGNOFF PASS. That run is
+release 1.0; ``runs/release_1.0.rst`` records it with the checksum of
+every hand-off file.
 
 Hand-off files
 --------------
@@ -159,6 +158,34 @@ device's 2.5 ns hold or 6 ns access time, and 1 ns back on ``sd_dq``. A
 longer round trip takes setup margin and a shorter one takes hold margin,
 so keep ``sd_clk`` and every ``sd_dq`` trace at 1 ns of flight.
 
+With this board, the release run left the following margins at the pins
+(``scripts/report_pad_windows.tcl`` on sign-off's parasitics, functional
+mode; setup at the slow corner, hold at the fast one). Hold from the PCI
+inputs is the smallest: a board whose PCI edges are faster than 4 V/ns,
+or whose ``pci_clk`` arrives later than its data, takes it first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - setup (ns)
+     - hold (ns)
+   * - ``sd_dq`` into the read capture registers
+     - +2.59
+     - +2.53
+   * - PCI inputs into their pad registers
+     - +2.96
+     - +0.07
+   * - ``pci_par`` into the PERR# registers
+     - +2.40
+     - +0.36
+   * - FRAME#, IRDY#, TRDY#, STOP# into the target and master
+     - +0.93
+     - +0.37
+   * - registers to the PCI outputs
+     - +1.24
+     - +0.21
+
 Clocks and resets
 -----------------
 
@@ -223,26 +250,26 @@ other PCI output is off. The resets then come straight from their pins.
      - scan in
      - scan out
      - clock
-     - length (release run of ``3fcf70e``)
+     - length (release run of ``f972975``)
    * - 0
      - ``pci_ad[0]``
      - ``pci_ad[8]``
      - ``core_clk``
-     - 1,266 (the 16 falling-edge read capture registers first)
+     - 1,277 (the 16 falling-edge read capture registers first)
    * - 1 to 5
      - ``pci_ad[1]`` to ``pci_ad[5]``
      - ``pci_ad[9]`` to ``pci_ad[13]``
      - ``core_clk``
-     - 1,266 each
+     - 1,277 (chains 1, 3, 4) and 1,278 (chains 2, 5)
    * - 6, 7
      - ``pci_ad[6]``, ``pci_ad[7]``
      - ``pci_ad[14]``, ``pci_ad[15]``
      - ``pci_clk``
-     - 427 each
+     - 463 each
 
 ``pci_req_n[0]`` is the scan enable (active high). Shift runs at 25 MHz on
-both clocks, so a full load of the longest chains takes 1,266 clocks
-(50.6 us). Capture may pulse ``core_clk`` at its functional rate. Compare
+both clocks, so a full load of the longest chains takes 1,278 clocks
+(51.1 us). Capture may pulse ``core_clk`` at its functional rate. Compare
 the scan outputs only while shifting, at least two core clock periods
 after the last capture edge. The chain order is in ``build/pnr/scan_chains.txt``.
 
@@ -259,26 +286,28 @@ Power
 
 Sign-off's power comes from the workload run of the chip bench (PCI write
 bursts into SDRAM while the processor runs a loop inside its data cache),
-254 us of it, in the functional mode at the typical corner. Glitch power
+over the 63.1 us in which the bursts run (158.4 us to 221.5 us, the
+window that the run itself prints), in the functional mode at the typical
+corner. Glitch power
 is left out, since the activity comes from a run without cell delays.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (release run of ``3fcf70e``)
+     - power (release run of ``f972975``)
    * - total
-     - 96.03 mW
+     - 128.22 mW
    * - pads
-     - 48.21 mW
+     - 59.09 mW
    * - registers
-     - 24.93 mW
-   * - clock tree
-     - 15.16 mW
+     - 27.83 mW
    * - SRAMs
-     - 4.57 mW
+     - 19.63 mW
+   * - clock tree
+     - 17.12 mW
    * - logic
-     - 3.16 mW
+     - 4.55 mW
    * - leakage, included above
      - 0.14 mW
 
@@ -288,22 +317,22 @@ own current and does not analyse IOVDD and IOVSS, which feed no core cell.
 .. list-table::
    :header-rows: 1
 
-   * - analysis (release run of ``3fcf70e``)
+   * - analysis (release run of ``f972975``)
      - VDD
      - VSS
      - limit
    * - sign-off, at the workload power
-     - 0.57% (6.81 mV)
-     - 0.44% (5.27 mV)
+     - 0.69% (8.32 mV)
+     - 0.53% (6.33 mV)
      - 1.6%
    * - own check, at 1.25 times the workload power
-     - 0.73% (8.70 mV)
-     - 0.56% (6.73 mV)
+     - 0.89% (10.62 mV)
+     - 0.68% (8.10 mV)
      - 2%
 
 The core is larger than the logic needs because the pad ring sets the
-die. Every row gap that takes one holds a decap cell: 151,650
-``sg13g2_decap_8`` and 13,563 ``sg13g2_decap_4``, about 2.0 mm2 of the
+die. Every row gap that takes one holds a decap cell: 152,746
+``sg13g2_decap_8`` and 13,482 ``sg13g2_decap_4``, about 2.3 mm2 of the
 4.0 mm2 core.
 
 ECOs
@@ -312,9 +341,9 @@ ECOs
 Spare groups lie on a 150 um grid over the core, moved to the nearest free
 row where a grid point falls on an SRAM, with more groups along the SRAM
 channels and the pad bands, so that no cell is more than 150 um
-(Manhattan) from a group. The release run of ``3fcf70e`` has 331 groups,
-3.43% of the functional cells, and its farthest cell lies 139.3 um from a
-group. ``zillah_chip.spares.csv`` gives each group's place, cells, tie
+(Manhattan) from a group. The release run of ``f972975`` has 331 groups,
+3.60% of the 55,137 functional cells, and its farthest cell lies 140.4 um
+from a group. ``zillah_chip.spares.csv`` gives each group's place, cells, tie
 cells and tied inputs, and ``zillah_chip.spares.png`` shows them over the
 die with the SRAMs.
 
@@ -333,28 +362,35 @@ of the clock tree and be timed again.
 Open items
 ----------
 
-The chip is not signed off. These items were open in the release run of
-``3fcf70e`` and stand in ``signoff/pending`` with their figures. Refresh
-this table from that file after each release run.
+Nothing is open: ``signoff/pending`` is empty, and the release run of
+``f972975`` ended with SIGNOFF PASS on every check that applies (30
+passed; frozen, rebuilt, levels and record do not apply to this run) and
+every own check passing. What that verdict leaves out:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (release run of ``3fcf70e``)
-     - cause
-   * - setup, functional mode, slow corner
-     - -5.35 ns, 99 endpoints
-     - The SDRAM read capture, the PCI input registers and the registers that PCI's control pins reach miss under the board driver of the earlier model.
-   * - setup, capture mode, slow corner
-     - -1.10 ns, 16 endpoints
-     - the same SDRAM read window at the capture mode's budget
-   * - pad loads
-     - 10.29 pF on the 59 bidirectional pads
-     - The earlier 10 pF board load plus the pad and wire lies beyond the pads' delay tables, which end at 10 pF.
-   * - mutants
-     - 24 of 30 caught, 26 needed
-     - survivors that no pin of an RTL run shows (``runs/verify/mutants.rst``)
+     - figure
+     - why
+   * - the buffer manager in the mutant draw
+     - left out of sign-off's draw; four planted faults stand in, each caught by the bench
+     - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (``signoff/zillah_chip.toml``)
+   * - mutant survivors
+     - 28 of 30 caught (26 needed), 18 of 20 in control logic (14 needed)
+     - 2 acts only in an order of events that no chip-level run has reached; 20 removes a guard that no reset state reaches (``runs/verify/mutants.rst``)
+   * - the kit's extra DRC rules
+     - not run
+     - left out by sign-off's configuration for a design of this size
+   * - order of VDD and IOVDD at power-up
+     - not analysed
+     - follow the pad cells' own rules
+   * - SDRAM paths in the timing views
+     - 0.06 ns to 0.17 ns more pessimistic than flat timing
+     - ``sd_clk`` is generated on the chip's own output pin; time the SDRAM interface on the flat netlist with the SPEF when it must be exact
+   * - glitch power
+     - not in the 128.22 mW
+     - the workload's activity comes from a run without cell delays
 
 Checking the hand-off
 ---------------------

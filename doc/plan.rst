@@ -131,7 +131,8 @@ wrappers ``sram_256x64``, ``sram_64x64``, ``sram_256x32``, ``clock_gate``
 input). ``QUEUE_DEPTH`` in ``zillah_pkg`` was planned at 8, to be set from 4
 to 12 after trial synthesis to come nearest 31,000 cells. Trial synthesis
 gave 42,029 cells at 8 and about 550 cells an entry, so it is set to 4, and
-the chip synthesizes to 41,902 cells (RTL of ``1307918``), 35% above the estimate; the data
+the chip synthesizes to 41,902 cells (RTL of ``1307918``), 35% above the estimate, and to
+42,281 with the full-rate read bursts (release run of ``f972975``), 36% above it; the data
 cache, buffer manager and crossing came out at about twice their planned
 sizes (``runs/synth/trial.rst``). Layout adds spare cells, clock buffers and
 hold buffers at the SRAM inputs.
