@@ -388,6 +388,28 @@ prints it, where it counted the whole run with its quiet start before.
 The read bursts and the SRAM models add to it as well; the two causes
 were not separated.
 
+Release bars on the same layout
+-------------------------------
+
+``signoff run signoff/zillah_chip.toml --release -j 8 --out
+build/signoff_release`` in the same clone, on the layout and build of the
+run above, took 91 minutes and passed. Under the release bars nothing may
+be open, and the record check compares the run's figures with
+``runs/signoff.csv`` as that run wrote it:
+
+.. code-block:: text
+
+   PASS  mutants      3 of 3 items passed, 3642 s
+   PASS  ir           2 of 2 items passed, 3941 s
+   PASS  routing      6 of 6 items passed, 5282 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 195 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS zillah_chip: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its DRC note reads "the kit's extra rules were not run: this is a release
+of over 10,000 cells".
+
 CI
 --
 
