@@ -79,3 +79,4 @@ pad_band_120,71849a2,groute,,,0.099,1,,,,"pad band 120 um with the falling-edge 
 integrated_a3,e684687,final,0.215,0.00,0.037,1,0,1027135,59127,"main with the ECO stage, the 120 um band and the falling-edge sinks early, fresh clone, 7 threads; sign-off slack and electrical pass (between registers +0.215 ns at slow, hold +0.037 ns, zero only at the lockup latch); own clock check passes, insertion 2.496 ns, skew over both edges 0.446 ns"
 release_1_0,f972975,final,0.040,0.00,0.078,0,0,1021854,57804,"release 1.0: make signoff --record in a fresh clone, 7 router threads, 99 min; SIGNOFF PASS, 30 checks; global route 0 overflowed gcells; ECO 62 cells new, resized or moved, 56 of them hold buffers; sign-off between registers setup +0.040 ns slow (flow +0.478 ns), hold +0.078 ns fast; every own check and the hand-off pass"
 release_1_0_bars,f972975,signoff,0.040,0.00,0.078,,0,1021854,57804,"signoff run --release on the layout of release_1_0 in the same clone, 8 jobs, 91 min; SIGNOFF PASS, 31 checks, record 25 of 25 figures within 2%"
+ci_cd3fb32,cd3fb32,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 13 min; 7 of 7 steps passed; mutants 28 of 30, unit benches 13 of 13"

@@ -413,6 +413,19 @@ of over 10,000 cells".
 CI
 --
 
+``.ci/run`` on a fresh clone of ``cd3fb32`` (the release 1.0 records of
+``f972975``), with an empty HOME, took 13 minutes and passed. Its lock check reported
+N/A, since that clone had no locked files beside it to compare:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  mutants      3 of 3 items passed, 212 s
+   unit: 13 of 13 benches passed
+   check-bad-inputs: every check failed on its bad input
+   CI: 7 passed, 0 failed
+
 ``.ci/run`` on a fresh clone of ``7e0de40``, with the bench driving the
 scan-enable pin, took 17 minutes and passed (7 of 7 steps; mutants 24 of
 30, unit benches 13 of 13).
