@@ -381,9 +381,9 @@ Memory Read Multiple streams line after line. ``bufmgr`` holds at most
 ``STREAM_LINES`` buffer lines of the stream, set to 2 (the line being
 sent and one ahead). A line takes 240 ns both on the bus and from SDRAM
 at a row hit, so the stream never gains on the bus once it has started,
-and each loss of SDRAM time lowers its lead for the rest of the burst.
-Each word is sent as soon as its fill has written it. The lead at the
-start of a burst is then the words queued between the bank and the pads
+and each loss of SDRAM time lowers its head start for the rest of the burst.
+Each word is sent as soon as its fill has written it. The head start at
+the beginning of a burst is then the words queued between the bank and the pads
 (4 in ``bufmgr``, 8 in the crossing FIFO and 2 in the holding registers,
 so 14 words or 420 ns) plus the lines ahead, less the time from freeing a
 line to the first word of the next line in its bank. That time is about
@@ -398,7 +398,7 @@ is not hidden (60 ns) and a line of processor traffic in the queue
    :header-rows: 1
 
    * - ``STREAM_LINES``
-     - lead at the start of a burst
+     - head start at the beginning of a burst
      - SDRAM time spent on lines not taken at the end of a burst
    * - 2
      - 420 + 240 - 170 = 490 ns
@@ -411,7 +411,7 @@ is not hidden (60 ns) and a line of processor traffic in the queue
      - up to 720 ns
 
 Two lines cover the losses above with 55 ns to spare. A third line would
-add a line time of lead, but a master that reads a long region in bursts
+add a line time of head start, but a master that reads a long region in bursts
 ends every burst with its lines ahead still queued, and the next read's
 first line then waits behind them, up to 480 ns instead of 240 ns. Between
 bursts the bridge has no means to keep those lines, because a delayed read
