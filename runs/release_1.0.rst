@@ -102,8 +102,9 @@ are:
 
 Each item was read back by the hand-off's own checks in that run: the GDS
 is the one that sign-off judged, the netlist the one that equivalence
-proved, the pad table agrees with the DEF and the abstract, every net of
-the netlist carries parasitics from each SPEF, each mode's constraints
+proved, the pad table agrees with the DEF and the abstract, each SPEF
+annotates every loaded net of the netlist but the 147 port nets that
+special wiring joins to their bond pads, each mode's constraints
 load without a warning, and each timing view times eight PCI port paths
 within 0.05 ns of flat timing (worst 0.023 ns at slow, 0.012 ns at typ,
 0.009 ns at fast).

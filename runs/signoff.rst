@@ -148,6 +148,8 @@ The project's own checks on the same routed chip:
    check_spares: farthest cell u_core.u_pci_cdc.u_read_data.u_write_sync.q[2]$_DFF_P_ at 138.4 um (at most 150.0 um)
    check_spares: 0 untied spare inputs
    check_decap: utilization 42.9% (logic 1038913 um2, macros 671654 um2; at most 53.0%)
+   check_decap: core 1999.7 x 1995.8 um, 166228 decap cells
+   check_decap: utilization 42.4% (logic 1021854 um2, macros 671654 um2; at most 53.0%)
    check_decap: 0 row gaps wide enough for sg13g2_decap_4 hold none (widest 0.00 um)
    scan: 8 passed, 0 failed
    SCAN PASS
@@ -211,6 +213,8 @@ The project's own checks on the same routed chip:
    check_spares: spare share 3.43% (at least 2.0%)
    check_spares: farthest cell u_core.u_cpu.retired_count[55]$_DFFE_PP0P_ at 139.3 um (at most 150.0 um)
    check_decap: utilization 42.7% (logic 1031494 um2, macros 671654 um2; at most 53.0%)
+   check_decap: core 1999.7 x 1995.8 um, 166228 decap cells
+   check_decap: utilization 42.4% (logic 1021854 um2, macros 671654 um2; at most 53.0%)
    check_decap: 0 row gaps wide enough for sg13g2_decap_4 hold none (widest 0.00 um)
    scan: 8 passed, 0 failed
    xcheck: 129 checks, 0 with an unknown control output
@@ -360,6 +364,25 @@ memory test register to an SRAM's BIST input). The goals:
    bench_refill_cycles  14 (at most 14)
    die_area_um2         7.2361e+06 (at most 7.2361e+06)
 
+Other items of the report that the README's table quotes (the capacitance
+and port skew items are the slow corner's, functional mode), and the
+synthesis report of the same build (``build/synth/results.rpt``):
+
+.. code-block:: text
+
+   cells: 39112 cells (at most 93000), buffers and ties aside; 62000 planned
+   lines: 98.479 % (at least 90), 2719 of 2761 covered
+   branches: 97.265625 % (at least 90), 1245 of 1280 covered
+   capacitance/func/slow_1p08V_125C: 0 pins over; worst gen_pci_ad[0].u_pad/pad 9792 fF (at most 1e+04)
+   port_skew/func/slow_1p08V_125C/core_clk: 0.20929 ns (at most 0.5); 0 of 67 port registers over
+   hold/func/fast_1p32V_m40C: 0.077665 ns (at least 0), u_core.u_mbist.bist_cmd[24]$_DFF_PN0_/Q
+        to u_core.u_icache.u_tags.u_macro/A_BIST_DIN[24]
+   total: 128.2 mW on the run test=workload, mode func, corner typ_1p20V_25C
+        (pad_power_mw 59.09, macro_power_mw 19.63, clock_power_mw 17.12)
+   drop/VDD: 0.69325 % (at most 1.6), 8.32 mV at clkbuf_leaf_836__180_
+   drop/VSS: 0.52725 % (at most 1.6), 6.33 mV at clkbuf_4_0_0__180_
+   synthesis: cells 42281, registers 8590
+
 The own checks and the hand-off passed:
 
 .. code-block:: text
@@ -368,11 +391,16 @@ The own checks and the hand-off passed:
    check_clock: skew over both edges 0.468 ns (at most 0.6 ns)
    check_ir: VDD worst drop 10.62 mV, 0.885% of 1.2 V (at most 2.0%) ... PASS
    check_ir: VSS worst drop 8.10 mV, 0.675% of 1.2 V (at most 2.0%) ... PASS
+   check_spares: 55137 functional cells, 331 groups, 1986 spare gates
    check_spares: spare share 3.60% (at least 2.0%)
    check_spares: farthest cell u_core.u_pci_io._0377_ at 140.4 um (at most 150.0 um)
+   check_decap: core 1999.7 x 1995.8 um, 166228 decap cells
+   check_decap: utilization 42.4% (logic 1021854 um2, macros 671654 um2; at most 53.0%)
    check_decap: 0 row gaps wide enough for sg13g2_decap_4 hold none (widest 0.00 um)
    scan: 8 passed, 0 failed
    xcheck: 129 checks, 0 with an unknown control output
+   check_spares: 0 untied spare inputs
+   check_antenna: 31 rules in build/checks/antenna/antenna.lyrdb
    check_antenna: PASS, no gate over its antenna ratio
    checks: 0 failed
    check_liberty: PASS, slow: 8 paths within 0.05 ns (worst 0.023 ns)
@@ -382,11 +410,11 @@ The own checks and the hand-off passed:
    handoff: 0 failed
 
 Sign-off's workload power rose from 96.03 mW to 128.22 mW against the run
-of ``3fcf70e``, because ``[power]`` now counts only the window in which
-the workload's bursts run (158.4 us to 221.5 us of the run), as the bench
-prints it, where it counted the whole run with its quiet start before.
-The read bursts and the SRAM models add to it as well; the two causes
-were not separated.
+of ``3fcf70e``. Between the two, ``[power]`` came to count only the
+window in which the workload's bursts run (158.4 us to 221.5 us of the
+run), as the bench prints it, where it counted the whole run with its
+quiet start before, and the read-burst RTL came in. The rise was not
+split between these causes.
 
 Release bars on the same layout
 -------------------------------

@@ -162,10 +162,41 @@ stage, with sign-off's parasitics of that run and the hand-off constraints
    * - ``sd_dq`` to ``fall_beat``, capture mode
      - +0.66
      - +2.79
+   * - PCI inputs to their pad registers, capture mode, 43 and 42
+     - +0.54 (``pci_req_n[1]``)
+     - +0.07
 
-The read-burst change took FRAME# and IRDY# into more of the target's
-registers (48 ends against 39) and their setup from +1.20 to +0.93 ns.
-Sign-off's slack check passed every item of this run.
+The script printed in functional mode:
+
+.. code-block:: text
+
+   pad_windows: slow: sd_dq to fall_beat: max 2.591 ns over 16 endpoints, worst sd_dq[1] to u_core.u_sdram_io.fall_beat[1]$_DFFE_NP_/D
+   pad_windows: slow: PCI inputs to their pad registers: max 2.963 ns over 44 endpoints, worst pci_ad[4] to u_core.u_pci_io.bus_ad[4]$_DFF_PN0_/D
+   pad_windows: slow: PAR to the PERR# registers: max 2.399 ns over 2 endpoints, worst pci_par to u_core.u_pci_io.perr_oe_q$_DFF_PN0_/D
+   pad_windows: slow: FRAME#, IRDY#, TRDY#, STOP# into target and master: max 0.928 ns over 48 endpoints, worst pci_frame_n to u_core.u_pci_io.trdy_n_q$_DFF_PN1_/D
+   pad_windows: slow: registers to PCI outputs: max 1.243 ns over 45 endpoints, worst u_core.u_pci_io.gnt_n_q[1]$_DFF_PN1_/Q to pci_gnt_n[1]
+   pad_windows: fast: sd_dq to fall_beat: min 2.534 ns over 16 endpoints, worst sd_dq[8] to u_core.u_sdram_io.fall_beat[8]$_DFFE_NP_/D
+   pad_windows: fast: PCI inputs to their pad registers: min 0.068 ns over 44 endpoints, worst pci_devsel_n to u_core.u_pci_io.bus_devsel_n$_DFF_PN1_/D
+   pad_windows: fast: PAR to the PERR# registers: min 0.360 ns over 2 endpoints, worst pci_par to u_core.u_pci_io.perr_n_q$_DFF_PN1_/D
+   pad_windows: fast: FRAME#, IRDY#, TRDY#, STOP# into target and master: min 0.369 ns over 48 endpoints, worst pci_trdy_n to u_core.u_pci_io.irdy_n_q$_DFF_PN1_/D
+   pad_windows: fast: registers to PCI outputs: min 0.207 ns over 45 endpoints, worst u_core.u_pci_io.ad_q[25]$_DFF_PN0_/Q to pci_ad[25]
+
+and in capture mode:
+
+.. code-block:: text
+
+   pad_windows: slow: sd_dq to fall_beat: max 0.657 ns over 16 endpoints, worst sd_dq[1] to u_core.u_sdram_io.fall_beat[1]$_DFFE_NP_/D
+   pad_windows: slow: PCI inputs to their pad registers: max 0.538 ns over 43 endpoints, worst pci_req_n[1] to u_core.u_pci_io.bus_req_n[1]$_DFF_PN1_/D
+   pad_windows: slow: memory test flags to pci_gnt_n: max 3.243 ns over 2 endpoints, worst u_core.u_mbist.done$_DFFE_PN0P_/Q to pci_gnt_n[0]
+   pad_windows: fast: sd_dq to fall_beat: min 2.788 ns over 16 endpoints, worst sd_dq[8] to u_core.u_sdram_io.fall_beat[8]$_DFFE_NP_/D
+   pad_windows: fast: PCI inputs to their pad registers: min 0.068 ns over 42 endpoints, worst pci_devsel_n to u_core.u_pci_io.bus_devsel_n$_DFF_PN1_/D
+   pad_windows: fast: memory test flags to pci_gnt_n: min 2.891 ns over 2 endpoints, worst u_core.u_mbist.fail$_DFFE_PN0P_/Q to pci_gnt_n[1]
+
+Against the after column, the FRAME#, IRDY#, TRDY# and STOP# group now
+has 48 ends against 39 and its setup went from +1.20 to +0.93 ns. The
+read-burst change of the target came in between the two layouts; which
+of its changes moved the group was not traced. Sign-off's slack check
+passed every item of this run.
 
 What went unchecked
 -------------------

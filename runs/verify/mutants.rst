@@ -175,6 +175,19 @@ by reasoning is no longer in the draw. Survivors 2 and 20 stand as
 described above, and control survivors 100 and 102 are caught only by
 the unit benches.
 
+Rows of that run's ``mutants.csv`` (number, draw, verdict, run, change):
+
+.. code-block:: text
+
+   2,all,survived,,"rtl/dcache.sv:540: the value after 'MS_FILL: begin' stuck at 0, in the logic of u_core.u_dcache.refill_seen"
+   3,all,caught,test=program,rtl/sram_256x64.sv:33: u_core.u_dcache.u_way1.ren stuck at 1 at pin A_REN of u_core.u_dcache.u_way1.u_macro
+   6,all,caught,test=program,"rtl/pci_target.sv:188: 'state_q == T_READ' stuck at 0, in the logic of u_core.u_pci_target.in_phase"
+   18,all,caught,test=program,"rtl/sram_64x64.sv:28: 'bist_en & bist_men' stuck at 1, in the logic of u_core.u_dcache.u_tags.u_gate.enable"
+   20,all,survived,,"rtl/pci_arbiter.sv:91: '(grant & (grant - 3'd1)) != 3'd0' stuck at 0, in the logic of u_core.u_pci_arbiter.grant_next"
+   27,all,caught,test=refill,"rtl/xbar.sv:109: u_core.u_xbar.waiting[1] inverted in 'waiting[SRC_DCACHE] & waiting[SRC_ICACHE]', in the logic of u_core.u_xbar.older_now"
+   100,control,survived,,"rtl/pci_target.sv:321: 'state_q != T_FLOAT' stuck at 1 in ..., in the logic of u_core.u_pci_target.drive"
+   102,control,survived,,"rtl/dcache.sv:668: u_core.u_dcache.cb_pending stuck at 1 in 'cb_pending & ~cb_have_line', in the logic of u_core.u_dcache.cb_alloc_valid"
+
 The harness fault was tried a third time on ``e82b6b9``, with signoff
 1.6d, from a copy of the configuration without the keep block. The
 harness writes the store the same way, and the workload run fails with no

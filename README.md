@@ -61,7 +61,7 @@ figures that it recorded.
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
 | faults planted in the buffer manager, which the mutant draw leaves out | each fails the bench | 4 of 4 | met |
 | standard cells after synthesis | about 31,000 (estimate) | 42,281 (queue depth 4; sign-off counts 42,259) | 36% over the estimate, reported |
-| cells against the locked plan, buffers and ties aside (sign-off) | 62,000 | 39,112 | met |
+| cells, buffers and ties aside (sign-off's size check) | 62,000 planned in the locked limits; the check allows 93,000 | 39,112 | met |
 | die area | at most 7,236,100 um2 | 7,236,100 um2 (2,690 um square) | met |
 | core clock insertion from the pad | at most 3.5 ns | 2.122 ns | met |
 | core clock skew over every sink, both edges together | at most 0.6 ns | 0.468 ns | met |
