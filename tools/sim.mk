@@ -103,12 +103,17 @@ unit:
 	  passed=$$(grep -c "^unit [a-z_]*: PASS" $(UNIT_DIR)/summary.log); \
 	  echo "unit: $$passed of $(words $(UNIT_BENCHES)) benches passed"; test $$passed -eq $(words $(UNIT_BENCHES))
 
-# Lint of the core without its pad ring
+# Lint of the core without its pad ring. Waived warnings stand one a line,
+# each with its reason, in LINT_WAIVERS, and the one that release 1.0 alone
+# needs in LINT_WAIVERS_1_0, which the 1.1 copy leaves empty.
+LINT_WAIVERS := tools/lint_waivers.vlt
+LINT_WAIVERS_1_0 := tools/lint_waivers_1_0.vlt
+
 .PHONY: lint
 
 lint:
 	$(VERILATE) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  --top-module zillah_core +define+FUNCTIONAL \
+	  --top-module zillah_core +define+FUNCTIONAL $(LINT_WAIVERS) $(LINT_WAIVERS_1_0) \
 	  $(filter-out rtl/zillah_chip.sv,$(RTL_FILES)) \
 	  $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
 	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
