@@ -12,6 +12,7 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--top", default="zillah_chip")
 parser.add_argument("--threads", type=int, default=3)
+parser.add_argument("--base-fill")
 args = parser.parse_args()
 
 EDGE_SEAL = (39, 0)
@@ -71,23 +72,47 @@ for instance in top.each_inst():
     outlines.insert(instance.bbox())
 outlines.merge()
 
-filled = db.Region()
-for name, layer, datatype, width, height, pitch_x, pitch_y, keep_out in FILLS:
-    region = inside - outlines.sized(um(keep_out))
-    if name == "GatPoly":
-        region -= filled.sized(um(ACTIV_TO_POLY))
-    tile = layout.create_cell(f"FILL_{name}")
-    tile.shapes(layout.layer(layer, datatype)).insert(db.Box(0, 0, um(width), um(height)))
-    top.fill_region(region, tile.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)), None)
-    tiles = 0
-    for instance in top.each_inst():
-        if instance.cell_index == tile.cell_index():
-            tiles += max(instance.na, 1) * max(instance.nb, 1)
-    area = tiles * width * height
-    report(f"{name} {tiles} tiles, {area / 1e6:.3f} mm2 in {region.area() * dbu * dbu / 1e6:.3f} mm2 free")
-    if name == "Activ":
-        filled = db.Region(top.begin_shapes_rec(layout.layer(layer, datatype)))
-        filled.merge()
+# Take the Activ and GatPoly fill of an earlier release as it stands, when
+# given one, because the outlines below include the routing's via cells and
+# a metal-only change must keep every layer under Metal1
+if args.base_fill:
+    base = db.Layout()
+    base.read(args.base_fill)
+    base_top = base.cell(args.top)
+    if base_top is None or base.dbu != layout.dbu:
+        sys.exit(f"fill: {args.base_fill} has no cell {args.top} in the same units")
+    for name, layer, datatype, width, height, pitch_x, pitch_y, keep_out in FILLS:
+        source = base.cell(f"FILL_{name}")
+        if source is None or source.bbox() != db.Box(0, 0, um(width), um(height)):
+            sys.exit(f"fill: {args.base_fill} has no {name} fill tile of {width} by {height} um")
+        tile = layout.create_cell(f"FILL_{name}")
+        tile.shapes(layout.layer(layer, datatype)).insert(db.Box(0, 0, um(width), um(height)))
+        tiles = 0
+        for instance in base_top.each_inst():
+            if instance.cell_index == source.cell_index():
+                array = instance.cell_inst.dup()
+                array.cell_index = tile.cell_index()
+                top.insert(array)
+                tiles += max(instance.na, 1) * max(instance.nb, 1)
+        report(f"{name} {tiles} tiles taken from {args.base_fill}")
+else:
+    filled = db.Region()
+    for name, layer, datatype, width, height, pitch_x, pitch_y, keep_out in FILLS:
+        region = inside - outlines.sized(um(keep_out))
+        if name == "GatPoly":
+            region -= filled.sized(um(ACTIV_TO_POLY))
+        tile = layout.create_cell(f"FILL_{name}")
+        tile.shapes(layout.layer(layer, datatype)).insert(db.Box(0, 0, um(width), um(height)))
+        top.fill_region(region, tile.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)), None)
+        tiles = 0
+        for instance in top.each_inst():
+            if instance.cell_index == tile.cell_index():
+                tiles += max(instance.na, 1) * max(instance.nb, 1)
+        area = tiles * width * height
+        report(f"{name} {tiles} tiles, {area / 1e6:.3f} mm2 in {region.area() * dbu * dbu / 1e6:.3f} mm2 free")
+        if name == "Activ":
+            filled = db.Region(top.begin_shapes_rec(layout.layer(layer, datatype)))
+            filled.merge()
 
 # Metal fill rules of the kit (layout rules, section 5.18), in um
 MFIL_MIN_WIDTH = 1.0   # MFil.a1

@@ -117,8 +117,11 @@ $(PNR_BUILD)/gds/sealed.gds: $(PNR_BUILD)/gds/merged.gds
 $(PNR_BUILD)/gds/filled_top.gds: $(PNR_BUILD)/gds/sealed.gds
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $<
 
+# A metal-only change passes FILL_FLAGS=--base-fill with the earlier GDS
+FILL_FLAGS ?=
+
 $(PNR_BUILD)/zillah_chip.gds: flow/fill.py $(PNR_BUILD)/gds/filled_top.gds
-	$(PYTHON_EXE) flow/fill.py --gds $(PNR_BUILD)/gds/filled_top.gds --out $@ --threads $(PNR_THREADS)
+	$(PYTHON_EXE) flow/fill.py --gds $(PNR_BUILD)/gds/filled_top.gds --out $@ --threads $(PNR_THREADS) $(FILL_FLAGS)
 
 # Check the density rules of the kit on the filled GDS
 pnr-density: $(PNR_BUILD)/zillah_chip.gds

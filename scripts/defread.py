@@ -1,5 +1,6 @@
 """Reader for the placed components and nets of a DEF, with cell sizes from LEF."""
 
+import csv
 import re
 
 
@@ -65,3 +66,50 @@ def read_def(path):
             nets[match.group(1).replace("\\", "")] = [
                 (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
     return units, die, components, nets
+
+
+USED_FIELDS = ["cell", "master", "group", "x_um", "y_um", "function", "distance_um"]
+
+
+def read_used_spares(path, components, units):
+    """Return the ECO's used spare cells {name: row} that match the DEF, and the faults of the list."""
+    faults = []
+    used = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != USED_FIELDS:
+            return used, [f"{path}: header {header} is not {','.join(USED_FIELDS)}"]
+        for number, fields in enumerate(reader, start=2):
+            if not fields:
+                continue
+            if len(fields) != len(USED_FIELDS):
+                faults.append(f"{path} line {number}: {len(fields)} fields, not {len(USED_FIELDS)}")
+                continue
+            row = dict(zip(USED_FIELDS, fields))
+            name = row["cell"]
+            try:
+                x, y, distance = float(row["x_um"]), float(row["y_um"]), float(row["distance_um"])
+            except ValueError:
+                faults.append(f"{path} line {number}: x_um, y_um or distance_um of {name} is not a number")
+                continue
+            if name in used:
+                faults.append(f"{name} is listed twice")
+            elif name not in components:
+                faults.append(f"{name} is on the list but not in the DEF")
+            elif not name.startswith("spare_"):
+                faults.append(f"{name} is on the list but is not a spare cell")
+            elif row["master"].startswith("sg13g2_tie"):
+                faults.append(f"{name} is on the list but is a tie cell")
+            elif components[name][0] != row["master"]:
+                faults.append(f"{name} is listed as {row['master']} but is {components[name][0]}")
+            elif row["group"] != "_".join(name.split("_")[:2]):
+                faults.append(f"{name} is listed in group {row['group']}")
+            elif components[name][1] is None or abs(components[name][1] / units - x) > 0.01 \
+                    or abs(components[name][2] / units - y) > 0.01:
+                faults.append(f"{name} is listed at {x} {y} um, not at its place in the DEF")
+            elif not row["function"].strip() or distance < 0:
+                faults.append(f"{name} has no function or a negative distance")
+            else:
+                used[name] = row
+    return used, faults

@@ -28,9 +28,23 @@ ITEMS = [
     ("report.json", "sign-off report with its verdict and input checksums", "signoff run signoff/zillah_chip.toml"),
 ]
 
+# Items that a release made by ECO adds
+ECO_ITEMS = [
+    ("zillah_chip.masks.csv", "mask list, the GDS layers that differ from release 1.0",
+     "make eco-perr-xor (scripts/gds_xor.py)"),
+    ("zillah_chip.spares_used.csv", "spare cells that the ECO used", "make eco-perr-layout (eco/perr/eco.tcl)"),
+]
+
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
+parser.add_argument("--config", default="signoff/zillah_chip.toml")
+parser.add_argument("--layout", default="build/pnr")
+parser.add_argument("--eco", action="store_true")
 args = parser.parse_args()
+
+# Name the configuration and layout folder of this release
+ITEMS = [(pattern, what, made_by.replace("signoff/zillah_chip.toml", args.config).replace("build/pnr", args.layout))
+         for pattern, what, made_by in ITEMS + (ECO_ITEMS if args.eco else [])]
 
 # Match every file to exactly one item, and every item to a file
 rows = []

@@ -45,6 +45,7 @@ set groups [list \
   "PAR to the PERR# registers" [get_ports pci_par] [register_pins {u_core.u_pci_io.perr*}] \
   "FRAME#, IRDY#, TRDY#, STOP# into target and master" [get_ports $pci_control] \
     [register_pins {u_core.u_pci_target.* u_core.u_pci_master.* u_core.u_pci_io.*_oe_q* u_core.u_pci_io.*_n_q* u_core.u_pci_io.u_*gate*}] \
+  "PERR# to the parity event toggle" [get_ports pci_perr_n] [register_pins {u_core.u_pci_cdc.event_toggle*}] \
   "registers to PCI outputs" [all_registers -clock_pins] [get_ports $pci_out] \
   "memory test flags to pci_gnt_n" [get_cells {u_core.u_mbist.done* u_core.u_mbist.fail*}] [get_ports {pci_gnt_n[*]}]]
 
