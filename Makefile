@@ -19,6 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include tools/sim.mk
 -include flow/flow.mk
 -include model/model.mk
+-include eco/perr/perr.mk
 
 .PHONY: all ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff handoff \
   handoff-bad-inputs clean
@@ -74,7 +75,10 @@ scan-sim-bad: $(SCAN_DEF) tests/cases/scan_enable_tied_low.tcl
 	@echo "scan-sim-bad: chain 2 failed on tests/cases/scan_enable_tied_low.tcl, as it must"
 
 # The project's own checks of the routed chip, for the targets that sign-off
-# does not measure
+# does not measure. A layout made by ECO passes AS_BUILT (make's -o on its
+# DEF) to the makes below, and SPARE_USED, its list of used spare cells.
+AS_BUILT ?=
+SPARE_USED ?=
 FINAL_DEF := $(PNR_BUILD)/zillah_chip.def
 FINAL_SPEF := $(PNR_BUILD)/zillah_chip.spef
 CHECK_SDC := constraints/zillah_chip.func.sdc
@@ -94,15 +98,16 @@ checks: $(FINAL_DEF)
 	  CHECK_DIR=$(CHECK_BUILD)/ir openroad -no_init -no_splash -exit scripts/check_ir.tcl \
 	  | grep "^check_ir" | tee $(CHECK_BUILD)/ir/check_ir.log || failed=$$((failed + 1)); \
 	echo "== spare cells"; \
-	(cd scripts && python3 check_spares.py ../$(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS))) || failed=$$((failed + 1)); \
+	(cd scripts && python3 check_spares.py ../$(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	  $(if $(SPARE_USED),--used ../$(SPARE_USED))) || failed=$$((failed + 1)); \
 	echo "== decap and utilization"; \
 	(cd scripts && python3 check_decap.py ../$(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS))) || failed=$$((failed + 1)); \
 	echo "== scan shift"; \
-	$(MAKE) -s scan-sim SCAN_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
+	$(MAKE) -s $(AS_BUILT) scan-sim SCAN_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
 	echo "== four-state check after reset"; \
 	$(MAKE) -s xcheck || failed=$$((failed + 1)); \
 	echo "== antennas on the final GDS"; \
-	{ $(MAKE) -s $(ANTENNA_BUILD)/antenna.lyrdb && \
+	{ $(MAKE) -s $(AS_BUILT) $(ANTENNA_BUILD)/antenna.lyrdb && \
 	  python3 scripts/check_antenna.py $(ANTENNA_BUILD)/antenna.lyrdb $(ANTENNA_BUILD)/run.log; } || failed=$$((failed + 1)); \
 	echo "checks: $$failed failed"; test $$failed -eq 0
 
@@ -149,13 +154,15 @@ HANDOFF_CHECKS := $(BUILD)/handoff_checks
 SIGNOFF_RUN := $(BUILD)/signoff/zillah_chip
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
+HANDOFF_EXTRA ?=
+HANDOFF_MANIFEST_FLAGS ?=
 PAD_LEFS := --lef $(LIBS_REF)/sg13g2_io/lef/sg13g2_io.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/ir/signoff $(HANDOFF)/ir/checks $(HANDOFF_CHECKS)
 	@echo "== views from sign-off's parasitics"
-	$(MAKE) pnr-views VIEW_DIR=$(HANDOFF)/views VIEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
+	$(MAKE) $(AS_BUILT) pnr-views VIEW_DIR=$(HANDOFF)/views VIEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
 	@echo "== items from the sign-off run and the own checks"
 	cp $(PNR_BUILD)/zillah_chip.gds $(SIGNOFF_RUN)/report.json $(HANDOFF)/
 	cp $(SIGNOFF_RUN)/layout/final.v $(HANDOFF)/zillah_chip.v
@@ -177,6 +184,7 @@ handoff:
 	python3 scripts/pad_table.py $(FINAL_DEF) $(PAD_LEFS) --out $(HANDOFF)/zillah_chip.pads.csv || failed=$$((failed + 1)); \
 	echo "== spare-cell map"; \
 	$(PYTHON_EXE) scripts/spare_map.py $(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --kinds $(PNR_BUILD)/spare_cells.csv \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) \
 	  --out $(HANDOFF)/zillah_chip.spares.csv --picture $(HANDOFF)/zillah_chip.spares.png || failed=$$((failed + 1)); \
 	echo "== GDS against sign-off's record"; \
 	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/zillah_chip.gds --run $(SIGNOFF_RUN) --judged $(PNR_BUILD)/zillah_chip.gds \
@@ -200,7 +208,8 @@ handoff:
 	    --sdc constraints/zillah_chip.func.sdc --work $(HANDOFF_CHECKS)/liberty_$$corner || failed=$$((failed + 1)); \
 	done; \
 	echo "== manifest"; \
-	python3 scripts/handoff_manifest.py $(HANDOFF) || failed=$$((failed + 1)); \
+	for pair in $(HANDOFF_EXTRA); do cp $${pair%%=*} $(HANDOFF)/$${pair#*=} || failed=$$((failed + 1)); done; \
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_MANIFEST_FLAGS) || failed=$$((failed + 1)); \
 	echo "handoff: $$failed failed"; test $$failed -eq 0
 
 # Each of the project's own checks must fail on its deliberate bad input,
@@ -223,6 +232,27 @@ check-bad-inputs:
 	@cd scripts && python3 check_decap.py ../$(CASE_BUILD)/decap_bad.def $(addprefix --lef ,$(CHECK_LEFS)) \
 	  > ../$(CASE_BUILD)/decap_bad.log; status=$$?; tail -n 2 ../$(CASE_BUILD)/decap_bad.log; \
 	  test $$status -eq 1 && grep -q "gaps could take a decap cell" ../$(CASE_BUILD)/decap_bad.log
+	@echo "== spare checks on an ECO DEF whose list of used spares leaves one out"
+	@python3 tests/cases/bad_defs.py spares_used_unlisted --out $(CASE_BUILD)/spares_unlisted.def \
+	  --used $(CASE_BUILD)/spares_unlisted.csv
+	@cd scripts && python3 check_spares.py ../$(CASE_BUILD)/spares_unlisted.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --used ../$(CASE_BUILD)/spares_unlisted.csv > ../$(CASE_BUILD)/spares_unlisted.log; status=$$?; \
+	  tail -n 2 ../$(CASE_BUILD)/spares_unlisted.log; \
+	  test $$status -eq 1 && grep -q "^FAIL: spare_000_inv_1_2 is used but not on the list" ../$(CASE_BUILD)/spares_unlisted.log
+	@$(PYTHON_EXE) scripts/spare_map.py $(CASE_BUILD)/spares_unlisted.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --used $(CASE_BUILD)/spares_unlisted.csv --out $(CASE_BUILD)/spares_unlisted.map.csv \
+	  > $(CASE_BUILD)/spares_unlisted.map.log; status=$$?; tail -n 1 $(CASE_BUILD)/spares_unlisted.map.log; \
+	  test $$status -eq 1 && grep -q "^spare_map: spare_000_inv_1_2 is used but not on the list" $(CASE_BUILD)/spares_unlisted.map.log
+	@echo "== spare checks on the same DEF with both used spares listed, which pass"
+	@python3 tests/cases/bad_defs.py spares_used_listed --out $(CASE_BUILD)/spares_listed.def \
+	  --used $(CASE_BUILD)/spares_listed.csv
+	@cd scripts && python3 check_spares.py ../$(CASE_BUILD)/spares_listed.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --used ../$(CASE_BUILD)/spares_listed.csv > ../$(CASE_BUILD)/spares_listed.log; status=$$?; \
+	  tail -n 1 ../$(CASE_BUILD)/spares_listed.log; test $$status -eq 0
+	@$(PYTHON_EXE) scripts/spare_map.py $(CASE_BUILD)/spares_listed.def $(addprefix --lef ,$(CHECK_LEFS)) \
+	  --used $(CASE_BUILD)/spares_listed.csv --out $(CASE_BUILD)/spares_listed.map.csv \
+	  > $(CASE_BUILD)/spares_listed.map.log; status=$$?; tail -n 1 $(CASE_BUILD)/spares_listed.map.log; \
+	  test $$status -eq 0 && grep -q "spare_000_inv_1_2:sg13g2_inv_1" $(CASE_BUILD)/spares_listed.map.csv
 	@echo "== four-state check with RAS# unknown"
 	@$(MAKE) -s xcheck-bad
 	@echo "== PCI bus checker on legal and bad bus sequences"
@@ -261,6 +291,11 @@ check-bad-inputs:
 	  > $(CASE_BUILD)/antenna_bad.log; status=$$?; tail -n 2 $(CASE_BUILD)/antenna_bad.log; \
 	  test $$status -eq 1 && grep -q "^check_antenna: FAIL, 1 gates over" $(CASE_BUILD)/antenna_bad.log \
 	  && grep -q "^check_antenna: gate polygon: (0.9,0;0.9,1;1.1,1;1.1,0) ratio 500" $(CASE_BUILD)/antenna_bad.log
+	@echo "== release record check on a changed netlist"
+	@{ cat $(SYNTH_NETLIST); echo "// changed"; } > $(CASE_BUILD)/netlist_changed.v
+	@python3 eco/perr/check_base.py runs/release_1.0.rst $(SYNTH_NETLIST)=$(CASE_BUILD)/netlist_changed.v \
+	  > $(CASE_BUILD)/netlist_changed.log; status=$$?; cat $(CASE_BUILD)/netlist_changed.log | cut -c1-100; \
+	  test $$status -eq 1 && grep -q "^check_base: FAIL, .* has SHA-256" $(CASE_BUILD)/netlist_changed.log
 	@echo "check-bad-inputs: every check failed on its bad input"
 
 # Each hand-off read-back must fail on a spoiled copy of its item. These run

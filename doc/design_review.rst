@@ -8,7 +8,8 @@ concern the PCI interface and were found after the plan reviews, 3.2 with a
 monitor of the PCI bus in the bench and 3.3 with its protocol checker.
 Cases 4.1 to 4.5 were found in the closure of the routed chip, after the
 RTL freeze, and 4.2 changed the RTL of the PCI target and the buffer
-manager.
+manager. Case 5.1 was found after release 1.0, and the plan of release
+1.1, which mends it in metal, got the review of cases E1 to E7.
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test
 or run that covers it. Bench runs are named by their ``+test`` argument
 (``tb/zillah_tb.sv``), and models by their file in ``model/``.
@@ -265,3 +266,62 @@ Closure findings
      - moderate
      - A scripted ECO stage on the routed database sizes and buffers with the plain repair commands and routes the changes incrementally, and says so when there is nothing to fix.
      - ``flow/eco.tcl``, ``runs/pnr/eco.rst``
+
+Release 1.1
+-----------
+
+Release 1.0 does not record PERR# from the target of its own writes, so a
+processor store that a target received with bad data parity is lost
+without trace (PCI Local Bus Specification, revision 2.3, section 3.7.4.1,
+and the Status register in section 6.2.3). Release 1.1 records it in
+STATUS.PARITY_ERROR by a metal-only ECO of the 1.0 chip (``eco/perr/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 5.1
+     - The target of a bridge write asserts PERR# two clocks after a data phase with bad parity. The PERR# pad's input reaches the core and nothing reads it, which lint reports as an unused input.
+     - serious
+     - PERR# sampled in the clock after the master's turnaround of a completed write raises the PCI parity event, which sets STATUS.PARITY_ERROR through the existing crossing.
+     - bench ``perr`` (run after ``errors``), unit bench ``pci_master_tb``, ``make lint`` on both designs
+   * - E1
+     - A PERR# sample register beside the pad misses hold at the fast corner by about 0.5 ns, and one at the PCI logic needs a hop past a spare cell's 0.3 pF.
+     - serious
+     - The pad's input pin drives the hop itself (0.51 pF allowed at the slow corner), the event toggle is the sampler, and four spare inverters along the route give hold its margin.
+     - PERR# row of ``runs/pnr/pad_windows.rst`` on sign-off's extraction, ``runs/pnr/eco_perr.rst``
+   * - E2
+     - A separate STATUS bit needs five flops from five groups and its own crossing, and a reset of one domain alone would set it falsely.
+     - serious
+     - PERR# is recorded in STATUS.PARITY_ERROR through the parity event toggle, with no new flop or crossing.
+     - bench ``perr`` cases of a PCI reset alone and a core reset alone after the flag is cleared, sign-off ``crossings``
+   * - E3
+     - A used spare cell fails the spare check and the spare map, which take every spare's inputs to be tied.
+     - serious
+     - The ECO lists the spares that it used, and both scripts read the list, count the used cells as functional and cover the rest.
+     - ``make eco-perr-checks``, the used-spare bad input of ``make check-bad-inputs``
+   * - E4
+     - Editing ``rtl/`` and ``tb/`` in place would judge the 1.0 layout against the 1.1 RTL and model.
+     - serious
+     - Every 1.1 change is a patch in ``eco/perr/`` that make applies to a copy, with its own sign-off configuration, and ``make signoff`` stays the 1.0 run.
+     - ``make signoff`` and ``make signoff-eco``, the release record check of ``eco-perr-base``
+   * - E5
+     - A used spare flop on a nearby clock leaf risks a fanout of nine, a gated leaf and its neighbours' hold.
+     - minor
+     - Moot, because the change uses no flop.
+     - sign-off ``frozen`` (no cell added) and ``electrical``
+   * - E6
+     - The ID change lies in ``cfg_regs``, far from the PCI groups.
+     - minor
+     - The ID gates come from the spare groups beside the read data registers of ``cfg_regs``.
+     - ``build/eco_perr/pnr/spares_used.csv``, sign-off ``equiv`` and ``rtl``
+   * - E7
+     - What STATUS.PARITY_ERROR records from 1.1 on is not stated.
+     - minor
+     - ``doc/interface.rst`` of 1.1 lists every event that sets it, and the fields of ID.
+     - ``eco/perr/doc.patch``, reference model of the bench
