@@ -80,3 +80,10 @@ integrated_a3,e684687,final,0.215,0.00,0.037,1,0,1027135,59127,"main with the EC
 release_1_0,f972975,final,0.040,0.00,0.078,0,0,1021854,57804,"release 1.0: make signoff --record in a fresh clone, 7 router threads, 99 min; SIGNOFF PASS, 30 checks; global route 0 overflowed gcells; ECO 62 cells new, resized or moved, 56 of them hold buffers; sign-off between registers setup +0.040 ns slow (flow +0.478 ns), hold +0.078 ns fast; every own check and the hand-off pass"
 release_1_0_bars,f972975,signoff,0.040,0.00,0.078,,0,1021854,57804,"signoff run --release on the layout of release_1_0 in the same clone, 8 jobs, 91 min; SIGNOFF PASS, 31 checks, record 25 of 25 figures within 2%"
 ci_cd3fb32,cd3fb32,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 13 min; 7 of 7 steps passed; mutants 28 of 30, unit benches 13 of 13"
+eco_perr_a,debf8fc,eco,,,-0.082,,,,,"1.1 ECO trial on the 1.0 routed database, working tree: 12 spare cells, PERR# straight from the pad; PERR# to the event toggle setup +3.650 ns slow, hold -0.082 ns fast on the router's extraction"
+eco_perr_b,debf8fc,eco,,,0.560,,,,,"1.1 ECO trial: six spare inverters on the PERR# route, 18 spare cells; PERR# setup +1.532 ns slow, hold +0.560 ns fast"
+eco_perr_c,debf8fc,eco,,,0.370,,,,,"1.1 ECO trial: four inverters, 16 spare cells; the global route cured an antenna with a diode, which the frozen check failed as 5 changes of the base layers"
+eco_perr_d,debf8fc,eco,,,0.370,,,,,"1.1 ECO trial: the diode barred, two metal jumpers instead; frozen, equiv and rtl pass; electrical fails, state_q[1] drives 9 pins (at most 8)"
+eco_perr_e,debf8fc,eco,,,0.310,,0,1021854,57804,"1.1 ECO: the turnaround taken from 1.0's own decode, 14 spare cells; PERR# setup +2.441 / hold +0.310 ns (router), +2.240 / +0.347 ns (sign-off's parasitics); every layout and timing check of sign-off passes; first layer XOR fails on Activ and GatPoly fill, then passes with 1.0's fill"
+release_1_1,2a2903b,final,0.040,0.00,0.078,0,0,1021854,57804,"release 1.1: make signoff-eco --record in a fresh clone; 1.0 rebuilt to its recorded netlist and DEF; SIGNOFF PASS on zillah_chip_perr, 31 checks with frozen (0 cells added, removed, moved or resized, 53 nets rerouted); masks Metal1 to Metal5 and Via1 to Via4; own checks pass"
+ci_f6c2bdb,f6c2bdb,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 17 min; 9 of 9 steps passed, the patched copy's bench, unit benches and bus checker among them"

@@ -22,3 +22,26 @@ zillah_chip,setup_slack_ns,0
 zillah_chip,synth_cells,42259
 zillah_chip,timed_endpoints,34652
 zillah_chip,wire_length_um,4.81511e+06
+zillah_chip_perr,bench_idle_sram_clocks,0
+zillah_chip_perr,bench_passed_refill_cycles,496
+zillah_chip_perr,bench_read_mbps,97
+zillah_chip_perr,bench_read_mixed_mbps,55
+zillah_chip_perr,bench_refill_cycles,14
+zillah_chip_perr,bench_row_hit_pct,93.7
+zillah_chip_perr,bench_workload_from_ns,158411
+zillah_chip_perr,bench_workload_to_ns,221546
+zillah_chip_perr,bench_write_mbps,125.7
+zillah_chip_perr,cell_area_um2,1.02185e+06
+zillah_chip_perr,core_area_um2,3.99104e+06
+zillah_chip_perr,die_area_um2,7.2361e+06
+zillah_chip_perr,excepted_endpoints,2128
+zillah_chip_perr,exceptions,25
+zillah_chip_perr,hold_slack_ns,0.077547
+zillah_chip_perr,max_delays_ns,7.5
+zillah_chip_perr,multicycles,6
+zillah_chip_perr,period_ns,7.5
+zillah_chip_perr,power_mw,128.222
+zillah_chip_perr,setup_slack_ns,0
+zillah_chip_perr,synth_cells,42287
+zillah_chip_perr,timed_endpoints,34652
+zillah_chip_perr,wire_length_um,4.81938e+06

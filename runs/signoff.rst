@@ -507,3 +507,69 @@ The kit's extra DRC rules are left out (``[decks] extra_rules = false``),
 as for any design of over 10,000 cells. The scan shift simulation has no
 delays and does not simulate capture. The routing rule check is the only
 check that needed a longer time-out than the default.
+
+Release 1.1 run, commit 2a2903b
+-------------------------------
+
+``make signoff-eco SIGNOFF_FLAGS=--record`` in a fresh clone of ``2a2903b``
+first rebuilt the 1.0 chip and held it to the release record, then made
+the ECO of 1.1 and judged it with ``signoff/zillah_chip_perr.toml``. It
+ended with SIGNOFF PASS, the frozen check among the 31 that passed:
+
+.. code-block:: text
+
+   check_base: build/synth/zillah_chip.v matches the release record (892f795f157c)
+   check_base: build/pnr/zillah_chip.def matches the release record (0f7576d6e120)
+   gds_xor: masks that differ: Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5
+   gds_xor: PASS, 57 layers compared, every difference on Metal1 to Metal5 and Via1 to Via4
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  equiv        6 of 6 items passed, 446 s
+   PASS  frozen       5 of 5 items passed, 466 s
+   PASS  electrical   28 of 28 items passed, 531 s
+   PASS  slack        51 of 51 items passed, 540 s
+   PASS  coverage     3 of 3 items passed, 648 s
+   PASS  bench        16 of 16 items passed, 763 s
+   PASS  lvs          23 of 23 items passed, 2784 s
+   PASS  rtl          6 of 6 items passed, 3626 s
+   PASS  mutants      3 of 3 items passed, 3858 s
+   PASS  drc          3 of 3 items passed, 4011 s
+   PASS  routing      6 of 6 items passed, 5486 s
+   PASS  goals        8 of 8 items passed, 0 s
+         note: nets_rerouted = 53, with no bound
+   PASS  faults       4 of 4 items passed, 284 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS zillah_chip_perr: 31 passed; not applicable: rebuilt, levels, record
+
+Items behind the README's 1.1 column:
+
+.. code-block:: text
+
+   frozen: base_layers 0 changes, placement 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+   goals: cells_added 0 (at most 0), cells_removed 0 (at most 0), cells_moved 0 (at most 0), cells_resized 0 (at most 0)
+   cells: 39140 cells (at most 93000), buffers and ties aside; 62000 planned
+   lines: 98.552 % (at least 90), 2723 of 2763 covered
+   branches: 97.348 % (at least 90), 1248 of 1282 covered
+   all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+   total: 128.2 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   drop/VDD: 0.69333 % (at most 1.6), 8.32 mV at rebuffer15800 (1356.99, 1636.91)
+   drop/VSS: 0.52725 % (at most 1.6), 6.33 mV at clkbuf_4_0_0__180_ (1437.84, 1089.03)
+   deck: ran 591 KLayout rules, density
+   faults: each of the four caught by the bench (workload, random.1)
+
+Between registers the worst setup path at the slow corner is +0.040 ns
+and the worst hold +0.078 ns at the fast corner, on the same paths as in
+1.0, read from sign-off's slack tables (``timing/func/*/sta.tsv``) with
+the lockup latch left out. The own checks passed (``checks: 0 failed``)
+with the spare check reading the list of used spares:
+
+.. code-block:: text
+
+   check_clock: insertion delay from the port 2.122 ns (at most 3.5 ns)
+   check_clock: skew over both edges 0.468 ns (at most 0.6 ns)
+   check_ir: VDD worst drop 10.62 mV, 0.885% of 1.2 V (at most 2.0%) ... PASS
+   check_ir: VSS worst drop 8.10 mV, 0.675% of 1.2 V (at most 2.0%) ... PASS
+   check_spares: spare share 3.58% (at least 2.0%)
+   check_antenna: PASS, no gate over its antenna ratio

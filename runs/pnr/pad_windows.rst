@@ -206,3 +206,37 @@ read window's hold, the release of ``3fcf70e`` for the rest), and the
 hold from FRAME#, IRDY#, TRDY# and STOP# was not recorded before. The
 after column is one layout of the RTL at ``f5b8bf2``; the read-burst
 change of the target moves the FRAME# and IRDY# paths again.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one window, PERR# from the pad to the PCI parity event
+toggle, through the 1.6 mm hop from the north pad, four spare inverters
+and three gates (``runs/pnr/eco_perr.rst``). The script, with that group
+added, on the 1.1 layout with sign-off's parasitics of the 1.1 release
+run (``make signoff-eco`` in a fresh clone of ``2a2903b``, the layout of
+``eco_perr_e``, which gave the same figures), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - setup, slow
+     - hold, fast
+   * - ``pci_perr_n`` to ``event_toggle[0]``, functional mode
+     - +2.24
+     - +0.35
+   * - ``pci_perr_n`` to ``event_toggle[0]``, capture mode
+     - +17.74
+     - +0.35
+
+.. code-block:: text
+
+   pad_windows: slow: PERR# to the parity event toggle: max 2.240 ns over 1 endpoints, worst pci_perr_n to u_core.u_pci_cdc.event_toggle[0]$_DFFE_PP_/D
+   pad_windows: fast: PERR# to the parity event toggle: min 0.347 ns over 1 endpoints, worst pci_perr_n to u_core.u_pci_cdc.event_toggle[0]$_DFFE_PP_/D
+
+The other windows moved by 0.01 ns at most against the same script on the
+1.0 release layout with its own sign-off parasitics, which gives no timed
+path for the PERR# group: FRAME#, IRDY#, TRDY# and STOP# went from +0.928
+to +0.934 ns of setup, the PCI outputs from +1.243 to +1.237 ns, and PAR
+to the PERR# registers from +0.360 to +0.358 ns of hold.

@@ -206,7 +206,11 @@ A fourth trial on ``d4e7edd``, again with signoff 1.6d and only the
 mutant check, stopped the same way after 75 s, with the same two lines at
 line 7822 of the harness's ``mutated.v``. A fifth trial on ``ad70b98``,
 once more with signoff 1.6d and only the mutant check, stopped after 74 s
-with the same message from the workload run. The keep stays.
+with the same message from the workload run. A sixth trial, on a clone of
+``f6c2bdb`` with the entry taken out of ``signoff/zillah_chip.toml`` and
+only the mutant check, stopped after 114 s with the same message again.
+The keep stays, in the 1.1 configuration too, whose reason names the
+first five trials.
 
 Bench changes
 -------------
