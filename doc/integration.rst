@@ -359,13 +359,67 @@ the nets that it touched, so that every base layer stays as it is. A spare
 flop that is put to use needs a clock, which must come from a nearby leaf
 of the clock tree and be timed again.
 
+Release 1.1 is such a change (``eco/perr/README.rst``). It used 14 spare
+gates from 13 groups and no flop, listed in ``zillah_chip.spares_used.csv``
+with their places and functions, and the spare map of 1.1 marks them. The
+rest leave 3.58% of the 55,151 functional cells as spares, with every cell
+within 140.4 um of a group that still has an unused gate. A later stepping
+must start from the 1.1 layout and its list, so that it does not take a
+used cell again.
+
+Steppings
+---------
+
+Release 1.1 is a metal-only stepping of release 1.0. Its cells, their
+places, the pads and pins, and every layer below Metal1 are those of 1.0,
+so it needs new masks for nine metal and via layers alone, as the
+per-layer comparison of the two GDS files found. ``make signoff-eco`` builds it, and ``runs/release_1.1.rst``
+records its run and the checksum of every hand-off file, which lie in
+``build/eco_perr/handoff/`` with the same items as 1.0's and two more:
+``zillah_chip.masks.csv``, the layers that differ from 1.0, and
+``zillah_chip.spares_used.csv``, the spare cells that the stepping used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stepping
+     - ID register
+     - PERR# from the target of a bridge write
+     - masks
+   * - 1.0
+     - 0x5A48_0001
+     - ignored
+     - full set
+   * - 1.1
+     - 0x5A48_0002
+     - sets STATUS.PARITY_ERROR
+     - Metal1 to Metal5 and Via1 to Via4, nine masks
+
+For the board nothing changes: the pins, pads, pad windows and load are
+those of 1.0, and PERR# keeps its pull-up. PERR# from another agent now
+reaches logic in the core for the bridge's own writes. Its window at the
+pin is the PCI input window, met with +2.24 ns of setup at the slow corner
+and +0.35 ns of hold at the fast corner on sign-off's extraction of the
+1.1 release run (``runs/pnr/pad_windows.rst``).
+
+For software the ID tells the steppings apart. Bits [31:16] of ID hold
+0x5A48, and bits [15:0] the release. On 1.1, STATUS.PARITY_ERROR also
+records PERR# that the target of a processor store to PCI space asserts
+two clocks after the data phase. Since such stores are posted, STATUS is
+the only place where the error shows, so poll and clear it after a batch
+of stores when you need to know that they arrived intact. The events that
+set the bit are listed with the register in ``interface.rst`` of 1.1,
+which is ``eco/perr/doc.patch`` applied to the 1.0 document.
+
 Open items
 ----------
 
-Nothing is open: ``signoff/pending`` is empty, and the release run of
+Nothing is open: ``signoff/pending`` is empty, the release run of
 ``f972975`` ended with SIGNOFF PASS on every check that applies (30
-passed; frozen, rebuilt, levels and record do not apply to this run) and
-every own check passing. What that verdict leaves out:
+passed; frozen, rebuilt, levels and record do not apply to this run), the
+release run of 1.1 at ``2a2903b`` ended with SIGNOFF PASS with frozen
+among its 31 checks, and every own check of both passed. What the two
+verdicts leave out:
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +445,12 @@ every own check passing. What that verdict leaves out:
    * - glitch power
      - not in the 128.22 mW
      - the workload's activity comes from a run without cell delays
+   * - the new RTL of 1.1 in the mutant draw
+     - no mutant on it; hand-made changes of the window fail the ``perr`` test
+     - the seeded draw of 1.1 is the same as 1.0's
+   * - a PCI reset inside the PERR# window, PERR# asserted during reset
+     - not tested
+     - not in the bench; the PCI reset clears the master's state, which closes the window
 
 Checking the hand-off
 ---------------------
