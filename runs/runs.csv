@@ -87,3 +87,5 @@ eco_perr_d,debf8fc,eco,,,0.370,,,,,"1.1 ECO trial: the diode barred, two metal j
 eco_perr_e,debf8fc,eco,,,0.310,,0,1021854,57804,"1.1 ECO: the turnaround taken from 1.0's own decode, 14 spare cells; PERR# setup +2.441 / hold +0.310 ns (router), +2.240 / +0.347 ns (sign-off's parasitics); every layout and timing check of sign-off passes; first layer XOR fails on Activ and GatPoly fill, then passes with 1.0's fill"
 release_1_1,2a2903b,final,0.040,0.00,0.078,0,0,1021854,57804,"release 1.1: make signoff-eco --record in a fresh clone; 1.0 rebuilt to its recorded netlist and DEF; SIGNOFF PASS on zillah_chip_perr, 31 checks with frozen (0 cells added, removed, moved or resized, 53 nets rerouted); masks Metal1 to Metal5 and Via1 to Via4; own checks pass"
 ci_f6c2bdb,f6c2bdb,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 17 min; 9 of 9 steps passed, the patched copy's bench, unit benches and bus checker among them"
+ci_caf2359,caf2359,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 16 min; 9 of 9 steps passed"
+release_1_1_bars,2a2903b,signoff,0.040,0.00,0.078,,0,1021854,57804,"signoff run signoff/zillah_chip_perr.toml --release on the layout of release_1_1 in the same clone, 8 jobs, 97 min; SIGNOFF PASS, 32 checks, record 25 of 25 figures within 2%"

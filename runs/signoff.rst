@@ -573,3 +573,17 @@ with the spare check reading the list of used spares:
    check_ir: VSS worst drop 8.10 mV, 0.675% of 1.2 V (at most 2.0%) ... PASS
    check_spares: spare share 3.58% (at least 2.0%)
    check_antenna: PASS, no gate over its antenna ratio
+
+Release bars of 1.1 on the same layout
+--------------------------------------
+
+``signoff run signoff/zillah_chip_perr.toml --release -j 8`` in the same
+clone, on the layout of the release run, took 97 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 642 s
+   PASS  routing      6 of 6 items passed, 5488 s
+   PASS  faults       4 of 4 items passed, 292 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS zillah_chip_perr: 32 passed; not applicable: rebuilt, levels
