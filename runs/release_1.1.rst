@@ -239,9 +239,9 @@ What was run
 - The per-layer comparison with 1.0's GDS and its bad inputs, the PCI bus
   checker's 46 cases (18 of them PERR#), and the hand-off with its
   read-back of every item.
-- ``.ci/run`` on fresh clones of ``f6c2bdb`` and ``caf2359``, later commits
-  that change only documents and records: 9 of 9 steps passed in 17 and
-  16 minutes.
+- ``.ci/run`` on fresh clones of ``f6c2bdb``, ``caf2359`` and ``9ffc4fe``,
+  later commits that change only documents and records: 9 of 9 steps
+  passed in 17, 16 and 15 minutes.
 
 What was not run
 ----------------

@@ -89,3 +89,4 @@ release_1_1,2a2903b,final,0.040,0.00,0.078,0,0,1021854,57804,"release 1.1: make 
 ci_f6c2bdb,f6c2bdb,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 17 min; 9 of 9 steps passed, the patched copy's bench, unit benches and bus checker among them"
 ci_caf2359,caf2359,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 16 min; 9 of 9 steps passed"
 release_1_1_bars,2a2903b,signoff,0.040,0.00,0.078,,0,1021854,57804,"signoff run signoff/zillah_chip_perr.toml --release on the layout of release_1_1 in the same clone, 8 jobs, 97 min; SIGNOFF PASS, 32 checks, record 25 of 25 figures within 2%"
+ci_9ffc4fe,9ffc4fe,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 15 min; 9 of 9 steps passed"
