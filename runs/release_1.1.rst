@@ -239,6 +239,10 @@ What was run
 - The per-layer comparison with 1.0's GDS and its bad inputs, the PCI bus
   checker's 46 cases (18 of them PERR#), and the hand-off with its
   read-back of every item.
+- ``make lint`` at the root (pass), with the 1.0 waiver left out
+  (``LINT_WAIVERS_1_0=``, fails on ``pci_perr_n_in`` unused), and
+  ``make -C build/eco_perr/src lint`` in the release run's patched copy
+  (pass), after the run.
 - ``.ci/run`` on fresh clones of ``f6c2bdb``, ``caf2359`` and ``9ffc4fe``,
   later commits that change only documents and records: 9 of 9 steps
   passed in 17, 16 and 15 minutes.

@@ -75,14 +75,16 @@ or removed, and the top metals keep the supply grid as 1.0 drew it.
 The turnaround state is taken from 1.0's own decode of it, which the
 master keeps inverted for its IRDY# drive, because ``state_q[1]`` already
 drives eight pins, the fanout limit. A two-input multiplexer with its
-select on one data input serves as an OR gate. The PERR# pad drives the long hop to the PCI logic itself, since its 0.51 pF
-load limit at the slow corner takes the wire and a spare gate's does not.
+select on one data input serves as an OR gate. The PERR# pad's input pin
+drives the long hop toward the PCI logic itself, within its 0.51 pF load
+limit at the slow corner, and sign-off's electrical check passed on it.
 Without delay, PERR# missed hold at the event toggle by 0.08 ns at the
 fast corner on the router's extraction. Four spare inverters along the
 route, a group apart, give it 0.35 ns of hold on sign-off's extraction and
-leave 2.2 ns of setup at the slow corner. Fourteen spare cells are used. ``build/eco_perr/pnr/spares_used.csv`` lists each used
-cell with its place, its function and its distance to the point that it
-serves (the middle of the cells it joins, or its place on the PERR# route).
+leave 2.2 ns of setup at the slow corner. Fourteen spare cells are used.
+``build/eco_perr/pnr/spares_used.csv`` lists each used cell with its
+place, its function and its distance to the point that it serves (the
+middle of the cells it joins, or its place on the PERR# route).
 
 Building
 --------

@@ -16,12 +16,13 @@ eco-perr-synth: $(ECO_PERR)/synth/zillah_chip.v
 eco-perr-layout: $(ECO_PERR_PNR)/zillah_chip.def
 eco-perr-gds: $(ECO_PERR_PNR)/zillah_chip.gds
 
-# Copy the committed project and apply the patches to the copy. A copied
+# Copy the committed project and apply the patches to the copy, again
+# whenever a committed file changes. A copied
 # file whose content is unchanged since the last copy gets back its date,
 # so that only a changed patch redoes what it feeds. Sign-off runs at the
 # project's root, so the copy's design file is written again with paths
 # from the root.
-$(ECO_PERR)/design.json: $(ECO_PERR_PATCHES) eco/perr/design_paths.py design.json $(RTL_FILES) $(BENCH_FILES)
+$(ECO_PERR)/design.json: $(ECO_PERR_PATCHES) $(shell git ls-files 2>/dev/null)
 	rm -rf $(ECO_PERR_SRC) && mkdir -p $(ECO_PERR_SRC)
 	git ls-files -z | xargs -0 cp --parents -t $(ECO_PERR_SRC)
 	for patch in $(ECO_PERR_PATCHES); do \

@@ -13,10 +13,9 @@ Hold on the PERR# hop
 
 The PERR# pad stands on the north edge at (485, 2370) um, and the PCI
 master's registers and the event toggle at about (560 to 890, 780) um, so
-the pad's input pin drives about 1.6 mm of wire. Gates beside the pad
-would have to drive that wire from a spare cell, whose 0.3 pF limit it
-passes. With the pad driving the hop and the first gate beside the master,
-the router's extraction gave:
+the pad's input pin drives about 1.6 mm of wire, within its 0.51 pF load
+limit at the slow corner. With the pad driving the hop and the first gate
+beside the master, the router's extraction gave:
 
 .. code-block:: text
 
