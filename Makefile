@@ -19,7 +19,6 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include tools/sim.mk
 -include flow/flow.mk
 -include model/model.mk
--include eco/perr/perr.mk
 
 .PHONY: all ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff handoff \
   handoff-bad-inputs clean
@@ -291,11 +290,6 @@ check-bad-inputs:
 	  > $(CASE_BUILD)/antenna_bad.log; status=$$?; tail -n 2 $(CASE_BUILD)/antenna_bad.log; \
 	  test $$status -eq 1 && grep -q "^check_antenna: FAIL, 1 gates over" $(CASE_BUILD)/antenna_bad.log \
 	  && grep -q "^check_antenna: gate polygon: (0.9,0;0.9,1;1.1,1;1.1,0) ratio 500" $(CASE_BUILD)/antenna_bad.log
-	@echo "== release record check on a changed netlist"
-	@{ cat $(SYNTH_NETLIST); echo "// changed"; } > $(CASE_BUILD)/netlist_changed.v
-	@python3 eco/perr/check_base.py runs/release_1.0.rst $(SYNTH_NETLIST)=$(CASE_BUILD)/netlist_changed.v \
-	  > $(CASE_BUILD)/netlist_changed.log; status=$$?; cat $(CASE_BUILD)/netlist_changed.log | cut -c1-100; \
-	  test $$status -eq 1 && grep -q "^check_base: FAIL, .* has SHA-256" $(CASE_BUILD)/netlist_changed.log
 	@echo "check-bad-inputs: every check failed on its bad input"
 
 # Each hand-off read-back must fail on a spoiled copy of its item. These run

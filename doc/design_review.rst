@@ -274,7 +274,10 @@ Release 1.0 does not record PERR# from the target of its own writes, so a
 processor store that a target received with bad data parity is lost
 without trace (PCI Local Bus Specification, revision 2.3, section 3.7.4.1,
 and the Status register in section 6.2.3). Release 1.1 records it in
-STATUS.PARITY_ERROR by a metal-only ECO of the 1.0 chip (``eco/perr/``).
+STATUS.PARITY_ERROR by a metal-only ECO of the 1.0 chip (``eco/perr/`` in
+commit ``2a2903b``). From release 2.0 on, the 1.1 function stands in
+``rtl/`` and ``tb/`` themselves, and ``make release-build RELEASE=1.1``
+rebuilds the 1.1 layout from that commit.
 
 .. list-table::
    :header-rows: 1

@@ -359,7 +359,7 @@ the nets that it touched, so that every base layer stays as it is. A spare
 flop that is put to use needs a clock, which must come from a nearby leaf
 of the clock tree and be timed again.
 
-Release 1.1 is such a change (``eco/perr/README.rst``). It used 14 spare
+Release 1.1 is such a change (``eco/perr/README.rst`` in commit ``2a2903b``). It used 14 spare
 gates from 13 groups and no flop, listed in ``zillah_chip.spares_used.csv``
 with their places and functions, and the spare map of 1.1 marks them. The
 rest leave 3.58% of the 55,151 functional cells as spares, with every cell
@@ -373,7 +373,8 @@ Steppings
 Release 1.1 is a metal-only stepping of release 1.0. Its cells, their
 places, the pads and pins, and every layer below Metal1 are those of 1.0,
 so it needs new masks for nine metal and via layers alone, as the
-per-layer comparison of the two GDS files found. ``make signoff-eco`` builds it, and ``runs/release_1.1.rst``
+per-layer comparison of the two GDS files found. ``make signoff-eco`` at
+commit ``2a2903b`` built it, and ``runs/release_1.1.rst``
 records its run and the checksum of every hand-off file, which lie in
 ``build/eco_perr/handoff/`` with the same items as 1.0's and two more:
 ``zillah_chip.masks.csv``, the layers that differ from 1.0, and
@@ -408,8 +409,7 @@ records PERR# that the target of a processor store to PCI space asserts
 two clocks after the data phase. Since such stores are posted, STATUS is
 the only place where the error shows, so poll and clear it after a batch
 of stores when you need to know that they arrived intact. The events that
-set the bit are listed with the register in ``interface.rst`` of 1.1,
-which is ``eco/perr/doc.patch`` applied to the 1.0 document.
+set the bit are listed with the register in ``interface.rst``.
 
 Open items
 ----------

@@ -31,7 +31,7 @@ module cfg_regs
   output logic [31:0] cfg_addr
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5A48_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5A48_0002;
   localparam logic [27:0] TIMING_RESET = 28'h522_5322;
   localparam logic [11:0] REFRESH_RESET = 12'h409;
 

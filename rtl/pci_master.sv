@@ -46,7 +46,8 @@ module pci_master
   output logic irdy_n,
   output logic irdy_drive,
   output logic data_check,
-  output logic own_address
+  output logic own_address,
+  output logic perr_window
 );
 
   typedef enum logic [2:0] {
@@ -250,6 +251,10 @@ module pci_master
   assign done_push = pm_pop;
   assign done_pending = state_q == M_DONE;
   assign own_address = state_q == M_DATA && clocks_q == 3'd0;
+
+  // The target of a write asserts PERR# two clocks after the data phase,
+  // the clock in which the master stands in M_TURN
+  assign perr_window = state_q == M_TURN && write && !retry_q && !error_q;
 
   always_comb begin
     done_msg = '0;

@@ -712,6 +712,8 @@ module zillah_core
   in_msg_t pci_master_msg;
   logic pci_master_pending;
   logic pci_master_own_address;
+  logic pci_master_perr_window;
+  logic pci_target_perr;
   logic pci_bridge_req;
   logic pci_bridge_gnt;
   logic [1:0] pci_gnt_n_next;
@@ -724,7 +726,8 @@ module zillah_core
 
   // Parity checks and events of both units
   assign pci_data_check = pci_target_check || pci_master_check;
-  assign pci_evt_parity = pci_target_parity || pci_data_parity_error;
+  assign pci_target_perr = pci_master_perr_window && !pci_perr_n_in;
+  assign pci_evt_parity = pci_target_parity || pci_data_parity_error || pci_target_perr;
 
   pci_io u_pci_io (
     .clk(pci_clk),
@@ -866,7 +869,8 @@ module zillah_core
     .irdy_n(pci_master_irdy_n),
     .irdy_drive(pci_master_irdy_drive),
     .data_check(pci_master_check),
-    .own_address(pci_master_own_address)
+    .own_address(pci_master_own_address),
+    .perr_window(pci_master_perr_window)
   );
 
   pci_arbiter u_pci_arbiter (

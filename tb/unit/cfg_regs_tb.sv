@@ -118,7 +118,7 @@ module cfg_regs_tb;
     $display("cfg_regs_tb: reset values");
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    expect_reg(12'h000, 32'h5A48_0001);
+    expect_reg(12'h000, 32'h5A48_0002);
     expect_reg(12'h004, 32'h0);
     expect_reg(12'h008, 32'h0);
     expect_reg(12'h00C, 32'h0);
@@ -146,7 +146,7 @@ module cfg_regs_tb;
 
     $display("cfg_regs_tb: read-only and unlisted offsets");
     write_reg(12'h000, 32'h0, 4'b1111);
-    expect_reg(12'h000, 32'h5A48_0001);
+    expect_reg(12'h000, 32'h5A48_0002);
     write_reg(12'h010, 32'h1234_5678, 4'b1111);
     expect_reg(12'h010, 32'h0);
     write_reg(12'h018, 32'hFFFF_FFFF, 4'b1111);

@@ -38,6 +38,7 @@ module pci_master_tb
   logic dut_irdy_oe;
   logic dut_target_oe;
   logic [2:0] target_drives;
+  logic perr_window;
 
   int checks = 0;
   int failures = 0;
@@ -85,7 +86,8 @@ module pci_master_tb
     .par_oe(dut_par_oe),
     .frame_oe(dut_frame_oe),
     .irdy_oe(dut_irdy_oe),
-    .target_oe(dut_target_oe)
+    .target_oe(dut_target_oe),
+    .perr_window(perr_window)
   );
 
   pci_unit_core u_core (
@@ -122,6 +124,124 @@ module pci_master_tb
     end
     if (pm_pop) begin
       pops++;
+    end
+  end
+
+  // The master's PERR# window, from the pins: the clock from edge k + 1 to
+  // k + 2 after a data phase of the bridge's write completed at edge k
+  // (IRDY#, TRDY# and DEVSEL# asserted, DEVSEL# first by subtractive
+  // decode, the fourth edge after the address phase), and no other clock:
+  // not after reads, retries, master or target aborts. perr_window, as it
+  // stood in the clock before each edge, is checked against this at every
+  // edge.
+  longint edge_count = 0;
+  longint write_done_edge = -10;
+  longint address_edge = 0;
+  bit cycle_write = 0;
+  bit claimed_in_time = 0;
+  logic frame_before = 1'b1;
+  int window_clocks = 0;
+
+  always @(posedge clk) begin
+    bit expected;
+    edge_count++;
+    expected = rst_n && write_done_edge == edge_count - 2;
+    checks++;
+    if (perr_window !== expected) begin
+      failures++;
+      $display("%t FAIL perr_window %b in the clock before edge %0d, expected %b (last write data phase at edge %0d)",
+               $realtime, perr_window, edge_count, expected, write_done_edge);
+    end
+    if (perr_window === 1'b1) begin
+      window_clocks++;
+    end
+    if (frame_n === 1'b0 && frame_before !== 1'b0) begin
+      cycle_write = cbe_n[0];
+      address_edge = edge_count;
+      claimed_in_time = 0;
+    end
+    if (devsel_n === 1'b0 && edge_count <= address_edge + 4) begin
+      claimed_in_time = 1;
+    end
+    if (rst_n && irdy_n === 1'b0 && trdy_n === 1'b0 && devsel_n === 1'b0 && cycle_write && claimed_in_time) begin
+      write_done_edge = edge_count;
+    end
+    frame_before = frame_n;
+  end
+
+  // PERR# from the bench, around the next cycle after a plan is set. Edges
+  // count from the address phase a and from k, the last edge with IRDY#
+  // asserted: AT_K2 is low at k + 2, LATE at k + 3, EARLY from a + 3 held
+  // through k + 2, THROUGH from a + 2 through k + 3. After its last low
+  // clock PERR# is driven high for one clock, then released.
+  typedef enum int {PERR_NONE, PERR_AT_K2, PERR_EARLY, PERR_LATE, PERR_THROUGH} perr_plan_t;
+  perr_plan_t perr_plan = PERR_NONE;
+  logic bench_perr_oe = 1'b0;
+  logic bench_perr_out = 1'b1;
+  assign perr_n = bench_perr_oe ? bench_perr_out : 1'bz;
+
+  initial begin
+    perr_plan_t active;
+    bit in_cycle;
+    logic frame_seen;
+    longint e;
+    longint k;
+    longint low_from;
+    longint low_until;
+    active = PERR_NONE;
+    in_cycle = 0;
+    frame_seen = 1'b1;
+    e = 0;
+    k = 0;
+    low_from = 64'h7fff_ffff_ffff_ffff;
+    low_until = -1;
+    forever begin
+      @(posedge clk);
+      e++;
+      if (!in_cycle && frame_n === 1'b0 && frame_seen !== 1'b0) begin
+        in_cycle = 1;
+        active = perr_plan;
+        perr_plan = PERR_NONE;
+        if (active == PERR_EARLY) begin
+          low_from = e + 3;
+          low_until = 64'h7fff_ffff_ffff_ffff;
+        end else if (active == PERR_THROUGH) begin
+          low_from = e + 2;
+          low_until = 64'h7fff_ffff_ffff_ffff;
+        end
+      end else if (in_cycle) begin
+        if (irdy_n === 1'b0) begin
+          k = e;
+        end
+        if (frame_n === 1'b1 && irdy_n === 1'b1) begin
+          in_cycle = 0;
+          case (active)
+            PERR_AT_K2: begin
+              low_from = k + 2;
+              low_until = k + 2;
+            end
+            PERR_LATE: begin
+              low_from = k + 3;
+              low_until = k + 3;
+            end
+            PERR_EARLY: low_until = k + 2;
+            PERR_THROUGH: low_until = k + 3;
+            default: ;
+          endcase
+          active = PERR_NONE;
+        end
+      end
+      frame_seen = frame_n;
+      #4ns;
+      if (e + 1 >= low_from && e + 1 <= low_until) begin
+        bench_perr_oe = 1'b1;
+        bench_perr_out = 1'b0;
+      end else if (bench_perr_oe && bench_perr_out == 1'b0) begin
+        bench_perr_out = 1'b1;
+      end else begin
+        bench_perr_oe = 1'b0;
+        bench_perr_out = 1'b1;
+      end
     end
   end
 
@@ -173,10 +293,30 @@ module pci_master_tb
     $finish;
   end
 
+  // One access with a PERR# plan: the parity events and window clocks that
+  // it must give
+  task automatic perr_case(perr_plan_t plan, pm_kind_t kind, bit [31:0] addr, int events, int windows,
+                           bit error, string what);
+    in_msg_t done;
+    int events_before;
+    int windows_before;
+    events_before = parity_events;
+    windows_before = window_clocks;
+    perr_plan = plan;
+    access(kind, addr, 4'b1111, addr ^ 32'h5a5a_0000, done);
+    repeat (6) @(posedge clk);
+    check(done.error == error, $sformatf("%s: completion error %b", what, done.error));
+    check(parity_events - events_before == events,
+          $sformatf("%s: %0d parity events, expected %0d", what, parity_events - events_before, events));
+    check(window_clocks - windows_before == windows,
+          $sformatf("%s: %0d window clocks, expected %0d", what, window_clocks - windows_before, windows));
+  endtask
+
   initial begin
     in_msg_t done;
     int claimed_before;
     int pops_before;
+    int windows_before;
 
     #100 rst_n = 1'b1;
     repeat (6) @(posedge clk);
@@ -269,6 +409,56 @@ module pci_master_tb
     check(u_target.perr_seen == 1, $sformatf("PERR# seen %0d times", u_target.perr_seen));
     check(parity_events == 1, $sformatf("%0d parity events", parity_events));
 
+    // The master's PERR# window (release 1.1): one parity event for PERR#
+    // at k + 2 of a completed write, asserted there or early and held;
+    // none for PERR# one clock late, after a read, or around a retried or
+    // aborted write
+    $display("pci_master_tb: PERR# window");
+    perr_case(PERR_AT_K2, PM_MEM_WRITE, 32'h8000_0300, 1, 1, 0, "memory write, PERR# at k + 2");
+    perr_case(PERR_AT_K2, PM_IO_WRITE, 32'h4000_0304, 1, 1, 0, "I/O write, PERR# at k + 2");
+    perr_case(PERR_AT_K2, PM_CFG_WRITE, 32'h0001_0308, 1, 1, 0, "configuration write, PERR# at k + 2");
+    u_target.wait_states = 3;
+    perr_case(PERR_EARLY, PM_MEM_WRITE, 32'h8000_030c, 1, 1, 0, "memory write, PERR# early and held");
+    u_target.wait_states = 0;
+    perr_case(PERR_LATE, PM_MEM_WRITE, 32'h8000_0310, 0, 1, 0, "memory write, PERR# at k + 3");
+    perr_case(PERR_NONE, PM_MEM_WRITE, 32'h8000_0314, 0, 1, 0, "memory write, no PERR#");
+    u_target.perr_checks = 0;
+    perr_case(PERR_AT_K2, PM_MEM_READ, 32'h8000_0310, 0, 0, 0, "memory read, PERR# at k + 2");
+    perr_case(PERR_EARLY, PM_IO_READ, 32'h4000_0304, 0, 0, 0, "I/O read, PERR# early and held");
+    u_target.perr_checks = 1;
+    u_target.retries_left = 1;
+    perr_case(PERR_THROUGH, PM_MEM_WRITE, 32'h8000_0318, 0, 1, 0, "retried write, PERR# throughout the retry");
+    perr_case(PERR_THROUGH, PM_MEM_WRITE, 32'h1000_0320, 0, 0, 1, "master-aborted write, PERR# throughout");
+    u_target.abort_next = 1;
+    perr_case(PERR_THROUGH, PM_MEM_WRITE, 32'h8000_0324, 0, 0, 1, "target-aborted write, PERR# throughout");
+    u_target.decode_delay = 3;
+    perr_case(PERR_THROUGH, PM_MEM_WRITE, 32'h8000_0328, 0, 0, 1, "write with DEVSEL# too late, PERR# throughout");
+    u_target.decode_delay = 0;
+    repeat (8) @(posedge clk);
+
+    // The bridge's own PERR#, after read data with bad parity, with a write
+    // right behind it: one event, and the assertion in the bus shows that
+    // the bridge does not drive PERR# in the write's window
+    $display("pci_master_tb: own PERR# before a write");
+    begin
+      int events_before;
+      int perr_before;
+      events_before = parity_events;
+      perr_before = u_target.perr_seen;
+      windows_before = window_clocks;
+      u_target.bad_read_parity = 1;
+      u_core.request(PM_MEM_READ, 32'h8000_0300, 4'b1111, 32'h0);
+      u_core.request(PM_MEM_WRITE, 32'h8000_0330, 4'b1111, 32'h0330_0330);
+      complete(done);
+      u_target.bad_read_parity = 0;
+      complete(done);
+      repeat (8) @(posedge clk);
+      check(u_target.perr_seen == perr_before + 1, "own PERR# after bad read parity");
+      check(parity_events == events_before + 1, $sformatf("own PERR# before a write: %0d parity events", parity_events - events_before));
+      check(window_clocks == windows_before + 1, "one window for the write behind the read");
+    end
+    check(u_bus.perr_window_clocks > 0, "PERR# output enable checked in the window");
+
     // Completions wait for inbound space
     $display("pci_master_tb: full inbound FIFO");
     u_core.drain = 0;
@@ -296,7 +486,9 @@ module pci_master_tb
 
     repeat (10) @(posedge clk);
     check(u_target.errors == 0, $sformatf("target model errors: %0d", u_target.errors));
-    check(u_bus.errors == 0, $sformatf("inbound port errors: %0d", u_bus.errors));
+    check(u_bus.errors == 0, $sformatf("bus errors: %0d", u_bus.errors));
+    $display("pci_master_tb: perr_window high in %0d clocks, matching the pins in each of %0d clocks",
+             window_clocks, edge_count);
 
     if (failures == 0) begin
       $display("PASS pci_master_tb: %0d checks", checks);

@@ -52,7 +52,10 @@ module pci_unit_bus
   output logic par_oe,
   output logic frame_oe,
   output logic irdy_oe,
-  output logic target_oe
+  output logic target_oe,
+
+  // the master's PERR# window, the clock in which it looks at PERR#
+  output logic perr_window
 );
 
   logic [31:0] ad_out;
@@ -134,6 +137,7 @@ module pci_unit_bus
   in_msg_t master_msg;
   logic master_pending;
   logic master_own_address;
+  logic target_perr;
   logic bridge_req;
   logic bridge_gnt;
   logic [1:0] gnt_n_next;
@@ -141,7 +145,8 @@ module pci_unit_bus
 
   assign in_push = master_push || target_push;
   assign in_msg = master_push ? master_msg : target_msg;
-  assign evt_parity = target_parity || data_parity_error;
+  assign target_perr = perr_window && !perr_n;
+  assign evt_parity = target_parity || data_parity_error || target_perr;
 
   pci_io u_pci_io (
     .clk(clk),
@@ -283,7 +288,8 @@ module pci_unit_bus
     .irdy_n(master_irdy_n),
     .irdy_drive(master_irdy_drive),
     .data_check(master_check),
-    .own_address(master_own_address)
+    .own_address(master_own_address),
+    .perr_window(perr_window)
   );
 
   pci_arbiter u_pci_arbiter (
@@ -299,6 +305,22 @@ module pci_unit_bus
 
   // Never push into a full inbound FIFO, and never from both units at once
   int errors = 0;
+
+  // The bridge never drives PERR# itself in the clock in which its master
+  // looks at PERR# (release 1.1), so the master needs no term that leaves
+  // out the bridge's own PERR#. Checked in the middle of every clock, in
+  // every bench of the PCI units.
+  int perr_window_clocks = 0;
+
+  always @(negedge clk) begin
+    if (logic_rst_n && perr_window === 1'b1) begin
+      perr_window_clocks++;
+      if (perr_n_oe !== 1'b0) begin
+        errors++;
+        $display("%t bus: FAIL the bridge drives PERR# in the clock of its master's PERR# window", $realtime);
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (logic_rst_n && in_push && in_free == 5'd0 && !core_down) begin
@@ -936,6 +958,9 @@ module pci_unit_target #(
   int wait_states = 0;
   bit abort_next = 0;
   bit bad_read_parity = 0;
+  // with perr_checks off, PERR# after read data is not judged (a bench
+  // that drives PERR# itself)
+  bit perr_checks = 1;
   bit [31:0] memory_base = 32'h8000_0000;
 
   // what it saw
@@ -995,10 +1020,10 @@ module pci_unit_target #(
       expected_par.delete(edge_number);
     end
     if (expected_perr.exists(edge_number)) begin
-      if (expected_perr[edge_number] && s_perr !== 1'b0) begin
+      if (perr_checks && expected_perr[edge_number] && s_perr !== 1'b0) begin
         fail("no PERR# from the bridge two clocks after read data with bad parity");
       end
-      if (!expected_perr[edge_number] && s_perr !== 1'b1) begin
+      if (perr_checks && !expected_perr[edge_number] && s_perr !== 1'b1) begin
         fail("PERR# from the bridge after read data with good parity");
       end
       if (s_perr === 1'b0) begin
@@ -1041,7 +1066,10 @@ module pci_unit_target #(
     stop_out = 1;
 
     if (abort_next) begin
+      // DEVSEL# for one clock, then STOP# without it: a target abort
       abort_next = 0;
+      next_edge();
+      drive_point();
       devsel_out = 1;
       stop_out = 0;
       do begin

@@ -279,7 +279,7 @@ module xbar_tb;
     rst_n = 1'b1;
 
     $display("xbar_tb: address decode");
-    expect_read(32'h1000_0000, 32'h5A48_0001, 1'b0);
+    expect_read(32'h1000_0000, 32'h5A48_0002, 1'b0);
     expect_read(32'h1000_0020, 32'h0522_5322, 1'b0);
     expect_read(32'h1000_0FFC, 32'h0, 1'b0);
     mark = pushes;
@@ -392,7 +392,7 @@ module xbar_tb;
         pci_issue(1'b1, 12'h014, 32'h0000_0EEE);
       end
     join
-    check("PCI ID read", data, 32'h5A48_0001);
+    check("PCI ID read", data, 32'h5A48_0002);
     pci_read(12'h014, data);
     check("PCI register read", data, 32'h0000_0EEE);
     pci_read(12'h010, data);
