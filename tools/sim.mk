@@ -24,7 +24,7 @@ BENCH_MODELS := tb/models/sram_macros.v
 
 BENCH_DIR := build/bench
 BENCH_BIN := $(BENCH_DIR)/obj/zillah_tb
-BENCH_RUNS := workload refill program snoop boot_full discard reset_core reset_pci errors random.1 random.2 models read_stream
+BENCH_RUNS := workload refill program snoop boot_full discard reset_core reset_pci errors random.1 random.2 models read_stream perr
 
 # kit files are libraries, so that the own pad model takes precedence
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -104,16 +104,14 @@ unit:
 	  echo "unit: $$passed of $(words $(UNIT_BENCHES)) benches passed"; test $$passed -eq $(words $(UNIT_BENCHES))
 
 # Lint of the core without its pad ring. Waived warnings stand one a line,
-# each with its reason, in LINT_WAIVERS, and the one that release 1.0 alone
-# needs in LINT_WAIVERS_1_0, which the 1.1 copy leaves empty.
+# each with its reason, in LINT_WAIVERS.
 LINT_WAIVERS := tools/lint_waivers.vlt
-LINT_WAIVERS_1_0 := tools/lint_waivers_1_0.vlt
 
 .PHONY: lint
 
 lint:
 	$(VERILATE) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  --top-module zillah_core +define+FUNCTIONAL $(LINT_WAIVERS) $(LINT_WAIVERS_1_0) \
+	  --top-module zillah_core +define+FUNCTIONAL $(LINT_WAIVERS) \
 	  $(filter-out rtl/zillah_chip.sv,$(RTL_FILES)) \
 	  $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,$(addsuffix .v,$(SRAM_MASTERS))) \
 	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
