@@ -39,8 +39,8 @@ module sdram_sched
 
   localparam int N = QUEUE_DEPTH;
 
-  // 100 us of SDRAM clocks before the first command
-  localparam logic [12:0] INIT_CLOCKS = 13'd6667;
+  // 100 us of SDRAM clocks at 75 MHz before the first command
+  localparam logic [12:0] INIT_CLOCKS = 13'd7500;
 
   // Refreshes owed when one is forced, five to keep a row open under 100 us
   localparam logic [3:0] REFRESH_FORCE = 4'd5;
