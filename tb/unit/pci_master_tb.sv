@@ -131,9 +131,9 @@ module pci_master_tb
   // k + 2 after a data phase of the bridge's write completed at edge k
   // (IRDY#, TRDY# and DEVSEL# asserted, DEVSEL# first by subtractive
   // decode, the fourth edge after the address phase), and no other clock:
-  // not after reads, retries, master or target aborts. perr_window, as it
-  // stood in the clock before each edge, is checked against this at every
-  // edge.
+  // not after reads, retries, master or target aborts, nor after a reset
+  // that falls between k and k + 2. perr_window, as it stood in the clock
+  // before each edge, is checked against this at every edge.
   longint edge_count = 0;
   longint write_done_edge = -10;
   longint address_edge = 0;
@@ -169,6 +169,39 @@ module pci_master_tb
     frame_before = frame_n;
   end
 
+  always @(negedge rst_n) begin
+    write_done_edge = -10;
+  end
+
+  // Parity events and window clocks with the reset included, and the
+  // bridge's own PERR# enable, for the reset cases
+  int raw_events = 0;
+  int unknown_events = 0;
+  int window_halves = 0;
+  int own_perr_drives = 0;
+  bit watch_own_perr = 0;
+
+  always @(posedge clk) begin
+    if (evt_parity === 1'b1) begin
+      raw_events++;
+    end
+    if (edge_count > 8 && $isunknown(evt_parity)) begin
+      unknown_events++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (perr_window === 1'b1) begin
+      window_halves++;
+    end
+  end
+
+  always @(u_bus.perr_n_oe or watch_own_perr) begin
+    if (watch_own_perr && u_bus.perr_n_oe !== 1'b0) begin
+      own_perr_drives++;
+    end
+  end
+
   // PERR# from the bench, around the next cycle after a plan is set. Edges
   // count from the address phase a and from k, the last edge with IRDY#
   // asserted: AT_K2 is low at k + 2, LATE at k + 3, EARLY from a + 3 held
@@ -178,7 +211,8 @@ module pci_master_tb
   perr_plan_t perr_plan = PERR_NONE;
   logic bench_perr_oe = 1'b0;
   logic bench_perr_out = 1'b1;
-  assign perr_n = bench_perr_oe ? bench_perr_out : 1'bz;
+  logic perr_held = 1'b0;
+  assign perr_n = perr_held ? 1'b0 : bench_perr_oe ? bench_perr_out : 1'bz;
 
   initial begin
     perr_plan_t active;
@@ -310,6 +344,177 @@ module pci_master_tb
           $sformatf("%s: %0d parity events, expected %0d", what, parity_events - events_before, events));
     check(window_clocks - windows_before == windows,
           $sformatf("%s: %0d window clocks, expected %0d", what, window_clocks - windows_before, windows));
+  endtask
+
+  // A check of the reset cases, which stops the run at a wrong result
+  task automatic require(bit condition, string message);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $error("%s", message);
+    end
+  endtask
+
+  // Drive a held PERR# high for one clock, then leave it to the plan
+  task automatic release_perr();
+    @(negedge clk);
+    perr_held = 1'b0;
+    bench_perr_oe = 1'b1;
+    bench_perr_out = 1'b1;
+  endtask
+
+  // Empty the crossing queues, as both sides do on a PCI reset
+  function automatic void clear_crossing();
+    u_core.pm_fifo.delete();
+    u_core.inbound.delete();
+    u_core.returning.delete();
+  endfunction
+
+  // A write with PERR# at k + 2 after a reset: one event, one window clock.
+  // A queued write has its plan set already.
+  task automatic write_after_reset(bit [31:0] addr, bit queued, string what);
+    in_msg_t done;
+    int events_before;
+    int windows_before;
+    bit [31:0] data;
+    events_before = raw_events;
+    windows_before = window_clocks;
+    data = addr ^ 32'h3c3c_0000;
+    if (!queued) begin
+      perr_plan = PERR_AT_K2;
+      u_core.request(PM_MEM_WRITE, addr, 4'b1111, data);
+    end
+    complete(done);
+    repeat (6) @(posedge clk);
+    $display("pci_master_tb: %s: write after the reset, %0d parity events, %0d window clocks", what,
+             raw_events - events_before, window_clocks - windows_before);
+    require(done.kind == IN_MASTER_DONE && !done.error, $sformatf("%s: write after the reset completes", what));
+    require(u_target.space[{3'b011, 1'b0, addr}] == data, $sformatf("%s: write after the reset lands", what));
+    require(raw_events - events_before == 1,
+            $sformatf("%s: %0d parity events for PERR# at k + 2 of the write after the reset, expected 1", what,
+                      raw_events - events_before));
+    require(window_clocks - windows_before == 1,
+            $sformatf("%s: %0d window clocks for the write after the reset, expected 1", what,
+                      window_clocks - windows_before));
+  endtask
+
+  // A PCI reset that falls in the PERR# window of a completed write, with
+  // PERR# held low from the reset on. A reset of zero clocks ends before
+  // edge k + 2; a longer one spans it, and the next write then waits at
+  // the release.
+  task automatic reset_in_window(bit [31:0] addr, int reset_clocks, string what);
+    int events_before;
+    int windows_before;
+    int halves_before;
+    int claimed_before;
+    int waited;
+    longint edge_k2;
+
+    $display("pci_master_tb: %s", what);
+    u_core.request(PM_MEM_WRITE, addr, 4'b1111, addr ^ 32'h0f0f_0000);
+    waited = 0;
+    @(posedge clk);
+    #1;
+    while (perr_window !== 1'b1 && waited < 100) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    require(perr_window === 1'b1, $sformatf("%s: no PERR# window for the write", what));
+
+    // Reset 5 ns into the window, PERR# low from then on
+    events_before = raw_events;
+    windows_before = window_clocks;
+    halves_before = window_halves;
+    edge_k2 = edge_count + 1;
+    #4;
+    rst_n = 1'b0;
+    perr_held = 1'b1;
+    clear_crossing();
+    $display("pci_master_tb: %s: reset in the window before edge %0d, PERR# low from the reset", what, edge_k2);
+    repeat (reset_clocks) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (reset_clocks > 0) begin
+      perr_plan = PERR_AT_K2;
+      u_core.request(PM_MEM_WRITE, addr + 32'h4, 4'b1111, (addr + 32'h4) ^ 32'h3c3c_0000);
+    end
+    $display("pci_master_tb: %s: released after edge %0d, edge k + 2 is %0d", what, edge_count, edge_k2);
+
+    // No event or window from PERR# sampled after the reset
+    repeat (2) @(posedge clk);
+    release_perr();
+    require(edge_count >= edge_k2 + 1, $sformatf("%s: PERR# not held past edge k + 2", what));
+    require(raw_events == events_before,
+            $sformatf("%s: %0d parity events from PERR# around the reset, expected none", what,
+                      raw_events - events_before));
+    require(window_clocks == windows_before && window_halves == halves_before,
+            $sformatf("%s: PERR# window open in %0d clocks after the reset, expected none", what,
+                      window_clocks - windows_before));
+    require(unknown_events == 0, $sformatf("%s: parity event unknown in %0d clocks", what, unknown_events));
+
+    // Idle with no request, then a write that behaves as before
+    if (reset_clocks == 0) begin
+      claimed_before = u_target.claimed;
+      repeat (4) @(posedge clk);
+      #1;
+      require(!dut_frame_oe && !dut_irdy_oe && u_target.claimed == claimed_before,
+              $sformatf("%s: master not idle after the reset", what));
+      write_after_reset(addr + 32'h4, 1'b0, what);
+    end else begin
+      write_after_reset(addr + 32'h4, 1'b1, what);
+    end
+  endtask
+
+  // PERR# low while the unit is held in reset and through the release,
+  // with a write presented in the first clock after it. PERR# is released
+  // long before that write's edge k + 2.
+  task automatic perr_through_reset(bit [31:0] addr, int reset_clocks);
+    in_msg_t done;
+    int events_before;
+    int windows_before;
+    int halves_before;
+    bit [31:0] data;
+
+    $display("pci_master_tb: PERR# low through a PCI reset of %0d clocks", reset_clocks + 1);
+    data = addr ^ 32'h6969_0000;
+    repeat (2) @(posedge clk);
+    events_before = raw_events;
+    windows_before = window_clocks;
+    halves_before = window_halves;
+    own_perr_drives = 0;
+    watch_own_perr = 1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    clear_crossing();
+    @(negedge clk);
+    perr_held = 1'b1;
+    repeat (reset_clocks) @(negedge clk);
+    require(raw_events == events_before && window_clocks == windows_before && window_halves == halves_before,
+            "PERR# low in reset: parity event or window while in reset");
+
+    // Release with the write waiting, PERR# low for two more clocks
+    rst_n = 1'b1;
+    u_core.request(PM_MEM_WRITE, addr, 4'b1111, data);
+    repeat (2) @(posedge clk);
+    release_perr();
+    $display("pci_master_tb: PERR# released two clocks after the reset, %0d parity events, %0d window clocks",
+             raw_events - events_before, window_clocks - windows_before);
+    require(raw_events == events_before,
+            $sformatf("PERR# low through the release: %0d parity events, expected none", raw_events - events_before));
+    require(window_clocks == windows_before && window_halves == halves_before,
+            "PERR# low through the release: window open before the write's data phase");
+
+    // The write completes with its own window and no event
+    complete(done);
+    repeat (6) @(posedge clk);
+    watch_own_perr = 0;
+    require(!done.error && u_target.space[{3'b011, 1'b0, addr}] == data, "write after the reset lands");
+    require(raw_events == events_before, "PERR# released before k + 2: no parity event for the write");
+    require(window_clocks - windows_before == 1,
+            $sformatf("%0d window clocks for the write after the reset, expected 1", window_clocks - windows_before));
+    require(own_perr_drives == 0, $sformatf("the bridge drove PERR# %0d times around the reset", own_perr_drives));
+    require(unknown_events == 0, $sformatf("parity event unknown in %0d clocks", unknown_events));
   endtask
 
   initial begin
@@ -483,6 +688,13 @@ module pci_master_tb
     core_down = 1'b0;
     access(PM_MEM_WRITE, 32'h8000_0204, 4'b1111, 32'h2, done);
     check(!done.error && u_target.space[{3'b011, 1'b0, 32'h8000_0204}] == 32'h2, "write after the core is back");
+
+    // PCI resets around the PERR# window
+    repeat (4) @(posedge clk);
+    reset_in_window(32'h8000_0400, 0, "reset inside the PERR# window, released before k + 2");
+    reset_in_window(32'h8000_0410, 3, "reset across the PERR# window, write waiting at the release");
+    perr_through_reset(32'h8000_0420, 4);
+    perr_through_reset(32'h8000_0430, 1);
 
     repeat (10) @(posedge clk);
     check(u_target.errors == 0, $sformatf("target model errors: %0d", u_target.errors));

@@ -1,12 +1,112 @@
 // SDRAM scheduler bench
 
 module sdram_sched_tb;
+
+  // SD_TIMING as the host writes it for a PC133 part: the reset value with
+  // tRAS and tRFC raised to 4 and 6 clocks. A tRFC of 5 clocks is 66.7 ns
+  // at 75 MHz, short of a refresh cycle of 67.5 ns.
+  localparam logic [31:0] SD_TIMING_PC133 = 32'h0622_5422;
+
+  localparam logic [31:0] SD_TIMING_RESET = 32'h0522_5322;
+  localparam logic [31:0] SD_REFRESH_RESET = 32'h0000_0409;
+
+  // Core clock periods of the two speed grades, in picoseconds
+  localparam int CORE_PS_133 = 7500;
+  localparam int CORE_PS_150 = 6667;
+
+  localparam int RUNS = 4;
+
+  bit done [RUNS];
+  int failed [RUNS];
+  int checked [RUNS];
+
+  // Run both values at both SDRAM clocks
+  sdram_sched_run #(.CORE_PS(CORE_PS_133), .SD_TIMING(SD_TIMING_RESET), .SD_REFRESH(SD_REFRESH_RESET))
+    u_run_133_reset (.done(done[0]), .failed(failed[0]), .checked(checked[0]));
+
+  sdram_sched_run #(.CORE_PS(CORE_PS_133), .SD_TIMING(SD_TIMING_PC133), .SD_REFRESH(SD_REFRESH_RESET))
+    u_run_133_pc133 (.done(done[1]), .failed(failed[1]), .checked(checked[1]));
+
+  sdram_sched_run #(.CORE_PS(CORE_PS_150), .SD_TIMING(SD_TIMING_PC133), .SD_REFRESH(SD_REFRESH_RESET))
+    u_run_150_pc133 (.done(done[2]), .failed(failed[2]), .checked(checked[2]));
+
+  // The reset value at 75 MHz is short of the part's tRAS, and the model
+  // must say so
+  sdram_sched_run #(.CORE_PS(CORE_PS_150), .SD_TIMING(SD_TIMING_RESET), .SD_REFRESH(SD_REFRESH_RESET),
+                    .EXPECT_TRAS_SHORT(1'b1))
+    u_run_150_reset (.done(done[3]), .failed(failed[3]), .checked(checked[3]));
+
+  initial begin
+    int total_failed;
+    int total_checks;
+    wait (done[0] && done[1] && done[2] && done[3]);
+    total_failed = 0;
+    total_checks = 0;
+    for (int r = 0; r < RUNS; r++) begin
+      total_failed += failed[r];
+      total_checks += checked[r];
+    end
+    if (total_failed == 0) begin
+      $display("PASS sdram_sched_tb: %0d runs, %0d checks", RUNS, total_checks);
+    end else begin
+      $display("FAIL sdram_sched_tb: %0d of %0d checks failed", total_failed, total_checks);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #20ms;
+    $display("FAIL sdram_sched_tb: watchdog");
+    $finish;
+  end
+
+endmodule
+
+// One run of the scheduler and the pads at one clock and SD_TIMING value
+module sdram_sched_run
   import zillah_pkg::*;
+#(
+  parameter int CORE_PS = 7500,
+  parameter logic [31:0] SD_TIMING = 32'h0522_5322,
+  parameter logic [31:0] SD_REFRESH = 32'h0000_0409,
+  parameter bit EXPECT_TRAS_SHORT = 1'b0
+) (
+  output bit done,
+  output int failed,
+  output int checked
+);
+
+  localparam real SD_NS = 2.0 * real'(CORE_PS) / 1000.0;
+
+  // Fields as the register holds them
+  function automatic sd_timing_t timing_from(input logic [31:0] value, input logic [31:0] refresh);
+    sd_timing_t fields;
+    fields.t_rcd = value[3:0];
+    fields.t_rp = value[7:4];
+    fields.t_ras = value[11:8];
+    fields.t_rc = value[15:12];
+    fields.t_wr = value[19:16];
+    fields.t_rrd = value[23:20];
+    fields.t_rfc = value[27:24];
+    fields.t_refi = refresh[11:0];
+    return fields;
+  endfunction
+
+  localparam sd_timing_t PROGRAMMED = timing_from(SD_TIMING, SD_REFRESH);
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  realtime release_time = 0;
+  string tag;
 
-  always #3.75 clk = ~clk;
+  // Split an odd period by a picosecond, so that sd_clk keeps it exactly
+  always begin
+    #(real'(CORE_PS / 2) / 1000.0);
+    clk = 1'b1;
+    #(real'((CORE_PS + 1) / 2) / 1000.0);
+    clk = 1'b0;
+  end
 
   longint cycle = 0;
 
@@ -18,8 +118,7 @@ module sdram_sched_tb;
   logic sq_valid = 1'b0;
   sched_req_t sq_req = '0;
   logic sq_ready;
-  sd_timing_t timing = '{t_rcd: 4'd2, t_rp: 4'd2, t_ras: 4'd3, t_rc: 4'd5, t_wr: 4'd2,
-                         t_rrd: 4'd2, t_rfc: 4'd5, t_refi: 12'd1033};
+  sd_timing_t timing = PROGRAMMED;
 
   // Between the two units
   logic phase;
@@ -141,7 +240,7 @@ module sdram_sched_tb;
     .sd_dq_oe(sd_dq_oe)
   );
 
-  sdram_unit_model u_model (
+  sdram_unit_model #(.CLOCK_NS(SD_NS)) u_model (
     .sd_clk(sd_clk),
     .sd_ras_n(sd_ras_n),
     .sd_cas_n(sd_cas_n),
@@ -158,11 +257,14 @@ module sdram_sched_tb;
   int errors = 0;
   int checks = 0;
 
+  assign failed = errors;
+  assign checked = checks;
+
   task automatic check(input bit condition, input string text);
     checks++;
     if (!condition) begin
       errors++;
-      $display("FAIL: %s", text);
+      $display("FAIL: %s: %s", tag, text);
     end
   endtask
 
@@ -484,39 +586,44 @@ module sdram_sched_tb;
     refill_busy[0] = 1'b0;
     refill_busy[1] = 1'b0;
 
+    tag = $sformatf("sched %0.3f ns %04h_%04h", SD_NS, SD_TIMING[31:16], SD_TIMING[15:0]);
     repeat (4) @(negedge clk);
     check(!sq_ready, "queue closed in reset");
     rst_n = 1'b1;
+    release_time = $realtime;
 
     // Power-up: requests wait behind the 100 us and the init commands
-    $display("sched: power-up");
+    $display("%s: power-up", tag);
     request_write(line_at(0, 1, 0), 1'b1);
     request_read(line_at(0, 1, 0));
     repeat (200) @(negedge clk);
     check(u_model.first_command < 0, "no command during the power-up wait");
     wait_idle();
     check(u_model.init_done, "mode register loaded");
-    check(u_model.first_command >= 6667, $sformatf("first command at SDRAM clock %0d", u_model.first_command));
+    check(u_model.first_command_time - release_time >= 100000.0,
+          $sformatf("first command %0.3f us after the reset", (u_model.first_command_time - release_time) / 1000.0));
     check(fills_done == 1, "request queued during power-up served");
-    $display("sched: init done, first command at SDRAM clock %0d", u_model.first_command);
+    $display("%s: init done, first command at SDRAM clock %0d, %0.3f us after the reset", tag,
+             u_model.first_command, (u_model.first_command_time - release_time) / 1000.0);
 
     // Row-hit refill latency from each phase
-    $display("sched: refill latency");
+    $display("%s: refill latency", tag);
     for (int p = 0; p < 2; p++) begin
       request_read(line_at(2, 5, 3));
       wait_idle();
       repeat (p) @(negedge clk);
       request_refill(line_at(2, 5, 9), 1'b1, 3'd6);
       wait_idle();
-      $display("FIGURE refill_cycles %0d (queue written in a cycle with phase %0d)", refill_latency[1], refill_phase[1]);
+      $display("FIGURE refill_cycles %0d (%s, queue written in a cycle with phase %0d)", refill_latency[1], tag,
+               refill_phase[1]);
       check(refill_latency[1] <= 14, "row-hit refill within 14 cycles");
     end
     request_refill(line_at(2, 5, 10), 1'b0, 3'd3);
     wait_idle();
-    $display("FIGURE icache_refill_cycles %0d", refill_latency[0]);
+    $display("FIGURE icache_refill_cycles %0d (%s)", refill_latency[0], tag);
 
     // Row-hit reads at full rate
-    $display("sched: row-hit read stream");
+    $display("%s: row-hit read stream", tag);
     request_read(line_at(1, 7, 0));
     wait_idle();
     stream_start();
@@ -527,7 +634,7 @@ module sdram_sched_tb;
     check(columns == 48 && column_gaps == 0, $sformatf("read stream: %0d bursts, %0d gaps", columns, column_gaps));
 
     // Row-hit writes at full rate
-    $display("sched: row-hit write stream");
+    $display("%s: row-hit write stream", tag);
     stream_start();
     start_clock = sd_clock;
     start_bursts = write_bursts;
@@ -536,11 +643,11 @@ module sdram_sched_tb;
     end
     stream_stop();
     check(columns == 64 && column_gaps <= 1, $sformatf("write stream: %0d bursts, %0d gaps", columns, column_gaps));
-    mbps = real'(write_bursts - start_bursts) * 16.0 / (real'(last_column - first_column + 8) * 15.0e-3);
-    $display("FIGURE write_mbps %0.1f over the stream", mbps);
+    mbps = real'(write_bursts - start_bursts) * 16.0 / (real'(last_column - first_column + 8) * SD_NS * 1.0e-3);
+    $display("FIGURE write_mbps %0.1f over the stream (%s)", mbps, tag);
 
     // Row misses across banks, with activates and precharges hidden
-    $display("sched: row misses across banks");
+    $display("%s: row misses across banks", tag);
     for (int b = 0; b < 4; b++) begin
       request_read(line_at(b, 20, 0));
     end
@@ -553,7 +660,7 @@ module sdram_sched_tb;
     check(columns == 32 && column_gaps == 0, $sformatf("bank miss stream: %0d bursts, %0d gaps", columns, column_gaps));
 
     // A row hit passes an older miss, but never an older access to its line
-    $display("sched: reordering and same-line order");
+    $display("%s: reordering and same-line order", tag);
     request_read(line_at(3, 30, 0));
     wait_idle();
     completion.delete();
@@ -574,12 +681,12 @@ module sdram_sched_tb;
     wait_idle();
     check(completion.size() == 3, "same-line sequence completed");
     for (int i = 0; i < 3; i++) begin
-      $display("sched: completion %0d: %0d", i, completion[i]);
+      $display("%s: completion %0d: %0d", tag, i, completion[i]);
     end
 
     // Same-line order: a write to A behind row hits to another bank, then a
     // refill of A, which prefers to go first as a read
-    $display("sched: refill of a line behind its write and row hits");
+    $display("%s: refill of a line behind its write and row hits", tag);
     request_read(line_at(1, 12, 0));
     wait_idle();
     for (int i = 1; i < 6; i++) begin
@@ -591,7 +698,7 @@ module sdram_sched_tb;
     check(refill_seen[1] == 8, "refill of A served");
 
     // A refill never takes the direct path past a queued access to its line
-    $display("sched: refill behind a write to its line");
+    $display("%s: refill behind a write to its line", tag);
     for (int p = 0; p < 2; p++) begin
       request_read(line_at(2, 5, 20 + p));
       wait_idle();
@@ -600,11 +707,11 @@ module sdram_sched_tb;
       request_refill(line_at(2, 5, 22 + p), 1'b1, 3'd2);
       wait_idle();
     end
-    $display("sched: %0d refills took the direct path so far", direct_picks);
+    $display("%s: %0d refills took the direct path so far", tag, direct_picks);
     check(direct_picks > 0, "direct path exercised");
 
     // An older miss passed over eight times by row hits goes next
-    $display("sched: starvation limit");
+    $display("%s: starvation limit", tag);
     request_read(line_at(0, 70, 0));
     wait_idle();
     request_write(line_at(0, 71, 1), 1'b0);
@@ -618,11 +725,11 @@ module sdram_sched_tb;
     end
     wait_idle();
     watch_write = 1'b0;
-    $display("sched: the row miss waited for %0d row-hit lines", lines_before_write);
+    $display("%s: the row miss waited for %0d row-hit lines", tag, lines_before_write);
     check(lines_before_write >= 8 && lines_before_write <= 10, "row miss served after eight passes");
 
     // Mixed traffic with random masks, checked against the reference
-    $display("sched: mixed traffic");
+    $display("%s: mixed traffic", tag);
     for (int i = 0; i < 300; i++) begin
       logic [23:5] line;
       int kind;
@@ -645,7 +752,7 @@ module sdram_sched_tb;
     wait_idle();
 
     // Slower timing registers take effect for later commands
-    $display("sched: slower timing registers");
+    $display("%s: slower timing registers", tag);
     timing = '{t_rcd: 4'd3, t_rp: 4'd4, t_ras: 4'd7, t_rc: 4'd11, t_wr: 4'd3,
                t_rrd: 4'd3, t_rfc: 4'd9, t_refi: 12'd1033};
     for (int i = 0; i < 120; i++) begin
@@ -661,11 +768,10 @@ module sdram_sched_tb;
       end
     end
     wait_idle();
-    timing = '{t_rcd: 4'd2, t_rp: 4'd2, t_ras: 4'd3, t_rc: 4'd5, t_wr: 4'd2,
-               t_rrd: 4'd2, t_rfc: 4'd5, t_refi: 12'd1033};
+    timing = PROGRAMMED;
 
     // Refresh held back by row hits until five are owed
-    $display("sched: refresh postponed and forced");
+    $display("%s: refresh postponed and forced", tag);
     timing.t_refi = 12'd60;
     refresh_owed_at.delete();
     for (int i = 0; i < 200; i++) begin
@@ -687,7 +793,7 @@ module sdram_sched_tb;
           early++;
         end
       end
-      $display("sched: %0d refreshes forced at five owed, %0d issued earlier", forced, early);
+      $display("%s: %0d refreshes forced at five owed, %0d issued earlier", tag, forced, early);
       check(forced > 0, "refresh forced at five owed");
     end
     check(back_to_back == 0, $sformatf("%0d refreshes back to back", back_to_back));
@@ -695,15 +801,15 @@ module sdram_sched_tb;
     repeat (2000) @(negedge clk);
     check(refresh_owed_at.size() > 0, "refreshes while idle");
     if (refresh_owed_at.size() > 0) begin
-      $display("sched: idle, %0d refreshes, last one with %0d owed", refresh_owed_at.size(),
+      $display("%s: idle, %0d refreshes, last one with %0d owed", tag, refresh_owed_at.size(),
                refresh_owed_at[refresh_owed_at.size() - 1]);
       check(refresh_owed_at[refresh_owed_at.size() - 1] <= 1, "idle refresh debt paid off");
     end
     check(back_to_back == 0, "idle refreshes spread out");
 
     // Row held open by hits for longer than 100 us
-    $display("sched: long row-hit stream at the reset refresh interval");
-    timing.t_refi = 12'd1033;
+    $display("%s: long row-hit stream at the reset refresh interval", tag);
+    timing.t_refi = PROGRAMMED.t_refi;
     for (int i = 0; i < 560; i++) begin
       request_read(line_at(1, 50, i % 32));
       while (pending.size() > 4) begin
@@ -711,11 +817,11 @@ module sdram_sched_tb;
       end
     end
     wait_idle();
-    $display("sched: longest open row %0.1f us, most refreshes owed %0d", real'(u_model.max_open) * 0.015,
-             u_model.max_debt);
+    $display("%s: longest open row %0.1f us, most refreshes owed %0d", tag,
+             real'(u_model.max_open) * SD_NS / 1000.0, u_model.max_debt);
 
     // Core reset in mid-traffic, then a refill in the first cycle after it
-    $display("sched: reset in mid-traffic");
+    $display("%s: reset in mid-traffic", tag);
     for (int i = 0; i < 12; i++) begin
       if (i % 3 == 0) begin
         request_write(line_at(i % 4, 60, i), 1'b0);
@@ -741,29 +847,33 @@ module sdram_sched_tb;
     @(negedge clk);
     check(sq_valid, "refill presented in the first cycle after reset");
     rst_n = 1'b1;
+    release_time = $realtime;
     wait_idle();
     check(u_model.init_done, "power-up sequence after reset");
-    check(u_model.first_command - u_model.clock_base >= 6667, "100 us wait after reset");
+    check(u_model.first_command_time - release_time >= 100000.0,
+          $sformatf("first command %0.3f us after the mid-traffic reset",
+                    (u_model.first_command_time - release_time) / 1000.0));
     check(refill_seen[1] == 8, "refill after reset served");
     request_write(line_at(1, 63, 0), 1'b0);
     request_read(line_at(1, 63, 0));
     wait_idle();
 
-    check(u_model.errors == 0, $sformatf("SDRAM model found %0d errors", u_model.errors));
-    $display("sched: %0d requests, %0d by the direct path, %0d checks, %0d failed", accepted, direct_picks, checks, errors);
-    if (errors == 0) begin
-      $display("PASS sdram_sched_tb");
+    // Expect the part's tRAS to be reported, and nothing but its timing
+    u_model.report_part(tag);
+    if (EXPECT_TRAS_SHORT) begin
+      int ras_short;
+      ras_short = u_model.part_errors.exists("tRAS") ? u_model.part_errors["tRAS"] : 0;
+      $display("%s: the model reported %0d PRECHARGEs within the part's tRAS, as expected", tag, ras_short);
+      check(ras_short > 0, "the model reports the part's tRAS");
+      check(u_model.errors == u_model.part_error_count(),
+            $sformatf("SDRAM model found %0d errors besides the part's timing",
+                      u_model.errors - u_model.part_error_count()));
     end else begin
-      $display("FAIL sdram_sched_tb");
+      check(u_model.errors == 0, $sformatf("SDRAM model found %0d errors", u_model.errors));
     end
-    $finish;
-  end
-
-  // Watchdog
-  initial begin
-    #20ms;
-    $display("FAIL sdram_sched_tb: watchdog");
-    $finish;
+    $display("%s: %0d requests, %0d by the direct path, %0d checks, %0d failed", tag, accepted, direct_picks,
+             checks, errors);
+    done = 1'b1;
   end
 
   always @(negedge clk) begin

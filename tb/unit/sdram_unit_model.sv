@@ -6,7 +6,21 @@ module sdram_unit_model
   // pad, board and device delays of read data, from the launching sd_clk edge
   parameter real VALID_NS = 13.0,
   parameter real HOLD_NS = 22.0,
-  parameter bit CHECK_INIT = 1'b1
+  parameter bit CHECK_INIT = 1'b1,
+
+  // sd_clk period, which every time below is counted in
+  parameter real CLOCK_NS = 15.0,
+
+  // the part, a PC133 device, whose refresh cycle is its tRC
+  parameter real T_RCD_NS = 20.0,
+  parameter real T_RP_NS = 20.0,
+  parameter real T_RAS_NS = 45.0,
+  parameter real T_RAS_MAX_NS = 100000.0,
+  parameter real T_RC_NS = 67.5,
+  parameter real T_RFC_NS = 67.5,
+  parameter real T_RRD_NS = 15.0,
+  parameter real T_WR_NS = 15.0,
+  parameter real INIT_NS = 100000.0
 ) (
   input  logic sd_clk,
   input  logic sd_ras_n,
@@ -20,10 +34,6 @@ module sdram_unit_model
   output logic [15:0] sd_dq_in,
   input  sd_timing_t timing
 );
-
-  localparam real CLOCK_NS = 15.0;
-  localparam longint INIT_CLOCKS = 6667;
-  localparam longint MAX_RAS_CLOCKS = 6667;
 
   // Device state
   logic [15:0] memory [int];
@@ -41,6 +51,9 @@ module sdram_unit_model
   longint read_at [4];
   longint last_act = -100;
   longint last_ref = -100;
+  longint pre_at [4];
+  longint write_end [4];
+  bit over_max [4];
 
   // Earliest clock for each command, set with the timing registers in
   // force when the earlier command issued
@@ -72,6 +85,12 @@ module sdram_unit_model
   longint refresh_timer = 0;
   longint debt = 0;
 
+  // Part timing in nanoseconds, kept apart from the register checks
+  int part_errors [string];
+  real shortest_ns [string];
+  realtime last_edge = 0;
+  realtime first_command_time = -1;
+
   initial begin
     for (int b = 0; b < 4; b++) begin
       bank_open[b] = 1'b0;
@@ -84,6 +103,9 @@ module sdram_unit_model
       rc_at[b] = 0;
       rp_at[b] = 0;
       wr_at[b] = 0;
+      pre_at[b] = -100;
+      write_end[b] = -100;
+      over_max[b] = 1'b0;
     end
     sd_dq_in = 16'hdead;
   end
@@ -104,9 +126,12 @@ module sdram_unit_model
     return fresh(address);
   endfunction
 
+  // Print the first twenty errors and count the rest
   task automatic fail(input string text);
     errors++;
-    $display("MODEL ERROR at SDRAM clock %0d: %s", now, text);
+    if (errors <= 20) begin
+      $display("MODEL ERROR in %m at SDRAM clock %0d: %s", now, text);
+    end
   endtask
 
   task automatic need(input bit condition, input string text);
@@ -117,6 +142,40 @@ module sdram_unit_model
 
   function automatic longint at_least(input logic [3:0] value);
     return (value == 4'd0) ? 1 : longint'(value);
+  endfunction
+
+  // Check clocks since an earlier command against the part's minimum
+  task automatic part(input string name, input longint since, input real minimum_ns, input string command,
+                      input string earlier);
+    real elapsed;
+    elapsed = real'(now - since) * CLOCK_NS;
+    if (!shortest_ns.exists(name) || elapsed < shortest_ns[name]) begin
+      shortest_ns[name] = elapsed;
+    end
+    if (elapsed < minimum_ns - 0.001) begin
+      if (!part_errors.exists(name)) begin
+        part_errors[name] = 0;
+      end
+      part_errors[name]++;
+      fail($sformatf("part %s: %s %0.2f ns after %s, %0.2f ns needed", name, command, elapsed, earlier, minimum_ns));
+    end
+  endtask
+
+  function automatic int part_error_count();
+    int total;
+    total = 0;
+    foreach (part_errors[name]) begin
+      total += part_errors[name];
+    end
+    return total;
+  endfunction
+
+  // Shortest interval seen for each part parameter
+  function automatic void report_part(input string tag);
+    foreach (shortest_ns[name]) begin
+      $display("%s: shortest %s %0.2f ns, %0d below the part", tag, name, shortest_ns[name],
+               part_errors.exists(name) ? part_errors[name] : 0);
+    end
   endfunction
 
   // Write bursts in progress
@@ -131,6 +190,13 @@ module sdram_unit_model
     logic [2:0] command;
     now++;
     command = {sd_ras_n, sd_cas_n, sd_we_n};
+
+    // Compare each running period with CLOCK_NS; a longer gap is a stopped clock
+    if (now > 1 && $realtime - last_edge < 2.0 * CLOCK_NS - 0.002
+        && ($realtime - last_edge < CLOCK_NS - 0.002 || $realtime - last_edge > CLOCK_NS + 0.002)) begin
+      fail($sformatf("sd_clk period %0.3f ns, the model counts %0.3f ns", $realtime - last_edge, CLOCK_NS));
+    end
+    last_edge = $realtime;
 
     // write data of a burst in progress
     if (write_left > 0) begin
@@ -166,8 +232,9 @@ module sdram_unit_model
       end
     end
     for (int b = 0; b < 4; b++) begin
-      if (bank_open[b] && !held_by_reset[b] && (now - act_at[b]) == MAX_RAS_CLOCKS) begin
-        fail($sformatf("bank %0d open longer than 100 us", b));
+      if (bank_open[b] && !held_by_reset[b] && !over_max[b] && real'(now - act_at[b]) * CLOCK_NS > T_RAS_MAX_NS) begin
+        over_max[b] = 1'b1;
+        fail($sformatf("bank %0d open longer than %0.1f us", b, T_RAS_MAX_NS / 1000.0));
       end
     end
 
@@ -190,8 +257,11 @@ module sdram_unit_model
     if (command != 3'b111) begin
       if (first_command < 0) begin
         first_command = now;
+        first_command_time = $realtime;
         if (CHECK_INIT) begin
-          need(now - clock_base >= INIT_CLOCKS, "command before the 100 us power-up wait");
+          need(real'(now - clock_base - 1) * CLOCK_NS >= INIT_NS,
+               $sformatf("command %0.3f us after the first clock, before the %0.1f us power-up wait",
+                         real'(now - clock_base - 1) * CLOCK_NS / 1000.0, INIT_NS / 1000.0));
         end
       end
     end
@@ -212,7 +282,12 @@ module sdram_unit_model
         need(now >= rrd_at, "tRRD");
         need(now >= rfc_at, "tRFC before ACTIVATE");
         need(now - last_mrs >= 2, "tMRD");
+        part("tRP", pre_at[b], T_RP_NS, "ACTIVATE", $sformatf("bank %0d PRECHARGE", b));
+        part("tRC", act_at[b], T_RC_NS, "ACTIVATE", $sformatf("bank %0d ACTIVATE", b));
+        part("tRRD", last_act, T_RRD_NS, "ACTIVATE", "ACTIVATE");
+        part("tRFC", last_ref, T_RFC_NS, "ACTIVATE", "REFRESH");
         bank_open[b] = 1'b1;
+        over_max[b] = 1'b0;
         bank_row[b] = sd_a;
         act_at[b] = now;
         last_act = now;
@@ -230,6 +305,7 @@ module sdram_unit_model
         need(init_done, "column command before the mode register is loaded");
         need(bank_open[b], "column command to an idle bank");
         need(now >= rcd_at[b], "tRCD");
+        part("tRCD", act_at[b], T_RCD_NS, "column command", $sformatf("bank %0d ACTIVATE", b));
         need(!sd_a[10], "auto precharge");
         need(now - last_read >= 8 && now - last_write >= 8, "burst interrupted");
         if (is_write) begin
@@ -240,6 +316,7 @@ module sdram_unit_model
           write_row = bank_row[b];
           write_column = sd_a[8:0];
           wr_at[b] = now + 7 + at_least(timing.t_wr);
+          write_end[b] = now + 7;
           last_write = now;
           writes++;
           // the first beat goes with the command
@@ -281,10 +358,15 @@ module sdram_unit_model
           if ((sd_a[10] || sd_ba == 2'(b)) && bank_open[b]) begin
             need(now >= ras_at[b], "tRAS");
             need(now >= wr_at[b], "tWR");
+            if (!held_by_reset[b]) begin
+              part("tRAS", act_at[b], T_RAS_NS, "PRECHARGE", $sformatf("bank %0d ACTIVATE", b));
+              part("tWR", write_end[b], T_WR_NS, "PRECHARGE", $sformatf("the last write beat to bank %0d", b));
+            end
             need(now - read_at[b] >= 7, "precharge cuts a read burst");
             bank_open[b] = 1'b0;
             held_by_reset[b] = 1'b0;
             rp_at[b] = now + at_least(timing.t_rp);
+            pre_at[b] = now;
           end
         end
         if (!init_done && CHECK_INIT) begin
@@ -298,8 +380,11 @@ module sdram_unit_model
           need(!bank_open[b], "REFRESH with a bank open");
           need(now >= rp_at[b], "tRP before REFRESH");
           need(now >= rc_at[b], "tRC before REFRESH");
+          part("tRP", pre_at[b], T_RP_NS, "REFRESH", $sformatf("bank %0d PRECHARGE", b));
+          part("tRC", act_at[b], T_RC_NS, "REFRESH", $sformatf("bank %0d ACTIVATE", b));
         end
         need(now >= rfc_at, "tRFC between refreshes");
+        part("tRFC", last_ref, T_RFC_NS, "REFRESH", "REFRESH");
         if (init_done) begin
           debt--;
           if (refreshes > 2 && (now - last_ref) > max_ref_gap) begin
@@ -318,6 +403,10 @@ module sdram_unit_model
           need(!bank_open[b], "mode register load with a bank open");
         end
         need(now >= rfc_at, "tRFC before mode register load");
+        part("tRFC", last_ref, T_RFC_NS, "mode register load", "REFRESH");
+        for (int b = 0; b < 4; b++) begin
+          part("tRP", pre_at[b], T_RP_NS, "mode register load", $sformatf("bank %0d PRECHARGE", b));
+        end
         need(sd_ba == 2'b00 && sd_a == 12'h023, $sformatf("mode register value %03h", sd_a));
         if (CHECK_INIT) begin
           need(init_step == 3, "init: mode register load out of order");
