@@ -11,7 +11,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/flow.mk tools/pnr.mk $(PNR_
 PICTURE_TOOL ?= openroad
 
 .PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-cts pnr-groute pnr-route pnr-eco pnr-final pnr-gds pnr-views \
-  pnr-picture pnr-check pnr-slack pnr-slack-routed pnr-density pnr-ci pnr-all
+  pnr-picture pnr-paths pnr-check pnr-slack pnr-slack-routed pnr-density pnr-ci pnr-all
 
 pnr-floorplan: $(PNR_BUILD)/4_grid.odb
 pnr-place: $(PNR_BUILD)/8_detail.odb
@@ -48,6 +48,12 @@ $(PNR_BUILD)/7_stitch.odb: flow/scan_stitch.tcl $(PNR_BUILD)/6_global.odb
 
 $(PNR_BUILD)/8_detail.odb: flow/detail_place.tcl $(PNR_BUILD)/7_stitch.odb
 	$(call pnr_stage,flow/detail_place.tcl,$(PNR_BUILD)/8_detail.log)
+
+# Failing paths of the placed design, grouped by start and end register
+pnr-paths: $(PNR_BUILD)/8_detail.odb
+	PATHS_STAGE=8_detail PATHS_REPORT=$(PNR_BUILD)/8_detail_paths.rpt \
+	  $(PNR) -log $(PNR_BUILD)/8_detail_paths.log scripts/report_failing_paths.tcl
+	python3 scripts/failing_paths.py $(PNR_BUILD)/8_detail_paths.rpt --out $(PNR_BUILD)/8_detail_paths.csv
 
 $(PNR_BUILD)/9_cts_trial.odb: flow/cts_trial.tcl $(PNR_BUILD)/8_detail.odb
 	$(call pnr_stage,flow/cts_trial.tcl,$(PNR_BUILD)/9_cts_trial.log)

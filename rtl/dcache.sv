@@ -403,6 +403,7 @@ module dcache
   logic [LINE_W-1:0] cb_buffer;
   logic abandon;
   logic [6:0] fence_index;
+  logic [63:0] fence_select;
   logic snoop_acting;
   logic snoop_tag_use;
   logic fence_tag_read;
@@ -429,7 +430,11 @@ module dcache
   assign miss_set = miss_addr[10:5];
   assign fence_set = fence_index[6:1];
   assign fence_way = fence_index[0];
-  assign fence_dirty = fence_way ? (valid1[fence_set] & dirty1[fence_set]) : (valid0[fence_set] & dirty0[fence_set]);
+
+  // The scan reads and clears its line through fence_select, a one-hot copy
+  // of fence_set kept in flops beside the arrays. Decoding the index into
+  // 256 array bits took 3 ns of wire and fanout at 6.667 ns.
+  assign fence_dirty = fence_way ? |(fence_select & valid1 & dirty1) : |(fence_select & valid0 & dirty0);
   assign snoop_acting = (snoop_state == SN_DRAIN) | (snoop_state == SN_ACT);
   assign snoop_tag_use = (snoop_state == SN_TAG);
 
@@ -472,6 +477,7 @@ module dcache
       io_done <= 1'b0;
       abandon <= 1'b0;
       fence_index <= 7'd0;
+      fence_select <= 64'd1;
       tag_pending <= 1'b0;
       filled <= 8'd0;
     end else begin
@@ -568,6 +574,7 @@ module dcache
         end
         MS_FENCE_DRAIN: begin
           fence_index <= 7'd0;
+          fence_select <= 64'd1;
           if (~sb_valid) begin
             miss_state <= MS_FENCE_SCAN;
           end
@@ -579,6 +586,9 @@ module dcache
             miss_state <= MS_IDLE;
           end else begin
             fence_index <= fence_index + 7'd1;
+            if (fence_way) begin
+              fence_select <= {fence_select[62:0], fence_select[63]};
+            end
           end
         end
         MS_FENCE_TAG: begin
@@ -969,11 +979,13 @@ module dcache
         end
         lru[miss_set] <= ~miss_way;
       end
-      if (fence_latch & fence_dirty) begin
-        if (fence_way) begin
-          dirty1[fence_set] <= 1'b0;
-        end else begin
-          dirty0[fence_set] <= 1'b0;
+      for (int set = 0; set < 64; set++) begin
+        if (fence_latch & fence_dirty & fence_select[set]) begin
+          if (fence_way) begin
+            dirty1[set] <= 1'b0;
+          end else begin
+            dirty0[set] <= 1'b0;
+          end
         end
       end
       // a PCI write invalidates the line, a dirty PCI read leaves it clean
@@ -1128,6 +1140,9 @@ module dcache
 
   // no store or fence reaches M2 while a miss is handled
   assert property (@(posedge clk) disable iff (!rst_n) ~(m2_live & (m2_store | m2_fence)) | (miss_state == MS_IDLE));
+
+  // the scan's one-hot select follows its set
+  assert property (@(posedge clk) disable iff (!rst_n) fence_select == (64'd1 << fence_set));
 
   // refill words arrive only for a requested line
   assert property (@(posedge clk) disable iff (!rst_n) ~(refill_valid & refill_dcache) | (miss_state == MS_FILL));
