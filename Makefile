@@ -19,6 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include tools/sim.mk
 -include flow/flow.mk
 -include model/model.mk
+-include flow/releases.mk
 
 .PHONY: all ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff handoff \
   handoff-bad-inputs clean
@@ -290,6 +291,8 @@ check-bad-inputs:
 	  > $(CASE_BUILD)/antenna_bad.log; status=$$?; tail -n 2 $(CASE_BUILD)/antenna_bad.log; \
 	  test $$status -eq 1 && grep -q "^check_antenna: FAIL, 1 gates over" $(CASE_BUILD)/antenna_bad.log \
 	  && grep -q "^check_antenna: gate polygon: (0.9,0;0.9,1;1.1,1;1.1,0) ratio 500" $(CASE_BUILD)/antenna_bad.log
+	@echo "== release record check on spoiled rebuilds"
+	@$(MAKE) -s release-check-bad
 	@echo "check-bad-inputs: every check failed on its bad input"
 
 # Each hand-off read-back must fail on a spoiled copy of its item. These run

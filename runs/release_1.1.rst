@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 of Zillah-HBMC is the metal-only stepping of release 1.0 made
 by ``make signoff-eco`` at commit
-``2a2903b20254d5fcb7d92b1ec4ee13d69d0a1ad9`` (``2a2903b``). It records
+``2a2903bbcd2fea3050987532e54660e9810b00e5`` (``2a2903b``). It records
 PERR# from the target of the bridge's own writes in STATUS.PARITY_ERROR
 and reads ID as 0x5A48_0002 (``eco/perr/README.rst``). Every figure below
 comes from the runs named with it.
@@ -35,6 +35,23 @@ run of 1.1, its first step rebuilt the 1.0 synthesized netlist and routed
 DEF from the unchanged files with the same SHA-256 as the 1.0 record, and
 the 1.0 GDS of that rebuild is the same as 1.0's on every layer, but the
 1.0 sign-off itself was not repeated.
+
+Inputs and layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - synthesized netlist of the patched RTL (``build/eco_perr/synth/zillah_chip.v``)
+     - ``f72f63463e9b20084792d00240c41edf602a537ef9a29ed5ba689d2762ae92ba``
+   * - routed DEF of the ECO that sign-off judged (``build/eco_perr/pnr/zillah_chip.def``)
+     - ``1da9913b8054a2ef468a5699d8231dcc69b17d100b4f9afd70cd4dd8e2d832a6``
+
+These two checksums were read after the release from the build folder
+that the release run kept, identified by the SHA-256 of its
+``eco_perr/handoff/MANIFEST.csv`` that Hand-off items gives.
 
 Frozen figures
 --------------
