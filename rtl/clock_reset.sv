@@ -57,6 +57,7 @@ module clock_reset (
   logic pad_stage;
   logic pad_rst_q;
   logic both_pins_n;
+  logic core_catch_n;
   logic core_logic_n;
   logic pci_logic_n;
   logic core_both_stage;
@@ -108,12 +109,24 @@ module clock_reset (
     .selected(pci_both_rst_n)
   );
 
+  // Catch a rst_n pulse shorter than a core clock, which a sampler alone
+  // can miss. The catch falls with the pin and rises at the first core edge
+  // after it, and the core samples it in place of the pin. pad_stage does
+  // the same for pci_rst_n in the PCI domain.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_catch_n <= 1'b0;
+    end else begin
+      core_catch_n <= 1'b1;
+    end
+  end
+
   // Sample both pins in both domains. The synchronizers have no reset of
   // their own because they are what brings the domains out of reset.
   sync_2ff #(.WIDTH(3)) u_core_sync (
     .clk(core_clk),
     .rst_n(1'b1),
-    .d({rst_n, pci_rst_n, pci_stop}),
+    .d({core_catch_n, pci_rst_n, pci_stop}),
     .q({core_pin, core_sees_pci_pin, core_sees_pci_stop})
   );
 
@@ -127,7 +140,7 @@ module clock_reset (
   sync_2ff #(.WIDTH(3)) u_pci_sync (
     .clk(pci_clk),
     .rst_n(1'b1),
-    .d({pci_rst_n, rst_n, core_stop}),
+    .d({pad_stage, rst_n, core_stop}),
     .q({pci_pin, pci_sees_core_pin, pci_sees_core_stop})
   );
 
@@ -186,7 +199,12 @@ module clock_reset (
       core_ack_q <= 1'b0;
     end else begin
       core_reset_q <= (core_phase == RESET);
-      core_clear_q <= (core_phase == RESET) || core_ack;
+
+      // Hold the clear while the PCI side's acknowledge is seen. The PCI
+      // side clears its pointers a PCI clock after it acknowledges, so a
+      // clear of the RESET clock alone can end while the core still sees
+      // the old write pointer and pops entries that are not there.
+      core_clear_q <= (core_phase == RESET) || core_ack || core_sees_pci_ack;
       core_stop <= (core_phase != RUN);
       core_ack_q <= core_ack;
     end
