@@ -120,6 +120,7 @@ module sdram_sched
   logic [3:0][11:0] bank_row;
   logic [3:0][4:0] rcd_count;
   logic [3:0][4:0] precharge_count;
+  logic [3:0][2:0] write_tail;
   logic [3:0][4:0] activate_count;
   logic [4:0] rrd_count;
   logic [4:0] rfc_count;
@@ -451,6 +452,7 @@ module sdram_sched
       bank_row <= '0;
       rcd_count <= '0;
       precharge_count <= '0;
+      write_tail <= '0;
       activate_count <= '0;
       rrd_count <= '0;
       rfc_count <= '0;
@@ -477,8 +479,17 @@ module sdram_sched
           bank_open[b] <= 1'b0;
           activate_count[b] <= larger(less_one(activate_count[b]), less_one(t_rp));
         end
+
+        // Count tWR again from a write burst's last data with the SD_TIMING
+        // of that clock, since the host may change it during the burst
+        write_tail[b] <= (write_tail[b] == 3'd0) ? 3'd0 : write_tail[b] - 3'd1;
+        if (write_tail[b] == 3'd1) begin
+          precharge_count[b] <= larger(less_one(precharge_count[b]), less_one(t_wr));
+        end
+
         if (burst_issue && burst_bank == 2'(b)) begin
           precharge_count[b] <= larger(less_one(precharge_count[b]), less_one(burst_to_precharge));
+          write_tail[b] <= burst_write ? 3'd7 : 3'd0;
         end
       end
 
