@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD := build
-SIGNOFF_CONFIG := signoff/zillah_chip.toml
+SIGNOFF_CONFIG := signoff/zillah_chip_150.toml
 LIBS_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CHECK_LEFS := $(LIBS_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(LIBS_REF)/sg13g2_io/lef/sg13g2_io.lef \

@@ -1,7 +1,6 @@
 # Zillah-HBMC scan capture
 
 set mode capture
-set core_period 7.5
 set pci_period 30.0
 source [file join [file dirname [info script]] zillah_chip.common.sdc]
 
@@ -22,10 +21,11 @@ if {[llength $scan_flops]} {
 
 # Give the memory test flags and the core scan outputs two core cycles to
 # their pins. The output pads alone take about 5.5 ns into the board load,
-# more than the tester's three quarters of a cycle. Each flag holds for the
-# cycle after it changes (assertions in mbist), and the tester reads the
-# flags, and compares the scan outputs, no sooner than two core cycles after
-# a change or a capture edge.
+# about all of the three quarters of a core cycle that the tester leaves
+# (5.6 ns at 7.5 ns, 5.0 ns at 6.667 ns). Each flag holds for the cycle
+# after it changes (assertions in mbist), and the tester reads the flags,
+# and compares the scan outputs, no sooner than two core cycles after a
+# change or a capture edge.
 set bist_flags [get_cells {u_core.u_mbist.done* u_core.u_mbist.fail*}]
 set_multicycle_path -setup 2 -from $bist_flags -to [get_ports {pci_gnt_n[*]}]
 set_multicycle_path -hold 1 -from $bist_flags -to [get_ports {pci_gnt_n[*]}]

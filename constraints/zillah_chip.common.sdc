@@ -4,9 +4,16 @@
 # this is the layout flow's file: functional periods and budgets, with test_mode
 # and the scan enable left free so that shift paths are repaired too.
 if {![info exists mode]} { set mode flow }
-if {![info exists core_period]} { set core_period 7.5 }
+
+# Take the speed grade's core period from CORE_PERIOD in the environment
+# (sign-off sets it from each mode's vars). Without it the period is the
+# 150 MHz grade's, at which synthesis and layout close the chip. Shift keeps
+# its own period, but crossings stay bound to the grade's.
+set grade_period 6.667
+if {[info exists ::env(CORE_PERIOD)]} { set grade_period $::env(CORE_PERIOD) }
+if {$mode ne "shift"} { set core_period $grade_period }
 if {![info exists pci_period]} { set pci_period 30.0 }
-set crossing_bound 7.5
+set crossing_bound $grade_period
 set board_load 9.5
 
 # Core clock, from its pad
@@ -22,10 +29,30 @@ if {$mode ne "shift"} {
 }
 
 # Margins and corners
-set_clock_uncertainty -setup 0.2 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set setup_uncertainty 0.2
+set hold_uncertainty 0.05
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# Core clock duty cycle of 45 to 55% at the pin. Every path between a rising
+# and a falling core edge gets 5% of the period more uncertainty, setup and
+# hold. The timer takes a clock pair's uncertainty in place of the clock's
+# own, so the pair values include the margins above. Both edges of sd_clk
+# come from core_clk rises, so sd_clk counts as a rising core edge.
+if {$mode ne "shift"} {
+  set duty_setup [expr {$setup_uncertainty + 0.05 * $core_period}]
+  set duty_hold [expr {$hold_uncertainty + 0.05 * $core_period}]
+  set_clock_uncertainty -setup $duty_setup -rise_from [get_clocks core_clk] -fall_to [get_clocks core_clk]
+  set_clock_uncertainty -hold $duty_hold -rise_from [get_clocks core_clk] -fall_to [get_clocks core_clk]
+  set_clock_uncertainty -setup $duty_setup -fall_from [get_clocks core_clk] -rise_to [get_clocks core_clk]
+  set_clock_uncertainty -hold $duty_hold -fall_from [get_clocks core_clk] -rise_to [get_clocks core_clk]
+  set_clock_uncertainty -setup $duty_setup -from [get_clocks sd_clk] -fall_to [get_clocks core_clk]
+  set_clock_uncertainty -hold $duty_hold -from [get_clocks sd_clk] -fall_to [get_clocks core_clk]
+  set_clock_uncertainty -setup $duty_setup -fall_from [get_clocks core_clk] -to [get_clocks sd_clk]
+  set_clock_uncertainty -hold $duty_hold -fall_from [get_clocks core_clk] -to [get_clocks sd_clk]
+}
 
 # Board at every port. Every budget is at the pin, so the board's edge
 # arrives there as a transition: the slow edge for setup, the fast one for
@@ -107,10 +134,11 @@ if {$mode in {shift capture}} {
 
 if {$mode ne "shift"} {
   # SDRAM outputs load only on the core edge where sd_clk falls, and the SDRAM
-  # samples them at the next rise, 7.5 ns later, which is the default setup
-  # edge. Their hold is checked against the rise one core period before that
-  # launch, because no pad register loads on a core edge where sd_clk rises
-  # (the pad_phase assertions in sdram_io, with phase equal to sd_clk_toggle).
+  # samples them at the next rise, one core period later, which is the default
+  # setup edge. Their hold is checked against the rise one core period before
+  # that launch, because no pad register loads on a core edge where sd_clk
+  # rises (the pad_phase assertions in sdram_io, with phase equal to
+  # sd_clk_toggle).
   set_multicycle_path -hold 1 -start -from [get_clocks core_clk] -to [get_clocks sd_clk]
 }
 
@@ -144,16 +172,17 @@ if {$mode eq "flow"} {
   set_input_delay -clock core_clk -add_delay -min 0.0 $core_test_inputs
   set_input_delay -clock core_clk -add_delay -max [expr {0.25 * $core_period}] $core_test_inputs
 
-  # Give the test pins five core periods of setup into core registers, as
-  # near the 40 ns of shift as the core period allows. test_mode is static
-  # and the scan enable changes only between shift cycles. The shift and
-  # capture mode files time these pins at their own periods or hold them
-  # constant, so this relation serves only the layout's repair, which
-  # otherwise spent itself on 5,700 scan enable pins behind test_mode's
-  # slow board edge. Hold stays at the launch edge.
+  # Give the test pins as many core periods of setup into core registers as
+  # come nearest the 40 ns of shift (five at 7.5 ns, six at 6.667 ns).
+  # test_mode is static and the scan enable changes only between shift
+  # cycles. The shift and capture mode files time these pins at their own
+  # periods or hold them constant, so this relation serves only the layout's
+  # repair, which otherwise spent itself on 5,700 scan enable pins behind
+  # test_mode's slow board edge. Hold stays at the launch edge.
+  set test_pin_cycles [expr {round(40.0 / $core_period)}]
   set test_pins [concat [get_ports test_mode] $core_test_inputs]
-  set_multicycle_path -setup 5 -from [get_clocks core_clk] -through $test_pins -to [get_clocks core_clk]
-  set_multicycle_path -hold 4 -from [get_clocks core_clk] -through $test_pins -to [get_clocks core_clk]
+  set_multicycle_path -setup $test_pin_cycles -from [get_clocks core_clk] -through $test_pins -to [get_clocks core_clk]
+  set_multicycle_path -hold [expr {$test_pin_cycles - 1}] -from [get_clocks core_clk] -through $test_pins -to [get_clocks core_clk]
 
   # PCI pads reach core registers only as scan enable, BIST start and the
   # scan inputs of the core chains, all used in test modes alone, so their

@@ -1,7 +1,6 @@
 # Zillah-HBMC functional mode
 
 set mode func
-set core_period 7.5
 set pci_period 30.0
 source [file join [file dirname [info script]] zillah_chip.common.sdc]
 

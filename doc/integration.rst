@@ -411,6 +411,166 @@ the only place where the error shows, so poll and clear it after a batch
 of stores when you need to know that they arrived intact. The events that
 set the bit are listed with the register in ``interface.rst``.
 
+Speed grades
+------------
+
+Release 2.0 is one new layout with the function of 1.1, signed off as two
+speed grades. The grade is set by the clock that the board gives
+``core_clk``, not by the chip: ID reads 0x5A48_0002 at both grades, and
+software sees the same registers and behaviour. Pins, pads, the timing
+budgets at the pins and the board load are those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 150 MHz grade
+     - 133 MHz grade
+   * - ``core_clk``
+     - 150 MHz (6.667 ns)
+     - 133.33 MHz (7.5 ns)
+   * - ``sd_clk``
+     - 75 MHz (13.334 ns)
+     - 66.67 MHz (15 ns)
+   * - ``pci_clk``
+     - 33.33 MHz (30 ns)
+     - 33.33 MHz (30 ns)
+   * - sign-off configuration
+     - ``signoff/zillah_chip_150.toml``
+     - ``signoff/zillah_chip.toml``
+
+Scan shift runs at 40 ns on both clock pins at either grade, and capture
+may pulse ``core_clk`` at the grade's period.
+
+At either grade the duty cycle of ``core_clk`` at the pin must lie
+between 45% and 55%, with the edges given under Board. The SDRAM read
+data is captured on the falling core edge, and the chip is timed with that
+edge anywhere in this range. A clock outside it takes the read window's
+setup or hold margin first.
+
+Reset and power-up
+~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` falls, the SDRAM can still receive commands for four core
+clocks (26.7 ns at 150 MHz, 30 ns at 133 MHz), and later only the second
+burst of a line whose first burst was already issued.
+
+After reset the bridge waits 7,500 SDRAM clocks before it precharges the
+SDRAM, refreshes it twice and loads its mode register. That is 100 us at
+150 MHz and 112.5 us at 133 MHz. Release 1.1 waited 6,667 clocks, which is
+only 88.9 us at 75 MHz, so at 133 MHz the SDRAM is now ready 12.5 us later
+than on 1.1. This is the one intended change of function in 2.0.
+
+Three faults that the chip testbench found at 6.667 ns are also mended,
+and none changes what a correct host sees. A ``rst_n`` pulse shorter than
+a core clock is now caught, where 1.1 could miss it, the core's side of
+the crossing FIFOs stays cleared until the PCI side's clear has reached
+it, and a change of SD_TIMING.t_wr now holds for a write burst already on
+the bus.
+
+SDRAM part
+~~~~~~~~~~
+
+The SDRAM runs at CAS latency 2 at either grade, so the part must support
+CAS latency 2 at 75 MHz with the access time and output hold given under
+Board. The reset values of SD_TIMING (0x0522_5322) and SD_REFRESH
+(0x0000_0409) give these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - reset value (SDRAM clocks)
+     - at 75 MHz
+     - at 66.67 MHz
+   * - tRCD, tRP, tWR, tRRD
+     - 2
+     - 26.7 ns
+     - 30 ns
+   * - tRAS
+     - 3
+     - 40 ns
+     - 45 ns
+   * - tRC, tRFC
+     - 5
+     - 66.7 ns
+     - 75 ns
+   * - refresh interval (SD_REFRESH.t_refi)
+     - 1,033
+     - 13.8 us
+     - 15.5 us
+
+A 143 MHz-class part, whose tRAS is at most 40 ns, runs on these values at
+either grade, and you need not write SD_TIMING.
+
+A PC133 part needs 44 to 45 ns of tRAS, which three clocks at 75 MHz do
+not give. With such a part the host must write SD_TIMING through the
+register window (PCI 0x0100_0020) before the first memory access, and
+the value below serves at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - clocks
+     - at 75 MHz
+     - at 66.67 MHz
+     - typical PC133 figure
+   * - tRCD
+     - [3:0]
+     - 2
+     - 26.7 ns
+     - 30 ns
+     - 20 ns
+   * - tRP
+     - [7:4]
+     - 2
+     - 26.7 ns
+     - 30 ns
+     - 20 ns
+   * - tRAS
+     - [11:8]
+     - 4
+     - 53.3 ns
+     - 60 ns
+     - 44 to 45 ns
+   * - tRC
+     - [15:12]
+     - 6
+     - 80 ns
+     - 90 ns
+     - about 66 ns
+   * - tWR
+     - [19:16]
+     - 2
+     - 26.7 ns
+     - 30 ns
+     - 15 ns
+   * - tRRD
+     - [23:20]
+     - 2
+     - 26.7 ns
+     - 30 ns
+     - 15 ns
+   * - tRFC
+     - [27:24]
+     - 6
+     - 80 ns
+     - 90 ns
+     - about 66 ns
+
+Write 0x0622_6422. tRAS of four clocks costs no bandwidth, because a
+row is open for at least tRCD and a burst of eight before it is
+precharged. It matters only when a refresh precharges a bank that was
+activated early. Five clocks of tRC and tRFC give 66.7 ns at 75 MHz,
+within 1 ns of a typical PC133 figure, so the value takes six. tRC then
+costs nothing, since tRAS and tRP already keep activates to one bank six
+clocks apart, and tRFC costs one SDRAM clock a refresh, under 0.1% of the
+bus. The other fields keep their reset values, which meet the part at
+both grades, and so does the refresh interval: 4,096 rows in 64 ms need
+one refresh every 15.6 us.
+
 Open items
 ----------
 

@@ -5,9 +5,11 @@ Zillah-HBMC is a host bridge and SDRAM controller for CompactPCI controller
 boards. A 32-bit 33 MHz PCI bus (master, target and arbiter), an RV32I
 processor with 4 KB instruction and data caches, and one x16 SDR SDRAM share
 four SRAM buffer banks, and a scheduler reorders SDRAM accesses for row
-hits. The chip is built flat on IHP SG13G2 inside a 100-pad ring, at a core
-clock of 133.33 MHz (7.5 ns). What you see at the pins and registers is in
-``interface.rst``, and the signals between the units are in ``units.rst``.
+hits. The chip is built flat on IHP SG13G2 inside a 100-pad ring. One
+layout is signed off as two speed grades, with core clocks of 150 MHz
+(6.667 ns) and 133.33 MHz (7.5 ns). What you see at the pins and registers
+is in ``interface.rst``, and the signals between the units are in
+``units.rst``.
 
 Level and names
 ---------------
@@ -15,9 +17,29 @@ Level and names
 There is one level, ``zillah_chip``, which holds the pad ring and
 ``zillah_core``. Nothing is hardened separately: 31,000 cells and ten SRAMs
 place and route flat in minutes, and one level keeps the clock tree, the
-power grid and timing in one database. The sign-off configuration is
-``signoff/zillah_chip.toml``, which includes the specification's limits in
-``signoff/zillah_chip.limits.toml``.
+power grid and timing in one database. Each speed grade has its own
+sign-off configuration, which includes that grade's limits from the
+specification and a common file with the layout, corners, crossings and
+macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - configuration
+     - limits
+   * - 150 MHz
+     - ``signoff/zillah_chip_150.toml``
+     - ``signoff/zillah_chip_150.limits.toml``
+   * - 133 MHz
+     - ``signoff/zillah_chip.toml``
+     - ``signoff/zillah_chip.limits.toml``
+
+Both include ``signoff/zillah_chip.common.toml``. The constraints take the
+grade's core period from the environment variable ``CORE_PERIOD`` (6.667
+or 7.5), and 6.667 ns without it, the grade at which synthesis and the
+layout flow close the chip. Sign-off sets it from each mode's ``vars``.
+Shift keeps its 40 ns clocks and takes only the crossing bound from it.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +184,10 @@ Memories
 Valid, dirty and LRU bits are flops, so invalidation and cleaning never
 wait for an SRAM port. Each wrapper gates its macro's clock on an access,
 ties ``A_DLY`` to 1, and registers the macro's output beside it. The
-macro's clock-to-output is 5.15 ns at the slow corner, which leaves about
-1.6 ns of the cycle, so no logic stands between the macro and that
+macro's clock-to-output is about 5.2 ns at the slow corner at a clock slew
+of 0.15 ns (5.47 ns with 5% on-chip variation). That leaves about 1.0 ns of
+a 6.667 ns cycle for the wire, the clock offset and the register's setup
+after 0.2 ns of uncertainty, so no logic stands between the macro and that
 register, and a read returns its data two cycles after the request. SRAM
 input hold at the slow corner is 1.0 ns for data and mask and up to 1.4 ns
 for the address, so the SRAM clock slew is held near 0.15 ns and hold
@@ -351,17 +375,26 @@ age order:
 - A write is eligible only once its first four words and masks are staged
   in ``sdram_io``, and the next write line is staged while the current
   line's second burst issues.
-- A free-running timer adds one refresh owed every 15.5 us. A refresh
-  waits for the current line and may be postponed while row hits are
-  queued, but is forced when five are owed. Refreshes never issue back to
-  back.
+- A free-running timer adds one refresh owed every SD_REFRESH.t_refi
+  SDRAM clocks (1,033 at reset: 15.5 us at 66.67 MHz, 13.8 us at 75 MHz).
+  A refresh waits for the current line and may be postponed while row hits
+  are queued, but is forced when five are owed. Refreshes never issue back
+  to back.
 
 The refresh limit of five keeps a row that row hits hold open within the
-100 us maximum tRAS of some makers' parts (5 x 15.5 us = 77.5 us), and the
-refresh period within 64 ms: (4096 + 5) x 15.5 us = 63.6 ms. Timing
-parameters are registers with reset values for a 66 MHz part and take
-effect for later commands. After reset the scheduler waits 100 us,
-precharges all banks, issues two refreshes and loads the mode register.
+100 us maximum tRAS of some makers' parts (5 x 15.5 us = 77.5 us at the
+longer interval), and the refresh period within 64 ms: (4096 + 5) x 15.5 us
+= 63.6 ms. Timing parameters are registers and take effect for later
+commands. Their reset values suit a 143 MHz-class part (tRAS of at most
+40 ns) at either grade, and the integration notes give the value to write
+for a slower part. After reset the scheduler waits 7,500 SDRAM clocks
+(100 us at 75 MHz, 112.5 us at 66.67 MHz), precharges all banks, issues
+two refreshes and loads the mode register. Release 1.0 counted 6,667
+clocks, which is only 88.9 us at 75 MHz, so release 2.0 counts 7,500. This
+is the one intended change of function in 2.0: at 133 MHz the SDRAM becomes
+ready 12.5 us later than in release 1.1. tWR is counted from a write
+burst's last data with the SD_TIMING of that clock, so a change of t_wr
+also holds for a burst already on the bus.
 
 Read prefetch
 -------------
@@ -484,38 +517,50 @@ Clocks
 
    * - clock
      - source
-     - func
+     - func and capture, 150 MHz grade
+     - func and capture, 133 MHz grade
      - shift
-     - capture
    * - ``core_clk``
      - pad
+     - 6.667 ns
      - 7.5 ns
      - 40 ns
-     - 7.5 ns
    * - ``pci_clk``
      - pad
      - 30 ns
-     - 40 ns
      - 30 ns
+     - 40 ns
    * - ``sd_clk``
      - output pin, from the toggle register
+     - 13.334 ns
      - 15 ns
      -
-     - 15 ns
 
 The SDRAM interface runs on ``core_clk`` with a phase bit. The toggle
 register ``sd_clk_toggle`` drives the ``sd_clk`` pad and stands among the
 SDRAM pad registers, so the forwarded clock and the data share clock
 arrival and pad type. Outputs change only on the core edge where
-``sd_clk`` falls, and the SDRAM samples them 7.5 ns later. Read data is
-captured by falling-edge registers 2.5 core cycles after the ``sd_clk``
-edge that launched it, and registered again on the rising edge. These
-multicycle relations are declared in the constraints with their reasons,
-and RTL assertions prove that the pad registers load only in their phase.
+``sd_clk`` falls, and the SDRAM samples them one core period later. Read
+data is captured by falling-edge registers 2.5 core cycles after the
+``sd_clk`` edge that launched it, and registered again on the rising edge.
+These multicycle relations are declared in the constraints with their
+reasons, and RTL assertions prove that the pad registers load only in
+their phase. Crossings between ``core_clk`` and ``pci_clk`` and the
+asynchronous resets are bounded at one core period of the grade.
 
 Setup uncertainty is 0.2 ns and hold uncertainty 50 ps, with 5% on-chip
 variation. Timing holds at the slow corner (1.08 V, 125 C), and hold also
 at the fast corner.
+
+The duty cycle of ``core_clk`` at its pin must lie between 45% and 55%.
+Paths between the two edges of ``core_clk`` (rise to fall and fall to
+rise, setup and hold) are therefore timed with the falling edge moved by
+5% of the period each way: 0.333 ns at 150 MHz and 0.375 ns at 133 MHz.
+The read capture registers are the main case. The constraints add this
+figure to the uncertainty of those edge pairs, in the func and capture
+modes and in the layout flow, and paths from rise to rise or fall to fall
+keep the plain uncertainty. ``runs/synth/duty_cycle.rst`` shows the slack
+of each kind of path move by exactly that figure.
 
 Board model
 ~~~~~~~~~~~
@@ -570,10 +615,11 @@ SDRAM windows
 
 Write data and commands leave their registers on the same core edge as
 the falling edge of ``sd_clk``, through the same pad type, and the SDRAM
-samples them on the next rising edge 7.5 ns later. The SDRAM needs 1.5 ns
-of setup and 0.8 ns of hold, so about 6.0 ns of setup margin and 6.7 ns of
-hold margin remain before the skew between the toggle register and the
-pad registers, at either corner.
+samples them on the next rising edge one core period later. The SDRAM
+needs 1.5 ns of setup and 0.8 ns of hold, so one period less 1.5 ns of
+setup margin and one period less 0.8 ns of hold margin remain before the
+skew between the toggle register and the pad registers, at either corner:
+5.2 ns and 5.9 ns at 150 MHz, 6.0 ns and 6.7 ns at 133 MHz.
 
 Read data is valid at the chip's pins from 8.0 ns to 4.5 ns after the
 ``sd_clk`` edge at its pin, as the input delays state. The estimates below
@@ -588,23 +634,26 @@ corners is the figure that counts.
 
    * - corner
      - data at the capture register, after the launching core edge
-     - capture edge
-     - margin
+     - capture edge, 150 MHz (133 MHz)
+     - margin, 150 MHz (133 MHz)
    * - slow, setup
      - 4.2 + 8.0 + 1.2 + 0.6 (clock-to-output) = 14.0 ns
-     - 18.75 ns
-     - about 4.5 ns before 0.2 ns uncertainty and setup
+     - 16.67 ns (18.75 ns)
+     - about 2.7 ns (4.7 ns) before the duty cycle, 0.2 ns uncertainty and setup
    * - fast, hold
      - 1.5 + 4.5 + 0.3 + 0.2 = 6.5 ns
-     - 3.75 ns (the previous beat's edge)
-     - about 2.7 ns
+     - 3.33 ns (3.75 ns), the previous beat's edge
+     - about 3.2 ns (2.7 ns) before the duty cycle
 
 Capturing two whole core cycles after the launching edge would leave under
 1 ns at the slow corner, and three cycles would fail hold at the fast one,
 which is why the capture uses the falling edge.
 
-On the routed chip the window meets setup at the slow corner with 2.4 ns
-and hold at the fast corner with 2.6 ns (``runs/pnr/pad_windows.rst``).
+On the routed chip of release 1.0 the window met setup at the slow corner
+with 2.4 ns and hold at the fast corner with 2.6 ns at 7.5 ns
+(``runs/pnr/pad_windows.rst``). At 6.667 ns the setup margin falls by
+about 2.1 ns, and the duty cycle takes 0.333 ns more, so this window
+decides whether the 150 MHz grade closes.
 Until the board model was corrected it missed setup by 5.4 ns, because a
 board driver was counted ahead of a budget that is already stated at the
 pin.
@@ -619,10 +668,21 @@ target retries everything, the core stops pushing read data and processor
 requests), and only then is the domain's logic reset, synchronously.
 While the PCI domain stops, the core drains the posted writes already in
 the inbound FIFO. Both sides clear their FIFO pointers together, and a
-short pulse is stretched until the handshake completes. With both pins
-low, both domains reset at once. The PCI output enables turn off as soon
+short pulse is stretched until the handshake completes. A register that
+the pin clears asynchronously catches a pulse shorter than a clock, and
+each domain samples that register rather than the pin. The core keeps its
+side of the FIFOs cleared while it sees the PCI side's acknowledge, because
+the PCI side clears its pointers a PCI clock after it acknowledges, and the
+core must not restart while it still reads the old write pointer. With both
+pins low, both domains reset at once. The PCI output enables turn off as soon
 as ``pci_rst_n`` falls. The FIFO pointers and storage are in neither
 domain's reset. In test modes the resets come straight from their pins.
+
+The window in which the SDRAM may still receive a command after ``rst_n``
+falls is given in core clocks, four of them, because its length in
+nanoseconds depends on the grade (30 ns at 133 MHz, 26.7 ns at 150 MHz).
+The second burst of a line whose first burst has already been issued is
+the only command that may come later.
 
 Test
 ----
@@ -655,6 +715,13 @@ crosses clocks, and none ends on a synchronizer's first stage. The
 resets come from their pins in test modes and are held inactive by case
 analysis. Clock gates cover the ten SRAMs and the wide cache and buffer
 register groups, with ``test_mode`` as their test enable.
+
+The layout flow's constraints leave ``test_mode`` and the scan enable free,
+so that repair also sees the shift paths. They give the test pins a setup
+of as many core periods into the core registers as come nearest the 40 ns
+of shift: five at 7.5 ns (37.5 ns) and six at 6.667 ns (40.0 ns). Hold
+stays at the launch edge. The shift and capture modes time these pins at
+their own periods or hold them constant.
 
 The chip bench's ``reset_pci`` run ends in test mode. After a reset from
 the pins it checks that every PCI output but the scan outputs and the

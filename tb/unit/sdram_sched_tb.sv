@@ -3,9 +3,9 @@
 module sdram_sched_tb;
 
   // SD_TIMING as the host writes it for a PC133 part: the reset value with
-  // tRAS and tRFC raised to 4 and 6 clocks. A tRFC of 5 clocks is 66.7 ns
-  // at 75 MHz, short of a refresh cycle of 67.5 ns.
-  localparam logic [31:0] SD_TIMING_PC133 = 32'h0622_5422;
+  // tRAS, tRC and tRFC raised to 4, 6 and 6 clocks. Five clocks are 66.7 ns
+  // at 75 MHz, short of a 67.5 ns row or refresh cycle.
+  localparam logic [31:0] SD_TIMING_PC133 = 32'h0622_6422;
 
   localparam logic [31:0] SD_TIMING_RESET = 32'h0522_5322;
   localparam logic [31:0] SD_REFRESH_RESET = 32'h0000_0409;
