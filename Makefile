@@ -20,6 +20,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 -include flow/flow.mk
 -include model/model.mk
 -include flow/releases.mk
+-include flow/correlation.mk
 
 .PHONY: all ci-flow ci-floorplan ci-equiv ci-early check-bad-inputs scan-sim checks signoff handoff \
   handoff-bad-inputs clean
@@ -80,7 +81,7 @@ scan-sim-bad: $(SCAN_DEF) tests/cases/scan_enable_tied_low.tcl
 AS_BUILT ?=
 SPARE_USED ?=
 FINAL_DEF := $(PNR_BUILD)/zillah_chip.def
-FINAL_SPEF := $(PNR_BUILD)/zillah_chip.spef
+FINAL_SPEF := $(PNR_BUILD)/parasitics/slow_1p08V_125C.spef
 CHECK_SDC := constraints/zillah_chip.func.sdc
 
 # The IR check takes the workload's pin activity from the sign-off run

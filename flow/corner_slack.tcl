@@ -24,7 +24,7 @@ if {$mode ne "flow"} {
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set_timing_parasitics
-read_spef $::env(PNR_REPORT_SPEF)
+read_spef [file join $::env(PNR_REPORT_PARASITICS) [dict get $::spef_corners $corner].spef]
 
 # Report all ends, the ends between registers, and the pad ends that miss
 set label "$stage $mode $corner"

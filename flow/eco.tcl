@@ -15,10 +15,12 @@ proc report_registers {label} {
   }
 }
 
-# Extract the routed wires and time both corners on them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extract the routed wires and time each corner on its own scaled copy
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/13_eco_before.spef
-read_spef $build_dir/13_eco_before.spef
+write_corner_parasitics $build_dir/13_eco_before.spef $build_dir/13_eco_before
+read_spef -corner slow $build_dir/13_eco_before/slow_1p08V_125C.spef
+read_spef -corner fast $build_dir/13_eco_before/fast_1p32V_m40C.spef
 report_corners 13_eco_before
 report_registers 13_eco_before
 
@@ -46,6 +48,7 @@ if {$setup_failing + $hold_fast_failing + $hold_slow_failing == 0} {
     file copy -force $build_dir/$from $build_dir/$to
     file mtime $build_dir/$to [clock seconds]
   }
+  write_corner_parasitics $build_dir/13_eco.spef $build_dir/13_eco
   puts "saved stage 13_eco"
   exit
 }
@@ -204,8 +207,10 @@ if {[llength $unrouted]} {
 save_stage 13_eco
 
 # Time the repaired chip on its own extraction
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/13_eco.spef
-read_spef $build_dir/13_eco.spef
+write_corner_parasitics $build_dir/13_eco.spef $build_dir/13_eco
+read_spef -corner slow $build_dir/13_eco/slow_1p08V_125C.spef
+read_spef -corner fast $build_dir/13_eco/fast_1p32V_m40C.spef
 report_registers 13_eco_after
 puts [format "13_eco: repair and routing took %d s" [expr {[clock seconds] - $started}]]

@@ -10,10 +10,13 @@ write_def $build_dir/zillah_chip.def
 write_verilog -remove_cells [concat $decap_masters $fill_masters] $build_dir/zillah_chip.v
 write_sdc $build_dir/zillah_chip.sdc
 
-# Extract the routed wires and time both corners on them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extract the routed wires at nominal, then time each corner on its own
+# scaled copy
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/zillah_chip.spef
-read_spef $build_dir/zillah_chip.spef
+write_corner_parasitics $build_dir/zillah_chip.spef $build_dir/parasitics
+read_spef -corner slow $build_dir/parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $build_dir/parasitics/fast_1p32V_m40C.spef
 report_corners 14_final
 measure_clock core_clk $build_dir/14_final_core_clk.txt
 measure_clock pci_clk $build_dir/14_final_pci_clk.txt

@@ -79,11 +79,11 @@ ECO_MODES = flow $(PNR_MODES)
 $(PNR_BUILD)/13_eco_corners.txt: flow/corner_slack.tcl $(PNR_BUILD)/13_eco.odb
 	rm -f $@.new
 	for stage in 12_droute 13_eco; do \
-	  spef=$(PNR_BUILD)/13_eco.spef; test $$stage = 13_eco || spef=$(PNR_BUILD)/13_eco_before.spef; \
+	  parasitics=$(PNR_BUILD)/13_eco; test $$stage = 13_eco || parasitics=$(PNR_BUILD)/13_eco_before; \
 	  for mode in $(ECO_MODES); do \
 	    for corner in slow fast; do \
 	      log=$(PNR_BUILD)/corners/$${stage}_$${mode}_$$corner.log; mkdir -p $(PNR_BUILD)/corners; \
-	      PNR_MODE=$$mode PNR_CORNER=$$corner PNR_REPORT_STAGE=$$stage PNR_REPORT_SPEF=$$spef \
+	      PNR_MODE=$$mode PNR_CORNER=$$corner PNR_REPORT_STAGE=$$stage PNR_REPORT_PARASITICS=$$parasitics \
 	        $(call pnr_stage,flow/corner_slack.tcl,$$log) || exit 1; \
 	      grep "^$$stage $$mode $$corner:" $$log >> $@.new || exit 1; \
 	    done; \
@@ -139,8 +139,8 @@ pnr-density: $(PNR_BUILD)/zillah_chip.gds
 
 # Write a timing view for each corner in a session of its own, from the
 # functional constraints, and the abstract. The views take the router's own
-# extraction unless VIEW_PARASITICS names a folder with a SPEF for each
-# corner, as sign-off writes them.
+# extraction, scaled for each corner as sign-off scales its own, unless
+# VIEW_PARASITICS names another folder of SPEF files by corner.
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_DIR ?= $(PNR_BUILD)/views
 VIEW_PARASITICS ?=
@@ -150,7 +150,7 @@ pnr-views: $(PNR_BUILD)/zillah_chip.def flow/views.tcl
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; \
 	  VIEW_CORNER=$$corner VIEW_SDC=constraints/zillah_chip.func.sdc VIEW_DIR=$(VIEW_DIR) \
-	    VIEW_SPEF=$(if $(VIEW_PARASITICS),$(VIEW_PARASITICS)/$${pair#*:}.spef,$(PNR_BUILD)/zillah_chip.spef) \
+	    VIEW_SPEF=$(or $(VIEW_PARASITICS),$(PNR_BUILD)/parasitics)/$${pair#*:}.spef \
 	    $(call pnr_stage,flow/views.tcl,$(VIEW_DIR)/$$corner.log) || exit 1; \
 	done
 
@@ -174,7 +174,7 @@ pnr-slack: $(PNR_BUILD)/8_detail.odb flow/report_modes.tcl
 pnr-slack-routed: $(PNR_BUILD)/zillah_chip.def flow/report_modes.tcl
 	for mode in $(PNR_MODES); do \
 	  PNR_MODE=$$mode PNR_REPORT_STAGE=zillah_chip PNR_REPORT_CLOCKS=propagated \
-	    PNR_REPORT_SPEF=$(PNR_BUILD)/zillah_chip.spef \
+	    PNR_REPORT_PARASITICS=$(PNR_BUILD)/parasitics \
 	    $(call pnr_stage,flow/report_modes.tcl,$(PNR_BUILD)/zillah_chip_$$mode.log) || exit 1; \
 	done
 

@@ -15,8 +15,10 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 set_timing_parasitics
-if {[info exists ::env(PNR_REPORT_SPEF)]} {
-  read_spef $::env(PNR_REPORT_SPEF)
+if {[info exists ::env(PNR_REPORT_PARASITICS)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(PNR_REPORT_PARASITICS) [dict get $::spef_corners $corner].spef]
+  }
 } else {
   estimate_parasitics -placement
 }

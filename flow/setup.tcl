@@ -19,19 +19,27 @@ foreach master $sram_masters {
   lappend lef_files $pdk_refs/sg13g2_sram/lef/$master.lef
 }
 
-set corner_libs(slow) [list \
-  $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $pdk_refs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
-set corner_libs(fast) [list \
-  $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $pdk_refs/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
-set corner_libs(typ) [list \
-  $pdk_refs/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $pdk_refs/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
-foreach master $sram_masters {
-  lappend corner_libs(slow) $pdk_refs/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-  lappend corner_libs(fast) $pdk_refs/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-  lappend corner_libs(typ) $pdk_refs/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+# Read the timing views that sign-off reads: the platform's copy of a view
+# where it has one, else the kit's. The kit's cell views are a later
+# revision, and timed the 1.0 chip 0.11 ns slower than sign-off.
+proc view_file {kit_folder name} {
+  set platform_copy $::platform_dir/lib/$name
+  if {[file exists $platform_copy]} {
+    return $platform_copy
+  }
+  return $::pdk_refs/$kit_folder/lib/$name
+}
+
+foreach {corner cells pads srams} {
+  slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+  fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+  typ typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
+} {
+  set corner_libs($corner) [list [view_file sg13g2_stdcell sg13g2_stdcell_$cells.lib] \
+    $pdk_refs/sg13g2_io/lib/sg13g2_io_$pads.lib]
+  foreach master $sram_masters {
+    lappend corner_libs($corner) [view_file sg13g2_sram ${master}_$srams.lib]
+  }
 }
 
 # Read timing views, slow corner first
@@ -69,7 +77,7 @@ proc source_router_options {} {
 
 # Set wire values and the cells kept out of optimization
 proc set_timing_parasitics {} {
-  source $::platform_dir/setRC.tcl
+  source $::flow_dir/parasitics.tcl
   set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 }
 
