@@ -7,7 +7,7 @@ PNR_NETLIST ?= build/synth/zillah_chip.v
 PNR_SDC ?= constraints/zillah_chip.common.sdc
 export PNR_BUILD PNR_NETLIST PNR_SDC
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/flow.mk tools/pnr.mk $(PNR_OPTIONS)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/flow.mk tools/pnr.mk $(PNR_OPTIONS)
 PICTURE_TOOL ?= openroad
 
 .PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-cts pnr-groute pnr-route pnr-eco pnr-final pnr-gds pnr-views \

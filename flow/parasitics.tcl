@@ -31,8 +31,8 @@ proc set_corner_rc {corner scale} {
   }
 }
 
-# Set nominal estimates at every corner, then scale the slow and fast ones.
-# A session that loads one corner alone refuses the other's name.
+# Set nominal estimates at every corner, then scale the slow and fast ones
+# that the session defines
 foreach {layer resistance capacitance} $::layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
@@ -40,7 +40,9 @@ foreach {kind resistance capacitance} $::wire_rc {
   set_wire_rc $kind -resistance $resistance -capacitance $capacitance
 }
 foreach corner {slow fast} {
-  catch {set_corner_rc $corner [dict get $::capacitance_scale $corner]}
+  if {[sta::find_scene $corner] ne "NULL"} {
+    set_corner_rc $corner [dict get $::capacitance_scale $corner]
+  }
 }
 
 # Set the kit's via resistance (kohm a cut). Extraction reads these values
