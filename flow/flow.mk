@@ -11,7 +11,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/parasitics.tcl flow/flow.mk
 PICTURE_TOOL ?= openroad
 
 .PHONY: pnr-floorplan pnr-place pnr-cts-trial pnr-cts pnr-groute pnr-route pnr-eco pnr-final pnr-gds pnr-views \
-  pnr-picture pnr-paths pnr-check pnr-slack pnr-slack-routed pnr-density pnr-ci pnr-all
+  pnr-picture pnr-paths grade-figures pnr-check pnr-slack pnr-slack-routed pnr-density pnr-ci pnr-all
 
 pnr-floorplan: $(PNR_BUILD)/4_grid.odb
 pnr-place: $(PNR_BUILD)/8_detail.odb
@@ -201,3 +201,35 @@ SPARE_LEFS := --lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --lef $(KI
 pnr-all: pnr-check pnr-slack pnr-slack-routed pnr-views pnr-picture pnr-density
 	python3 scripts/check_spares.py $(PNR_BUILD)/zillah_chip.def $(SPARE_LEFS)
 	python3 scripts/check_decap.py $(PNR_BUILD)/zillah_chip.def $(SPARE_LEFS)
+
+# Setup and hold between registers at each grade on the flow's extraction
+# and on sign-off's, and the pad windows on sign-off's, one corner a session.
+# Needs both sign-off runs: make signoff writes their parasitics.
+GRADE_FIGURES := $(BUILD)/grades
+GRADE_RUNS := 150:6.667:zillah_chip_150 133:7.5:zillah_chip
+
+grade-figures: $(PNR_BUILD)/zillah_chip.def flow/corner_slack.tcl scripts/report_pad_windows.tcl
+	@mkdir -p $(GRADE_FIGURES)
+	@rm -f $(GRADE_FIGURES)/figures.txt
+	@for run in $(GRADE_RUNS); do \
+	  grade=$${run%%:*}; rest=$${run#*:}; period=$${rest%%:*}; name=$${rest#*:}; \
+	  for source in flow:$(PNR_BUILD)/parasitics signoff:$(BUILD)/signoff/$$name/parasitics; do \
+	    for corner in slow fast; do \
+	      log=$(GRADE_FIGURES)/$${grade}_$${source%%:*}_$$corner.log; \
+	      CORE_PERIOD=$$period PNR_MODE=func PNR_CORNER=$$corner PNR_REPORT_STAGE=zillah_chip \
+	        PNR_REPORT_PARASITICS=$${source#*:} $(call pnr_stage,flow/corner_slack.tcl,$$log) > /dev/null || exit 1; \
+	      grep "^zillah_chip func $$corner: between registers" $$log \
+	        | sed "s/^zillah_chip func/$$grade MHz, $${source%%:*} extraction,/" >> $(GRADE_FIGURES)/figures.txt || exit 1; \
+	    done; \
+	  done; \
+	  for mode in func capture; do \
+	    for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	      log=$(GRADE_FIGURES)/$${grade}_windows_$${mode}_$${pair%%:*}.log; \
+	      CORE_PERIOD=$$period WINDOW_DEF=$(FINAL_DEF) WINDOW_SPEF=$(BUILD)/signoff/$$name/parasitics/$${pair#*:}.spef \
+	        WINDOW_SDC=constraints/zillah_chip.$$mode.sdc WINDOW_CORNER=$${pair%%:*} \
+	        openroad -threads $(PNR_THREADS) -no_init -no_splash -exit scripts/report_pad_windows.tcl > $$log 2>&1 || exit 1; \
+	      grep "^pad_windows" $$log | sed "s/^pad_windows:/$$grade MHz, $$mode:/" >> $(GRADE_FIGURES)/figures.txt || exit 1; \
+	    done; \
+	  done; \
+	done
+	@cat $(GRADE_FIGURES)/figures.txt
