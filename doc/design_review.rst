@@ -9,7 +9,9 @@ monitor of the PCI bus in the bench and 3.3 with its protocol checker.
 Cases 4.1 to 4.5 were found in the closure of the routed chip, after the
 RTL freeze, and 4.2 changed the RTL of the PCI target and the buffer
 manager. Case 5.1 was found after release 1.0, and the plan of release
-1.1, which mends it in metal, got the review of cases E1 to E7.
+1.1, which mends it in metal, got the review of cases E1 to E7. The plan
+of release 2.0, the 150 MHz speed grade, got the review of cases S1 to S7,
+and cases 6.1 to 6.5 were found while it was built.
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test
 or run that covers it. Bench runs are named by their ``+test`` argument
 (``tb/zillah_tb.sv``), and models by their file in ``model/``.
@@ -328,3 +330,82 @@ rebuilds the 1.1 layout from that commit.
      - minor
      - ``doc/interface.rst`` of 1.1 lists every event that sets it, and the fields of ID.
      - ``eco/perr/doc.patch``, reference model of the bench
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout with the function of 1.1, closed at a
+6.667 ns core clock and signed off as a 150 MHz and a 133 MHz grade. The
+figures below come from the layout of the RTL freeze at 150 MHz (sign-off's
+timing, slack and clock checks on that layout, and ``make grade-figures``);
+those of the release run stand in ``runs/release_2.0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An early SRAM clock to help the SRAM read breaks the 0.6 ns skew target, since the earliest sinks are already SRAM clock pins.
+     - serious
+     - No planned advance. The output registers take the read with only their enable multiplexer between pin and register, and the SRAM input hold keeps its hold cells. The registers are not yet held at the pins: doing so raised the flow's figure on these reads from +0.036 to +0.100 ns, but the tree came out 0.1 to 0.2 ns later and the skew check read 0.608 ns, so the placement was taken out again (``runs/pnr/closure_150.rst``).
+     - sign-off setup on the SRAM output registers at 150 MHz (+0.035 ns on the freeze layout), own clock check (0.492 ns)
+   * - S2
+     - A refill stage with a bypass cannot keep the no-contention refill at 14 cycles.
+     - serious
+     - No cycle is added on the refill path. The trial's worst paths were elsewhere, and no RTL change touched it.
+     - ``bench_refill_cycles`` of 14 at 6.667 and 7.5 ns with the locked bench
+   * - S3
+     - The SD_TIMING reset value gives tRAS of 40 ns at 75 MHz, short of a PC133 part's 44 to 45 ns.
+     - serious
+     - The reset value stays. The integration notes name a 143 MHz-class part for it and give 0x0622_6422 for a PC133 part, with tRAS, tRC and tRFC raised, valid at both grades.
+     - scheduler unit bench at 15 and 13.334 ns with both values, the reset value's tRAS miss at 75 MHz reported as expected
+   * - S4
+     - Read capture on the falling core edge keeps about 0.5 ns at 150 MHz, and a duty cycle away from 50% takes it.
+     - serious
+     - The specification requires 45 to 55% at the pin, and the constraints time every path between the two core edges with 5% of the period more uncertainty, setup and hold, at both grades.
+     - ``runs/synth/duty_cycle.rst``, sign-off setup and hold on the capture registers, read capture +0.215 ns at 150 MHz on the freeze layout
+   * - S5
+     - 6,667 SDRAM clocks of power-up wait is 88.9 us at 75 MHz.
+     - minor
+     - 7,500 clocks, the one intended change of function.
+     - the locked bench at both periods, scheduler unit bench (6,667 fails at 75 MHz)
+   * - S6
+     - The test start pin reaches the PCI request register within the crossing bound with about -0.09 ns at 6.667 ns.
+     - minor
+     - The pad's branch keeps only the hold cells that the PCI input's 0 ns hold needs. The flow reads -0.08 ns there, because on its own extraction the pad windows read about 0.5 ns worse than on sign-off's (case 6.5), and sign-off reads +0.188 ns.
+     - sign-off slack in capture mode at 150 MHz, pad window of ``pci_req_n[1]`` in ``make grade-figures``
+   * - S7
+     - Smaller points: the SRAM clock-to-output figure, the reset window given in nanoseconds, the test pin constraint of five periods, and a fixed 7.5 ns clock in the locked four-state bench.
+     - minor
+     - The plan gives about 5.2 ns and 1.0 ns left, the reset window in core clocks, six periods at 6.667 ns in the constraints. The four-state bench is zero-delay, so its result does not depend on the grade, and the release record says so.
+     - ``doc/plan.rst``, constraints, ``make xcheck``
+   * - 6.1
+     - A ``rst_n`` pulse shorter than a core clock can fall between two edges, so the core never sees it and the SDRAM keeps receiving commands (the bench's 5 ns pulse at 6.667 ns).
+     - serious
+     - A register cleared by the pin catches the pulse, and each domain samples that register. 1.0 and 1.1 passed only because the pulse straddled an edge at 7.5 ns.
+     - bench ``reset_core`` at both periods
+   * - 6.2
+     - With the pulse caught, the core's FIFO clear lasted one clock and ended before the PCI side's cleared write pointer reached it, so the core popped 16 entries that were not there and a PCI read returned zeros.
+     - serious
+     - The core holds its clear while it sees the PCI side's acknowledge.
+     - bench ``reset_core`` at both periods
+   * - 6.3
+     - A change of SD_TIMING.t_wr during a write burst did not hold for that burst's precharge (bench ``refill`` at 6.667 ns).
+     - moderate
+     - Each bank counts down to its write burst's last data and reloads the precharge count with the tWR of that clock.
+     - bench ``refill`` at both periods, scheduler unit bench
+   * - 6.4
+     - The flow read up to 0.55 ns more slack than sign-off: 2 ohm vias in place of 20, both corners on nominal capacitance, and a later revision of the cell views.
+     - serious
+     - ``flow/parasitics.tcl`` and the views that sign-off reads.
+     - ``runs/pnr/correlation.rst``, ``make correlation``, ``make grade-figures``
+   * - 6.5
+     - On the flow's own extraction the pad windows read about 0.5 ns worse than on sign-off's (read capture -0.317 against +0.215 ns at 150 MHz), which the correlation of register paths did not cover.
+     - minor
+     - Pad windows are judged on sign-off's parasitics (``make grade-figures``); the cause in the flow's extraction was not traced.
+     - ``runs/pnr/closure_150.rst``
