@@ -84,18 +84,33 @@ FINAL_DEF := $(PNR_BUILD)/zillah_chip.def
 FINAL_SPEF := $(PNR_BUILD)/parasitics/slow_1p08V_125C.spef
 CHECK_SDC := constraints/zillah_chip.func.sdc
 
-# The IR check takes the workload's pin activity from the sign-off run
-IR_ACTIVITY := $(BUILD)/signoff/zillah_chip/activity/activity.tcl
+# Speed grades of the one layout, which closes at the 150 MHz grade
+GRADES := 150 133
+LAYOUT_GRADE := 150
+GRADE_CONFIG_150 := signoff/zillah_chip_150.toml
+GRADE_CONFIG_133 := signoff/zillah_chip.toml
+GRADE_RUN_150 := $(BUILD)/signoff/zillah_chip_150
+GRADE_RUN_133 := $(BUILD)/signoff/zillah_chip
+GRADE_PERIOD_150 := 6.667
+GRADE_PERIOD_133 := 7.5
+
+# The IR check judges the grade that draws the most, 150 MHz, with the
+# workload's pin activity from that grade's run and its core period
+IR_ACTIVITY := $(GRADE_RUN_150)/activity/activity.tcl
+CHECK_PERIOD := $(GRADE_PERIOD_150)
 CHECK_BUILD := $(BUILD)/checks
 
+# The steps that call make stand on a line of their own, so that make -n
+# prints the other steps without running them. The count of failures
+# passes between the lines in a file.
 checks: $(FINAL_DEF)
+	@mkdir -p $(CHECK_BUILD)/ir
 	@set -o pipefail; failed=0; \
 	echo "== clock insertion and skew"; \
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) \
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) CORE_PERIOD=$(CHECK_PERIOD) \
 	  openroad -no_init -no_splash -exit scripts/check_clock.tcl | grep "^check_clock" || failed=$$((failed + 1)); \
-	echo "== IR drop at 1.25 times the workload power"; \
-	mkdir -p $(CHECK_BUILD)/ir; \
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) CHECK_ACTIVITY=$(IR_ACTIVITY) \
+	echo "== IR drop at 1.25 times the workload power of the 150 MHz grade"; \
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CHECK_SDC) CORE_PERIOD=$(CHECK_PERIOD) CHECK_ACTIVITY=$(IR_ACTIVITY) \
 	  CHECK_DIR=$(CHECK_BUILD)/ir openroad -no_init -no_splash -exit scripts/check_ir.tcl \
 	  | grep "^check_ir" | tee $(CHECK_BUILD)/ir/check_ir.log || failed=$$((failed + 1)); \
 	echo "== spare cells"; \
@@ -103,6 +118,8 @@ checks: $(FINAL_DEF)
 	  $(if $(SPARE_USED),--used ../$(SPARE_USED))) || failed=$$((failed + 1)); \
 	echo "== decap and utilization"; \
 	(cd scripts && python3 check_decap.py ../$(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS))) || failed=$$((failed + 1)); \
+	echo $$failed > $(CHECK_BUILD)/failed
+	@failed=$$(cat $(CHECK_BUILD)/failed); \
 	echo "== scan shift"; \
 	$(MAKE) -s $(AS_BUILT) scan-sim SCAN_DEF=$(FINAL_DEF) || failed=$$((failed + 1)); \
 	echo "== four-state check after reset"; \
@@ -132,54 +149,96 @@ $(ANTENNA_BUILD)/antenna.lyrdb: $(PNR_BUILD)/zillah_chip.gds $(ANTENNA_BUILD)/la
 	rm -f $@
 	$(call antenna_deck,$<,zillah_chip,$@,$(ANTENNA_BUILD)/run.log)
 
-# Rebuild the chip to GDS and judge it: sign-off, then the own checks
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-SIGNOFF_JOBS ?= 8
+# Rebuild the chip to GDS and judge it at both grades: sign-off, then the own checks
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
 
-# The antenna deck runs beside the sign-off command, on a core of its own.
-# The hand-off follows from the same run, whatever its verdict.
+# The two grades are judged side by side on the same layout, each run on
+# SIGNOFF_JOBS cores, and the antenna deck runs beside them on one more.
+# Both runs may record at once, since sign-off locks runs/signoff.csv while
+# it rewrites the rows of its own configuration's name, and the two names
+# differ. The runs start from a make of their own, which make -n prints
+# without starting them. The hand-off follows from the same runs, whatever
+# their verdicts.
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(GRADES))
+.PHONY: $(SIGNOFF_RUNS)
+
 signoff: pnr-gds
 	@mkdir -p $(ANTENNA_BUILD)
 	$(MAKE) -s $(ANTENNA_BUILD)/antenna.lyrdb > $(ANTENNA_BUILD)/make.log 2>&1 & deck=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zillah_chip; status=$$?; \
+	status=0; \
+	$(MAKE) -k -j $(words $(GRADES)) $(SIGNOFF_RUNS) || status=1; \
 	wait $$deck; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; exit $$status
 
+# One grade's run, with its log beside its folder and the end of the log
+# shown when it ends
+$(SIGNOFF_RUNS): signoff-run-%:
+	@mkdir -p $(dir $(GRADE_RUN_$*))
+	signoff run $(GRADE_CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_RUN_$*) > $(GRADE_RUN_$*).log 2>&1; \
+	  status=$$?; echo "== sign-off of the $* MHz grade ended with status $$status, $(GRADE_RUN_$*).log:"; \
+	  tail -n 8 $(GRADE_RUN_$*).log; exit $$status
+
 # Hand-off to chip integration: the GDS, netlist and parasitics that sign-off
-# judged, its timing and IR reports, the own IR check, the pad table, the
-# spare map, the views and the constraints, each read back by another tool
+# judged, the timing and IR reports of each grade's run, the own IR check,
+# the pad table, the spare map, the views and the constraints of each grade,
+# each read back by another tool. The items common to both grades come from
+# the run at the layout's grade.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
-SIGNOFF_RUN := $(BUILD)/signoff/zillah_chip
+SIGNOFF_RUN := $(GRADE_RUN_$(LAYOUT_GRADE))
+HANDOFF_GRADES := $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)):$(GRADE_RUN_$(grade)))
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_MODES := func shift capture
 HANDOFF_EXTRA ?=
 HANDOFF_MANIFEST_FLAGS ?=
 PAD_LEFS := --lef $(LIBS_REF)/sg13g2_io/lef/sg13g2_io.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
+# Compare one corner's parasitics of two runs, whose extraction of the same
+# layout differs only in the time in the header: $(call same_parasitics,CORNER,SPEF,SPEF)
+same_parasitics = test -s $(2) && test -s $(3) \
+  && cmp -s <(sed '1,/^\*NAME_MAP/{/^\*DATE /d}' $(2)) <(sed '1,/^\*NAME_MAP/{/^\*DATE /d}' $(3)) \
+  && echo "same_parasitics: $(1): $(2) and $(3) are the same but for their *DATE" \
+  || { echo "same_parasitics: FAIL, $(1): $(2) and $(3) are not the same"; false; }
+
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
-	mkdir -p $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/ir/signoff $(HANDOFF)/ir/checks $(HANDOFF_CHECKS)
-	@echo "== views from sign-off's parasitics"
-	$(MAKE) $(AS_BUILT) pnr-views VIEW_DIR=$(HANDOFF)/views VIEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
-	@echo "== items from the sign-off run and the own checks"
-	cp $(PNR_BUILD)/zillah_chip.gds $(SIGNOFF_RUN)/report.json $(HANDOFF)/
+	mkdir -p $(HANDOFF)/spef $(HANDOFF)/ir/checks $(HANDOFF_CHECKS) \
+	  $(foreach grade,$(GRADES),$(HANDOFF)/sdc/$(grade) $(HANDOFF)/ir/signoff/$(grade) $(HANDOFF)/signoff/$(grade))
+	@echo "== views at the $(LAYOUT_GRADE) MHz grade from sign-off's parasitics"
+	CORE_PERIOD=$(GRADE_PERIOD_$(LAYOUT_GRADE)) $(MAKE) $(AS_BUILT) pnr-views VIEW_DIR=$(HANDOFF)/views \
+	  VIEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
+	@echo "== items of both grades from the $(LAYOUT_GRADE) MHz run and the own checks"
+	cp $(PNR_BUILD)/zillah_chip.gds $(HANDOFF)/
 	cp $(SIGNOFF_RUN)/layout/final.v $(HANDOFF)/zillah_chip.v
 	for pair in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_RUN)/parasitics/$${pair#*:}.spef $(HANDOFF)/spef/zillah_chip.$${pair%%:*}.spef || exit 1; \
-	  for mode in $(HANDOFF_MODES); do \
-	    mkdir -p $(HANDOFF)/timing/$$mode/$${pair%%:*}; \
-	    test -s $(SIGNOFF_RUN)/timing/$$mode/$${pair#*:}/setup.rpt && test -s $(SIGNOFF_RUN)/timing/$$mode/$${pair#*:}/hold.rpt \
-	      && cp $(SIGNOFF_RUN)/timing/$$mode/$${pair#*:}/*.rpt $(HANDOFF)/timing/$$mode/$${pair%%:*}/ || exit 1; \
-	  done; \
 	done
-	cp $(SIGNOFF_RUN)/ir/VDD.voltage.csv $(SIGNOFF_RUN)/ir/VSS.voltage.csv $(SIGNOFF_RUN)/ir/VDD.log $(SIGNOFF_RUN)/ir/VSS.log \
-	  $(HANDOFF)/ir/signoff/
 	cp $(addprefix $(CHECK_BUILD)/ir/,check_ir.log power.tsv VDD.sources.csv VDD.voltage.csv VSS.sources.csv VSS.voltage.csv) \
 	  $(HANDOFF)/ir/checks/
 	cp constraints/zillah_chip.common.sdc $(addprefix constraints/zillah_chip.,$(addsuffix .sdc,$(HANDOFF_MODES))) $(HANDOFF)/sdc/
+	@echo "== items of each grade from its own run"
+	for entry in $(HANDOFF_GRADES); do \
+	  grade=$${entry%%:*}; rest=$${entry#*:}; period=$${rest%%:*}; run=$${rest#*:}; \
+	  cp $$run/report.json $(HANDOFF)/signoff/$$grade/ || exit 1; \
+	  cp $$run/ir/VDD.voltage.csv $$run/ir/VSS.voltage.csv $$run/ir/VDD.log $$run/ir/VSS.log \
+	    $(HANDOFF)/ir/signoff/$$grade/ || exit 1; \
+	  for pair in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	      reports=$$run/timing/$$mode/$${pair#*:}; target=$(HANDOFF)/timing/$$grade/$$mode/$${pair%%:*}; \
+	      mkdir -p $$target && test -s $$reports/setup.rpt && test -s $$reports/hold.rpt \
+	        && cp $$reports/*.rpt $$target/ || exit 1; \
+	    done; \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    printf '%s\n' "# Zillah-HBMC $$mode constraints, $$grade MHz grade" "" \
+	      "# Give the shared files the core period of this grade" "set ::env(CORE_PERIOD) $$period" \
+	      "source [file join [file dirname [info script]] .. zillah_chip.$$mode.sdc]" \
+	      > $(HANDOFF)/sdc/$$grade/zillah_chip.$$mode.sdc || exit 1; \
+	  done; \
+	done
 	@set -o pipefail; failed=0; \
 	echo "== pad table from the final DEF"; \
 	python3 scripts/pad_table.py $(FINAL_DEF) $(PAD_LEFS) --out $(HANDOFF)/zillah_chip.pads.csv || failed=$$((failed + 1)); \
@@ -187,14 +246,23 @@ handoff:
 	$(PYTHON_EXE) scripts/spare_map.py $(FINAL_DEF) $(addprefix --lef ,$(CHECK_LEFS)) --kinds $(PNR_BUILD)/spare_cells.csv \
 	  $(if $(SPARE_USED),--used $(SPARE_USED)) \
 	  --out $(HANDOFF)/zillah_chip.spares.csv --picture $(HANDOFF)/zillah_chip.spares.png || failed=$$((failed + 1)); \
-	echo "== GDS against sign-off's record"; \
-	$(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/zillah_chip.gds --run $(SIGNOFF_RUN) --judged $(PNR_BUILD)/zillah_chip.gds \
-	  --die $(DIE_SIZE) || failed=$$((failed + 1)); \
-	echo "== netlist against the one that equivalence proved"; \
-	python3 scripts/check_netlist.py $(HANDOFF)/zillah_chip.v --run $(SIGNOFF_RUN) --def $(FINAL_DEF) || failed=$$((failed + 1)); \
-	echo "== constraints on the routed netlist"; \
-	python3 scripts/check_sdc.py --sdc-dir $(HANDOFF)/sdc --modes $(HANDOFF_MODES) --netlist $(HANDOFF)/zillah_chip.v \
-	  --run $(SIGNOFF_RUN) --work $(HANDOFF_CHECKS)/sdc || failed=$$((failed + 1)); \
+	for pair in $(HANDOFF_CORNERS); do \
+	  corner=$${pair%%:*}; spef=parasitics/$${pair#*:}.spef; \
+	  echo "== $$corner parasitics of the runs, which extracted the same layout"; \
+	  $(foreach grade,$(filter-out $(LAYOUT_GRADE),$(GRADES)),\
+	    $(call same_parasitics,$$corner,$(SIGNOFF_RUN)/$$spef,$(GRADE_RUN_$(grade))/$$spef) || failed=$$((failed + 1));) \
+	done; \
+	for entry in $(HANDOFF_GRADES); do \
+	  grade=$${entry%%:*}; run=$${entry#*:}; run=$${run#*:}; \
+	  echo "== GDS against the record of the $$grade MHz run"; \
+	  $(PYTHON_EXE) scripts/check_gds.py $(HANDOFF)/zillah_chip.gds --run $$run --judged $(PNR_BUILD)/zillah_chip.gds \
+	    --die $(DIE_SIZE) || failed=$$((failed + 1)); \
+	  echo "== netlist against the one that equivalence proved in the $$grade MHz run"; \
+	  python3 scripts/check_netlist.py $(HANDOFF)/zillah_chip.v --run $$run --def $(FINAL_DEF) || failed=$$((failed + 1)); \
+	  echo "== constraints of the $$grade MHz grade on the routed netlist"; \
+	  python3 scripts/check_sdc.py --sdc-dir $(HANDOFF)/sdc --grade $$grade --modes $(HANDOFF_MODES) \
+	    --netlist $(HANDOFF)/zillah_chip.v --run $$run --work $(HANDOFF_CHECKS)/sdc_$$grade || failed=$$((failed + 1)); \
+	done; \
 	echo "== abstract against the pad table"; \
 	CHECK_LEF=$(HANDOFF)/views/zillah_chip.lef CHECK_PADS=$(HANDOFF)/zillah_chip.pads.csv \
 	  openroad -no_init -no_splash -exit scripts/check_lef_pins.tcl | grep "^check_lef_pins" || failed=$$((failed + 1)); \
@@ -203,10 +271,11 @@ handoff:
 	  echo "== $$corner parasitics on every net"; \
 	  CHECK_CORNER=$$corner CHECK_NETLIST=$(HANDOFF)/zillah_chip.v CHECK_SPEF=$(HANDOFF)/spef/zillah_chip.$$corner.spef \
 	    sta -no_init -no_splash -exit scripts/check_spef.tcl | grep "^check_spef" || failed=$$((failed + 1)); \
-	  echo "== $$corner timing view against the flat chip"; \
+	  echo "== $$corner timing view against the flat chip at the $(LAYOUT_GRADE) MHz grade"; \
 	  python3 scripts/check_liberty.py --corner $$corner --lib $(HANDOFF)/views/zillah_chip_$$corner.lib \
 	    --netlist $(HANDOFF)/zillah_chip.v --spef $(HANDOFF)/spef/zillah_chip.$$corner.spef \
-	    --sdc constraints/zillah_chip.func.sdc --work $(HANDOFF_CHECKS)/liberty_$$corner || failed=$$((failed + 1)); \
+	    --sdc $(HANDOFF)/sdc/$(LAYOUT_GRADE)/zillah_chip.func.sdc --work $(HANDOFF_CHECKS)/liberty_$$corner \
+	    || failed=$$((failed + 1)); \
 	done; \
 	echo "== manifest"; \
 	for pair in $(HANDOFF_EXTRA); do cp $${pair%%=*} $(HANDOFF)/$${pair#*=} || failed=$$((failed + 1)); done; \
@@ -297,11 +366,14 @@ check-bad-inputs:
 	@echo "check-bad-inputs: every check failed on its bad input"
 
 # Each hand-off read-back must fail on a spoiled copy of its item. These run
-# on a built hand-off folder, after make signoff or make handoff.
+# on a built hand-off folder, after make signoff or make handoff. The
+# constraint cases read the functional mode alone, of the layout's grade.
 HANDOFF_CASES := $(BUILD)/cases/handoff
+CASE_SDC = python3 scripts/check_sdc.py --sdc-dir $(HANDOFF_CASES)/$(1) --grade $(LAYOUT_GRADE) --modes $(2) \
+  --netlist $(HANDOFF)/zillah_chip.v --run $(SIGNOFF_RUN) --work $(HANDOFF_CASES)/$(1)_work
 
 # Run a read-back that must fail with a line matching PATTERN: $(call must_fail,NAME,PATTERN,COMMAND)
-must_fail = $(3) > $(HANDOFF_CASES)/$(1).log 2>&1; status=$$?; grep "^[a-z_]*: FAIL" $(HANDOFF_CASES)/$(1).log; \
+must_fail = { $(3); } > $(HANDOFF_CASES)/$(1).log 2>&1; status=$$?; grep "^[a-z_]*: FAIL" $(HANDOFF_CASES)/$(1).log; \
   test $$status -ne 0 && grep -q $(2) $(HANDOFF_CASES)/$(1).log
 
 handoff-bad-inputs:
@@ -326,11 +398,16 @@ handoff-bad-inputs:
 	@$(call must_fail,spef_missing_net,"1 others",\
 	  CHECK_CORNER=slow CHECK_NETLIST=$(HANDOFF)/zillah_chip.v CHECK_SPEF=$(HANDOFF_CASES)/spef_missing_net.spef \
 	  sta -no_init -no_splash -exit scripts/check_spef.tcl)
+	@echo "== slow parasitics of the two runs with one capacitance changed in the $(LAYOUT_GRADE) MHz run's"
+	@python3 tests/cases/handoff_bad.py spef_changed $(SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	  --out $(HANDOFF_CASES)/spef_changed.spef
+	@$(call must_fail,spef_changed,"slow: .* are not the same",\
+	  $(call same_parasitics,slow,$(HANDOFF_CASES)/spef_changed.spef,$(GRADE_RUN_133)/parasitics/slow_1p08V_125C.spef))
 	@echo "== slow timing view checked at the fast corner"
 	@$(call must_fail,liberty_wrong_corner,"pci_clk_to_pci_ad0 max: .* MISMATCH",\
 	  python3 scripts/check_liberty.py --corner fast --lib $(HANDOFF)/views/zillah_chip_slow.lib \
 	  --netlist $(HANDOFF)/zillah_chip.v --spef $(HANDOFF)/spef/zillah_chip.fast.spef \
-	  --sdc constraints/zillah_chip.func.sdc --work $(HANDOFF_CASES)/liberty_wrong_corner)
+	  --sdc $(HANDOFF)/sdc/$(LAYOUT_GRADE)/zillah_chip.func.sdc --work $(HANDOFF_CASES)/liberty_wrong_corner)
 	@echo "== netlist with the inputs of one NAND swapped"
 	@python3 tests/cases/handoff_bad.py netlist_edited $(HANDOFF)/zillah_chip.v --out $(HANDOFF_CASES)/netlist_edited.v
 	@$(call must_fail,netlist_edited,"differs from",\
@@ -338,8 +415,29 @@ handoff-bad-inputs:
 	@echo "== constraints with a budget on a port that the chip lacks"
 	@python3 tests/cases/handoff_bad.py sdc_unknown_port $(HANDOFF)/sdc --out $(HANDOFF_CASES)/sdc_unknown_port
 	@$(call must_fail,sdc_unknown_port,"func: Warning .* port 'pci_lock_n' not found",\
-	  python3 scripts/check_sdc.py --sdc-dir $(HANDOFF_CASES)/sdc_unknown_port --modes $(HANDOFF_MODES) \
-	  --netlist $(HANDOFF)/zillah_chip.v --run $(SIGNOFF_RUN) --work $(HANDOFF_CASES)/sdc_unknown_port_work)
+	  $(call CASE_SDC,sdc_unknown_port,$(HANDOFF_MODES)))
+	@echo "== constraints of the $(LAYOUT_GRADE) MHz grade whose entry file names the other grade's period"
+	@python3 tests/cases/handoff_bad.py sdc_wrong_period $(HANDOFF)/sdc --grade $(LAYOUT_GRADE) \
+	  --out $(HANDOFF_CASES)/sdc_wrong_period
+	@$(call must_fail,sdc_wrong_period,"func: here only: create_clock -name core_clk -period",\
+	  $(call CASE_SDC,sdc_wrong_period,func))
+	@echo "== constraints with the warning of the PCI crossing, which pass"
+	@python3 tests/cases/handoff_bad.py sdc_crossing_warning $(HANDOFF)/sdc --grade $(LAYOUT_GRADE) \
+	  --out $(HANDOFF_CASES)/sdc_crossing_warning
+	@$(call CASE_SDC,sdc_crossing_warning,func) > $(HANDOFF_CASES)/sdc_crossing_warning.log 2>&1; status=$$?; \
+	  tail -n 1 $(HANDOFF_CASES)/sdc_crossing_warning.log; \
+	  test $$status -eq 0 && grep -q "^check_sdc: accepted 1 STA-1010 warnings" $(HANDOFF_CASES)/sdc_crossing_warning.log
+	@echo "== constraints with the warning of the PCI crossing and another warning"
+	@python3 tests/cases/handoff_bad.py sdc_other_warning $(HANDOFF)/sdc --grade $(LAYOUT_GRADE) \
+	  --out $(HANDOFF_CASES)/sdc_other_warning
+	@$(call must_fail,sdc_other_warning,"func: Warning .* port 'pci_lock_n' not found",\
+	  $(call CASE_SDC,sdc_other_warning,func))
+	@grep -q "^check_sdc: accepted 1 STA-1010 warnings" $(HANDOFF_CASES)/sdc_other_warning.log
+	@echo "== constraints with the PCI crossing unbounded from core_clk"
+	@python3 tests/cases/handoff_bad.py sdc_unbounded_crossing $(HANDOFF)/sdc --grade $(LAYOUT_GRADE) \
+	  --out $(HANDOFF_CASES)/sdc_unbounded_crossing
+	@$(call must_fail,sdc_unbounded_crossing,"func: .* crossing is not bounded both ways",\
+	  $(call CASE_SDC,sdc_unbounded_crossing,func))
 	@echo "== GDS before seal ring and fill"
 	@$(call must_fail,gds_unsealed,"no seal ring",\
 	  $(PYTHON_EXE) scripts/check_gds.py $(PNR_BUILD)/gds/merged.gds --run $(SIGNOFF_RUN) \

@@ -30,15 +30,15 @@ proc view_file {kit_folder name} {
   return $::pdk_refs/$kit_folder/lib/$name
 }
 
-foreach {corner cells pads srams} {
+foreach {view_corner cells pads srams} {
   slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
   fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
   typ typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
 } {
-  set corner_libs($corner) [list [view_file sg13g2_stdcell sg13g2_stdcell_$cells.lib] \
+  set corner_libs($view_corner) [list [view_file sg13g2_stdcell sg13g2_stdcell_$cells.lib] \
     $pdk_refs/sg13g2_io/lib/sg13g2_io_$pads.lib]
   foreach master $sram_masters {
-    lappend corner_libs($corner) [view_file sg13g2_sram ${master}_$srams.lib]
+    lappend corner_libs($view_corner) [view_file sg13g2_sram ${master}_$srams.lib]
   }
 }
 

@@ -1,7 +1,7 @@
 # Parasitics of every net of the routed netlist
 
-set corner $::env(CHECK_CORNER)
 source flow/setup.tcl
+set corner $::env(CHECK_CORNER)
 foreach lib $corner_libs($corner) {
   read_liberty $lib
 }

@@ -8,6 +8,10 @@ import hashlib
 import os
 import sys
 
+# Speed grades of the layout, with their sign-off configurations
+GRADES = {"150": "signoff/zillah_chip_150.toml", "133": "signoff/zillah_chip.toml"}
+LAYOUT_CONFIG = GRADES["150"]
+
 # Each item: pattern under the hand-off folder, what it is, the command that made it
 ITEMS = [
     ("zillah_chip.gds", "merged GDS with seal ring and fill",
@@ -16,17 +20,27 @@ ITEMS = [
     ("zillah_chip.spares.csv", "spare-cell map", "python3 scripts/spare_map.py build/pnr/zillah_chip.def"),
     ("zillah_chip.spares.png", "spare-cell picture", "python3 scripts/spare_map.py --picture"),
     ("zillah_chip.v", "routed netlist as equivalence proved it",
-     "signoff run signoff/zillah_chip.toml (layout export of build/pnr/zillah_chip.def)"),
+     f"signoff run {LAYOUT_CONFIG} (layout export of build/pnr/zillah_chip.def)"),
     ("views/zillah_chip.lef", "abstract", "make pnr-views (flow/views.tcl, slow corner session)"),
-    ("views/zillah_chip_*.lib", "timing view", "make pnr-views (flow/views.tcl, one corner a session)"),
+    ("views/zillah_chip_*.lib", "timing view at the 150 MHz grade",
+     "make pnr-views with CORE_PERIOD=6.667 (flow/views.tcl, one corner a session)"),
     ("views/*.log", "timing view log", "make pnr-views"),
-    ("spef/zillah_chip.*.spef", "parasitics", "signoff run signoff/zillah_chip.toml (parasitics)"),
-    ("sdc/zillah_chip.*.sdc", "constraints", "constraints/ in the repository"),
-    ("timing/*/*/*.rpt", "timing report", "signoff run signoff/zillah_chip.toml (timing)"),
-    ("ir/signoff/*", "IR report at the workload power", "signoff run signoff/zillah_chip.toml (ir)"),
-    ("ir/checks/*", "IR report at 1.25 times the workload power", "make checks (scripts/check_ir.tcl)"),
-    ("report.json", "sign-off report with its verdict and input checksums", "signoff run signoff/zillah_chip.toml"),
+    ("spef/zillah_chip.*.spef", "parasitics, the same in the run of each grade",
+     f"signoff run {LAYOUT_CONFIG} (parasitics)"),
+    ("sdc/zillah_chip.*.sdc", "constraints shared by the grades", "constraints/ in the repository"),
+    ("ir/checks/*", "IR report at 1.25 times the workload power of the 150 MHz grade",
+     "make checks (scripts/check_ir.tcl)"),
 ]
+for grade, config in GRADES.items():
+    ITEMS += [
+        (f"sdc/{grade}/zillah_chip.*.sdc", f"constraints of the {grade} MHz grade, which set its core period",
+         "make handoff"),
+        (f"timing/{grade}/*/*/*.rpt", f"timing report of the {grade} MHz grade", f"signoff run {config} (timing)"),
+        (f"ir/signoff/{grade}/*", f"IR report at the workload power of the {grade} MHz grade",
+         f"signoff run {config} (ir)"),
+        (f"signoff/{grade}/report.json",
+         f"sign-off report of the {grade} MHz grade with its verdict and input checksums", f"signoff run {config}"),
+    ]
 
 # Items that a release made by ECO adds
 ECO_ITEMS = [
@@ -37,13 +51,12 @@ ECO_ITEMS = [
 
 parser = argparse.ArgumentParser()
 parser.add_argument("folder")
-parser.add_argument("--config", default="signoff/zillah_chip.toml")
 parser.add_argument("--layout", default="build/pnr")
 parser.add_argument("--eco", action="store_true")
 args = parser.parse_args()
 
-# Name the configuration and layout folder of this release
-ITEMS = [(pattern, what, made_by.replace("signoff/zillah_chip.toml", args.config).replace("build/pnr", args.layout))
+# Name the layout folder of this release
+ITEMS = [(pattern, what, made_by.replace("build/pnr", args.layout))
          for pattern, what, made_by in ITEMS + (ECO_ITEMS if args.eco else [])]
 
 # Match every file to exactly one item, and every item to a file

@@ -1,7 +1,7 @@
 # Port paths of the chip, flat or through its timing view
 
-set corner $::env(PATHS_CORNER)
 source flow/setup.tcl
+set corner $::env(PATHS_CORNER)
 
 # Read the flat routed netlist with its parasitics, or the view in a board wrapper
 if {$::env(PATHS_KIND) eq "flat"} {
