@@ -17,11 +17,13 @@ every hand-off file.
 Hand-off files
 --------------
 
-``make signoff`` ends with ``make handoff``, which collects the following
-from that one run into ``build/handoff/``. It fails if an item is missing
-or fails its read-back (see Checking the hand-off below).
-``build/handoff/MANIFEST.csv`` lists each file with its SHA-256 and the
-command that made it.
+``make signoff`` judges the one layout at both speed grades and ends with
+``make handoff``, which collects the following from those two runs into
+``build/handoff/``. It fails if an item is missing or fails its read-back
+(see Checking the hand-off below). ``build/handoff/MANIFEST.csv`` lists
+each file with its SHA-256 and the command that made it. Items of the
+layout come from the 150 MHz run, and those that depend on the grade stand
+under ``150/`` and ``133/``.
 
 .. list-table::
    :header-rows: 1
@@ -36,18 +38,22 @@ command that made it.
      - ``zillah_chip.spares.csv``, ``zillah_chip.spares.png``
    * - routed netlist, the one that equivalence proved
      - ``zillah_chip.v``
-   * - abstract (LEF) and a timing view (Liberty) for each corner
+   * - abstract (LEF) and a timing view (Liberty) for each corner, at the 150 MHz grade
      - ``views/zillah_chip.lef``, ``views/zillah_chip_{slow,typ,fast}.lib``
-   * - parasitics of each extraction corner
+   * - parasitics of each extraction corner, the same in both runs
      - ``spef/zillah_chip.{slow,typ,fast}.spef``
-   * - constraints of each mode, with the common file they source
-     - ``sdc/zillah_chip.{func,shift,capture,common}.sdc``
-   * - sign-off timing reports of each mode and corner
-     - ``timing/{func,shift,capture}/{slow,typ,fast}/*.rpt``
-   * - IR reports at the workload power (sign-off) and at 1.25 times it (own check)
-     - ``ir/signoff/``, ``ir/checks/``
-   * - sign-off report, with the verdict and the checksum of every input
-     - ``report.json``
+   * - constraints of each mode: the shared files, and for each grade an entry file that sets its core period
+     - ``sdc/zillah_chip.{func,shift,capture,common}.sdc``, ``sdc/{150,133}/zillah_chip.{func,shift,capture}.sdc``
+   * - sign-off timing reports of each grade, mode and corner
+     - ``timing/{150,133}/{func,shift,capture}/{slow,typ,fast}/*.rpt``
+   * - IR reports at each grade's workload power (sign-off) and at 1.25 times the 150 MHz power (own check)
+     - ``ir/signoff/{150,133}/``, ``ir/checks/``
+   * - sign-off report of each grade, with the verdict and the checksum of every input
+     - ``signoff/{150,133}/report.json``
+
+Read a grade's constraints through its entry file, which sets
+``CORE_PERIOD`` (6.667 or 7.5) before it sources the shared mode file. The
+shared files read alone give the 150 MHz grade.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C) for the core, with the pad ring at 3.0 V, 3.3 V and 3.6 V.
@@ -196,13 +202,13 @@ Clocks and resets
      - frequency
      - source
    * - ``core_clk``
-     - 133.33 MHz (7.5 ns)
+     - 150 MHz (6.667 ns) or 133.33 MHz (7.5 ns), by speed grade, 45 to 55% duty cycle
      - a board oscillator, south slot 0
    * - ``pci_clk``
      - 33.33 MHz (30 ns)
      - the PCI bus clock, west slot 12, asynchronous to ``core_clk``
    * - ``sd_clk``
-     - 66.67 MHz
+     - 75 MHz or 66.67 MHz
      - generated in the chip as ``core_clk`` divided by two and driven to the SDRAM from east slot 18
 
 Each domain can be reset alone, and a reset of one leaves the other
@@ -232,8 +238,9 @@ Power the chip up in this order:
    own rules.
 2. Start ``core_clk`` and ``pci_clk``.
 3. Release ``pci_rst_n`` and ``rst_n``, in either order.
-4. The bridge waits 100 us, precharges the SDRAM, refreshes it twice and
-   loads its mode register.
+4. The bridge waits 7,500 SDRAM clocks (100 us at 150 MHz, 112.5 us at
+   133 MHz), precharges the SDRAM, refreshes it twice and loads its mode
+   register.
 5. A PCI master writes the program into SDRAM through the memory window
    and sets CONTROL.RUN, and the processor starts at SDRAM address 0.
 
@@ -635,9 +642,11 @@ a spoiled copy of its item.
    * - netlist
      - ``scripts/check_netlist.py`` compares its SHA-256 with the netlist that sign-off's equivalence check read, and the DEF with the one that the run judged.
    * - constraints
-     - ``scripts/check_sdc.py`` reads each mode's file on the netlist in OpenSTA, which must take every line without a warning, and compares the mode files with those that the run judged. Sign-off records the mode files alone, so the common file is read but not compared.
+     - ``scripts/check_sdc.py`` reads each grade's entry files on the netlist in OpenSTA, which must take every line without a warning, compares the shared mode files with those that the grade's run judged, and compares the constraints as read with the run's own record of them at every corner. Sign-off records the mode files alone, so the common file is read but not compared. At 6.667 ns the timer may warn that core_clk and pci_clk have no common period (STA-1010); the check accepts that warning only where the crossing is bounded in both directions, and says so.
+   * - parasitics of the two runs
+     - Both runs extract the same layout, and their SPEF files must be the same but for the date line.
    * - GDS
-     - ``scripts/check_gds.py`` compares its SHA-256 with sign-off's record, and reads it in KLayout: one top cell on the die, with seal ring and fill.
+     - ``scripts/check_gds.py`` compares its SHA-256 with each run's record, and reads it in KLayout: one top cell on the die, with seal ring and fill.
 
 The timing views were written in the functional mode, one corner a
 session. Paths between the SDRAM pins and ``sd_clk``, which the chip

@@ -19,7 +19,7 @@ Pins
      - function
    * - ``core_clk``
      - in
-     - core clock, 133.33 MHz (7.5 ns)
+     - core clock, 150 MHz (6.667 ns) or 133.33 MHz (7.5 ns) by speed grade, 45 to 55% duty cycle
    * - ``rst_n``
      - in
      - core reset, asynchronous, active low
@@ -49,7 +49,7 @@ Pins
      - grants to the two external PCI masters
    * - ``sd_clk``
      - out
-     - SDRAM clock, ``core_clk`` divided by two (66.67 MHz)
+     - SDRAM clock, ``core_clk`` divided by two (75 MHz or 66.67 MHz)
    * - ``sd_ras_n``, ``sd_cas_n``, ``sd_we_n``
      - out
      - SDRAM command
@@ -102,7 +102,7 @@ pulse on either pin is stretched until both sides have stopped using them.
    * - reset
      - what you see
    * - ``rst_n`` alone
-     - The PCI target retries every access to its windows (STOP# without TRDY#) until the core is out of reset, and the arbiter keeps granting the bus. Posted writes already accepted but not yet written to SDRAM may be lost, whole bytes at a time: a byte in SDRAM holds either its old or its new value. No SDRAM command starts later than four core clocks (30 ns) after ``rst_n`` falls, except the second burst of a line whose first burst has already been issued, and DQM is high from the reset until the next command. The processor stays held until the run bit is set again, and the registers return to their reset values. The SDRAM is initialised again (100 us wait, precharge, two refreshes, mode register) before the first access.
+     - The PCI target retries every access to its windows (STOP# without TRDY#) until the core is out of reset, and the arbiter keeps granting the bus. Posted writes already accepted but not yet written to SDRAM may be lost, whole bytes at a time: a byte in SDRAM holds either its old or its new value. No SDRAM command starts later than four core clocks (26.7 ns at 150 MHz, 30 ns at 133 MHz) after ``rst_n`` falls, except the second burst of a line whose first burst has already been issued, and DQM is high from the reset until the next command. The processor stays held until the run bit is set again, and the registers return to their reset values. The SDRAM is initialised again (a wait of 7,500 SDRAM clocks, precharge, two refreshes, mode register) before the first access.
    * - ``pci_rst_n`` alone
      - Every PCI output enable turns off at once. Posted writes already accepted still reach SDRAM. A delayed read in progress is dropped. Processor accesses to PCI space complete with all ones and set STATUS.MASTER_ABORT. The processor keeps running.
    * - both
@@ -261,11 +261,11 @@ edge.
    * - [9:1]
      - column
 
-After ``rst_n`` the bridge waits 100 us with NOP, precharges all banks,
+After ``rst_n`` the bridge waits 7,500 SDRAM clocks with NOP (100 us at 75 MHz), precharges all banks,
 issues two auto refreshes and loads the mode register (0x023: burst length 8, sequential, CAS latency 2). A refresh is
 owed every SD_REFRESH.t_refi SDRAM clocks. A refresh may wait while row
 hits are queued, but is issued once five are owed, so that no row stays
-open longer than about 78 us. Every bank is precharged before each
+open longer than about 78 us (69 us at 150 MHz). Every bank is precharged before each
 refresh.
 
 Each 32-byte line moves as two bursts of eight. A cache refill starts with
