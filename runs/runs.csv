@@ -90,3 +90,10 @@ ci_f6c2bdb,f6c2bdb,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 17 mi
 ci_caf2359,caf2359,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 16 min; 9 of 9 steps passed"
 release_1_1_bars,2a2903b,signoff,0.040,0.00,0.078,,0,1021854,57804,"signoff run signoff/zillah_chip_perr.toml --release on the layout of release_1_1 in the same clone, 8 jobs, 97 min; SIGNOFF PASS, 32 checks, record 25 of 25 figures within 2%"
 ci_9ffc4fe,9ffc4fe,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 15 min; 9 of 9 steps passed"
+trial150_a,7cb467b,detail_place,-1.176,-123.29,,,,,42675,"CORE_PERIOD=6.667 trial synthesis and placement; worst dcache fence_index to dirty flops (runs/synth/trial_150.rst)"
+trial150_b,7cb467b,detail_place,-0.235,-4.01,,,,,42580,"trial with the one-hot fence select (ea9e2a3); register paths above -0.11 ns, rest sd_dq outputs at ideal clocks and test pins"
+corr_1_0,f972975,correlation,,,,,,,,"1.0 routed chip, worst 200 setup ends: flow minus sign-off mean +0.224 ns before, -0.019 ns after (runs/pnr/correlation.rst)"
+freeze150,bab43ca,eco,0.036,,0.099,,,1044695,59343,"flow of 9adf59b at 6.667 ns; read capture -0.317 ns on the flow's extraction; sign-off --only parasitics,slack,clocks,electrical: slack 51 of 51 (runs/pnr/closure_150.rst)"
+s1_pins,bab43ca,eco,0.100,,0.101,,,1033671,58858,"SRAM output registers held at the data pins; clock check skew 0.608 ns, taken out (runs/pnr/closure_150.rst)"
+s1_fall055,bab43ca,eco,0.012,,,,,1043632,59521,"as s1_pins with the falling-edge sinks asked 0.55 ns early; insertion 2.86 ns, taken out"
+ci_79653e2,79653e2,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 16 min; 8 of 8 steps passed"
