@@ -210,7 +210,18 @@ with the same message from the workload run. A sixth trial, on a clone of
 ``f6c2bdb`` with the entry taken out of ``signoff/zillah_chip.toml`` and
 only the mutant check, stopped after 114 s with the same message again.
 The keep stays, in the 1.1 configuration too, whose reason names the
-first five trials.
+first five trials. A seventh trial, on a copy of ``7994834`` (the RTL of
+2.0) with the entry taken out of ``signoff/zillah_chip.common.toml``, ran
+only the mutant check of the 150 MHz grade and stopped after 197 s with the
+same message from the workload run:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=workload of zillah_tb does not pass on
+   the RTL as Yosys reads it: BENCH FAIL, after: 301781200 ERROR processor did
+   not reach step 1 within 200 us (SCRATCH 00000000)
+
+The keep stays for 2.0, with the reason that the release run judged.
 
 Bench changes
 -------------
