@@ -58,6 +58,7 @@ module clock_reset (
   logic pad_rst_q;
   logic both_pins_n;
   logic core_catch_n;
+  logic pci_catch_n;
   logic core_logic_n;
   logic pci_logic_n;
   logic core_both_stage;
@@ -109,15 +110,23 @@ module clock_reset (
     .selected(pci_both_rst_n)
   );
 
-  // Catch a rst_n pulse shorter than a core clock, which a sampler alone
-  // can miss. The catch falls with the pin and rises at the first core edge
-  // after it, and the core samples it in place of the pin. pad_stage does
-  // the same for pci_rst_n in the PCI domain.
+  // Catch a reset pulse shorter than a clock, which a sampler alone can
+  // miss. Each catch falls with its pin and rises at the first edge of its
+  // domain after it, and the domain samples it in place of the pin. Each
+  // feeds its sampler alone, as the first stage of a reset synchronizer.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_catch_n <= 1'b0;
     end else begin
       core_catch_n <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n) begin
+      pci_catch_n <= 1'b0;
+    end else begin
+      pci_catch_n <= 1'b1;
     end
   end
 
@@ -140,7 +149,7 @@ module clock_reset (
   sync_2ff #(.WIDTH(3)) u_pci_sync (
     .clk(pci_clk),
     .rst_n(1'b1),
-    .d({pad_stage, rst_n, core_stop}),
+    .d({pci_catch_n, rst_n, core_stop}),
     .q({pci_pin, pci_sees_core_pin, pci_sees_core_stop})
   );
 
