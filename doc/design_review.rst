@@ -11,7 +11,7 @@ RTL freeze, and 4.2 changed the RTL of the PCI target and the buffer
 manager. Case 5.1 was found after release 1.0, and the plan of release
 1.1, which mends it in metal, got the review of cases E1 to E7. The plan
 of release 2.0, the 150 MHz speed grade, got the review of cases S1 to S7,
-and cases 6.1 to 6.5 were found while it was built.
+and cases 6.1 to 6.6 were found while it was built.
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test
 or run that covers it. Bench runs are named by their ``+test`` argument
 (``tb/zillah_tb.sv``), and models by their file in ``model/``.
@@ -409,3 +409,8 @@ those of the release run stand in ``runs/release_2.0.rst``.
      - minor
      - Pad windows are judged on sign-off's parasitics (``make grade-figures``); the cause in the flow's extraction was not traced.
      - ``runs/pnr/closure_150.rst``
+   * - 6.6
+     - The first fix of 6.1 let the PCI side sample ``pad_stage``, the first stage of the pad reset synchronizer, which then fed two flops, and sign-off's crossing check failed at both grades in the first release run.
+     - moderate
+     - ``pci_catch_n`` catches ``pci_rst_n`` for the PCI side's sampler alone, as ``core_catch_n`` does for ``rst_n`` (``afe8ca4``).
+     - sign-off ``crossings``, bench ``reset_pci`` and ``reset_core`` at both periods
