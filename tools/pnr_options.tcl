@@ -12,4 +12,9 @@ set ::pnr_cts_options {-latency_as_skew}
 # only the ends that miss hold, since the repair otherwise pads every end
 # that meets it narrowly (1,131 buffers for 8 ends on the routed chip)
 set ::eco_repair_options {-skip_cell_moves -skip_placing_again}
+
+# Let the routed repair spend area for slack, since the core has room to
+# spare. At the router's default price it left an SRAM read at -0.142 ns
+# with twice the cells' area free and changed no cell.
+set ::eco_opt_config {-area_per_period 20}
 set ::eco_hold_options {-hold_missed_only}
