@@ -74,8 +74,56 @@ puts "13_eco: removed $freed decap and fill cells"
 set_routing_layers -signal $route_layers -clock $route_layers
 set_routing_adjustments
 global_route -start_incremental -allow_congestion
+if {[llength $eco_opt_config]} {
+  set_opt_config {*}$eco_opt_config
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   {*}$eco_repair_options
+
+# Size up the buffers and inverters on paths between registers that the
+# repair left under 0.1 ns, keeping each size that gains. The repair left an
+# SRAM read at -0.142 ns whose one-drive buffer carried 240 um of wire,
+# where a buffer of drive 4 gained 0.32 ns.
+set sizes {buf {1 2 4 8 16} inv {1 2 4 8 16}}
+set sized 0
+foreach path [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 200 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[llength [get_ports -quiet [get_full_name $start]]] || [llength [get_ports -quiet [get_full_name $end]]]} {
+    continue
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [get_property $cell ref_name] -> kind drive]} {
+      continue
+    }
+    set best_master [get_property $cell ref_name]
+    set best_slack [get_property [lindex [find_timing_paths -to $end] 0] slack]
+    foreach larger [dict get $sizes $kind] {
+      if {$larger <= $drive} {
+        continue
+      }
+      replace_cell $cell sg13g2_${kind}_$larger
+      set slack [get_property [lindex [find_timing_paths -to $end] 0] slack]
+      if {$slack > $best_slack} {
+        set best_slack $slack
+        set best_master sg13g2_${kind}_$larger
+      }
+    }
+    replace_cell $cell $best_master
+    if {$best_master ne "sg13g2_${kind}_$drive"} {
+      incr sized
+      puts [format "13_eco: %s %s to %s, %s now %.3f ns" [get_full_name $cell] sg13g2_${kind}_$drive $best_master \
+        [get_full_name $end] $best_slack]
+    }
+  }
+}
+puts "13_eco: $sized buffers and inverters sized up on paths between registers"
+
 repair_timing -hold -hold_margin $hold_margin {*}$eco_repair_options {*}$eco_hold_options
 
 # Legalize the new and resized cells alone, with every other cell locked

@@ -110,6 +110,7 @@ set hold_margin 0.1
 set eco_setup_margin 0.5
 set eco_repair_options {}
 set eco_hold_options {}
+set eco_opt_config {}
 
 # PCI output enables, about 0.3 ns a cell at the fast corner
 set pci_enable_delay_cell sg13g2_dlygate4sd3_1
