@@ -96,6 +96,42 @@ was taken out too. Within the 0.6 ns skew limit the launch and the capture
 can gain at most the 0.2 ns between the toggle register and the earliest
 rising sink.
 
+First release runs
+------------------
+
+The first release run, of ``0342eea``, built the layout of the freeze
+again byte for byte (the same DEF at placement, routing and ECO) and
+failed sign-off's crossing check at both grades: the PCI side's sampler
+of 6.1 had made ``pad_stage`` feed two flops (review case 6.6). The runs
+were stopped, and ``afe8ca4`` gives the PCI side a catch register of its
+own.
+
+With that one flop more the layout came out different. The second release
+run, of ``afe8ca4``, had -0.142 ns between registers after the ECO stage,
+on ``u_core.u_dcache.u_tags.dout[11]``: the SRAM pin's one-drive buffer
+carried 240 um of wire to a register on the far side of the macro, and
+the routed repair changed no cell, neither at its default price of area
+nor at 20% of area for 1% of the period, with or without moving cells.
+On that database a larger buffer alone gained up to 0.40 ns:
+
+.. code-block:: text
+
+   sg13g2_buf_1: -0.142   sg13g2_buf_2: +0.086   sg13g2_buf_4: +0.177   sg13g2_buf_8: +0.263
+
+That run was stopped too. The ECO stage now sizes up the buffers and
+inverters of every path between registers under 0.1 ns, keeping the size
+that gains most for the path (``e1631ae``). On the stopped run's routed
+database it sized 43 cells and left +0.023 ns between registers and
++0.095 ns of hold at the fast corner on the re-extracted wires, with
+0.534 ns of skew. The release run of ``e1631ae`` is recorded in
+``runs/release_2.0.rst``.
+
+The SRAM reads are the chip's critical paths at 150 MHz, and the output
+registers are placed by the timing-driven placer rather than at the pins,
+so each new layout can move them by a wire's length. Holding them at the
+pins is the fix that S1 names, and it is open until the tree keeps its
+skew with them there.
+
 Not checked
 -----------
 
