@@ -352,7 +352,7 @@ those of the release run stand in ``runs/release_2.0.rst``.
    * - S1
      - An early SRAM clock to help the SRAM read breaks the 0.6 ns skew target, since the earliest sinks are already SRAM clock pins.
      - serious
-     - No planned advance. The output registers take the read with only their enable multiplexer between pin and register, and the SRAM input hold keeps its hold cells. The registers are not yet held at the pins: doing so raised the flow's figure on these reads from +0.036 to +0.100 ns, but the tree came out 0.1 to 0.2 ns later and the skew check read 0.608 ns, so the placement was taken out again (``runs/pnr/closure_150.rst``).
+     - No planned advance. The output registers take the read with only their enable multiplexer between pin and register, and the SRAM input hold keeps its hold cells. The registers are not yet held at the pins: doing so raised the flow's figure on these reads from +0.036 to +0.100 ns, but the tree came out 0.1 to 0.2 ns later and the skew check read 0.608 ns, so the placement was taken out again. The ECO stage sizes up weak buffers on the paths between registers that the routed repair leaves under 0.1 ns, which mended a read left at -0.142 ns (``runs/pnr/closure_150.rst``); holding the registers at the pins stays open.
      - sign-off setup on the SRAM output registers at 150 MHz (+0.035 ns on the freeze layout), own clock check (0.492 ns)
    * - S2
      - A refill stage with a bypass cannot keep the no-contention refill at 14 cycles.

@@ -581,11 +581,9 @@ one refresh every 15.6 us.
 Open items
 ----------
 
-Nothing is open: ``signoff/pending`` is empty, the release run of
-``f972975`` ended with SIGNOFF PASS on every check that applies (30
-passed; frozen, rebuilt, levels and record do not apply to this run), the
-release run of 1.1 at ``2a2903b`` ended with SIGNOFF PASS with frozen
-among its 31 checks, and every own check of both passed. What the two
+Release 2.0 ended with SIGNOFF PASS at both grades (30 checks each;
+frozen, rebuilt, levels and record do not apply), ``signoff/pending`` is
+empty, and every own check passed (``runs/release_2.0.rst``). What the
 verdicts leave out:
 
 .. list-table::
@@ -594,12 +592,21 @@ verdicts leave out:
    * - item
      - figure
      - why
+   * - ``signoff run --release`` of 2.0
+     - not run
+     - it needs the recorded figures committed and two more runs on the same layout; 1.0 and 1.1 passed theirs
+   * - SRAM output registers at the SRAM pins
+     - not held there; the SRAM reads are the worst paths at 150 MHz, +0.024 ns
+     - held at the pins in one trial, the tree broke the 0.6 ns skew target (``runs/pnr/closure_150.rst``)
    * - the buffer manager in the mutant draw
      - left out of sign-off's draw; four planted faults stand in, each caught by the bench
-     - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (``signoff/zillah_chip.toml``)
+     - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (seven trials)
    * - mutant survivors
-     - 28 of 30 caught (26 needed), 18 of 20 in control logic (14 needed)
-     - 2 acts only in an order of events that no chip-level run has reached; 20 removes a guard that no reset state reaches (``runs/verify/mutants.rst``)
+     - 27 of 30 caught (26 needed), 18 of 20 in control logic (14 needed)
+     - 2 and 20 as in 1.0; 11 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart (``runs/verify/mutants.rst``)
+   * - pad windows on the flow's own extraction
+     - about 0.5 ns worse than on sign-off's
+     - cause not traced; the windows are judged on sign-off's parasitics
    * - the kit's extra DRC rules
      - not run
      - left out by sign-off's configuration for a design of this size
@@ -607,17 +614,14 @@ verdicts leave out:
      - not analysed
      - follow the pad cells' own rules
    * - SDRAM paths in the timing views
-     - 0.06 ns to 0.17 ns more pessimistic than flat timing
+     - more pessimistic than flat timing
      - ``sd_clk`` is generated on the chip's own output pin; time the SDRAM interface on the flat netlist with the SPEF when it must be exact
    * - glitch power
-     - not in the 128.22 mW
+     - not in the 137.7 mW (150 MHz) and 127.9 mW (133 MHz)
      - the workload's activity comes from a run without cell delays
-   * - the new RTL of 1.1 in the mutant draw
-     - no mutant on it; hand-made changes of the window fail the ``perr`` test
-     - the seeded draw of 1.1 is the same as 1.0's
-   * - a PCI reset inside the PERR# window, PERR# asserted during reset
+   * - PERR# between a ``pci_rst_n`` fall and the PCI logic's reset
      - not tested
-     - not in the bench; the PCI reset clears the master's state, which closes the window
+     - the unit bench resets the master with the pin; in the chip the logic reset follows through the handshake
 
 Checking the hand-off
 ---------------------

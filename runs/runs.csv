@@ -97,3 +97,7 @@ freeze150,bab43ca,eco,0.036,,0.099,,,1044695,59343,"flow of 9adf59b at 6.667 ns;
 s1_pins,bab43ca,eco,0.100,,0.101,,,1033671,58858,"SRAM output registers held at the data pins; clock check skew 0.608 ns, taken out (runs/pnr/closure_150.rst)"
 s1_fall055,bab43ca,eco,0.012,,,,,1043632,59521,"as s1_pins with the falling-edge sinks asked 0.55 ns early; insertion 2.86 ns, taken out"
 ci_79653e2,79653e2,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 16 min; 8 of 8 steps passed"
+release_2_0_first,0342eea,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=--record in a fresh clone; crossings failed at both grades (pad_stage fed two flops, case 6.6); stopped"
+release_2_0_second,afe8ca4,eco,-0.142,,0.101,,,1041427,59572,"make signoff SIGNOFF_FLAGS=--record in a fresh clone; SRAM read u_dcache.u_tags.dout[11] at -0.142 ns after the ECO stage; stopped before sign-off"
+release_2_0,e1631ae,signoff,0.024,0.00,0.090,,0,1042146,59572,"make signoff SIGNOFF_FLAGS=--record in a fresh clone, 120 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 30 checks each; checks 0 failed; handoff 0 failed (runs/release_2.0.rst)"
+ci_9e3389a,9e3389a,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 min; 8 of 8 steps passed"

@@ -1,72 +1,113 @@
 # Zillah-HBMC
 
-Release 1.1 of Zillah-HBMC, a host bridge and SDRAM controller for
+Release 2.0 of Zillah-HBMC, a host bridge and SDRAM controller for
 CompactPCI controller boards with its own RV32I processor. A 32-bit 33 MHz
 PCI bus (master, target and arbiter), the processor with 4 KB instruction
 and write-back data caches, and one x16 SDR SDRAM share four SRAM buffer
 banks, and a scheduler reorders SDRAM accesses for row hits. The chip is
-laid out flat on IHP SG13G2 inside a 100-pad ring at a 133 MHz core
-clock: 57,804 standard cells after layout (decap and fill aside) and ten
-SRAMs on a 2.69 mm square die.
+laid out flat on IHP SG13G2 inside a 100-pad ring: 59,572 standard
+cells after layout (decap and fill aside) and ten SRAMs on a 2.69 mm square
+die.
 
-Release 1.1 is a metal-only stepping of release 1.0. It records PERR#
-from the target of the bridge's own writes in STATUS.PARITY_ERROR, which
-1.0 ignores, and its ID register reads 0x5A48_0002. Fourteen spare cells
-that 1.0 placed were wired in, so 1.1 needs new masks for Metal1 to
-Metal5 and Via1 to Via4 alone (`eco/perr/README.rst`).
+Release 2.0 is a new layout with the function of release 1.1, closed at a
+6.667 ns core clock. The same GDS is signed off as two speed grades: 150
+MHz (`signoff/zillah_chip_150.toml`, SDRAM at 75 MHz) and 133 MHz
+(`signoff/zillah_chip.toml`, SDRAM at 66.67 MHz, the limits of 1.0). ID
+reads 0x5A48_0002 at both grades; the grade is set by the board's clock.
+Against 1.1, the SDRAM power-up wait is 7,500 SDRAM clocks (100 us at 75
+MHz), and three faults that the testbench found at 6.667 ns are mended
+(`doc/design_review.rst`, cases 6.1 to 6.3).
 
 <img src="doc/layout_routed.png" alt="Routed chip" width="480">
 
-The routed chip of the release 1.0 run at commit `f972975`
-(`runs/release_1.0.rst`). Release 1.1 has the same cells in the same
-places, and its rewired nets do not show at this scale.
-`doc/spares_1_1.png`, the spare map that `scripts/spare_map.py` drew in
-the hand-off of the 1.1 release run, marks the spare groups in red and the
-spare cells that 1.1 used in green.
+The routed chip of the release run of 2.0 at commit `e1631ae`
+(`runs/release_2.0.rst`), drawn from that run's DEF with the commands of
+`make pnr-picture`.
 
-**Releases 1.0 and 1.1 are signed off.** Each release run ended with
-SIGNOFF PASS from the `signoff` command, which the project needs
-installed and whose verdict alone counts as sign-off. For 1.0, 30 checks
-passed (frozen, rebuilt, levels and record do not apply). For 1.1, 31
-passed, frozen among them: against the 1.0 routed DEF, no cell was added,
-removed, moved or resized, and every layer below Metal1 is unchanged
-(rebuilt, levels and record do not apply). `signoff/pending` is empty,
-and every own check of both routed chips passed (clock insertion and
-skew over both edges, IR at 1.25 times the workload power, spare cells,
-decap, scan shift through every chain, the four-state check and the
-layered antenna check). On each layout, `signoff run --release` (the
-release bars, under which nothing may be open) also ended with SIGNOFF
-PASS: 31 checks for 1.0 and 32 for 1.1, the recorded figures among them,
-each within 2% of `runs/signoff.csv`.
+**Release 2.0 is signed off at both grades.** `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of `e1631ae` rebuilt the chip
+from the RTL to the merged GDS and ended with SIGNOFF PASS from the
+`signoff` command for `zillah_chip_150` (30 checks passed) and for
+`zillah_chip` (30 passed); frozen, rebuilt, levels and record do not
+apply to that run. The `signoff` command is a tool that the project needs
+installed, and its verdict alone counts as sign-off. Every own check
+passed on that layout, and so did the hand-off with its read-back of every
+item. `signoff/pending` is empty, and the bench has no pending item. `signoff run
+--release` on the two configurations, under which nothing may be open and
+the recorded figures must agree within 2%, has not been run on 2.0 (see
+Open).
 
-What the verdicts leave out is listed under Open below and in
-`doc/integration.rst`.
+Releases 1.0 (`f972975`) and 1.1 (`2a2903b`) stay as they were signed off,
+and `make release-build RELEASE=1.0` or `1.1` rebuilds either from its
+commit and holds its netlist and routed DEF to the SHA-256 of its record.
+Both did (`runs/release_rebuild.rst`). The figures of 1.0 and 1.1 are
+kept below.
 
-The RTL was frozen at commit `d2f7823`. From there on, an RTL change names
-in its commit message the report, review or failing test that calls for
-it: the PCI target's phase rules (`618de1f`, `1307918`, findings 3.1 to
-3.3 of `doc/design_review.rst`) and the read bursts at one data phase per
-clock with Memory Read Multiple streaming (`df3deac` to `6570bed`,
-finding 4.2). After release 1.0, `rtl/` and `tb/` stay as 1.0 was signed
-off, and the change of 1.1 (finding 5.1) is a set of patches in
-`eco/perr/` that make applies to a copy. The chip is one level, so
-sign-off's timing of the routed chip is its flat timing.
+The RTL of 2.0 was frozen at commit `bf325e2` (on the RTL of `bab43ca`).
+After it, one RTL change was made, named by the failing crossing check of
+the first release run (`afe8ca4`, case 6.6 of `doc/design_review.rst`).
+The chip is one level, so sign-off's timing of the routed chip is its
+flat timing.
 
 ## Targets and results
 
-The 1.0 column comes from the release run of 1.0: `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit `f972975`, which
-rebuilt the chip from the RTL to the merged GDS, ran the sign-off command
-on every check, mode and corner, then the project's own checks and the
-hand-off. The 1.1 column comes from the release run of 1.1: `make
-signoff-eco SIGNOFF_FLAGS=--record` in a fresh clone of commit `2a2903b`,
-which rebuilt 1.0 and held it to its record, made the ECO and ran the
-sign-off command on `signoff/zillah_chip_perr.toml`, the own checks and
-the hand-off on the 1.1 layout. The unit bench rows come from `make unit`
-in the 1.0 clone after its run and from CI on `f6c2bdb` for the patched
-copy. `runs/signoff.rst`, `runs/release_1.0.rst` and
-`runs/release_1.1.rst` hold excerpts of the reports, and
-`runs/signoff.csv` the figures that the runs recorded.
+The figures come from the release run of 2.0 at `e1631ae` and from
+`make grade-figures` on its layout; the unit benches and the bus checker
+from CI on `9e3389a`, whose code is that of `e1631ae`.
+`runs/release_2.0.rst` holds excerpts of the reports, and
+`runs/signoff.csv` the recorded figures of both grades.
+
+| target | limit | 2.0 at 150 MHz | 2.0 at 133 MHz | status |
+| --- | --- | --- | --- | --- |
+| core clock, SDRAM clock | 6.667 ns and 13.334 ns; 7.5 ns and 15 ns | signed off | signed off | met |
+| posted-write throughput at the SDRAM pins (`bench_write_mbps`) | at least 125 MB/s | 125.8 MB/s | 125.7 MB/s | met |
+| prefetched reads at the PCI pins (`bench_read_mbps`) | at least 90 MB/s | 97.0 MB/s (75.7 beside posted writes and processor misses, no limit) | 97.0 MB/s (67.3) | met |
+| row-hit refill, miss request to word at the processor (`bench_refill_cycles`) | at most 14 cycles | 14 | 14 | met |
+| refill passed over by posted row hits (`bench_passed_refill_cycles`) | at most 782 cycles | 421 | 510 | met |
+| testbench runs on the RTL, locked bench with its PCI protocol and SRAM pin checkers | 12 runs | 12 of 12 (16 of 16 items) | 12 of 12 (16 of 16 items) | met |
+| SRAM clock edges in the idle window (`bench_idle_sram_clocks`) | none | 0 | 0 | met |
+| gate-level runs, synthesized and final netlist | all, from four starts | 24 of 24 items | 24 of 24 items | met |
+| line and branch coverage | at least 90% | 98.6% and 97.4% | the same | met |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (1 proved equivalent), 18 of 20 (2 equivalent) | the same | met |
+| faults planted in the buffer manager | each fails the bench | 4 of 4 | 4 of 4 | met |
+| unit benches (`make unit`) and PCI bus checker | 13 of 13; every case as expected | 13 of 13; 46 of 46 (CI) | | met |
+| lint of the core (`make lint`) | no warning but the waived ones, each with its reason | passes on `tools/lint_waivers.vlt` alone | the same RTL | met |
+| standard cells after synthesis | about 31,000 (estimate) | 42,832 (8,668 registers) | the same netlist | 38% over the estimate, reported |
+| cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 39,851 | the same | met |
+| die area | at most 7,236,100 um2 | 7,236,100 um2 (2,690 um square) | the same | met |
+| core clock insertion from the pad (own check) | at most 3.5 ns | 2.536 ns | the same layout | met |
+| core clock skew over every sink, both edges together (own check) | at most 0.6 ns | 0.534 ns | the same layout | met |
+| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.191 ns (core_clk, slow) | 0.191 ns | met |
+| spare cells (own check) | at least 2%, every cell within 150 um, inputs tied | 3.49% in 331 groups, farthest cell 141.8 um, all tied | the same layout | met |
+| decap in every gap wide enough for one (own check) | no gap | 0 gaps, 164,630 decap cells | the same | met |
+| core utilization | at most 53% | 42.9% (the ring sets the die) | the same | met |
+| static IR drop at 1.25 times the 150 MHz workload power (own check) | at most 2% per rail | VDD 1.04%, VSS 0.78% | below the 150 MHz figure | met |
+| scan shift through every chain (own check) | 8 chains | 8 of 8 chains shift 600 bits on the routed netlist | the same | met |
+| no control output unknown after reset (own check) | none | 129 checks, none unknown | the same, zero-delay | met |
+| antennas on the final GDS, diodes counted per layer (own check) | no gate over its ratio | none in 31 rules | the same | met |
+| setup between registers, every mode and corner (sign-off) | not negative | +0.024 ns (sign-off extraction), +0.023 ns (flow) | +0.857 ns, +0.856 ns | met |
+| hold, every mode and corner (sign-off) | not negative | +0.090 ns (fast) | +0.090 ns | met |
+| pad windows, setup at slow and hold at fast (sign-off's parasitics) | not negative | read capture +0.223 / +2.728 ns, PCI inputs +1.891 / +0.278 ns, FRAME#, IRDY#, TRDY#, STOP# +1.086 / +0.383 ns, PCI outputs +1.560 / +0.179 ns, PERR# +2.844 / +0.391 ns, test start pin in capture +0.315 ns | read capture +2.264 / +2.270 ns, the PCI windows as at 150 MHz, test start pin +0.940 ns | met |
+| port loads within the pads' tables (sign-off electrical) | 10 pF | 28 of 28 items | 28 of 28 items | met |
+| equivalence of the final netlist with the synthesized netlist and the RTL | proved | 6 of 6 and 6 of 6 items | the same | met |
+| clock-domain crossings | every crossing listed | 10 of 10 items | 10 of 10 items | met |
+| router violations, antennas, routing layers | none, signals on Metal5 and below | 0, 0, met | 0, 0, met | met |
+| DRC on the final GDS with seal ring and fill | clean | 0 violations, density rules included (3 of 3 items) | the same | met |
+| LVS on the final GDS | clean | 23 of 23 items | 23 of 23 items | met |
+| workload power, typical corner (sign-off) | none | 137.7 mW, 61.2 mW of it in the pads | 127.9 mW, 59.1 mW in the pads | reported |
+| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.79%, VSS 0.60% | VDD 0.70%, VSS 0.54% | met |
+
+Between registers, sign-off's worst setup item of every mode and corner
+is 0 ns at the lockup latch `scan_lockup_0`, which borrows; the figures in
+the table are the worst paths between flip-flops and SRAMs, timed by `make
+grade-figures` on sign-off's parasitics (the flow's own extraction reads within 0.002 ns of it).
+
+### Releases 1.0 and 1.1
+
+The 1.0 column comes from the release run of 1.0 (`make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of `f972975`), the 1.1 column
+from the release run of 1.1 (`make signoff-eco SIGNOFF_FLAGS=--record` in
+a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
 
 | target | limit | 1.0 | 1.1 | status |
 | --- | --- | --- | --- | --- |
@@ -110,57 +151,65 @@ copy. `runs/signoff.rst`, `runs/release_1.0.rst` and
 | scan shift through every chain (own check) | 8 chains | 8 of 8 chains shift 600 bits on the routed netlist, lengths as laid out | 8 of 8 | met |
 | no control output unknown after reset (own check) | none | 129 checks, none unknown | 129 checks, none unknown | met |
 
+
 ## Open
 
+- `signoff run --release` has not been run on either configuration of
+  2.0. It needs the figures that the release run recorded, which this
+  commit carries, and a run of each configuration on the same layout.
+- The SRAM output registers are not held at the SRAM pins (review case
+  S1). The SRAM reads are the critical paths at 150 MHz, and the routed
+  repair could not mend one whose register lay 240 um from its pin; the
+  ECO stage's sizing of weak buffers stands in. Holding the registers at
+  the pins moved the clock tree and broke the 0.6 ns skew target in the
+  one trial (`runs/pnr/closure_150.rst`).
+- On the flow's own extraction the pad windows read about 0.5 ns worse
+  than on sign-off's (read capture -0.299 ns against +0.223 ns at
+  150 MHz). Pad windows are judged on sign-off's parasitics; the cause in
+  the flow's extraction was not traced (review case 6.5).
 - The mutant draw leaves out the buffer manager. The sign-off command's
-  harness writes one store of that module as a part-select with a negative
-  base, which its simulator reads as zeros, so every run fails with no
-  mutant on (seen in six trials with signoff 1.6d and earlier, the last on
-  the 1.1 work, `runs/verify/mutants.rst`). The module stands under
+  harness writes one store of that module so that its simulator reads
+  zeros, and every run fails with no mutant on (seven trials, the last on
+  the RTL of 2.0, `runs/verify/mutants.rst`). The module stands under
   `[[mutants.keep]]` with a reason that starts with "tool:", and four
-  planted faults (`[[fault]]` in both configurations) stand in: each fails
-  the bench (`runs/verify/bufmgr_faults.rst`).
-- Mutant survivors 2 and 20 are not caught at chip level: 2 acts only in
-  an order of events that no chip-level run has reached, and 20 removes
-  a guard that no reset state reaches. Control survivors 100 and 102 are
-  caught only by the unit benches, which sign-off does not run. The draw
-  of 1.1 is the same as 1.0's and lands on none of the new RTL lines, which
-  hand-made changes of the window tested instead (`eco/perr/README.rst`).
+  planted faults stand in, each failing the bench.
+- Mutant survivors: 2 and 20 as in 1.0, control survivors 100 and 102
+  (caught only by unit benches, which sign-off does not run), and a new
+  one, 11: bit 1 of `core_quiet`'s clear value in `clock_reset` inverted,
+  so that the core acknowledges a PCI stop after two quiet clocks instead
+  of four, which no chip-level run tells apart. The chip bench is locked,
+  and `clock_reset` has no unit bench yet that would count the clocks.
 - The kit's extra DRC rules were not run (`[decks] extra_rules = false`).
-- Sign-off's extraction reads up to 0.45 ns less setup slack than the
-  flow's on the data cache's snoop paths, which is why the ECO stage
-  aims at 0.5 ns; between registers +0.040 ns is left at sign-off.
 - The order of VDD and IOVDD at power-up has not been analysed.
-- `make signoff` (release 1.0) was not run again on the 1.1 commit. The
-  1.1 run rebuilt the 1.0 netlist and DEF with the recorded checksums, and
-  its 1.0 GDS equals 1.0's on every layer.
-- A PCI reset that lands inside the PERR# window, and PERR# asserted
-  during reset, are not tested.
+- A PERR# that the target asserts after `pci_rst_n` falls but before the
+  PCI logic's reset takes effect, through the reset handshake, can still
+  raise the parity event; the unit bench resets the master with its pin
+  and cannot show it.
+- Whether a rebuild gives the hand-off files byte for byte was not
+  tested; the layout of the release run equals that of the run it
+  replaced up to the ECO stage.
 
 ## Hand-off
 
 `make signoff` ends with `make handoff`, which collects every item that
-chip integration and the board team take from one run into
+chip integration and the board team take from the two runs into
 `build/handoff/`, reads each one back with a tool other than the one that
 wrote it, and lists them with their SHA-256 in `build/handoff/MANIFEST.csv`.
-`make signoff-eco` does the same for 1.1 in `build/eco_perr/handoff/`,
-with two more items. `doc/integration.rst` explains them, and
-`runs/release_1.0.rst` and `runs/release_1.1.rst` give the checksums.
+`doc/integration.rst` explains them, and `runs/release_2.0.rst` gives the
+checksums.
 
-| item | path under `build/handoff/` and `build/eco_perr/handoff/` |
+| item | path under `build/handoff/` |
 | --- | --- |
-| merged GDS with seal ring and fill, the one that sign-off judged | `zillah_chip.gds` |
+| merged GDS with seal ring and fill, the one that sign-off judged at both grades | `zillah_chip.gds` |
 | pad coordinates: every signal and supply pad with its port, cell, edge, slot and bond pad centre | `zillah_chip.pads.csv` |
-| spare-cell map and its picture (1.1 marks the used cells) | `zillah_chip.spares.csv`, `zillah_chip.spares.png` |
+| spare-cell map and its picture | `zillah_chip.spares.csv`, `zillah_chip.spares.png` |
 | final netlist, the one that equivalence proved | `zillah_chip.v` |
-| abstract and a timing view of the ports for each corner | `views/zillah_chip.lef`, `views/zillah_chip_{slow,typ,fast}.lib` |
-| parasitics of each extraction corner | `spef/zillah_chip.{slow,typ,fast}.spef` |
-| constraints of each mode | `sdc/zillah_chip.{func,shift,capture,common}.sdc` |
-| sign-off timing reports of every mode and corner | `timing/` |
-| IR reports at the workload power (sign-off) and at 1.25 times it (own check) | `ir/signoff/`, `ir/checks/` |
-| sign-off report with its verdict and the checksum of every input | `report.json` |
-| 1.1 only: the layers that differ from 1.0, the masks of the stepping | `zillah_chip.masks.csv` |
-| 1.1 only: the spare cells that the ECO used, with place and function | `zillah_chip.spares_used.csv` |
+| abstract and a timing view of the ports for each corner, at 150 MHz | `views/zillah_chip.lef`, `views/zillah_chip_{slow,typ,fast}.lib` |
+| parasitics of each extraction corner, the same in both runs | `spef/zillah_chip.{slow,typ,fast}.spef` |
+| constraints of each mode, and each grade's entry files | `sdc/`, `sdc/{150,133}/` |
+| sign-off timing reports of each grade, mode and corner | `timing/{150,133}/` |
+| IR reports at each grade's workload power (sign-off) and at 1.25 times the 150 MHz power (own check) | `ir/signoff/{150,133}/`, `ir/checks/` |
+| sign-off report of each grade, with its verdict and the checksum of every input | `signoff/{150,133}/report.json` |
 
 ## Building
 
@@ -168,35 +217,35 @@ You need the `signoff` command (the project's sign-off: only its SIGNOFF
 PASS counts), the IHP SG13G2 PDK in `$PDK_ROOT` and the tools listed in
 `tools/README.rst`, which also says which tool runs each step.
 `build/` may be a link to a folder of your own; everything is rebuilt
-from the committed files. `make signoff` rebuilds and judges release 1.0,
-and `make signoff-eco` release 1.1, which starts by rebuilding 1.0.
+from the committed files. Synthesis and layout close the chip at 6.667 ns;
+the constraints take another grade's period from `CORE_PERIOD`.
 
 | command | what it does |
 | --- | --- |
-| `make bench` | the thirteen testbench runs on the RTL of 1.0 |
+| `make bench` | the testbench runs on the RTL |
 | `make unit` | the thirteen unit benches in `tb/unit` |
 | `make xcheck` | the four-state check after reset |
 | `make lint` | lint of the core, with the waivers in `tools/` |
 | `make synth` | synthesis at the slow corner, with cell counts by unit |
-| `make pnr-place` | floorplan, pads, macros, power grid, scan, spares and placement |
+| `make pnr-place`, `make pnr-paths` | floorplan to placement, and the placed chip's failing paths grouped by register |
 | `make pnr-gds` | clock trees, routing, the timing ECO on the routed chip, decap and fill, and the merged GDS |
-| `make signoff` | release 1.0: the whole flow, the sign-off run, the project's own checks and the hand-off |
-| `make signoff-eco` | release 1.1: 1.0 held to its record, the patched copy and its synthesis, the metal-only ECO, its GDS and mask list, the sign-off run, the own checks and the hand-off |
-| `make eco-perr-src` | the patched copy of the project in `build/eco_perr/src`, where `make -C build/eco_perr/src bench unit lint` run the benches and lint of 1.1 |
-| `make checks` | the own checks of the routed chip: clock insertion and skew over both edges, IR at 1.25 times the workload power, spare cells, decap, scan shift, four states, antennas on the GDS |
-| `make handoff` | the hand-off items of the last run, each read back |
-| `make check-bad-inputs`, `make handoff-bad-inputs`, `make eco-perr-bad-inputs` | each own check and read-back on its deliberate bad input, which it must fail |
+| `make signoff` | release 2.0: the whole flow, the sign-off runs of both grades side by side, the project's own checks and the hand-off |
+| `make grade-figures` | setup and hold between registers and the pad windows at both grades, after `make signoff` |
+| `make release-build RELEASE=1.0` (or `1.1`) | a past release rebuilt from its commit in a work tree, held to the SHA-256 of its record |
+| `make correlation` | the flow's parasitics against sign-off's on a routed chip |
+| `make checks` | the own checks of the routed chip: clock insertion and skew over both edges, IR at 1.25 times the 150 MHz workload power, spare cells, decap, scan shift, four states, antennas on the GDS |
+| `make handoff` | the hand-off items of the last runs, each read back |
+| `make check-bad-inputs`, `make handoff-bad-inputs` | each own check and read-back on its deliberate bad input, which it must fail |
 | `make model` | the protocol models (outside CI) |
-| `.ci/run` | what CI runs: lock, design, bench, coverage and mutant checks, the unit benches, the bench, unit benches and bus checker of the patched copy, the flow through placement and its checks |
+| `.ci/run` | what CI runs: the design file of the 150 MHz grade, that grade's lock, design, bench, coverage and mutant checks, the unit benches, the flow through placement and its checks, and the bad inputs |
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the derived sizes and margins.
-- `doc/interface.rst`: pins, registers, reset behaviour and ordering, of 1.0; `eco/perr/doc.patch` makes the 1.1 version.
-- `doc/integration.rst`: notes for the board and system designers: pads, board, clocks, test, power, ECOs, the steppings and open items.
+- `doc/plan.rst`: the specification, with both speed grades and the derived sizes and margins.
+- `doc/interface.rst`: pins, registers, reset behaviour and ordering.
+- `doc/integration.rst`: notes for the board and system designers: pads, board, clocks and duty cycle, the SDRAM part and SD_TIMING for each grade, test, power, ECOs, the steppings and open items.
 - `doc/pinout.rst`: every pad with its slot and bond pad centre.
 - `doc/units.rst`: the signals between the units.
 - `doc/models.rst`: the protocol models and what they found.
-- `doc/design_review.rst`: the plan review's findings, those of closure, and what covers them.
-- `eco/perr/README.rst`: the 1.1 change, its patches and its ECO.
-- `runs/`: the table of runs (`runs/runs.csv`), the release records (`runs/release_1.0.rst`, `runs/release_1.1.rst`) and a record of each run that decided something.
+- `doc/design_review.rst`: the plan reviews' findings (S1 to S7 for 2.0), those of closure, and what covers them.
+- `runs/`: the table of runs (`runs/runs.csv`), the release records (`runs/release_1.0.rst`, `runs/release_1.1.rst`, `runs/release_2.0.rst`), the rebuilds of 1.0 and 1.1 (`runs/release_rebuild.rst`) and a record of each run that decided something.
