@@ -322,3 +322,31 @@ On d2f7823:
 Every bench run passes on d2f7823 with the check, in 23 s of simulation for
 the twelve runs. The bound is checked at the reset timing only, and the
 mutant draw has not been run again with the check.
+
+Release 2.0
+-----------
+
+The release run of 2.0 caught 27 of 30 mutants of the whole draw (1
+proved equivalent) and 18 of 20 of the control draw (2 equivalent) at
+both grades. The survivors are 2 and 20 as before, 100 and 102 of the
+control draw, and 11, new with the RTL of 2.0:
+
+.. code-block:: text
+
+   11,all,survived,,"rtl/clock_reset.sv:194: bit 1 of the value after 'core_quiet <= {core_quiet[2:0], 1'b1};' inverted in 'core_quiet <= '0;', in the logic of u_core.u_clock_reset.core_quiet
+
+With it the core acknowledges a PCI stop after two quiet clocks of its
+inbound FIFO instead of four. The locked chip bench cannot tell the two
+apart, so a unit bench of ``clock_reset`` (``tb/unit/clock_reset_tb.sv``)
+counts the core clocks from the core seeing the PCI side stopped to its
+clear of the crossing: 5 with the inbound FIFO empty and 12 with seven
+busy clocks first. On a copy of the RTL with the mutant applied by hand it
+read 3 and failed:
+
+.. code-block:: text
+
+   clock_reset_tb: clear 3 core clocks after the core saw the stop
+   %Error: clock_reset_tb.sv:34: Assertion failed in clock_reset_tb.check: clock_reset_tb: clear 3 clocks after the stop was seen, expected 5 (four quiet clocks)
+
+Sign-off does not run the unit benches, so its draw still counts 11 as
+surviving.

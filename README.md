@@ -70,7 +70,7 @@ from CI on `9e3389a`, whose code is that of `e1631ae`.
 | line and branch coverage | at least 90% | 98.6% and 97.4% | the same | met |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30 (1 proved equivalent), 18 of 20 (2 equivalent) | the same | met |
 | faults planted in the buffer manager | each fails the bench | 4 of 4 | 4 of 4 | met |
-| unit benches (`make unit`) and PCI bus checker | 13 of 13; every case as expected | 13 of 13; 46 of 46 (CI) | | met |
+| unit benches (`make unit`) and PCI bus checker | every bench; every case as expected | 14 of 14; 46 of 46 (CI) | | met |
 | lint of the core (`make lint`) | no warning but the waived ones, each with its reason | passes on `tools/lint_waivers.vlt` alone | the same RTL | met |
 | standard cells after synthesis | about 31,000 (estimate) | 42,832 (8,668 registers) | the same netlist | 38% over the estimate, reported |
 | cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 39,851 | the same | met |
@@ -173,12 +173,14 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
   the RTL of 2.0, `runs/verify/mutants.rst`). The module stands under
   `[[mutants.keep]]` with a reason that starts with "tool:", and four
   planted faults stand in, each failing the bench.
-- Mutant survivors: 2 and 20 as in 1.0, control survivors 100 and 102
-  (caught only by unit benches, which sign-off does not run), and a new
-  one, 11: bit 1 of `core_quiet`'s clear value in `clock_reset` inverted,
-  so that the core acknowledges a PCI stop after two quiet clocks instead
-  of four, which no chip-level run tells apart. The chip bench is locked,
-  and `clock_reset` has no unit bench yet that would count the clocks.
+- Mutant survivors: 2 and 20 as in 1.0, and control survivors 100 and
+  102, caught only by unit benches, which sign-off does not run. A new
+  survivor of 2.0, 11, inverts bit 1 of `core_quiet`'s clear value in
+  `clock_reset`, so that the core acknowledges a PCI stop after two quiet
+  clocks instead of four, which no chip-level run tells apart. The chip
+  bench is locked, so the new unit bench `clock_reset_tb` counts the
+  clocks and fails on that mutant (3 clocks where 5 are due); sign-off's
+  draw still counts it as surviving.
 - The kit's extra DRC rules were not run (`[decks] extra_rules = false`).
 - The order of VDD and IOVDD at power-up has not been analysed.
 - A PERR# that the target asserts after `pci_rst_n` falls but before the
@@ -223,7 +225,7 @@ the constraints take another grade's period from `CORE_PERIOD`.
 | command | what it does |
 | --- | --- |
 | `make bench` | the testbench runs on the RTL |
-| `make unit` | the thirteen unit benches in `tb/unit` |
+| `make unit` | the fourteen unit benches in `tb/unit` |
 | `make xcheck` | the four-state check after reset |
 | `make lint` | lint of the core, with the waivers in `tools/` |
 | `make synth` | synthesis at the slow corner, with cell counts by unit |
