@@ -603,7 +603,7 @@ verdicts leave out:
      - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (seven trials)
    * - mutant survivors
      - 27 of 30 caught (26 needed), 18 of 20 in control logic (14 needed)
-     - 2 and 20 as in 1.0; 11 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart (``runs/verify/mutants.rst``)
+     - 2 and 20 as in 1.0; 11 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart and the unit bench ``clock_reset_tb`` catches (``runs/verify/mutants.rst``)
    * - pad windows on the flow's own extraction
      - about 0.5 ns worse than on sign-off's
      - cause not traced; the windows are judged on sign-off's parasitics

@@ -108,7 +108,8 @@ that applies:
 The mutant survivors are 2, 11 and 20 of the whole draw and 100 and 102
 of the control draw, at both grades. 11 is new: bit 1 of ``core_quiet``'s
 clear value in ``clock_reset`` inverted, so that the core acknowledges a
-PCI stop after two quiet clocks instead of four. The buffer manager is
+PCI stop after two quiet clocks instead of four; the unit bench
+``clock_reset_tb``, added after the run, catches it. The buffer manager is
 left out of the draw (``runs/verify/mutants.rst``).
 
 Timing at both grades
