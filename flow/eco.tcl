@@ -81,12 +81,17 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_c
   {*}$eco_repair_options
 
 # Size up the buffers and inverters on paths between registers that the
-# repair left under 0.1 ns, keeping each size that gains. The repair left an
-# SRAM read at -0.142 ns whose one-drive buffer carried 240 um of wire,
-# where a buffer of drive 4 gained 0.32 ns.
+# repair left under the sizing margin, keeping each size that gains. The
+# repair left an SRAM read at -0.142 ns whose one-drive buffer carried
+# 240 um of wire, where a buffer of drive 4 gained 0.32 ns.
+proc end_slack {end} {
+  return [get_property [lindex [find_timing_paths -to $end] 0] slack]
+}
+
 set sizes {buf {1 2 4 8 16} inv {1 2 4 8 16}}
 set sized 0
-foreach path [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 200 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max $eco_sizing_margin -group_path_count 200 \
+                -endpoint_path_count 1] {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   if {[llength [get_ports -quiet [get_full_name $start]]] || [llength [get_ports -quiet [get_full_name $end]]]} {
@@ -102,13 +107,13 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count
       continue
     }
     set best_master [get_property $cell ref_name]
-    set best_slack [get_property [lindex [find_timing_paths -to $end] 0] slack]
+    set best_slack [end_slack $end]
     foreach larger [dict get $sizes $kind] {
       if {$larger <= $drive} {
         continue
       }
       replace_cell $cell sg13g2_${kind}_$larger
-      set slack [get_property [lindex [find_timing_paths -to $end] 0] slack]
+      set slack [end_slack $end]
       if {$slack > $best_slack} {
         set best_slack $slack
         set best_master sg13g2_${kind}_$larger
