@@ -15,6 +15,8 @@ set ::eco_repair_options {-skip_cell_moves -skip_placing_again}
 
 # Let the routed repair spend area for slack, since the core has room to
 # spare. At the router's default price it left an SRAM read at -0.142 ns
-# with twice the cells' area free and changed no cell.
+# with twice the cells' area free and changed no cell. At this price it
+# changed none either on that database; the release run of 2.0 used it, and
+# the flow's own sizing step is what mended the read.
 set ::eco_opt_config {-area_per_period 20}
 set ::eco_hold_options {-hold_missed_only}
