@@ -204,16 +204,17 @@ pnr-all: pnr-check pnr-slack pnr-slack-routed pnr-views pnr-picture pnr-density
 
 # Setup and hold between registers at each grade on the flow's extraction
 # and on sign-off's, and the pad windows on sign-off's, one corner a session.
-# Needs both sign-off runs: make signoff writes their parasitics.
+# Needs both sign-off runs: make signoff writes their parasitics, and the
+# Makefile names the grades, their periods and their run folders.
 GRADE_FIGURES := $(BUILD)/grades
-GRADE_RUNS := 150:6.667:zillah_chip_150 133:7.5:zillah_chip
+GRADE_RUNS = $(foreach grade,$(GRADES),$(grade):$(GRADE_PERIOD_$(grade)):$(GRADE_RUN_$(grade)))
 
 grade-figures: $(PNR_BUILD)/zillah_chip.def flow/corner_slack.tcl scripts/report_pad_windows.tcl
 	@mkdir -p $(GRADE_FIGURES)
 	@rm -f $(GRADE_FIGURES)/figures.txt
 	@for run in $(GRADE_RUNS); do \
-	  grade=$${run%%:*}; rest=$${run#*:}; period=$${rest%%:*}; name=$${rest#*:}; \
-	  for source in flow:$(PNR_BUILD)/parasitics signoff:$(BUILD)/signoff/$$name/parasitics; do \
+	  grade=$${run%%:*}; rest=$${run#*:}; period=$${rest%%:*}; signoff_run=$${rest#*:}; \
+	  for source in flow:$(PNR_BUILD)/parasitics signoff:$$signoff_run/parasitics; do \
 	    for corner in slow fast; do \
 	      log=$(GRADE_FIGURES)/$${grade}_$${source%%:*}_$$corner.log; \
 	      CORE_PERIOD=$$period PNR_MODE=func PNR_CORNER=$$corner PNR_REPORT_STAGE=zillah_chip \
@@ -225,7 +226,7 @@ grade-figures: $(PNR_BUILD)/zillah_chip.def flow/corner_slack.tcl scripts/report
 	  for mode in func capture; do \
 	    for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	      log=$(GRADE_FIGURES)/$${grade}_windows_$${mode}_$${pair%%:*}.log; \
-	      CORE_PERIOD=$$period WINDOW_DEF=$(FINAL_DEF) WINDOW_SPEF=$(BUILD)/signoff/$$name/parasitics/$${pair#*:}.spef \
+	      CORE_PERIOD=$$period WINDOW_DEF=$(FINAL_DEF) WINDOW_SPEF=$$signoff_run/parasitics/$${pair#*:}.spef \
 	        WINDOW_SDC=constraints/zillah_chip.$$mode.sdc WINDOW_CORNER=$${pair%%:*} \
 	        openroad -threads $(PNR_THREADS) -no_init -no_splash -exit scripts/report_pad_windows.tcl > $$log 2>&1 || exit 1; \
 	      grep "^pad_windows" $$log | sed "s/^pad_windows:/$$grade MHz, $$mode:/" >> $(GRADE_FIGURES)/figures.txt || exit 1; \
