@@ -28,7 +28,7 @@ Runs
      - both matched their records: 2 of 2 files each, 213 s and 224 s
    * - CI
      - ``.ci/run`` on fresh clones with an empty HOME
-     - 8 of 8 steps on ``79653e2``, ``0342eea``, ``afe8ca4`` and ``9e3389a``, 16 to 20 minutes each
+     - 8 of 8 steps on ``79653e2``, ``0342eea``, ``afe8ca4``, ``9e3389a`` and ``8affd5c``, 16 to 20 minutes each
 
 Two earlier release runs were stopped: the run of ``0342eea`` failed
 sign-off's crossing check at both grades (review case 6.6), and the run of
@@ -115,7 +115,9 @@ left out of the draw (``runs/verify/mutants.rst``).
 Timing at both grades
 ---------------------
 
-``make grade-figures`` after the run, in ns. Between registers means every
+``make grade-figures`` after the run, in ns. Run again later in the
+same clone with the grades taken from the Makefile, it rebuilt the layout
+to the same DEF (SHA-256 ``4242f791...``) and gave the same figures. Between registers means every
 path between flip-flops and SRAMs, the lockup latch aside; windows are
 timed on sign-off's parasitics, setup at the slow corner and hold at the
 fast one.
@@ -258,4 +260,10 @@ What was not run
 - The kit's extra DRC rules (``[decks] extra_rules = false``).
 - A rebuild of the hand-off files byte for byte.
 - ``make unit`` and the bus checker in this clone. CI ran both on
-  ``9e3389a``, whose code is that of ``e1631ae``.
+  ``9e3389a`` (13 benches) and ``8affd5c`` (14, with ``clock_reset_tb``).
+  ``make lint`` passed in the main checkout on the RTL of ``afe8ca4``,
+  the last RTL change.
+- The flow's own extraction reads the read capture at -0.299 ns at
+  150 MHz (``14_final slow: worst setup -0.299 ns`` in the run's log),
+  where sign-off's parasitics give +0.223 ns; pad windows are judged on
+  sign-off's.

@@ -101,3 +101,6 @@ release_2_0_first,0342eea,signoff,,,,,,,,"make signoff SIGNOFF_FLAGS=--record in
 release_2_0_second,afe8ca4,eco,-0.142,,0.101,,,1041427,59572,"make signoff SIGNOFF_FLAGS=--record in a fresh clone; SRAM read u_dcache.u_tags.dout[11] at -0.142 ns after the ECO stage; stopped before sign-off"
 release_2_0,e1631ae,signoff,0.024,0.00,0.090,,0,1042146,59572,"make signoff SIGNOFF_FLAGS=--record in a fresh clone, 120 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 30 checks each; checks 0 failed; handoff 0 failed (runs/release_2.0.rst)"
 ci_9e3389a,9e3389a,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 min; 8 of 8 steps passed"
+ci_0342eea,0342eea,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 min; 8 of 8 steps passed"
+ci_afe8ca4,afe8ca4,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 min; 8 of 8 steps passed"
+ci_8affd5c,8affd5c,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 min; 8 of 8 steps passed, unit 14 of 14"

@@ -53,7 +53,8 @@ flat timing.
 
 The figures come from the release run of 2.0 at `e1631ae` and from
 `make grade-figures` on its layout; the unit benches and the bus checker
-from CI on `9e3389a`, whose code is that of `e1631ae`.
+from CI on `8affd5c`, whose flow and RTL are those of `e1631ae` with the
+unit bench `clock_reset_tb` added.
 `runs/release_2.0.rst` holds excerpts of the reports, and
 `runs/signoff.csv` the recorded figures of both grades.
 
@@ -100,7 +101,7 @@ from CI on `9e3389a`, whose code is that of `e1631ae`.
 Between registers, sign-off's worst setup item of every mode and corner
 is 0 ns at the lockup latch `scan_lockup_0`, which borrows; the figures in
 the table are the worst paths between flip-flops and SRAMs, timed by `make
-grade-figures` on sign-off's parasitics (the flow's own extraction reads within 0.002 ns of it).
+grade-figures` on sign-off's parasitics. The flow's own extraction reads setup within 0.001 ns of it and hold 0.012 ns higher.
 
 ### Releases 1.0 and 1.1
 
