@@ -582,8 +582,9 @@ Open items
 ----------
 
 Release 2.0 ended with SIGNOFF PASS at both grades (30 checks each;
-frozen, rebuilt, levels and record do not apply), ``signoff/pending`` is
-empty, and every own check passed (``runs/release_2.0.rst``). What the
+frozen, rebuilt, levels and record do not apply), no sign-off check is
+pending (``signoff/pending`` holds the project's own open items below),
+and every own check passed (``runs/release_2.0.rst``). What the
 verdicts leave out:
 
 .. list-table::

@@ -32,7 +32,7 @@ from the RTL to the merged GDS and ended with SIGNOFF PASS from the
 apply to that run. The `signoff` command is a tool that the project needs
 installed, and its verdict alone counts as sign-off. Every own check
 passed on that layout, and so did the hand-off with its read-back of every
-item. `signoff/pending` is empty, and the bench has no pending item. `signoff run
+item. No sign-off check is pending: `signoff/pending` holds only the project's own three open items of 2.0, listed under Open with their figures, and the bench has no pending item. `signoff run
 --release` on the two configurations, under which nothing may be open and
 the recorded figures must agree within 2%, has not been run on 2.0 (see
 Open).
