@@ -65,11 +65,13 @@ module sdram_io
   //
   // sd_clk_toggle drives the sd_clk pad and nothing else, so that the
   // forwarded clock sees the same load as a pad register. phase is an equal
-  // copy that carries the load enables.
+  // copy that carries the load enables. Both take the reset synchronously,
+  // like the pad registers, so that a reset ends a high phase of sd_clk only
+  // at the core edge where it would fall anyway.
   logic sd_clk_toggle;
   logic phase;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sd_clk_toggle <= 1'b0;
       phase <= 1'b0;
@@ -271,8 +273,8 @@ module sdram_io
   //
   // Every SDRAM output changes only on the core edge where sd_clk falls,
   // so the SDRAM samples it one core period later. The reset is taken
-  // synchronously here: it stops sd_clk at once, and the pads turn to NOP
-  // on the next core edge, so that they never change next to an sd_clk rise.
+  // synchronously here, at the core edge where sd_clk stops, so that the
+  // pads never change next to an sd_clk rise.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sd_ras_n <= 1'b1;

@@ -277,6 +277,72 @@ module sdram_io_tb;
     end
   end
 
+  // Shortest high and low phases of the forwarded clock while measuring
+  bit measure_clock = 1'b0;
+  realtime sd_edge_time = 0.0;
+  realtime sd_high_shortest = 1.0e6;
+  realtime sd_low_shortest = 1.0e6;
+
+  always @(sd_clk) begin
+    if (measure_clock && sd_edge_time > 0.0) begin
+      if (sd_clk === 1'b0 && $realtime - sd_edge_time < sd_high_shortest) begin
+        sd_high_shortest = $realtime - sd_edge_time;
+      end
+      if (sd_clk === 1'b1 && $realtime - sd_edge_time < sd_low_shortest) begin
+        sd_low_shortest = $realtime - sd_edge_time;
+      end
+    end
+    sd_edge_time = $realtime;
+  end
+
+  // Reset the unit in one of three ways and check that sd_clk stays low in
+  // reset and runs again from the first core edge after it
+  task automatic reset_pulse(input int kind);
+    int low_seen;
+    int toggles;
+    logic last_clk;
+
+    if (kind < 2) begin
+      // at 0.2 ns after a core edge, as core_reset_q drives it, with sd_clk
+      // just risen (kind 0) or just fallen (kind 1)
+      do begin
+        @(posedge clk);
+        #0.2;
+      end while (sd_clk != (kind == 0));
+    end else begin
+      // at any time, as when both pins fall together
+      @(posedge clk);
+      #($urandom_range(7400, 1) / 1000.0);
+    end
+    rst_n = 1'b0;
+
+    // a high phase in progress still ends at its own edge
+    @(posedge clk);
+    low_seen = 0;
+    repeat (6) begin
+      @(negedge clk);
+      low_seen += (sd_clk == 1'b0);
+    end
+    check(low_seen == 6, $sformatf("sd_clk low in reset at %0d of 6 core clocks", low_seen));
+    check(sd_ras_n && sd_cas_n && sd_we_n && sd_dqm == 2'b11 && sd_dq_oe == 16'd0, "pads NOP in reset");
+
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    @(posedge clk);
+    #0.2;
+    check(sd_clk == 1'b1, "sd_clk rises at the first core edge after the reset");
+    toggles = 0;
+    last_clk = sd_clk;
+    repeat (8) begin
+      @(posedge clk);
+      #0.2;
+      toggles += (sd_clk != last_clk);
+      last_clk = sd_clk;
+    end
+    check(toggles == 8, $sformatf("sd_clk toggles at every core edge after the reset (%0d of 8)", toggles));
+  endtask
+
   initial begin
     longint read_cycle;
     int toggles;
@@ -371,6 +437,18 @@ module sdram_io_tb;
 
     slot(PRE, 2'd1, 12'd0, 1'b0, '0, 3'd0);
     idle(4);
+
+    // every sd_clk phase lasts a whole core period across core resets
+    $display("io: core resets against the forwarded clock");
+    measure_clock = 1'b1;
+    for (int trial = 0; trial < 24; trial++) begin
+      reset_pulse(trial < 4 ? trial % 2 : 2);
+      idle(2);
+    end
+    measure_clock = 1'b0;
+    $display("io: shortest sd_clk high %0.3f ns, low %0.3f ns", sd_high_shortest, sd_low_shortest);
+    check(sd_high_shortest > 7.499, $sformatf("sd_clk high for %0.3f ns at a reset, expected 7.5 ns", sd_high_shortest));
+    check(sd_low_shortest > 7.499, $sformatf("sd_clk low for %0.3f ns at a reset, expected 7.5 ns or more", sd_low_shortest));
 
     check(u_model.errors == 0, $sformatf("SDRAM model found %0d errors", u_model.errors));
     $display("io: %0d checks, %0d failed", checks, errors);
