@@ -46,9 +46,12 @@ module async_fifo #(
   endfunction
 
   // Write side
+  //
+  // A side that is held clear shows no room, since its pointer is about to
+  // be cleared and a push would be dropped.
   assign read_bin_sync = gray_to_bin(read_gray_sync);
-  assign write_free = (ADDR_BITS + 1)'(DEPTH) - (write_bin - read_bin_sync);
-  assign do_push = push && (write_free != '0) && !write_clear;
+  assign write_free = write_clear ? '0 : (ADDR_BITS + 1)'(DEPTH) - (write_bin - read_bin_sync);
+  assign do_push = push && (write_free != '0);
   assign write_bin_next = write_bin + 1'b1;
 
   // The pointers belong to neither domain's reset: each side clears its

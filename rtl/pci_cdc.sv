@@ -88,7 +88,7 @@ module pci_cdc
     .read_data(pci_rd_msg)
   );
 
-  assign rd_ready = (rd_free != '0) && !core_fifo_clear;
+  assign rd_ready = (rd_free != '0);
 
   // Processor requests for the master, two entries
   async_fifo #(.WIDTH($bits(pm_msg_t)), .ADDR_BITS(PM_BITS)) u_master_request (
@@ -104,7 +104,7 @@ module pci_cdc
     .read_data(pci_pm_msg)
   );
 
-  assign pm_ready = (pm_free != '0) && !core_fifo_clear;
+  assign pm_ready = (pm_free != '0);
 
   // Events: toggle on each PCI pulse, detect each change on the core side
   always_ff @(posedge pci_clk) begin

@@ -1,0 +1,259 @@
+// Reset handshake and PCI crossing bench
+
+module reset_crossing_tb;
+  import zillah_pkg::*;
+
+  // Core clock of either grade, PCI clock at 33.33 MHz
+  realtime core_half = 3.3335;
+  logic core_clk = 1'b0;
+  logic pci_clk = 1'b0;
+
+  always #(core_half) core_clk = !core_clk;
+  always #15 pci_clk = !pci_clk;
+
+  logic rst_n = 1'b0;
+  logic pci_rst_n = 1'b0;
+  logic core_inbound_empty;
+  logic core_rst_n;
+  logic core_stopping;
+  logic core_fifo_clear;
+  logic pci_down;
+  logic pci_pushing;
+  logic pci_logic_rst_n;
+  logic pci_pad_rst_n;
+  logic pci_fifo_clear;
+  logic pci_stopping;
+  logic core_down;
+
+  logic pci_in_push = 1'b0;
+  in_msg_t pci_in_msg = '0;
+  logic [4:0] pci_in_free;
+  logic pci_rd_valid;
+  rd_msg_t pci_rd_msg;
+  logic pci_pm_valid;
+  pm_msg_t pci_pm_msg;
+  logic in_valid;
+  in_msg_t in_msg;
+  logic in_pop;
+  logic rd_ready;
+  logic pm_ready;
+  logic evt_parity;
+  logic evt_discard;
+
+  int checks = 0;
+  int failures = 0;
+
+  clock_reset u_clock_reset (
+    .core_clk(core_clk),
+    .pci_clk(pci_clk),
+    .rst_n(rst_n),
+    .pci_rst_n(pci_rst_n),
+    .test_mode(1'b0),
+    .core_inbound_empty(core_inbound_empty),
+    .core_rst_n(core_rst_n),
+    .core_stopping(core_stopping),
+    .core_fifo_clear(core_fifo_clear),
+    .pci_down(pci_down),
+    .pci_pushing(pci_pushing),
+    .pci_logic_rst_n(pci_logic_rst_n),
+    .pci_pad_rst_n(pci_pad_rst_n),
+    .pci_fifo_clear(pci_fifo_clear),
+    .pci_stopping(pci_stopping),
+    .core_down(core_down)
+  );
+
+  pci_cdc u_pci_cdc (
+    .core_clk(core_clk),
+    .pci_clk(pci_clk),
+    .core_fifo_clear(core_fifo_clear),
+    .pci_fifo_clear(pci_fifo_clear),
+    .pci_stopping(pci_stopping),
+    .core_down(core_down),
+    .pci_pushing(pci_pushing),
+    .core_inbound_empty(core_inbound_empty),
+    .pci_in_push(pci_in_push),
+    .pci_in_msg(pci_in_msg),
+    .pci_in_free(pci_in_free),
+    .pci_rd_valid(pci_rd_valid),
+    .pci_rd_msg(pci_rd_msg),
+    .pci_rd_pop(1'b0),
+    .pci_pm_valid(pci_pm_valid),
+    .pci_pm_msg(pci_pm_msg),
+    .pci_pm_pop(1'b0),
+    .pci_evt_parity(1'b0),
+    .pci_evt_discard(1'b0),
+    .in_valid(in_valid),
+    .in_msg(in_msg),
+    .in_pop(in_pop),
+    .rd_push(1'b0),
+    .rd_msg('0),
+    .rd_ready(rd_ready),
+    .pm_push(1'b0),
+    .pm_msg('0),
+    .pm_ready(pm_ready),
+    .evt_parity(evt_parity),
+    .evt_discard(evt_discard)
+  );
+
+  task automatic check(input bit condition, input string text);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("FAIL: %s", text);
+    end
+  endtask
+
+  // Posted messages, each numbered in its data word. A core reset may drop
+  // those still in the crossing, and nothing else may go missing.
+  typedef struct {
+    int unsigned number;
+    bit may_drop;
+  } posted_t;
+
+  posted_t outstanding [$];
+  int unsigned next_number = 1;
+  int posted = 0;
+  int taken = 0;
+  int dropped = 0;
+  int lost = 0;
+  int repeated = 0;
+
+  // Push a numbered write whenever the PCI side shows room, as the target
+  // does in a burst, while the PCI logic is out of reset
+  bit produce = 1'b0;
+
+  always @(negedge pci_clk) begin
+    pci_in_push = produce && pci_logic_rst_n && pci_in_free != 5'd0 && $urandom_range(3, 0) != 0;
+    pci_in_msg = '0;
+    pci_in_msg.kind = IN_MEM_WRITE;
+    pci_in_msg.byte_en = 4'hf;
+    pci_in_msg.data = next_number;
+  end
+
+  always @(posedge pci_clk) begin
+    if (pci_in_push) begin
+      outstanding.push_back('{number: next_number, may_drop: 1'b0});
+      next_number++;
+      posted++;
+    end
+    if (pci_logic_rst_n && pci_in_free != 5'd0 && pci_fifo_clear) begin
+      check(1'b0, $sformatf("PCI side shows %0d free entries while its clear holds", pci_in_free));
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    foreach (outstanding[i]) begin
+      outstanding[i].may_drop = 1'b1;
+    end
+  end
+
+  // Take messages as the buffer manager's head register does
+  logic running;
+  logic head_valid;
+
+  assign in_pop = running && in_valid && !head_valid;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      running <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      if (in_pop) begin
+        head_valid <= 1'b1;
+      end else if (head_valid && $urandom_range(2, 0) == 0) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Match each message taken against the posted order
+  always @(posedge core_clk) begin
+    if (core_rst_n && in_pop) begin
+      int unsigned number;
+      number = in_msg.data;
+      while (outstanding.size() > 0 && outstanding[0].number < number && number < next_number) begin
+        if (outstanding[0].may_drop) begin
+          dropped++;
+        end else begin
+          lost++;
+          check(1'b0, $sformatf("message %0d lost, %0d taken after it", outstanding[0].number, number));
+        end
+        void'(outstanding.pop_front());
+      end
+      if (outstanding.size() > 0 && outstanding[0].number == number) begin
+        void'(outstanding.pop_front());
+        taken++;
+      end else begin
+        repeated++;
+      end
+    end
+  end
+
+  // Wait until both domains run and neither side holds its clear
+  task automatic settle();
+    wait (core_rst_n && pci_logic_rst_n && !core_down && !pci_down && !core_fifo_clear && !pci_fifo_clear);
+    repeat (20) @(posedge pci_clk);
+  endtask
+
+  // Pulse rst_n at a random time for the given length in ns
+  task automatic core_pulse(input realtime width);
+    #($urandom_range(3000, 0) / 100.0);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+    settle();
+  endtask
+
+  // Pulse lengths: under a core clock, under three, a few PCI clocks, microseconds
+  realtime widths [8] = '{0.5, 3.0, 12.0, 19.0, 60.0, 240.0, 1500.0, 4000.0};
+
+  initial begin
+    // Power up with both pins low
+    repeat (4) @(posedge pci_clk);
+    rst_n = 1'b1;
+    pci_rst_n = 1'b1;
+    settle();
+    produce = 1'b1;
+
+    // rst_n alone in mid-traffic, at both grades
+    for (int grade = 0; grade < 2; grade++) begin
+      core_half = grade == 0 ? 3.3335 : 3.75;
+      $display("reset_crossing_tb: rst_n pulses with writes posted, core period %0.3f ns", 2 * core_half);
+      for (int trial = 0; trial < 24; trial++) begin
+        int lost_before;
+        lost_before = lost;
+        repeat ($urandom_range(40, 5)) @(posedge pci_clk);
+        core_pulse(widths[trial % 8]);
+        repeat (20) @(posedge pci_clk);
+        check(lost == lost_before, $sformatf("rst_n pulse of %0.1f ns: posted writes lost: %0d", widths[trial % 8], lost - lost_before));
+      end
+      $display("reset_crossing_tb: %0d posted, %0d taken, %0d dropped by core resets, %0d lost",
+               posted, taken, dropped, lost);
+    end
+
+    // Let the last writes drain
+    produce = 1'b0;
+    repeat (40) @(posedge pci_clk);
+    foreach (outstanding[i]) begin
+      check(outstanding[i].may_drop, $sformatf("message %0d never taken", outstanding[i].number));
+    end
+
+    $display("reset_crossing_tb: %0d posted, %0d taken, %0d dropped by core resets, %0d lost, %0d taken again",
+             posted, taken, dropped, lost, repeated);
+    if (failures == 0) begin
+      $display("PASS reset_crossing_tb: %0d checks", checks);
+    end else begin
+      $display("FAIL reset_crossing_tb: %0d of %0d checks failed", failures, checks);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2ms;
+    $display("FAIL reset_crossing_tb: watchdog");
+    $finish;
+  end
+
+endmodule
