@@ -45,10 +45,10 @@ module async_fifo #(
     return bin;
   endfunction
 
+  // Each side shows no room and no entry while its clear holds, because the
+  // other side's pointer that it compares with may still be the old one.
+
   // Write side
-  //
-  // A side that is held clear shows no room, since its pointer is about to
-  // be cleared and a push would be dropped.
   assign read_bin_sync = gray_to_bin(read_gray_sync);
   assign write_free = write_clear ? '0 : (ADDR_BITS + 1)'(DEPTH) - (write_bin - read_bin_sync);
   assign do_push = push && (write_free != '0);
@@ -80,9 +80,9 @@ module async_fifo #(
   );
 
   // Read side
-  assign read_valid = (write_gray_sync != read_gray);
+  assign read_valid = (write_gray_sync != read_gray) && !read_clear;
   assign read_data = storage[read_bin[ADDR_BITS-1:0]];
-  assign do_pop = pop && read_valid && !read_clear;
+  assign do_pop = pop && read_valid;
   assign read_bin_next = read_bin + 1'b1;
 
   always_ff @(posedge read_clk) begin

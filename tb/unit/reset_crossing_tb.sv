@@ -120,10 +120,10 @@ module reset_crossing_tb;
 
   // Push a numbered write whenever the PCI side shows room, as the target
   // does in a burst, while the PCI logic is out of reset
-  bit produce = 1'b0;
+  int produce_left = 0;
 
   always @(negedge pci_clk) begin
-    pci_in_push = produce && pci_logic_rst_n && pci_in_free != 5'd0 && $urandom_range(3, 0) != 0;
+    pci_in_push = produce_left > 0 && pci_logic_rst_n && pci_in_free != 5'd0 && $urandom_range(3, 0) != 0;
     pci_in_msg = '0;
     pci_in_msg.kind = IN_MEM_WRITE;
     pci_in_msg.byte_en = 4'hf;
@@ -135,6 +135,7 @@ module reset_crossing_tb;
       outstanding.push_back('{number: next_number, may_drop: 1'b0});
       next_number++;
       posted++;
+      produce_left--;
     end
     if (pci_logic_rst_n && pci_in_free != 5'd0 && pci_fifo_clear) begin
       check(1'b0, $sformatf("PCI side shows %0d free entries while its clear holds", pci_in_free));
@@ -184,8 +185,12 @@ module reset_crossing_tb;
       if (outstanding.size() > 0 && outstanding[0].number == number) begin
         void'(outstanding.pop_front());
         taken++;
+      end else if (number != 0 && number < next_number) begin
+        repeated++;
+        check(1'b0, $sformatf("message %0d taken again", number));
       end else begin
         repeated++;
+        check(1'b0, $sformatf("a word never posted (%08h) taken", number));
       end
     end
   end
@@ -205,8 +210,25 @@ module reset_crossing_tb;
     settle();
   endtask
 
+  // Pulse pci_rst_n at a random time for the given length in ns
+  task automatic pci_pulse(input realtime width);
+    #($urandom_range(3000, 0) / 100.0);
+    pci_rst_n = 1'b0;
+    #(width);
+    pci_rst_n = 1'b1;
+    settle();
+  endtask
+
+  // Post a number of writes and wait until the core has taken them
+  task automatic post(input int count);
+    produce_left = count;
+    wait (produce_left == 0 && outstanding.size() == 0);
+    repeat (10) @(posedge pci_clk);
+  endtask
+
   // Pulse lengths: under a core clock, under three, a few PCI clocks, microseconds
   realtime widths [8] = '{0.5, 3.0, 12.0, 19.0, 60.0, 240.0, 1500.0, 4000.0};
+  realtime pci_widths [8] = '{0.5, 3.0, 12.0, 19.0, 45.0, 60.0, 2000.0, 3000.0};
 
   initial begin
     // Power up with both pins low
@@ -214,26 +236,75 @@ module reset_crossing_tb;
     rst_n = 1'b1;
     pci_rst_n = 1'b1;
     settle();
-    produce = 1'b1;
 
-    // rst_n alone in mid-traffic, at both grades
+    // pci_rst_n alone with nothing posted since power-up
+    $display("reset_crossing_tb: pci_rst_n pulses with nothing posted");
+    for (int trial = 0; trial < 8; trial++) begin
+      int repeated_before;
+      repeated_before = repeated;
+      pci_pulse(pci_widths[trial]);
+      repeat (100) @(posedge pci_clk);
+      check(repeated == repeated_before, $sformatf("pci_rst_n pulse of %0.1f ns with nothing posted: %0d words taken",
+                                                   pci_widths[trial], repeated - repeated_before));
+    end
+
     for (int grade = 0; grade < 2; grade++) begin
       core_half = grade == 0 ? 3.3335 : 3.75;
+
+      // pci_rst_n alone after eight writes and an idle bus, then writes
+      // again after 100 PCI clocks
+      $display("reset_crossing_tb: pci_rst_n pulses after eight writes, core period %0.3f ns", 2 * core_half);
+      for (int trial = 0; trial < 16; trial++) begin
+        int repeated_before;
+        int lost_before;
+        post(8);
+        repeated_before = repeated;
+        lost_before = lost;
+        pci_pulse(pci_widths[trial % 8]);
+        repeat (100) @(posedge pci_clk);
+        post(8);
+        check(repeated == repeated_before && lost == lost_before,
+              $sformatf("pci_rst_n pulse of %0.1f ns after eight writes: %0d taken again, %0d lost",
+                        pci_widths[trial % 8], repeated - repeated_before, lost - lost_before));
+      end
+
+      // pci_rst_n alone in mid-traffic, where every write already posted
+      // must still reach the core
+      $display("reset_crossing_tb: pci_rst_n pulses with writes posted, core period %0.3f ns", 2 * core_half);
+      produce_left = 1000000;
+      for (int trial = 0; trial < 16; trial++) begin
+        int repeated_before;
+        int lost_before;
+        repeated_before = repeated;
+        lost_before = lost;
+        repeat ($urandom_range(40, 5)) @(posedge pci_clk);
+        pci_pulse(pci_widths[trial % 8]);
+        repeat (20) @(posedge pci_clk);
+        check(repeated == repeated_before && lost == lost_before,
+              $sformatf("pci_rst_n pulse of %0.1f ns in traffic: %0d taken again, %0d lost",
+                        pci_widths[trial % 8], repeated - repeated_before, lost - lost_before));
+      end
+
+      // rst_n alone in mid-traffic
       $display("reset_crossing_tb: rst_n pulses with writes posted, core period %0.3f ns", 2 * core_half);
       for (int trial = 0; trial < 24; trial++) begin
+        int repeated_before;
         int lost_before;
+        repeated_before = repeated;
         lost_before = lost;
         repeat ($urandom_range(40, 5)) @(posedge pci_clk);
         core_pulse(widths[trial % 8]);
         repeat (20) @(posedge pci_clk);
         check(lost == lost_before, $sformatf("rst_n pulse of %0.1f ns: posted writes lost: %0d", widths[trial % 8], lost - lost_before));
+        check(repeated == repeated_before, $sformatf("rst_n pulse of %0.1f ns: %0d writes taken again",
+                                                     widths[trial % 8], repeated - repeated_before));
       end
-      $display("reset_crossing_tb: %0d posted, %0d taken, %0d dropped by core resets, %0d lost",
-               posted, taken, dropped, lost);
+      produce_left = 0;
+      $display("reset_crossing_tb: %0d posted, %0d taken, %0d dropped by core resets, %0d lost, %0d taken again",
+               posted, taken, dropped, lost, repeated);
     end
 
     // Let the last writes drain
-    produce = 1'b0;
     repeat (40) @(posedge pci_clk);
     foreach (outstanding[i]) begin
       check(outstanding[i].may_drop, $sformatf("message %0d never taken", outstanding[i].number));
@@ -251,7 +322,7 @@ module reset_crossing_tb;
 
   // Watchdog
   initial begin
-    #2ms;
+    #10ms;
     $display("FAIL reset_crossing_tb: watchdog");
     $finish;
   end
