@@ -54,7 +54,11 @@ module clock_reset (
   logic pci_ack_q;
   logic pci_reset_q;
   logic pci_clear_q;
+  logic pci_pin_owed;
   logic pad_stage;
+  logic pad_pin_n;
+  logic pad_clear_n;
+  logic pad_reset_seen;
   logic pad_rst_q;
   logic both_pins_n;
   logic core_catch_n;
@@ -228,7 +232,7 @@ module clock_reset (
     end else begin
       case (pci_phase)
         RUN: begin
-          if (!pci_pin && !pci_sees_core_ack) begin
+          if ((!pci_pin || pci_pin_owed) && !pci_sees_core_ack) begin
             pci_phase <= STOP;
           end
         end
@@ -246,6 +250,17 @@ module clock_reset (
           pci_phase <= RUN;
         end
       endcase
+    end
+  end
+
+  // Hold a pin fall that comes while the core still acknowledges the last
+  // stop. A short pulse shows on pci_pin for one clock only, and the pads
+  // stay off until the reset that it asks for has been done.
+  always_ff @(posedge pci_clk or negedge pci_both_rst_n) begin
+    if (!pci_both_rst_n) begin
+      pci_pin_owed <= 1'b0;
+    end else begin
+      pci_pin_owed <= (pci_phase == RUN) && (pci_pin_owed || !pci_pin);
     end
   end
 
@@ -280,10 +295,32 @@ module clock_reset (
   always_ff @(posedge pci_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       pad_stage <= 1'b0;
-      pad_rst_q <= 1'b0;
+      pad_pin_n <= 1'b0;
     end else begin
       pad_stage <= 1'b1;
-      pad_rst_q <= pad_stage;
+      pad_pin_n <= pad_stage;
+    end
+  end
+
+  // Clear the next two from the pin in test modes, where pad_pin_n shifts scan data
+  test_mux u_pad_clear_mux (
+    .functional(pad_pin_n),
+    .test(pci_rst_n),
+    .test_mode(test_mode),
+    .selected(pad_clear_n)
+  );
+
+  // Keep the enables off until the PCI logic has been reset and has left
+  // that reset. After a pulse shorter than the handshake the reset comes
+  // well after the pin rises, and the target's and arbiter's old state must
+  // not reach the pads in between.
+  always_ff @(posedge pci_clk or negedge pad_clear_n) begin
+    if (!pad_clear_n) begin
+      pad_reset_seen <= 1'b0;
+      pad_rst_q <= 1'b0;
+    end else begin
+      pad_reset_seen <= pad_reset_seen || pci_reset_q;
+      pad_rst_q <= pad_reset_seen && !pci_reset_q;
     end
   end
 

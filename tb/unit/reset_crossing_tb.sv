@@ -195,6 +195,53 @@ module reset_crossing_tb;
     end
   end
 
+  // The PCI pads stay off from the fall of pci_rst_n until the PCI logic
+  // has been reset after it and has left that reset
+  bit logic_reset_owed = 1'b0;
+  int pad_clocks = 0;
+  int pad_clocks_most = 0;
+
+  always @(negedge pci_rst_n) begin
+    logic_reset_owed = pci_logic_rst_n !== 1'b0;
+    #0.1;
+    check(pci_pad_rst_n === 1'b0, "pad reset follows the fall of pci_rst_n");
+  end
+
+  int pci_resets = 0;
+
+  always @(negedge pci_logic_rst_n) begin
+    logic_reset_owed = 1'b0;
+    pci_resets++;
+  end
+
+  always @(posedge pci_rst_n) begin
+    pad_clocks = 0;
+  end
+
+  always @(posedge pci_clk) begin
+    if (pci_rst_n && !pci_pad_rst_n) begin
+      pad_clocks++;
+    end
+  end
+
+  always @(posedge pci_pad_rst_n) begin
+    string logic_state;
+    if (pad_clocks > pad_clocks_most) begin
+      pad_clocks_most = pad_clocks;
+    end
+    logic_state = logic_reset_owed ? "not reset since the pin fell" : "still in reset";
+    check(!logic_reset_owed && pci_logic_rst_n,
+          $sformatf("pads released %0d PCI clocks after pci_rst_n rose, with the PCI logic %s", pad_clocks, logic_state));
+  end
+
+  // Wait until the pads drive again after a PCI reset
+  task automatic pads_back();
+    while (!pci_pad_rst_n && pad_clocks < 400) begin
+      @(posedge pci_clk);
+    end
+    check(pci_pad_rst_n, $sformatf("pads still off %0d PCI clocks after pci_rst_n rose", pad_clocks));
+  endtask
+
   // Wait until both domains run and neither side holds its clear
   task automatic settle();
     wait (core_rst_n && pci_logic_rst_n && !core_down && !pci_down && !core_fifo_clear && !pci_fifo_clear);
@@ -217,6 +264,7 @@ module reset_crossing_tb;
     #(width);
     pci_rst_n = 1'b1;
     settle();
+    pads_back();
   endtask
 
   // Post a number of writes and wait until the core has taken them
@@ -284,6 +332,32 @@ module reset_crossing_tb;
               $sformatf("pci_rst_n pulse of %0.1f ns in traffic: %0d taken again, %0d lost",
                         pci_widths[trial % 8], repeated - repeated_before, lost - lost_before));
       end
+
+      // A second short pci_rst_n pulse in the first clocks after the PCI
+      // side leaves the reset of the first, while the core still
+      // acknowledges that one
+      $display("reset_crossing_tb: pci_rst_n pulses as the last reset ends, core period %0.3f ns", 2 * core_half);
+      for (int trial = 0; trial < 16; trial++) begin
+        int resets_before;
+        pci_pulse(pci_widths[trial % 4]);
+        pci_rst_n = 1'b0;
+        #(pci_widths[trial % 4]);
+        pci_rst_n = 1'b1;
+        wait (!pci_logic_rst_n);
+        wait (pci_logic_rst_n);
+        repeat (trial % 4) @(posedge pci_clk);
+        #($urandom_range(2900, 100) / 100.0);
+        resets_before = pci_resets;
+        pci_rst_n = 1'b0;
+        #(pci_widths[(trial + 1) % 4]);
+        pci_rst_n = 1'b1;
+        repeat (3) @(posedge pci_clk);
+        settle();
+        pads_back();
+        check(pci_resets > resets_before, $sformatf("pci_rst_n pulse %0d PCI clocks after the last reset ended: PCI logic not reset",
+                                                    trial % 4));
+      end
+      $display("FIGURE pad_release_clocks %0d", pad_clocks_most);
 
       // rst_n alone in mid-traffic
       $display("reset_crossing_tb: rst_n pulses with writes posted, core period %0.3f ns", 2 * core_half);
