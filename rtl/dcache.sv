@@ -689,6 +689,21 @@ module dcache
     end
   end
 
+  // name the lowest enabled byte in the address, as PCI I/O cycles do
+  logic [1:0] io_offset;
+
+  always_comb begin
+    if (m2_bytes[0]) begin
+      io_offset = 2'd0;
+    end else if (m2_bytes[1]) begin
+      io_offset = 2'd1;
+    end else if (m2_bytes[2]) begin
+      io_offset = 2'd2;
+    end else begin
+      io_offset = 2'd3;
+    end
+  end
+
   logic io_clock;
 
   clock_gate u_io_gate (
@@ -700,7 +715,7 @@ module dcache
 
   always_ff @(posedge io_clock) begin
     io_write <= m2_store;
-    io_addr <= {m2_addr[31:2], 2'b00};
+    io_addr <= {m2_addr[31:2], io_offset};
     io_wdata <= m2_wdata;
     io_byte_en <= m2_bytes;
   end

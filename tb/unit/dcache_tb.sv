@@ -42,6 +42,9 @@ module dcache_tb;
   logic [31:0] io_addr;
   logic [31:0] io_wdata;
   logic [3:0] io_byte_en;
+  logic io_ready = 1'b0;
+  logic io_rvalid = 1'b0;
+  logic [31:0] io_rdata = '0;
   logic snoop_valid = 1'b0;
   logic [23:5] snoop_line = '0;
   logic snoop_write = 1'b0;
@@ -104,9 +107,9 @@ module dcache_tb;
     .io_addr(io_addr),
     .io_wdata(io_wdata),
     .io_byte_en(io_byte_en),
-    .io_ready(1'b0),
-    .io_rvalid(1'b0),
-    .io_rdata('0),
+    .io_ready(io_ready),
+    .io_rvalid(io_rvalid),
+    .io_rdata(io_rdata),
     .snoop_valid(snoop_valid),
     .snoop_line(snoop_line),
     .snoop_write(snoop_write),
@@ -254,6 +257,44 @@ module dcache_tb;
       copybacks++;
       queue_cycle <= cycle;
       last_copyback <= cb_queue_addr;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // uncached port standing in for xbar: one access at a time, answered
+  // three cycles after it is taken
+
+  typedef struct {
+    logic write;
+    logic [31:0] addr;
+    logic [31:0] wdata;
+    logic [3:0] byte_en;
+  } io_access_t;
+
+  io_access_t io_log [$];
+  int io_wait = 0;
+
+  function automatic logic [31:0] io_word(input logic [31:0] addr);
+    return 32'h4433_2211 ^ {4{addr[9:2]}};
+  endfunction
+
+  always @(posedge clk) begin
+    io_rvalid <= 1'b0;
+    if (~rst_n) begin
+      io_ready <= 1'b0;
+      io_wait <= 0;
+    end else if (io_valid & io_ready) begin
+      io_log.push_back('{io_write, io_addr, io_wdata, io_byte_en});
+      io_ready <= 1'b0;
+      io_wait <= 3;
+    end else if (io_wait > 1) begin
+      io_wait <= io_wait - 1;
+    end else if (io_wait == 1) begin
+      io_wait <= 0;
+      io_rvalid <= 1'b1;
+      io_rdata <= io_word(io_log[$].addr);
+    end else begin
+      io_ready <= 1'b1;
     end
   end
 
@@ -604,6 +645,61 @@ module dcache_tb;
     end
   endtask
 
+  // One uncached access of each size at each offset. The request carries
+  // the byte address of its lowest enabled byte, which a PCI I/O cycle
+  // drives on AD[1:0], and a load returns its bytes from their lanes.
+  task automatic uncached_case(input logic store, input logic [31:0] addr, input logic [1:0] size);
+    logic [3:0] bytes;
+    logic [31:0] low_addr;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] word;
+    int requests_before;
+    string what;
+
+    case (size)
+      2'b00: bytes = 4'b0001 << addr[1:0];
+      2'b01: bytes = addr[1] ? 4'b1100 : 4'b0011;
+      default: bytes = 4'b1111;
+    endcase
+    low_addr = {addr[31:2], 2'b00};
+    for (int b = 3; b >= 0; b--) begin
+      if (bytes[b]) begin
+        low_addr[1:0] = 2'(b);
+      end
+    end
+    what = $sformatf("load of size %0d at %h", 1 << size, addr);
+    if (store) begin
+      what = $sformatf("store of size %0d at %h", 1 << size, addr);
+    end
+    data = 32'h00c3_a596 ^ addr;
+    requests_before = io_log.size();
+    access(store, addr, size, data, value);
+    check(io_log.size() == requests_before + 1, $sformatf("%s: %0d uncached requests", what, io_log.size() - requests_before));
+    if (io_log.size() == requests_before + 1) begin
+      check(io_log[requests_before].write == store, $sformatf("%s: request write flag %b", what, io_log[requests_before].write));
+      check(io_log[requests_before].byte_en == bytes,
+            $sformatf("%s: byte enables %b, expected %b", what, io_log[requests_before].byte_en, bytes));
+      check(io_log[requests_before].addr == low_addr,
+            $sformatf("%s: request address %h, expected %h (lowest enabled byte)", what, io_log[requests_before].addr, low_addr));
+      for (int b = 0; b < 4; b++) begin
+        if (store && bytes[b]) begin
+          check(io_log[requests_before].wdata[8*b +: 8] == data[8*(b - int'(low_addr[1:0])) +: 8],
+                $sformatf("%s: store data %h on lane %0d", what, io_log[requests_before].wdata, b));
+        end
+      end
+    end
+    if (!store) begin
+      word = io_word(addr) >> (8 * low_addr[1:0]);
+      case (size)
+        2'b00: word = {24'd0, word[7:0]};
+        2'b01: word = {16'd0, word[15:0]};
+        default: ;
+      endcase
+      check(value == word, $sformatf("%s: load returned %h, expected %h", what, value, word));
+    end
+  endtask
+
   initial begin
     int refills_before;
     int copybacks_before;
@@ -827,6 +923,16 @@ module dcache_tb;
 
     victim_case_go = 1'b1;
     wait (victim_case_done);
+
+    $display("uncached loads and stores carry the address of their lowest byte");
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int size = 0; size < 3; size++) begin
+        uncached_case(1'b1, 32'h4000_0100 + 32'(offset), 2'(size));
+        uncached_case(1'b0, 32'h4000_0104 + 32'(offset), 2'(size));
+        uncached_case(1'b1, 32'h8000_0240 + 32'(offset), 2'(size));
+        uncached_case(1'b0, 32'h8000_0244 + 32'(offset), 2'(size));
+      end
+    end
 
     random_traffic(600);
 

@@ -558,6 +558,43 @@ module pci_master_tb
     access(PM_IO_READ, 32'h4000_1236, 4'b0100, 32'h0, done);
     check(u_target.log[$].command == 4'b0010 && done.data == 32'h00aa_0000, "I/O Read cycle and data");
 
+    // Byte and halfword I/O at each offset carry the address of the lowest
+    // enabled byte, and memory cycles keep AD[1:0] at 00 for linear order
+    $display("pci_master_tb: byte addresses of I/O and memory cycles");
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int size = 0; size < 2; size++) begin
+        bit [3:0] bytes;
+        bit [31:0] addr;
+        if (size == 0) begin
+          bytes = 4'b0001 << offset;
+        end else begin
+          bytes = offset[1] ? 4'b1100 : 4'b0011;
+        end
+        addr = 32'h4000_0500 + 32'(offset);
+        access(PM_IO_WRITE, addr, bytes, 32'h5566_7788, done);
+        check(u_target.log[$].command == 4'b0011 && u_target.log[$].address == {16'h0000, addr[15:0]}
+              && u_target.log[$].enables == ~bytes,
+              $sformatf("I/O Write of %b at %h: AD %h, C/BE# %b", bytes, addr, u_target.log[$].address,
+                        u_target.log[$].enables));
+        access(PM_IO_READ, addr, bytes, 32'h0, done);
+        check(u_target.log[$].command == 4'b0010 && u_target.log[$].address == {16'h0000, addr[15:0]}
+              && u_target.log[$].enables == ~bytes,
+              $sformatf("I/O Read of %b at %h: AD %h, C/BE# %b", bytes, addr, u_target.log[$].address,
+                        u_target.log[$].enables));
+        addr = 32'h8000_0500 + 32'(offset);
+        access(PM_MEM_WRITE, addr, bytes, 32'h5566_7788, done);
+        check(u_target.log[$].command == 4'b0111 && u_target.log[$].address == 32'h8000_0500
+              && u_target.log[$].enables == ~bytes,
+              $sformatf("Memory Write of %b at %h: AD %h, C/BE# %b", bytes, addr, u_target.log[$].address,
+                        u_target.log[$].enables));
+        access(PM_MEM_READ, addr, bytes, 32'h0, done);
+        check(u_target.log[$].command == 4'b0110 && u_target.log[$].address == 32'h8000_0500
+              && u_target.log[$].enables == ~bytes,
+              $sformatf("Memory Read of %b at %h: AD %h, C/BE# %b", bytes, addr, u_target.log[$].address,
+                        u_target.log[$].enables));
+      end
+    end
+
     // Configuration write and read, address as given
     $display("pci_master_tb: configuration");
     access(PM_CFG_WRITE, 32'h0001_0804, 4'b1111, 32'hfeed_beef, done);
