@@ -79,6 +79,7 @@ module pci_master
   logic target_abort;
   logic master_abort;
   logic finish;
+  logic phase_end;
 
   assign write = pm_msg.kind[0];
   assign bus_idle = bus_frame_n && bus_irdy_n;
@@ -116,6 +117,9 @@ module pci_master
   assign master_abort = clocks_q == 3'd4 && !devsel && !devsel_seen_q;
   assign finish = state_q == M_DATA && clocks_q != 3'd0
                && (target_end || target_abort || master_abort);
+
+  // TRDY# or STOP# at the pads ends the data phase at the next edge
+  assign phase_end = !now_trdy_n || !now_stop_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,8 +193,11 @@ module pci_master
 
   // Drive the bus two edges after the decision. The single data phase
   // ends at the edge where the pads show TRDY# or STOP#, so IRDY# is
-  // deasserted from them in the clock after it, as PCI asks; the sampled
-  // bus would leave it asserted one clock longer.
+  // deasserted and AD and C/BE# are released from them in the clock after
+  // it, as PCI asks; the sampled bus would keep each one clock longer.
+  // IRDY# is then driven high for that clock alone. A master abort is
+  // decided from the sampled bus instead, in the clock before IRDY# is
+  // driven high.
   always_comb begin
     ad_load = 1'b0;
     ad = address;
@@ -226,12 +233,14 @@ module pci_master
         irdy_drive = 1'b1;
       end
       M_DATA: begin
-        irdy_drive = 1'b1;
         if (!finish) begin
-          ad_drive = write;
+          ad_drive = write && !phase_end;
           cbe_n = ~pm_msg.byte_en;
-          cbe_drive = 1'b1;
-          irdy_n = !now_trdy_n || !now_stop_n;
+          cbe_drive = !phase_end;
+          irdy_n = phase_end;
+          irdy_drive = 1'b1;
+        end else if (master_abort) begin
+          irdy_drive = 1'b1;
         end
       end
       default: begin
