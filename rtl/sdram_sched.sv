@@ -103,6 +103,7 @@ module sdram_sched
   logic [N-1:0] entry_dcache;
   logic [N-1:0][LINE_W-1:0] entry_buf_line;
   logic [N-1:0][2:0] entry_word;
+  logic [N-1:0] row_owner;
 
   // Flags, registered in the cycle between picks
   logic [N-1:0] hit_q;
@@ -607,10 +608,12 @@ module sdram_sched
       column_pick_q <= '0;
       direct_q <= 1'b0;
       sq_ready <= 1'b0;
+      row_owner <= '0;
     end else begin
       valid <= valid_next;
       older <= older_next;
       blocker <= blocker_next;
+      row_owner <= (row_owner & ~retire) | ((take_row && row_activate) ? row_pick : '0);
       column_pick_q <= retire;
       direct_q <= take_direct;
       sq_ready <= |(~valid & ~alloc);
@@ -688,6 +691,7 @@ module sdram_sched
   logic [N-1:0] activate;
   logic [N-1:0] urgent;
   logic [3:0] hit_pending;
+  logic [3:0] bank_owned;
   logic any_hit;
   logic refresh_pending;
   logic [3:0] rcd_ready;
@@ -715,7 +719,7 @@ module sdram_sched
   assign any_open = |bank_open;
   assign all_precharge_ready = &precharge_ready;
   assign all_idle = !any_open && (&activate_ready) && (rfc_count == 5'd0);
-  assign any_hit = |(valid & hit_q);
+  assign any_hit = |(valid & hit_q) || |row_owner;
   always_comb begin
     for (int i = 0; i < N; i++) begin
       urgent[i] = valid[i] && passes[i][3];
@@ -725,7 +729,19 @@ module sdram_sched
   assign refresh_pending = running && (refresh_owed != 4'd0) && (refresh_space == 10'd0)
                         && ((refresh_owed >= REFRESH_FORCE) || !any_hit);
 
-  // Hold a bank's precharge only for row hits that can issue. A write
+  // Keep a row open for the entry that activated it until its column
+  // command issues. hit_q is registered before the bank table changes, so
+  // in the first flag cycle after an ACTIVATE it does not show that hit.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_owned[b] = 1'b0;
+      for (int i = 0; i < N; i++) begin
+        bank_owned[b] |= row_owner[i] && (entry_line[i][11:10] == 2'(b));
+      end
+    end
+  end
+
+  // Hold a bank's precharge also for row hits that can issue. A write
   // waits for every older write, so a younger write hit behind a row-miss
   // write would hold that miss's precharge and stall the bank until a
   // forced refresh.
@@ -737,13 +753,17 @@ module sdram_sched
                       && !(entry_write[i] && (|(valid & entry_write & older[i])));
     end
     for (int b = 0; b < 4; b++) begin
-      hit_pending[b] = 1'b0;
+      hit_pending[b] = bank_owned[b];
       for (int i = 0; i < N; i++) begin
         hit_pending[b] |= hit_can_issue[i] && (entry_line[i][11:10] == 2'(b));
       end
     end
   end
 
+  // A row owner passes a pending refresh and an urgent older entry, since
+  // neither can precharge its bank before it issues. A write opens a row
+  // only as the oldest write, because it could not issue before an older
+  // write that needs the same bank.
   always_comb begin
     for (int i = 0; i < N; i++) begin
       logic [1:0] b;
@@ -751,15 +771,16 @@ module sdram_sched
       logic served;
       b = view_line[i][11:10];
       hit[i] = bank_open[b] && (bank_row[b] == view_line[i][23:12]);
-      allowed[i] = !(|(urgent & older_next[i]));
+      allowed[i] = row_owner[i] || !(|(urgent & older_next[i]));
       head_write = !(|(valid_next & view_write & older_next[i]));
-      served = valid_next[i] && running && !refresh_pending && allowed[i]
+      served = valid_next[i] && running && (!refresh_pending || row_owner[i]) && allowed[i]
             && !(|(blocker_next[i] & valid_next));
       column_ok[i] = served && !inflight && hit[i] && rcd_ready[b]
                   && (view_write[i] ? (bus_write_ready && staged[i] && head_write && wr_low_ready) : bus_read_ready);
       activate[i] = !bank_open[b];
       row_ok[i] = served
-               && (activate[i] ? (activate_ready[b] && rrd_count == 5'd0 && rfc_count == 5'd0)
+               && (activate[i] ? (activate_ready[b] && rrd_count == 5'd0 && rfc_count == 5'd0
+                                  && (!view_write[i] || head_write))
                                : (!hit[i] && precharge_ready[b] && !hit_pending[b] && !(inflight && inflight_bank == b)));
     end
   end
@@ -783,7 +804,7 @@ module sdram_sched
       end
       RUNNING: begin
         if (refresh_pending && !inflight) begin
-          special_valid = any_open ? all_precharge_ready : all_idle;
+          special_valid = any_open ? (all_precharge_ready && !(|row_owner)) : all_idle;
           special = any_open ? SPECIAL_PRECHARGE_ALL : SPECIAL_REFRESH;
         end
       end

@@ -10,11 +10,14 @@ module sdram_sched_tb;
   localparam logic [31:0] SD_TIMING_RESET = 32'h0522_5322;
   localparam logic [31:0] SD_REFRESH_RESET = 32'h0000_0409;
 
+  // tRCD 11 with tRAS 1, which the sweep runs start from
+  localparam logic [31:0] SD_TIMING_LONG_RCD = 32'h0522_612B;
+
   // Core clock periods of the two speed grades, in picoseconds
   localparam int CORE_PS_133 = 7500;
   localparam int CORE_PS_150 = 6667;
 
-  localparam int RUNS = 4;
+  localparam int RUNS = 6;
 
   bit done [RUNS];
   int failed [RUNS];
@@ -30,16 +33,28 @@ module sdram_sched_tb;
   sdram_sched_run #(.CORE_PS(CORE_PS_150), .SD_TIMING(SD_TIMING_PC133), .SD_REFRESH(SD_REFRESH_RESET))
     u_run_150_pc133 (.done(done[2]), .failed(failed[2]), .checked(checked[2]));
 
-  // The reset value at 75 MHz is short of the part's tRAS, and the model
-  // must say so
+  // The reset value at 75 MHz is short of the part's tRFC, and the model
+  // must say so. Its tRAS is short too, but a row always carries tRCD and
+  // a burst before its precharge, so no PRECHARGE may come within 45 ns.
   sdram_sched_run #(.CORE_PS(CORE_PS_150), .SD_TIMING(SD_TIMING_RESET), .SD_REFRESH(SD_REFRESH_RESET),
-                    .EXPECT_TRAS_SHORT(1'b1))
+                    .EXPECT_PART_SHORT(1'b1))
     u_run_150_reset (.done(done[3]), .failed(failed[3]), .checked(checked[3]));
+
+  // SD_TIMING anywhere in each field's range, with PCI traffic
+  sdram_sched_run #(.CORE_PS(CORE_PS_133), .SD_TIMING(SD_TIMING_LONG_RCD), .SD_REFRESH(SD_REFRESH_RESET),
+                    .SWEEP_SEED(1))
+    u_sweep_133 (.done(done[4]), .failed(failed[4]), .checked(checked[4]));
+
+  sdram_sched_run #(.CORE_PS(CORE_PS_150), .SD_TIMING(SD_TIMING_LONG_RCD), .SD_REFRESH(SD_REFRESH_RESET),
+                    .SWEEP_SEED(2))
+    u_sweep_150 (.done(done[5]), .failed(failed[5]), .checked(checked[5]));
 
   initial begin
     int total_failed;
     int total_checks;
-    wait (done[0] && done[1] && done[2] && done[3]);
+    for (int r = 0; r < RUNS; r++) begin
+      wait (done[r]);
+    end
     total_failed = 0;
     total_checks = 0;
     for (int r = 0; r < RUNS; r++) begin
@@ -70,7 +85,11 @@ module sdram_sched_run
   parameter int CORE_PS = 7500,
   parameter logic [31:0] SD_TIMING = 32'h0522_5322,
   parameter logic [31:0] SD_REFRESH = 32'h0000_0409,
-  parameter bit EXPECT_TRAS_SHORT = 1'b0
+  parameter bit EXPECT_PART_SHORT = 1'b0,
+
+  // nonzero for a run of PCI traffic and random SD_TIMING values instead
+  // of the standard sequence
+  parameter int SWEEP_SEED = 0
 ) (
   output bit done,
   output int failed,
@@ -324,9 +343,13 @@ module sdram_sched_run
     return {12'(row), 2'(bank), 5'(column)};
   endfunction
 
+  int reads_requested = 0;
+  int writes_requested = 0;
+
   task automatic request_write(input logic [23:5] line, input bit full_mask);
     sched_req_t request;
     int buffer;
+    writes_requested++;
     buffer = take_buffer();
     for (int w = 0; w < 8; w++) begin
       buffer_data[buffer][w] = $urandom();
@@ -341,6 +364,7 @@ module sdram_sched_run
 
   task automatic request_read(input logic [23:5] line);
     sched_req_t request;
+    reads_requested++;
     request = '0;
     request.line = line;
     request.buf_line = 7'(take_buffer());
@@ -576,10 +600,6 @@ module sdram_sched_run
   endtask
 
   initial begin
-    longint start_clock;
-    longint start_bursts;
-    real mbps;
-
     for (int b = 0; b < 128; b++) begin
       fill_count[b] = 0;
     end
@@ -587,6 +607,9 @@ module sdram_sched_run
     refill_busy[1] = 1'b0;
 
     tag = $sformatf("sched %0.3f ns %04h_%04h", SD_NS, SD_TIMING[31:16], SD_TIMING[15:0]);
+    if (SWEEP_SEED != 0) begin
+      u_model.part_checks = 1'b0;
+    end
     repeat (4) @(negedge clk);
     check(!sq_ready, "queue closed in reset");
     rst_n = 1'b1;
@@ -605,6 +628,20 @@ module sdram_sched_run
     check(fills_done == 1, "request queued during power-up served");
     $display("%s: init done, first command at SDRAM clock %0d, %0.3f us after the reset", tag,
              u_model.first_command, (u_model.first_command_time - release_time) / 1000.0);
+
+    if (SWEEP_SEED != 0) begin
+      sweep_run();
+    end else begin
+      standard_run();
+    end
+    finish_run();
+    done = 1'b1;
+  end
+
+  task automatic standard_run();
+    longint start_clock;
+    longint start_bursts;
+    real mbps;
 
     // Row-hit refill latency from each phase
     $display("%s: refill latency", tag);
@@ -857,27 +894,206 @@ module sdram_sched_run
     request_write(line_at(1, 63, 0), 1'b0);
     request_read(line_at(1, 63, 0));
     wait_idle();
+  endtask
 
-    // Expect the part's tRAS to be reported, and nothing but its timing
+  task automatic finish_run();
+    // Expect the part's short timing to be reported, and nothing else
     u_model.report_part(tag);
-    if (EXPECT_TRAS_SHORT) begin
+    if (EXPECT_PART_SHORT) begin
+      int rfc_short;
       int ras_short;
+      rfc_short = u_model.part_errors.exists("tRFC") ? u_model.part_errors["tRFC"] : 0;
       ras_short = u_model.part_errors.exists("tRAS") ? u_model.part_errors["tRAS"] : 0;
-      $display("%s: the model reported %0d PRECHARGEs within the part's tRAS, as expected", tag, ras_short);
-      check(ras_short > 0, "the model reports the part's tRAS");
+      $display("%s: the model reported %0d commands within the part's tRFC, as expected", tag, rfc_short);
+      check(rfc_short > 0, "the model reports the part's tRFC");
+      check(ras_short == 0, $sformatf("%0d PRECHARGEs within the part's tRAS", ras_short));
       check(u_model.errors == u_model.part_error_count(),
             $sformatf("SDRAM model found %0d errors besides the part's timing",
                       u_model.errors - u_model.part_error_count()));
     end else begin
       check(u_model.errors == 0, $sformatf("SDRAM model found %0d errors", u_model.errors));
     end
+    check(u_model.rows_closed_unused == 0,
+          $sformatf("%0d rows precharged before a column command reached them", u_model.rows_closed_unused));
     $display("%s: %0d requests, %0d by the direct path, %0d checks, %0d failed", tag, accepted, direct_picks,
              checks, errors);
-    done = 1'b1;
-  end
+  endtask
+
+  // ------------------------------------------------------------------
+  // PCI traffic at any SD_TIMING
+
+  // Lines of 0x44_0000 to 0x44_8000, rows 0x440 to 0x447 of every bank
+  localparam int PCI_FIRST_LINE = 32'h0044_0000 >> 5;
+  localparam int PCI_END_LINE = 32'h0044_8000 >> 5;
+  localparam int SWEEP_STEPS = 40;
+  localparam longint STUCK_CYCLES = 60000;
+
+  bit written [int];
+  bit stuck = 1'b0;
+  int sweep_state = SWEEP_SEED;
+
+  // Draw SD_TIMING from a generator of the run's own, so the runs differ
+  function automatic logic [31:0] sweep_random();
+    logic [31:0] x;
+    x = 32'(sweep_state) ^ 32'h2545_f491;
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    sweep_state = int'(x);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] timing_value(input sd_timing_t fields);
+    return {4'd0, fields.t_rfc, fields.t_rrd, fields.t_wr, fields.t_rc, fields.t_ras, fields.t_rp, fields.t_rcd};
+  endfunction
+
+  function automatic bit busy();
+    return pending.size() > 0 || dut.valid != '0 || dut.inflight || refill_busy[0] || refill_busy[1]
+        || u_io.capture_valid || u_io.pending_valid || sb_fill_valid;
+  endfunction
+
+  function automatic bit refill_queued();
+    foreach (pending[i]) begin
+      if (pending[i].to_cache) begin
+        return 1'b1;
+      end
+    end
+    return refill_busy[1];
+  endfunction
+
+  // Wait until the bench holds at most room requests, or with room -1 until
+  // the queue is idle, and report a scheduler that makes no progress
+  task automatic wait_for(input int room, input string what);
+    longint start;
+    start = cycle;
+    while ((room < 0 ? busy() : pending.size() > room) && cycle - start < STUCK_CYCLES) begin
+      @(negedge clk);
+    end
+    if (cycle - start >= STUCK_CYCLES) begin
+      stuck = 1'b1;
+      check(1'b0, $sformatf("%s at SD_TIMING %08h: no progress for %0d cycles, %0d requests waiting, queue %b, banks open %b, rows %03h %03h %03h %03h",
+                            what, timing_value(timing), STUCK_CYCLES, pending.size(), dut.valid, dut.bank_open,
+                            dut.bank_row[0], dut.bank_row[1], dut.bank_row[2], dut.bank_row[3]));
+    end
+  endtask
+
+  // Change SD_TIMING only a few clocks after a refresh, with the queue idle.
+  // The scheduler takes the value when it picks a command and the model
+  // when the command reaches the pins, and no command may be between.
+  task automatic wait_quiet();
+    while (busy() || dut.refresh_space < 10'd8 || dut.refresh_space + 10'd4 > timing.t_refi[11:2]) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // One PCI transaction of one to four lines, as the target posts or fetches them
+  task automatic pci_transaction();
+    int first;
+    int length;
+    bit write;
+    first = $urandom_range(PCI_END_LINE - 1, PCI_FIRST_LINE);
+    length = $urandom_range(4, 1);
+    write = ($urandom_range(1, 0) == 1);
+    for (int j = 0; j < length && first + j < PCI_END_LINE; j++) begin
+      if (write) begin
+        request_write(19'(first + j), $urandom_range(3, 0) != 0);
+        written[first + j] = 1'b1;
+      end else begin
+        request_read(19'(first + j));
+      end
+    end
+  endtask
+
+  // Expect every access of a batch to complete, with the SDRAM rules kept
+  task automatic pci_traffic(input int transactions, input bit refills, input string what);
+    int fills_before;
+    int bursts_before;
+    int reads_before;
+    int writes_before;
+    int unused_before;
+    int model_errors_before;
+    longint start;
+    int mismatched;
+
+    fills_before = fills_done;
+    bursts_before = u_model.writes;
+    reads_before = reads_requested;
+    writes_before = writes_requested;
+    unused_before = u_model.rows_closed_unused;
+    model_errors_before = u_model.errors;
+    start = cycle;
+    written.delete();
+    for (int t = 0; t < transactions && !stuck; t++) begin
+      pci_transaction();
+      if (refills && $urandom_range(7, 0) == 0 && !refill_queued()) begin
+        request_refill(19'($urandom_range(PCI_END_LINE - 1, PCI_FIRST_LINE)), 1'b1, 3'($urandom()));
+      end
+      wait_for(6, what);
+    end
+    if (!stuck) begin
+      wait_for(-1, what);
+    end
+    if (stuck) begin
+      return;
+    end
+
+    // let the last write burst's data reach the array
+    repeat (24) @(negedge clk);
+
+    // every line written holds the reference data
+    mismatched = 0;
+    foreach (written[index]) begin
+      logic [23:5] line;
+      line_words_t words;
+      line = 19'(index);
+      words = current(line);
+      for (int w = 0; w < 8; w++) begin
+        logic [31:0] stored;
+        stored[15:0] = u_model.read_cell(u_model.cell_address(line[11:10], line[23:12], {line[9:5], 3'(w), 1'b0}));
+        stored[31:16] = u_model.read_cell(u_model.cell_address(line[11:10], line[23:12], {line[9:5], 3'(w), 1'b1}));
+        if (stored !== words[w]) begin
+          mismatched++;
+        end
+      end
+    end
+    check(fills_done - fills_before == reads_requested - reads_before,
+          $sformatf("%s: %0d of %0d reads completed", what, fills_done - fills_before, reads_requested - reads_before));
+    check(u_model.writes - bursts_before == 2 * (writes_requested - writes_before),
+          $sformatf("%s: %0d write bursts for %0d lines", what, u_model.writes - bursts_before,
+                    writes_requested - writes_before));
+    check(mismatched == 0, $sformatf("%s: %0d words of the written lines differ in SDRAM", what, mismatched));
+    check(u_model.rows_closed_unused == unused_before,
+          $sformatf("%s: %0d rows precharged before a column command reached them", what,
+                    u_model.rows_closed_unused - unused_before));
+    check(u_model.errors == model_errors_before,
+          $sformatf("%s: %0d SDRAM timing errors", what, u_model.errors - model_errors_before));
+    $display("%s: %s: SD_TIMING %08h t_refi %0d, %0d reads and %0d writes in %0d cycles", tag, what, timing_value(timing),
+             timing.t_refi, reads_requested - reads_before, writes_requested - writes_before, cycle - start);
+  endtask
+
+  task automatic sweep_run();
+    $display("%s: PCI reads and writes between 0x44_0000 and 0x44_8000", tag);
+    pci_traffic(300, 1'b0, "PCI window");
+
+    // random SD_TIMING, every field over its range, and refreshes owed more often
+    for (int step = 0; step < SWEEP_STEPS && !stuck; step++) begin
+      wait_quiet();
+      timing = timing_from({4'd0, 28'(sweep_random())}, 32'($urandom_range(1033, 200)));
+      pci_traffic(30, 1'b1, $sformatf("sweep step %0d", step));
+    end
+
+    // clear a stuck queue with a reset, so that the other runs go on
+    if (stuck) begin
+      rst_n = 1'b0;
+      @(negedge clk);
+      pending.delete();
+      taken = 1'b0;
+      u_model.restart();
+    end
+  endtask
 
   always @(negedge clk) begin
-    if (rst_n && accepted > 0 && cycle - last_accept_cycle > 200000) begin
+    if (rst_n && !done && accepted > 0 && cycle - last_accept_cycle > 200000) begin
       $display("FAIL sdram_sched_tb: no progress");
       $finish;
     end

@@ -54,6 +54,7 @@ module sdram_unit_model
   longint pre_at [4];
   longint write_end [4];
   bit over_max [4];
+  bit row_used [4];
 
   // Earliest clock for each command, set with the timing registers in
   // force when the earlier command issued
@@ -77,6 +78,7 @@ module sdram_unit_model
   int writes = 0;
   int write_beats = 0;
   int masked_bytes = 0;
+  int rows_closed_unused = 0;
   longint max_open = 0;
   longint max_ref_gap = 0;
   longint max_debt = 0;
@@ -85,7 +87,9 @@ module sdram_unit_model
   longint refresh_timer = 0;
   longint debt = 0;
 
-  // Part timing in nanoseconds, kept apart from the register checks
+  // Part timing in nanoseconds, kept apart from the register checks. A
+  // bench that programs SD_TIMING below the part clears part_checks.
+  bit part_checks = 1'b1;
   int part_errors [string];
   real shortest_ns [string];
   realtime last_edge = 0;
@@ -106,6 +110,7 @@ module sdram_unit_model
       pre_at[b] = -100;
       write_end[b] = -100;
       over_max[b] = 1'b0;
+      row_used[b] = 1'b0;
     end
     sd_dq_in = 16'hdead;
   end
@@ -148,6 +153,9 @@ module sdram_unit_model
   task automatic part(input string name, input longint since, input real minimum_ns, input string command,
                       input string earlier);
     real elapsed;
+    if (!part_checks) begin
+      return;
+    end
     elapsed = real'(now - since) * CLOCK_NS;
     if (!shortest_ns.exists(name) || elapsed < shortest_ns[name]) begin
       shortest_ns[name] = elapsed;
@@ -288,6 +296,7 @@ module sdram_unit_model
         part("tRFC", last_ref, T_RFC_NS, "ACTIVATE", "REFRESH");
         bank_open[b] = 1'b1;
         over_max[b] = 1'b0;
+        row_used[b] = 1'b0;
         bank_row[b] = sd_a;
         act_at[b] = now;
         last_act = now;
@@ -307,6 +316,7 @@ module sdram_unit_model
         need(now >= rcd_at[b], "tRCD");
         part("tRCD", act_at[b], T_RCD_NS, "column command", $sformatf("bank %0d ACTIVATE", b));
         need(!sd_a[10], "auto precharge");
+        row_used[b] = 1'b1;
         need(now - last_read >= 8 && now - last_write >= 8, "burst interrupted");
         if (is_write) begin
           need(now - last_read >= 10, "write too close to a read burst");
@@ -363,6 +373,15 @@ module sdram_unit_model
               part("tWR", write_end[b], T_WR_NS, "PRECHARGE", $sformatf("the last write beat to bank %0d", b));
             end
             need(now - read_at[b] >= 7, "precharge cuts a read burst");
+
+            // count rows closed before any column command reached them
+            if (!row_used[b] && !held_by_reset[b]) begin
+              rows_closed_unused++;
+              if (rows_closed_unused <= 5) begin
+                $display("MODEL NOTE at SDRAM clock %0d: bank %0d row %03h precharged %0d clocks after its ACTIVATE, with no column command",
+                         now, b, bank_row[b], now - act_at[b]);
+              end
+            end
             bank_open[b] = 1'b0;
             held_by_reset[b] = 1'b0;
             rp_at[b] = now + at_least(timing.t_rp);
