@@ -130,6 +130,7 @@ module cpu_pipeline (
   logic halted;
   logic [63:0] cycle_count;
   logic [63:0] retired_count;
+  logic [63:0] retired_ahead;
 
   // front end
   logic d_present;
@@ -468,8 +469,8 @@ module cpu_pipeline (
     case (e_counter_sel)
       3'b100: counter_value = cycle_count[31:0];
       3'b110: counter_value = cycle_count[63:32];
-      3'b101: counter_value = retired_count[31:0];
-      3'b111: counter_value = retired_count[63:32];
+      3'b101: counter_value = retired_ahead[31:0];
+      3'b111: counter_value = retired_ahead[63:32];
       default: counter_value = '0;
     endcase
   end
@@ -642,16 +643,26 @@ module cpu_pipeline (
 
   assign cpu_halted = halted;
 
+  // Count for instret read in E, which must include the instructions still
+  // in M1, M2 and W. An instruction enters E only after a cycle without
+  // flush or E stall, so the instructions then in E, M1, M2 and W are
+  // exactly those ahead of it, and the sum is registered from that cycle.
+  logic [2:0] in_flight;
+
+  assign in_flight = {2'b00, e_valid} + {2'b00, m1_valid} + {2'b00, m2_valid} + {2'b00, w_valid};
+
   // counters
   always_ff @(posedge clk or negedge pipe_rst_n) begin
     if (!pipe_rst_n) begin
       cycle_count <= '0;
       retired_count <= '0;
+      retired_ahead <= '0;
     end else begin
       cycle_count <= cycle_count + 64'd1;
       if (w_valid) begin
         retired_count <= retired_count + 64'd1;
       end
+      retired_ahead <= retired_count + {61'd0, in_flight};
     end
   end
 

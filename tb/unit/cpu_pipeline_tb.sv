@@ -263,11 +263,15 @@ module cpu_pipeline_tb;
   localparam logic [31:0] IO_READ_ADDR = 32'h1000_0200;
   localparam logic [31:0] IO_READ_VALUE = 32'hcafe_babe;
 
+  // instret forced just below a carry into instreth, since no run counts that far
+  localparam logic [63:0] INSTRET_START = 64'h0000_0000_ffff_fffe;
+
   // ------------------------------------------------------------------
   // memory, 64 KB of SDRAM image
 
   logic [31:0] memory [16384];
   int pc_emit;
+  int instret_fence_pc;
   logic [31:0] expected [$];
 
   task automatic emit(input logic [31:0] instr);
@@ -279,6 +283,18 @@ module cpu_pipeline_tb;
   task automatic check_reg(input int rs, input logic [31:0] value);
     emit(sw(rs, 10, 0));
     expected.push_back(value);
+  endtask
+
+  // read instret before and after a sequence, and expect the instructions
+  // that it executes plus one
+  task automatic count_around(input logic [31:0] body [$], input int executed);
+    emit(csr_read(27, 32'hc02));
+    foreach (body[i]) begin
+      emit(body[i]);
+    end
+    emit(csr_read(28, 32'hc02));
+    emit(enc_r(7'h20, 27, 28, 3'b000, 6));
+    check_reg(6, executed + 1);
   endtask
 
   task automatic build_program();
@@ -483,6 +499,41 @@ module cpu_pipeline_tb;
     check_reg(5, 32'd1);
     emit(csr_read(5, 32'hc80));
     check_reg(5, 32'd0);
+
+    // instret from code not yet in the cache, with fetch bubbles anywhere
+    for (int k = 0; k <= 12; k++) begin
+      logic [31:0] body [$];
+      body.delete();
+      for (int i = 0; i < k; i++) begin
+        body.push_back(addi(5, 5, 1));
+      end
+      count_around(body, k);
+    end
+
+    // instret across a load-use stall, a load miss and a store miss, an
+    // uncached load, a taken branch and FENCE.I, each instruction once
+    emit(lui(29, 5));
+    count_around('{lw(5, 11, 0), addi(7, 5, 1)}, 2);
+    count_around('{lw(5, 29, 0)}, 1);
+    count_around('{sw(5, 29, 64)}, 1);
+    count_around('{lw(5, 10, 32'h200)}, 1);
+    count_around('{enc_b(16, 0, 0, 3'b000), NOP, NOP, NOP, addi(7, 0, 1)}, 2);
+    count_around('{FENCE_I, addi(7, 0, 2)}, 2);
+
+    // instreth across a carry: the bench starts instret at INSTRET_START
+    // while the last FENCE.I of a line leaves M2
+    while (pc_emit % 32 != 28) begin
+      emit(NOP);
+    end
+    instret_fence_pc = pc_emit;
+    emit(FENCE_I);
+    emit(addi(5, 0, 1));
+    emit(addi(5, 0, 2));
+    emit(addi(5, 0, 3));
+    emit(csr_read(12, 32'hc82));
+    emit(csr_read(13, 32'hc02));
+    check_reg(12, 32'(INSTRET_START + 3 >> 32));
+    check_reg(13, 32'(INSTRET_START + 4));
     emit(ECALL);
 
     // subroutine replaced by the program above
@@ -609,6 +660,20 @@ module cpu_pipeline_tb;
       end else begin
         io_delay <= io_delay - 1;
       end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // instret near a carry
+
+  // Hold the count at INSTRET_START from the cycle in which the marked
+  // FENCE.I is in M2 until the pipeline behind it is flushed, so that the
+  // instructions after it count from there.
+  always @(negedge clk) begin
+    if (u_cpu.m2_valid && !u_cpu.flush_q && u_cpu.m2_fence && {u_cpu.m2_pc, 2'b00} == 32'(instret_fence_pc)) begin
+      force u_cpu.retired_count = INSTRET_START;
+      repeat (2) @(negedge clk);
+      release u_cpu.retired_count;
     end
   end
 
