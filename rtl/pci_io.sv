@@ -149,7 +149,9 @@ module pci_io (
     end
   end
 
-  assign parity_error = (bus_parity_q != bus_par);
+  // Check no parity while the reset pin is low. Every agent floats PAR at
+  // its fall, and the PCI logic is reset only after the reset handshake.
+  assign parity_error = pad_rst_n && (bus_parity_q != bus_par);
 
   // Find address phases, which follow an idle clock
   assign bus_address = !bus_frame_n && bus_idle_q;
@@ -158,7 +160,7 @@ module pci_io (
   // that, so the PAR pad goes straight into the PERR# register through
   // one gate. It is the only functional pad input that meets logic before
   // a register, and it keeps the setup budget of the input registers.
-  assign perr_now = data_check && (^{bus_ad, bus_cbe_n} != pci_par_in);
+  assign perr_now = data_check && pad_rst_n && (^{bus_ad, bus_cbe_n} != pci_par_in);
   assign data_parity_error = !perr_n_q;
 
   // Load the address and data register only when a unit changes it

@@ -48,6 +48,7 @@ module pci_io_tb
   logic [7:0] tester_ad = 8'h00;
   logic tester_drives = 1'b0;
   logic [4:0] master_drives;
+  logic [2:0] target_drives;
 
   int checks = 0;
   int failures = 0;
@@ -129,6 +130,57 @@ module pci_io_tb
     .gnt_n(gnt_n[0]),
     .drives(master_drives)
   );
+
+  pci_unit_target u_target (
+    .clk(clk),
+    .ad(ad),
+    .cbe_n(cbe_n),
+    .par(par),
+    .frame_n(frame_n),
+    .irdy_n(irdy_n),
+    .trdy_n(trdy_n),
+    .devsel_n(devsel_n),
+    .stop_n(stop_n),
+    .perr_n(perr_n),
+    .drives(target_drives)
+  );
+
+  // Count parity events while the PCI logic runs
+  int parity_events = 0;
+
+  always @(posedge clk) begin
+    if (logic_rst_n && evt_parity) begin
+      parity_events++;
+    end
+  end
+
+  // Pull the reset pin low 22 ns after the next edge that completes a last
+  // data phase, or that samples an address phase. Only the pad reset
+  // follows the pin at once, and the reset handshake resets the PCI logic
+  // later.
+  task automatic pin_after_edge(bit address);
+    bit frame_before;
+    frame_before = 1'b1;
+    forever begin
+      @(u_master.sampled);
+      if (address ? u_master.s_frame === 1'b0 && frame_before
+                  : u_master.s_frame === 1'b1 && u_master.s_irdy === 1'b0 && u_master.s_trdy === 1'b0) begin
+        break;
+      end
+      frame_before = u_master.s_frame === 1'b1;
+    end
+    #22 pad_rst_n = 1'b0;
+  endtask
+
+  // End the pin's reset as the handshake does: the logic reset, then the pads
+  task automatic end_pin_reset();
+    repeat (4) @(posedge clk);
+    @(negedge clk) logic_rst_n = 1'b0;
+    @(negedge clk);
+    logic_rst_n = 1'b1;
+    pad_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
 
   task automatic check(bit condition, string message);
     checks++;
@@ -246,6 +298,68 @@ module pci_io_tb
     tester_req_on = 1'b0;
     repeat (6) @(posedge clk);
     check(dut_ad_oe == 32'hffff_ffff, "functional again and parked");
+
+    // PAR is floated at the reset pin's fall, so a check of the PAR that
+    // follows the fall must not set PARITY_ERROR. Each case drives a wrong
+    // PAR where a floated line would be seen.
+    $display("pci_io_tb: no parity check after the reset pin falls");
+
+    // Read data of the bridge's master
+    u_target.space[{3'b011, 1'b0, 30'h2000_0040, 2'b00}] = 32'h0000_0000;
+    u_target.bad_read_parity = 1;
+    u_target.perr_checks = 0;
+    parity_events = 0;
+    u_core.request(PM_MEM_READ, 32'h8000_0100, 4'hf, 32'h0);
+    pin_after_edge(1'b0);
+    repeat (4) @(posedge clk);
+    check(parity_events == 0, $sformatf("read data of the bridge's master: %0d parity events", parity_events));
+    end_pin_reset();
+    u_target.bad_read_parity = 0;
+    u_target.perr_checks = 1;
+    u_core.pm_fifo.delete();
+
+    // Write data into the target
+    parity_events = 0;
+    u_master.bad_data_phase = 3;
+    fork
+      begin
+        bit [31:0] words[$];
+        for (int i = 0; i < 4; i++) begin
+          words.push_back(32'h0f0f_0000 + 32'(i));
+        end
+        u_master.attempt(32'h0000_0200, 4'b0111, 4, words, 4'h0, transferred, got);
+      end
+      pin_after_edge(1'b0);
+    join
+    u_master.bad_data_phase = -1;
+    // Drop the master model's PERR# expectation, which the reset voids
+    u_master.expected_perr.delete();
+    repeat (4) @(posedge clk);
+    check(parity_events == 0 && u_master.perr_seen == 0,
+          $sformatf("write data into the target: %0d parity events, PERR# %0d times", parity_events, u_master.perr_seen));
+    end_pin_reset();
+
+    // Address phase
+    parity_events = 0;
+    u_master.bad_address_parity = 1;
+    fork
+      u_master.attempt(32'h0000_0300, 4'b0111, 1, '{32'h2468_ace0}, 4'h0, transferred, got);
+      pin_after_edge(1'b1);
+    join
+    u_master.bad_address_parity = 0;
+    repeat (4) @(posedge clk);
+    check(parity_events == 0, $sformatf("address phase: %0d parity events", parity_events));
+    end_pin_reset();
+
+    // With the pin high the same bad PAR is reported
+    u_master.bad_data_phase = 0;
+    u_master.write(32'h0000_0200, '{32'h0f0f_0000}, 4'b0111, 4'h0, 1);
+    u_master.bad_data_phase = -1;
+    repeat (4) @(posedge clk);
+    check(parity_events == 1 && u_master.perr_seen == 1,
+          $sformatf("bad write data with the pin high: %0d parity events, PERR# %0d times", parity_events,
+                    u_master.perr_seen));
+    repeat (8) @(posedge clk);
 
     // A posted write in the first clocks after the reset
     $display("pci_io_tb: access after reset");
