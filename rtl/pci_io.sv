@@ -109,7 +109,7 @@ module pci_io (
   logic ad_parity;
   logic cbe_parity;
   logic bus_parity_q;
-  logic bus_idle_q;
+  logic bus_frame_n_q;
   logic bus_par;
   logic perr_now;
 
@@ -142,10 +142,10 @@ module pci_io (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_parity_q <= 1'b0;
-      bus_idle_q <= 1'b1;
+      bus_frame_n_q <= 1'b1;
     end else begin
       bus_parity_q <= ^{bus_ad, bus_cbe_n};
-      bus_idle_q <= bus_frame_n && bus_irdy_n;
+      bus_frame_n_q <= bus_frame_n;
     end
   end
 
@@ -153,8 +153,10 @@ module pci_io (
   // its fall, and the PCI logic is reset only after the reset handshake.
   assign parity_error = pad_rst_n && (bus_parity_q != bus_par);
 
-  // Find address phases, which follow an idle clock
-  assign bus_address = !bus_frame_n && bus_idle_q;
+  // Find address phases, where FRAME# is asserted after a clock without
+  // it. IRDY# may still be asserted in that clock, because a master may
+  // follow the last data phase of a write with a fast back-to-back address.
+  assign bus_address = !bus_frame_n && bus_frame_n_q;
 
   // PAR arrives one clock after its data and PERR# is due one clock after
   // that, so the PAR pad goes straight into the PERR# register through

@@ -319,6 +319,57 @@ module pci_target_tb
       check(u_core.memory[22'(32'h800 + i)] == data[i], $sformatf("burst word %0d", i));
     end
 
+    // Fast back-to-back: the same master follows the last data phase of a
+    // write with a new address phase and no idle clock. Each transaction
+    // is claimed with slow DEVSEL#.
+    $display("pci_target_tb: fast back-to-back transactions");
+    begin
+      bit [31:0] second[$];
+      longint first_end;
+      int first_result;
+      int first_transferred;
+      data.delete();
+      for (int i = 0; i < 8; i++) begin
+        data.push_back(32'hfb00_0000 + 32'(i));
+        second.push_back(32'hfb10_0000 + 32'(i));
+      end
+      u_master.back_to_back = 1;
+      u_master.attempt(32'h00b0_1c04, 4'b0111, 8, data, 4'h0, transferred, got);
+      first_end = u_master.done_edges[$];
+      first_result = u_master.last_result;
+      first_transferred = transferred;
+      u_master.back_to_back = 0;
+      u_master.devsel_clocks = 0;
+      u_master.attempt(32'h00b0_1c24, 4'b0111, 8, second, 4'h0, transferred, got);
+      check(first_result == DONE && first_transferred == 8, $sformatf("first write: %0d phases", first_transferred));
+      check(u_master.address_edge == first_end + 1,
+            $sformatf("second address %0d clocks after the last data phase", u_master.address_edge - first_end));
+      check(u_master.last_result == DONE && transferred == 8,
+            $sformatf("write after no idle clock ended in %0d after %0d phases", u_master.last_result, transferred));
+      check(u_master.devsel_clocks == 3, $sformatf("its DEVSEL# after %0d clocks, slow is 3", u_master.devsel_clocks));
+      settle();
+      for (int i = 0; i < 8; i++) begin
+        check(u_core.memory[22'(32'h2c_0701 + i)] == data[i], $sformatf("first write word %0d", i));
+        check(u_core.memory[22'(32'h2c_0709 + i)] == second[i], $sformatf("second write word %0d", i));
+      end
+
+      // a read after a write, retried as a new delayed read
+      mark = u_core.received.size();
+      u_master.back_to_back = 1;
+      u_master.attempt(32'h00b0_1c44, 4'b0111, 2, data, 4'h0, transferred, got);
+      first_end = u_master.done_edges[$];
+      u_master.back_to_back = 0;
+      u_master.devsel_clocks = 0;
+      u_master.attempt(32'h00b0_1c04, 4'b0110, 4, none, 4'h0, transferred, got);
+      check(u_master.address_edge == first_end + 1 && u_master.last_result == RETRY && u_master.devsel_clocks == 3,
+            $sformatf("read after no idle clock ended in %0d, DEVSEL# after %0d clocks", u_master.last_result,
+                      u_master.devsel_clocks));
+      u_master.read(32'h00b0_1c04, 4'b0110, 4, got, 100);
+      check(count_kind(IN_MEM_READ, mark) == 1 && got.size() == 4 && got[0] == data[0] && got[3] == data[3],
+            $sformatf("the read completes after its retry: %0d words", got.size()));
+      settle();
+    end
+
     // Register write: one phase, then disconnect
     $display("pci_target_tb: register writes");
     mark = u_core.received.size();

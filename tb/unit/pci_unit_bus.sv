@@ -549,6 +549,10 @@ module pci_unit_master #(
   int irdy_wait[int];
   int first_irdy_delay = 0;
   bit vary_enables = 0;
+  // after a write, keep REQ# and the bus and start the next attempt in the
+  // clock after the last data phase (fast back-to-back)
+  bit back_to_back = 0;
+  bit bus_held = 0;
 
   // results
   int errors = 0;
@@ -559,6 +563,7 @@ module pci_unit_master #(
   int last_result;
   longint done_edges[$];
   longint stop_edge;
+  longint address_edge;
   int target_waits = 0;
 
   // samples at each edge
@@ -674,8 +679,11 @@ module pci_unit_master #(
     target_waits = 0;
     last_result = DONE;
 
-    // arbitration: grant sampled with the bus idle
-    if (use_grant) begin
+    // arbitration: grant sampled with the bus idle, unless the last write
+    // kept the bus
+    if (bus_held) begin
+      bus_held = 0;
+    end else if (use_grant) begin
       drive_point();
       req_n = 0;
       do begin
@@ -689,7 +697,7 @@ module pci_unit_master #(
 
     // address phase
     drive_point();
-    req_n = 1;
+    req_n = !back_to_back;
     frame_oe = 1;
     frame_out = 0;
     ad_oe = 1;
@@ -697,6 +705,7 @@ module pci_unit_master #(
     cbe_oe = 1;
     cbe_out = command;
     next_edge();
+    address_edge = edge_number;
 
     // first data phase
     drive_point();
@@ -827,9 +836,12 @@ module pci_unit_master #(
       end
       if (end_here) begin
         irdy_out = 1;
-        cbe_oe = 0;
-        ad_oe = 0;
         last_result = stop_seen ? (transferred == 0 ? RETRY : DISCONNECT) : DONE;
+        bus_held = back_to_back && write;
+        if (!bus_held) begin
+          cbe_oe = 0;
+          ad_oe = 0;
+        end
         break;
       end
       if (done_here) begin
@@ -854,11 +866,13 @@ module pci_unit_master #(
     end
 
     // sustained tri-state lines driven high for one clock
-    next_edge();
-    drive_point();
-    par_oe = 0;
-    frame_oe = 0;
-    irdy_oe = 0;
+    if (!bus_held) begin
+      next_edge();
+      drive_point();
+      par_oe = 0;
+      frame_oe = 0;
+      irdy_oe = 0;
+    end
     if (last_result == RETRY) begin
       retries++;
     end
