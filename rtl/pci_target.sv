@@ -107,6 +107,13 @@ module pci_target
   logic popped_q;
   logic last_popped_q;
   logic read_end;
+  logic cut_q;
+  logic cut_first_q;
+  logic [23:5] cut_line_q;
+  logic cut_clk;
+  logic cut_take;
+  logic cut_end;
+  logic cut_void;
 
   // next read words, held beside the AD register
   logic [1:0] hold_count_q;
@@ -204,10 +211,11 @@ module pci_target
               && delayed_command_q == command_q;
 
   // The held word goes on AD next. It is the last of the transaction when
-  // it ends the stream, the window or a burst in another order.
+  // it ends the stream, the window, a burst in another order or the words
+  // before a cut.
   assign word_ready = hold_count_q != 2'd0 && !core_down;
   assign word_final = hold_last_q[hold_head_q] || !reg_q && addr_q == WINDOW_END
-                   || order_q != 2'b00;
+                   || order_q != 2'b00 || cut_end;
 
   always_comb begin
     state_next = state_q;
@@ -406,6 +414,33 @@ module pci_target
     end
   end
 
+  // Cut the delayed read at the lowest line from its start on that a
+  // posted write reaches while the read waits for its repeat. The words
+  // fetched so far may be older than the write, wherever they wait, so the
+  // burst ends on the word before that line. A write to the start line
+  // ends the delayed read at once, and its repeat is taken as a new read.
+  assign cut_take = write_xfer && !reg_q && bus_cbe_n != 4'hf
+                 && delayed_valid_q && !delayed_reg_q
+                 && addr_q[23:5] >= delayed_addr_q[23:5]
+                 && (!cut_q || addr_q[23:5] < cut_line_q);
+  assign cut_end = cut_q && addr_q + 22'd1 == {cut_line_q, 3'd0};
+  assign cut_void = delayed_valid_q && cut_first_q;
+
+  clock_gate u_cut_gate (
+    .clk(clk),
+    .enable(cut_take),
+    .test_enable(test_mode),
+    .gclk(cut_clk)
+  );
+
+  always_ff @(posedge cut_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_line_q <= '0;
+    end else begin
+      cut_line_q <= addr_q[23:5];
+    end
+  end
+
   // Discard a delayed read that its master does not repeat in time
   assign attempt = state_q == T_DECODE && hit_q && !write_q && match;
   assign discard_enable = request_push || attempt
@@ -432,7 +467,7 @@ module pci_target
   // Keep the next two stream words beside the AD register. The read FIFO
   // is popped whenever a place is free, so that its pointers see registers
   // only and the pads reach no further than the choice of the head word.
-  assign read_end = state_q == T_FLOAT && popped_q || expire;
+  assign read_end = state_q == T_FLOAT && popped_q || expire || cut_void;
   assign fill_enable = delayed_valid_q && !draining_q && !read_end && !core_down;
   assign hold_fill = fill_enable && rd_valid && hold_count_q != 2'd2;
   assign hold_tail = hold_head_q ^ hold_count_q[0];
@@ -508,6 +543,8 @@ module pci_target
       release_q <= 1'b0;
       popped_q <= 1'b0;
       last_popped_q <= 1'b0;
+      cut_q <= 1'b0;
+      cut_first_q <= 1'b0;
     end else begin
       state_q <= state_next;
       open_q <= open_next && state_q != T_FLOAT;
@@ -531,6 +568,16 @@ module pci_target
       end
       if (hold_fill && rd_msg.last) begin
         last_popped_q <= 1'b1;
+      end
+
+      // lowest line cut by a posted write
+      if (request_push) begin
+        cut_q <= 1'b0;
+        cut_first_q <= 1'b0;
+      end
+      if (cut_take) begin
+        cut_q <= 1'b1;
+        cut_first_q <= addr_q[23:5] == delayed_addr_q[23:5];
       end
 
       // delayed read bookkeeping

@@ -533,6 +533,58 @@ module pci_target_tb
     settle();
     check(count_kind(IN_READ_RELEASE, mark) == 0, "no release once the last word was taken");
 
+    // A posted write taken while a delayed read waits for its repeat ends
+    // the read's data before the written line. The core model has fetched
+    // ten words into the read FIFO and the holding registers before the
+    // write, and they hold the old data.
+    $display("pci_target_tb: posted write into a fetched line");
+    u_core.read_delay = 4;
+    for (int n = 0; n < 3; n++) begin
+      bit [31:0] start;
+      bit [31:0] written;
+      bit [31:0] words[$];
+      int releases;
+      start = 32'h0000_5000 + 32'(n * 32'h100);
+      written = n == 0 ? start : n == 1 ? start + 32'h20 : start - 32'h20;
+      mark = u_core.received.size();
+      u_master.attempt(start, 4'b1100, 16, none, 4'h0, transferred, got);
+      check(u_master.last_result == RETRY, "first attempt retried");
+      u_master.idle(30);
+      words.delete();
+      for (int i = 0; i < 6; i++) begin
+        words.push_back(32'h7e70_0000 + 32'(n * 16 + i));
+      end
+      u_master.write(written, words, 4'b0111, 4'h0, 10);
+      u_master.idle(4);
+      u_master.read(start, 4'b1100, 16, got, 100);
+      expect_words.delete();
+      for (int i = 0; i < got.size(); i++) begin
+        expect_words.push_back(u_core.read_word(22'(start / 4 + i)));
+      end
+      check(got == expect_words, $sformatf("burst after a write at %08h returns the memory's words", written));
+      case (n)
+        0: check(count_kind(IN_MEM_READ, mark) == 2 && got.size() == 16,
+                 $sformatf("write to the start line: %0d requests, %0d words", count_kind(IN_MEM_READ, mark),
+                           got.size()));
+        1: check(u_master.last_result == DISCONNECT && got.size() == 8,
+                 $sformatf("write to the second line: burst of %0d words ended in %0d", got.size(),
+                           u_master.last_result));
+        default: check(u_master.last_result == DONE && got.size() == 16,
+                       $sformatf("write below the read: burst of %0d words ended in %0d", got.size(),
+                                 u_master.last_result));
+      endcase
+      if (n == 1) begin
+        u_master.read(written, 4'b1100, 8, got, 100);
+        check(got.size() == 8 && got[0] == words[0] && got[5] == words[5] && got[6] == u_core.read_word(22'(written / 4 + 6)),
+              $sformatf("read of the written line: %0d words", got.size()));
+      end
+      settle();
+      releases = count_kind(IN_READ_RELEASE, mark);
+      check(releases == count_kind(IN_MEM_READ, mark), $sformatf("%0d releases for %0d reads", releases,
+                                                               count_kind(IN_MEM_READ, mark)));
+      check(!u_core.stream_active && u_core.read_fifo.size() == 0, "streams drained");
+    end
+
     // One delayed read at a time
     $display("pci_target_tb: second read while one is held");
     mark = u_core.received.size();
