@@ -726,7 +726,7 @@ module zillah_core
 
   // Parity checks and events of both units
   assign pci_data_check = pci_target_check || pci_master_check;
-  assign pci_target_perr = pci_master_perr_window && !pci_perr_n_in;
+  assign pci_target_perr = pci_master_perr_window && pci_pad_rst_n && !pci_perr_n_in;
   assign pci_evt_parity = pci_target_parity || pci_data_parity_error || pci_target_perr;
 
   pci_io u_pci_io (

@@ -145,7 +145,7 @@ module pci_unit_bus
 
   assign in_push = master_push || target_push;
   assign in_msg = master_push ? master_msg : target_msg;
-  assign target_perr = perr_window && !perr_n;
+  assign target_perr = perr_window && pad_rst_n && !perr_n;
   assign evt_parity = target_parity || data_parity_error || target_perr;
 
   pci_io u_pci_io (
