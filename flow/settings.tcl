@@ -106,10 +106,12 @@ set hold_margin 0.1
 # above zero, a margin set when sign-off's extraction read up to 0.45 ns
 # less slack than the flow's (runs/pnr/eco.rst); the flow now reads within
 # 0.1 ns of it (runs/pnr/correlation.rst). The repair left the SRAM reads
-# near zero at 6.667 ns, so the weak buffers of every path under the sizing
-# margin are then sized up one by one.
+# near zero at 6.667 ns, so the weak cells of every path under the sizing
+# margin are then sized up one by one, in up to three rounds of routing and
+# extraction.
 set eco_setup_margin 0.5
 set eco_sizing_margin 0.1
+set eco_rounds 3
 set eco_repair_options {}
 set eco_hold_options {}
 set eco_opt_config {}
