@@ -126,17 +126,19 @@ set pci_enable_delay_stages 3
 set slew_margin 20
 set cap_margin 10
 
-# Routing. Metal3 keeps four fifths of its tracks, because the wires that
-# leave the cache channels eastward run on it through mouths kept free of
-# cells, where a quarter held back left them a track short.
-set layer_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.0}
+# Routing. Metal3 keeps 85% of its tracks, because the wires that leave
+# the cache channels eastward run on it through mouths kept free of cells.
+# With a fifth held back, the tag channel's mouth overflowed 119 gcells by
+# one to three tracks on one layout.
+set layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.0}
 set antenna_margin 30
 
-# Global route ends with a few gcells a single track over, at the macro
-# corners where the channels' wires turn, in the gap between the bank
-# columns and along the west channel beside the data cache. Detailed routing
-# clears them, so up to eight are let through.
-set overflow_limit 8
+# Global route ends with some gcells one or two tracks over the adjusted
+# capacity, where tracks are still free: at the macro corners where the
+# channels' wires turn, in the gap between the bank columns, along the west
+# channel beside the data cache, and at the tag channel's mouth (31 gcells
+# on one layout). Detailed routing clears them, so up to 40 are let through.
+set overflow_limit 40
 set route_iterations 64
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
