@@ -43,6 +43,12 @@ if {![info exists ::pnr_cts_options]} {
 }
 set fall_sinks [concat [get_pins -hierarchical {u_core.u_sdram_io.fall_beat*/CLK}] [get_pins {scan_lockup_*/GATE_N}]]
 set_clock_latency -0.45 $fall_sinks
+
+# Ask for the SRAMs' clocks early too. Their reads are the chip's worst
+# paths at 150 MHz, while the paths into them keep 0.47 ns or more.
+set sram_clock_pins [get_pins -hierarchical {*.u_macro/A_CLK *.u_macro/A_BIST_CLK}]
+puts "SRAM clock pins asked [format %.2f $sram_clock_lead] ns early: [llength $sram_clock_pins]"
+set_clock_latency -$sram_clock_lead $sram_clock_pins
 clock_tree_synthesis {*}$::pnr_cts_options -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew -apply_ndr root_only

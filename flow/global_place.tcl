@@ -113,6 +113,76 @@ foreach reach [list 1 $pad_register_depth] {
 }
 puts "pad registers held in the pad bands: [llength $held]"
 
+# Put each SRAM's output registers in front of their data pins, in two rows
+# just outside the halo, and hold them there while the rest is placed. The
+# SRAM's clock-to-output takes most of the cycle, and left to the placer a
+# register went up to 500 um from its pin, toward the logic that it feeds.
+proc sram_output_register {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 5 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[is_register $inst]} {
+        return $inst
+      }
+      if {$next eq "NULL"} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            set next [$out getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+set sram_held 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  set box [$macro getBBox]
+  set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set slot 0
+  foreach iterm [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} [$macro getITerms]] {
+    if {![regexp {^A_DOUT\[\d+\]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set inst [sram_output_register $iterm]
+    set wrapper [string range [$macro getName] 0 end-[string length .u_macro]]
+    if {$inst eq "NULL" || [string first "$wrapper.dout" [$inst getName]] != 0 || [lsearch -exact $held $inst] >= 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set width [[$inst getMaster] getWidth]
+    set depth [expr {round($macro_halo * $dbu) + ($slot % 2) * $row_height}]
+    if {$pin_y < $middle_y} {
+      set y [expr {[$box yMin] - $depth - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $depth}]
+    }
+    set x [expr {$pin_x - $width / 2}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    if {$pin_y < $middle_y} {
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    } else {
+      set y [expr {[$core yMin] + int(ceil(double($y - [$core yMin]) / $row_height)) * $row_height}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr slot
+    incr sram_held
+  }
+}
+puts "SRAM output registers held at their pins: $sram_held"
+
 # Spread the logic to the target density and leave the rest of the ring-sized core for decap.
 # Timing weights go to the placer's default tenth of the endpoints. A third
 # of them served while the board driver held the pad inputs far behind, but
