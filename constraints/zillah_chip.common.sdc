@@ -178,9 +178,12 @@ if {$mode eq "flow"} {
   # cycles. The shift and capture mode files time these pins at their own
   # periods or hold them constant, so this relation serves only the layout's
   # repair, which otherwise spent itself on 5,700 scan enable pins behind
-  # test_mode's slow board edge. Hold stays at the launch edge.
+  # test_mode's slow board edge. Hold stays at the launch edge. The BIST
+  # start pin keeps one period, because capture mode times it so at its
+  # synchronizer, and with six periods here the hold repair of the PCI
+  # request register beside it put 1.9 ns of delay on the pad's shared net.
   set test_pin_cycles [expr {round(40.0 / $core_period)}]
-  set test_pins [concat [get_ports test_mode] $core_test_inputs]
+  set test_pins [concat [get_ports test_mode] [get_ports {pci_req_n[0] pci_ad[0] pci_ad[1] pci_ad[2] pci_ad[3] pci_ad[4] pci_ad[5]}]]
   set_multicycle_path -setup $test_pin_cycles -from [get_clocks core_clk] -through $test_pins -to [get_clocks core_clk]
   set_multicycle_path -hold [expr {$test_pin_cycles - 1}] -from [get_clocks core_clk] -through $test_pins -to [get_clocks core_clk]
 

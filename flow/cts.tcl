@@ -34,21 +34,16 @@ foreach {name net} [list core_clk $core_net pci_clk $pci_net] {
   puts "$name: [llength $tree_nets] clock nets, [llength $sinks] sinks below [$net getName]"
 }
 # Ask for the clock of the falling-edge sinks (the capture registers and
-# the scan lockup latch behind them) 0.45 ns early. Their edge passes the
-# core_clk pad about 0.6 ns later than the rising one, and skew is judged
-# over both edges, each against its own ideal time. The tree builder of
-# the make include builds pin latencies as skew when its options ask for it.
+# the scan lockup latch behind them) early, by fall_sink_lead. Their edge
+# passes the core_clk pad about 0.6 ns later than the rising one, and skew
+# is judged over both edges, each against its own ideal time. The tree
+# builder of the make include builds pin latencies as skew when its
+# options ask for it.
 if {![info exists ::pnr_cts_options]} {
   set ::pnr_cts_options {}
 }
 set fall_sinks [concat [get_pins -hierarchical {u_core.u_sdram_io.fall_beat*/CLK}] [get_pins {scan_lockup_*/GATE_N}]]
-set_clock_latency -0.45 $fall_sinks
-
-# Ask for the SRAMs' clocks early too. Their reads are the chip's worst
-# paths at 150 MHz, while the paths into them keep 0.47 ns or more.
-set sram_clock_pins [get_pins -hierarchical {*.u_macro/A_CLK *.u_macro/A_BIST_CLK}]
-puts "SRAM clock pins asked [format %.2f $sram_clock_lead] ns early: [llength $sram_clock_pins]"
-set_clock_latency -$sram_clock_lead $sram_clock_pins
+set_clock_latency -$fall_sink_lead $fall_sinks
 clock_tree_synthesis {*}$::pnr_cts_options -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew -apply_ndr root_only

@@ -95,7 +95,7 @@ set clock_cluster_size 8
 set clock_fanout_limit 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.3
-set sram_clock_lead 0.15
+set fall_sink_lead 0.45
 set clock_trunk_levels 4
 
 # Timing repair. Hold into the SRAMs needs 0.1 ns of margin; less left
