@@ -54,7 +54,6 @@ module clock_reset (
   logic pci_ack_q;
   logic pci_reset_q;
   logic pci_clear_q;
-  logic pci_pin_owed;
   logic pad_stage;
   logic pad_pin_n;
   logic pad_clear_n;
@@ -114,10 +113,10 @@ module clock_reset (
     .selected(pci_both_rst_n)
   );
 
-  // Catch a reset pulse shorter than a clock, which a sampler alone can
-  // miss. Each catch falls with its pin and rises at the first edge of its
-  // domain after it, and the domain samples it in place of the pin. Each
-  // feeds its sampler alone, as the first stage of a reset synchronizer.
+  // Catch an rst_n pulse shorter than a clock, which a sampler alone can
+  // miss. The catch falls with the pin and rises at the first core edge
+  // after it, and the core samples it in place of the pin. It feeds its
+  // sampler alone, as the first stage of a reset synchronizer.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_catch_n <= 1'b0;
@@ -126,16 +125,9 @@ module clock_reset (
     end
   end
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
-    if (!pci_rst_n) begin
-      pci_catch_n <= 1'b0;
-    end else begin
-      pci_catch_n <= 1'b1;
-    end
-  end
-
-  // Sample both pins in both domains. The synchronizers have no reset of
-  // their own because they are what brings the domains out of reset.
+  // Sample both pins in both domains, pci_rst_n in its own domain through
+  // the pad side's request. The synchronizers have no reset of their own
+  // because they are what brings the domains out of reset.
   sync_2ff #(.WIDTH(3)) u_core_sync (
     .clk(core_clk),
     .rst_n(1'b1),
@@ -232,7 +224,7 @@ module clock_reset (
     end else begin
       case (pci_phase)
         RUN: begin
-          if ((!pci_pin || pci_pin_owed) && !pci_sees_core_ack) begin
+          if (!pci_pin && !pci_sees_core_ack) begin
             pci_phase <= STOP;
           end
         end
@@ -241,8 +233,14 @@ module clock_reset (
             pci_phase <= RESET;
           end
         end
+
+        // Leave only once the pad side has noted this reset, so that it
+        // cannot miss it, and once the request has cleared the synchronizer,
+        // so that RUN does not take the same pin fall again. A pin fall at
+        // the exit edge is safe either way, because the pad chain releases
+        // after the reset has ended, and the request then stays for RUN.
         RESET: begin
-          if (pci_pin) begin
+          if (pci_pin && pad_reset_seen) begin
             pci_phase <= RELEASE;
           end
         end
@@ -250,17 +248,6 @@ module clock_reset (
           pci_phase <= RUN;
         end
       endcase
-    end
-  end
-
-  // Hold a pin fall that comes while the core still acknowledges the last
-  // stop. A short pulse shows on pci_pin for one clock only, and the pads
-  // stay off until the reset that it asks for has been done.
-  always_ff @(posedge pci_clk or negedge pci_both_rst_n) begin
-    if (!pci_both_rst_n) begin
-      pci_pin_owed <= 1'b0;
-    end else begin
-      pci_pin_owed <= (pci_phase == RUN) && (pci_pin_owed || !pci_pin);
     end
   end
 
@@ -302,7 +289,7 @@ module clock_reset (
     end
   end
 
-  // Clear the next two from the pin in test modes, where pad_pin_n shifts scan data
+  // Clear the pad side from the pin in test modes, where pad_pin_n shifts scan data
   test_mux u_pad_clear_mux (
     .functional(pad_pin_n),
     .test(pci_rst_n),
@@ -321,6 +308,18 @@ module clock_reset (
     end else begin
       pad_reset_seen <= pad_reset_seen || pci_reset_q;
       pad_rst_q <= pad_reset_seen && !pci_reset_q;
+    end
+  end
+
+  // Ask the phase machine for a reset whenever the pad side is cleared, and
+  // hold the request until the pad side has noted one. The phase machine
+  // then acts on the same pin falls as the pads, however short, and the
+  // sampler cannot lose one.
+  always_ff @(posedge pci_clk or negedge pad_clear_n) begin
+    if (!pad_clear_n) begin
+      pci_catch_n <= 1'b0;
+    end else begin
+      pci_catch_n <= pad_reset_seen;
     end
   end
 

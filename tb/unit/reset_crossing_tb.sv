@@ -234,6 +234,150 @@ module reset_crossing_tb;
           $sformatf("pads released %0d PCI clocks after pci_rst_n rose, with the PCI logic %s", pad_clocks, logic_state));
   end
 
+  // Start a PCI logic reset only while the pads are off, and only for a
+  // fall of pci_rst_n since the last reset started
+  int falls_since_reset = 1;
+
+  always @(negedge pci_rst_n) begin
+    falls_since_reset++;
+  end
+
+  always @(negedge pci_logic_rst_n) begin
+    check(falls_since_reset > 0, "PCI logic reset again with no fall of pci_rst_n since the last reset");
+    falls_since_reset = 0;
+    #0.05;
+    check(pci_pad_rst_n === 1'b0, $sformatf("PCI logic reset while the pads drive, %0d PCI clocks after pci_rst_n rose", pad_clocks));
+  end
+
+  // Synchronizer stages of the PCI catch path and of the pad chain, which
+  // the late cases make resolve one PCI clock late
+  localparam int STAGES = 5;
+  localparam int SAMPLER = 1;
+  string stage_names [STAGES] = '{"pci_catch_n", "catch sampler", "pci_pin", "pad_stage", "pad_pin_n"};
+  int stage_holds [STAGES] = '{0, 0, 0, 0, 0};
+
+  function automatic string late_text(input bit [STAGES-1:0] late, input bit loses);
+    string text;
+    text = "";
+    for (int stage = 0; stage < STAGES; stage++) begin
+      if (late[stage] && !(loses && stage == SAMPLER)) begin
+        text = {text, text == "" ? "" : ", ", stage_names[stage]};
+      end
+    end
+    text = text == "" ? "" : {text, " late"};
+    if (loses) begin
+      text = {"catch sampler losing the fall", text == "" ? "" : ", ", text};
+    end
+    return text == "" ? "no stage late" : text;
+  endfunction
+
+  function automatic logic stage_value(input int stage);
+    case (stage)
+      0: return u_clock_reset.pci_catch_n;
+      1: return u_clock_reset.u_pci_sync.stage1[2];
+      2: return u_clock_reset.u_pci_sync.q[2];
+      3: return u_clock_reset.pad_stage;
+      default: return u_clock_reset.pad_pin_n;
+    endcase
+  endfunction
+
+  task automatic hold_stage(input int stage, input logic value);
+    case (stage)
+      0: if (value) force u_clock_reset.pci_catch_n = 1'b1; else force u_clock_reset.pci_catch_n = 1'b0;
+      1: if (value) force u_clock_reset.u_pci_sync.stage1[2] = 1'b1; else force u_clock_reset.u_pci_sync.stage1[2] = 1'b0;
+      2: if (value) force u_clock_reset.u_pci_sync.q[2] = 1'b1; else force u_clock_reset.u_pci_sync.q[2] = 1'b0;
+      3: if (value) force u_clock_reset.pad_stage = 1'b1; else force u_clock_reset.pad_stage = 1'b0;
+      default: if (value) force u_clock_reset.pad_pin_n = 1'b1; else force u_clock_reset.pad_pin_n = 1'b0;
+    endcase
+  endtask
+
+  task automatic free_stage(input int stage);
+    case (stage)
+      0: release u_clock_reset.pci_catch_n;
+      1: release u_clock_reset.u_pci_sync.stage1[2];
+      2: release u_clock_reset.u_pci_sync.q[2];
+      3: release u_clock_reset.pad_stage;
+      default: release u_clock_reset.pad_pin_n;
+    endcase
+  endtask
+
+  // Hold the stage's first change at a PCI edge after the pin fell for one
+  // more clock. A late stage then takes the value it would have taken, and a
+  // sampler that loses takes its input again at the next edge.
+  task automatic resolve_late(input int stage, input bit loses);
+    logic old_value;
+    logic new_value;
+    old_value = stage_value(stage);
+    new_value = old_value;
+    for (int clock = 0; clock < 60 && new_value === old_value; clock++) begin
+      old_value = new_value;
+      @(posedge pci_clk);
+      #0.1;
+      new_value = stage_value(stage);
+    end
+    if (new_value !== old_value) begin
+      stage_holds[stage]++;
+      hold_stage(stage, old_value);
+      if (loses) begin
+        #29.8;
+        free_stage(stage);
+      end else begin
+        @(posedge pci_clk);
+        #0.1;
+        hold_stage(stage, new_value);
+        free_stage(stage);
+      end
+    end
+  endtask
+
+  // Pulse pci_rst_n with the given stages resolving late, idle or a number
+  // of PCI clocks after a short lead pulse, and wait until the pads are back
+  localparam int LATE_BOUND = 24;
+
+  task automatic late_pulse(input int lead_clocks, input realtime width, input bit [STAGES-1:0] late,
+                            input bit loses, output int clocks);
+    realtime phase;
+    realtime rise;
+    phase = $urandom_range(2940, 30) / 100.0;
+    rise = phase + width;
+    rise = rise - 30.0 * $floor(rise / 30.0);
+    if (rise < 0.3 || rise > 29.7) begin
+      phase = phase < 15.0 ? phase + 0.6 : phase - 0.6;
+    end
+    @(posedge pci_clk);
+    if (lead_clocks >= 0) begin
+      #7.0;
+      pci_rst_n = 1'b0;
+      #3.0;
+      pci_rst_n = 1'b1;
+      repeat (lead_clocks) @(posedge pci_clk);
+    end
+    #(phase);
+    pci_rst_n = 1'b0;
+    #0.05;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      if (late[stage]) begin
+        fork
+          automatic int held = stage;
+          resolve_late(held, loses && held == SAMPLER);
+        join_none
+      end
+    end
+    #(width - 0.05);
+    pci_rst_n = 1'b1;
+    while (!pci_pad_rst_n && pad_clocks < LATE_BOUND + 20) begin
+      @(posedge pci_clk);
+    end
+    clocks = pad_clocks;
+    check(pci_pad_rst_n && pad_clocks <= LATE_BOUND,
+          $sformatf("%0.1f ns pulse %s, %s: pads off %0d PCI clocks after pci_rst_n rose", width,
+                    lead_clocks < 0 ? "alone" : $sformatf("at %0d PCI clocks after a lead pulse", lead_clocks),
+                    late_text(late, loses), pad_clocks));
+    repeat (40) @(posedge pci_clk);
+    settle();
+    check(pci_pad_rst_n === 1'b1, "pads off again with no fall of pci_rst_n");
+  endtask
+
   // Wait until the pads drive again after a PCI reset
   task automatic pads_back();
     while (!pci_pad_rst_n && pad_clocks < 400) begin
@@ -376,6 +520,54 @@ module reset_crossing_tb;
       produce_left = 0;
       $display("reset_crossing_tb: %0d posted, %0d taken, %0d dropped by core resets, %0d lost, %0d taken again",
                posted, taken, dropped, lost, repeated);
+
+      // Short pulses on an empty inbound FIFO, each stage of the catch path
+      // and of the pad chain resolving late, alone and together, and the
+      // catch sampler losing the fall. A second pulse lands at every clock
+      // of the handshake that a first one started.
+      $display("reset_crossing_tb: pci_rst_n pulses with late synchronizer stages, core period %0.3f ns", 2 * core_half);
+      repeat (40) @(posedge pci_clk);
+      settle();
+      pads_back();
+      begin
+        bit [STAGES-1:0] late_sets [11] = '{5'b00000, 5'b00001, 5'b00010, 5'b00100, 5'b01000, 5'b10000,
+                                           5'b00111, 5'b11000, 5'b11111, 5'b00010, 5'b11010};
+        bit lose_sets [11] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+        realtime late_widths [7] = '{0.5, 4.0, 13.0, 28.0, 47.0, 95.0, 130.0};
+        int idle_nominal_most = 0;
+        int idle_late_most = 0;
+        int paired_most = 0;
+        for (int set = 0; set < 11; set++) begin
+          int failures_before;
+          int holds_before [STAGES];
+          failures_before = failures;
+          holds_before = stage_holds;
+          for (int lead = -4; lead <= 28; lead++) begin
+            for (int width = 0; width < 7; width++) begin
+              int clocks;
+              late_pulse(lead < 0 ? -1 : lead, late_widths[width], late_sets[set], lose_sets[set], clocks);
+              if (lead >= 0) begin
+                paired_most = clocks > paired_most ? clocks : paired_most;
+              end else if (set == 0) begin
+                idle_nominal_most = clocks > idle_nominal_most ? clocks : idle_nominal_most;
+              end else begin
+                idle_late_most = clocks > idle_late_most ? clocks : idle_late_most;
+              end
+            end
+          end
+          $display("reset_crossing_tb: %s: %0d failed checks", late_text(late_sets[set], lose_sets[set]),
+                   failures - failures_before);
+          for (int stage = 0; stage < STAGES; stage++) begin
+            if (late_sets[set][stage]) begin
+              check(stage_holds[stage] - holds_before[stage] == 33 * 7,
+                    $sformatf("%s held in %0d of %0d pulses", stage_names[stage], stage_holds[stage] - holds_before[stage], 33 * 7));
+            end
+          end
+        end
+        $display("FIGURE late_idle_nominal_clocks %0d", idle_nominal_most);
+        $display("FIGURE late_idle_late_clocks %0d", idle_late_most);
+        $display("FIGURE late_paired_clocks %0d", paired_most);
+      end
     end
 
     // Let the last writes drain
@@ -396,7 +588,7 @@ module reset_crossing_tb;
 
   // Watchdog
   initial begin
-    #10ms;
+    #30ms;
     $display("FAIL reset_crossing_tb: watchdog");
     $finish;
   end
