@@ -363,7 +363,7 @@ those of the release run stand in ``runs/release_2.0.rst``.
      - The SD_TIMING reset value gives tRAS of 40 ns at 75 MHz, short of a PC133 part's 44 to 45 ns.
      - serious
      - The reset value stays. The integration notes name a 143 MHz-class part for it and give 0x0622_6422 for a PC133 part, with tRAS, tRC and tRFC raised, valid at both grades.
-     - scheduler unit bench at 15 and 13.334 ns with both values, the reset value's tRAS miss at 75 MHz reported as expected
+     - scheduler unit bench at 15 and 13.334 ns with both values, no PRECHARGE within the part's tRAS at either value, and the reset value's tRFC miss at 75 MHz reported as expected
    * - S4
      - Read capture on the falling core edge keeps about 0.5 ns at 150 MHz, and a duty cycle away from 50% takes it.
      - serious
@@ -412,5 +412,5 @@ those of the release run stand in ``runs/release_2.0.rst``.
    * - 6.6
      - The first fix of 6.1 let the PCI side sample ``pad_stage``, the first stage of the pad reset synchronizer, which then fed two flops, and sign-off's crossing check failed at both grades in the first release run.
      - moderate
-     - ``pci_catch_n`` catches ``pci_rst_n`` for the PCI side's sampler alone, as ``core_catch_n`` does for ``rst_n`` (``afe8ca4``).
+     - The PCI side's request to its phase machine, ``pci_catch_n``, feeds its sampler alone, as ``core_catch_n`` does for ``rst_n`` (``afe8ca4``). It is now cleared by the pad reset chain rather than by the pin, so that the pads and the phase machine act on the same falls (``ebb777c``).
      - sign-off ``crossings``, bench ``reset_pci`` and ``reset_core`` at both periods

@@ -243,6 +243,9 @@ Power the chip up in this order:
    register.
 5. A PCI master writes the program into SDRAM through the memory window
    and sets CONTROL.RUN, and the processor starts at SDRAM address 0.
+   RUN leaves both caches as they are, so to run new code over code that
+   has run, end the old program with FENCE.I or reset the core with
+   ``rst_n`` before loading.
 
 Test
 ----
@@ -458,9 +461,10 @@ setup or hold margin first.
 Reset and power-up
 ~~~~~~~~~~~~~~~~~~
 
-After ``rst_n`` falls, the SDRAM can still receive commands for four core
-clocks (26.7 ns at 150 MHz, 30 ns at 133 MHz), and later only the second
-burst of a line whose first burst was already issued.
+After ``rst_n`` falls, a new SDRAM command can still start for five core
+clocks (33.3 ns at 150 MHz, 37.5 ns at 133 MHz), and later only the second
+burst of a line whose first burst was already issued. The SDRAM samples
+each command one core clock after it starts.
 
 After reset the bridge waits 7,500 SDRAM clocks before it precharges the
 SDRAM, refreshes it twice and loads its mode register. That is 100 us at
@@ -569,8 +573,8 @@ the value below serves at both grades:
 
 Write 0x0622_6422. tRAS of four clocks costs no bandwidth, because a
 row is open for at least tRCD and a burst of eight before it is
-precharged. It matters only when a refresh precharges a bank that was
-activated early. Five clocks of tRC and tRFC give 66.7 ns at 75 MHz,
+precharged, also ahead of a refresh, so the field never binds at this
+value. Five clocks of tRC and tRFC give 66.7 ns at 75 MHz,
 within 1 ns of a typical PC133 figure, so the value takes six. tRC then
 costs nothing, since tRAS and tRP already keep activates to one bank six
 clocks apart, and tRFC costs one SDRAM clock a refresh, under 0.1% of the
@@ -620,9 +624,6 @@ verdicts leave out:
    * - glitch power
      - not in the 137.7 mW (150 MHz) and 127.9 mW (133 MHz)
      - the workload's activity comes from a run without cell delays
-   * - PERR# between a ``pci_rst_n`` fall and the PCI logic's reset
-     - not tested
-     - the unit bench resets the master with the pin; in the chip the logic reset follows through the handshake
 
 Checking the hand-off
 ---------------------

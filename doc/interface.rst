@@ -102,7 +102,7 @@ pulse on either pin is stretched until both sides have stopped using them.
    * - reset
      - what you see
    * - ``rst_n`` alone
-     - The PCI target retries every access to its windows (STOP# without TRDY#) until the core is out of reset, and the arbiter keeps granting the bus. Posted writes already accepted but not yet written to SDRAM may be lost, whole bytes at a time: a byte in SDRAM holds either its old or its new value. No SDRAM command starts later than four core clocks (26.7 ns at 150 MHz, 30 ns at 133 MHz) after ``rst_n`` falls, except the second burst of a line whose first burst has already been issued, and DQM is high from the reset until the next command. The processor stays held until the run bit is set again, and the registers return to their reset values. The SDRAM is initialised again (a wait of 7,500 SDRAM clocks, precharge, two refreshes, mode register) before the first access.
+     - The PCI target retries every access to its windows (STOP# without TRDY#) until the core is out of reset, and the arbiter keeps granting the bus. The retries start by the sixth PCI clock edge after ``rst_n`` falls (by the eleventh when it falls within 14 core clocks after an earlier core reset ended), and a data phase whose TRDY# is already asserted still completes when the master asserts IRDY#. Posted writes accepted before then but not yet written to SDRAM may be lost, whole bytes at a time: a byte in SDRAM holds either its old or its new value. No SDRAM command starts later than five core clocks (33.3 ns at 150 MHz, 37.5 ns at 133 MHz) after ``rst_n`` falls, except the second burst of a line whose first burst has already been issued, and the SDRAM samples it one core clock later. DQM is high from the end of the last burst that started after ``rst_n`` fell until the next command. ``sd_clk`` ends its high phase and stops low while the core is in reset, and starts again when the core leaves reset. The processor stays held until the run bit is set again, and the registers return to their reset values. The SDRAM is initialised again (a wait of 7,500 SDRAM clocks, precharge, two refreshes, mode register) before the first access.
    * - ``pci_rst_n`` alone
      - Every PCI output enable turns off at once. Posted writes already accepted still reach SDRAM. A delayed read in progress is dropped. Processor accesses to PCI space complete with all ones and set STATUS.MASTER_ABORT. The processor keeps running.
    * - both
@@ -110,6 +110,16 @@ pulse on either pin is stretched until both sides have stopped using them.
 
 No port accepts a transfer while the logic behind it is in reset. The
 first access after a reset ends may come in the first clock after it.
+
+A ``pci_rst_n`` pulse shorter than the handshake is stretched. The PCI side
+leaves reset, and its outputs may drive again, at most 19 PCI clocks after
+the pin rises when no posted write waits in the crossing. Posted writes
+that wait are first taken by the core, which adds the time it needs for
+them: 14 PCI clocks for the slowest mix of a full crossing found in
+simulation while the SDRAM runs, and up to the SDRAM's initialisation
+(about 100 us) right after a core reset. Until the PCI side leaves reset
+the chip grants the bus to no one and claims nothing, so an access gets no
+DEVSEL# and ends in master abort.
 
 PCI target
 ----------
@@ -152,8 +162,9 @@ bridge fetches the data. A repeat of the same command at the same address
 then bursts from the fetched data at one data phase per clock. The target
 asserts TRDY# with DEVSEL# once the first word has arrived, and at every
 edge where a read data phase completes it drives the next word on AD and
-keeps TRDY# asserted. While the master holds IRDY# deasserted, AD, TRDY#
-and STOP# do not change.
+keeps TRDY# asserted. A word that arrives while the master holds IRDY#
+deasserted is driven with TRDY# at once, and once TRDY# or STOP# is
+asserted, AD, TRDY# and STOP# hold until the phase completes.
 
 .. list-table::
    :header-rows: 1
@@ -167,14 +178,16 @@ and STOP# do not change.
    * - register read
      - one word
 
-Memory Read Multiple fetches ahead of the burst. The bridge holds at most
-two of its lines at a time: the line being transferred and one fetched
-ahead. It frees each line once its last word has gone to the target, and
-then fetches the next line. A line already queued for SDRAM when the
-transaction ends still completes, in one line time (240 ns), before the
-first line of the master's next read, so a larger bound would cost latency
-at the start of every burst. A bound of one line would give wait states at
-every refresh or row change. The plan derives the bound.
+Memory Read Multiple fetches ahead of the burst. The bridge holds two
+buffer lines of the stream, and up to 14 more words on their way to the
+pads. It frees each line once its last word has gone toward the target, and
+then fetches the next line. When the transaction ends, up to three lines
+past the line where it ended have been fetched and go untaken, and at most
+one of them is still queued for SDRAM. That line completes, in one line
+time (240 ns), before the first line of the master's next read, so a
+larger bound would cost latency at the start of every burst. A bound of one
+line would give wait states at every refresh or row change. The plan
+derives the bound.
 
 SDRAM delivers a row-hit line in exactly the time that PCI takes to
 transfer it, so the target inserts wait states (TRDY# deasserted with
@@ -192,15 +205,21 @@ a line that was queued but not yet transferred is freed once SDRAM has
 filled it. A delayed read whose master does not repeat it within 2^15 PCI
 clocks is discarded and sets STATUS.DISCARD.
 
-Each fetched line is a copy of memory as of its fetch. A posted write that
-reaches a line after that line was fetched ends the fetched data before
-the line (the target disconnects after the previous word), unless the
-burst has already reached it. Lines fetched after the write include it.
+Each fetched line is a copy of memory as of its fetch. A memory write
+that the target takes while a delayed read waits for its repeat, and that
+enables a byte in the read's start line or a later line, ends the read's
+data before the lowest such line. The repeat then asserts STOP# with TRDY#
+on the last word before that line. A write to the start line ends the
+delayed read as soon as the write is taken, without setting
+STATUS.DISCARD, so the repeat is retried as a new read that fetches the
+written data. The end goes by line, so it also applies to a written line
+that was fetched after the write.
 
 An address phase with a parity error is not claimed (DEVSEL# stays
 deasserted) and sets STATUS.PARITY_ERROR. A data phase of a write that the
 target accepts with bad parity asserts PERR# two clocks later and also
-sets STATUS.PARITY_ERROR. The bridge drives PAR one clock after every
+sets STATUS.PARITY_ERROR. Its data is written as received, to memory or to
+a register. The bridge drives PAR one clock after every
 address or data phase that it drives.
 
 PCI master and arbiter
@@ -261,8 +280,11 @@ edge.
    * - [9:1]
      - column
 
-After ``rst_n`` the bridge waits 7,500 SDRAM clocks with NOP (100 us at 75 MHz), precharges all banks,
-issues two auto refreshes and loads the mode register (0x023: burst length 8, sequential, CAS latency 2). A refresh is
+When the core leaves reset the bridge waits 7,500 SDRAM clocks with NOP (100 us at 75 MHz), precharges all banks,
+issues two auto refreshes and loads the mode register (0x023: burst length 8, sequential, CAS latency 2).
+The SDRAM samples the precharge at the 7,503rd rising edge of ``sd_clk``
+after ``rst_n`` rises from a long reset, and by the 7,525th after a short
+pulse, which is stretched until both domains have stopped. A refresh is
 owed every SD_REFRESH.t_refi SDRAM clocks. A refresh may wait while row
 hits are queued, but is issued once five are owed, so that no row stays
 open longer than about 78 us (69 us at 150 MHz). Every bank is precharged before each
@@ -279,7 +301,8 @@ Registers
 
 The registers are 32 bits wide, at PCI 0x0100_0000 plus the offset and at
 processor address 0x1000_0000 plus the offset. Writes honour the byte
-enables. Unlisted offsets read as zero and ignore writes.
+enables. Unlisted offsets read as zero and ignore writes. Bits not listed
+read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -337,12 +360,17 @@ writes 1 to it:
 
 - an address phase of another master with bad parity,
 - a data phase with bad parity that the bridge receives and answers with
-  PERR# (a write into the bridge or the data of a read that it masters),
+  PERR# (a write into the bridge or the data of a read that it masters, whose
+  load returns the data as it came),
 - from release 1.1, PERR# from the target of a write that the bridge
   masters, as given under PCI master and arbiter.
 
 A set and a clear in the same clock leave the bit set. A reset of either
-domain alone sets nothing.
+domain alone sets nothing. PARITY_ERROR and DISCARD come from the PCI clock
+domain and show in STATUS within four PCI clocks of the address or data
+phase that sets them (of the expiring clock for DISCARD), so a STATUS read
+by PCI or by the processor that starts four PCI clocks after that phase
+returns the bit set.
 
 Processor
 ---------
@@ -350,7 +378,10 @@ Processor
 The processor is RV32I with FENCE.I and the counters (``rdcycle``,
 ``rdtime``, ``rdinstret`` and their high halves). It is held in reset
 while CONTROL.RUN is 0 and starts fetching at address 0 when RUN is set.
-ECALL and EBREAK stop it and set STATUS.HALTED. It has no interrupts and
+CONTROL.RUN leaves both caches as they are, so new code loaded over code
+that has run is fetched only after the old program has executed FENCE.I
+or ``rst_n`` has reset the core. ECALL and EBREAK stop it and set
+STATUS.HALTED. It has no interrupts and
 no other traps. Misaligned loads and stores are not supported.
 
 .. list-table::
@@ -385,7 +416,7 @@ Requests meet on one address or resource in these cases.
    * - case
      - outcome
    * - PCI write to a line that the processor has modified
-     - SDRAM receives PCI's bytes, and the processor's bytes in the rest of the line. Later processor loads see PCI's bytes.
+     - SDRAM receives PCI's bytes, and the processor's bytes in the rest of the line. Later processor loads see PCI's bytes. A write whose data phases enable no byte changes nothing, does not snoop, and leaves the line dirty in the data cache.
    * - PCI read of a line that the processor has modified
      - PCI reads the processor's data.
    * - processor store to a line while a PCI write to it is being posted
@@ -402,12 +433,14 @@ Requests meet on one address or resource in these cases.
      - When the processor's read returns, every earlier posted PCI write is visible to the processor.
    * - processor store to PCI, then processor load from PCI
      - The load is issued on PCI after the store.
+   * - processor store to PCI, then processor store to a register
+     - The order is free. The register store can take effect while the PCI write is still posted or being retried.
    * - PCI register access and processor register access
      - Each takes effect whole, in the order they reach the register bus. When they arrive together the PCI access goes first.
    * - refill and copy-back of the same line
      - SDRAM always holds the newest data, and a refill never returns data older than a copy-back queued before it.
    * - data cache refill and instruction cache refill, both lines in one SDRAM row
-     - The refill requested first reaches SDRAM first, and the data cache's when both are requested in the same cycle, also while both wait for a full scheduler queue. A load that misses two to four instructions before the end of its code line, where the next code line misses too, therefore reads the data line first, and one that misses one instruction before the end reads the code line first. For lines in different rows the scheduler's row-hit rule decides, and the order is free.
+     - The refill requested first reaches SDRAM first, and the data cache's when both are requested in the same cycle, also while both wait for a full scheduler queue. Where the next code line misses too, a load that misses at instruction 0 to 6 of its code line (counted from 0) therefore reads the data line first, and a load that is the line's last instruction (7) reads the code line first. For lines in different rows the scheduler's row-hit rule decides, and the order is free.
 
 Test mode
 ---------
@@ -439,11 +472,21 @@ no sooner than two core clock periods after they change. The resets come
 straight from their pins in test mode. The memory test runs March C- on all
 ten SRAMs.
 
+The SDRAM pins are undefined in test mode. ``sd_clk``, the command,
+address and DQM pins follow whatever the scanned registers and the open
+clock gates give, and ``sd_dq`` may be driven, so the SDRAM can receive any
+command and its contents are not kept. The SDRAM is initialised again after
+the next ``rst_n`` in functional operation.
+
 Performance
 -----------
 
 PCI write bursts of 64 data phases into SDRAM, one idle clock apart,
 reach at least 125 MB/s at the SDRAM pins, counted over 200 lines after
 the first eight, while the processor runs a loop inside its data cache.
+Memory Read Multiple bursts of 64 data phases from one master, each a
+delayed read at the address where the previous ended and repeated at once
+after its retry, reach at least 90 MB/s at the PCI pins, counted over 200
+lines after the first eight, while the processor is held (CONTROL.RUN at 0).
 A row-hit refill without contention brings the first word to the processor
 within 14 core cycles of the miss request at the cache's memory port.

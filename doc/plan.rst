@@ -378,8 +378,8 @@ age order:
 - A free-running timer adds one refresh owed every SD_REFRESH.t_refi
   SDRAM clocks (1,033 at reset: 15.5 us at 66.67 MHz, 13.8 us at 75 MHz).
   A refresh waits for the current line and may be postponed while row hits
-  are queued, but is forced when five are owed. Refreshes never issue back
-  to back.
+  are queued, but is forced when five are owed. After each refresh the next
+  waits at least a quarter of SD_REFRESH.t_refi, also when five are owed.
 
 The refresh limit of five keeps a row that row hits hold open within the
 100 us maximum tRAS of some makers' parts (5 x 15.5 us = 77.5 us at the
@@ -435,13 +435,21 @@ is not hidden (60 ns) and a line of processor traffic in the queue
      - SDRAM time spent on lines not taken at the end of a burst
    * - 2
      - 420 + 240 - 170 = 490 ns
-     - up to 240 ns
+     - up to 720 ns
    * - 3
      - 420 + 480 - 170 = 730 ns
-     - up to 480 ns
+     - up to 960 ns
    * - 4
      - 420 + 720 - 170 = 970 ns
-     - up to 720 ns
+     - up to 1,200 ns
+
+A line leaves the buffer once its words have gone toward the pads, well
+before they are sent, because 14 words queue past the buffer. When a burst
+ends, the words in flight (up to 14, nearly two lines) and the
+``STREAM_LINES`` buffer lines can all lie past the last word taken, so up
+to ``STREAM_LINES`` + 1 lines past the line where the burst ended have been
+fetched, 720 ns of SDRAM time for two and one line time more for each
+further line. At most one of them is still queued for SDRAM.
 
 Two lines cover the losses above with 55 ns to spare. A third line would
 add a line time of head start, but a master that reads a long region in bursts
@@ -500,9 +508,11 @@ posted writes ahead of it.
 A buffer line is freed only when every user has released it: the PCI
 transfer, and each queue entry that fills or drains it. One buffer line is
 kept for copy-backs, so a buffer full of posted lines never blocks a dirty
-victim. Prefetched read data is a copy of SDRAM as of its snoop, and the
-stream of a delayed read ends before any line to which a later posted write
-has been queued. The order between a PCI read and processor stores that
+victim. Prefetched read data is a copy of SDRAM as of its snoop. The
+stream of a delayed read ends in ``bufmgr`` before any line to which a later
+posted write has been queued, and the PCI target ends the read's data before
+the lowest line that a memory write reached while the read waited for its
+repeat, which also covers the words already on their way to the pads. The order between a PCI read and processor stores that
 it did not snoop is free. The instruction cache is not snooped.
 
 The protocol models in ``model/`` check these rules before the RTL of
@@ -668,19 +678,28 @@ target retries everything, the core stops pushing read data and processor
 requests), and only then is the domain's logic reset, synchronously.
 While the PCI domain stops, the core drains the posted writes already in
 the inbound FIFO. Both sides clear their FIFO pointers together, and a
-short pulse is stretched until the handshake completes. A register that
-the pin clears asynchronously catches a pulse shorter than a clock, and
-each domain samples that register rather than the pin. The core keeps its
+short pulse is stretched until the handshake completes. In the core
+domain a register that ``rst_n`` clears asynchronously catches a pulse
+shorter than a clock, and the core samples it rather than the pin. In the
+PCI domain ``pci_rst_n`` clears a two-stage pad reset chain, which turns
+the output enables off and asks the phase machine for a reset. The phase
+machine leaves its reset only once the pad side has recorded it, so every
+fall of the pin, however short, gives one reset of the PCI logic before the
+pads drive again. The core keeps its
 side of the FIFOs cleared while it sees the PCI side's acknowledge, because
 the PCI side clears its pointers a PCI clock after it acknowledges, and the
 core must not restart while it still reads the old write pointer. With both
 pins low, both domains reset at once. The PCI output enables turn off as soon
-as ``pci_rst_n`` falls. The FIFO pointers and storage are in neither
+as ``pci_rst_n`` falls, and stay off until the PCI logic has been reset and
+has left that reset, so that the state of a cut transaction never reaches
+the pads. The FIFO pointers and storage are in neither
 domain's reset. In test modes the resets come straight from their pins.
 
 The window in which the SDRAM may still receive a command after ``rst_n``
-falls is given in core clocks, four of them, because its length in
-nanoseconds depends on the grade (30 ns at 133 MHz, 26.7 ns at 150 MHz).
+falls is given in core clocks, five of them, because its length in
+nanoseconds depends on the grade (37.5 ns at 133 MHz, 33.3 ns at 150 MHz).
+The fall passes the catch register, two synchronizer stages, the phase
+register, ``core_stop``, the command register and the pad register.
 The second burst of a line whose first burst has already been issued is
 the only command that may come later.
 

@@ -31,7 +31,7 @@ Clocks, resets and the PCI crossing
      - reset of every PCI register except the output enables
    * - ``pci_pad_rst_n``
      - ``clock_reset``
-     - the ``pci_rst_n`` pin itself, which turns off the PCI output enables at once
+     - asserted by the ``pci_rst_n`` pin at once, which turns off the PCI output enables, and released one PCI clock after ``pci_logic_rst_n``
    * - ``core_fifo_clear``, ``pci_fifo_clear``
      - ``clock_reset``
      - synchronous clear of the crossing FIFOs on each side

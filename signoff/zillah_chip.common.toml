@@ -95,7 +95,7 @@ reason = "The registered stop and acknowledge levels of the reset handshake, eac
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "pci_rst_n"]
-reason = "Both reset pins are sampled by sync_2ff in both domains, and pci_rst_n also clears the two-stage pad reset chain"
+reason = "Each reset pin is sampled by a sync_2ff of the other domain, rst_n in its own through the catch register that it clears; pci_rst_n clears the two-stage pad reset chain, which clears the pad registers and the PCI side's request to its phase machine"
 
 # BIST start in test modes
 [[crossing]]
