@@ -223,6 +223,23 @@ same message from the workload run:
 
 The keep stays for 2.0, with the reason that the release run judged.
 
+An eighth trial, on a copy of ``70b9989`` with the entry taken out of
+``signoff/zillah_chip.common.toml``, ran only the mutant check of the
+150 MHz grade with signoff 1.6d and stopped after 50 s with the same
+message from the workload run:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=workload of zillah_tb does not pass on
+   the RTL as Yosys reads it: BENCH FAIL, after: 301781200 ERROR processor did
+   not reach step 1 within 200 us (SCRATCH 00000000)
+
+On the mended RTL (``ebb777c``) the draw without the buffer manager caught
+27 of 30 mutants and 18 of 20 in control logic. The survivors are 2, 20,
+100 and 102 as before and 12, which is the former 11 (the value of
+``core_quiet``'s clear in ``clock_reset``) under a new number, still
+caught by ``clock_reset_tb``.
+
 Bench changes
 -------------
 
