@@ -352,8 +352,8 @@ those of the release run stand in ``runs/release_2.0.rst``.
    * - S1
      - An early SRAM clock to help the SRAM read breaks the 0.6 ns skew target, since the earliest sinks are already SRAM clock pins.
      - serious
-     - No planned advance. The output registers take the read with only their enable multiplexer between pin and register, and the SRAM input hold keeps its hold cells. The registers are not yet held at the pins: doing so raised the flow's figure on these reads from +0.036 to +0.100 ns, but the tree came out 0.1 to 0.2 ns later and the skew check read 0.608 ns, so the placement was taken out again. The ECO stage sizes up weak buffers on the paths between registers that the routed repair leaves under 0.1 ns, which mended a read left at -0.142 ns (``runs/pnr/closure_150.rst``); holding the registers at the pins stays open.
-     - sign-off setup on the SRAM output registers at 150 MHz (+0.035 ns on the freeze layout), own clock check (0.492 ns)
+     - No planned advance. The output registers stand in two rows in front of their data pins during global placement (``6c4f5ac``), with only their enable multiplexer between pin and register, and the SRAM input hold keeps its hold cells. A first trial of that placement read 0.608 ns of skew and was taken out; on the mended RTL the reads no longer bound after the tree and the skew stayed within the target. Asking the tree for the SRAM clocks early was tried again and taken out (``runs/pnr/closure_mends.rst``).
+     - sign-off setup between registers at 150 MHz (+0.131 ns in the release run of ``6de540c``), own clock check (0.551 ns)
    * - S2
      - A refill stage with a bypass cannot keep the no-contention refill at 14 cycles.
      - serious
@@ -414,3 +414,82 @@ those of the release run stand in ``runs/release_2.0.rst``.
      - moderate
      - The PCI side's request to its phase machine, ``pci_catch_n``, feeds its sampler alone, as ``core_catch_n`` does for ``rst_n`` (``afe8ca4``). It is now cleared by the pad reset chain rather than by the pin, so that the pads and the phase machine act on the same falls (``ebb777c``).
      - sign-off ``crossings``, bench ``reset_pci`` and ``reset_core`` at both periods
+
+Faults found on the layout of 2.0
+---------------------------------
+
+Eleven faults were found on the RTL of the first 2.0 layout (``e1631ae``),
+each with inputs that the documents allow, and one more in the mend of 7.3.
+Each is mended at its cause, and each has a unit bench case that failed
+before the mend and passes after it. The chip bench is locked, so the
+cases stand in ``tb/unit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 7.1
+     - The core popped inbound FIFO entries while its side of the FIFO was held clear, so posted lines reached SDRAM twice after a reset and later messages were lost.
+     - serious
+     - Each side of ``async_fifo`` shows no entry and no room while its clear holds (``9e86bd7``).
+     - ``reset_crossing_tb``
+   * - 7.2
+     - The PCI side offered FIFO room in the clock between the end of a core stop and its own clear, and a delayed read request pushed then was dropped for good.
+     - serious
+     - ``write_free`` is zero while the write side's clear holds (``b47f81e``).
+     - ``reset_crossing_tb``
+   * - 7.3
+     - After a short ``pci_rst_n`` pulse the pads drove again before the PCI logic was reset, from the state of the cut transaction.
+     - serious
+     - The pad reset ends one clock after the PCI logic reset (``90f2ffd``).
+     - ``reset_crossing_tb``
+   * - 7.4
+     - A PCI reset set STATUS.PARITY_ERROR, from PAR, address parity or PERR# checked after the pin fell.
+     - moderate
+     - Every parity check is gated by the pad reset (``1d81cfc``, ``41721aa``).
+     - ``pci_io_tb``, ``core_perr_reset_tb``
+   * - 7.5
+     - I/O cycles carried AD[1:0] = 0 for byte and halfword accesses.
+     - moderate
+     - The data cache passes the lowest enabled byte's offset (``3e9a5a8``).
+     - ``dcache_tb``, ``pci_master_tb``
+   * - 7.6
+     - After its own cycle the bridge drove C/BE#, AD and IRDY# one clock too long, without a turnaround.
+     - serious
+     - The master releases the drives from TRDY# or STOP# at the pads (``7737a97``).
+     - ``pci_turnaround_tb``
+   * - 7.7
+     - A delayed read returned data that a posted write, taken while the read waited for its repeat, had replaced.
+     - serious
+     - The target ends the read's data before the lowest written line (``bfbbc8f``).
+     - ``read_coherence_tb``, ``pci_target_tb``
+   * - 7.8
+     - A fast back-to-back transaction into the chip was not claimed.
+     - moderate
+     - An address phase is FRAME# asserted after a clock without it (``0425d04``).
+     - ``pci_target_tb``
+   * - 7.9
+     - The scheduler livelocked when tRAS was one clock and tRCD longer, precharging the row just opened for an older access.
+     - serious
+     - A row opened for an access stays open until that access's column command (``bdc14a6``).
+     - ``sdram_sched_tb``
+   * - 7.10
+     - ``rdinstret`` missed the instructions still in M1, M2 and W.
+     - minor
+     - The count read in E adds the valid bits of E, M1, M2 and W (``080731b``).
+     - ``cpu_pipeline_tb``
+   * - 7.11
+     - A core reset cut the forwarded ``sd_clk``'s high phase to a runt.
+     - moderate
+     - ``sd_clk_toggle`` takes the core reset synchronously (``89a7d0f``).
+     - ``sdram_io_tb``
+   * - 7.12
+     - The mend of 7.3 let the pad chain and the phase machine see a pin fall at different clocks, so the pads could stay off until the next ``pci_rst_n`` or the logic could be reset while the pads drove.
+     - serious
+     - The phase machine takes its request from the pad chain and leaves RESET only once the pad side has recorded it (``ebb777c``).
+     - ``reset_crossing_tb`` with each synchronizer stage forced late

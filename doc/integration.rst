@@ -260,22 +260,22 @@ other PCI output is off. The resets then come straight from their pins.
      - scan in
      - scan out
      - clock
-     - length (release run of ``f972975``)
+     - registers (release run of 2.0 at ``6de540c``)
    * - 0
      - ``pci_ad[0]``
      - ``pci_ad[8]``
      - ``core_clk``
-     - 1,277 (the 16 falling-edge read capture registers first)
+     - 1,301 (the 16 falling-edge read capture registers first)
    * - 1 to 5
      - ``pci_ad[1]`` to ``pci_ad[5]``
      - ``pci_ad[9]`` to ``pci_ad[13]``
      - ``core_clk``
-     - 1,277 (chains 1, 3, 4) and 1,278 (chains 2, 5)
+     - 1,302 (chains 1, 3, 5) and 1,301 (chains 2, 4)
    * - 6, 7
      - ``pci_ad[6]``, ``pci_ad[7]``
      - ``pci_ad[14]``, ``pci_ad[15]``
      - ``pci_clk``
-     - 463 each
+     - 475 each
 
 ``pci_req_n[0]`` is the scan enable (active high). Shift runs at 25 MHz on
 both clocks, so a full load of the longest chains takes 1,278 clocks
@@ -424,11 +424,35 @@ set the bit are listed with the register in ``interface.rst``.
 Speed grades
 ------------
 
-Release 2.0 is one new layout with the function of 1.1, signed off as two
-speed grades. The grade is set by the clock that the board gives
-``core_clk``, not by the chip: ID reads 0x5A48_0002 at both grades, and
-software sees the same registers and behaviour. Pins, pads, the timing
-budgets at the pins and the board load are those of 1.0.
+Release 2.0 is one new layout with the function of 1.1 and the mends
+below, signed off as two speed grades. The grade is set by the clock that
+the board gives ``core_clk``, not by the chip: ID reads 0x5A48_0002 at both
+grades, as on 1.1, so the ID does not tell 2.0 from 1.1. Pins, pads, the
+timing budgets at the pins and the board load are those of 1.0.
+
+.. list-table:: What 2.0 does where 1.1 did not
+   :header-rows: 1
+
+   * - case
+     - 2.0
+   * - ``pci_rst_n`` or ``rst_n`` pulses with posted writes in the crossing
+     - each posted byte reaches SDRAM once, the registers and the next reads are right, and a delayed read pending at a core reset completes
+   * - short ``pci_rst_n`` pulse
+     - the PCI outputs stay off until the PCI logic has been reset, and STATUS.PARITY_ERROR is not set by the reset
+   * - processor byte or halfword I/O access
+     - AD[1:0] names the lowest enabled byte
+   * - end of the bridge's own PCI cycle
+     - AD, C/BE# and IRDY# are released with a turnaround clock
+   * - fast back-to-back write into the chip
+     - claimed like any other
+   * - posted write into the lines of a pending delayed read
+     - the read ends before the written line
+   * - SD_TIMING with tRAS shorter than tRCD
+     - every access completes
+   * - ``rdinstret``
+     - counts every earlier instruction
+   * - core reset
+     - ``sd_clk`` ends its high phase before it stops
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +610,10 @@ Open items
 ----------
 
 Release 2.0 ended with SIGNOFF PASS at both grades (30 checks each;
-frozen, rebuilt, levels and record do not apply), no sign-off check is
-pending (``signoff/pending`` holds the project's own open items below),
-and every own check passed (``runs/release_2.0.rst``). What the
-verdicts leave out:
+frozen, rebuilt, levels and record do not apply) and with SIGNOFF PASS
+under ``--release`` (31 checks each), no sign-off check is pending
+(``signoff/pending`` holds the project's own open items below), and every
+own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
 
 .. list-table::
    :header-rows: 1
@@ -597,18 +621,15 @@ verdicts leave out:
    * - item
      - figure
      - why
-   * - ``signoff run --release`` of 2.0
-     - not run
-     - it needs the recorded figures committed and two more runs on the same layout; 1.0 and 1.1 passed theirs
-   * - SRAM output registers at the SRAM pins
-     - not held there; the SRAM reads are the worst paths at 150 MHz, +0.024 ns
-     - held at the pins in one trial, the tree broke the 0.6 ns skew target (``runs/pnr/closure_150.rst``)
    * - the buffer manager in the mutant draw
      - left out of sign-off's draw; four planted faults stand in, each caught by the bench
-     - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (seven trials)
+     - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (eight trials)
    * - mutant survivors
      - 27 of 30 caught (26 needed), 18 of 20 in control logic (14 needed)
-     - 2 and 20 as in 1.0; 11 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart and the unit bench ``clock_reset_tb`` catches (``runs/verify/mutants.rst``)
+     - 2 and 20 as in 1.0; 12 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart and the unit bench ``clock_reset_tb`` catches (``runs/verify/mutants.rst``)
+   * - a second short ``rst_n`` pulse
+     - ignored when it starts within about 13 core clocks (up to 16 with late synchronizers) after the core leaves the reset of the first
+     - the core's phase machine takes a pulse only while it sees no acknowledge of the PCI side, and the core side has no register that holds a pulse for it; found by analysis and simulation after the mends, not mended
    * - pad windows on the flow's own extraction
      - about 0.5 ns worse than on sign-off's
      - cause not traced; the windows are judged on sign-off's parasitics
@@ -622,7 +643,7 @@ verdicts leave out:
      - more pessimistic than flat timing
      - ``sd_clk`` is generated on the chip's own output pin; time the SDRAM interface on the flat netlist with the SPEF when it must be exact
    * - glitch power
-     - not in the 137.7 mW (150 MHz) and 127.9 mW (133 MHz)
+     - not in the 138.5 mW (150 MHz) and 128.6 mW (133 MHz)
      - the workload's activity comes from a run without cell delays
 
 Checking the hand-off

@@ -104,3 +104,17 @@ ci_9e3389a,9e3389a,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 mi
 ci_0342eea,0342eea,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 min; 8 of 8 steps passed"
 ci_afe8ca4,afe8ca4,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 min; 8 of 8 steps passed"
 ci_8affd5c,8affd5c,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 20 min; 8 of 8 steps passed, unit 14 of 14"
+pnr_mends_1,bfbbc8f,eco,-0.152,,0.100,1,0,,,"layout 1 of runs/pnr/closure_mends.rst: RTL of bfbbc8f, flow of 70b9989; worst e_target (branch target) after the ECO stage"
+pnr_mends_2,41721aa,global_route,,,,119,,,,"layout 2: stopped, 119 gcells over at the tag channel's mouth"
+pnr_mends_3,41721aa,global_route,,,,31,,,,"layout 3: Metal3 adjustment 0.15; stopped at the limit of 8"
+pnr_mends_4,41721aa,eco,-0.082,,0.099,31,0,,,"layout 4: ECO in rounds, setup repair in each; round 1 -0.023, round 2 worse"
+pnr_mends_5,41721aa,eco,-0.030,,0.100,31,0,,,"layout 5: setup repair in the first round only; SRAM tag read"
+pnr_mends_6,41721aa,eco,-0.055,,0.101,14,0,,,"layout 6: SRAM clocks asked 0.15 ns early"
+pnr_mends_7,41721aa,eco,0.137,,0.101,1,0,,,"layout 7: SRAM output registers at their pins; skew 0.468; sign-off capture sd_dq setup -0.055 (fast)"
+pnr_mends_8,41721aa,eco,-0.082,,0.102,3,0,,,"layout 8: fall sinks 0.35, SRAM clocks 0.10 ns early; way 1 SRAM clock late"
+pnr_mends_9,41721aa,eco,0.189,,0.100,1,0,,,"layout 9: SRAM clock request out; skew 0.527; sign-off capture BIST start pin -0.428"
+pnr_mends_10,abf8536,eco,0.134,,0.101,1,0,,,"layout 10: BIST start pin at one period in the flow SDC; skew 0.551; sign-off slack 51/51 at both grades"
+pnr_mends_11,ebb777c,eco,0.117,,0.101,1,0,,,"layout 11: RTL with the pad reset interlock; DEF e12952d6..., rebuilt byte for byte by the release run; skew 0.551"
+ci_819d030,819d030,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min; 8 of 8 steps passed, unit 18 of 18, mutants 27 of 30 and 18 of 20"
+release_2_0_b,6de540c,signoff,0.131,0.00,0.095,1,0,1052755,59963,"make signoff SIGNOFF_FLAGS=--record in a fresh clone, 48 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 30 checks each; checks 0 failed; handoff 0 failed; same DEF as pnr_mends_11 (runs/release_2.0.rst)"
+release_2_0_b_bars,e407413,signoff_release,0.131,0.00,0.095,,0,,,"signoff run --release on both configurations in the release clone, 35 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 31 checks each, record 25 of 25 items"

@@ -129,8 +129,8 @@ database it sized 43 cells and left +0.023 ns between registers and
 The SRAM reads are the chip's critical paths at 150 MHz, and the output
 registers are placed by the timing-driven placer rather than at the pins,
 so each new layout can move them by a wire's length. Holding them at the
-pins is the fix that S1 names, and it is open until the tree keeps its
-skew with them there.
+pins is the fix that S1 names. The layout of the mended RTL holds them
+there with the skew inside its target (``runs/pnr/closure_mends.rst``).
 
 Not checked
 -----------

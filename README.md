@@ -5,7 +5,7 @@ CompactPCI controller boards with its own RV32I processor. A 32-bit 33 MHz
 PCI bus (master, target and arbiter), the processor with 4 KB instruction
 and write-back data caches, and one x16 SDR SDRAM share four SRAM buffer
 banks, and a scheduler reorders SDRAM accesses for row hits. The chip is
-laid out flat on IHP SG13G2 inside a 100-pad ring: 59,572 standard
+laid out flat on IHP SG13G2 inside a 100-pad ring: 59,963 standard
 cells after layout (decap and fill aside) and ten SRAMs on a 2.69 mm square
 die.
 
@@ -13,29 +13,43 @@ Release 2.0 is a new layout with the function of release 1.1, closed at a
 6.667 ns core clock. The same GDS is signed off as two speed grades: 150
 MHz (`signoff/zillah_chip_150.toml`, SDRAM at 75 MHz) and 133 MHz
 (`signoff/zillah_chip.toml`, SDRAM at 66.67 MHz, the limits of 1.0). ID
-reads 0x5A48_0002 at both grades; the grade is set by the board's clock.
-Against 1.1, the SDRAM power-up wait is 7,500 SDRAM clocks (100 us at 75
-MHz), and three faults that the testbench found at 6.667 ns are mended
-(`doc/design_review.rst`, cases 6.1 to 6.3).
+reads 0x5A48_0002 at both grades, as on 1.1; the grade is set by the
+board's clock. Against 1.1, the SDRAM power-up wait is 7,500 SDRAM clocks
+(100 us at 75 MHz), and fifteen faults are mended: three that the
+testbench found at 6.667 ns (`doc/design_review.rst`, cases 6.1 to 6.3),
+eleven in the reset crossing, the PCI target and master, the read cut, the
+scheduler and the instruction count, found on the first layout of 2.0
+(cases 7.1 to 7.11), and one in the mend of 7.3 (case 7.12). Each of the
+twelve has a unit bench case in `tb/unit` that failed before its mend.
+`doc/integration.rst` (Speed grades) lists what the board and software see
+differently.
 
 <img src="doc/layout_routed.png" alt="Routed chip" width="480">
 
-The routed chip of the release run of 2.0 at commit `e1631ae`
+The routed chip of the release run of 2.0 at commit `6de540c`
 (`runs/release_2.0.rst`), drawn from that run's DEF with the commands of
 `make pnr-picture`.
 
 **Release 2.0 is signed off at both grades.** `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of `e1631ae` rebuilt the chip
+SIGNOFF_FLAGS=--record` in a fresh clone of `6de540c` rebuilt the chip
 from the RTL to the merged GDS and ended with SIGNOFF PASS from the
 `signoff` command for `zillah_chip_150` (30 checks passed) and for
 `zillah_chip` (30 passed); frozen, rebuilt, levels and record do not
 apply to that run. The `signoff` command is a tool that the project needs
 installed, and its verdict alone counts as sign-off. Every own check
 passed on that layout, and so did the hand-off with its read-back of every
-item. No sign-off check is pending: `signoff/pending` holds only the project's own three open items of 2.0, listed under Open with their figures, and the bench has no pending item. `signoff run
---release` on the two configurations, under which nothing may be open and
-the recorded figures must agree within 2%, has not been run on 2.0 (see
-Open).
+item. No sign-off check is pending: `signoff/pending` holds only the
+project's own open item of 2.0 (the pad windows on the flow's extraction,
+listed under Open with its figure), and the bench has no pending item. `signoff run --release` on both
+configurations, under which nothing may be open and the recorded figures
+must agree within 2%, ended with SIGNOFF PASS on the same layout at
+`e407413` (31 checks each, record included).
+
+The first layout of 2.0 (`e1631ae`) was signed off too, but its RTL has
+the faults of cases 7.1 to 7.11, and this layout replaces it. No ECO or
+metal change led to this layout, so none stands in the tree for it. The
+metal-only ECO of 1.1 runs at its own commit, `2a2903b`, which `make
+release-build RELEASE=1.1` checks out.
 
 Releases 1.0 (`f972975`) and 1.1 (`2a2903b`) stay as they were signed off,
 and `make release-build RELEASE=1.0` or `1.1` rebuilds either from its
@@ -43,19 +57,15 @@ commit and holds its netlist and routed DEF to the SHA-256 of its record.
 Both did (`runs/release_rebuild.rst`). The figures of 1.0 and 1.1 are
 kept below.
 
-The RTL of 2.0 was frozen at commit `bf325e2` (on the RTL of `bab43ca`).
-After it, one RTL change was made, named by the failing crossing check of
-the first release run (`afe8ca4`, case 6.6 of `doc/design_review.rst`).
 The chip is one level, so sign-off's timing of the routed chip is its
 flat timing.
 
 ## Targets and results
 
-The figures come from the release run of 2.0 at `e1631ae` and from
-`make grade-figures` on its layout; the unit benches and the bus checker
-from CI on `8affd5c`, whose flow and RTL are those of `e1631ae` with the
-unit bench `clock_reset_tb` added.
-`runs/release_2.0.rst` holds excerpts of the reports, and
+The figures come from the release run of 2.0 at `6de540c` and from
+`make grade-figures` on its layout; the unit benches and the mutant draw
+of CI from CI on `819d030`, whose RTL, flow and constraints are those of
+`6de540c`. `runs/release_2.0.rst` holds excerpts of the reports, and
 `runs/signoff.csv` the recorded figures of both grades.
 
 | target | limit | 2.0 at 150 MHz | 2.0 at 133 MHz | status |
@@ -68,40 +78,41 @@ unit bench `clock_reset_tb` added.
 | testbench runs on the RTL, locked bench with its PCI protocol and SRAM pin checkers | 12 runs | 12 of 12 (16 of 16 items) | 12 of 12 (16 of 16 items) | met |
 | SRAM clock edges in the idle window (`bench_idle_sram_clocks`) | none | 0 | 0 | met |
 | gate-level runs, synthesized and final netlist | all, from four starts | 24 of 24 items | 24 of 24 items | met |
-| line and branch coverage | at least 90% | 98.6% and 97.4% | the same | met |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30 (1 proved equivalent), 18 of 20 (2 equivalent) | the same | met |
+| line and branch coverage | at least 90% | 98.3% and 97.2% | 98.4% and 97.3% | met |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (2 proved equivalent) | 28 of 30, 18 of 20 | met |
 | faults planted in the buffer manager | each fails the bench | 4 of 4 | 4 of 4 | met |
-| unit benches (`make unit`) and PCI bus checker | every bench; every case as expected | 14 of 14; 46 of 46 (CI) | | met |
+| unit benches (`make unit`) | every bench | 18 of 18 (CI) | | met |
 | lint of the core (`make lint`) | no warning but the waived ones, each with its reason | passes on `tools/lint_waivers.vlt` alone | the same RTL | met |
-| standard cells after synthesis | about 31,000 (estimate) | 42,832 (8,668 registers) | the same netlist | 38% over the estimate, reported |
-| cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 39,851 | the same | met |
+| standard cells after synthesis | about 31,000 (estimate) | 43,535 (8,759 registers) | the same netlist | 40% over the estimate, reported |
+| cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 40,250 | the same | met |
 | die area | at most 7,236,100 um2 | 7,236,100 um2 (2,690 um square) | the same | met |
-| core clock insertion from the pad (own check) | at most 3.5 ns | 2.536 ns | the same layout | met |
-| core clock skew over every sink, both edges together (own check) | at most 0.6 ns | 0.534 ns | the same layout | met |
-| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.191 ns (core_clk, slow) | 0.191 ns | met |
-| spare cells (own check) | at least 2%, every cell within 150 um, inputs tied | 3.49% in 331 groups, farthest cell 141.8 um, all tied | the same layout | met |
-| decap in every gap wide enough for one (own check) | no gap | 0 gaps, 164,630 decap cells | the same | met |
-| core utilization | at most 53% | 42.9% (the ring sets the die) | the same | met |
-| static IR drop at 1.25 times the 150 MHz workload power (own check) | at most 2% per rail | VDD 1.04%, VSS 0.78% | below the 150 MHz figure | met |
+| core clock insertion from the pad (own check) | at most 3.5 ns | 2.675 ns | the same layout | met |
+| core clock skew over every sink, both edges together (own check) | at most 0.6 ns | 0.551 ns | the same layout | met |
+| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.137 ns (core_clk, slow) | 0.137 ns | met |
+| spare cells (own check) | at least 2%, every cell within 150 um, inputs tied | 3.47% in 331 groups, farthest cell 142.0 um, all tied | the same layout | met |
+| decap in every gap wide enough for one (own check) | no gap | 0 gaps, 163,753 decap cells | the same | met |
+| core utilization | at most 53% | 43.2% (the ring sets the die) | the same | met |
+| static IR drop at 1.25 times the 150 MHz workload power (own check) | at most 2% per rail | VDD 1.05%, VSS 0.77% | below the 150 MHz figure | met |
 | scan shift through every chain (own check) | 8 chains | 8 of 8 chains shift 600 bits on the routed netlist | the same | met |
 | no control output unknown after reset (own check) | none | 129 checks, none unknown | the same, zero-delay | met |
 | antennas on the final GDS, diodes counted per layer (own check) | no gate over its ratio | none in 31 rules | the same | met |
-| setup between registers, every mode and corner (sign-off) | not negative | +0.024 ns (sign-off extraction), +0.023 ns (flow) | +0.857 ns, +0.856 ns | met |
-| hold, every mode and corner (sign-off) | not negative | +0.090 ns (fast) | +0.090 ns | met |
-| pad windows, setup at slow and hold at fast (sign-off's parasitics) | not negative | read capture +0.223 / +2.728 ns, PCI inputs +1.891 / +0.278 ns, FRAME#, IRDY#, TRDY#, STOP# +1.086 / +0.383 ns, PCI outputs +1.560 / +0.179 ns, PERR# +2.844 / +0.391 ns, test start pin in capture +0.315 ns | read capture +2.264 / +2.270 ns, the PCI windows as at 150 MHz, test start pin +0.940 ns | met |
+| setup between registers, every mode and corner (sign-off) | not negative | +0.131 ns (sign-off extraction), +0.117 ns (flow) | +0.798 ns, +0.882 ns | met |
+| hold, every mode and corner (sign-off) | not negative | +0.095 ns (fast) | +0.095 ns | met |
+| pad windows, setup at slow and hold at fast (sign-off's parasitics) | not negative | read capture +0.111 / +2.694 ns, PCI inputs +2.587 / +0.150 ns, FRAME#, IRDY#, TRDY#, STOP# +1.564 / +0.485 ns, PCI outputs +1.564 / +0.241 ns, PERR# +2.680 / +0.435 ns, test start pin in capture +0.331 ns | read capture +2.152 / +2.235 ns, the PCI windows as at 150 MHz, test start pin +0.955 ns | met |
 | port loads within the pads' tables (sign-off electrical) | 10 pF | 28 of 28 items | 28 of 28 items | met |
 | equivalence of the final netlist with the synthesized netlist and the RTL | proved | 6 of 6 and 6 of 6 items | the same | met |
 | clock-domain crossings | every crossing listed | 10 of 10 items | 10 of 10 items | met |
 | router violations, antennas, routing layers | none, signals on Metal5 and below | 0, 0, met | 0, 0, met | met |
 | DRC on the final GDS with seal ring and fill | clean | 0 violations, density rules included (3 of 3 items) | the same | met |
 | LVS on the final GDS | clean | 23 of 23 items | 23 of 23 items | met |
-| workload power, typical corner (sign-off) | none | 137.7 mW, 61.2 mW of it in the pads | 127.9 mW, 59.1 mW in the pads | reported |
-| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.79%, VSS 0.60% | VDD 0.70%, VSS 0.54% | met |
+| workload power, typical corner (sign-off) | none | 138.5 mW | 128.6 mW | reported |
+| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.81%, VSS 0.59% | VDD 0.73%, VSS 0.53% | met |
 
 Between registers, sign-off's worst setup item of every mode and corner
 is 0 ns at the lockup latch `scan_lockup_0`, which borrows; the figures in
 the table are the worst paths between flip-flops and SRAMs, timed by `make
-grade-figures` on sign-off's parasitics. The flow's own extraction reads setup within 0.001 ns of it and hold 0.012 ns higher.
+grade-figures` on sign-off's parasitics. The flow's own extraction reads
+setup 0.014 ns lower and hold 0.009 ns higher.
 
 ### Releases 1.0 and 1.1
 
@@ -155,42 +166,51 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
 
 ## Open
 
-- `signoff run --release` has not been run on either configuration of
-  2.0. It needs the figures that the release run recorded, which this
-  commit carries, and a run of each configuration on the same layout.
-- The SRAM output registers are not held at the SRAM pins (review case
-  S1). The SRAM reads are the critical paths at 150 MHz, and the routed
-  repair could not mend one whose register lay 240 um from its pin; the
-  ECO stage's sizing of weak buffers stands in. Holding the registers at
-  the pins moved the clock tree and broke the 0.6 ns skew target in the
-  one trial (`runs/pnr/closure_150.rst`).
 - On the flow's own extraction the pad windows read about 0.5 ns worse
-  than on sign-off's (read capture -0.299 ns against +0.223 ns at
+  than on sign-off's (read capture -0.413 ns against +0.111 ns at
   150 MHz). Pad windows are judged on sign-off's parasitics; the cause in
   the flow's extraction was not traced (review case 6.5).
+- A second `rst_n` pulse shorter than a clock is ignored when it starts
+  within about 13 core clocks (16 with late synchronizers) after the core
+  leaves the reset of a first one: the core's phase machine takes a pulse
+  only while it sees no acknowledge of the PCI side, and the core side has
+  no register that holds the pulse, as the PCI side now has. This was found
+  by analysis and simulation after the mends and is not mended.
+- With a state forced in simulation (a refill hit blocked behind a
+  younger write to its line while the oldest write misses in the same
+  bank), the scheduler held the bank's precharge until a forced refresh,
+  about 65 us. That state was not reached without forcing, and the
+  scheduler is not changed for it.
+- The locked chip bench's SDRAM model allows new commands for 30 ns
+  after `rst_n` falls at both grades, where the specification gives five
+  core clocks (33.3 ns at 150 MHz, 37.5 ns at 133 MHz). In 72 random
+  falls in a copy of the bench, first write bursts reached the pins up to
+  34.2 ns after the fall and the model flagged them; the locked bench's
+  own runs do not meet that case.
 - The mutant draw leaves out the buffer manager. The sign-off command's
   harness writes one store of that module so that its simulator reads
-  zeros, and every run fails with no mutant on (seven trials, the last on
-  the RTL of 2.0, `runs/verify/mutants.rst`). The module stands under
+  zeros, and every run fails with no mutant on (eight trials, the last on
+  the RTL of `70b9989`, `runs/verify/mutants.rst`). The module stands under
   `[[mutants.keep]]` with a reason that starts with "tool:", and four
   planted faults stand in, each failing the bench.
 - Mutant survivors: 2 and 20 as in 1.0, and control survivors 100 and
-  102, caught only by unit benches, which sign-off does not run. A new
-  survivor of 2.0, 11, inverts bit 1 of `core_quiet`'s clear value in
-  `clock_reset`, so that the core acknowledges a PCI stop after two quiet
-  clocks instead of four, which no chip-level run tells apart. The chip
-  bench is locked, so the new unit bench `clock_reset_tb` counts the
-  clocks and fails on that mutant (3 clocks where 5 are due); sign-off's
-  draw still counts it as surviving.
+  102, caught only by unit benches, which sign-off does not run. Survivor
+  12 (11 on the first layout of 2.0) inverts bit 1 of `core_quiet`'s
+  clear value in `clock_reset`, so that the core acknowledges a PCI stop
+  after two quiet clocks instead of four, which no chip-level run tells
+  apart. The chip bench is locked, so the unit bench `clock_reset_tb`
+  counts the clocks and fails on that mutant; sign-off's draw still counts
+  it as surviving.
+- The ECO stage keeps the result of its last round, also when that round
+  reads worse than the one before (two trial layouts in
+  `runs/pnr/closure_mends.rst`); the release layout needed one round.
+- ID reads 0x5A48_0002 on 2.0 as on 1.1, so software cannot tell the two
+  apart by ID.
 - The kit's extra DRC rules were not run (`[decks] extra_rules = false`).
 - The order of VDD and IOVDD at power-up has not been analysed.
-- A PERR# that the target asserts after `pci_rst_n` falls but before the
-  PCI logic's reset takes effect, through the reset handshake, can still
-  raise the parity event; the unit bench resets the master with its pin
-  and cannot show it.
 - Whether a rebuild gives the hand-off files byte for byte was not
-  tested; the layout of the release run equals that of the run it
-  replaced up to the ECO stage.
+  tested; the release run rebuilt the layout of the main checkout byte for
+  byte up to the routed DEF.
 
 ## Hand-off
 
@@ -226,7 +246,7 @@ the constraints take another grade's period from `CORE_PERIOD`.
 | command | what it does |
 | --- | --- |
 | `make bench` | the testbench runs on the RTL |
-| `make unit` | the fourteen unit benches in `tb/unit` |
+| `make unit` | the eighteen unit benches in `tb/unit` |
 | `make xcheck` | the four-state check after reset |
 | `make lint` | lint of the core, with the waivers in `tools/` |
 | `make synth` | synthesis at the slow corner, with cell counts by unit |
@@ -250,5 +270,5 @@ the constraints take another grade's period from `CORE_PERIOD`.
 - `doc/pinout.rst`: every pad with its slot and bond pad centre.
 - `doc/units.rst`: the signals between the units.
 - `doc/models.rst`: the protocol models and what they found.
-- `doc/design_review.rst`: the plan reviews' findings (S1 to S7 for 2.0), those of closure, and what covers them.
+- `doc/design_review.rst`: the plan reviews' findings (S1 to S7 for 2.0), those of closure, the faults found on the first layout of 2.0 (7.1 to 7.12), and what covers them.
 - `runs/`: the table of runs (`runs/runs.csv`), the release records (`runs/release_1.0.rst`, `runs/release_1.1.rst`, `runs/release_2.0.rst`), the rebuilds of 1.0 and 1.1 (`runs/release_rebuild.rst`) and a record of each run that decided something.
