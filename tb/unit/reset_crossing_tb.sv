@@ -334,6 +334,9 @@ module reset_crossing_tb;
   // of PCI clocks after a short lead pulse, and wait until the pads are back
   localparam int LATE_BOUND = 24;
 
+  // The specification's bound for a short pulse with nothing posted
+  localparam int IDLE_BOUND = 19;
+
   task automatic late_pulse(input int lead_clocks, input realtime width, input bit [STAGES-1:0] late,
                             input bit loses, output int clocks);
     realtime phase;
@@ -546,6 +549,10 @@ module reset_crossing_tb;
             for (int width = 0; width < 7; width++) begin
               int clocks;
               late_pulse(lead < 0 ? -1 : lead, late_widths[width], late_sets[set], lose_sets[set], clocks);
+              if (lead < 0) begin
+                check(clocks <= IDLE_BOUND, $sformatf("%0.1f ns pulse alone, %s: pads back %0d PCI clocks after pci_rst_n rose, the specification gives %0d",
+                                                      late_widths[width], late_text(late_sets[set], lose_sets[set]), clocks, IDLE_BOUND));
+              end
               if (lead >= 0) begin
                 paired_most = clocks > paired_most ? clocks : paired_most;
               end else if (set == 0) begin
