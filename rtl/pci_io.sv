@@ -159,9 +159,9 @@ module pci_io (
   assign bus_address = !bus_frame_n && bus_frame_n_q;
 
   // PAR arrives one clock after its data and PERR# is due one clock after
-  // that, so the PAR pad goes straight into the PERR# register through
-  // one gate. It is the only functional pad input that meets logic before
-  // a register, and it keeps the setup budget of the input registers.
+  // that, so the PAR pad goes straight into the PERR# register through a
+  // few gates, as FRAME#, IRDY#, TRDY# and STOP# go into the target's and
+  // the master's drives. It keeps the setup budget of the input registers.
   assign perr_now = data_check && pad_rst_n && (^{bus_ad, bus_cbe_n} != pci_par_in);
   assign data_parity_error = !perr_n_q;
 
