@@ -629,7 +629,13 @@ own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
      - 2 and 20 as in 1.0; 12 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart and the unit bench ``clock_reset_tb`` catches (``runs/verify/mutants.rst``)
    * - a second short ``rst_n`` pulse
      - ignored when it starts within about 13 core clocks (up to 16 with late synchronizers) after the core leaves the reset of the first
-     - the core's phase machine takes a pulse only while it sees no acknowledge of the PCI side, and the core side has no register that holds a pulse for it; found by analysis and simulation after the mends, not mended
+     - the core's phase machine takes a pulse only while it sees no acknowledge of the PCI side, and the core side has no register that holds a pulse for it; found by analysis and by a simulation outside the committed benches after the mends, not mended
+   * - scheduler stall with a forced state
+     - the bank's precharge held until a forced refresh, about 65 us
+     - seen only with a state forced in simulation (a refill hit blocked behind a younger write to its line), not reached otherwise; not changed
+   * - the chip bench's SDRAM window after ``rst_n``
+     - the locked bench allows new commands for 30 ns, the specification five core clocks (33.3 ns at 150 MHz)
+     - a copy of the bench with random falls flagged first write bursts up to 34.2 ns after the fall; the bench is locked
    * - pad windows on the flow's own extraction
      - about 0.5 ns worse than on sign-off's
      - cause not traced; the windows are judged on sign-off's parasitics

@@ -39,8 +39,10 @@ apply to that run. The `signoff` command is a tool that the project needs
 installed, and its verdict alone counts as sign-off. Every own check
 passed on that layout, and so did the hand-off with its read-back of every
 item. No sign-off check is pending: `signoff/pending` holds only the
-project's own open item of 2.0 (the pad windows on the flow's extraction,
-listed under Open with its figure), and the bench has no pending item. `signoff run --release` on both
+project's own open items of 2.0 (the pad windows on the flow's extraction,
+the second short `rst_n` pulse, the forced scheduler stall and the locked
+bench's SDRAM window), each listed under Open with its figure, and the
+bench has no pending item. `signoff run --release` on both
 configurations, under which nothing may be open and the recorded figures
 must agree within 2%, ended with SIGNOFF PASS on the same layout at
 `e407413` (31 checks each, record included).
@@ -175,12 +177,14 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
   leaves the reset of a first one: the core's phase machine takes a pulse
   only while it sees no acknowledge of the PCI side, and the core side has
   no register that holds the pulse, as the PCI side now has. This was found
-  by analysis and simulation after the mends and is not mended.
+  by analysis and by a simulation outside the committed benches after the
+  mends, and is not mended; no committed test shows it.
 - With a state forced in simulation (a refill hit blocked behind a
   younger write to its line while the oldest write misses in the same
   bank), the scheduler held the bank's precharge until a forced refresh,
-  about 65 us. That state was not reached without forcing, and the
-  scheduler is not changed for it.
+  about 65 us, in a simulation outside the committed benches. That state
+  was not reached without forcing, and the scheduler is not changed for
+  it.
 - The locked chip bench's SDRAM model allows new commands for 30 ns
   after `rst_n` falls at both grades, where the specification gives five
   core clocks (33.3 ns at 150 MHz, 37.5 ns at 133 MHz). In 72 random
