@@ -16,11 +16,15 @@ proc report_registers {label} {
 }
 
 # Extract the routed wires and time each corner on its own scaled copy
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/13_eco_before.spef
-write_corner_parasitics $build_dir/13_eco_before.spef $build_dir/13_eco_before
-read_spef -corner slow $build_dir/13_eco_before/slow_1p08V_125C.spef
-read_spef -corner fast $build_dir/13_eco_before/fast_1p32V_m40C.spef
+proc read_routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::build_dir/$name.spef
+  write_corner_parasitics $::build_dir/$name.spef $::build_dir/$name
+  read_spef -corner slow $::build_dir/$name/slow_1p08V_125C.spef
+  read_spef -corner fast $::build_dir/$name/fast_1p32V_m40C.spef
+}
+
+read_routed_parasitics 13_eco_before
 report_corners 13_eco_before
 report_registers 13_eco_before
 
@@ -52,6 +56,7 @@ if {$setup_failing + $hold_fast_failing + $hold_slow_failing == 0} {
   puts "saved stage 13_eco"
   exit
 }
+
 # Lay decap into a run of plain fill cells, widest cells first, if the run
 # is wide enough for one. The filler placement left such a run in a gap
 # that the repair had reshaped, where the decap check wants decap.
@@ -151,15 +156,6 @@ proc size_up_paths {label} {
     }
   }
   return $sized
-}
-
-# Extract the routed wires and time each corner on its own scaled copy
-proc read_routed_parasitics {name} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::build_dir/$name.spef
-  write_corner_parasitics $::build_dir/$name.spef $::build_dir/$name
-  read_spef -corner slow $::build_dir/$name/slow_1p08V_125C.spef
-  read_spef -corner fast $::build_dir/$name/fast_1p32V_m40C.spef
 }
 
 # Repair in rounds, each on the wires that the last one routed, because the
