@@ -120,7 +120,7 @@ module pci_turnaround_tb
     .drives(master_drives)
   );
 
-  pci_turnaround_target u_target (
+  pci_unit_target u_target (
     .clk(clk),
     .ad(ad),
     .cbe_n(cbe_n),
@@ -130,8 +130,15 @@ module pci_turnaround_tb
     .trdy_n(trdy_n),
     .devsel_n(devsel_n),
     .stop_n(stop_n),
+    .perr_n(perr_n),
     .drives(target_drives)
   );
+
+  // set early read data, and leave master 0's cycles plain
+  initial begin
+    u_target.early_read_data = 1;
+    u_target.plain_base = 33'h0_9000_0000;
+  end
 
   task automatic check(bit condition, string message);
     checks++;
@@ -448,13 +455,13 @@ module pci_turnaround_tb
     what = $sformatf("%s, %s, decode %0d, %0d wait states, master 0 %s", case_name[kind], request.name(),
                      decode, waits, master_delay < 0 ? "idle" : $sformatf("after %0d clocks", master_delay));
 
-    u_target.decode = decode;
+    u_target.decode_delay = decode - 1;
     u_target.wait_states = waits;
-    u_target.disconnect = kind == CASE_DISCONNECT;
-    u_target.abort = kind == CASE_TARGET_ABORT;
+    u_target.disconnect_next = kind == CASE_DISCONNECT;
+    u_target.abort_next = kind == CASE_TARGET_ABORT;
     u_target.retries_left = kind == CASE_RETRY ? 1 : 0;
     if (!write) begin
-      u_target.space[{io, bus_addr[31:2]}] = data;
+      u_target.space[u_target.key(io ? 4'b0010 : 4'b0110, bus_addr)] = data;
     end
     logged = u_target.log.size();
     case_kind = kind;
@@ -491,7 +498,7 @@ module pci_turnaround_tb
     end else begin
       check(!done.error, $sformatf("%s: completion without error", what));
       if (write) begin
-        check(u_target.space[{io, bus_addr[31:2]}] == data,
+        check(u_target.space[u_target.key(io ? 4'b0010 : 4'b0110, bus_addr)] == data,
               $sformatf("%s: write data at the target", what));
       end else begin
         check(done.data == data, $sformatf("%s: read data %h, expected %h", what, done.data, data));
@@ -550,10 +557,10 @@ module pci_turnaround_tb
     $display("pci_turnaround_tb: back to back");
     for (int master_delay = -1; master_delay < 8; master_delay++) begin
       in_msg_t done;
-      u_target.decode = 1;
+      u_target.decode_delay = 0;
       u_target.wait_states = master_delay & 1;
-      u_target.disconnect = 0;
-      u_target.abort = 0;
+      u_target.disconnect_next = 0;
+      u_target.abort_next = 0;
       u_target.retries_left = 0;
       case_kind = CASE_DATA;
       fork
@@ -617,239 +624,6 @@ module pci_turnaround_tb
   always @(posedge clk) begin
     if (rst_n && evt_parity === 1'b1) begin
       parity_events++;
-    end
-  end
-
-endmodule
-
-// PCI target with the decode speed, wait states and ending set by the
-// bench for cycles below 0x9000_0000, the bridge's. Cycles from 0x9000_0000
-// up, master 0's, get medium decode and no wait state, and may burst.
-module pci_turnaround_target #(
-  parameter real DRIVE_NS = 4.0
-) (
-  input  logic clk,
-  inout  wire [31:0] ad,
-  input  wire [3:0] cbe_n,
-  inout  wire par,
-  input  wire frame_n,
-  input  wire irdy_n,
-  inout  wire trdy_n,
-  inout  wire devsel_n,
-  inout  wire stop_n,
-  output logic [2:0] drives
-);
-
-  localparam int END_DATA = 0;
-  localparam int END_DISCONNECT = 1;
-  localparam int END_RETRY = 2;
-  localparam int END_ABORT = 3;
-
-  logic [31:0] ad_out = '0;
-  logic ad_oe = 0;
-  logic par_out = 0;
-  logic par_oe = 0;
-  logic trdy_out = 1;
-  logic devsel_out = 1;
-  logic stop_out = 1;
-  logic control_oe = 0;
-
-  assign ad = ad_oe ? ad_out : 'z;
-  assign par = par_oe ? par_out : 'z;
-  assign trdy_n = control_oe ? trdy_out : 'z;
-  assign devsel_n = control_oe ? devsel_out : 'z;
-  assign stop_n = control_oe ? stop_out : 'z;
-  assign drives = {control_oe, par_oe, ad_oe};
-
-  // behaviour for the bridge's cycles, set by the bench; decode counts the
-  // clocks from the address phase to DEVSEL# (0 fast to 3 subtractive),
-  // and retries come before the ending that the two flags choose
-  int decode = 1;
-  int wait_states = 0;
-  bit disconnect = 0;
-  bit abort = 0;
-  int retries_left = 0;
-
-  typedef struct {
-    bit [3:0] command;
-    bit [31:0] address;
-    bit [3:0] enables;
-    bit [31:0] data;
-  } access_t;
-
-  access_t log[$];
-  bit [31:0] space [bit [30:0]];
-  int errors = 0;
-
-  logic [31:0] s_ad;
-  logic [3:0] s_cbe;
-  logic s_frame;
-  logic s_irdy;
-  logic previous_frame = 1;
-  event sampled;
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors < 20) begin
-      $display("%t target: ERROR %s", $realtime, message);
-    end
-  endfunction
-
-  function automatic bit claims(bit [3:0] command, bit [31:0] address);
-    case (command)
-      4'b0010, 4'b0011: return address[31:16] == 16'h0000;
-      4'b0110, 4'b0111, 4'b1100, 4'b1110: return address >= 32'h8000_0000;
-      default: return 0;
-    endcase
-  endfunction
-
-  function automatic bit [30:0] key(bit [3:0] command, bit [31:0] address);
-    return {command[3:1] == 3'b001, address[31:2]};
-  endfunction
-
-  always @(posedge clk) begin
-    s_ad = ad;
-    s_cbe = cbe_n;
-    s_frame = frame_n;
-    s_irdy = irdy_n;
-    -> sampled;
-  end
-
-  task automatic next_edge();
-    @(sampled);
-  endtask
-
-  task automatic drive_point();
-    #(DRIVE_NS * 1ns);
-  endtask
-
-  // PAR one clock after each clock in which the model drives AD
-  initial begin
-    forever begin
-      logic drove;
-      logic parity;
-      @(posedge clk);
-      drove = ad_oe;
-      parity = ^{ad, cbe_n};
-      drive_point();
-      par_oe = drove;
-      par_out = parity;
-    end
-  end
-
-  // Serve one transaction from the clock after its address phase. Clock c
-  // runs from edge a + c to a + c + 1; DEVSEL# is driven from clock decode,
-  // read data from the clock after the turnaround, and TRDY# or STOP# from
-  // the clock in which the phase is ready.
-  task automatic serve(bit [3:0] command, bit [31:0] address);
-    bit write;
-    bit bridge;
-    int claim_at;
-    int waits;
-    int kind;
-    int ready_at;
-    int clock_index;
-    bit [31:0] word_address;
-    access_t access;
-
-    write = command[0];
-    bridge = address < 32'h9000_0000;
-    claim_at = bridge ? decode : 1;
-    waits = bridge ? wait_states : 0;
-    kind = END_DATA;
-    if (bridge && retries_left > 0) begin
-      retries_left--;
-      kind = END_RETRY;
-    end else if (bridge && abort) begin
-      kind = END_ABORT;
-    end else if (bridge && disconnect) begin
-      kind = END_DISCONNECT;
-    end
-    ready_at = (write ? claim_at : (claim_at > 1 ? claim_at : 1)) + waits;
-    if (kind == END_ABORT && ready_at < claim_at + 1) begin
-      ready_at = claim_at + 1;
-    end
-    word_address = address;
-    clock_index = 0;
-
-    forever begin
-      drive_point();
-      if (clock_index >= claim_at) begin
-        control_oe = 1;
-        devsel_out = 0;
-        if (!write && clock_index >= 1) begin
-          ad_oe = 1;
-          ad_out = space.exists(key(command, word_address)) ? space[key(command, word_address)] : ~word_address;
-        end
-      end
-      trdy_out = 1;
-      stop_out = 1;
-      if (clock_index >= ready_at) begin
-        case (kind)
-          END_DATA: trdy_out = 0;
-          END_DISCONNECT: begin
-            trdy_out = 0;
-            stop_out = 0;
-          end
-          END_RETRY: stop_out = 0;
-          default: begin
-            devsel_out = 1;
-            stop_out = 0;
-          end
-        endcase
-      end
-      next_edge();
-      clock_index++;
-
-      // a phase completes with IRDY# and TRDY# or STOP#
-      if (s_irdy === 1'b0 && (trdy_out == 1'b0 || stop_out == 1'b0)) begin
-        if (trdy_out == 1'b0) begin
-          access.command = command;
-          access.address = word_address;
-          access.enables = s_cbe;
-          access.data = write ? s_ad : ad_out;
-          log.push_back(access);
-          if (write) begin
-            space[key(command, word_address)] = s_ad;
-          end
-        end
-        if (s_frame === 1'b1) begin
-          break;
-        end
-        if (stop_out == 1'b0) begin
-          fail("STOP# in a burst, which this model does not follow");
-          break;
-        end
-        word_address += 4;
-        ready_at = clock_index + waits;
-      end
-    end
-
-    // release TRDY#, DEVSEL# and STOP# after a clock high, AD at once
-    drive_point();
-    trdy_out = 1;
-    stop_out = 1;
-    devsel_out = 1;
-    ad_oe = 0;
-    next_edge();
-    drive_point();
-    control_oe = 0;
-  endtask
-
-  initial begin
-    forever begin
-      next_edge();
-      if (s_frame === 1'b0 && previous_frame === 1'b1) begin
-        bit [31:0] address;
-        bit [3:0] command;
-        address = s_ad;
-        command = s_cbe;
-        previous_frame = 0;
-        if (claims(command, address)) begin
-          serve(command, address);
-        end
-      end
-      previous_frame = s_frame;
     end
   end
 

@@ -950,6 +950,11 @@ module pci_unit_target #(
   output logic [2:0] drives
 );
 
+  localparam int END_DATA = 0;
+  localparam int END_DISCONNECT = 1;
+  localparam int END_RETRY = 2;
+  localparam int END_ABORT = 3;
+
   logic [31:0] ad_out = '0;
   logic ad_oe = 0;
   logic par_out = 0;
@@ -968,14 +973,25 @@ module pci_unit_target #(
 
   // behaviour, set by the bench
   int retries_left = 0;
+  // DEVSEL# comes decode_delay clocks after medium decode, so -1 is fast
+  // decode and 2 subtractive
   int decode_delay = 0;
+  // wait states come before every ending, retry and target abort included
   int wait_states = 0;
   bit abort_next = 0;
+  bit disconnect_next = 0;
+  // with early_read_data, a read drives AD from the clock after the
+  // turnaround instead of from the clock of TRDY#
+  bit early_read_data = 0;
   bit bad_read_parity = 0;
   // with perr_checks off, PERR# after read data is not judged (a bench
   // that drives PERR# itself)
   bit perr_checks = 1;
   bit [31:0] memory_base = 32'h8000_0000;
+  // Cycles from plain_base up belong to another master than the bridge.
+  // They get medium decode, no wait state and a data ending whatever the
+  // settings above, and may burst.
+  bit [32:0] plain_base = 33'h1_0000_0000;
 
   // what it saw
   typedef struct {
@@ -1014,9 +1030,16 @@ module pci_unit_target #(
     case (command)
       4'b0010, 4'b0011: return address[31:16] == 16'h0000;
       4'b1010, 4'b1011: return 1;
-      4'b0110, 4'b0111: return address >= memory_base;
+      4'b0110, 4'b0111, 4'b1100, 4'b1110: return address >= memory_base;
       default: return 0;
     endcase
+  endfunction
+
+  // every memory command reads and writes one space
+  function automatic bit [35:0] key(bit [3:0] command, bit [31:0] address);
+    bit [2:0] kind;
+    kind = command[3:1] inside {3'b001, 3'b101} ? command[3:1] : 3'b011;
+    return {kind, 1'b0, address[31:2], 2'b00};
   endfunction
 
   always @(posedge clk) begin
@@ -1056,91 +1079,129 @@ module pci_unit_target #(
     #(DRIVE_NS * 1ns);
   endtask
 
+  // PAR one clock after each clock in which the model drives AD
+  initial begin
+    forever begin
+      logic drove;
+      logic parity;
+      @(posedge clk);
+      drove = ad_oe;
+      parity = ^{ad, cbe_n};
+      drive_point();
+      par_oe = drove;
+      par_out = parity ^ (drove && bad_read_parity);
+    end
+  end
+
+  // Serve one cycle from the clock after its address phase. Clock c runs
+  // from edge a + c to a + c + 1. DEVSEL# is driven from clock claim_at,
+  // and TRDY# or STOP# from the clock in which the phase is ready.
   task automatic serve(bit [3:0] command, bit [31:0] address);
     bit write;
-    bit [35:0] key;
-    bit [31:0] data;
-    bit gave_data;
+    bit plain;
+    int claim_at;
+    int waits;
+    int kind;
+    int ready_at;
+    int clock_index;
+    bit [31:0] word_address;
     access_t access;
+
     write = command[0];
-    gave_data = 0;
-    key = {command[3:1], 1'b0, address[31:2], 2'b00};
+    plain = {1'b0, address} >= plain_base;
+    claim_at = plain ? 1 : 1 + decode_delay;
+    waits = plain ? 0 : wait_states;
     claimed++;
 
-    // medium decode, or later by decode_delay clocks
-    drive_point();
-    next_edge();
-    repeat (decode_delay) begin
-      next_edge();
-    end
-    drive_point();
-    control_oe = 1;
-    devsel_out = 0;
-    trdy_out = 1;
-    stop_out = 1;
-
-    if (abort_next) begin
-      // DEVSEL# for one clock, then STOP# without it: a target abort
+    // pick the ending
+    kind = END_DATA;
+    if (!plain && abort_next) begin
       abort_next = 0;
-      next_edge();
-      drive_point();
-      devsel_out = 1;
-      stop_out = 0;
-      do begin
-        next_edge();
-      end while (s_frame !== 1'b1 || s_irdy !== 1'b0);
-    end else if (retries_left > 0) begin
+      kind = END_ABORT;
+    end else if (!plain && retries_left > 0) begin
       retries_left--;
       retried++;
-      stop_out = 0;
-      do begin
-        next_edge();
-      end while (s_frame !== 1'b1 || s_irdy !== 1'b0);
-    end else begin
-      repeat (wait_states) begin
-        next_edge();
-        drive_point();
-      end
-      if (!write) begin
-        data = space.exists(key) ? space[key] : ~address;
-        ad_oe = 1;
-        ad_out = data;
-      end
-      trdy_out = 0;
-      do begin
-        next_edge();
-      end while (s_irdy !== 1'b0);
-      if (s_frame !== 1'b1) begin
-        fail($sformatf("bridge cycle at %08h has more than one data phase", address));
-      end
-      access.command = command;
-      access.address = address;
-      access.enables = s_cbe;
-      if (write) begin
-        data = s_ad;
-        space[key] = data;
-        expected_par[edge_number + 1] = ^{s_ad, s_cbe};
-      end else begin
-        expected_perr[edge_number + 2] = bad_read_parity;
-      end
-      access.data = data;
-      log.push_back(access);
-      gave_data = !write;
+      kind = END_RETRY;
+    end else if (!plain && disconnect_next) begin
+      disconnect_next = 0;
+      kind = END_DISCONNECT;
     end
 
-    // PAR follows read data, the rest is driven high for a clock
+    // read data cannot come before the turnaround, and a target abort
+    // needs a clock of DEVSEL# first
+    ready_at = (write ? claim_at : (claim_at > 1 ? claim_at : 1)) + waits;
+    if (kind == END_ABORT && ready_at < claim_at + 1) begin
+      ready_at = claim_at + 1;
+    end
+    word_address = address;
+    clock_index = 0;
+
+    forever begin
+      drive_point();
+      if (clock_index >= claim_at) begin
+        control_oe = 1;
+        devsel_out = 0;
+        if (!write && clock_index >= 1
+            && (early_read_data || clock_index >= ready_at && kind inside {END_DATA, END_DISCONNECT})) begin
+          ad_oe = 1;
+          ad_out = space.exists(key(command, word_address)) ? space[key(command, word_address)] : ~word_address;
+        end
+      end
+      trdy_out = 1;
+      stop_out = 1;
+      if (clock_index >= ready_at) begin
+        case (kind)
+          END_DATA: trdy_out = 0;
+          END_DISCONNECT: begin
+            trdy_out = 0;
+            stop_out = 0;
+          end
+          END_RETRY: stop_out = 0;
+          default: begin
+            devsel_out = 1;
+            stop_out = 0;
+          end
+        endcase
+      end
+      next_edge();
+      clock_index++;
+
+      // a phase completes with IRDY# and TRDY# or STOP#
+      if (s_irdy === 1'b0 && (trdy_out == 1'b0 || stop_out == 1'b0)) begin
+        if (trdy_out == 1'b0) begin
+          access.command = command;
+          access.address = word_address;
+          access.enables = s_cbe;
+          if (write) begin
+            access.data = s_ad;
+            space[key(command, word_address)] = s_ad;
+            expected_par[edge_number + 1] = ^{s_ad, s_cbe};
+          end else begin
+            access.data = ad_out;
+            expected_perr[edge_number + 2] = bad_read_parity;
+          end
+          log.push_back(access);
+        end
+        if (s_frame === 1'b1) begin
+          break;
+        end
+        if (!plain) begin
+          fail($sformatf("bridge cycle at %08h has more than one data phase", address));
+          break;
+        end
+        word_address += 4;
+        ready_at = clock_index + waits;
+      end
+    end
+
+    // release TRDY#, DEVSEL# and STOP# after a clock high, AD at once
     drive_point();
     trdy_out = 1;
-    devsel_out = 1;
     stop_out = 1;
+    devsel_out = 1;
     ad_oe = 0;
-    if (gave_data) begin
-      par_oe = 1;
-      par_out = ^{data, s_cbe} ^ bad_read_parity;
-    end
     next_edge();
     drive_point();
-    par_oe = 0;
     control_oe = 0;
   endtask
 
