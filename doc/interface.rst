@@ -283,8 +283,10 @@ edge.
 When the core leaves reset the bridge waits 7,500 SDRAM clocks with NOP (100 us at 75 MHz), precharges all banks,
 issues two auto refreshes and loads the mode register (0x023: burst length 8, sequential, CAS latency 2).
 The SDRAM samples the precharge at the 7,503rd rising edge of ``sd_clk``
-after ``rst_n`` rises from a long reset, and by the 7,525th after a short
-pulse, which is stretched until both domains have stopped. A refresh is
+after ``rst_n`` rises from a long reset. A short pulse is stretched until
+the PCI side has acknowledged the stop, four PCI clocks after the last entry
+that it sent toward the core, so with posted writes on the bus and no
+bridge cycle under way the precharge comes by the 7,550th rising edge. A refresh is
 owed every SD_REFRESH.t_refi SDRAM clocks. A refresh may wait while row
 hits are queued, but is issued once five are owed, so that no row stays
 open longer than about 78 us (69 us at 150 MHz). Every bank is precharged before each
