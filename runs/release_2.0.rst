@@ -275,3 +275,13 @@ What was not run
 - ``make unit``, ``make lint`` and the bus checker in this clone. CI ran
   the unit benches on ``819d030`` (18 of 18), and ``make lint`` passed in
   the main checkout on the same RTL.
+- Of the reset figures in ``doc/interface.rst``, unit benches added after
+  the run check the pads' release after a short ``pci_rst_n`` pulse with
+  nothing posted (``reset_crossing_tb``, 19 PCI clocks), the last SDRAM
+  command after ``rst_n`` falls (five core clocks), the initialisation
+  precharge (7,503rd and by the 7,550th ``sd_clk`` rise), the first retry
+  after ``rst_n`` falls (sixth PCI edge) and the STATUS latency of
+  PARITY_ERROR (four PCI clocks), in ``core_reset_figures_tb``. They change
+  no RTL, so the layout stands. Not checked by a committed bench: the drain
+  time of a full crossing (14 PCI clocks), the eleventh PCI edge after a
+  second ``rst_n`` fall, and the DISCARD latency.

@@ -250,7 +250,7 @@ the constraints take another grade's period from `CORE_PERIOD`.
 | command | what it does |
 | --- | --- |
 | `make bench` | the testbench runs on the RTL |
-| `make unit` | the eighteen unit benches in `tb/unit` |
+| `make unit` | the nineteen unit benches in `tb/unit` |
 | `make xcheck` | the four-state check after reset |
 | `make lint` | lint of the core, with the waivers in `tools/` |
 | `make synth` | synthesis at the slow corner, with cell counts by unit |
