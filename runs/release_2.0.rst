@@ -35,7 +35,10 @@ Runs
      - 8 of 8 steps on ``819d030`` (the RTL, flow and constraints of ``6de540c``), 6 minutes
 
 The clone built the same synthesized netlist and the same routed DEF as
-layout 11 of ``runs/pnr/closure_mends.rst``, byte for byte.
+layout 11 of ``runs/pnr/closure_mends.rst``, byte for byte. Later commits
+changed one RTL comment (``7170223``, the same netlist by SHA-256) and the
+ECO stage's form (``ec02703``), and ``make pnr-gds`` on ``ec02703`` built
+the same routed DEF again (``e12952d6...``).
 
 Sign-off
 --------

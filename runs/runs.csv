@@ -119,3 +119,4 @@ ci_819d030,819d030,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min
 release_2_0_b,6de540c,signoff,0.131,0.00,0.095,1,0,1052755,59963,"make signoff SIGNOFF_FLAGS=--record in a fresh clone, 48 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 30 checks each; checks 0 failed; handoff 0 failed; same DEF as pnr_mends_11 (runs/release_2.0.rst)"
 release_2_0_b_bars,e407413,signoff_release,0.131,0.00,0.095,,0,,,"signoff run --release on both configurations in the release clone, 35 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 31 checks each, record 25 of 25 items"
 ci_c970ac1,c970ac1,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min; 8 of 8 steps passed, unit 18 of 18"
+ci_5887b02,5887b02,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min; 8 of 8 steps passed, unit 19 of 19"

@@ -65,9 +65,9 @@ flat timing.
 ## Targets and results
 
 The figures come from the release run of 2.0 at `6de540c` and from
-`make grade-figures` on its layout; the unit benches and the mutant draw
-of CI from CI on `819d030`, whose RTL, flow and constraints are those of
-`6de540c`. `runs/release_2.0.rst` holds excerpts of the reports, and
+`make grade-figures` on its layout; the unit benches from CI on
+`5887b02`, whose RTL is that of `6de540c` but for one comment, and whose
+flow builds the same routed DEF (`runs/release_2.0.rst`). `runs/release_2.0.rst` holds excerpts of the reports, and
 `runs/signoff.csv` the recorded figures of both grades.
 
 | target | limit | 2.0 at 150 MHz | 2.0 at 133 MHz | status |
@@ -83,7 +83,7 @@ of CI from CI on `819d030`, whose RTL, flow and constraints are those of
 | line and branch coverage | at least 90% | 98.3% and 97.2% | 98.4% and 97.3% | met |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (2 proved equivalent) | 28 of 30, 18 of 20 | met |
 | faults planted in the buffer manager | each fails the bench | 4 of 4 | 4 of 4 | met |
-| unit benches (`make unit`) | every bench | 18 of 18 (CI) | | met |
+| unit benches (`make unit`) | every bench | 19 of 19 (CI on `5887b02`) | | met |
 | lint of the core (`make lint`) | no warning but the waived ones, each with its reason | passes on `tools/lint_waivers.vlt` alone | the same RTL | met |
 | standard cells after synthesis | about 31,000 (estimate) | 43,535 (8,759 registers) | the same netlist | 40% over the estimate, reported |
 | cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 40,250 | the same | met |
