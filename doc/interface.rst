@@ -95,6 +95,8 @@ processor, caches, buffer manager, scheduler and registers. ``pci_rst_n``
 resets the PCI target, master and arbiter. The crossing FIFOs between the
 domains are cleared synchronously by both sides together, so a short reset
 pulse on either pin is stretched until both sides have stopped using them.
+A second ``rst_n`` pulse shorter than a core clock that starts within 16
+core clocks after the core leaves reset may be ignored.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +184,10 @@ Memory Read Multiple fetches ahead of the burst. The bridge holds two
 buffer lines of the stream, and up to 14 more words on their way to the
 pads. It frees each line once its last word has gone toward the target, and
 then fetches the next line. When the transaction ends, up to three lines
-past the line where it ended have been fetched and go untaken, and at most
-one of them is still queued for SDRAM. That line completes, in one line
-time (240 ns), before the first line of the master's next read, so a
+past the line where it ended have been fetched and go untaken, and up to
+two of them, the stream's buffer lines, can still be queued for SDRAM. They
+complete, in up to two line times (480 ns), before the first line of the
+master's next read, so a
 larger bound would cost latency at the start of every burst. A bound of one
 line would give wait states at every refresh or row change. The plan
 derives the bound.

@@ -449,12 +449,14 @@ ends, the words in flight (up to 14, nearly two lines) and the
 ``STREAM_LINES`` buffer lines can all lie past the last word taken, so up
 to ``STREAM_LINES`` + 1 lines past the line where the burst ended have been
 fetched, 720 ns of SDRAM time for two and one line time more for each
-further line. At most one of them is still queued for SDRAM.
+further line. Up to two of them, the stream's buffer lines, can still be
+queued for SDRAM, and the master's next read then waits up to two line times
+(480 ns) for them.
 
 Two lines cover the losses above with 55 ns to spare. A third line would
 add a line time of head start, but a master that reads a long region in bursts
 ends every burst with its lines ahead still queued, and the next read's
-first line then waits behind them, up to 480 ns instead of 240 ns. Between
+first line then waits behind them, up to 720 ns instead of 480 ns. Between
 bursts the bridge has no means to keep those lines, because a delayed read
 ends with its transaction.
 
