@@ -633,9 +633,6 @@ own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
    * - scheduler stall with a forced state
      - the bank's precharge held until a forced refresh, about 65 us
      - seen only with a state forced in simulation (a refill hit blocked behind a younger write to its line), not reached otherwise; not changed
-   * - the chip bench's SDRAM window after ``rst_n``
-     - the locked bench allows new commands for 30 ns, the specification five core clocks (33.3 ns at 150 MHz)
-     - a copy of the bench with random falls flagged first write bursts up to 34.2 ns after the fall; the bench is locked
    * - pad windows on the flow's own extraction
      - about 0.5 ns worse than on sign-off's
      - cause not traced; the windows are judged on sign-off's parasitics

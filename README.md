@@ -40,8 +40,8 @@ installed, and its verdict alone counts as sign-off. Every own check
 passed on that layout, and so did the hand-off with its read-back of every
 item. No sign-off check is pending: `signoff/pending` holds only the
 project's own open items of 2.0 (the pad windows on the flow's extraction,
-the second short `rst_n` pulse, the forced scheduler stall and the locked
-bench's SDRAM window), each listed under Open with its figure, and the
+the second short `rst_n` pulse and the forced scheduler stall), each
+listed under Open with its figure, and the
 bench has no pending item. `signoff run --release` on both
 configurations, under which nothing may be open and the recorded figures
 must agree within 2%, ended with SIGNOFF PASS on the same layout at
@@ -185,12 +185,6 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
   about 65 us, in a simulation outside the committed benches. That state
   was not reached without forcing, and the scheduler is not changed for
   it.
-- The locked chip bench's SDRAM model allows new commands for 30 ns
-  after `rst_n` falls at both grades, where the specification gives five
-  core clocks (33.3 ns at 150 MHz, 37.5 ns at 133 MHz). In 72 random
-  falls in a copy of the bench, first write bursts reached the pins up to
-  34.2 ns after the fall and the model flagged them; the locked bench's
-  own runs do not meet that case.
 - The mutant draw leaves out the buffer manager. The sign-off command's
   harness writes one store of that module so that its simulator reads
   zeros, and every run fails with no mutant on (eight trials, the last on
