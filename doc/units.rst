@@ -116,9 +116,11 @@ the stream as soon as it can with a word marked ``last`` (its data is not
 used) and drops its lines in the same way. The target sends
 ``IN_READ_RELEASE`` only when it has not yet popped ``last``, and after it,
 pops and drops words up to and including ``last``. The next
-``IN_MEM_READ`` may follow the release while those words are still being
-dropped, because its stream starts only after the old one's ``last``. The
-target pops up to two words ahead into holding registers beside the AD
+``IN_MEM_READ`` or ``IN_REG_READ`` may follow the release while those words
+are still being dropped, because its stream starts only after the old one's
+``last``. The target counts the released streams whose ``last`` has not
+passed, drops words until the count is zero, and sends no new read while
+two are counted. The target pops up to two words ahead into holding registers beside the AD
 register, and a word held there counts as popped.
 
 Processor and caches

@@ -102,7 +102,10 @@ module pci_target
   logic [1:0] delayed_order_q;
   logic [3:0] delayed_command_q;
   logic delayed_clk;
-  logic draining_q;
+  logic [1:0] drain_count_q;
+  logic draining;
+  logic drain_more;
+  logic drain_done;
   logic release_q;
   logic popped_q;
   logic last_popped_q;
@@ -204,7 +207,7 @@ module pci_target
               + 5'(release_q) + 5'd1;
   assign room = !core_down && !master_pending && in_free >= need;
 
-  assign match = delayed_valid_q && !draining_q
+  assign match = delayed_valid_q && !draining
               && delayed_reg_q == reg_q
               && delayed_addr_q == addr_q
               && delayed_order_q == order_q
@@ -262,9 +265,9 @@ module pci_target
               state_next = T_STOP;
             end
           end else begin
-            // A new read may follow a release while the old stream still
-            // drains, since its words come after the old one's last.
-            request_push = !delayed_valid_q && !release_q
+            // A new read may follow a release while one older stream
+            // still drains, since its words come after that stream's last.
+            request_push = !delayed_valid_q && !release_q && drain_count_q != 2'd2
                         && !close_q && !master_pending && in_free != 5'd0;
             out_stop = 1'b1;
             state_next = T_STOP;
@@ -468,7 +471,7 @@ module pci_target
   // is popped whenever a place is free, so that its pointers see registers
   // only and the pads reach no further than the choice of the head word.
   assign read_end = state_q == T_FLOAT && popped_q || expire || cut_void;
-  assign fill_enable = delayed_valid_q && !draining_q && !read_end && !core_down;
+  assign fill_enable = delayed_valid_q && !draining && !read_end && !core_down;
   assign hold_fill = fill_enable && rd_valid && hold_count_q != 2'd2;
   assign hold_tail = hold_head_q ^ hold_count_q[0];
 
@@ -527,8 +530,11 @@ module pci_target
     end
   end
 
-  // Drop stream words after a release, up to and including the last
-  assign drain_pop = draining_q && rd_valid && !core_down;
+  // Drop the words of released streams, each up to and including its last
+  assign draining = drain_count_q != 2'd0;
+  assign drain_pop = draining && rd_valid && !core_down;
+  assign drain_more = read_end && !last_popped_q;
+  assign drain_done = drain_pop && rd_msg.last;
   assign rd_pop = hold_fill || drain_pop;
 
   assign release_push = release_q && !data_push && !close_q && !master_pending && !core_down && in_free != 5'd0;
@@ -539,7 +545,7 @@ module pci_target
       open_q <= 1'b0;
       close_q <= 1'b0;
       delayed_valid_q <= 1'b0;
-      draining_q <= 1'b0;
+      drain_count_q <= 2'd0;
       release_q <= 1'b0;
       popped_q <= 1'b0;
       last_popped_q <= 1'b0;
@@ -583,7 +589,7 @@ module pci_target
       // delayed read bookkeeping
       if (core_down) begin
         delayed_valid_q <= 1'b0;
-        draining_q <= 1'b0;
+        drain_count_q <= 2'd0;
         release_q <= 1'b0;
       end else begin
         if (request_push) begin
@@ -591,14 +597,11 @@ module pci_target
         end
         if (read_end) begin
           delayed_valid_q <= 1'b0;
-          if (!last_popped_q) begin
-            draining_q <= 1'b1;
-            release_q <= 1'b1;
-          end
         end
-        if (drain_pop && rd_msg.last) begin
-          draining_q <= 1'b0;
+        if (drain_more) begin
+          release_q <= 1'b1;
         end
+        drain_count_q <= drain_count_q + 2'(drain_more) - 2'(drain_done);
         if (release_push) begin
           release_q <= 1'b0;
         end

@@ -127,12 +127,40 @@ module pci_target_tb
 
   assign req_n[1] = 1'b1;
 
-  // Count delayed reads pushed while the last stream still drains
+  // Follow each requested stream until the target pops its word marked
+  // last, in request order, and count the reads pushed or released while
+  // an earlier released stream still drains
+  bit stream_released[$];
   int requests_draining = 0;
+  int ends_draining = 0;
+
+  function automatic int streams_draining();
+    int count = 0;
+    foreach (stream_released[i]) begin
+      count += int'(stream_released[i]);
+    end
+    return count;
+  endfunction
 
   always @(posedge clk) begin
-    if (rst_n && in_push && in_msg.kind == IN_MEM_READ && u_bus.u_pci_target.draining_q) begin
-      requests_draining++;
+    if (!rst_n || core_down) begin
+      stream_released.delete();
+    end else begin
+      if (in_push && in_msg.kind inside {IN_MEM_READ, IN_REG_READ}) begin
+        if (streams_draining() != 0) begin
+          requests_draining++;
+        end
+        stream_released.push_back(1'b0);
+      end
+      if (in_push && in_msg.kind == IN_READ_RELEASE && stream_released.size() != 0) begin
+        if (streams_draining() != 0) begin
+          ends_draining++;
+        end
+        stream_released[$] = 1'b1;
+      end
+      if (rd_pop && rd_valid && rd_msg.last && stream_released.size() != 0) begin
+        void'(stream_released.pop_front());
+      end
     end
   end
 
@@ -615,6 +643,88 @@ module pci_target_tb
     check(count_kind(IN_MEM_READ, mark) == 2, "repeat after discard is a new request");
     check(got.size() == 2 && got[1] == u_core.read_word(22'h181), "read after discard");
     settle();
+
+    // A read taken while a released stream drains, and ended there by a
+    // write to its start line or by the discard timer. The core model keeps
+    // the old stream going while it holds the release in its inbound FIFO.
+    // Once the release passes, it holds the FIFO again while the ended
+    // read's words are fetched, so they are older than the write. A later
+    // read must take none of them.
+    $display("pci_target_tb: reads ended while a released stream drains");
+    u_core.read_delay = 4;
+    for (int n = 0; n < 2; n++) begin
+      bit [31:0] old_start;
+      bit [31:0] start;
+      bit [31:0] later;
+      bit [31:0] words[$];
+      int requested;
+      int ended;
+      int streams;
+      int discards_before;
+      string ending;
+      ending = n == 0 ? "write to the start line" : "discard";
+      $display("pci_target_tb: %s", ending);
+      old_start = 32'h0000_7000 + 32'(n * 32'h400);
+      start = old_start + 32'h200;
+      later = n == 0 ? start : start + 32'h100;
+      requested = requests_draining;
+      ended = ends_draining;
+
+      // fetch the old stream, end it after five words and hold its release
+      u_master.attempt(old_start, 4'b1100, 16, none, 4'h0, transferred, got);
+      u_master.idle(20);
+      u_core.drain = 0;
+      u_master.read(old_start, 4'b1100, 5, got, 100);
+      check(got.size() == 5, $sformatf("old stream: %0d words", got.size()));
+
+      // the new read is pushed behind it, and its repeat is retried
+      u_master.attempt(start, 4'b1100, 8, none, 4'h0, transferred, got);
+      check(u_master.last_result == RETRY && requests_draining == requested + 1,
+            $sformatf("new read retried and pushed while the old stream drains: %0d pushed",
+                      requests_draining - requested));
+      u_master.idle(2);
+      u_master.attempt(start, 4'b1100, 8, none, 4'h0, transferred, got);
+      check(u_master.last_result == RETRY, "its repeat is retried while the old stream drains");
+
+      if (n == 0) begin
+        words.delete();
+        words.push_back(32'h2955_2150);
+        words.push_back(32'h2955_2151);
+        u_master.write(start, words, 4'b0111, 4'h0, 10);
+      end else begin
+        discards_before = discard_events;
+        u_master.idle(150);
+        check(discard_events == discards_before + 1, "new read discarded while the old stream drains");
+      end
+      u_master.idle(4);
+      check(ends_draining == ended + 1 && streams_draining() == 2,
+            $sformatf("new read ended while the old stream drains: %0d ended, %0d streams draining",
+                      ends_draining - ended, streams_draining()));
+
+      // let the old release through, and hold the FIFO from the new stream's start
+      streams = u_core.streams;
+      u_core.drain = 1;
+      do begin
+        @(negedge clk);
+      end while (u_core.streams == streams);
+      u_core.drain = 0;
+      u_master.idle(16);
+      u_core.drain = 1;
+      settle();
+
+      // a later read returns memory's words
+      u_master.read(later, 4'b1100, 8, got, 100);
+      expect_words.delete();
+      for (int i = 0; i < 8; i++) begin
+        expect_words.push_back(u_core.read_word(22'(later / 4 + i)));
+      end
+      check(got == expect_words, $sformatf("%s: read at %08h returned %0d words, first %08h, memory holds %08h",
+                                           ending, later, got.size(), got.size() != 0 ? got[0] : 32'h0,
+                                           expect_words[0]));
+      settle();
+      check(!u_core.stream_active && u_core.read_fifo.size() == 0 && stream_released.size() == 0,
+            "streams drained");
+    end
 
     // Address parity error: no DEVSEL#, one event
     $display("pci_target_tb: address parity error");

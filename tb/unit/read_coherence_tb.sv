@@ -456,6 +456,307 @@ module read_coherence_tb;
     #2us;
   endtask
 
+  // ---------------------------------------------------------------
+  // reference of memory, entered as each PCI write phase completes
+
+  logic [31:0] reference [int];
+
+  function automatic logic [31:0] reference_word(int address);
+    return reference.exists(address) ? reference[address] : sdram_word(address);
+  endfunction
+
+  // Log the messages and stream ends at the PCI side of the crossing
+  typedef struct {
+    realtime at;
+    in_kind_t kind;
+    int addr;
+  } sent_t;
+
+  sent_t sent_log[$];
+  realtime last_pops[$];
+
+  always @(posedge pci_clk) begin
+    if (pci_rst_n && pci_in_push) begin
+      sent_log.push_back('{$realtime, pci_in_msg.kind, int'(pci_in_msg.addr)});
+    end
+    if (pci_rst_n && pci_rd_pop && pci_rd_msg.last) begin
+      last_pops.push_back($realtime);
+    end
+  end
+
+  function automatic realtime first_sent(int from, in_kind_t kind, int addr, realtime after);
+    for (int i = from; i < sent_log.size(); i++) begin
+      if (sent_log[i].kind == kind && (addr < 0 || sent_log[i].addr == addr) && sent_log[i].at > after) begin
+        return sent_log[i].at;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic realtime last_sent_before(int from, in_kind_t kind, realtime limit);
+    realtime at = 0;
+    for (int i = from; i < sent_log.size(); i++) begin
+      if (sent_log[i].kind == kind && sent_log[i].at < limit) begin
+        at = sent_log[i].at;
+      end
+    end
+    return at;
+  endfunction
+
+  function automatic realtime first_last_pop(realtime after);
+    foreach (last_pops[i]) begin
+      if (last_pops[i] > after) begin
+        return last_pops[i];
+      end
+    end
+    return 0;
+  endfunction
+
+  // One attempt of either master
+  task automatic bus_attempt(int master, bit [31:0] address, bit [3:0] command, int phases, bit [31:0] write_data[$],
+                             bit [3:0] enables, output int transferred, output bit [31:0] read_data[$],
+                             output int result);
+    if (master == 0) begin
+      u_master0.attempt(address, command, phases, write_data, enables, transferred, read_data);
+      result = u_master0.last_result;
+    end else begin
+      u_master1.attempt(address, command, phases, write_data, enables, transferred, read_data);
+      result = u_master1.last_result;
+    end
+  endtask
+
+  // Write a burst, resumed after each disconnect, and enter every phase
+  // into the reference when its attempt ends
+  task automatic reference_write(string what, int master, bit [31:0] address, bit [31:0] words[$],
+                                 bit [3:0] enables);
+    int written = 0;
+    int tries = 0;
+    while (written < words.size() && tries < 100) begin
+      bit [31:0] rest[$];
+      bit [31:0] unused[$];
+      int transferred;
+      int result;
+      rest = words[written:$];
+      bus_attempt(master, address + 32'(4 * written), 4'b0111, rest.size(), rest, enables, transferred, unused,
+                  result);
+      for (int i = 0; i < transferred; i++) begin
+        int word_address;
+        logic [31:0] value;
+        word_address = int'(address / 4) + written + i;
+        value = reference_word(word_address);
+        for (int b = 0; b < 4; b++) begin
+          if (!enables[b]) begin
+            value[8 * b +: 8] = rest[i][8 * b +: 8];
+          end
+        end
+        reference[word_address] = value;
+      end
+      written += transferred;
+      tries++;
+      @(posedge pci_clk);
+    end
+    check(written == words.size(), $sformatf("%s: %0d of %0d words written", what, written, words.size()));
+  endtask
+
+  // Words taken by each master's earlier attempts of its current read
+  int read_taken [2] = '{0, 0};
+
+  // Read as a master does, resuming after each disconnect and repeating
+  // each retry. Every word is compared with the reference as soon as its
+  // attempt ends, before another master can write.
+  task automatic reference_read(string what, int master, bit [31:0] address, bit [3:0] command, int count,
+                                output int bad);
+    bit [31:0] none[$];
+    int taken = 0;
+    int tries = 0;
+    bad = 0;
+    while (taken < count && tries < 400) begin
+      bit [31:0] part[$];
+      int transferred;
+      int result;
+      read_taken[master] = taken;
+      bus_attempt(master, address + 32'(4 * taken), command, count - taken, none, 4'h0, transferred, part, result);
+      foreach (part[k]) begin
+        int word_address;
+        word_address = int'(address / 4) + taken + k;
+        if (part[k] != reference_word(word_address)) begin
+          bad++;
+          if (bad <= 3) begin
+            $display("%t FAIL %s: read at %08h returned %08h, expected %08h", $realtime, what, 4 * word_address,
+                     part[k], reference_word(word_address));
+          end
+        end
+      end
+      taken += transferred;
+      tries = result == RETRY ? tries + 1 : 0;
+      if (result == DONE) begin
+        break;
+      end
+      repeat (2) @(posedge pci_clk);
+    end
+    check(taken == count, $sformatf("%s: %0d of %0d words read", what, taken, count));
+  endtask
+
+  // Master 0's Memory Read Multiple of 64 words ends with lines fetched
+  // ahead. Master 1's read, retried right after it, is taken as the next
+  // delayed read while the old stream still drains, and master 0's write to
+  // its start line ends it there. Master 1's later repeat must return the
+  // written data.
+  task automatic read_ended_in_drain(string what, bit [31:0] first, bit [31:0] second, logic [31:0] old_word,
+                                     logic [31:0] new_word);
+    bit [31:0] none[$];
+    bit [31:0] got[$];
+    bit [31:0] words[$];
+    int transferred;
+    int result;
+    int bad;
+    int mark;
+    realtime released;
+    realtime requested;
+    realtime voided;
+    realtime drained;
+
+    $display("read_coherence_tb: %s", what);
+    sdram[second / 4] = old_word;
+    for (int i = 0; i < 64; i++) begin
+      words.push_back(i == 0 ? new_word : 32'h5e00_0000 | 32'(second / 4 + i));
+    end
+
+    // request the first read and let the bridge fetch ahead
+    bus_attempt(0, first, 4'b1100, 64, none, 4'h0, transferred, got, result);
+    check(result == RETRY, {what, ": first read retried"});
+    #2us;
+
+    mark = sent_log.size();
+    fork
+      begin
+        reference_read({what, ", master 0"}, 0, first, 4'b1100, 64, bad);
+        check(bad == 0, $sformatf("%s: master 0 read %0d words that differ", what, bad));
+        reference_write(what, 0, second, words, 4'h0);
+      end
+      begin
+        do begin
+          @(posedge pci_clk);
+        end while (u_master0.done_edges.size() < 48);
+        bus_attempt(1, second, 4'b1100, 64, none, 4'h0, transferred, got, result);
+        check(result == RETRY, {what, ": second read retried"});
+      end
+    join
+
+    // the order of events that ends the new read while the old stream drains
+    requested = first_sent(mark, IN_MEM_READ, int'(second / 4), 0);
+    released = last_sent_before(mark, IN_READ_RELEASE, requested);
+    voided = first_sent(mark, IN_MEM_WRITE, int'(second / 4), requested);
+    drained = first_last_pop(released);
+    $display("read_coherence_tb: release %0t, second read %0t, write %0t, old stream's last %0t", released, requested,
+             voided, drained);
+    check(released != 0 && requested != 0 && voided != 0 && voided < drained,
+          {what, ": write taken before the old stream's last word"});
+
+    // repeat once the write has reached SDRAM
+    while (sdram_word(second / 4) != new_word) begin
+      @(posedge core_clk);
+    end
+    #1us;
+    reference_read({what, ", master 1"}, 1, second, 4'b1100, 64, bad);
+    check(bad == 0, $sformatf("%s: master 1 read %0d words that differ", what, bad));
+    #2us;
+  endtask
+
+  // The same traffic with random lengths, offsets, commands and delays,
+  // one seed a round. Master 1's read is taken while master 0's stream may
+  // still drain, and master 0 writes its start line, a later line or the
+  // line before. Returns the number of rounds whose read was ended by the
+  // write while the old stream drained.
+  task automatic random_rounds(int rounds, output int in_drain);
+    bit [31:0] none[$];
+    in_drain = 0;
+    for (int seed = 1; seed <= rounds; seed++) begin
+      bit [31:0] base;
+      bit [31:0] first;
+      bit [31:0] second;
+      bit [31:0] written;
+      bit [31:0] words[$];
+      bit [31:0] got[$];
+      bit [3:0] command;
+      bit [3:0] enables;
+      int length;
+      int ahead;
+      int gap;
+      int shift;
+      int count;
+      int transferred;
+      int result;
+      int bad;
+      int mark;
+      string what;
+      realtime released;
+      realtime requested;
+      realtime voided;
+      realtime drained;
+
+      void'($urandom(seed));
+      base = 32'h0060_0000 + 32'(seed * 32'h800);
+      length = $urandom_range(64, 6);
+      first = base + 32'(4 * $urandom_range(7, 0));
+      second = ((first + 32'(4 * length)) & ~32'h1f) + 32'(32 * $urandom_range(2, 0)) + 32'(4 * $urandom_range(7, 0));
+      case ($urandom_range(3, 0))
+        0: command = 4'b0110;
+        1: command = 4'b1110;
+        default: command = 4'b1100;
+      endcase
+      shift = $urandom_range(5, 0);
+      written = (second & ~32'h1f) + 32'(4 * $urandom_range(7, 0));
+      if (shift == 4) begin
+        written += 32'h20;
+      end else if (shift == 5) begin
+        written -= 32'h20;
+      end
+      enables = $urandom_range(3, 0) == 0 ? 4'($urandom_range(14, 1)) : 4'h0;
+      for (int i = $urandom_range(16, 1); i > 0; i--) begin
+        words.push_back($urandom);
+      end
+      ahead = $urandom_range(8, 2);
+      gap = $urandom_range(1, 0);
+      what = $sformatf("seed %0d", seed);
+      $display("read_coherence_tb: %s, %0d words from %08h, command %b at %08h, %0d words written at %08h", what,
+               length, first, command, second, words.size(), written);
+
+      bus_attempt(0, first, 4'b1100, length, none, 4'h0, transferred, got, result);
+      #($urandom_range(2000, 300) * 1ns);
+      mark = sent_log.size();
+      fork
+        begin
+          reference_read({what, ", master 0"}, 0, first, 4'b1100, length, bad);
+          check(bad == 0, $sformatf("%s: master 0 read %0d words that differ", what, bad));
+          repeat (gap) @(posedge pci_clk);
+          reference_write(what, 0, written, words, enables);
+        end
+        begin
+          do begin
+            @(posedge pci_clk);
+          end while (read_taken[0] + u_master0.done_edges.size() < (length > ahead ? length - ahead : 1));
+          bus_attempt(1, second, command, 8, none, 4'h0, transferred, got, result);
+        end
+      join
+
+      requested = first_sent(mark, IN_MEM_READ, int'(second / 4), 0);
+      released = last_sent_before(mark, IN_READ_RELEASE, requested);
+      voided = first_sent(mark, IN_MEM_WRITE, int'(written / 4), requested);
+      drained = first_last_pop(released);
+      if (released != 0 && requested != 0 && voided != 0 && voided < drained && written[31:5] == second[31:5]) begin
+        in_drain++;
+        $display("read_coherence_tb: %s ended the new read while the old stream drained", what);
+      end
+
+      #($urandom_range(2000, 0) * 1ns);
+      count = command == 4'b1100 ? $urandom_range(24, 4) : 8 - int'(second[4:2]);
+      reference_read({what, ", master 1"}, 1, second, command, count, bad);
+      check(bad == 0, $sformatf("%s: master 1 read %0d words that differ", what, bad));
+    end
+    #2us;
+  endtask
+
   initial begin
     #(1ms);
     $display("FAIL read_coherence_tb: watchdog");
@@ -486,6 +787,18 @@ module read_coherence_tb;
 
     // A line below the read is no cut
     write_between("write below the read", 32'h0070_4020, 32'h0070_4000, 24, DONE);
+
+    // A delayed read ended by a write while the stream before it drains
+    read_ended_in_drain("write to a read taken behind a draining stream", 32'h0050_9000, 32'h0050_9100,
+                        32'h3cd1_eea2, 32'h2955_2150);
+
+    // The same order with random traffic, round after round
+    begin
+      int in_drain;
+      random_rounds(24, in_drain);
+      $display("read_coherence_tb: %0d rounds ended the new read while the old stream drained", in_drain);
+      check(in_drain >= 3, $sformatf("only %0d rounds ended the new read while the old stream drained", in_drain));
+    end
 
     check(u_master0.errors == 0 && u_master1.errors == 0,
           $sformatf("master protocol errors: %0d and %0d", u_master0.errors, u_master1.errors));
