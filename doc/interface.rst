@@ -216,7 +216,9 @@ on the last word before that line. A write to the start line ends the
 delayed read as soon as the write is taken, without setting
 STATUS.DISCARD, so the repeat is retried as a new read that fetches the
 written data. The end goes by line, so it also applies to a written line
-that was fetched after the write.
+that was fetched after the write. A register write that the target takes
+while a delayed read of the same register waits for its repeat, and that
+enables any byte, ends that read in the same way.
 
 An address phase with a parity error is not claimed (DEVSEL# stays
 deasserted) and sets STATUS.PARITY_ERROR. A data phase of a write that the

@@ -514,7 +514,8 @@ victim. Prefetched read data is a copy of SDRAM as of its snoop. The
 stream of a delayed read ends in ``bufmgr`` before any line to which a later
 posted write has been queued, and the PCI target ends the read's data before
 the lowest line that a memory write reached while the read waited for its
-repeat, which also covers the words already on their way to the pads. The order between a PCI read and processor stores that
+repeat, which also covers the words already on their way to the pads. A
+write to a register that a delayed read waits to return ends that read. The order between a PCI read and processor stores that
 it did not snoop is free. The instruction cache is not snooped.
 
 The protocol models in ``model/`` check these rules before the RTL of

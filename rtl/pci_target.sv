@@ -420,12 +420,14 @@ module pci_target
   // Cut the delayed read at the lowest line from its start on that a
   // posted write reaches while the read waits for its repeat. The words
   // fetched so far may be older than the write, wherever they wait, so the
-  // burst ends on the word before that line. A write to the start line
-  // ends the delayed read at once, and its repeat is taken as a new read.
-  assign cut_take = write_xfer && !reg_q && bus_cbe_n != 4'hf
-                 && delayed_valid_q && !delayed_reg_q
-                 && addr_q[23:5] >= delayed_addr_q[23:5]
-                 && (!cut_q || addr_q[23:5] < cut_line_q);
+  // burst ends on the word before that line. A write to the start line,
+  // or to the register being read, ends the delayed read at once, and its
+  // repeat is taken as a new read.
+  assign cut_take = write_xfer && bus_cbe_n != 4'hf
+                 && delayed_valid_q && delayed_reg_q == reg_q
+                 && (reg_q ? addr_q == delayed_addr_q
+                           : addr_q[23:5] >= delayed_addr_q[23:5]
+                             && (!cut_q || addr_q[23:5] < cut_line_q));
   assign cut_end = cut_q && addr_q + 22'd1 == {cut_line_q, 3'd0};
   assign cut_void = delayed_valid_q && cut_first_q;
 

@@ -644,6 +644,60 @@ module pci_target_tb
     check(got.size() == 2 && got[1] == u_core.read_word(22'h181), "read after discard");
     settle();
 
+    // A register read taken while a released stream drains, and ended there
+    // by a write to SCRATCH with byte enables 0011. The core model reads
+    // the register before the write reaches it, and the repeat must return
+    // the merged value.
+    $display("pci_target_tb: register read ended while a released stream drains");
+    begin
+      bit [31:0] words[$];
+      int requested;
+      int ended;
+      int streams;
+      u_core.registers[10'h005] = 32'h4102_f3a5;
+      requested = requests_draining;
+      ended = ends_draining;
+
+      // fetch the old stream, end it after five words and hold its release
+      u_master.attempt(32'h0000_7800, 4'b1100, 16, none, 4'h0, transferred, got);
+      u_master.idle(20);
+      u_core.drain = 0;
+      u_master.read(32'h0000_7800, 4'b1100, 5, got, 100);
+      check(got.size() == 5, $sformatf("old stream: %0d words", got.size()));
+
+      // the register read is pushed behind it, then SCRATCH is written
+      u_master.attempt(32'h0100_0014, 4'b0110, 1, none, 4'h0, transferred, got);
+      check(u_master.last_result == RETRY && requests_draining == requested + 1,
+            $sformatf("register read retried and pushed while the old stream drains: %0d pushed",
+                      requests_draining - requested));
+      words.push_back(32'h61fc_9157);
+      u_master.write(32'h0100_0014, words, 4'b0111, 4'b1100, 10);
+      u_master.idle(4);
+      check(ends_draining == ended + 1 && streams_draining() == 2,
+            $sformatf("register read ended while the old stream drains: %0d ended, %0d streams draining",
+                      ends_draining - ended, streams_draining()));
+
+      // let the old release through, and hold the FIFO while SCRATCH is read
+      streams = u_core.streams;
+      u_core.drain = 1;
+      do begin
+        @(negedge clk);
+      end while (u_core.streams == streams);
+      u_core.drain = 0;
+      u_master.idle(16);
+      u_core.drain = 1;
+      settle();
+      check(u_core.registers[10'h005] == 32'h4102_9157, $sformatf("SCRATCH holds %08h", u_core.registers[10'h005]));
+
+      u_master.read(32'h0100_0014, 4'b0110, 1, got, 100);
+      check(got.size() == 1 && got[0] == 32'h4102_9157,
+            $sformatf("register read after the write returned %08h in %0d words, SCRATCH holds 41029157",
+                      got.size() != 0 ? got[0] : 32'h0, got.size()));
+      settle();
+      check(!u_core.stream_active && u_core.read_fifo.size() == 0 && stream_released.size() == 0,
+            "streams drained");
+    end
+
     // A read taken while a released stream drains, and ended there by a
     // write to its start line or by the discard timer. The core model keeps
     // the old stream going while it holds the release in its inbound FIFO.

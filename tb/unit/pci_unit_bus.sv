@@ -413,6 +413,17 @@ module pci_unit_core
     memory[address] = old;
   endfunction
 
+  function automatic void write_register(bit [11:2] index, bit [31:0] data, bit [3:0] byte_en);
+    bit [31:0] old;
+    old = registers.exists(index) ? registers[index] : 32'h0;
+    for (int i = 0; i < 4; i++) begin
+      if (byte_en[i]) begin
+        old[8 * i +: 8] = data[8 * i +: 8];
+      end
+    end
+    registers[index] = old;
+  endfunction
+
   always @(posedge clk) begin
     in_msg_t head;
     rd_msg_t word;
@@ -442,7 +453,7 @@ module pci_unit_core
       received.push_back(head);
       case (head.kind)
         IN_MEM_WRITE: write_word(head.addr, head.data, head.byte_en);
-        IN_REG_WRITE: registers[head.addr[11:2]] = head.data;
+        IN_REG_WRITE: write_register(head.addr[11:2], head.data, head.byte_en);
         IN_MEM_READ, IN_REG_READ: begin
           stream_active = 1;
           stream_release = 0;

@@ -75,6 +75,8 @@ module read_coherence_tb;
   logic [11:2] reg_index;
   logic [31:0] reg_wdata;
   logic [3:0] reg_byte_en;
+  logic reg_rvalid = 1'b0;
+  logic [31:0] reg_rdata = '0;
   logic done_valid;
   logic done_last;
   logic done_error;
@@ -220,8 +222,8 @@ module read_coherence_tb;
     .reg_wdata(reg_wdata),
     .reg_byte_en(reg_byte_en),
     .reg_ready(1'b1),
-    .reg_rvalid(1'b1),
-    .reg_rdata(32'h0),
+    .reg_rvalid(reg_rvalid),
+    .reg_rdata(reg_rdata),
     .done_valid(done_valid),
     .done_last(done_last),
     .done_error(done_error),
@@ -347,6 +349,37 @@ module read_coherence_tb;
             repeat (2) @(negedge core_clk);
           end
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // register bus: every register is read and written whole, with byte
+  // enables, when the access is accepted, and read data follows a clock later
+
+  logic [31:0] registers [int];
+  int register_reads = 0;
+
+  function automatic logic [31:0] register_value(int index);
+    return registers.exists(index) ? registers[index] : 32'h0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    reg_rvalid <= 1'b0;
+    if (core_rst_n && reg_valid) begin
+      if (reg_write) begin
+        logic [31:0] value;
+        value = register_value(int'(reg_index));
+        for (int b = 0; b < 4; b++) begin
+          if (reg_byte_en[b]) begin
+            value[8 * b +: 8] = reg_wdata[8 * b +: 8];
+          end
+        end
+        registers[int'(reg_index)] = value;
+      end else begin
+        reg_rdata <= register_value(int'(reg_index));
+        reg_rvalid <= 1'b1;
+        register_reads++;
       end
     end
   end
@@ -757,6 +790,47 @@ module read_coherence_tb;
     #2us;
   endtask
 
+  // Master 0's register read is retried and waits as a delayed read.
+  // Master 1 then writes a register, and master 0 repeats. The repeat must
+  // return the value the register holds after the write.
+  task automatic register_write_between(string what, int read_index, int written_index, logic [31:0] held,
+                                        logic [31:0] data, bit [3:0] enables);
+    bit [31:0] none[$];
+    bit [31:0] got[$];
+    bit [31:0] words[$];
+    int transferred;
+    int result;
+    int tries = 0;
+    int reads_before;
+    logic [31:0] expected;
+
+    $display("read_coherence_tb: %s", what);
+    registers[read_index] = held;
+    reads_before = register_reads;
+    bus_attempt(0, 32'h0100_0000 + 32'(4 * read_index), 4'b0110, 1, none, 4'h0, transferred, got, result);
+    check(result == RETRY, {what, ": first read retried"});
+    #300ns;
+    check(register_reads == reads_before + 1, {what, ": register read before the write"});
+
+    words.push_back(data);
+    u_master1.write(32'h0100_0000 + 32'(4 * written_index), words, 4'b0111, enables, 4);
+    check(u_master1.last_result == DISCONNECT, {what, ": write taken"});
+    #200ns;
+
+    expected = register_value(read_index);
+    do begin
+      bus_attempt(0, 32'h0100_0000 + 32'(4 * read_index), 4'b0110, 1, none, 4'h0, transferred, got, result);
+      tries++;
+      if (transferred == 0) begin
+        repeat (2) @(posedge pci_clk);
+      end
+    end while (transferred == 0 && tries < 100);
+    check(transferred == 1 && got[0] == expected,
+          $sformatf("%s: repeat returned %08h in %0d words, register holds %08h", what, got.size() != 0 ? got[0] : 0,
+                    transferred, expected));
+    #2us;
+  endtask
+
   initial begin
     #(1ms);
     $display("FAIL read_coherence_tb: watchdog");
@@ -787,6 +861,12 @@ module read_coherence_tb;
 
     // A line below the read is no cut
     write_between("write below the read", 32'h0070_4020, 32'h0070_4000, 24, DONE);
+
+    // A register write between a register read and its repeat
+    register_write_between("write to the register being read", 5, 5, 32'h4102_f3a5, 32'h61fc_9157, 4'b1100);
+    check(register_value(5) == 32'h4102_9157, $sformatf("SCRATCH holds %08h", register_value(5)));
+    register_write_between("write to another register", 5, 3, 32'h4102_f3a5, 32'h1234_5678, 4'b0000);
+    check(register_value(3) == 32'h1234_5678, $sformatf("CFG_ADDR holds %08h", register_value(3)));
 
     // A delayed read ended by a write while the stream before it drains
     read_ended_in_drain("write to a read taken behind a draining stream", 32'h0050_9000, 32'h0050_9100,
