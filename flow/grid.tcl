@@ -44,8 +44,56 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Check that every supply pin reaches a net and the grid holds together
+# Drop the rail via stacks under the straps in the east end of each cache
+# channel, where the channel's wires leave eastward. Each stack takes
+# horizontal tracks on Metal3 and Metal5 at every row that it crosses, and
+# the data channel overflowed by one or two tracks at the stacks' columns.
+# The rails there are fed from the stacks west of the zone and in front of
+# the channel.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set zones {}
+foreach {upper lower} {icache.u_way1 icache.u_way0 icache.u_tags dcache.u_tags dcache.u_way1 dcache.u_way0} {
+  set upper_box [[$block findInst u_core.u_$upper.u_macro] getBBox]
+  set lower_box [[$block findInst u_core.u_$lower.u_macro] getBBox]
+  set east [expr {[$upper_box xMax] + round($macro_halo * $dbu)}]
+  lappend zones [list [expr {$east - round(($stack_free_reach + $macro_halo) * $dbu)}] [$lower_box yMax] \
+    $east [$upper_box yMin]]
+}
+set dropped 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via == "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+      } elseif {[[$box getTechLayer] getName] in {Metal2 Metal3 Metal4 Metal5}
+                && [$box getDX] < 2 * $dbu && [$box getDY] < 2 * $dbu} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        continue
+      }
+      foreach zone $zones {
+        lassign $zone x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          odb::dbSBox_destroy $box
+          incr dropped
+          break
+        }
+      }
+    }
+  }
+}
+puts "rail via shapes dropped in the cache channels: $dropped"
+
+# Check that every supply pin reaches a net and the grid holds together
 set loose 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -72,6 +72,7 @@ set strap_width 6.0
 set strap_pitch 100.0
 set strap_offset 25.0
 set rail_via_columns 2
+set stack_free_reach 100.0
 set sram_strap_width 3.0
 set sram_strap_pitch 20.0
 
