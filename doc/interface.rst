@@ -295,7 +295,9 @@ bridge cycle under way the precharge comes by the 7,550th rising edge. A refresh
 owed every SD_REFRESH.t_refi SDRAM clocks. A refresh may wait while row
 hits are queued, but is issued once five are owed, so that no row stays
 open longer than about 78 us (69 us at 150 MHz). Every bank is precharged before each
-refresh.
+refresh. No more than five are owed while SD_REFRESH.t_refi is at least
+20 + tWR + tRP SDRAM clocks. A shorter interval, down to 24 clocks, lets a
+sixth fall due while a forced refresh waits for the line in flight.
 
 Each 32-byte line moves as two bursts of eight. A cache refill starts with
 the burst that holds the requested word, at that word, so its words arrive

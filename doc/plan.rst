@@ -380,6 +380,11 @@ age order:
   A refresh waits for the current line and may be postponed while row hits
   are queued, but is forced when five are owed. After each refresh the next
   waits at least a quarter of SD_REFRESH.t_refi, also when five are owed.
+- While five are owed no line starts, so a forced refresh waits only for
+  the line in flight. No row is opened then, nor while four are owed and
+  the fifth falls due within tRCD and a burst, so that the access that
+  opens a row has that long to reach its column command. A forced refresh
+  closes every row, also one held open for the access that opened it.
 
 The refresh limit of five keeps a row that row hits hold open within the
 100 us maximum tRAS of some makers' parts (5 x 15.5 us = 77.5 us at the

@@ -559,6 +559,21 @@ module sdram_sched
     end
   end
 
+  // Open no row that a forced refresh could close before its column
+  // command: none while five refreshes are owed, and none while four are
+  // owed and the next falls due within tRCD and a burst.
+  logic open_ok_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_ok_q <= 1'b0;
+    end else begin
+      open_ok_q <= refresh_owed < REFRESH_FORCE - 4'd1
+                || refresh_owed == REFRESH_FORCE - 4'd1
+                   && 13'(refresh_timer) + 13'(t_rcd) + 13'd10 < 13'(sd_timing.t_refi);
+    end
+  end
+
   // Refreshes owed are spread out: after one, the next waits a quarter of
   // the refresh interval, so that a debt is paid off without a burst.
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -613,7 +628,7 @@ module sdram_sched
       valid <= valid_next;
       older <= older_next;
       blocker <= blocker_next;
-      row_owner <= (row_owner & ~retire) | ((take_row && row_activate) ? row_pick : '0);
+      row_owner <= (row_owner & ~retire & ~{N{precharge_all}}) | ((take_row && row_activate) ? row_pick : '0);
       column_pick_q <= retire;
       direct_q <= take_direct;
       sq_ready <= |(~valid & ~alloc);
@@ -730,7 +745,7 @@ module sdram_sched
                         && ((refresh_owed >= REFRESH_FORCE) || !any_hit);
 
   // Keep a row open for the entry that activated it until its column
-  // command issues. hit_q is registered before the bank table changes, so
+  // command issues or a forced refresh closes every bank. hit_q is registered before the bank table changes, so
   // in the first flag cycle after an ACTIVATE it does not show that hit.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -760,10 +775,11 @@ module sdram_sched
     end
   end
 
-  // A row owner passes a pending refresh and an urgent older entry, since
-  // neither can precharge its bank before it issues. A write opens a row
-  // only as the oldest write, because it could not issue before an older
-  // write that needs the same bank.
+  // A row owner passes an urgent older entry, which cannot precharge its
+  // bank before it issues. A write opens a row only as the oldest write,
+  // because it could not issue before an older write that needs the same
+  // bank. No line starts while five refreshes are owed, so that a forced
+  // refresh waits only for the line in flight.
   always_comb begin
     for (int i = 0; i < N; i++) begin
       logic [1:0] b;
@@ -773,14 +789,14 @@ module sdram_sched
       hit[i] = bank_open[b] && (bank_row[b] == view_line[i][23:12]);
       allowed[i] = row_owner[i] || !(|(urgent & older_next[i]));
       head_write = !(|(valid_next & view_write & older_next[i]));
-      served = valid_next[i] && running && (!refresh_pending || row_owner[i]) && allowed[i]
+      served = valid_next[i] && running && !refresh_pending && refresh_owed < REFRESH_FORCE && allowed[i]
             && !(|(blocker_next[i] & valid_next));
       column_ok[i] = served && !inflight && hit[i] && rcd_ready[b]
                   && (view_write[i] ? (bus_write_ready && staged[i] && head_write && wr_low_ready) : bus_read_ready);
       activate[i] = !bank_open[b];
       row_ok[i] = served
                && (activate[i] ? (activate_ready[b] && rrd_count == 5'd0 && rfc_count == 5'd0
-                                  && (!view_write[i] || head_write))
+                                  && open_ok_q && (!view_write[i] || head_write))
                                : (!hit[i] && precharge_ready[b] && !hit_pending[b] && !(inflight && inflight_bank == b)));
     end
   end
@@ -804,7 +820,7 @@ module sdram_sched
       end
       RUNNING: begin
         if (refresh_pending && !inflight) begin
-          special_valid = any_open ? (all_precharge_ready && !(|row_owner)) : all_idle;
+          special_valid = any_open ? all_precharge_ready : all_idle;
           special = any_open ? SPECIAL_PRECHARGE_ALL : SPECIAL_REFRESH;
         end
       end

@@ -17,7 +17,7 @@ module sdram_sched_tb;
   localparam int CORE_PS_133 = 7500;
   localparam int CORE_PS_150 = 6667;
 
-  localparam int RUNS = 6;
+  localparam int RUNS = 8;
 
   bit done [RUNS];
   int failed [RUNS];
@@ -48,6 +48,15 @@ module sdram_sched_tb;
   sdram_sched_run #(.CORE_PS(CORE_PS_150), .SD_TIMING(SD_TIMING_LONG_RCD), .SD_REFRESH(SD_REFRESH_RESET),
                     .SWEEP_SEED(2))
     u_sweep_150 (.done(done[5]), .failed(failed[5]), .checked(checked[5]));
+
+  // Forced refreshes at t_refi 24 to 47 with traffic in one row of bank 0
+  sdram_sched_run #(.CORE_PS(CORE_PS_133), .SD_TIMING(SD_TIMING_RESET), .SD_REFRESH(SD_REFRESH_RESET),
+                    .REFRESH_CASE(1'b1))
+    u_refresh_133 (.done(done[6]), .failed(failed[6]), .checked(checked[6]));
+
+  sdram_sched_run #(.CORE_PS(CORE_PS_150), .SD_TIMING(SD_TIMING_PC133), .SD_REFRESH(SD_REFRESH_RESET),
+                    .REFRESH_CASE(1'b1))
+    u_refresh_150 (.done(done[7]), .failed(failed[7]), .checked(checked[7]));
 
   initial begin
     int total_failed;
@@ -89,7 +98,10 @@ module sdram_sched_run
 
   // nonzero for a run of PCI traffic and random SD_TIMING values instead
   // of the standard sequence
-  parameter int SWEEP_SEED = 0
+  parameter int SWEEP_SEED = 0,
+
+  // set for a run of forced refreshes at short t_refi values
+  parameter bit REFRESH_CASE = 1'b0
 ) (
   output bit done,
   output int failed,
@@ -327,6 +339,11 @@ module sdram_sched_run
   longint refill_latency [2];
   logic refill_phase [2];
 
+  // Queued accesses by kind, each with its number in the wait watch below
+  longint read_access [128];
+  longint refill_access [2];
+  longint write_access [int][$];
+
   // Requests wait here until the queue takes them
   sched_req_t pending [$];
   int accepted = 0;
@@ -354,6 +371,23 @@ module sdram_sched_run
     for (int w = 0; w < 8; w++) begin
       buffer_data[buffer][w] = $urandom();
       buffer_mask[buffer][w] = full_mask ? 4'hf : 4'($urandom());
+    end
+    request = '0;
+    request.line = line;
+    request.write = 1'b1;
+    request.buf_line = 7'(buffer);
+    pending.push_back(request);
+  endtask
+
+  // Write words first to last of a line, as a posted PCI write leaves it
+  task automatic request_posted(input logic [23:5] line, input int first, input int last);
+    sched_req_t request;
+    int buffer;
+    writes_requested++;
+    buffer = take_buffer();
+    for (int w = 0; w < 8; w++) begin
+      buffer_data[buffer][w] = $urandom();
+      buffer_mask[buffer][w] = (w >= first && w <= last) ? 4'hf : 4'h0;
     end
     request = '0;
     request.line = line;
@@ -414,6 +448,7 @@ module sdram_sched_run
         fill_expected[request.buf_line] = words;
         fill_count[request.buf_line] = 0;
       end
+      note_accepted(request);
       accepted++;
       last_accept_cycle = cycle;
       taken = 1'b1;
@@ -475,6 +510,7 @@ module sdram_sched_run
       if (fill_count[line] == 8) begin
         fills_done++;
         completion.push_back(line);
+        note_completed(read_access[line]);
       end
     end
   end
@@ -510,12 +546,14 @@ module sdram_sched_run
       if (refill_seen[c] == 8) begin
         refill_busy[c] = 1'b0;
         completion.push_back(200 + c);
+        note_completed(refill_access[c]);
       end
     end
   end
 
   // Watch the command pins
   longint sd_clock = 0;
+  longint last_command = 0;
   longint last_column = -100;
   longint first_column = 0;
   logic [11:0] last_refi = 12'd1033;
@@ -531,10 +569,131 @@ module sdram_sched_run
   bit watch_write = 1'b0;
   int lines_before_write = 0;
 
+  // Refreshes owed as seen at the pins: intervals of t_refi since the first
+  // refresh of the watch, less the refreshes after it. The watch starts at
+  // a refresh of an idle queue, which leaves none owed.
+  bit owed_watch = 1'b0;
+  longint owed_start = -1;
+  longint owed_last = 0;
+  int owed_refreshes = 0;
+  int owed_max = 0;
+  longint owed_max_clock = 0;
+  longint owed_gap_shortest = 0;
+  longint owed_gap_longest = 0;
+  int owed_gap_short = 0;
+
+  task automatic owed_begin();
+    owed_start = -1;
+    owed_refreshes = 0;
+    owed_max = 0;
+    owed_max_clock = 0;
+    owed_gap_shortest = 0;
+    owed_gap_longest = 0;
+    owed_gap_short = 0;
+    owed_watch = 1'b1;
+  endtask
+
+  function automatic void watch_owed(input bit refresh);
+    int owed;
+    if (refresh) begin
+      if (owed_start < 0) begin
+        owed_start = sd_clock;
+      end else begin
+        // the next refresh waits a quarter of t_refi
+        if (owed_gap_shortest == 0 || sd_clock - owed_last < owed_gap_shortest) begin
+          owed_gap_shortest = sd_clock - owed_last;
+        end
+        if (sd_clock - owed_last > owed_gap_longest) begin
+          owed_gap_longest = sd_clock - owed_last;
+        end
+        if (4 * (sd_clock - owed_last) < longint'(timing.t_refi)) begin
+          owed_gap_short++;
+        end
+        owed_refreshes++;
+      end
+      owed_last = sd_clock;
+    end
+    if (owed_start >= 0) begin
+      owed = int'((sd_clock - owed_start) / longint'(timing.t_refi)) - owed_refreshes;
+      if (owed > owed_max) begin
+        owed_max = owed;
+        owed_max_clock = sd_clock - owed_start;
+      end
+    end
+  endfunction
+
+  // Wait of each queued access, from the queue taking it until its fill,
+  // refill or second write burst, in SDRAM clocks
+  bit wait_watch = 1'b0;
+  longint wait_limit = 0;
+  longint wait_longest = 0;
+  longint wait_next = 0;
+  longint wait_since [longint];
+  int wait_over = 0;
+  string wait_first_over;
+
+  task automatic waits_begin(input longint limit);
+    wait_since.delete();
+    write_access.delete();
+    wait_limit = limit;
+    wait_longest = 0;
+    wait_over = 0;
+    wait_first_over = "";
+    wait_watch = 1'b1;
+  endtask
+
+  function automatic void note_accepted(input sched_req_t request);
+    longint number;
+    if (!wait_watch) begin
+      return;
+    end
+    number = wait_next;
+    wait_next++;
+    wait_since[number] = sd_clock;
+    if (request.to_cache) begin
+      refill_access[int'(request.dcache)] = number;
+    end else if (request.write) begin
+      write_access[int'(request.line)].push_back(number);
+    end else begin
+      read_access[request.buf_line] = number;
+    end
+  endfunction
+
+  function automatic void note_completed(input longint number);
+    if (wait_watch && wait_since.exists(number)) begin
+      if (sd_clock - wait_since[number] > wait_longest) begin
+        wait_longest = sd_clock - wait_since[number];
+      end
+      wait_since.delete(number);
+    end
+  endfunction
+
+  function automatic void write_done(input logic [23:5] line);
+    if (write_access.exists(int'(line)) && write_access[int'(line)].size() > 0) begin
+      note_completed(write_access[int'(line)].pop_front());
+    end
+  endfunction
+
+  // Report the oldest access once it has waited past the limit
+  function automatic void watch_waits();
+    longint number;
+    if (wait_limit > 0 && wait_since.first(number) && sd_clock - wait_since[number] > wait_limit) begin
+      if (wait_over == 0) begin
+        wait_first_over = $sformatf("an access queued at SDRAM clock %0d still waits %0d clocks later", wait_since[number],
+                                    sd_clock - wait_since[number]);
+      end
+      wait_over++;
+      wait_since.delete(number);
+    end
+  endfunction
+
   always @(posedge sd_clk) begin
     logic [2:0] command;
     sd_clock++;
     command = {sd_ras_n, sd_cas_n, sd_we_n};
+    if (command != 3'b111) begin
+      last_command = sd_clock;
+    end
     if (command == 3'b101 || command == 3'b100) begin
       if (measure && last_column >= 0 && sd_clock - last_column != 8) begin
         column_gaps++;
@@ -547,6 +706,9 @@ module sdram_sched_run
       if (command == 3'b100) begin
         write_bursts++;
         watch_write = 1'b0;
+        if (sd_a[3]) begin
+          write_done({u_model.bank_row[sd_ba], sd_ba, sd_a[8:4]});
+        end
       end else if (watch_write && sd_a[2:0] == 3'd0 && !sd_a[3]) begin
         lines_before_write++;
       end
@@ -558,6 +720,12 @@ module sdram_sched_run
       end
       last_refi = timing.t_refi;
       last_refresh = sd_clock;
+    end
+    if (owed_watch) begin
+      watch_owed(command == 3'b001);
+    end
+    if (wait_watch) begin
+      watch_waits();
     end
   end
 
@@ -606,7 +774,7 @@ module sdram_sched_run
     refill_busy[0] = 1'b0;
     refill_busy[1] = 1'b0;
 
-    tag = $sformatf("sched %0.3f ns %04h_%04h", SD_NS, SD_TIMING[31:16], SD_TIMING[15:0]);
+    tag = $sformatf("%s %0.3f ns %04h_%04h", REFRESH_CASE ? "refresh" : "sched", SD_NS, SD_TIMING[31:16], SD_TIMING[15:0]);
     if (SWEEP_SEED != 0) begin
       u_model.part_checks = 1'b0;
     end
@@ -629,7 +797,9 @@ module sdram_sched_run
     $display("%s: init done, first command at SDRAM clock %0d, %0.3f us after the reset", tag,
              u_model.first_command, (u_model.first_command_time - release_time) / 1000.0);
 
-    if (SWEEP_SEED != 0) begin
+    if (REFRESH_CASE) begin
+      refresh_run();
+    end else if (SWEEP_SEED != 0) begin
       sweep_run();
     end else begin
       standard_run();
@@ -913,8 +1083,8 @@ module sdram_sched_run
     end else begin
       check(u_model.errors == 0, $sformatf("SDRAM model found %0d errors", u_model.errors));
     end
-    check(u_model.rows_closed_unused == 0,
-          $sformatf("%0d rows precharged before a column command reached them", u_model.rows_closed_unused));
+    check(u_model.rows_closed_unused == unused_allowed,
+          $sformatf("%0d rows precharged before a column command reached them", u_model.rows_closed_unused - unused_allowed));
     $display("%s: %0d requests, %0d by the direct path, %0d checks, %0d failed", tag, accepted, direct_picks,
              checks, errors);
   endtask
@@ -926,6 +1096,8 @@ module sdram_sched_run
   localparam int PCI_FIRST_LINE = 32'h0044_0000 >> 5;
   localparam int PCI_END_LINE = 32'h0044_8000 >> 5;
   localparam int SWEEP_STEPS = 40;
+  localparam int SHORT_REFRESH_STEPS = 40;
+  localparam logic [31:0] SD_TIMING_OWNED_ROWS = 32'h0522_AAA3;
   localparam longint STUCK_CYCLES = 60000;
 
   bit written [int];
@@ -971,8 +1143,8 @@ module sdram_sched_run
     end
     if (cycle - start >= STUCK_CYCLES) begin
       stuck = 1'b1;
-      check(1'b0, $sformatf("%s at SD_TIMING %08h: no progress for %0d cycles, %0d requests waiting, queue %b, banks open %b, rows %03h %03h %03h %03h",
-                            what, timing_value(timing), STUCK_CYCLES, pending.size(), dut.valid, dut.bank_open,
+      check(1'b0, $sformatf("%s at SD_TIMING %08h t_refi %0d: no progress for %0d cycles, %0d requests waiting, queue %b, banks open %b, rows %03h %03h %03h %03h",
+                            what, timing_value(timing), timing.t_refi, STUCK_CYCLES, pending.size(), dut.valid, dut.bank_open,
                             dut.bank_row[0], dut.bank_row[1], dut.bank_row[2], dut.bank_row[3]));
     end
   endtask
@@ -982,6 +1154,16 @@ module sdram_sched_run
   // when the command reaches the pins, and no command may be between.
   task automatic wait_quiet();
     while (busy() || dut.refresh_space < 10'd8 || dut.refresh_space + 10'd4 > timing.t_refi[11:2]) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Change SD_TIMING and SD_REFRESH only on an idle queue with no refresh
+  // owed or spaced, eight clocks from any command. A refresh spaced by a
+  // long t_refi would otherwise let a short one's debt grow while idle.
+  task automatic wait_no_debt();
+    while (busy() || dut.refresh_owed != 4'd0 || dut.refresh_space != 10'd0
+           || dut.refresh_timer + 12'd8 >= timing.t_refi || sd_clock - last_command < 8) begin
       @(negedge clk);
     end
   endtask
@@ -1004,38 +1186,39 @@ module sdram_sched_run
     end
   endtask
 
-  // Expect every access of a batch to complete, with the SDRAM rules kept
-  task automatic pci_traffic(input int transactions, input bit refills, input string what);
-    int fills_before;
-    int bursts_before;
-    int reads_before;
-    int writes_before;
-    int unused_before;
-    int model_errors_before;
-    longint start;
-    int mismatched;
+  // Figures at the start of a batch
+  int batch_fills;
+  int batch_bursts;
+  int batch_reads;
+  int batch_writes;
+  int batch_unused;
+  int batch_unused_all;
+  int batch_errors;
+  longint batch_cycle;
 
-    fills_before = fills_done;
-    bursts_before = u_model.writes;
-    reads_before = reads_requested;
-    writes_before = writes_requested;
-    unused_before = u_model.rows_closed_unused;
-    model_errors_before = u_model.errors;
-    start = cycle;
+  // Rows that a forced refresh's PRECHARGE ALL closed before their column
+  // command, counted in the batches that may have them
+  int unused_allowed = 0;
+
+  task automatic batch_begin();
+    batch_fills = fills_done;
+    batch_bursts = u_model.writes;
+    batch_reads = reads_requested;
+    batch_writes = writes_requested;
+    batch_unused = u_model.rows_closed_unused;
+    batch_unused_all = u_model.rows_closed_unused_all;
+    batch_errors = u_model.errors;
+    batch_cycle = cycle;
     written.delete();
-    for (int t = 0; t < transactions && !stuck; t++) begin
-      pci_transaction();
-      if (refills && $urandom_range(7, 0) == 0 && !refill_queued()) begin
-        request_refill(19'($urandom_range(PCI_END_LINE - 1, PCI_FIRST_LINE)), 1'b1, 3'($urandom()));
-      end
-      wait_for(6, what);
-    end
-    if (!stuck) begin
-      wait_for(-1, what);
-    end
-    if (stuck) begin
-      return;
-    end
+  endtask
+
+  // Expect every access of a batch to complete, with the SDRAM rules kept.
+  // Where refresh_closes is set, a PRECHARGE ALL may close a row that no
+  // column command has reached yet, but no single-bank PRECHARGE may.
+  task automatic batch_end(input string what, input bit refresh_closes);
+    int mismatched;
+    int closed_all;
+    int closed_single;
 
     // let the last write burst's data reach the array
     repeat (24) @(negedge clk);
@@ -1056,19 +1239,48 @@ module sdram_sched_run
         end
       end
     end
-    check(fills_done - fills_before == reads_requested - reads_before,
-          $sformatf("%s: %0d of %0d reads completed", what, fills_done - fills_before, reads_requested - reads_before));
-    check(u_model.writes - bursts_before == 2 * (writes_requested - writes_before),
-          $sformatf("%s: %0d write bursts for %0d lines", what, u_model.writes - bursts_before,
-                    writes_requested - writes_before));
+    check(fills_done - batch_fills == reads_requested - batch_reads,
+          $sformatf("%s: %0d of %0d reads completed", what, fills_done - batch_fills, reads_requested - batch_reads));
+    check(u_model.writes - batch_bursts == 2 * (writes_requested - batch_writes),
+          $sformatf("%s: %0d write bursts for %0d lines", what, u_model.writes - batch_bursts,
+                    writes_requested - batch_writes));
     check(mismatched == 0, $sformatf("%s: %0d words of the written lines differ in SDRAM", what, mismatched));
-    check(u_model.rows_closed_unused == unused_before,
-          $sformatf("%s: %0d rows precharged before a column command reached them", what,
-                    u_model.rows_closed_unused - unused_before));
-    check(u_model.errors == model_errors_before,
-          $sformatf("%s: %0d SDRAM timing errors", what, u_model.errors - model_errors_before));
-    $display("%s: %s: SD_TIMING %08h t_refi %0d, %0d reads and %0d writes in %0d cycles", tag, what, timing_value(timing),
-             timing.t_refi, reads_requested - reads_before, writes_requested - writes_before, cycle - start);
+    closed_all = u_model.rows_closed_unused_all - batch_unused_all;
+    closed_single = u_model.rows_closed_unused - batch_unused - closed_all;
+    if (refresh_closes) begin
+      unused_allowed += closed_all;
+      check(closed_single == 0,
+            $sformatf("%s: %0d rows precharged alone before a column command reached them", what, closed_single));
+    end else begin
+      check(u_model.rows_closed_unused == batch_unused,
+            $sformatf("%s: %0d rows precharged before a column command reached them", what,
+                      u_model.rows_closed_unused - batch_unused));
+    end
+    check(u_model.errors == batch_errors,
+          $sformatf("%s: %0d SDRAM timing errors", what, u_model.errors - batch_errors));
+    $display("%s: %s: SD_TIMING %08h t_refi %0d, %0d reads and %0d writes in %0d cycles%s", tag, what,
+             timing_value(timing), timing.t_refi, reads_requested - batch_reads, writes_requested - batch_writes,
+             cycle - batch_cycle, refresh_closes ? $sformatf(", %0d rows closed unused by a refresh", closed_all) : "");
+  endtask
+
+  // Expect every access of a batch of PCI transactions to complete
+  task automatic pci_traffic(input int transactions, input bit refills, input string what,
+                             input bit refresh_closes = 1'b0);
+    batch_begin();
+    for (int t = 0; t < transactions && !stuck; t++) begin
+      pci_transaction();
+      if (refills && $urandom_range(7, 0) == 0 && !refill_queued()) begin
+        request_refill(19'($urandom_range(PCI_END_LINE - 1, PCI_FIRST_LINE)), 1'b1, 3'($urandom()));
+      end
+      wait_for(6, what);
+    end
+    if (!stuck) begin
+      wait_for(-1, what);
+    end
+    if (stuck) begin
+      return;
+    end
+    batch_end(what, refresh_closes);
   endtask
 
   task automatic sweep_run();
@@ -1082,6 +1294,27 @@ module sdram_sched_run
       pci_traffic(30, 1'b1, $sformatf("sweep step %0d", step));
     end
 
+    // t_refi of 24 to 47, so that forced refreshes meet rows just opened
+    for (int step = 0; step < SHORT_REFRESH_STEPS && !stuck; step++) begin
+      wait_no_debt();
+      timing = timing_from({4'd0, 28'(sweep_random())}, 32'($urandom_range(47, 24)));
+      owed_begin();
+      pci_traffic(30, 1'b1, $sformatf("short t_refi step %0d", step), 1'b1);
+      owed_watch = 1'b0;
+      if (!stuck) begin
+        $display("%s: short t_refi step %0d: at most %0d refreshes owed at the pins", tag, step, owed_max);
+      end
+    end
+
+    // tRFC 5 and tRCD 3 put the column command of a row opened after a
+    // refresh past the six clocks of spacing at t_refi 24, and tRAS and tRP
+    // of 10 make a forced refresh that closes it come later than t_refi
+    if (!stuck) begin
+      wait_no_debt();
+      timing = timing_from(SD_TIMING_OWNED_ROWS, 32'd24);
+      pci_traffic(30, 1'b1, "rows opened before a forced refresh", 1'b1);
+    end
+
     // clear a stuck queue with a reset, so that the other runs go on
     if (stuck) begin
       rst_n = 1'b0;
@@ -1090,6 +1323,143 @@ module sdram_sched_run
       taken = 1'b0;
       u_model.restart();
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Forced refreshes at short t_refi, with PCI and processor traffic in
+  // one row of bank 0
+
+  localparam longint REFRESH_CASE_CLOCKS = 4000;
+  localparam logic [31:0] SD_TIMING_LONG_RECOVERY = 32'h0626_6462;
+
+  function automatic longint timing_clocks(input logic [3:0] value);
+    return (value == 4'd0) ? 1 : longint'(value);
+  endfunction
+
+  // Longest wait of a queued access in this traffic, in SDRAM clocks.
+  // Before it go at most QUEUE_DEPTH - 1 older lines, eight younger lines
+  // that pass it and one younger line whose ACTIVATE opened its bank, at
+  // 18 clocks each for two bursts and a turnaround, and 16 clocks cover
+  // staging, a row opened in bank 1 and the fill. A refresh delays the next
+  // column command by at most tWR + tRP + tRFC + tRCD + 3 clocks against a
+  // row hit. With at most five owed, a wait of W clocks holds at most
+  // 6 + W / t_refi refreshes, so W is at most
+  // (lines + 6 delay) t_refi / (t_refi - delay).
+  function automatic longint wait_bound();
+    longint lines;
+    longint delay;
+    longint interval;
+    lines = longint'(QUEUE_DEPTH + 9) * 18 + 16;
+    delay = timing_clocks(timing.t_wr) + timing_clocks(timing.t_rp) + timing_clocks(timing.t_rfc)
+          + timing_clocks(timing.t_rcd) + 3;
+    interval = longint'(timing.t_refi);
+    if (delay >= interval) begin
+      return 0;
+    end
+    return (lines + 6 * delay) * interval / (interval - delay) + 1;
+  endfunction
+
+  function automatic bit refill_waiting(input bit dcache);
+    foreach (pending[i]) begin
+      if (pending[i].to_cache && pending[i].dcache == dcache) begin
+        return 1'b1;
+      end
+    end
+    return refill_busy[int'(dcache)];
+  endfunction
+
+  // One posted write of 16 words or one Memory Read Multiple of two to
+  // eight lines in the given row of bank 0, and now and then a refill of
+  // processor code and data in bank 1
+  task automatic one_row_request(input int row);
+    if ($urandom_range(1, 0) == 1) begin
+      int first;
+      first = $urandom_range(256 - 16, 0);
+      for (int line = first / 8; line <= (first + 15) / 8; line++) begin
+        request_posted(line_at(0, row, line), first - 8 * line, first + 15 - 8 * line);
+        written[int'(line_at(0, row, line))] = 1'b1;
+      end
+    end else begin
+      int first;
+      int length;
+      first = $urandom_range(31, 0);
+      length = $urandom_range(8, 2);
+      for (int line = first; line < first + length && line < 32; line++) begin
+        request_read(line_at(0, row, line));
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      if ($urandom_range(1, 0) == 1 && !refill_waiting(c[0])) begin
+        request_refill(line_at(1, 32, $urandom_range(31, 0)), c[0], 3'($urandom()));
+      end
+    end
+  endtask
+
+  // Five owed at most from t_refi of 20 + tWR + tRP on; below that one more
+  // can fall due while a forced refresh waits for the line in flight
+  function automatic int owed_limit(input int interval);
+    return (interval >= 20 + timing_clocks(timing.t_wr) + timing_clocks(timing.t_rp)) ? 5 : 6;
+  endfunction
+
+  task automatic refresh_step(input int interval);
+    string what;
+    longint start;
+    what = $sformatf("forced refresh at SD_TIMING %08h t_refi %0d", timing_value(timing), interval);
+    wait_no_debt();
+    timing.t_refi = 12'(interval);
+
+    // start at a refresh of the idle queue
+    owed_begin();
+    while (owed_start < 0) begin
+      @(negedge clk);
+    end
+    waits_begin(wait_bound());
+    check(wait_limit > 0, $sformatf("%s: no bound on the wait at SD_TIMING %08h", what, timing_value(timing)));
+
+    batch_begin();
+    start = sd_clock;
+    while (sd_clock - start < REFRESH_CASE_CLOCKS && !stuck) begin
+      one_row_request(12'h100 + interval);
+      wait_for(4, what);
+
+      // pause now and then, so that requests arrive at every point of the spacing
+      if ($urandom_range(1, 0) == 1) begin
+        repeat ($urandom_range(48, 0)) @(negedge clk);
+      end
+    end
+    if (!stuck) begin
+      wait_for(-1, what);
+    end
+    owed_watch = 1'b0;
+    wait_watch = 1'b0;
+    if (stuck) begin
+      return;
+    end
+    batch_end(what, 1'b1);
+
+    $display("%s: %s: %0d refreshes, at most %0d owed, gaps of %0d to %0d clocks, longest wait %0d of %0d clocks",
+             tag, what, owed_refreshes, owed_max, owed_gap_shortest, owed_gap_longest, wait_longest, wait_limit);
+    check(owed_max <= owed_limit(interval), $sformatf("%s: %0d refreshes owed at the pins %0d SDRAM clocks after the first refresh, more than %0d",
+                                   what, owed_max, owed_max_clock, owed_limit(interval)));
+    check(owed_gap_short == 0, $sformatf("%s: %0d refreshes within a quarter of t_refi of the one before, %0d clocks apart",
+                                         what, owed_gap_short, owed_gap_shortest));
+    check(wait_over == 0, $sformatf("%s: %0d accesses waited longer than %0d clocks, %s", what, wait_over, wait_limit,
+                                    wait_first_over));
+  endtask
+
+  task automatic refresh_run();
+    $display("%s: forced refreshes in one row of bank 0", tag);
+    for (int interval = 24; interval <= 47 && !stuck; interval++) begin
+      refresh_step(interval);
+    end
+
+    // long write recovery and precharge
+    wait_no_debt();
+    timing = timing_from(SD_TIMING_LONG_RECOVERY, {20'd0, timing.t_refi});
+    for (int interval = 24; interval <= 47 && !stuck; interval++) begin
+      refresh_step(interval);
+    end
+    timing = PROGRAMMED;
   endtask
 
   always @(negedge clk) begin

@@ -79,6 +79,7 @@ module sdram_unit_model
   int write_beats = 0;
   int masked_bytes = 0;
   int rows_closed_unused = 0;
+  int rows_closed_unused_all = 0;
   longint max_open = 0;
   longint max_ref_gap = 0;
   longint max_debt = 0;
@@ -377,6 +378,9 @@ module sdram_unit_model
             // count rows closed before any column command reached them
             if (!row_used[b] && !held_by_reset[b]) begin
               rows_closed_unused++;
+              if (sd_a[10]) begin
+                rows_closed_unused_all++;
+              end
               if (rows_closed_unused <= 5) begin
                 $display("MODEL NOTE at SDRAM clock %0d: bank %0d row %03h precharged %0d clocks after its ACTIVATE, with no column command",
                          now, b, bank_row[b], now - act_at[b]);
