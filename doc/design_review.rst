@@ -493,3 +493,33 @@ cases stand in ``tb/unit``.
      - serious
      - The phase machine takes its request from the pad chain and leaves RESET only once the pad side has recorded it (``ebb777c``).
      - ``reset_crossing_tb`` with each synchronizer stage forced late
+
+Three more faults were found in the mends of 7.7 and 7.9, again with
+inputs that the documents allow. Each is mended at its cause, with a unit
+bench case that failed on the RTL of ``65d03a9`` and passes after the
+mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 7.13
+     - A delayed read that ended while an earlier released stream still drained left its words, fetched before a write, for the next read of the same address.
+     - serious
+     - The target counts the released streams still draining and fills the next read only when none is left (``99d06fb``).
+     - ``read_coherence_tb``, ``pci_target_tb``
+   * - 7.14
+     - A delayed register read returned the value that a later PCI write to that register had replaced.
+     - serious
+     - A write to the register that a delayed read waits to return ends that read (``9a31387``).
+     - ``read_coherence_tb``, ``pci_target_tb``
+   * - 7.15
+     - With a short SD_REFRESH.t_refi a forced refresh waited for rows opened just before it, and the refreshes owed rose to eight.
+     - moderate
+     - A forced refresh closes owned rows, no row is opened when a forced refresh could close it first, and no line starts while five are owed (``79d468c``).
+     - ``sdram_sched_tb``
