@@ -231,6 +231,21 @@ module pci_target_tb
     u_master.idle(20);
   endtask
 
+  // Let the core model run until the old stream's release is taken, then
+  // hold its FIFO again from the next stream's start
+  task automatic pass_old_release();
+    int streams;
+    streams = u_core.streams;
+    u_core.drain = 1;
+    do begin
+      @(negedge clk);
+    end while (u_core.streams == streams);
+    u_core.drain = 0;
+    u_master.idle(16);
+    u_core.drain = 1;
+    settle();
+  endtask
+
   // Watchdog
   initial begin
     #(2ms);
@@ -653,7 +668,6 @@ module pci_target_tb
       bit [31:0] words[$];
       int requested;
       int ended;
-      int streams;
       u_core.registers[10'h005] = 32'h4102_f3a5;
       requested = requests_draining;
       ended = ends_draining;
@@ -678,15 +692,7 @@ module pci_target_tb
                       ends_draining - ended, streams_draining()));
 
       // let the old release through, and hold the FIFO while SCRATCH is read
-      streams = u_core.streams;
-      u_core.drain = 1;
-      do begin
-        @(negedge clk);
-      end while (u_core.streams == streams);
-      u_core.drain = 0;
-      u_master.idle(16);
-      u_core.drain = 1;
-      settle();
+      pass_old_release();
       check(u_core.registers[10'h005] == 32'h4102_9157, $sformatf("SCRATCH holds %08h", u_core.registers[10'h005]));
 
       u_master.read(32'h0100_0014, 4'b0110, 1, got, 100);
@@ -713,7 +719,6 @@ module pci_target_tb
       bit [31:0] words[$];
       int requested;
       int ended;
-      int streams;
       int discards_before;
       string ending;
       ending = n == 0 ? "write to the start line" : "discard";
@@ -756,15 +761,7 @@ module pci_target_tb
                       ends_draining - ended, streams_draining()));
 
       // let the old release through, and hold the FIFO from the new stream's start
-      streams = u_core.streams;
-      u_core.drain = 1;
-      do begin
-        @(negedge clk);
-      end while (u_core.streams == streams);
-      u_core.drain = 0;
-      u_master.idle(16);
-      u_core.drain = 1;
-      settle();
+      pass_old_release();
 
       // a later read returns memory's words
       u_master.read(later, 4'b1100, 8, got, 100);

@@ -363,14 +363,15 @@ module sdram_sched_run
   int reads_requested = 0;
   int writes_requested = 0;
 
-  task automatic request_write(input logic [23:5] line, input bit full_mask);
+  // Write random words under the given masks
+  task automatic request_masked(input logic [23:5] line, input logic [7:0][3:0] masks);
     sched_req_t request;
     int buffer;
     writes_requested++;
     buffer = take_buffer();
     for (int w = 0; w < 8; w++) begin
       buffer_data[buffer][w] = $urandom();
-      buffer_mask[buffer][w] = full_mask ? 4'hf : 4'($urandom());
+      buffer_mask[buffer][w] = masks[w];
     end
     request = '0;
     request.line = line;
@@ -379,21 +380,21 @@ module sdram_sched_run
     pending.push_back(request);
   endtask
 
+  task automatic request_write(input logic [23:5] line, input bit full_mask);
+    logic [7:0][3:0] masks;
+    for (int w = 0; w < 8; w++) begin
+      masks[w] = full_mask ? 4'hf : 4'($urandom());
+    end
+    request_masked(line, masks);
+  endtask
+
   // Write words first to last of a line, as a posted PCI write leaves it
   task automatic request_posted(input logic [23:5] line, input int first, input int last);
-    sched_req_t request;
-    int buffer;
-    writes_requested++;
-    buffer = take_buffer();
+    logic [7:0][3:0] masks;
     for (int w = 0; w < 8; w++) begin
-      buffer_data[buffer][w] = $urandom();
-      buffer_mask[buffer][w] = (w >= first && w <= last) ? 4'hf : 4'h0;
+      masks[w] = (w >= first && w <= last) ? 4'hf : 4'h0;
     end
-    request = '0;
-    request.line = line;
-    request.write = 1'b1;
-    request.buf_line = 7'(buffer);
-    pending.push_back(request);
+    request_masked(line, masks);
   endtask
 
   task automatic request_read(input logic [23:5] line);
