@@ -120,3 +120,6 @@ release_2_0_b,6de540c,signoff,0.131,0.00,0.095,1,0,1052755,59963,"make signoff S
 release_2_0_b_bars,e407413,signoff_release,0.131,0.00,0.095,,0,,,"signoff run --release on both configurations in the release clone, 35 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 31 checks each, record 25 of 25 items"
 ci_c970ac1,c970ac1,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min; 8 of 8 steps passed, unit 18 of 18"
 ci_5887b02,5887b02,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min; 8 of 8 steps passed, unit 19 of 19"
+pnr_mends2_1,65d03a9,groute,,,,70,,,,"layout 1 of runs/pnr/closure_channel_vias.rst: flow of 65d03a9 with the first form of the 7.13 to 7.15 mends; stopped at global route, 70 gcells over in two strap columns of the data cache channel"
+pnr_mends2_2,d851f1e,eco,0.129,,0.101,1,0,,,"layout 2: rail via stacks out of the cache channels' east end; skew 0.476; sign-off slack 51/51 at both grades, grid 11/11, ir 2/2"
+pnr_mends2_3,79d468c,eco,0.139,,0.100,1,0,,,"layout 3: RTL with the row-opening guard; skew 0.551; sign-off slack 51/51 at both grades, clocks 24/24, hold +0.098"
