@@ -260,7 +260,7 @@ other PCI output is off. The resets then come straight from their pins.
      - scan in
      - scan out
      - clock
-     - registers (release run of 2.0 at ``6de540c``)
+     - registers (release run of 2.0 at ``4b288e1``)
    * - 0
      - ``pci_ad[0]``
      - ``pci_ad[8]``
@@ -270,16 +270,16 @@ other PCI output is off. The resets then come straight from their pins.
      - ``pci_ad[1]`` to ``pci_ad[5]``
      - ``pci_ad[9]`` to ``pci_ad[13]``
      - ``core_clk``
-     - 1,302 (chains 1, 3, 5) and 1,301 (chains 2, 4)
+     - 1,302 (chains 1, 2, 4, 5) and 1,301 (chain 3)
    * - 6, 7
      - ``pci_ad[6]``, ``pci_ad[7]``
      - ``pci_ad[14]``, ``pci_ad[15]``
      - ``pci_clk``
-     - 475 each
+     - 475 and 476
 
 ``pci_req_n[0]`` is the scan enable (active high). Shift runs at 25 MHz on
-both clocks, so a full load of the longest chains takes 1,278 clocks
-(51.1 us). Capture may pulse ``core_clk`` at its functional rate. Compare
+both clocks, so a full load of the longest chains takes 1,302 clocks
+(52.1 us). Capture may pulse ``core_clk`` at its functional rate. Compare
 the scan outputs only while shifting, at least two core clock periods
 after the last capture edge. The chain order is in ``build/pnr/scan_chains.txt``.
 
@@ -626,13 +626,19 @@ own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
      - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (eight trials)
    * - mutant survivors
      - 27 of 30 caught (26 needed), 18 of 20 in control logic (14 needed)
-     - 2 and 20 as in 1.0; 12 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart and the unit bench ``clock_reset_tb`` catches (``runs/verify/mutants.rst``)
+     - 2 and 20 as in 1.0; 12 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart and the unit bench ``clock_reset_tb`` catches; control survivors 99 and 101 are caught by ``pci_target_tb`` and ``dcache_tb`` (``runs/verify/mutants.rst``)
    * - a second short ``rst_n`` pulse
      - ignored when it starts within about 13 core clocks (up to 16 with late synchronizers) after the core leaves the reset of the first
      - the core's phase machine takes a pulse only while it sees no acknowledge of the PCI side, and the core side has no register that holds a pulse for it; found by analysis and by a simulation outside the committed benches after the mends, not mended
    * - scheduler stall with a forced state
      - the bank's precharge held until a forced refresh, about 65 us
      - seen only with a state forced in simulation (a refill hit blocked behind a younger write to its line), not reached otherwise; not changed
+   * - refreshes owed at a short SD_REFRESH.t_refi
+     - up to six below 20 + tWR + tRP SDRAM clocks (six at SD_TIMING 0x0626_6462 and t_refi 24)
+     - a forced refresh waits for the line in flight, with its tWR and the precharge's tRP; the interface gives the bound
+   * - a delayed STATUS read and a write to CONTROL
+     - the read returns STATUS.HALTED from before a write to CONTROL that clears it
+     - the ordering rules cover a read of the bytes written, not of another register that the write changes
    * - pad windows on the flow's own extraction
      - about 0.5 ns worse than on sign-off's
      - cause not traced; the windows are judged on sign-off's parasitics
@@ -646,7 +652,7 @@ own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
      - more pessimistic than flat timing
      - ``sd_clk`` is generated on the chip's own output pin; time the SDRAM interface on the flat netlist with the SPEF when it must be exact
    * - glitch power
-     - not in the 138.5 mW (150 MHz) and 128.6 mW (133 MHz)
+     - not in the 139.2 mW (150 MHz) and 129.3 mW (133 MHz)
      - the workload's activity comes from a run without cell delays
 
 Checking the hand-off

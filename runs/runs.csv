@@ -123,3 +123,5 @@ ci_5887b02,5887b02,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min
 pnr_mends2_1,65d03a9,groute,,,,70,,,,"layout 1 of runs/pnr/closure_channel_vias.rst: flow of 65d03a9 with the first form of the 7.13 to 7.15 mends; stopped at global route, 70 gcells over in two strap columns of the data cache channel"
 pnr_mends2_2,d851f1e,eco,0.129,,0.101,1,0,,,"layout 2: rail via stacks out of the cache channels' east end; skew 0.476; sign-off slack 51/51 at both grades, grid 11/11, ir 2/2"
 pnr_mends2_3,79d468c,eco,0.139,,0.100,1,0,,,"layout 3: RTL with the row-opening guard; skew 0.551; sign-off slack 51/51 at both grades, clocks 24/24, hold +0.098"
+release_2_0_c,4b288e1,signoff,0.136,0.00,0.098,1,0,1064487,61369,"make signoff SIGNOFF_FLAGS=--record in a fresh clone, 49 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 30 checks each; checks 0 failed; handoff 0 failed; same DEF as pnr_mends2_3 (runs/release_2.0.rst)"
+release_2_0_c_bars,898a1fb,signoff_release,0.136,0.00,0.098,,0,,,"signoff run --release on both configurations in the release clone, 39 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 31 checks each, record 25 of 25 items"

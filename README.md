@@ -5,7 +5,7 @@ CompactPCI controller boards with its own RV32I processor. A 32-bit 33 MHz
 PCI bus (master, target and arbiter), the processor with 4 KB instruction
 and write-back data caches, and one x16 SDR SDRAM share four SRAM buffer
 banks, and a scheduler reorders SDRAM accesses for row hits. The chip is
-laid out flat on IHP SG13G2 inside a 100-pad ring: 59,963 standard
+laid out flat on IHP SG13G2 inside a 100-pad ring: 61,369 standard
 cells after layout (decap and fill aside) and ten SRAMs on a 2.69 mm square
 die.
 
@@ -15,23 +15,25 @@ MHz (`signoff/zillah_chip_150.toml`, SDRAM at 75 MHz) and 133 MHz
 (`signoff/zillah_chip.toml`, SDRAM at 66.67 MHz, the limits of 1.0). ID
 reads 0x5A48_0002 at both grades, as on 1.1; the grade is set by the
 board's clock. Against 1.1, the SDRAM power-up wait is 7,500 SDRAM clocks
-(100 us at 75 MHz), and fifteen faults are mended: three that the
+(100 us at 75 MHz), and eighteen faults are mended: three that the
 testbench found at 6.667 ns (`doc/design_review.rst`, cases 6.1 to 6.3),
 eleven in the reset crossing, the PCI target and master, the read cut, the
 scheduler and the instruction count, found on the first layout of 2.0
-(cases 7.1 to 7.11), and one in the mend of 7.3 (case 7.12). Each of the
-twelve has a unit bench case in `tb/unit` that failed before its mend.
+(cases 7.1 to 7.11), one in the mend of 7.3 (case 7.12), and three in the
+mends of the read cut and the scheduler (cases 7.13 to 7.15). Each of the
+fifteen found on 2.0 has a unit bench case in `tb/unit` that failed before
+its mend.
 `doc/integration.rst` (Speed grades) lists what the board and software see
 differently.
 
 <img src="doc/layout_routed.png" alt="Routed chip" width="480">
 
-The routed chip of the release run of 2.0 at commit `6de540c`
+The routed chip of the release run of 2.0 at commit `4b288e1`
 (`runs/release_2.0.rst`), drawn from that run's DEF with the commands of
 `make pnr-picture`.
 
 **Release 2.0 is signed off at both grades.** `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of `6de540c` rebuilt the chip
+SIGNOFF_FLAGS=--record` in a fresh clone of `4b288e1` rebuilt the chip
 from the RTL to the merged GDS and ended with SIGNOFF PASS from the
 `signoff` command for `zillah_chip_150` (30 checks passed) and for
 `zillah_chip` (30 passed); frozen, rebuilt, levels and record do not
@@ -41,17 +43,20 @@ passed on that layout, and so did the hand-off with its read-back of every
 item. No sign-off check is pending: `signoff/pending` holds only the
 project's own open items of 2.0 (the pad windows on the flow's extraction,
 the second short `rst_n` pulse and the forced scheduler stall), each
-listed under Open with its figure, and the
-bench has no pending item. `signoff run --release` on both
-configurations, under which nothing may be open and the recorded figures
-must agree within 2%, ended with SIGNOFF PASS on the same layout at
-`e407413` (31 checks each, record included).
+listed under Open with its figure, and the bench has no pending item.
+`signoff run --release` on both configurations, under which nothing may be
+open and the recorded figures must agree within 2%, ended with SIGNOFF
+PASS on the same layout at `898a1fb` (31 checks each, record included).
 
-The first layout of 2.0 (`e1631ae`) was signed off too, but its RTL has
-the faults of cases 7.1 to 7.11, and this layout replaces it. No ECO or
-metal change led to this layout, so none stands in the tree for it. The
-metal-only ECO of 1.1 runs at its own commit, `2a2903b`, which `make
-release-build RELEASE=1.1` checks out.
+Two earlier layouts of 2.0 were signed off too: the first (`e1631ae`),
+whose RTL has the faults of cases 7.1 to 7.11, and the second (`6de540c`),
+whose RTL has those of cases 7.13 to 7.15. This layout replaces both. Its
+flow differs from the second's in one step: the grid stage keeps the rail
+via stacks out of the east end of the cache channels
+(`runs/pnr/closure_channel_vias.rst`). No ECO or metal change led to this
+layout, so none stands in the tree for it. The metal-only ECO of 1.1 runs
+at its own commit, `2a2903b`, which `make release-build RELEASE=1.1`
+checks out.
 
 Releases 1.0 (`f972975`) and 1.1 (`2a2903b`) stay as they were signed off,
 and `make release-build RELEASE=1.0` or `1.1` rebuilds either from its
@@ -64,10 +69,10 @@ flat timing.
 
 ## Targets and results
 
-The figures come from the release run of 2.0 at `6de540c` and from
-`make grade-figures` on its layout; the unit benches from CI on
-`5887b02`, whose RTL is that of `6de540c` but for one comment, and whose
-flow builds the same routed DEF (`runs/release_2.0.rst`). `runs/release_2.0.rst` holds excerpts of the reports, and
+The figures come from the release run of 2.0 at `4b288e1` and from
+`make grade-figures` on its layout; the unit benches from `make unit` in
+the main checkout on the RTL of `4b288e1`.
+`runs/release_2.0.rst` holds excerpts of the reports, and
 `runs/signoff.csv` the recorded figures of both grades.
 
 | target | limit | 2.0 at 150 MHz | 2.0 at 133 MHz | status |
@@ -83,38 +88,39 @@ flow builds the same routed DEF (`runs/release_2.0.rst`). `runs/release_2.0.rst`
 | line and branch coverage | at least 90% | 98.3% and 97.2% | 98.4% and 97.3% | met |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (2 proved equivalent) | 28 of 30, 18 of 20 | met |
 | faults planted in the buffer manager | each fails the bench | 4 of 4 | 4 of 4 | met |
-| unit benches (`make unit`) | every bench | 19 of 19 (CI on `5887b02`) | | met |
+| unit benches (`make unit`) | every bench | 19 of 19 (`make unit` on the RTL of `4b288e1`) | | met |
 | lint of the core (`make lint`) | no warning but the waived ones, each with its reason | passes on `tools/lint_waivers.vlt` alone | the same RTL | met |
-| standard cells after synthesis | about 31,000 (estimate) | 43,535 (8,759 registers) | the same netlist | 40% over the estimate, reported |
-| cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 40,250 | the same | met |
+| standard cells after synthesis | about 31,000 (estimate) | 43,648 (8,761 registers) | the same netlist | 41% over the estimate, reported |
+| cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 40,429 | the same | met |
 | die area | at most 7,236,100 um2 | 7,236,100 um2 (2,690 um square) | the same | met |
-| core clock insertion from the pad (own check) | at most 3.5 ns | 2.675 ns | the same layout | met |
+| core clock insertion from the pad (own check) | at most 3.5 ns | 2.679 ns | the same layout | met |
 | core clock skew over every sink, both edges together (own check) | at most 0.6 ns | 0.551 ns | the same layout | met |
-| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.137 ns (core_clk, slow) | 0.137 ns | met |
-| spare cells (own check) | at least 2%, every cell within 150 um, inputs tied | 3.47% in 331 groups, farthest cell 142.0 um, all tied | the same layout | met |
-| decap in every gap wide enough for one (own check) | no gap | 0 gaps, 163,753 decap cells | the same | met |
-| core utilization | at most 53% | 43.2% (the ring sets the die) | the same | met |
-| static IR drop at 1.25 times the 150 MHz workload power (own check) | at most 2% per rail | VDD 1.05%, VSS 0.77% | below the 150 MHz figure | met |
+| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.183 ns (core_clk, slow) | 0.183 ns | met |
+| spare cells (own check) | at least 2%, every cell within 150 um, inputs tied | 3.38% in 331 groups, farthest cell 141.0 um, all tied | the same layout | met |
+| decap in every gap wide enough for one (own check) | no gap | 0 gaps, 162,794 decap cells | the same | met |
+| core utilization | at most 53% | 43.5% (the ring sets the die) | the same | met |
+| static IR drop at 1.25 times the 150 MHz workload power (own check) | at most 2% per rail | VDD 1.12%, VSS 0.83% | below the 150 MHz figure | met |
 | scan shift through every chain (own check) | 8 chains | 8 of 8 chains shift 600 bits on the routed netlist | the same | met |
 | no control output unknown after reset (own check) | none | 129 checks, none unknown | the same, zero-delay | met |
 | antennas on the final GDS, diodes counted per layer (own check) | no gate over its ratio | none in 31 rules | the same | met |
-| setup between registers, every mode and corner (sign-off) | not negative | +0.131 ns (sign-off extraction), +0.117 ns (flow) | +0.798 ns, +0.882 ns | met |
-| hold, every mode and corner (sign-off) | not negative | +0.095 ns (fast) | +0.095 ns | met |
-| pad windows, setup at slow and hold at fast (sign-off's parasitics) | not negative | read capture +0.111 / +2.694 ns, PCI inputs +2.587 / +0.150 ns, FRAME#, IRDY#, TRDY#, STOP# +1.564 / +0.485 ns, PCI outputs +1.564 / +0.241 ns, PERR# +2.680 / +0.435 ns, test start pin in capture +0.331 ns | read capture +2.152 / +2.235 ns, the PCI windows as at 150 MHz, test start pin +0.955 ns | met |
+| setup between registers, every mode and corner (sign-off) | not negative | +0.136 ns (sign-off extraction), +0.139 ns (flow) | +0.969 ns, +0.972 ns | met |
+| hold, every mode and corner (sign-off) | not negative | +0.098 ns (fast) | +0.098 ns | met |
+| pad windows, setup at slow and hold at fast (sign-off's parasitics) | not negative | read capture +0.165 / +2.692 ns, PCI inputs +2.560 / +0.239 ns, FRAME#, IRDY#, TRDY#, STOP# +1.451 / +0.268 ns, PCI outputs +1.736 / +0.203 ns, PERR# +2.503 / +0.461 ns, test start pin in capture +0.139 ns | read capture +2.206 / +2.234 ns, the PCI windows as at 150 MHz, test start pin +0.763 ns | met |
 | port loads within the pads' tables (sign-off electrical) | 10 pF | 28 of 28 items | 28 of 28 items | met |
 | equivalence of the final netlist with the synthesized netlist and the RTL | proved | 6 of 6 and 6 of 6 items | the same | met |
 | clock-domain crossings | every crossing listed | 10 of 10 items | 10 of 10 items | met |
 | router violations, antennas, routing layers | none, signals on Metal5 and below | 0, 0, met | 0, 0, met | met |
 | DRC on the final GDS with seal ring and fill | clean | 0 violations, density rules included (3 of 3 items) | the same | met |
 | LVS on the final GDS | clean | 23 of 23 items | 23 of 23 items | met |
-| workload power, typical corner (sign-off) | none | 138.5 mW | 128.6 mW | reported |
-| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.81%, VSS 0.59% | VDD 0.73%, VSS 0.53% | met |
+| workload power, typical corner (sign-off) | none | 139.2 mW | 129.3 mW | reported |
+| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.85%, VSS 0.63% | VDD 0.76%, VSS 0.57% | met |
 
 Between registers, sign-off's worst setup item of every mode and corner
 is 0 ns at the lockup latch `scan_lockup_0`, which borrows; the figures in
 the table are the worst paths between flip-flops and SRAMs, timed by `make
-grade-figures` on sign-off's parasitics. The flow's own extraction reads
-setup 0.014 ns lower and hold 0.009 ns higher.
+grade-figures` on sign-off's parasitics (hold +0.097 ns there). The
+flow's own extraction reads setup 0.003 ns higher and hold 0.003 ns
+higher.
 
 ### Releases 1.0 and 1.1
 
@@ -169,8 +175,9 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
 ## Open
 
 - On the flow's own extraction the pad windows read about 0.5 ns worse
-  than on sign-off's (read capture -0.413 ns against +0.111 ns at
-  150 MHz). Pad windows are judged on sign-off's parasitics; the cause in
+  than on sign-off's (worst setup -0.367 ns on the pad paths, where
+  sign-off's parasitics give the read capture +0.165 ns at 150 MHz). Pad
+  windows are judged on sign-off's parasitics; the cause in
   the flow's extraction was not traced (review case 6.5).
 - A second `rst_n` pulse shorter than a clock is ignored when it starts
   within about 13 core clocks (16 with late synchronizers) after the core
@@ -185,15 +192,28 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
   about 65 us, in a simulation outside the committed benches. That state
   was not reached without forcing, and the scheduler is not changed for
   it.
+- The bound of five refreshes owed holds while SD_REFRESH.t_refi is at
+  least 20 + tWR + tRP SDRAM clocks. Below that a sixth can fall due
+  while a forced refresh waits for the line in flight (six owed at
+  SD_TIMING 0x0626_6462 and t_refi 24 in `sdram_sched_tb`). The interface
+  states the bound, and the bench holds the chip to five above it and six
+  below.
+- A delayed read of STATUS that waits for its repeat while a PCI write to
+  CONTROL clears STATUS.HALTED returns the HALTED bit from before the
+  write. The ordering rules cover a read of the bytes written, not of
+  another register that the write changes, so the interface does not say
+  which value such a read returns.
 - The mutant draw leaves out the buffer manager. The sign-off command's
   harness writes one store of that module so that its simulator reads
   zeros, and every run fails with no mutant on (eight trials, the last on
   the RTL of `70b9989`, `runs/verify/mutants.rst`). The module stands under
   `[[mutants.keep]]` with a reason that starts with "tool:", and four
   planted faults stand in, each failing the bench.
-- Mutant survivors: 2 and 20 as in 1.0, and control survivors 100 and
-  102, caught only by unit benches, which sign-off does not run. Survivor
-  12 (11 on the first layout of 2.0) inverts bit 1 of `core_quiet`'s
+- Mutant survivors: 2 and 20 as in 1.0, and control survivors 99 and
+  101 (100 and 102 on the second layout of 2.0), caught only by unit
+  benches, which sign-off does not run (`pci_target_tb` and `dcache_tb`
+  fail on them, applied by hand to the RTL of `3d2026a`). Survivor 12 (11
+  on the first layout of 2.0) inverts bit 1 of `core_quiet`'s
   clear value in `clock_reset`, so that the core acknowledges a PCI stop
   after two quiet clocks instead of four, which no chip-level run tells
   apart. The chip bench is locked, so the unit bench `clock_reset_tb`
@@ -268,5 +288,5 @@ the constraints take another grade's period from `CORE_PERIOD`.
 - `doc/pinout.rst`: every pad with its slot and bond pad centre.
 - `doc/units.rst`: the signals between the units.
 - `doc/models.rst`: the protocol models and what they found.
-- `doc/design_review.rst`: the plan reviews' findings (S1 to S7 for 2.0), those of closure, the faults found on the first layout of 2.0 (7.1 to 7.12), and what covers them.
+- `doc/design_review.rst`: the plan reviews' findings (S1 to S7 for 2.0), those of closure, the faults found on the first layout of 2.0 (7.1 to 7.12) and in their mends (7.13 to 7.15), and what covers them.
 - `runs/`: the table of runs (`runs/runs.csv`), the release records (`runs/release_1.0.rst`, `runs/release_1.1.rst`, `runs/release_2.0.rst`), the rebuilds of 1.0 and 1.1 (`runs/release_rebuild.rst`) and a record of each run that decided something.
