@@ -234,11 +234,31 @@ message from the workload run:
    the RTL as Yosys reads it: BENCH FAIL, after: 301781200 ERROR processor did
    not reach step 1 within 200 us (SCRATCH 00000000)
 
+A ninth trial, on a work tree of ``3d2026a`` (the RTL of the third layout
+of 2.0) with the entry taken out of the same file, ran only the mutant
+check of the 150 MHz grade with signoff 1.6d and stopped after 52 s in the
+same way:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=workload of zillah_tb does not pass on
+   the RTL as Yosys reads it: BENCH FAIL, after: 301841200 ERROR processor did
+   not reach step 1 within 200 us (SCRATCH 00000000)
+
+The keep stays, with the reason that the release run judged.
+
 On the mended RTL (``ebb777c``) the draw without the buffer manager caught
 27 of 30 mutants and 18 of 20 in control logic. The survivors are 2, 20,
 100 and 102 as before and 12, which is the former 11 (the value of
 ``core_quiet``'s clear in ``clock_reset``) under a new number, still
 caught by ``clock_reset_tb``.
+
+On the RTL of the third layout of 2.0 (``4b288e1``) the release run's draw
+caught 27 of 30 mutants and 18 of 20 in control logic at 150 MHz, and 28
+of 30 and 18 of 20 at 133 MHz. The control survivors 99 and 101 are 100
+and 102 under new numbers, moved by the RTL's changes. Each was applied by
+hand to a work tree of ``3d2026a``, and ``pci_target_tb`` (89 of 392
+checks failed) and ``dcache_tb`` (the copy-back checks) failed on them.
 
 Bench changes
 -------------
