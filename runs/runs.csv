@@ -125,3 +125,4 @@ pnr_mends2_2,d851f1e,eco,0.129,,0.101,1,0,,,"layout 2: rail via stacks out of th
 pnr_mends2_3,79d468c,eco,0.139,,0.100,1,0,,,"layout 3: RTL with the row-opening guard; skew 0.551; sign-off slack 51/51 at both grades, clocks 24/24, hold +0.098"
 release_2_0_c,4b288e1,signoff,0.136,0.00,0.098,1,0,1064487,61369,"make signoff SIGNOFF_FLAGS=--record in a fresh clone, 49 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 30 checks each; checks 0 failed; handoff 0 failed; same DEF as pnr_mends2_3 (runs/release_2.0.rst)"
 release_2_0_c_bars,898a1fb,signoff_release,0.136,0.00,0.098,,0,,,"signoff run --release on both configurations in the release clone, 39 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 31 checks each, record 25 of 25 items"
+ci_497410a,497410a,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min; 8 of 8 steps passed, unit 19 of 19"
