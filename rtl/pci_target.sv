@@ -625,6 +625,9 @@ module pci_target
   assert property (@(posedge clk) disable iff (!rst_n)
                    (pushes & (pushes - 4'd1)) == 4'd0);
 
+  // At most two released streams drain at once
+  assert property (@(posedge clk) disable iff (!rst_n) drain_count_q != 2'd3);
+
   always_comb begin
     msg = '0;
     if (data_push) begin

@@ -745,8 +745,9 @@ module sdram_sched
                         && ((refresh_owed >= REFRESH_FORCE) || !any_hit);
 
   // Keep a row open for the entry that activated it until its column
-  // command issues or a forced refresh closes every bank. hit_q is registered before the bank table changes, so
-  // in the first flag cycle after an ACTIVATE it does not show that hit.
+  // command issues or a forced refresh closes every bank. hit_q is
+  // registered before the bank table changes, so in the first flag cycle
+  // after an ACTIVATE it does not show that hit.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_owned[b] = 1'b0;
@@ -848,8 +849,8 @@ module sdram_sched
       activate_q <= activate;
       second_due_q <= second_due;
       special_valid_q <= special_valid;
-      direct_ok_q <= running && !refresh_pending && !inflight && bus_read_ready && !(|urgent)
-                  && !(|column_ok) && !second_due && !special_valid;
+      direct_ok_q <= running && !refresh_pending && refresh_owed < REFRESH_FORCE && !inflight && bus_read_ready
+                  && !(|urgent) && !(|column_ok) && !second_due && !special_valid;
       special_q <= special;
     end
   end
@@ -871,6 +872,10 @@ module sdram_sched
   // The command register loads only in the pick cycle
   assert property (@(posedge core_clk) disable iff (!rst_n)
     !$stable({cmd_ras_n, cmd_cas_n, cmd_we_n, cmd_ba, cmd_a}) |-> !$past(sdram_phase));
+
+  // No line or row starts while five refreshes are owed
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    take_column || take_row && row_activate || take_direct |-> refresh_owed < REFRESH_FORCE);
 
   // At most one command source wins a pick
   assert property (@(posedge core_clk) disable iff (!rst_n)

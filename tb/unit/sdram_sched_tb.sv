@@ -1402,10 +1402,26 @@ module sdram_sched_run
     return (interval >= 20 + timing_clocks(timing.t_wr) + timing_clocks(timing.t_rp)) ? 5 : 6;
   endfunction
 
+  // Refills asked for as soon as a cache has none waiting, so that one
+  // arrives whenever the scheduler could take it straight from the port
+  bit eager_refills = 1'b0;
+  bit refill_storm = 1'b0;
+
+  always @(negedge clk) begin
+    if (refill_storm) begin
+      for (int c = 0; c < 2; c++) begin
+        if (!refill_waiting(c[0])) begin
+          request_refill(line_at(1, 32, $urandom_range(31, 0)), c[0], 3'($urandom()));
+        end
+      end
+    end
+  end
+
   task automatic refresh_step(input int interval);
     string what;
     longint start;
-    what = $sformatf("forced refresh at SD_TIMING %08h t_refi %0d", timing_value(timing), interval);
+    what = $sformatf("forced refresh at SD_TIMING %08h t_refi %0d%s", timing_value(timing), interval,
+                     eager_refills ? " with eager refills" : "");
     wait_no_debt();
     timing.t_refi = 12'(interval);
 
@@ -1419,6 +1435,7 @@ module sdram_sched_run
 
     batch_begin();
     start = sd_clock;
+    refill_storm = eager_refills;
     while (sd_clock - start < REFRESH_CASE_CLOCKS && !stuck) begin
       one_row_request(12'h100 + interval);
       wait_for(4, what);
@@ -1428,6 +1445,7 @@ module sdram_sched_run
         repeat ($urandom_range(48, 0)) @(negedge clk);
       end
     end
+    refill_storm = 1'b0;
     if (!stuck) begin
       wait_for(-1, what);
     end
@@ -1460,6 +1478,14 @@ module sdram_sched_run
     for (int interval = 24; interval <= 47 && !stuck; interval++) begin
       refresh_step(interval);
     end
+
+    // the same with refills always waiting, which a row hit in an open bank
+    // can take without a queue entry
+    eager_refills = 1'b1;
+    for (int interval = 24; interval <= 31 && !stuck; interval++) begin
+      refresh_step(interval);
+    end
+    eager_refills = 1'b0;
     timing = PROGRAMMED;
   endtask
 
