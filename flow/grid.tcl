@@ -53,9 +53,9 @@ pdngen
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set zones {}
-foreach {upper lower} {icache.u_way1 icache.u_way0 icache.u_tags dcache.u_tags dcache.u_way1 dcache.u_way0} {
-  set upper_box [[$block findInst u_core.u_$upper.u_macro] getBBox]
-  set lower_box [[$block findInst u_core.u_$lower.u_macro] getBBox]
+foreach {upper lower} $cache_channels {
+  set upper_box [[$block findInst u_core.u_[string map {/ .} $upper].u_macro] getBBox]
+  set lower_box [[$block findInst u_core.u_[string map {/ .} $lower].u_macro] getBBox]
   set east [expr {[$upper_box xMax] + round($macro_halo * $dbu)}]
   lappend zones [list [expr {$east - round(($stack_free_reach + $macro_halo) * $dbu)}] [$lower_box yMax] \
     $east [$upper_box yMin]]

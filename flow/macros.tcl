@@ -99,7 +99,7 @@ dict for {key inst} $macros {
 # cache channels, repair and hold cells too, left no room for the SRAM wires
 # leaving them, which overflowed.
 set clock_column_x0 [expr {$column_x + [[[dict get $macros icache/u_way1] getMaster] getWidth] / double($dbu) + $macro_halo}]
-foreach {upper lower} {icache/u_way1 icache/u_way0 icache/u_tags dcache/u_tags dcache/u_way1 dcache/u_way0 bufmgr/u_bank2 bufmgr/u_bank0} {
+foreach {upper lower} [concat $cache_channels {bufmgr/u_bank2 bufmgr/u_bank0}] {
   set y_high [expr {[[[dict get $macros $upper] getBBox] yMin] - round($macro_halo * $dbu)}]
   set y_low [expr {[[[dict get $macros $lower] getBBox] yMax] + round($macro_halo * $dbu)}]
   if {[string match bufmgr* $upper]} {
@@ -132,7 +132,7 @@ set band [odb::dbBlockage_create $block $band_start $band_bottom $band_end [lind
 $band setSoft
 
 # Report the channels that verification holds to their minimum
-foreach {upper lower} {icache/u_way1 icache/u_way0 icache/u_tags dcache/u_tags dcache/u_way1 dcache/u_way0 bufmgr/u_bank2 bufmgr/u_bank0 bufmgr/u_bank3 bufmgr/u_bank1} {
+foreach {upper lower} [concat $cache_channels {bufmgr/u_bank2 bufmgr/u_bank0 bufmgr/u_bank3 bufmgr/u_bank1}] {
   set width [expr {([[[dict get $macros $upper] getBBox] yMin] - [[[dict get $macros $lower] getBBox] yMax]) / double($dbu)}]
   puts [format "pin channel %s to %s: %.2f um" $upper $lower $width]
 }

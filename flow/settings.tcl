@@ -49,6 +49,8 @@ set channel_data_wide 160.0
 set channel_narrow 150.0
 set column_gap_min 60.0
 set pin_channel_min {784 100.0 417 60.0}
+# SRAM pairs across the cache column's pin channels, upper first
+set cache_channels {icache/u_way1 icache/u_way0 icache/u_tags dcache/u_tags dcache/u_way1 dcache/u_way0}
 set pad_band 100.0
 
 # The cache column stands 120 um from the west pads. At 100 um the wires
