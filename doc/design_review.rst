@@ -353,7 +353,7 @@ those of the release run stand in ``runs/release_2.0.rst``.
      - An early SRAM clock to help the SRAM read breaks the 0.6 ns skew target, since the earliest sinks are already SRAM clock pins.
      - serious
      - No planned advance. The output registers stand in two rows in front of their data pins during global placement (``6c4f5ac``), with only their enable multiplexer between pin and register, and the SRAM input hold keeps its hold cells. A first trial of that placement read 0.608 ns of skew and was taken out; on the mended RTL the reads no longer bound after the tree and the skew stayed within the target. Asking the tree for the SRAM clocks early was tried again and taken out (``runs/pnr/closure_mends.rst``).
-     - sign-off setup between registers at 150 MHz (+0.136 ns in the release run of ``4b288e1``), own clock check (0.551 ns)
+     - sign-off setup between registers at 150 MHz (+0.238 ns in the release run of ``fe744eb``), own clock check (0.527 ns)
    * - S2
      - A refill stage with a bypass cannot keep the no-contention refill at 14 cycles.
      - serious
@@ -521,5 +521,5 @@ mend.
    * - 7.15
      - With a short SD_REFRESH.t_refi a forced refresh waited for rows opened just before it, and the refreshes owed rose to eight.
      - moderate
-     - A forced refresh closes owned rows, no row is opened when a forced refresh could close it first, and no line starts while five are owed (``79d468c``).
+     - A forced refresh closes owned rows, no row is opened when a forced refresh could close it first, and no line starts while five are owed, from the queue (``79d468c``) or from the refill port (``f97b3e4``).
      - ``sdram_sched_tb``

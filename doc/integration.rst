@@ -260,7 +260,7 @@ other PCI output is off. The resets then come straight from their pins.
      - scan in
      - scan out
      - clock
-     - registers (release run of 2.0 at ``4b288e1``)
+     - registers (release run of 2.0 at ``fe744eb``)
    * - 0
      - ``pci_ad[0]``
      - ``pci_ad[8]``
@@ -652,7 +652,7 @@ own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
      - more pessimistic than flat timing
      - ``sd_clk`` is generated on the chip's own output pin; time the SDRAM interface on the flat netlist with the SPEF when it must be exact
    * - glitch power
-     - not in the 139.2 mW (150 MHz) and 129.3 mW (133 MHz)
+     - not in the 140.8 mW (150 MHz) and 130.7 mW (133 MHz)
      - the workload's activity comes from a run without cell delays
 
 Checking the hand-off

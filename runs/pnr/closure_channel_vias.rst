@@ -5,8 +5,8 @@ The mends of review cases 7.13 to 7.15 change the PCI target's drain and
 cut, and the scheduler's refresh and row-opening terms. None of them is on
 a critical path, but the new netlist moved the placement enough that
 global routing no longer fitted the data cache's channel. This record gives
-the three layouts that led to the flow of ``d851f1e`` and the RTL of
-``79d468c``.
+the four layouts that led to the flow of ``fe744eb`` and the RTL of
+``f97b3e4``.
 
 Every layout was built with ``make pnr-gds`` on seven threads in a build
 folder of its own. Figures are the flow's, on its extraction of the routed
@@ -31,7 +31,11 @@ where sign-off is named (``signoff run ... --only`` on the same layout).
    * - 3
      - RTL of ``79d468c`` (7.15 with the row-opening guard), flow of ``d851f1e``
      - +0.071 / +0.139 ns
-     - one gcell over; hold +0.100 ns; own clock check 0.551 ns of skew and 2.679 ns of insertion; sign-off's slack, electrical, parasitics and clocks passed at 150 MHz and slack at 133 MHz (hold +0.098 ns)
+     - one gcell over; hold +0.100 ns; own clock check 0.551 ns of skew and 2.679 ns of insertion; sign-off's slack, electrical, parasitics and clocks passed at 150 MHz and slack at 133 MHz (hold +0.098 ns); signed off in the release run of ``4b288e1``
+   * - 4
+     - RTL of ``f97b3e4`` (the refill port also held while five refreshes are owed), flow of ``fe744eb`` (the channel list named once, the same blockages and zones)
+     - +0.238 / +0.239 ns
+     - one gcell over (two after the first route); hold +0.101 ns; own clock check 0.527 ns of skew and 2.539 ns of insertion
 
 Layout 1's congestion report named only gcells at x = 1,159 to 1,173 um
 and 1,209 to 1,224 um, from y = 1,310 to 1,468 um, all horizontal and one
@@ -61,7 +65,10 @@ and their crossings stay, and the rails are fed from the stacks west of
 the zone and in front of the channel mouth. On layout 2 sign-off's grid
 check passed (11 of 11 items), and so did its IR check.
 
-Layout 3 is the one that the release run rebuilds from a fresh clone.
+Layout 3 was signed off in the release run of ``4b288e1``. A review of the
+scheduler mend then found the refill port's direct pick unguarded, and
+layout 4, with that mend, is the one that the release run of ``fe744eb``
+rebuilds from a fresh clone.
 
 Not checked here: the drop of the own IR check on layouts 1 and 2, and
 the kit's DRC on layouts 2 and 3 before the release run.

@@ -5,7 +5,7 @@ CompactPCI controller boards with its own RV32I processor. A 32-bit 33 MHz
 PCI bus (master, target and arbiter), the processor with 4 KB instruction
 and write-back data caches, and one x16 SDR SDRAM share four SRAM buffer
 banks, and a scheduler reorders SDRAM accesses for row hits. The chip is
-laid out flat on IHP SG13G2 inside a 100-pad ring: 61,369 standard
+laid out flat on IHP SG13G2 inside a 100-pad ring: 60,305 standard
 cells after layout (decap and fill aside) and ten SRAMs on a 2.69 mm square
 die.
 
@@ -28,12 +28,12 @@ differently.
 
 <img src="doc/layout_routed.png" alt="Routed chip" width="480">
 
-The routed chip of the release run of 2.0 at commit `4b288e1`
+The routed chip of the release run of 2.0 at commit `fe744eb`
 (`runs/release_2.0.rst`), drawn from that run's DEF with the commands of
 `make pnr-picture`.
 
 **Release 2.0 is signed off at both grades.** `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of `4b288e1` rebuilt the chip
+SIGNOFF_FLAGS=--record` in a fresh clone of `fe744eb` rebuilt the chip
 from the RTL to the merged GDS and ended with SIGNOFF PASS from the
 `signoff` command for `zillah_chip_150` (30 checks passed) and for
 `zillah_chip` (30 passed); frozen, rebuilt, levels and record do not
@@ -46,13 +46,15 @@ the second short `rst_n` pulse and the forced scheduler stall), each
 listed under Open with its figure, and the bench has no pending item.
 `signoff run --release` on both configurations, under which nothing may be
 open and the recorded figures must agree within 2%, ended with SIGNOFF
-PASS on the same layout at `898a1fb` (31 checks each, record included).
+PASS on the same layout at `407dd64` (31 checks each, record included).
 
-Two earlier layouts of 2.0 were signed off too: the first (`e1631ae`),
-whose RTL has the faults of cases 7.1 to 7.11, and the second (`6de540c`),
-whose RTL has those of cases 7.13 to 7.15. This layout replaces both. Its
-flow differs from the second's in one step: the grid stage keeps the rail
-via stacks out of the east end of the cache channels
+Three earlier layouts of 2.0 were signed off too: the first (`e1631ae`),
+whose RTL has the faults of cases 7.1 to 7.11, the second (`6de540c`),
+whose RTL has those of cases 7.13 to 7.15, and the third (`4b288e1`),
+whose scheduler could still take a refill straight from its port while
+five refreshes were owed. This layout replaces all three. Its flow differs
+from the second's in one step: the grid stage keeps the rail via stacks
+out of the east end of the cache channels
 (`runs/pnr/closure_channel_vias.rst`). No ECO or metal change led to this
 layout, so none stands in the tree for it. The metal-only ECO of 1.1 runs
 at its own commit, `2a2903b`, which `make release-build RELEASE=1.1`
@@ -69,9 +71,9 @@ flat timing.
 
 ## Targets and results
 
-The figures come from the release run of 2.0 at `4b288e1` and from
-`make grade-figures` on its layout; the unit benches from CI on
-`497410a`, whose RTL, flow and constraints are those of `4b288e1`.
+The figures come from the release run of 2.0 at `fe744eb` and from
+`make grade-figures` on its layout; the unit benches from `make unit` in
+the main checkout on the RTL of `fe744eb`.
 `runs/release_2.0.rst` holds excerpts of the reports, and
 `runs/signoff.csv` the recorded figures of both grades.
 
@@ -88,38 +90,38 @@ The figures come from the release run of 2.0 at `4b288e1` and from
 | line and branch coverage | at least 90% | 98.3% and 97.2% | 98.4% and 97.3% | met |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (2 proved equivalent) | 28 of 30, 18 of 20 | met |
 | faults planted in the buffer manager | each fails the bench | 4 of 4 | 4 of 4 | met |
-| unit benches (`make unit`) | every bench | 19 of 19 (CI on `497410a`) | | met |
+| unit benches (`make unit`) | every bench | 19 of 19 (`make unit` on the RTL of `fe744eb`) | | met |
 | lint of the core (`make lint`) | no warning but the waived ones, each with its reason | passes on `tools/lint_waivers.vlt` alone | the same RTL | met |
-| standard cells after synthesis | about 31,000 (estimate) | 43,648 (8,761 registers) | the same netlist | 41% over the estimate, reported |
-| cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 40,429 | the same | met |
+| standard cells after synthesis | about 31,000 (estimate) | 43,752 (8,761 registers) | the same netlist | 41% over the estimate, reported |
+| cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 40,465 | the same | met |
 | die area | at most 7,236,100 um2 | 7,236,100 um2 (2,690 um square) | the same | met |
-| core clock insertion from the pad (own check) | at most 3.5 ns | 2.679 ns | the same layout | met |
-| core clock skew over every sink, both edges together (own check) | at most 0.6 ns | 0.551 ns | the same layout | met |
-| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.183 ns (core_clk, slow) | 0.183 ns | met |
-| spare cells (own check) | at least 2%, every cell within 150 um, inputs tied | 3.38% in 331 groups, farthest cell 141.0 um, all tied | the same layout | met |
-| decap in every gap wide enough for one (own check) | no gap | 0 gaps, 162,794 decap cells | the same | met |
-| core utilization | at most 53% | 43.5% (the ring sets the die) | the same | met |
-| static IR drop at 1.25 times the 150 MHz workload power (own check) | at most 2% per rail | VDD 1.12%, VSS 0.83% | below the 150 MHz figure | met |
+| core clock insertion from the pad (own check) | at most 3.5 ns | 2.539 ns | the same layout | met |
+| core clock skew over every sink, both edges together (own check) | at most 0.6 ns | 0.527 ns | the same layout | met |
+| clock arrival at port registers (sign-off) | within 0.5 ns of the mean | 0.143 ns (core_clk, slow) | 0.143 ns | met |
+| spare cells (own check) | at least 2%, every cell within 150 um, inputs tied | 3.44% in 331 groups, farthest cell 142.1 um, all tied | the same layout | met |
+| decap in every gap wide enough for one (own check) | no gap | 0 gaps, 163,297 decap cells | the same | met |
+| core utilization | at most 53% | 43.4% (the ring sets the die) | the same | met |
+| static IR drop at 1.25 times the 150 MHz workload power (own check) | at most 2% per rail | VDD 1.32%, VSS 0.83% | below the 150 MHz figure | met |
 | scan shift through every chain (own check) | 8 chains | 8 of 8 chains shift 600 bits on the routed netlist | the same | met |
 | no control output unknown after reset (own check) | none | 129 checks, none unknown | the same, zero-delay | met |
 | antennas on the final GDS, diodes counted per layer (own check) | no gate over its ratio | none in 31 rules | the same | met |
-| setup between registers, every mode and corner (sign-off) | not negative | +0.136 ns (sign-off extraction), +0.139 ns (flow) | +0.969 ns, +0.972 ns | met |
-| hold, every mode and corner (sign-off) | not negative | +0.098 ns (fast) | +0.098 ns | met |
-| pad windows, setup at slow and hold at fast (sign-off's parasitics) | not negative | read capture +0.165 / +2.692 ns, PCI inputs +2.560 / +0.239 ns, FRAME#, IRDY#, TRDY#, STOP# +1.451 / +0.268 ns, PCI outputs +1.736 / +0.203 ns, PERR# +2.503 / +0.461 ns, test start pin in capture +0.139 ns | read capture +2.206 / +2.234 ns, the PCI windows as at 150 MHz, test start pin +0.763 ns | met |
+| setup between registers, every mode and corner (sign-off) | not negative | +0.238 ns (sign-off extraction), +0.239 ns (flow) | +1.071 ns, +1.072 ns | met |
+| hold, every mode and corner (sign-off) | not negative | +0.094 ns (fast) | +0.094 ns | met |
+| pad windows, setup at slow and hold at fast (sign-off's parasitics) | not negative | read capture +0.206 / +2.712 ns, PCI inputs +2.521 / +0.326 ns, FRAME#, IRDY#, TRDY#, STOP# +1.647 / +0.283 ns, PCI outputs +1.583 / +0.166 ns, PERR# +2.444 / +0.540 ns, test start pin in capture +0.171 ns | read capture +2.247 / +2.254 ns, the PCI windows as at 150 MHz, test start pin +0.796 ns | met |
 | port loads within the pads' tables (sign-off electrical) | 10 pF | 28 of 28 items | 28 of 28 items | met |
 | equivalence of the final netlist with the synthesized netlist and the RTL | proved | 6 of 6 and 6 of 6 items | the same | met |
 | clock-domain crossings | every crossing listed | 10 of 10 items | 10 of 10 items | met |
 | router violations, antennas, routing layers | none, signals on Metal5 and below | 0, 0, met | 0, 0, met | met |
 | DRC on the final GDS with seal ring and fill | clean | 0 violations, density rules included (3 of 3 items) | the same | met |
 | LVS on the final GDS | clean | 23 of 23 items | 23 of 23 items | met |
-| workload power, typical corner (sign-off) | none | 139.2 mW | 129.3 mW | reported |
-| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.85%, VSS 0.63% | VDD 0.76%, VSS 0.57% | met |
+| workload power, typical corner (sign-off) | none | 140.8 mW | 130.7 mW | reported |
+| static IR drop at the workload power (sign-off) | at most 1.6% per rail | VDD 0.99%, VSS 0.63% | VDD 0.89%, VSS 0.56% | met |
 
 Between registers, sign-off's worst setup item of every mode and corner
 is 0 ns at the lockup latch `scan_lockup_0`, which borrows; the figures in
 the table are the worst paths between flip-flops and SRAMs, timed by `make
-grade-figures` on sign-off's parasitics (hold +0.097 ns there). The
-flow's own extraction reads setup 0.003 ns higher and hold 0.003 ns
+grade-figures` on sign-off's parasitics (hold +0.094 ns there). The
+flow's own extraction reads setup 0.001 ns higher and hold 0.008 ns
 higher.
 
 ### Releases 1.0 and 1.1
@@ -175,8 +177,8 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
 ## Open
 
 - On the flow's own extraction the pad windows read about 0.5 ns worse
-  than on sign-off's (worst setup -0.367 ns on the pad paths, where
-  sign-off's parasitics give the read capture +0.165 ns at 150 MHz). Pad
+  than on sign-off's (worst setup -0.421 ns on the pad paths, where
+  sign-off's parasitics give the read capture +0.206 ns at 150 MHz). Pad
   windows are judged on sign-off's parasitics; the cause in
   the flow's extraction was not traced (review case 6.5).
 - A second `rst_n` pulse shorter than a clock is ignored when it starts
@@ -198,6 +200,12 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
   SD_TIMING 0x0626_6462 and t_refi 24 in `sdram_sched_tb`). The interface
   states the bound, and the bench holds the chip to five above it and six
   below.
+- The refill port's direct pick is held while five refreshes are owed
+  (`f97b3e4`) on the reading of the scheduler alone: no bench run reached
+  a direct pick with five owed before that change, so no case failed
+  before it. An assertion in the scheduler now checks in every run that
+  no line or row starts while five are owed, and it was seen to fail with
+  its bound lowered to four.
 - A delayed read of STATUS that waits for its repeat while a PCI write to
   CONTROL clears STATUS.HALTED returns the HALTED bit from before the
   write. The ordering rules cover a read of the bytes written, not of
