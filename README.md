@@ -42,7 +42,8 @@ installed, and its verdict alone counts as sign-off. Every own check
 passed on that layout, and so did the hand-off with its read-back of every
 item. No sign-off check is pending: `signoff/pending` holds only the
 project's own open items of 2.0 (the pad windows on the flow's extraction,
-the second short `rst_n` pulse and the forced scheduler stall), each
+the second short `rst_n` pulse, the forced scheduler stall, the refresh
+bound at a short t_refi and the STATUS read beside a CONTROL write), each
 listed under Open with its figure, and the bench has no pending item.
 `signoff run --release` on both configurations, under which nothing may be
 open and the recorded figures must agree within 2%, ended with SIGNOFF
