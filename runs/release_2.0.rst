@@ -35,7 +35,7 @@ Runs
      - see Release bars
    * - CI
      - ``.ci/run`` on a fresh clone with an empty HOME
-     - not yet run on this layout's commits; ``make unit`` in the main checkout passed 19 of 19 benches on the same RTL
+     - 8 of 8 steps on ``a3e8d10`` (the RTL, flow and constraints of ``fe744eb``), unit 19 of 19, 6 minutes
 
 The clone built the same synthesized netlist and the same routed DEF as
 layout 4 of ``runs/pnr/closure_channel_vias.rst``, byte for byte.
@@ -290,8 +290,8 @@ What was not run
 - The kit's extra DRC rules (``[decks] extra_rules = false``).
 - A rebuild of the hand-off files byte for byte.
 - ``make unit``, ``make lint`` and the bus checker in this clone. CI ran
-  ``make unit`` (19 of 19) and ``make lint`` passed in the main checkout
-  on the same RTL.
+  CI ran the unit benches on ``a3e8d10`` (19 of 19), and ``make lint``
+  passed in the main checkout on the same RTL.
 - Not checked by a committed bench: the drain time of a full crossing (14
   PCI clocks), the eleventh PCI edge after a second ``rst_n`` fall, and the
   DISCARD latency.

@@ -73,8 +73,8 @@ flat timing.
 ## Targets and results
 
 The figures come from the release run of 2.0 at `fe744eb` and from
-`make grade-figures` on its layout; the unit benches from `make unit` in
-the main checkout on the RTL of `fe744eb`.
+`make grade-figures` on its layout; the unit benches from CI on
+`a3e8d10`, whose RTL, flow and constraints are those of `fe744eb`.
 `runs/release_2.0.rst` holds excerpts of the reports, and
 `runs/signoff.csv` the recorded figures of both grades.
 
@@ -91,7 +91,7 @@ the main checkout on the RTL of `fe744eb`.
 | line and branch coverage | at least 90% | 98.3% and 97.2% | 98.4% and 97.3% | met |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (2 proved equivalent) | 28 of 30, 18 of 20 | met |
 | faults planted in the buffer manager | each fails the bench | 4 of 4 | 4 of 4 | met |
-| unit benches (`make unit`) | every bench | 19 of 19 (`make unit` on the RTL of `fe744eb`) | | met |
+| unit benches (`make unit`) | every bench | 19 of 19 (CI on `a3e8d10`) | | met |
 | lint of the core (`make lint`) | no warning but the waived ones, each with its reason | passes on `tools/lint_waivers.vlt` alone | the same RTL | met |
 | standard cells after synthesis | about 31,000 (estimate) | 43,752 (8,761 registers) | the same netlist | 41% over the estimate, reported |
 | cells, buffers and ties aside (sign-off's size check) | 62,000 planned; the check allows 93,000 | 40,465 | the same | met |
