@@ -634,7 +634,7 @@ own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
      - the bank's precharge held until a forced refresh, about 65 us
      - seen only with a state forced in simulation (a refill hit blocked behind a younger write to its line), not reached otherwise; not changed
    * - refreshes owed at a short SD_REFRESH.t_refi
-     - up to six below 20 + tWR + tRP SDRAM clocks (six at SD_TIMING 0x0626_6462 and t_refi 24)
+     - six below 20 + tWR + tRP SDRAM clocks (at SD_TIMING 0x0626_6462 and t_refi 24)
      - a forced refresh waits for the line in flight, with its tWR and the precharge's tRP; the interface gives the bound
    * - a delayed STATUS read and a write to CONTROL
      - the read returns STATUS.HALTED from before a write to CONTROL that clears it

@@ -297,7 +297,10 @@ hits are queued, but is issued once five are owed, so that no row stays
 open longer than about 78 us (69 us at 150 MHz). Every bank is precharged before each
 refresh. No more than five are owed while SD_REFRESH.t_refi is at least
 20 + tWR + tRP SDRAM clocks. A shorter interval, down to 24 clocks, lets a
-sixth fall due while a forced refresh waits for the line in flight.
+sixth fall due while a forced refresh waits for the line in flight. After a
+write that lowers t_refi, the next refresh still waits a quarter of the old
+value, so until then up to eight can be owed, and the intervals past eight
+are not made up.
 
 Each 32-byte line moves as two bursts of eight. A cache refill starts with
 the burst that holds the requested word, at that word, so its words arrive

@@ -379,7 +379,8 @@ age order:
   SDRAM clocks (1,033 at reset: 15.5 us at 66.67 MHz, 13.8 us at 75 MHz).
   A refresh waits for the current line and may be postponed while row hits
   are queued, but is forced when five are owed. After each refresh the next
-  waits at least a quarter of SD_REFRESH.t_refi, also when five are owed.
+  waits at least a quarter of the SD_REFRESH.t_refi in force at that
+  refresh, also when five are owed.
 - While five are owed no line starts, so a forced refresh waits only for
   the line in flight. No row is opened then, nor while four are owed and
   the fifth falls due within tRCD and a burst, so that the access that

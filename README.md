@@ -195,8 +195,8 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
   about 65 us, in a simulation outside the committed benches. That state
   was not reached without forcing, and the scheduler is not changed for
   it.
-- The bound of five refreshes owed holds while SD_REFRESH.t_refi is at
-  least 20 + tWR + tRP SDRAM clocks. Below that a sixth can fall due
+- The bound of five refreshes owed needs SD_REFRESH.t_refi of at least
+  20 + tWR + tRP SDRAM clocks. Below that a sixth can fall due
   while a forced refresh waits for the line in flight (six owed at
   SD_TIMING 0x0626_6462 and t_refi 24 in `sdram_sched_tb`). The interface
   states the bound, and the bench holds the chip to five above it and six
