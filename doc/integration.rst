@@ -636,9 +636,6 @@ own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
    * - refreshes owed at a short SD_REFRESH.t_refi
      - six below 20 + tWR + tRP SDRAM clocks (at SD_TIMING 0x0626_6462 and t_refi 24)
      - a forced refresh waits for the line in flight, with its tWR and the precharge's tRP; the interface gives the bound
-   * - a delayed STATUS read and a write to CONTROL
-     - the read returns STATUS.HALTED from before a write to CONTROL that clears it
-     - the ordering rules cover a read of the bytes written, not of another register that the write changes
    * - pad windows on the flow's own extraction
      - about 0.5 ns worse than on sign-off's
      - cause not traced; the windows are judged on sign-off's parasitics

@@ -218,7 +218,9 @@ STATUS.DISCARD, so the repeat is retried as a new read that fetches the
 written data. The end goes by line, so it also applies to a written line
 that was fetched after the write. A register write that the target takes
 while a delayed read of the same register waits for its repeat, and that
-enables any byte, ends that read in the same way.
+enables any byte, ends that read in the same way. A write to another
+register does not end it: the read returns the register as it was when the
+bridge read it.
 
 An address phase with a parity error is not claimed (DEVSEL# stays
 deasserted) and sets STATUS.PARITY_ERROR. A data phase of a write that the
@@ -338,7 +340,7 @@ read as zero and ignore writes.
      - STATUS
      - read, write 1 to clear
      - 0
-     - bit 0 HALTED (read only), bit 1 MASTER_ABORT, bit 2 PARITY_ERROR, bit 3 DISCARD, bit 4 BIST_DONE (read only), bit 5 BIST_FAIL (read only)
+     - bit 0 HALTED (read only, 0 while RUN is 0), bit 1 MASTER_ABORT, bit 2 PARITY_ERROR, bit 3 DISCARD, bit 4 BIST_DONE (read only), bit 5 BIST_FAIL (read only)
    * - 0x00C
      - CFG_ADDR
      - read, write

@@ -42,9 +42,9 @@ installed, and its verdict alone counts as sign-off. Every own check
 passed on that layout, and so did the hand-off with its read-back of every
 item. No sign-off check is pending: `signoff/pending` holds only the
 project's own open items of 2.0 (the pad windows on the flow's extraction,
-the second short `rst_n` pulse, the forced scheduler stall, the refresh
-bound at a short t_refi and the STATUS read beside a CONTROL write), each
-listed under Open with its figure, and the bench has no pending item.
+the second short `rst_n` pulse, the forced scheduler stall and the
+refresh bound at a short t_refi), each listed under Open with its figure,
+and the bench has no pending item.
 `signoff run --release` on both configurations, under which nothing may be
 open and the recorded figures must agree within 2%, ended with SIGNOFF
 PASS on the same layout at `407dd64` (31 checks each, record included).
@@ -207,11 +207,6 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
   before it. An assertion in the scheduler now checks in every run that
   no line or row starts while five are owed, and it was seen to fail with
   its bound lowered to four.
-- A delayed read of STATUS that waits for its repeat while a PCI write to
-  CONTROL clears STATUS.HALTED returns the HALTED bit from before the
-  write. The ordering rules cover a read of the bytes written, not of
-  another register that the write changes, so the interface does not say
-  which value such a read returns.
 - The mutant draw leaves out the buffer manager. The sign-off command's
   harness writes one store of that module so that its simulator reads
   zeros, and every run fails with no mutant on (nine trials, the last on
