@@ -623,7 +623,7 @@ own check passed (``runs/release_2.0.rst``). What the verdicts leave out:
      - why
    * - the buffer manager in the mutant draw
      - left out of sign-off's draw; four planted faults stand in, each caught by the bench
-     - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (nine trials)
+     - tool: the mutant harness reads one store of that module wrongly, so every run fails with no mutant on (ten trials)
    * - mutant survivors
      - 27 of 30 caught (26 needed), 18 of 20 in control logic (14 needed)
      - 2 and 20 as in 1.0; 12 acknowledges a PCI stop after two quiet clocks instead of four, which no chip-level run tells apart and the unit bench ``clock_reset_tb`` catches; control survivors 99 and 101 are caught by ``pci_target_tb`` and ``dcache_tb`` (``runs/verify/mutants.rst``)

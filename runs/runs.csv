@@ -130,3 +130,5 @@ pnr_mends2_4,f97b3e4,eco,0.239,,0.101,1,0,,,"layout 4: direct pick held while fi
 release_2_0_d,fe744eb,signoff,0.238,0.00,0.094,1,0,1059034,60305,"make signoff SIGNOFF_FLAGS=--record in a fresh clone, 46 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 30 checks each; checks 0 failed; handoff 0 failed; same DEF as pnr_mends2_4 (runs/release_2.0.rst)"
 release_2_0_d_bars,407dd64,signoff_release,0.238,0.00,0.094,,0,,,"signoff run --release on both configurations in the release clone, 40 min; SIGNOFF PASS zillah_chip_150 and zillah_chip, 31 checks each, record 25 of 25 items"
 ci_a3e8d10,a3e8d10,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min; 8 of 8 steps passed, unit 19 of 19"
+mutants_trial10,8032cf5,mutants,,,,,,,,"mutant check of the 150 MHz grade alone with the bufmgr keep taken out, signoff 1.6d, 54 s; the run with no mutant on fails the workload bench as in the nine trials before (runs/verify/mutants.rst)"
+ci_8032cf5,8032cf5,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 5 min; 8 of 8 steps passed, unit 19 of 19, mutants 3 of 3 items"

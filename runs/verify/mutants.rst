@@ -245,6 +245,17 @@ same way:
    the RTL as Yosys reads it: BENCH FAIL, after: 301841200 ERROR processor did
    not reach step 1 within 200 us (SCRATCH 00000000)
 
+A tenth trial, on a clone of ``8032cf5`` (the RTL of the fourth layout
+of 2.0) with the entry taken out of the same file, ran only the mutant
+check of the 150 MHz grade with signoff 1.6d and stopped after 54 s in the
+same way:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=workload of zillah_tb does not pass on
+   the RTL as Yosys reads it: BENCH FAIL, after: 301841200 ERROR processor did
+   not reach step 1 within 200 us (SCRATCH 00000000)
+
 The keep stays, with the reason that the release run judged.
 
 On the mended RTL (``ebb777c``) the draw without the buffer manager caught

@@ -209,8 +209,8 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
   its bound lowered to four.
 - The mutant draw leaves out the buffer manager. The sign-off command's
   harness writes one store of that module so that its simulator reads
-  zeros, and every run fails with no mutant on (nine trials, the last on
-  the RTL of `3d2026a`, `runs/verify/mutants.rst`). The module stands under
+  zeros, and every run fails with no mutant on (ten trials, the last on
+  the RTL of `8032cf5`, `runs/verify/mutants.rst`). The module stands under
   `[[mutants.keep]]` with a reason that starts with "tool:", and four
   planted faults stand in, each failing the bench.
 - Mutant survivors: 2 and 20 as in 1.0, and control survivors 99 and
