@@ -110,9 +110,9 @@ The mutant survivors are 2, 12 and 20 of the whole draw and 99 and 101 of
 the control draw at 150 MHz, and 2 and 20 with 99 and 101 at 133 MHz. 12
 is the value of ``core_quiet``'s clear in ``clock_reset``, which the unit
 bench ``clock_reset_tb`` catches. 99 and 101 are the former 100 and 102,
-renumbered by the RTL's changes; applied by hand to the RTL of
-``3d2026a``, whose ``pci_target`` and ``dcache`` logic is that of this
-layout, ``pci_target_tb`` and ``dcache_tb`` fail on them. The buffer
+renumbered by the RTL's changes; applied by hand to clones of
+``22c3f08``, whose RTL and benches are those of this layout,
+``pci_target_tb`` and ``dcache_tb`` fail on them. The buffer
 manager is left out of the draw (``runs/verify/mutants.rst``).
 
 Timing at both grades

@@ -132,3 +132,4 @@ release_2_0_d_bars,407dd64,signoff_release,0.238,0.00,0.094,,0,,,"signoff run --
 ci_a3e8d10,a3e8d10,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 6 min; 8 of 8 steps passed, unit 19 of 19"
 mutants_trial10,8032cf5,mutants,,,,,,,,"mutant check of the 150 MHz grade alone with the bufmgr keep taken out, signoff 1.6d, 54 s; the run with no mutant on fails the workload bench as in the nine trials before (runs/verify/mutants.rst)"
 ci_8032cf5,8032cf5,ci,,,,,,,,".ci/run on a fresh clone with an empty HOME, 5 min; 8 of 8 steps passed, unit 19 of 19, mutants 3 of 3 items"
+mutants_by_hand_22c3f08,22c3f08,unit,,,,,,,,"control survivors 99 and 101 of the release draw at fe744eb applied by hand to clones; pci_target_tb fails 89 of 392 checks on 99, dcache_tb fails its copy-back checks on 101 (runs/verify/mutants.rst)"

@@ -271,6 +271,15 @@ and 102 under new numbers, moved by the RTL's changes. Each was applied by
 hand to a work tree of ``3d2026a``, and ``pci_target_tb`` (89 of 392
 checks failed) and ``dcache_tb`` (the copy-back checks) failed on them.
 
+On the RTL of the fourth layout (``fe744eb``) the release run's draw gave
+the same figures, and its report describes survivors 99 and 101 as the
+same changes: ``'state_q != T_FLOAT' stuck at 1`` in ``pci_target.drive``
+and ``cb_pending`` stuck at 1 in ``dcache.cb_alloc_valid``. Applied by hand
+to clones of ``22c3f08``, whose RTL and benches are those of ``fe744eb``,
+``pci_target_tb`` failed 89 of 392 checks on 99, and ``dcache_tb`` failed
+its copy-back checks on 101 ("the line left the cache with its
+copy-back").
+
 Bench changes
 -------------
 

@@ -216,7 +216,7 @@ a fresh clone of `2a2903b`). Both also passed `signoff run --release`.
 - Mutant survivors: 2 and 20 as in 1.0, and control survivors 99 and
   101 (100 and 102 on the second layout of 2.0), caught only by unit
   benches, which sign-off does not run (`pci_target_tb` and `dcache_tb`
-  fail on them, applied by hand to the RTL of `3d2026a`). Survivor 12 (11
+  fail on them, applied by hand to the RTL of `fe744eb`). Survivor 12 (11
   on the first layout of 2.0) inverts bit 1 of `core_quiet`'s
   clear value in `clock_reset`, so that the core acknowledges a PCI stop
   after two quiet clocks instead of four, which no chip-level run tells
